@@ -1,0 +1,15 @@
+# CLOCK
+create_clock -name clk -period 888.8 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# TEST CONTROLS
+# Scan is off in functional operation, so every flop takes its functional input and every clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# INTERFACES
+set input_late 450
+set input_early -40
+set output_late 480
+set output_early 0
+source constraints/drr_slab.common.sdc

@@ -1,0 +1,15 @@
+# CLOCK
+create_clock -name clk -period 888.8 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# TEST CONTROLS
+# MBIST runs at speed with scan off. bist_active stays free, so both settings of the bank-register select are timed.
+set_case_analysis 0 [get_ports scan_en]
+
+# INTERFACES
+set input_late 450
+set input_early -40
+set output_late 480
+set output_early 0
+source constraints/drr_slab.common.sdc
