@@ -10,39 +10,39 @@ module slab_lerp
   output logic [VOXEL_BITS-1:0] result
 );
 
-  logic [12:0]            difference;        // b - a, two's complement
-  logic [16:0]            product_low;
-  logic [15:0]            product_high;
-  logic [VOXEL_BITS-1:0]  low_held;
-  logic [16:0]            product_low_held;
-  logic [15:0]            product_high_held;
+  logic [7:0][VOXEL_BITS-1:0] row;
+  logic [15:0]                partial_low;
+  logic [15:0]                partial_high;
+  logic [15:0]                partial_low_held;
+  logic [15:0]                partial_high_held;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [19:0]            total;             // bits [7:0] are the dropped fraction
+  logic [19:0]                total;           // bits [7:0] are the dropped fraction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // SUBTRACT AND HALF PRODUCTS
-  // The 8-bit weight is split into two nibbles so that each stage holds half of the multiply.
-  // Products are taken modulo their width, which holds every signed result.
-  assign difference = {1'b0, high} - {1'b0, low};
-  assign product_low = {{4{difference[12]}}, difference} * {13'd0, weight[3:0]};
-  assign product_high = {{3{difference[12]}}, difference} * {12'd0, weight[7:4]};
+  // ROWS OF THE WEIGHTED SUM
+  // a + sum of (w[i] ? b : a) << i equals 256 a + w (b - a), so no subtraction precedes the product.
+  for (genvar i = 0; i < 8; i++) begin : g_row
+    assign row[i] = weight[i] ? high : low;
+  end
+
+  // HALF SUMS, one nibble of the weight each
+  assign partial_low = {4'd0, low} + {4'd0, row[0]} + {3'd0, row[1], 1'd0} + {2'd0, row[2], 2'd0} + {1'd0, row[3], 3'd0};
+  assign partial_high = {4'd0, row[4]} + {3'd0, row[5], 1'd0} + {2'd0, row[6], 2'd0} + {1'd0, row[7], 3'd0};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      low_held <= '0;
-      product_low_held <= '0;
-      product_high_held <= '0;
+      partial_low_held <= '0;
+      partial_high_held <= '0;
     end
     else begin
-      low_held <= low;
-      product_low_held <= product_low;
-      product_high_held <= product_high;
+      partial_low_held <= partial_low;
+      partial_high_held <= partial_high;
     end
   end
 
-  // SUM OF PARTS
-  // (a << 8) + w * (b - a) is never negative and below 2^20, so a 20-bit sum is exact and bits [19:8] are the floor.
-  assign total = {low_held, 8'd0} + {product_high_held, 4'd0} + {{3{product_low_held[16]}}, product_low_held};
+  // FINAL SUM
+  // The sum is below 2^20, and bits [19:8] are the floor of the interpolation.
+  assign total = {4'd0, partial_low_held} + {partial_high_held, 4'd0};
 
   always_ff @(posedge clk) begin
     if (!reset_n)
