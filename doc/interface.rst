@@ -9,6 +9,11 @@ is one reset, ``rst_n``. The usual AXI4-Stream rules hold at both ports: a trans
 reset. Names, widths and codes are those of the package ``drr_pkg``. The arithmetic that gives a result is in the
 Lorne-DRR design specification (section Function).
 
+An input beat is transferred at the west port into a two-entry input buffer, the head and a skid register. It is
+accepted when it leaves the head, which its wait rule decides, and only then does it take effect. Beats are accepted
+in port order. ``s_axis_tready`` is high whenever the skid register is empty and the port is out of reset, so a beat
+that waits at the head holds the port after at most one more beat.
+
 
 Top ports
 =========
@@ -382,8 +387,8 @@ kinds is free for the host. At most one status word and one report are outstandi
 Wait rules
 ==========
 
-The input is processed in order. ``s_axis_tready`` is low while the beat at the head of the input buffer waits, and
-every beat behind it waits too. The rules use these states:
+The wait rules apply to the beat at the head of the input buffer, and every beat behind it waits too. The rules use
+these states:
 
 - Drained. No accepted render has rays left to issue, and every issued ray has passed the path scale.
 - MBIST busy. From the acceptance of an MBIST start until its last macro operation has finished in every slab.
@@ -483,20 +488,21 @@ e0 be the first clock edge that samples ``rst_n`` low and e1 the first later edg
 
 - The internal registers take their reset values at edges e0 + D to e1 + D - 1 and leave reset after edge
   e1 + D - 1.
-- ``s_axis_tready`` and ``m_axis_tvalid`` are low in every cycle from edge e0 until edge e1 + D - 1, so no port
-  accepts or offers a transfer while the logic behind it is in reset. An offered word that has not been transferred
-  by e0 is lost.
-- Both may rise in the cycle after edge e1 + D - 1. A beat or word transferred at edge e1 + D, the first cycle after
-  reset, is handled as in normal operation.
+- No transfer happens at either port at edges e0 + 1 to e1 + D - 1. ``s_axis_tready`` and ``m_axis_tvalid`` are low
+  in every cycle that ends at one of these edges, so no port accepts or offers a transfer while the logic behind it is
+  in reset. A word offered at the east port and not transferred by edge e0 is lost.
+- Both may be high in the cycle that ends at edge e1 + D, the first cycle after reset. A beat or word transferred at
+  that edge is handled as in normal operation.
 - A pulse of one cycle (``rst_n`` low at one edge only) is a full reset.
-- A beat accepted before e0 may have effects inside the block until e0 + D. Of these only macro writes survive the
-  reset.
+- A beat transferred at edge e0 or earlier may still act inside the block until edge e0 + D. Of its effects only
+  macro writes survive the reset.
 
 
 Performance figures
 ===================
 
-The testbenches print these figures. Cycles are counted between clock edges.
+The testbenches print these figures. Cycles are counted between clock edges, and every top figure starts from a
+transfer at the west port, which the testbench sees.
 
 .. list-table::
    :header-rows: 1
@@ -510,15 +516,17 @@ The testbenches print these figures. Cycles are counted between clock edges.
        always ready
      - 4.0
    * - ``result_latency_cycles``
-     - largest over a render of the edges from its RENDER header's acceptance to a result's transfer, less four for
-       each ray ahead of it in the render, with the east port always ready
+     - largest over a render of the edges from its RENDER header's transfer to a result's transfer, less four for each
+       ray ahead of it in the render. The render starts with the block drained, its load writes finished and MBIST
+       idle, and the east port is always ready
      - 160
    * - ``brick_load_cycles``
-     - edges from the acceptance of ``VOX_FIRST`` to the acceptance of beat 8,191, plus one
+     - edges from the transfer of ``VOX_FIRST`` to the transfer of beat 8,191, plus one, with ``s_axis_tvalid`` held
+       high
      - 8,192
    * - ``mbist_cycles``
-     - edges from the acceptance of the MBIST header to the transfer of the report's last word, with the east port
-       always ready
+     - edges from the transfer of the MBIST header to the transfer of the report's last word. The start does not wait,
+       and the east port is always ready
      - 12,000
    * - ``slab_latency_cycles``
      - cycles from ``ray_in_valid`` to the packet's ``ray_out_valid``, exactly ``SLAB_LATENCY`` = 17
@@ -658,8 +666,8 @@ Slab ports
 
 Every data input is registered inside the slab next to its pin and every data output comes from a register.
 ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are the exceptions. In the RTL ``scan_out`` is driven to 0 and
-``scan_in`` is not read, because the chains are stitched on the layout. The slab has no position input and no ready
-signal.
+``scan_in`` is not read, because the chains are stitched on the layout. The slab takes no parameter and has no
+position input and no ready signal.
 
 Ray packet
 ----------

@@ -242,14 +242,15 @@ Ray issue and credits
 A ray issues when at least four cycles have passed since the previous issue and a credit remains, so with credits
 available the rays of one render issue exactly four cycles apart. A credit is taken at issue and comes back when
 the ray's result leaves the FIFO, over the east-to-west return. The setup also counts rays issued against results
-that have passed the path scale, which gives the drain state used by the wait rules. The first ray of a render can
-issue two cycles after its RENDER header is accepted (I = 2, planned).
+that have passed the path scale, which gives the drain state used by the wait rules. With the block idle, the first
+ray of a render issues three edges after its header is transferred at the port (I = 3): the header enters the head of
+the input buffer, is decoded into a start, the setup loads its first position, and the issue register takes the ray.
 
 Path scale pipeline
 -------------------
 
-The path scale takes the packet from the capture register. Every multiply gets two stages, as in the slab, and the
-square root gets four:
+The path scale takes the packet from the capture register. Every multiply is split into two stages, as in the slab,
+and the square root takes three:
 
 .. list-table::
    :header-rows: 1
@@ -260,16 +261,17 @@ square root gets four:
    * - 1, 2
      - ``|dx|`` and ``|dy|``, ``sx * |dx|`` and ``sy * |dy|``, giving ``a`` and ``b``
    * - 3, 4
-     - ``a*a`` and ``b*b``, then ``S`` with ``dz*dz >> 12`` held in a register since the last SPACING write
-   * - 5 to 8
-     - ``L = isqrt(S << 10)``, four result bits per stage by digit recurrence, exact
-   * - 9, 10
-     - ``(sum * L) >> 11`` into the FIFO write register
+     - ``a*a`` and ``b*b``, then ``S`` with ``dz*dz >> 12``, which is computed after every SPACING write
+   * - 5, 6, 7
+     - ``L = isqrt(S << 10)`` by restoring digit recurrence, root bits 15 to 10, 9 to 4 and 3 to 0
+   * - 8, 9
+     - ``(sum * L) >> 11``, into the FIFO on the next edge
 
-The architecture's first cut gave the path scale 8 stages. Two stages per multiply and an exact 16-bit square root
-need 10 (P = 10), and the latency budget below absorbs them. P is taken from the RTL. The square root is the tightest
-part of the top at SS and is the first candidate for LVT cells. SPACING reaches the east end on the spine long before
-any ray issued after the write, because such a ray needs 138 cycles to reach the path scale.
+This gives P = 9, one more than the architecture's first cut of 8, and the latency budget below absorbs it. The last
+four root bits take only the zeros of the shift, so the third root stage is the shortest. The first two, six trial
+subtractions each of up to 18 bits, are the tightest paths of the top at SS and the first candidates for LVT cells. P
+is taken from the RTL. SPACING reaches the east end on the spine long before any ray issued after the write, because
+such a ray needs 138 cycles to reach the path scale.
 
 Result latency and credit loop
 ------------------------------
@@ -294,30 +296,30 @@ with the port ready.
      - 1
      - 1
    * - path scale (P)
-     - 10
-     - 10
-   * - FIFO write and output register
+     - 9
+     - 9
+   * - FIFO entry and output register
      - 2
      - 2
    * - total, issue to transfer
-     - 150
-     - 158
+     - 149
+     - 157
 
-The specification's limit is 160 cycles. The bench measures from the RENDER header's acceptance, which adds I = 2
-and gives 152. The 8 cycles left cover either an 18th cycle in every slab or 8 more path-scale stages, not both.
+The specification's limit is 160 cycles. The bench measures from the RENDER header's transfer at the port, which adds
+I = 3 and gives 152. The 8 cycles left cover an 18th cycle in every slab, or up to 8 more path-scale stages.
 
-The credit loop adds the east-to-west return of N + 1 = 9 stages, 159 cycles in all. One ray every four cycles then
-needs ceil(159 / 4) = 40 credits, and 42 in the worst case of 158 + 9 = 167 cycles. We keep 48 credits, equal to
+The credit loop adds the east-to-west return of N + 1 = 9 stages, 158 cycles in all. One ray every four cycles then
+needs ceil(158 / 4) = 40 credits, and 42 in the worst case of 157 + 9 = 166 cycles. We keep 48 credits, equal to
 ``RESULT_FIFO_DEPTH``, so the loop can grow to 192 cycles before the rate falls, and the FIFO can never overflow.
 Back-pressure at the east port stops issue and never stalls a slab.
 
 Loader
 ------
 
-A brick is 8,192 voxel beats, two per column. The loader pairs them and, after the second beat of a column, sends the
-column (4N + 1 voxels) with its address ``{y, x}`` east on the spine. Stage k hands voxels 4k to 4k+4 to slab k, and a
-stage may drop voxels that no slab further east needs. Every slab thus receives one word every second cycle, 4,096
-words per brick, and the west port is never throttled during a brick. The brick takes 8,192 cycles at the port. The
+A brick is 8,192 voxel beats, two per column. The loader pairs them and, after the second beat of a column, forms
+the N slab words of the column and sends them east on the spine with the address ``{y, x}``. Stage k hands slab k its
+word and passes the rest on, so the load bus narrows by 60 bits a stage. Every slab thus receives one word every
+second cycle, 4,096 words per brick, and the west port is never throttled during a brick. The brick takes 8,192 cycles at the port. The
 write tail after the last beat is the skid register, the loader, N + 1 spine stages, the slab's load register, the
 bank registers and the macro edge, about 13 cycles for slab 7 (estimate from the stage count, measured in the RTL). A
 RENDER or MBIST header waits for it.
@@ -453,7 +455,7 @@ Top
      - 10 um over M3 (277), M5 (208) and M7 (156), for 125 ray and scan wires
    * - spine tracks
      - 910 horizontal
-     - 25 um over M4 (520) and M6 (390), for about 460 wires at the west end
+     - 25 um over M4 (520) and M6 (390), for about 600 wires at the west end
 
 The slabs sit in one row with 10 um channels, within the specification's 12 um. The 4 um gap under the row keeps
 spine cells off the slabs' south pins, and 4 um above it keep the row off the die edge. The spine runs under the row
@@ -463,9 +465,10 @@ a slab. The ray issue register sits in the west corridor and the capture registe
 interface, configuration, ray setup, loader and MBIST controller sit at the spine's west end, and the path scale, FIFO
 and output at its east end.
 
-The spine's height is set by its buses. At the west end it carries the whole column (33 voxels, 396 bits) with its
-address, the table and SPACING writes, the MBIST command, the reset and the returns, about 460 wires, half the M4 and
-M6 tracks. The east-end logic, about 9,000 cells with the FIFO (estimate), takes about 100 um of the spine at 40% local
+The spine's height is set by its buses. At the west end it carries the eight slab words (480 bits) with their
+address, the table writes, the status and SPACING lanes (54 bits), the MBIST command, the reset and the returns, about
+600 wires or two thirds of the M4 and M6 tracks. The load bus narrows eastward while the fail flags grow, and the
+east end carries about half as many. The east-end logic, about 9,000 cells with the FIFO (estimate), takes about 100 um of the spine at 40% local
 utilization. Top signals use up to M7, and M8 and M9 carry only power.
 
 
