@@ -6,8 +6,8 @@ The plan was reviewed twice before design work, by reviewers who had only the re
 below was shown with a concrete failing case, and the fix is in the Lorne-DRR design specification and the Lorne-DRR
 interface specification. Rows R1 to R10 come from the first review, and rows S1 to S5 from the second.
 
-The last column names the testbench run or the layout or sign-off stage that checks the fix. None of these runs had
-been made when this table was written. Their results are kept with the project's run records.
+The last column names the testbench run (``+test=NAME``) or the layout or sign-off stage that checks the fix. None
+of these runs had been made when this table was written. Their results are kept with the project's run records.
 
 .. list-table::
    :header-rows: 1
@@ -24,37 +24,37 @@ been made when this table was written. Their results are kept with the project's
      - medium
      - Macro edge added. The accumulator starts from the packet's sum and is the output register, which removes the
        separate accumulate stage. 17 cycles with one spare.
-     - Slab testbench, ``slab_latency_cycles`` (at most 18, exactly 17 by design). The RTL's stage list is compared
-       with the table in the design specification.
+     - Slab testbench, run ``workload``, ``slab_latency_cycles`` (at most 18, exactly 17 by design). The RTL's stage
+       list is compared with the table in the design specification.
    * - R2
      - The credits had no way back. The FIFO pops at the east end 1.3 mm from the issuer, and the spine ran only west
        to east. With 18-cycle slabs the loop is 165 cycles, and 40 credits give one ray per 4.13 cycles.
      - high
      - Registered east-to-west return of the pop count along the spine. 48 FIFO entries and 48 credits.
-     - Top testbench, workload run, ``cycles_per_segment`` of 4.0 with the east port ready. Back-pressure runs check
-       that no result is lost and the FIFO never overflows.
+     - Top testbench, run ``workload``, ``cycles_per_segment`` of 4.0 with the east port ready. Run
+       ``backpressure`` checks that no result is lost and the FIFO never overflows.
    * - R3
      - The MBIST report did not fit the east port. 128 fail bits in two words leave no room for a type, so a fail word
        can look like a result.
      - high
      - Report packet of one summary word and one word per slab, each with its type, ``tlast`` on the last.
-     - Top testbench, MBIST run, checks the report and ``mbist_cycles`` (at most 12,000), on the RTL and later on the
-       final netlist at gate-level simulation.
+     - Top testbench, run ``mbist``, checks the report and ``mbist_cycles`` (at most 12,000) on the RTL, and on the
+       final netlist at the sign-off gate-level simulation.
    * - R4
      - The staged reset left the east end running about nine cycles after ``rst_n`` fell. It offered results during
        reset, and late credit returns drove the freshly reset count negative, so the next render never issued.
      - high
      - Equal reset stages to every destination. Both ports qualified by the reset stages. Credits and FIFO reset at
        the same edge.
-     - Top testbench, reset run in mid-traffic with a render and a voxel beat in the first cycle after reset.
-       Four-state reset simulation.
+     - Top testbench, run ``reset``, with a reset in mid-traffic and a render and a voxel beat right after it. The
+       four-state reset simulation.
    * - R5
      - A SPACING write accepted just after a render's last issue reached the path scale ahead of about 32 rays still
        in the slabs, which were scaled with the new value.
      - high
      - One drain rule for register writes, a brick's first beat and an MBIST start.
-     - Top testbench, runs with writes and loads arriving while rays are in flight, checked against the model with the
-       old state.
+     - Top testbench, run ``inflight``, with writes, loads and an MBIST start arriving while rays are in flight,
+       checked against the model with the old state.
    * - R6
      - A registered ``scan_en`` at the slab pin broke capture. The tester drops ``scan_en`` and pulses capture, but
        the registered copy still shifts, and case analysis stops at that register.
@@ -82,40 +82,43 @@ been made when this table was written. Their results are kept with the project's
        2.69 mm, an error of 31% that varies from ray to ray.
      - high
      - Path length from the configured spacings sx, sy and dz, in the model and the RTL.
-     - Model unit test with non-cubic spacings. Top testbench workload run with non-cubic spacings against the model.
+     - Model unit tests with non-cubic and unequal spacings. Top testbench runs ``inflight`` and ``backpressure``
+       with unequal sx, sy and dz against the model.
    * - R10
      - A brick with a header beat took 8,193 port cycles against the limit of 8,192.
      - medium
      - Beat kind in bits [255:252] of every beat, no header for voxels. The figure counts the first to the last voxel
        beat, and the write tail is stated apart.
-     - Top testbench workload run, ``brick_load_cycles`` with bricks back to back.
+     - Top testbench, run ``workload``, ``brick_load_cycles`` with two bricks back to back.
    * - S1
      - With the east port stalled in mid-render, the issued rays all passed the path scale while the render still had
        rays to issue, so a new brick or a register write got in ahead of the remaining rays.
      - high
      - Drained now also requires that no accepted render has rays left to issue, as well as every issued ray having
        passed the path scale.
-     - Top testbench run with the east port stalled in mid-render and a write and a brick waiting behind the render.
+     - Top testbench, runs ``backpressure`` and ``inflight``, with the east port stalled in mid-render and register
+       writes waiting behind the render.
    * - S2
      - A brick load or a render was accepted while MBIST owned the macros, so its writes or reads met the March
        operations.
      - high
      - Voxel beats, renders and further MBIST starts wait from the start's acceptance until the last macro operation
        has finished.
-     - Top testbench MBIST run with a brick and a render right after the start.
+     - Top testbench, run ``mbist``, with a brick and a render right after the start, and run ``inflight`` with a
+       render on each side of an MBIST start.
    * - S3
      - A status word or an MBIST report had nowhere to wait at a stalled east port, so a second request could
        overwrite the first.
      - medium
      - One status word and one report are held at the east end. The next request of each kind waits for a 'sent'
        indication on the east-to-west return.
-     - Top testbench status run with the east port stalled and the FIFO full.
+     - Top testbench, run ``status_stall``, with the east port stalled and the FIFO full.
    * - S4
      - The ports reopened before the delayed internal reset had finished, so a beat accepted in that window was lost
        in the reset that followed.
      - high
      - Both ports qualified with the AND of every reset stage, from the first to the last.
-     - Top testbench reset run with a one-cycle pulse and an access in the first cycle after reset.
+     - Top testbench, run ``reset``, with a one-cycle pulse and an access in the first cycle after reset.
    * - S5
      - Paths from the ``mbist_active`` register were timed in neither mode, because the functional constraints held it
        at 0 and the MBIST constraints at 1.
