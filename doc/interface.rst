@@ -462,8 +462,8 @@ Ordering outcomes
      - The order between kinds is free, with a status word first, then a report, then results at every choice.
        Results keep issue order and a report is never split.
    * - back-pressure at the east port
-     - Rays stop issuing once 48 results are outstanding and resume as words leave. Slabs never stall and no result
-       is lost. Beats that wait for drained wait until the render has issued every ray and every ray has passed the
+     - Rays stop issuing while all 48 credits are taken and resume as results leave the FIFO. Slabs never stall and
+       no result is lost. Beats that wait for drained wait until the render has issued every ray and every ray has passed the
        path scale.
    * - render before any load
      - The render issues normally and its sums use whatever the macros hold. That is unknown after power-up and zero

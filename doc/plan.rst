@@ -182,7 +182,7 @@ and sample j runs j cycles behind it in every stage from the bank registers on.
      - read register (macro clock to output, 4:1 macro mux)
    * - 5, 6
      - 2
-     - z pass with wz (voxel pair select, subtract, multiply, add)
+     - z pass with wz (voxel pair select, weighted sum of rows)
    * - 7, 8
      - 2
      - x pass with fx, r0 and r1 side by side
@@ -205,8 +205,10 @@ and sample j runs j cycles behind it in every stage from the bank registers on.
      - 17
      - total, with the specification's limit at 18
 
-Every multiply gets two stages because an 8 x 8 multiply missed 800 ps at the slow corner in one stage. The register
-between the two stages of a lerp sits inside the multiply. The accumulator starts from the packet's incoming sum and
+Every multiply gets two stages because an 8 x 8 multiply missed 800 ps at the slow corner in one stage. A lerp forms
+``256a + w(b - a)`` as the sum of ``a`` and eight rows, row i being ``b`` where weight bit i is set and ``a`` where it is
+clear, each shifted by i. No subtraction precedes the product, the register sits between the two half sums, and the
+result is bits [19:8] of the total. The accumulator starts from the packet's incoming sum and
 is itself the sum field of the output register, so there is no separate accumulate stage. One cycle is spare. If
 placed timing needs another stage somewhere, the table lookup is first merged into the y pass's second stage, which
 keeps the total at 17. Using the spare cycle changes ``SLAB_LATENCY`` and is a change of this specification.
