@@ -39,6 +39,7 @@ module drr_slab
 
   logic                       ray_valid;
   logic [RAY_W-1:0]           ray_data;
+  logic [RAY_W-1:0]           packet_head;
 
   logic                       read_valid;
   logic [3:0][7:0]            read_address;
@@ -87,10 +88,13 @@ module drr_slab
   slab_ray_in u_ray_in (
     .clk          (clk),
     .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .ray_in_valid (ray_in_valid),
     .ray_in_data  (ray_in_data),
+    .packet_done  (contribution_last),
     .ray_valid    (ray_valid),
-    .ray_data     (ray_data)
+    .ray_data     (ray_data),
+    .packet_head  (packet_head)
   );
 
   slab_sample_gen u_sample_gen (
@@ -209,8 +213,7 @@ module drr_slab
     .clk                (clk),
     .reset_n            (reset_n),
     .scan_en            (scan_en),
-    .ray_valid          (ray_valid),
-    .ray_data           (ray_data),
+    .packet_head        (packet_head),
     .contribution       (contribution),
     .contribution_first (contribution_first),
     .contribution_last  (contribution_last),
