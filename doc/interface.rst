@@ -289,8 +289,8 @@ Registers are 64 bits wide on the bus, write-only, and reset to 0.
      - ``TABLE``
      - [15:0] unsigned. Address bits [4:0] are ``{segment[3:0], select}``, select 0 for the base and 1 for the slope
 
-Every other address is unmapped and a DATA beat to it sets ``ERR_ADDR``. After reset the grid is 1 x 1, every setup
-register, spacing and table entry is 0.
+Every other address is unmapped and a DATA beat to it sets ``ERR_ADDR``. After reset the grid is 1 x 1, and WZ, the
+spacings, every setup register and every table entry are 0.
 
 
 Commands

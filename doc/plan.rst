@@ -16,7 +16,7 @@ scales every sum by the ray's path length and sends the results east. The base-p
 detector plane downstream of this block.
 
 The ports, encodings, registers, output words, wait rules and ordering outcomes are given in the Lorne-DRR interface
-specification. This document gives the function, the units and the physical plan.
+specification.
 
 
 Method
@@ -331,8 +331,9 @@ MBIST controller
 
 The controller runs March C- on all 64 bits of every word, one operation per cycle, with solid backgrounds. Pass m
 tests macro m of every bank in every slab at once, 32 macros. The commands travel east on the spine and every slab
-executes them when they reach it. ``mbist_active`` is the MBIST busy state, set when the start is accepted and cleared
-when the last operation has finished in every slab.
+executes them when they reach it. ``mbist_active`` is the MBIST busy state. It is set when the start is accepted and
+cleared after a fixed tail that follows the last command, long enough for that command to reach slab N-1 and set its
+flag, so it covers the last operation in every slab.
 
 .. list-table::
    :header-rows: 1
@@ -340,23 +341,21 @@ when the last operation has finished in every slab.
 
    * - step (estimate from stage counts)
      - cycles
-   * - start header accepted to the first command
-     - 2
+   * - start header transferred to the first command
+     - 3
    * - March C-, 4 passes x 10 operations x 256 words
      - 10,240
-   * - last command along the spine to slab 7
+   * - tail for the last read to reach slab N-1 and set its flag, with margin (N + 16)
+     - 24
+   * - fail flags and report marker along the spine to the east end
      - 9
-   * - slab pin, bank and read registers, macro, fail flag
-     - 5
-   * - fail flags to the east end and report assembly
-     - 3
    * - report, one summary word and N slab words
      - 9
    * - total
-     - about 10,270
+     - about 10,290
 
-The specification's limit is 12,000 cycles from acceptance of the start header to the transfer of the report's last
-word, so about 1,700 cycles remain.
+The specification's limit is 12,000 cycles from the start header to the transfer of the report's last word, so about
+1,700 cycles remain.
 
 East end and output
 -------------------
