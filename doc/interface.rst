@@ -255,42 +255,50 @@ and the brick does not count as completed.
 Registers
 =========
 
-Registers are 64 bits wide on the bus, write-only, and reset to 0.
+Registers are 64 bits wide on the bus and write-only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 55
+   :widths: 18 14 50 8
 
    * - address
      - name
      - fields
+     - reset
    * - 0x0000
      - ``GRID``
      - [7:0] nu - 1, [15:8] nv - 1
+     - 0
    * - 0x0001
      - ``WZ``
      - [7:0] z weight wz, unsigned 8-bit fraction
+     - 0
    * - 0x0002
      - ``SPACING``
      - [15:0] sx, [31:16] sy, [47:32] dz, unsigned Q4.12 mm
+     - 0
    * - 0x0010, 0x0011, 0x0012
      - ``X0``, ``XU``, ``XV``
      - [27:0] signed Q8.20
+     - 0
    * - 0x0013, 0x0014, 0x0015
      - ``Y0``, ``YU``, ``YV``
      - [27:0] signed Q8.20
+     - 0
    * - 0x0016, 0x0017, 0x0018
      - ``DX0``, ``DXU``, ``DXV``
      - [21:0] signed Q2.20
+     - 0
    * - 0x0019, 0x001A, 0x001B
      - ``DY0``, ``DYU``, ``DYV``
      - [21:0] signed Q2.20
+     - 0
    * - 0x0020 to 0x003F
      - ``TABLE``
      - [15:0] unsigned. Address bits [4:0] are ``{segment[3:0], select}``, select 0 for the base and 1 for the slope
+     - 0
 
-Every other address is unmapped and a DATA beat to it sets ``ERR_ADDR``. After reset the grid is 1 x 1, and WZ, the
-spacings, every setup register and every table entry are 0.
+Every other address is unmapped and a DATA beat to it sets ``ERR_ADDR``. After reset the grid is 1 x 1.
 
 
 Commands
