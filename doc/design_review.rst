@@ -2,9 +2,8 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, by reviewers who had only the requirements and the plan. Each fault
-below was shown with a concrete failing case, and the fix is in the Lorne-DRR design specification and the Lorne-DRR
-interface specification. Rows R1 to R10 come from the first review, and rows S1 to S5 from the second.
+The plan was reviewed twice before design work. Each fault below was shown with a concrete failing case, and the fix
+is in the Lorne-DRR design specification and the Lorne-DRR interface specification. Rows R1 to R10 come from the first review, and rows S1 to S5 from the second.
 
 The last column names the testbench run (``+test=NAME``) or the layout or sign-off stage that checks the fix. None
 of these runs had been made when this table was written. Their results are kept with the project's run records.

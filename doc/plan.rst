@@ -229,8 +229,8 @@ The top contains one module per unit:
 
 - ``drr_axis_rx``: skid register on the west port, the input buffer head, beat decode, error flags and the wait rules.
 - ``drr_config``: the setup registers, GRID and WZ. Table and SPACING writes are sent east on the spine.
-- ``drr_ray_setup``: the stepping adders, one issue slot every four cycles, the 48 credits and the drain state.
-- ``drr_loader``: pairs the two beats of a column, counts columns and sends each column on the spine.
+- ``drr_ray_setup``: the stepping adders, the four-cycle issue spacing, the 48 credits and the drain state.
+- ``drr_loader``: pairs the two beats of a column, counts columns and sends the column's slab words on the spine.
 - ``drr_spine_stage``: one per slab, with the registers of every west-to-east bus and of the return path.
 - ``drr_mbist``: the March C- controller at the west end and the ``mbist_active`` register.
 - ``drr_path_scale``: the path length and the scaled sum, at the east end.
@@ -269,7 +269,7 @@ and the square root takes three:
    * - 8, 9
      - ``(sum * L) >> 11``, into the FIFO on the next edge
 
-This gives P = 9, one more than the architecture's first cut of 8, and the latency budget below absorbs it. The last
+This gives P = 9, one more than the first-cut budget of 8, and the latency budget below absorbs it. The last
 four root bits take only the zeros of the shift, so the third root stage is the shortest. The first two, six trial
 subtractions each of up to 18 bits, are the tightest paths of the top at SS and the first candidates for LVT cells. P
 is taken from the RTL. SPACING reaches the east end on the spine long before any ray issued after the write, because
