@@ -107,7 +107,7 @@ March controller and status requests to the status path. Each beat waits at the 
 allows it, and the beats behind it wait too.
 
 Everything the slabs need apart from rays runs along the spine under the slab row, west to east, with one register
-stage per slab pitch: the load column, table writes, the SPACING value for the path scale, the MBIST command and the
+stage per slab pitch: the load words, table writes, the SPACING value for the path scale, the MBIST command and the
 reset. Stage k taps slab k's share and captures slab k's fail flags, which travel on east. One return path runs east to
 west: the counts of results captured and popped at the east end, and the 'sent' indications of the status word and
 the MBIST report.
