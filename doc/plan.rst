@@ -215,8 +215,9 @@ keeps the total at 17. Using the spare cycle changes ``SLAB_LATENCY`` and is a c
 
 The four-entry buffer is enough. Packet n is written at edge 4n+2 and read into the output register at edge 4n+17, so
 it holds an entry for 15 cycles, and packets are at least four cycles apart. The SRAM read cycle carries only the macro,
-its wire and the 4:1 mux into the read register, about 400 ps of the 888.8 ps period at SS. That figure rests on the
-typical-only macro model and is an estimate.
+its wire and the 4:1 mux into the read register. The macro's clock to output is 218 ps in its typical view, and with
+the wire, the mux and the register's setup the cycle needs about 400 ps of the 888.8 ps period at SS. That figure
+rests on the typical-only macro model and is an estimate.
 
 
 Top
@@ -693,6 +694,9 @@ This table receives the counts of the first synthesis, and the outlines frozen a
 
 Verification
 ============
+
+No figure in this document comes from a run yet. The cycle counts are derived from the stage lists and were checked
+by reading the RTL, and the bench figures replace them once the runs are made.
 
 A bit-exact Python model comes first and writes the test vectors. The top testbench is written from the two
 specifications by someone other than the RTL's author, and the slab testbench checks the slab's ports and latency.
