@@ -695,8 +695,10 @@ This table receives the counts of the first synthesis, and the outlines frozen a
 Verification
 ============
 
-No figure in this document comes from a run yet. The cycle counts are derived from the stage lists and were checked
-by reading the RTL, and the bench figures replace them once the runs are made.
+Apart from the two slab figures below, no figure in this document comes from a run yet. The top's cycle counts are
+derived from the stage lists and were checked by reading the top RTL, and the bench figures replace them once the
+runs are made. The slab testbench's run ``workload``, built in the simulator from the slab RTL of commit 0fc30ff, gave
+``slab_latency_cycles`` 17 and ``cycles_per_segment`` 4.00. No other run was made for this document.
 
 A bit-exact Python model comes first and writes the test vectors. The top testbench is written from the two
 specifications by someone other than the RTL's author, and the slab testbench checks the slab's ports and latency.
