@@ -96,6 +96,7 @@ class Engine:
             self.brick_beat = 0
             self._voxel(data)
         elif kind == KIND_VOX:
+            self.mbist_idle_known = True
             if self.brick_beat is None:
                 errors |= 1 << ERR_VOX
             else:

@@ -24,6 +24,7 @@ from model.constants import (BRICK_BEATS, KIND_LSB, KIND_VOX, KIND_VOX_FIRST, NU
                              OP_STATUS, OP_WRITE, REG_DX0, REG_GRID, REG_SPACING, REG_TABLE, REG_WZ, REG_X0,
                              TABLE_SEGMENTS)
 from model.engine import Engine, data_beat, header_beat
+from model.output import STATUS_MBIST_BUSY, STATUS_RENDER_ACTIVE
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 ONE = 1 << 12
@@ -85,8 +86,12 @@ class Case:
         self.header(OP_MBIST)
         self.cycles += 11000
 
-    def status(self, code):
+    def status(self, code, known=0):
+        """A status request; `known` names state bits that are surely set when the request is taken."""
         self.header(OP_STATUS, 0, code)
+        expected = self.engine.statuses[-1]
+        expected.mask |= known
+        expected.word |= known
 
     def fence(self):
         """An empty register write, which waits until every issued ray has passed the path scale."""
@@ -179,8 +184,10 @@ def workload():
     case.brick(0x0101)
     case.brick(0x0202)
     case.registers(across(64, 16, 0x40))
+    case.idle(64)
     case.render()
     case.registers(across(32, 8, 0xC3, tilt=1.0))
+    case.idle(64)
     case.render()
     case.fence()
     case.status(0x0101)
@@ -200,7 +207,7 @@ def backpressure():
     case.render()
     case.registers(across(20, 10, 0xF0, tilt=0.9))
     case.render()
-    case.status(0x0202)
+    case.status(0x0202, known=STATUS_RENDER_ACTIVE)
     case.east(2, ready_percent=15, seed=12, longest_stall=2000)
     case.registers(across(25, 4, 0x80, tilt=0.3))
     case.render()
@@ -229,6 +236,7 @@ def inflight():
     case.render()
     case.fence()
     case.status(0x0303)
+    case.wait()
     case.east(1)
     case.registers(across(20, 10, 0x55, tilt=0.6, rng=rng))
     case.render()
@@ -380,7 +388,7 @@ def errors():
     case.write(REG_WZ, [])
     case.status(0x080D)
     case.mbist()
-    case.status(0x080E)
+    case.status(0x080E, known=STATUS_MBIST_BUSY)
     case.render()
     case.status(0x080F)
     case.save()
