@@ -1,0 +1,333 @@
+// Path length of each returning ray from its slopes and the voxel spacings, and the scaled sum.
+module drr_path_scale
+  import drr_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset_n,
+
+  input  logic                    spacing_valid,
+  input  logic [47:0]             spacing_data,
+
+  input  logic                    ray_valid,
+  input  logic [SUM_BITS-1:0]     ray_sum,
+  input  logic [SLOPE_BITS-1:0]   ray_dx,
+  input  logic [SLOPE_BITS-1:0]   ray_dy,
+  input  logic [TAG_BITS-1:0]     ray_tag,
+
+  output logic                    result_valid,
+  output logic [TAG_BITS-1:0]     result_tag,
+  output logic [SCALED_BITS-1:0]  result_scaled
+);
+
+  localparam int SIDE_BITS = SPACING_BITS;            // a and b, |dx| and |dy| at most one column per slice
+  localparam int TERM_BITS = 2 * SIDE_BITS - POS_FRAC;
+  localparam int SQUARE_BITS = TERM_BITS + 2;         // S, Q10.12
+  localparam int RADICAND_BITS = 2 * LENGTH_BITS;     // S << 10
+  localparam int REMAINDER_BITS = LENGTH_BITS + 2;
+  localparam int ROOT_STATE_BITS = REMAINDER_BITS + LENGTH_BITS;
+
+  // SPACINGS
+  logic [SPACING_BITS-1:0] sx;
+  logic [SPACING_BITS-1:0] sy;
+  logic [SPACING_BITS-1:0] dz;
+  logic [23:0]             dz_low;
+  logic [23:0]             dz_high;
+  logic [TERM_BITS-1:0]    dz_term;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sx <= '0;
+      sy <= '0;
+      dz <= '0;
+    end
+    else if (spacing_valid) begin
+      sx <= spacing_data[15:0];
+      sy <= spacing_data[31:16];
+      dz <= spacing_data[47:32];
+    end
+  end
+
+  // A spacing write waits until every ray has passed, so dz^2 may take its two stages while no ray needs it.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      dz_low <= '0;
+      dz_high <= '0;
+      dz_term <= '0;
+    end
+    else begin
+      dz_low <= {8'd0, dz} * {16'd0, dz[7:0]};
+      dz_high <= {8'd0, dz} * {16'd0, dz[15:8]};
+      dz_term <= TERM_BITS'(({8'd0, dz_low} + {dz_high, 8'd0}) >> POS_FRAC);
+    end
+  end
+
+  // CAPTURE
+  logic                   capture_valid;
+  logic [SUM_BITS-1:0]    capture_sum;
+  logic [SLOPE_BITS-1:0]  capture_dx;
+  logic [SLOPE_BITS-1:0]  capture_dy;
+  logic [TAG_BITS-1:0]    capture_tag;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      capture_valid <= 1'b0;
+    else
+      capture_valid <= ray_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    capture_sum <= ray_sum;
+    capture_dx <= ray_dx;
+    capture_dy <= ray_dy;
+    capture_tag <= ray_tag;
+  end
+
+  // SIDES a AND b, FIRST STAGE
+  // |d| = ~d + 1 for a negative slope, so the extra spacing term stands in for the +1.
+  logic                   negative_x;
+  logic                   negative_y;
+  logic [12:0]            ones_x;
+  logic [12:0]            ones_y;
+  logic                   side_valid;
+  logic [22:0]            side_x_low;
+  logic [21:0]            side_x_high;
+  logic [22:0]            side_y_low;
+  logic [21:0]            side_y_high;
+  logic [SUM_BITS-1:0]    side_sum;
+  logic [TAG_BITS-1:0]    side_tag;
+
+  assign negative_x = capture_dx[SLOPE_BITS-1];
+  assign negative_y = capture_dy[SLOPE_BITS-1];
+  assign ones_x = capture_dx[12:0] ^ {13{negative_x}};
+  assign ones_y = capture_dy[12:0] ^ {13{negative_y}};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      side_valid <= 1'b0;
+    else
+      side_valid <= capture_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    side_x_low <= {7'd0, sx} * {16'd0, ones_x[6:0]} + {7'd0, sx & {16{negative_x}}};
+    side_x_high <= {6'd0, sx} * {16'd0, ones_x[12:7]};
+    side_y_low <= {7'd0, sy} * {16'd0, ones_y[6:0]} + {7'd0, sy & {16{negative_y}}};
+    side_y_high <= {6'd0, sy} * {16'd0, ones_y[12:7]};
+    side_sum <= capture_sum;
+    side_tag <= capture_tag;
+  end
+
+  // SIDES a AND b, SECOND STAGE
+  logic                   a_valid;
+  logic [SIDE_BITS-1:0]   side_a;
+  logic [SIDE_BITS-1:0]   side_b;
+  logic [SUM_BITS-1:0]    a_sum;
+  logic [TAG_BITS-1:0]    a_tag;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      a_valid <= 1'b0;
+    else
+      a_valid <= side_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    side_a <= SIDE_BITS'(({6'd0, side_x_low} + {side_x_high, 7'd0}) >> POS_FRAC);
+    side_b <= SIDE_BITS'(({6'd0, side_y_low} + {side_y_high, 7'd0}) >> POS_FRAC);
+    a_sum <= side_sum;
+    a_tag <= side_tag;
+  end
+
+  // SQUARES, FIRST STAGE
+  logic                   square_valid;
+  logic [23:0]            a_low;
+  logic [23:0]            a_high;
+  logic [23:0]            b_low;
+  logic [23:0]            b_high;
+  logic [SUM_BITS-1:0]    square_sum;
+  logic [TAG_BITS-1:0]    square_tag;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      square_valid <= 1'b0;
+    else
+      square_valid <= a_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    a_low <= {8'd0, side_a} * {16'd0, side_a[7:0]};
+    a_high <= {8'd0, side_a} * {16'd0, side_a[15:8]};
+    b_low <= {8'd0, side_b} * {16'd0, side_b[7:0]};
+    b_high <= {8'd0, side_b} * {16'd0, side_b[15:8]};
+    square_sum <= a_sum;
+    square_tag <= a_tag;
+  end
+
+  // SQUARES, SECOND STAGE, AND S
+  logic                    root_valid;
+  logic [SQUARE_BITS-1:0]  root_square;
+  logic [SUM_BITS-1:0]     root_sum;
+  logic [TAG_BITS-1:0]     root_tag;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      root_valid <= 1'b0;
+    else
+      root_valid <= square_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    root_square <= SQUARE_BITS'(({8'd0, a_low} + {a_high, 8'd0}) >> POS_FRAC)
+                 + SQUARE_BITS'(({8'd0, b_low} + {b_high, 8'd0}) >> POS_FRAC)
+                 + SQUARE_BITS'(dz_term);
+    root_sum <= square_sum;
+    root_tag <= square_tag;
+  end
+
+  // SQUARE ROOT OF S << 10, ONE BIT AN ITERATION
+  // Iteration t yields root bit 15 - t. The mask keeps the bits that its remainder can hold, so synthesis narrows
+  // the early comparisons.
+  function automatic logic [ROOT_STATE_BITS-1:0] root_step(
+    input logic [ROOT_STATE_BITS-1:0] state,
+    input logic [1:0]                 pair,
+    input int                         iteration
+  );
+    logic [REMAINDER_BITS-1:0] remainder;
+    logic [LENGTH_BITS-1:0]    value;
+    logic [REMAINDER_BITS-1:0] shifted;
+    logic [REMAINDER_BITS-1:0] trial;
+
+    {remainder, value} = state;
+    shifted = REMAINDER_BITS'({remainder, pair}) & ((REMAINDER_BITS'(1) << (iteration + 3)) - REMAINDER_BITS'(1));
+    trial = {value, 2'b01};
+    if (shifted >= trial)
+      return {shifted - trial, LENGTH_BITS'({value, 1'b1})};
+    return {shifted, LENGTH_BITS'({value, 1'b0})};
+  endfunction
+
+  // First stage, root bits 15 to 10
+  logic [RADICAND_BITS-1:0]    first_radicand;
+  logic [ROOT_STATE_BITS-1:0]  first_state;
+  logic                        first_valid;
+  logic [6:0]                  first_remainder;
+  logic [5:0]                  first_value;
+  logic [9:0]                  first_square;         // S bits still to be shifted in
+  logic [SUM_BITS-1:0]         first_sum;
+  logic [TAG_BITS-1:0]         first_tag;
+
+  assign first_radicand = {root_square, 10'd0};
+
+  always_comb begin
+    first_state = '0;
+    for (int t = 0; t < 6; t++) begin
+      first_state = root_step(first_state, first_radicand[2 * (LENGTH_BITS - 1 - t) +: 2], t);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      first_valid <= 1'b0;
+    else
+      first_valid <= root_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    first_remainder <= 7'(first_state >> LENGTH_BITS);
+    first_value <= 6'(first_state);
+    first_square <= 10'(root_square);
+    first_sum <= root_sum;
+    first_tag <= root_tag;
+  end
+
+  // Second stage, root bits 9 to 4
+  logic [19:0]                 second_radicand;
+  logic [ROOT_STATE_BITS-1:0]  second_state;
+  logic                        second_valid;
+  logic [12:0]                 second_remainder;
+  logic [11:0]                 second_value;
+  logic [SUM_BITS-1:0]         second_sum;
+  logic [TAG_BITS-1:0]         second_tag;
+
+  assign second_radicand = {first_square, 10'd0};
+
+  always_comb begin
+    second_state = {REMAINDER_BITS'(first_remainder), LENGTH_BITS'(first_value)};
+    for (int t = 6; t < 12; t++) begin
+      second_state = root_step(second_state, second_radicand[2 * (LENGTH_BITS - 1 - t) +: 2], t);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      second_valid <= 1'b0;
+    else
+      second_valid <= first_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    second_remainder <= 13'(second_state >> LENGTH_BITS);
+    second_value <= 12'(second_state);
+    second_sum <= first_sum;
+    second_tag <= first_tag;
+  end
+
+  // Third stage, root bits 3 to 0, where the radicand holds only the zeros of the shift
+  logic [ROOT_STATE_BITS-1:0]  third_state;
+  logic                        length_valid;
+  logic [LENGTH_BITS-1:0]      length;
+  logic [SUM_BITS-1:0]         length_sum;
+  logic [TAG_BITS-1:0]         length_tag;
+
+  always_comb begin
+    third_state = {REMAINDER_BITS'(second_remainder), LENGTH_BITS'(second_value)};
+    for (int t = 12; t < LENGTH_BITS; t++) begin
+      third_state = root_step(third_state, 2'b00, t);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      length_valid <= 1'b0;
+    else
+      length_valid <= second_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    length <= LENGTH_BITS'(third_state);
+    length_sum <= second_sum;
+    length_tag <= second_tag;
+  end
+
+  // SCALED SUM, FIRST STAGE
+  logic                    product_valid;
+  logic [31:0]             product_low;
+  logic [31:0]             product_high;
+  logic [TAG_BITS-1:0]     product_tag;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      product_valid <= 1'b0;
+    else
+      product_valid <= length_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    product_low <= {8'd0, length_sum} * {24'd0, length[7:0]};
+    product_high <= {8'd0, length_sum} * {24'd0, length[15:8]};
+    product_tag <= length_tag;
+  end
+
+  // SCALED SUM, SECOND STAGE
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      result_valid <= 1'b0;
+    else
+      result_valid <= product_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    result_scaled <= SCALED_BITS'(({8'd0, product_low} + {product_high, 8'd0}) >> 11);
+    result_tag <= product_tag;
+  end
+
+endmodule
