@@ -12,6 +12,7 @@
     "rtl/drr_path_scale.sv",
     "rtl/drr_result_fifo.sv",
     "rtl/drr_axis_tx.sv",
+    "rtl/drr_reset_dist.sv",
     "rtl/drr_slab.sv",
     "rtl/slab_ray_in.sv",
     "rtl/slab_sample_gen.sv",

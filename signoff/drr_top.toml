@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/drr_top/synth.v"
+synth = "build/drr_top/synth/drr_top.v"
 def = "build/drr_top/final.def"
 gds = "build/drr_top/final.gds"
 
@@ -42,5 +42,5 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # BUMP ARRAY
 # One feed point a bump, on the M9 strap under it; 50 um pitch for each rail.
 [power]
-sources.VDD = [["M9", 25.0, 22.5], ["M9", 25.0, 72.5], ["M9", 25.0, 122.5], ["M9", 25.0, 172.5], ["M9", 75.0, 22.5], ["M9", 75.0, 72.5], ["M9", 75.0, 122.5], ["M9", 75.0, 172.5], ["M9", 125.0, 22.5], ["M9", 125.0, 72.5], ["M9", 125.0, 122.5], ["M9", 125.0, 172.5], ["M9", 175.0, 22.5], ["M9", 175.0, 72.5], ["M9", 175.0, 122.5], ["M9", 175.0, 172.5], ["M9", 225.0, 22.5], ["M9", 225.0, 72.5], ["M9", 225.0, 122.5], ["M9", 225.0, 172.5], ["M9", 275.0, 22.5], ["M9", 275.0, 72.5], ["M9", 275.0, 122.5], ["M9", 275.0, 172.5], ["M9", 325.0, 22.5], ["M9", 325.0, 72.5], ["M9", 325.0, 122.5], ["M9", 325.0, 172.5], ["M9", 375.0, 22.5], ["M9", 375.0, 72.5], ["M9", 375.0, 122.5], ["M9", 375.0, 172.5], ["M9", 425.0, 22.5], ["M9", 425.0, 72.5], ["M9", 425.0, 122.5], ["M9", 425.0, 172.5], ["M9", 475.0, 22.5], ["M9", 475.0, 72.5], ["M9", 475.0, 122.5], ["M9", 475.0, 172.5], ["M9", 525.0, 22.5], ["M9", 525.0, 72.5], ["M9", 525.0, 122.5], ["M9", 525.0, 172.5], ["M9", 575.0, 22.5], ["M9", 575.0, 72.5], ["M9", 575.0, 122.5], ["M9", 575.0, 172.5], ["M9", 625.0, 22.5], ["M9", 625.0, 72.5], ["M9", 625.0, 122.5], ["M9", 625.0, 172.5], ["M9", 675.0, 22.5], ["M9", 675.0, 72.5], ["M9", 675.0, 122.5], ["M9", 675.0, 172.5], ["M9", 725.0, 22.5], ["M9", 725.0, 72.5], ["M9", 725.0, 122.5], ["M9", 725.0, 172.5], ["M9", 775.0, 22.5], ["M9", 775.0, 72.5], ["M9", 775.0, 122.5], ["M9", 775.0, 172.5], ["M9", 825.0, 22.5], ["M9", 825.0, 72.5], ["M9", 825.0, 122.5], ["M9", 825.0, 172.5], ["M9", 875.0, 22.5], ["M9", 875.0, 72.5], ["M9", 875.0, 122.5], ["M9", 875.0, 172.5], ["M9", 925.0, 22.5], ["M9", 925.0, 72.5], ["M9", 925.0, 122.5], ["M9", 925.0, 172.5], ["M9", 975.0, 22.5], ["M9", 975.0, 72.5], ["M9", 975.0, 122.5], ["M9", 975.0, 172.5], ["M9", 1025.0, 22.5], ["M9", 1025.0, 72.5], ["M9", 1025.0, 122.5], ["M9", 1025.0, 172.5], ["M9", 1075.0, 22.5], ["M9", 1075.0, 72.5], ["M9", 1075.0, 122.5], ["M9", 1075.0, 172.5], ["M9", 1125.0, 22.5], ["M9", 1125.0, 72.5], ["M9", 1125.0, 122.5], ["M9", 1125.0, 172.5], ["M9", 1175.0, 22.5], ["M9", 1175.0, 72.5], ["M9", 1175.0, 122.5], ["M9", 1175.0, 172.5], ["M9", 1225.0, 22.5], ["M9", 1225.0, 72.5], ["M9", 1225.0, 122.5], ["M9", 1225.0, 172.5], ["M9", 1275.0, 22.5], ["M9", 1275.0, 72.5], ["M9", 1275.0, 122.5], ["M9", 1275.0, 172.5], ["M9", 1325.0, 22.5], ["M9", 1325.0, 72.5], ["M9", 1325.0, 122.5], ["M9", 1325.0, 172.5]]
-sources.VSS = [["M9", 50.0, 22.5], ["M9", 50.0, 72.5], ["M9", 50.0, 122.5], ["M9", 50.0, 172.5], ["M9", 100.0, 22.5], ["M9", 100.0, 72.5], ["M9", 100.0, 122.5], ["M9", 100.0, 172.5], ["M9", 150.0, 22.5], ["M9", 150.0, 72.5], ["M9", 150.0, 122.5], ["M9", 150.0, 172.5], ["M9", 200.0, 22.5], ["M9", 200.0, 72.5], ["M9", 200.0, 122.5], ["M9", 200.0, 172.5], ["M9", 250.0, 22.5], ["M9", 250.0, 72.5], ["M9", 250.0, 122.5], ["M9", 250.0, 172.5], ["M9", 300.0, 22.5], ["M9", 300.0, 72.5], ["M9", 300.0, 122.5], ["M9", 300.0, 172.5], ["M9", 350.0, 22.5], ["M9", 350.0, 72.5], ["M9", 350.0, 122.5], ["M9", 350.0, 172.5], ["M9", 400.0, 22.5], ["M9", 400.0, 72.5], ["M9", 400.0, 122.5], ["M9", 400.0, 172.5], ["M9", 450.0, 22.5], ["M9", 450.0, 72.5], ["M9", 450.0, 122.5], ["M9", 450.0, 172.5], ["M9", 500.0, 22.5], ["M9", 500.0, 72.5], ["M9", 500.0, 122.5], ["M9", 500.0, 172.5], ["M9", 550.0, 22.5], ["M9", 550.0, 72.5], ["M9", 550.0, 122.5], ["M9", 550.0, 172.5], ["M9", 600.0, 22.5], ["M9", 600.0, 72.5], ["M9", 600.0, 122.5], ["M9", 600.0, 172.5], ["M9", 650.0, 22.5], ["M9", 650.0, 72.5], ["M9", 650.0, 122.5], ["M9", 650.0, 172.5], ["M9", 700.0, 22.5], ["M9", 700.0, 72.5], ["M9", 700.0, 122.5], ["M9", 700.0, 172.5], ["M9", 750.0, 22.5], ["M9", 750.0, 72.5], ["M9", 750.0, 122.5], ["M9", 750.0, 172.5], ["M9", 800.0, 22.5], ["M9", 800.0, 72.5], ["M9", 800.0, 122.5], ["M9", 800.0, 172.5], ["M9", 850.0, 22.5], ["M9", 850.0, 72.5], ["M9", 850.0, 122.5], ["M9", 850.0, 172.5], ["M9", 900.0, 22.5], ["M9", 900.0, 72.5], ["M9", 900.0, 122.5], ["M9", 900.0, 172.5], ["M9", 950.0, 22.5], ["M9", 950.0, 72.5], ["M9", 950.0, 122.5], ["M9", 950.0, 172.5], ["M9", 1000.0, 22.5], ["M9", 1000.0, 72.5], ["M9", 1000.0, 122.5], ["M9", 1000.0, 172.5], ["M9", 1050.0, 22.5], ["M9", 1050.0, 72.5], ["M9", 1050.0, 122.5], ["M9", 1050.0, 172.5], ["M9", 1100.0, 22.5], ["M9", 1100.0, 72.5], ["M9", 1100.0, 122.5], ["M9", 1100.0, 172.5], ["M9", 1150.0, 22.5], ["M9", 1150.0, 72.5], ["M9", 1150.0, 122.5], ["M9", 1150.0, 172.5], ["M9", 1200.0, 22.5], ["M9", 1200.0, 72.5], ["M9", 1200.0, 122.5], ["M9", 1200.0, 172.5], ["M9", 1250.0, 22.5], ["M9", 1250.0, 72.5], ["M9", 1250.0, 122.5], ["M9", 1250.0, 172.5], ["M9", 1300.0, 22.5], ["M9", 1300.0, 72.5], ["M9", 1300.0, 122.5], ["M9", 1300.0, 172.5], ["M9", 1350.0, 22.5], ["M9", 1350.0, 72.5], ["M9", 1350.0, 122.5], ["M9", 1350.0, 172.5]]
+sources.VDD = [["M9", 25.0, 22.5], ["M9", 25.0, 72.5], ["M9", 25.0, 122.5], ["M9", 25.0, 172.5], ["M9", 75.0, 22.5], ["M9", 75.0, 72.5], ["M9", 75.0, 122.5], ["M9", 75.0, 172.5], ["M9", 125.0, 22.5], ["M9", 125.0, 72.5], ["M9", 125.0, 122.5], ["M9", 125.0, 172.5], ["M9", 175.0, 22.5], ["M9", 175.0, 72.5], ["M9", 175.0, 122.5], ["M9", 175.0, 172.5], ["M9", 225.0, 22.5], ["M9", 225.0, 72.5], ["M9", 225.0, 122.5], ["M9", 225.0, 172.5], ["M9", 275.0, 22.5], ["M9", 275.0, 72.5], ["M9", 275.0, 122.5], ["M9", 275.0, 172.5], ["M9", 325.0, 22.5], ["M9", 325.0, 72.5], ["M9", 325.0, 122.5], ["M9", 325.0, 172.5], ["M9", 375.0, 22.5], ["M9", 375.0, 72.5], ["M9", 375.0, 122.5], ["M9", 375.0, 172.5], ["M9", 425.0, 22.5], ["M9", 425.0, 72.5], ["M9", 425.0, 122.5], ["M9", 425.0, 172.5], ["M9", 475.0, 22.5], ["M9", 475.0, 72.5], ["M9", 475.0, 122.5], ["M9", 475.0, 172.5], ["M9", 525.0, 22.5], ["M9", 525.0, 72.5], ["M9", 525.0, 122.5], ["M9", 525.0, 172.5], ["M9", 575.0, 22.5], ["M9", 575.0, 72.5], ["M9", 575.0, 122.5], ["M9", 575.0, 172.5], ["M9", 625.0, 22.5], ["M9", 625.0, 72.5], ["M9", 625.0, 122.5], ["M9", 625.0, 172.5], ["M9", 675.0, 22.5], ["M9", 675.0, 72.5], ["M9", 675.0, 122.5], ["M9", 675.0, 172.5], ["M9", 725.0, 22.5], ["M9", 725.0, 72.5], ["M9", 725.0, 122.5], ["M9", 725.0, 172.5], ["M9", 775.0, 22.5], ["M9", 775.0, 72.5], ["M9", 775.0, 122.5], ["M9", 775.0, 172.5], ["M9", 825.0, 22.5], ["M9", 825.0, 72.5], ["M9", 825.0, 122.5], ["M9", 825.0, 172.5], ["M9", 875.0, 22.5], ["M9", 875.0, 72.5], ["M9", 875.0, 122.5], ["M9", 875.0, 172.5], ["M9", 925.0, 22.5], ["M9", 925.0, 72.5], ["M9", 925.0, 122.5], ["M9", 925.0, 172.5], ["M9", 975.0, 22.5], ["M9", 975.0, 72.5], ["M9", 975.0, 122.5], ["M9", 975.0, 172.5], ["M9", 1025.0, 22.5], ["M9", 1025.0, 72.5], ["M9", 1025.0, 122.5], ["M9", 1025.0, 172.5], ["M9", 1075.0, 22.5], ["M9", 1075.0, 72.5], ["M9", 1075.0, 122.5], ["M9", 1075.0, 172.5], ["M9", 1125.0, 22.5], ["M9", 1125.0, 72.5], ["M9", 1125.0, 122.5], ["M9", 1125.0, 172.5], ["M9", 1175.0, 22.5], ["M9", 1175.0, 72.5], ["M9", 1175.0, 122.5], ["M9", 1175.0, 172.5], ["M9", 1225.0, 22.5], ["M9", 1225.0, 72.5], ["M9", 1225.0, 122.5], ["M9", 1225.0, 172.5], ["M9", 1275.0, 22.5], ["M9", 1275.0, 72.5], ["M9", 1275.0, 122.5], ["M9", 1275.0, 172.5]]
+sources.VSS = [["M9", 50.0, 22.5], ["M9", 50.0, 72.5], ["M9", 50.0, 122.5], ["M9", 50.0, 172.5], ["M9", 100.0, 22.5], ["M9", 100.0, 72.5], ["M9", 100.0, 122.5], ["M9", 100.0, 172.5], ["M9", 150.0, 22.5], ["M9", 150.0, 72.5], ["M9", 150.0, 122.5], ["M9", 150.0, 172.5], ["M9", 200.0, 22.5], ["M9", 200.0, 72.5], ["M9", 200.0, 122.5], ["M9", 200.0, 172.5], ["M9", 250.0, 22.5], ["M9", 250.0, 72.5], ["M9", 250.0, 122.5], ["M9", 250.0, 172.5], ["M9", 300.0, 22.5], ["M9", 300.0, 72.5], ["M9", 300.0, 122.5], ["M9", 300.0, 172.5], ["M9", 350.0, 22.5], ["M9", 350.0, 72.5], ["M9", 350.0, 122.5], ["M9", 350.0, 172.5], ["M9", 400.0, 22.5], ["M9", 400.0, 72.5], ["M9", 400.0, 122.5], ["M9", 400.0, 172.5], ["M9", 450.0, 22.5], ["M9", 450.0, 72.5], ["M9", 450.0, 122.5], ["M9", 450.0, 172.5], ["M9", 500.0, 22.5], ["M9", 500.0, 72.5], ["M9", 500.0, 122.5], ["M9", 500.0, 172.5], ["M9", 550.0, 22.5], ["M9", 550.0, 72.5], ["M9", 550.0, 122.5], ["M9", 550.0, 172.5], ["M9", 600.0, 22.5], ["M9", 600.0, 72.5], ["M9", 600.0, 122.5], ["M9", 600.0, 172.5], ["M9", 650.0, 22.5], ["M9", 650.0, 72.5], ["M9", 650.0, 122.5], ["M9", 650.0, 172.5], ["M9", 700.0, 22.5], ["M9", 700.0, 72.5], ["M9", 700.0, 122.5], ["M9", 700.0, 172.5], ["M9", 750.0, 22.5], ["M9", 750.0, 72.5], ["M9", 750.0, 122.5], ["M9", 750.0, 172.5], ["M9", 800.0, 22.5], ["M9", 800.0, 72.5], ["M9", 800.0, 122.5], ["M9", 800.0, 172.5], ["M9", 850.0, 22.5], ["M9", 850.0, 72.5], ["M9", 850.0, 122.5], ["M9", 850.0, 172.5], ["M9", 900.0, 22.5], ["M9", 900.0, 72.5], ["M9", 900.0, 122.5], ["M9", 900.0, 172.5], ["M9", 950.0, 22.5], ["M9", 950.0, 72.5], ["M9", 950.0, 122.5], ["M9", 950.0, 172.5], ["M9", 1000.0, 22.5], ["M9", 1000.0, 72.5], ["M9", 1000.0, 122.5], ["M9", 1000.0, 172.5], ["M9", 1050.0, 22.5], ["M9", 1050.0, 72.5], ["M9", 1050.0, 122.5], ["M9", 1050.0, 172.5], ["M9", 1100.0, 22.5], ["M9", 1100.0, 72.5], ["M9", 1100.0, 122.5], ["M9", 1100.0, 172.5], ["M9", 1150.0, 22.5], ["M9", 1150.0, 72.5], ["M9", 1150.0, 122.5], ["M9", 1150.0, 172.5], ["M9", 1200.0, 22.5], ["M9", 1200.0, 72.5], ["M9", 1200.0, 122.5], ["M9", 1200.0, 172.5], ["M9", 1250.0, 22.5], ["M9", 1250.0, 72.5], ["M9", 1250.0, 122.5], ["M9", 1250.0, 172.5], ["M9", 1300.0, 22.5], ["M9", 1300.0, 72.5], ["M9", 1300.0, 122.5], ["M9", 1300.0, 172.5]]

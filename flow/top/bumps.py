@@ -1,10 +1,8 @@
 #!/usr/bin/env python3
-"""Print the [power] feed points of the bump array for a die of the given width and height in um."""
-
 import sys
 
 BUMP_PITCH = 50.0        # each rail
-EDGE = 20.0              # least distance from a bump centre to the die edge
+EDGE = 10.0              # least distance from a bump centre to the die edge
 FIRST_POWER_X = 25.0     # centre of the first VDD strap on M9
 GROUND_SHIFT = 25.0      # VSS straps lie halfway between VDD straps
 FIRST_ROW_Y = 22.5

@@ -1,0 +1,65 @@
+TOP = drr_top
+TOP_BUILD = build/$(TOP)
+TOP_VIEWS = $(TOP_BUILD)/views
+TOP_SDC = constraints/$(TOP).func.sdc constraints/$(TOP).mbist.sdc constraints/$(TOP).shift.sdc constraints/$(TOP).common.sdc
+TOP_MODES = func mbist shift
+TOP_CORNERS = SS TT FF
+
+# The slab is a hardened block at the top, so its own RTL stays out of the top's synthesis.
+TOP_RTL = $(shell python3 -c "import json; shared = ('rtl/drr_pkg.sv', 'rtl/drr_clock_gate.sv'); \
+  slab = set(json.load(open('designs/$(SLAB).json'))['files']) - set(shared); \
+  print(' '.join(f for f in json.load(open('design.json'))['files'] if f not in slab))")
+
+# The slab's views come from its floorplan until its placed database exists.
+SLAB_DB = $(SLAB_BUILD)/floorplan/$(SLAB).odb
+SLAB_LEF = $(TOP_VIEWS)/$(SLAB).lef
+SLAB_LIB = $(TOP_VIEWS)/$(SLAB)_SS.lib
+SLAB_VIEWS = $(SLAB_LEF) $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/$(SLAB)_$(corner).lib)
+TOP_LAYOUT = TOP_NETLIST=$(TOP_BUILD)/synth/$(TOP).v SLAB_LEF=$(SLAB_LEF) SLAB_LIB=$(SLAB_LIB) LIB_FILES="$(SS_LIBS)" $(LAYOUT)
+
+.PHONY: top-synth top-views top-floorplan top-place top-early
+
+# SLAB VIEWS
+# One session for each corner, so that no view takes another corner's delays.
+top-views: $(SLAB_VIEWS)
+
+$(SLAB_VIEWS) &: $(SLAB_DB) $(SLAB_SDC) flow/top/abstract.tcl flow/top/model_sdc.tcl
+	mkdir -p $(TOP_VIEWS)
+	$(foreach corner,$(TOP_CORNERS),SLAB_DB=$(SLAB_DB) SLAB_SDC=constraints/$(SLAB).func.sdc CORNER=$(corner) \
+	LIB_FILES="$($(corner)_LIBS)" $(LAYOUT) flow/top/abstract.tcl > $(TOP_VIEWS)/abstract.$(corner).log 2>&1 || exit 1;)
+
+# SYNTHESIS
+top-synth: $(TOP_BUILD)/synth/$(TOP).v
+
+$(TOP_BUILD)/synth/$(TOP).v: $(TOP_RTL) $(TOP_SDC) $(SLAB_LIB) tools/synth.tcl
+	mkdir -p $(@D)
+	DESIGN_TOP=$(TOP) RTL_FILES="$(TOP_RTL)" LIB_FILES="$(SS_LIBS)" MACRO_LIBS="$(SLAB_LIB)" LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" \
+	SYNTH_SDC=constraints/$(TOP).func.sdc SYNTH_DIR=$(@D) THREADS=$(THREADS) \
+	$(SYNTHESIS) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
+	tail -5 $(@D)/synth.log
+
+# FLOORPLAN AND POWER GRID
+top-floorplan: $(TOP_BUILD)/2_pdn.odb
+
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth/$(TOP).v $(SLAB_LEF) $(SLAB_LIB) flow/top/floorplan.tcl flow/top/timing_views.tcl
+	$(TOP_LAYOUT) flow/top/floorplan.tcl > $(TOP_BUILD)/floorplan.log 2>&1 || (tail -30 $(TOP_BUILD)/floorplan.log; exit 1)
+
+$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/1_floorplan.odb flow/top/pdn.tcl
+	$(TOP_LAYOUT) flow/top/pdn.tcl > $(TOP_BUILD)/pdn.log 2>&1 || (tail -30 $(TOP_BUILD)/pdn.log; exit 1)
+
+# PLACEMENT AND TIMING
+top-place: $(TOP_BUILD)/3_place.odb doc/images/drr_top_placed.png
+	$(foreach mode,$(TOP_MODES),MODE=$(mode) $(TOP_LAYOUT) flow/top/timing.tcl > $(TOP_BUILD)/timing.$(mode).log 2>&1;)
+	head -n 3 $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/reports/$(mode).summary.rpt)
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb $(TOP_SDC) flow/top/place.tcl
+	$(TOP_LAYOUT) flow/top/place.tcl > $(TOP_BUILD)/place.log 2>&1 || (tail -30 $(TOP_BUILD)/place.log; exit 1)
+
+doc/images/drr_top_placed.png: $(TOP_BUILD)/3_place.odb flow/top/image.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	SLAB_LEF=$(SLAB_LEF) $(IMAGE) flow/top/image.tcl > $(TOP_BUILD)/image.log 2>&1 && test -s $@ || (tail -30 $(TOP_BUILD)/image.log; exit 1)
+
+# EARLY SIGN-OFF
+top-early: $(TOP_BUILD)/3_place.odb
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_BUILD)/3_place.def

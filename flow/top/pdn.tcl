@@ -1,0 +1,31 @@
+read_db build/drr_top/1_floorplan.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# SPINE AND MESH
+# M9 straps lie under the bump columns, VDD every 50 um from x = 25 um and VSS halfway between.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 25.0 -starts_with POWER
+
+# Via arrays keep the deck's cut spacing: 78 nm on V2 to V7 and 114 nm on V8.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SLAB SUPPLY PINS
+define_pdn_grid -macro -cells drr_slab -name slab -voltage_domains CORE
+add_pdn_connect -grid slab -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen
+
+write_db build/drr_top/2_pdn.odb
+write_def build/drr_top/2_pdn.def

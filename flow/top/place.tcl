@@ -1,0 +1,48 @@
+read_db build/drr_top/2_pdn.odb
+source flow/top/timing_views.tcl
+read_sdc constraints/drr_top.func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# SPINE STAGES UNDER THEIR SLABS
+# The cells of generate block g_slab[k], but for the slab itself, are fenced into the top 30 rows of the spine under
+# slab k, next to the south pins that they drive. The lower rows stay open for the end units and the repair buffers.
+set block [ord::get_db_block]
+set spine_top [tcl::mathfunc::max {*}[lmap row [$block getRows] {
+    if {![string match spine_* [$row getName]]} continue
+    [$row getBBox] yMax
+}]]
+set band_bottom [expr {$spine_top - 30 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set slabs {}
+set stages {}
+foreach inst [$block getInsts] {
+    if {![regexp {^g_slab\\?\[(\d+)\\?\]} [$inst getName] -> k]} continue
+    if {[[$inst getMaster] getName] eq "drr_slab"} {
+        dict set slabs $k [$inst getBBox]
+    } else {
+        dict lappend stages $k $inst
+    }
+}
+dict for {k box} $slabs {
+    set region [odb::dbRegion_create $block stage_$k]
+    odb::dbBox_create $region [$box xMin] $band_bottom [$box xMax] $spine_top
+    set group [odb::dbGroup_create $region stage_$k]
+    foreach inst [dict get $stages $k] {
+        $group addInst $inst
+    }
+}
+
+# GLOBAL PLACEMENT
+# The spine is mostly empty. At the default density the placer spreads the FIFO and path scale far west of the east
+# port, so a high target keeps the end units together.
+global_placement -timing_driven -density 0.85
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+write_db build/drr_top/3_place.odb
+write_def build/drr_top/3_place.def

@@ -1,0 +1,4 @@
+foreach library $::env(LIB_FILES) {
+    read_liberty $library
+}
+read_liberty $::env(SLAB_LIB)
