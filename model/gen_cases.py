@@ -387,15 +387,77 @@ def errors():
     case.brick(0x0A0A, beats=2)
     case.write(REG_WZ, [])
     case.status(0x080D)
-    case.mbist()
-    case.status(0x080E, known=STATUS_MBIST_BUSY)
-    case.render()
+    case.header(OP_WRITE, 2, REG_WZ)
+    case.beat(data_beat(0x31))
+    case.status(0x080E)
     case.status(0x080F)
+    case.brick(0x0B0B, beats=4)
+    case.status(0x0810)
+    case.header(OP_STATUS, 0, 0x0811, last=0)
+    case.status(0x0812)
+    case.header(OP_WRITE, 2, REG_X0)
+    case.beat(data_beat(position(20.0)))
+    case.brick(0x0C0C, beats=3)
+    case.beat(data_beat(position(0.5)))
+    case.fence()
+    case.status(0x0813)
+    case.mbist()
+    case.status(0x0814, known=STATUS_MBIST_BUSY)
+    case.beat(KIND_VOX << KIND_LSB | 0x777, 0)
+    case.status(0x0815)
+    case.render()
+    case.status(0x0816)
     case.save()
 
 
+def random_mix():
+    rng = random.Random(909)
+    case = Case("random")
+    case.registers(random_table(rng))
+    case.brick(0x0D0D)
+    case.east(2, ready_percent=60, seed=21, longest_stall=300)
+    case.input_gaps(20, seed=22)
+    for step in range(70):
+        choice = rng.randrange(10)
+        if choice < 3:
+            nu, nv = rng.randint(1, 12), rng.randint(1, 6)
+            corners = [rng.uniform(-0.98, 0.98) for _ in range(6)]
+            registers = geometry(nu, nv, rng.uniform(-6, 58), rng.uniform(-3, 5), rng.uniform(-3, 5),
+                                 rng.uniform(-6, 58), rng.uniform(-3, 5), rng.uniform(-3, 5),
+                                 corners[0], (corners[1] - corners[0]) / (2 * nu), (corners[2] - corners[0]) / (2 * nv),
+                                 corners[3], (corners[4] - corners[3]) / (2 * nu), (corners[5] - corners[3]) / (2 * nv),
+                                 rng.randrange(256))
+            slopes = [address for address in registers if REG_DX0 <= address <= REG_DX0 + 5 or address == REG_GRID]
+            others = sorted(set(registers) - set(slopes))
+            subset = slopes + rng.sample(others, rng.randint(1, len(others)))
+            case.registers({address: registers[address] for address in subset})
+            case.registers({REG_SPACING: spacing(rng.uniform(0.3, 2), rng.uniform(0.3, 2), rng.uniform(0.5, 4))})
+            case.render()
+        elif choice == 3:
+            case.render()
+        elif choice == 4:
+            case.status(rng.randrange(1 << 16))
+        elif choice == 5:
+            case.brick(rng.randrange(1, 0x7FFF), beats=rng.randint(1, 400))
+        elif choice == 6:
+            kind = rng.choice([0x0, 0x5, 0xC, 0x9, 0x2])
+            case.beat(kind << KIND_LSB | rng.randrange(1 << 64), rng.randrange(2))
+        elif choice == 7:
+            segment = rng.randrange(16)
+            case.write(REG_TABLE + 2 * segment, [rng.randrange(1 << 16), rng.randrange(1 << 12)])
+        elif choice == 8:
+            case.header(rng.choice([0x00, 0x05, 0xFF]), rng.randrange(4), rng.randrange(1 << 16),
+                        last=rng.randrange(2))
+        else:
+            case.fence()
+            case.status(rng.randrange(1 << 16))
+    case.fence()
+    case.status(0x0901)
+    case.save(slowdown=3)
+
+
 def main():
-    for build in (workload, backpressure, inflight, mbist, status_stall, reset, edges, errors):
+    for build in (workload, backpressure, inflight, mbist, status_stall, reset, edges, errors, random_mix):
         build()
 
 

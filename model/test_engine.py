@@ -89,6 +89,31 @@ def test_error_flags_read_back_and_clear():
     assert engine.bricks == 0
 
 
+def test_status_header_errors_go_to_the_next_word():
+    engine = Engine()
+    engine.beat(header_beat(OP_WRITE, 2, REG_WZ), 0)
+    engine.beat(data_beat(1), 0)
+    assert errors_of(status(engine)) == 0
+    engine.beat(brick_beat(3, 0), 0)
+    assert errors_of(status(engine)) == 1 << ERR_FRAME
+    engine.beat(header_beat(OP_STATUS), 0)
+    assert errors_of(engine.statuses[-1]) == 1 << ERR_ABORT
+    assert (engine.statuses[-1].word >> 25) & 1 == 0
+    assert errors_of(status(engine)) == 1 << ERR_LAST
+
+
+def test_voxel_beats_do_not_end_a_write():
+    engine = Engine()
+    engine.beat(header_beat(OP_WRITE, 2, REG_X0), 0)
+    engine.beat(data_beat(11), 0)
+    for index in range(3):
+        engine.beat(brick_beat(4, index), 0)
+    engine.beat(data_beat(22), 1)
+    assert engine.registers[REG_X0] == 11 and engine.registers[REG_XU] == 22
+    engine.beat(header_beat(OP_WRITE, 0, 0), 1)
+    assert errors_of(status(engine)) == 1 << ERR_ABORT
+
+
 def test_status_fields_after_drain():
     engine = Engine()
     load_uniform(engine, 0x100)

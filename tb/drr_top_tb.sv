@@ -12,6 +12,7 @@ module drr_top_tb;
   localparam int RESET_CYCLES = 20;
   localparam int QUIET_CYCLES = 500;
   localparam int FAILURES_SHOWN = 20;
+  localparam int MARCH_CYCLES = 4 * 10 * MACRO_WORDS;  // four passes of ten operations per word
 
   // PORTS
   logic clk = 1'b0;
@@ -217,6 +218,7 @@ module drr_top_tb;
     int render;
     int ahead;
     longint latency;
+    longint elapsed;
     if (report_left > 0 && word[63:60] != OUT_MBIST_SLAB)
       fail($sformatf("MBIST report interrupted by %h", word));
     case (word[63:60])
@@ -273,9 +275,13 @@ module drr_top_tb;
           report_left--;
           if (last !== (report_left == 0))
             fail($sformatf("MBIST report word %0d with tlast %b", report_pointer, last));
-          if (report_left == 0 && int'(expected[139:128]) < mbist_count
-              && cycle - mbist_accept[expected[139:128]] > max_mbist)
-            max_mbist = cycle - mbist_accept[expected[139:128]];
+          if (report_left == 0 && int'(expected[139:128]) < mbist_count) begin
+            elapsed = cycle - mbist_accept[expected[139:128]];
+            if (elapsed < MARCH_CYCLES)
+              fail($sformatf("MBIST report ended %0d cycles after its start, before March C- can finish", elapsed));
+            if (elapsed > max_mbist)
+              max_mbist = elapsed;
+          end
           report_pointer++;
         end
       end
