@@ -45,8 +45,22 @@
       "tb/drr_top_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "plusargs": []
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=inflight",
+      "+test=mbist",
+      "+test=status_stall",
+      "+test=reset",
+      "+test=edges",
+      "+test=errors",
+      "+test=random"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/",
