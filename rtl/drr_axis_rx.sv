@@ -5,6 +5,7 @@ module drr_axis_rx
   input  logic                clk,
   input  logic                reset_n,
   input  logic                port_open,
+  input  logic                scan_en,
 
   input  logic [255:0]        s_axis_tdata,
   input  logic                s_axis_tvalid,
@@ -23,17 +24,20 @@ module drr_axis_rx
   input  logic                rays_in_flight,
   input  logic [15:0]         rays_issued,
 
-  // Accepted beats and commands
-  output logic                voxel_valid,
+  // Beats and commands taken in this cycle, for the spine lanes
+  output logic [251:0]        head_data,
+  output logic                voxel_take,
   output logic [12:0]         voxel_index,
-  output logic [251:0]        beat_data,
+  output logic                table_take,
+  output logic                message_take,
+  output logic [59:0]         command_word,
+
+  // Registered commands
   output logic                write_valid,
   output logic [15:0]         write_addr,
+  output logic [SETUP_POS_BITS-1:0] write_data,
   output logic                render_start,
-  output logic                mbist_start,
-  output logic                message_valid,
-  output logic                message_status,
-  output logic [51:0]         message_data
+  output logic                mbist_start
 );
 
   localparam int DATA_BITS = 252;
@@ -41,53 +45,63 @@ module drr_axis_rx
   // INPUT BUFFER
   logic                 head_valid;
   logic [3:0]           head_kind;
-  logic [DATA_BITS-1:0] head_data;
   logic                 head_last;
   logic                 skid_valid;
   logic [3:0]           skid_kind;
   logic [DATA_BITS-1:0] skid_data;
   logic                 skid_last;
   logic                 take;
-  logic                 head_free;
+  logic                 head_held;
   logic                 consume;
+  logic                 head_clk;
+  logic                 skid_clk;
 
   assign s_axis_tready = !skid_valid & port_open;
   assign take = s_axis_tvalid & s_axis_tready;
-  assign head_free = !head_valid | consume;
+  assign head_held = head_valid & !consume;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
     end
-    else if (head_free) begin
-      head_valid <= skid_valid | take;
-      skid_valid <= skid_valid & take;
-    end
     else begin
-      skid_valid <= skid_valid | take;
+      head_valid <= head_held | skid_valid | take;
+      skid_valid <= (skid_valid | take) & (head_held | skid_valid & take);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_free & skid_valid) begin
+  drr_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (!head_held),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (skid_valid) begin
       head_kind <= skid_kind;
       head_data <= skid_data;
       head_last <= skid_last;
     end
-    else if (head_free) begin
+    else begin
       head_kind <= s_axis_tdata[255:252];
       head_data <= s_axis_tdata[DATA_BITS-1:0];
       head_last <= s_axis_tlast;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take & (skid_valid | !head_free)) begin
-      skid_kind <= s_axis_tdata[255:252];
-      skid_data <= s_axis_tdata[DATA_BITS-1:0];
-      skid_last <= s_axis_tlast;
-    end
+  drr_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (take & (skid_valid | head_held)),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_kind <= s_axis_tdata[255:252];
+    skid_data <= s_axis_tdata[DATA_BITS-1:0];
+    skid_last <= s_axis_tlast;
   end
 
   // PARSER STATE
@@ -131,9 +145,10 @@ module drr_axis_rx
   assign is_status = opcode == OP_STATUS;
   assign is_unknown = !(is_write | is_render | is_mbist | is_status);
 
-  assign mapped = (write_address <= REG_SPACING)
-                | ((write_address >= REG_X0) & (write_address <= REG_DYV))
-                | (write_address[15:5] == REG_TABLE[15:5]);
+  logic        table_hit;
+
+  assign table_hit = write_address[15:CFG_ADDR_BITS] == REG_TABLE[15:CFG_ADDR_BITS];
+  assign mapped = (write_address <= REG_SPACING) | ((write_address >= REG_X0) & (write_address <= REG_DYV)) | table_hit;
 
   // ACCEPTANCE RULES
   // A header or first voxel beat that finds a brick open, or a header that finds a write still open, first closes
@@ -269,43 +284,61 @@ module drr_axis_rx
     end
   end
 
-  // ACCEPTED BEATS AND COMMANDS
+  // BEATS AND COMMANDS FOR THE SPINE
+  // A table write, a spacing write and a status word each leave as one command word in the spine's voxel lanes,
+  // because no voxel word leaves in the same cycle.
+  logic        take_data;
   logic [51:0] status_payload;
+
+  assign take_data = consume & is_data & write_open;
+  assign voxel_take = consume & (is_vox_first | is_vox & brick_open);
+  assign voxel_index = is_vox_first ? 13'd0 : brick_beat;
+  assign table_take = take_data & table_hit;
+  assign message_take = take_status | take_data & (write_address == REG_SPACING);
+  assign status_payload = {field, error_flags, mbist_busy, render_busy, brick_open, rays_in_flight, bricks_completed,
+                           rays_issued};
+
+  always_comb begin
+    if (is_header)
+      command_word = {7'd0, 1'b1, status_payload};
+    else if (table_hit)
+      command_word = {39'd0, write_address[CFG_ADDR_BITS-1:0], head_data[TABLE_BITS-1:0]};
+    else
+      command_word = {12'd0, head_data[47:0]};
+  end
+
+  // REGISTERED COMMANDS
+  logic write_clk;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      voxel_valid <= 1'b0;
-      voxel_index <= '0;
       write_valid <= 1'b0;
-      write_addr <= '0;
       render_start <= 1'b0;
       mbist_start <= 1'b0;
-      message_valid <= 1'b0;
-      message_status <= 1'b0;
-      status_payload <= '0;
     end
     else begin
-      voxel_valid <= consume & (is_vox_first | is_vox & brick_open);
-      voxel_index <= is_vox_first ? 13'd0 : brick_beat;
-      write_valid <= consume & is_data & write_open;
-      write_addr <= write_address;
+      write_valid <= take_data;
       render_start <= consume & is_header & is_render;
       mbist_start <= consume & is_header & is_mbist;
-      message_valid <= take_status | consume & is_data & write_open & (write_address == REG_SPACING);
-      message_status <= is_header;
-      if (take_status) begin
-        status_payload <= {field, error_flags, mbist_busy, render_busy, brick_open, rays_in_flight,
-                           bricks_completed, rays_issued};
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (consume & (is_vox_first | is_vox | is_data))
-      beat_data <= head_data;
-  end
+  drr_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (take_data | !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
 
-  // A spacing write travels east in the status lanes, because the two never leave in the same cycle.
-  assign message_data = message_status ? status_payload : {4'd0, beat_data[47:0]};
+  always_ff @(posedge write_clk) begin
+    if (!reset_n) begin
+      write_addr <= '0;
+      write_data <= '0;
+    end
+    else begin
+      write_addr <= write_address;
+      write_data <= head_data[SETUP_POS_BITS-1:0];
+    end
+  end
 
 endmodule

@@ -2,60 +2,112 @@
 module drr_axis_tx
   import drr_pkg::*;
 #(
-  parameter int NUM_SLABS = 8
+  parameter int NUM_SLABS = 8,
+  parameter int RESULT_BITS = SUM_BITS + LENGTH_BITS - 11     // scaled sums stay below 2^29
 ) (
-  input  logic                         clk,
-  input  logic                         reset_n,
-  input  logic                         port_open,
+  input  logic                            clk,
+  input  logic                            reset_n,
+  input  logic                            port_open,
+  input  logic                            scan_en,
 
-  // Spine messages and the MBIST report
-  input  logic                         message_valid,
-  input  logic                         message_status,
-  input  logic [51:0]                  message_data,
-  input  logic                         report_marker,
-  input  logic [16*NUM_SLABS+7:0]      report_flags,   // slab k at bits 16k+23:16k+8, failing count at 7:0
+  // Status word and fail flag slots from the spine
+  input  logic                            status_valid,
+  input  logic [51:0]                     status_payload,
+  input  logic                            slot_valid,
+  input  logic [2:0]                      slot_index,
+  input  logic [15:0]                     slot_flags,
 
   // Results
-  input  logic                         result_push,
-  input  logic                         fifo_empty,
-  input  logic [TAG_BITS+SCALED_BITS-1:0] fifo_head,
-  output logic                         fifo_pop,
+  input  logic                            result_push,
+  input  logic                            fifo_empty,
+  input  logic [TAG_BITS+RESULT_BITS-1:0] fifo_head,
+  output logic                            fifo_pop,
 
-  output logic [63:0]                  m_axis_tdata,
-  output logic                         m_axis_tvalid,
-  output logic                         m_axis_tlast,
-  input  logic                         m_axis_tready,
+  output logic [63:0]                     m_axis_tdata,
+  output logic                            m_axis_tvalid,
+  output logic                            m_axis_tlast,
+  input  logic                            m_axis_tready,
 
   // Return pulses
-  output logic                         captured,
-  output logic                         popped,
-  output logic                         status_sent,
-  output logic                         report_sent
+  output logic                            captured,
+  output logic                            popped,
+  output logic                            status_sent,
+  output logic                            report_sent
 );
 
-  // HELD STATUS WORD AND REPORT
-  logic                          status_held;
-  logic [51:0]                   status_payload;
-  logic                          report_held;
-  logic [16*NUM_SLABS+7:0]       report;
-  logic                          in_report;
-  logic [2:0]                    report_slab;
-  logic                          report_end;
+  // HELD STATUS WORD
+  logic        status_held;
+  logic [51:0] status_word;
+  logic        status_clk;
+
+  drr_clock_gate u_status_gate (
+    .clk       (clk),
+    .enable    (status_valid | !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    if (!reset_n)
+      status_word <= '0;
+    else
+      status_word <= status_payload;
+  end
+
+  // HELD REPORT
+  // The slots arrive in slab order and shift in from the top, and the report words shift out from the bottom, so
+  // one register serves both without a multiplexer.
+  logic [16*NUM_SLABS-1:0] report;
+  logic                    report_clk;
+  logic [4:0]              slot_failing;
+  logic [7:0]              failing;
+  logic                    report_held;
+  logic                    load_slab;
+
+  drr_clock_gate u_report_gate (
+    .clk       (clk),
+    .enable    (slot_valid | load_slab | !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
+    if (!reset_n)
+      report <= '0;
+    else
+      report <= {slot_valid ? slot_flags : 16'd0, report[16*NUM_SLABS-1:16]};
+  end
+
+  always_comb begin
+    slot_failing = '0;
+    for (int i = 0; i < 16; i++) begin
+      slot_failing = slot_failing + 5'(slot_flags[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      failing <= '0;
+    else if (slot_valid)
+      failing <= ((slot_index == 3'd0) ? 8'd0 : failing) + 8'(slot_failing);
+  end
 
   // OUTPUT REGISTER
   logic        out_valid;
   logic        out_status;
   logic        out_report_end;
+  logic        in_report;
+  logic [2:0]  report_slab;
+  logic        report_end;
   logic        transfer;
   logic        load;
   logic        load_status;
   logic        load_summary;
-  logic        load_slab;
-  logic [15:0] slab_flags;
 
+  // m_axis_tready arrives late in the cycle, so it reaches the output word only through a clock gate's enable.
   assign m_axis_tvalid = out_valid & port_open;
   assign transfer = m_axis_tvalid & m_axis_tready;
-  assign load = !out_valid | transfer;
+  assign load = !out_valid | port_open & m_axis_tready;
 
   // Only between packets: a report that has started goes out whole, then a status word, a report, a result.
   assign load_slab = load & in_report;
@@ -63,41 +115,25 @@ module drr_axis_tx
   assign load_summary = load & !in_report & !status_held & report_held;
   assign fifo_pop = load & !in_report & !status_held & !report_held & !fifo_empty;
 
-  always_comb begin
-    slab_flags = '0;
-    for (int k = 0; k < NUM_SLABS; k++) begin
-      if (report_slab == 3'(k))
-        slab_flags = report[16 * k + 8 +: 16];
-    end
-  end
-
   assign report_end = report_slab == 3'(NUM_SLABS - 1);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       status_held <= 1'b0;
-      status_payload <= '0;
       report_held <= 1'b0;
-      report <= '0;
       in_report <= 1'b0;
       report_slab <= '0;
     end
     else begin
-      if (message_valid & message_status) begin
+      if (status_valid)
         status_held <= 1'b1;
-        status_payload <= message_data;
-      end
-      else if (load_status) begin
+      else if (load_status)
         status_held <= 1'b0;
-      end
 
-      if (report_marker) begin
+      if (slot_valid & (slot_index == 3'(NUM_SLABS - 1)))
         report_held <= 1'b1;
-        report <= report_flags;
-      end
-      else if (load_summary) begin
+      else if (load_summary)
         report_held <= 1'b0;
-      end
 
       if (load_summary) begin
         in_report <= 1'b1;
@@ -110,36 +146,49 @@ module drr_axis_tx
     end
   end
 
+  logic out_clk;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       out_valid <= 1'b0;
       out_status <= 1'b0;
       out_report_end <= 1'b0;
-      m_axis_tdata <= '0;
-      m_axis_tlast <= 1'b0;
     end
     else if (load) begin
       out_valid <= in_report | status_held | report_held | !fifo_empty;
       out_status <= load_status;
       out_report_end <= load_slab & report_end;
-      if (load_slab) begin
-        m_axis_tdata <= {OUT_MBIST_SLAB, 1'b0, report_slab, 40'd0, slab_flags};
-        m_axis_tlast <= report_end;
-      end
-      else if (load_status) begin
-        m_axis_tdata <= {OUT_STATUS, status_payload[51:36], 4'd0, status_payload[35:28], 4'd0,
-                         status_payload[27:0]};
-        m_axis_tlast <= 1'b1;
-      end
-      else if (load_summary) begin
-        m_axis_tdata <= {OUT_MBIST_SUMMARY, report[7:0], 4'(NUM_SLABS), 48'd0};
-        m_axis_tlast <= 1'b0;
-      end
-      else begin
-        m_axis_tdata <= {OUT_RESULT, fifo_head[TAG_BITS+SCALED_BITS-1 -: TAG_BITS], 12'd0,
-                         fifo_head[SCALED_BITS-1:0]};
-        m_axis_tlast <= 1'b1;
-      end
+    end
+  end
+
+  drr_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (load | !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (!reset_n) begin
+      m_axis_tdata <= '0;
+      m_axis_tlast <= 1'b0;
+    end
+    else if (in_report) begin
+      m_axis_tdata <= {OUT_MBIST_SLAB, 1'b0, report_slab, 40'd0, report[15:0]};
+      m_axis_tlast <= report_end;
+    end
+    else if (status_held) begin
+      m_axis_tdata <= {OUT_STATUS, status_word[51:36], 4'd0, status_word[35:28], 4'd0, status_word[27:0]};
+      m_axis_tlast <= 1'b1;
+    end
+    else if (report_held) begin
+      m_axis_tdata <= {OUT_MBIST_SUMMARY, failing, 4'(NUM_SLABS), 48'd0};
+      m_axis_tlast <= 1'b0;
+    end
+    else begin
+      m_axis_tdata <= {OUT_RESULT, fifo_head[TAG_BITS+RESULT_BITS-1 -: TAG_BITS], 12'd0,
+                       SCALED_BITS'(fifo_head[RESULT_BITS-1:0])};
+      m_axis_tlast <= 1'b1;
     end
   end
 

@@ -1,9 +1,10 @@
-// Ray setup registers and the table write path to the slabs.
+// Ray setup registers, written from the input parser and read by the ray setup.
 module drr_config
   import drr_pkg::*;
 (
   input  logic                         clk,
   input  logic                         reset_n,
+  input  logic                         scan_en,
 
   input  logic                         write_valid,
   input  logic [15:0]                  write_addr,
@@ -22,56 +23,124 @@ module drr_config
   output logic [SETUP_SLOPE_BITS-1:0]  dxv,
   output logic [SETUP_SLOPE_BITS-1:0]  dy0,
   output logic [SETUP_SLOPE_BITS-1:0]  dyu,
-  output logic [SETUP_SLOPE_BITS-1:0]  dyv,
-
-  output logic                         table_valid,
-  output logic [CFG_ADDR_BITS-1:0]     table_addr,
-  output logic [TABLE_BITS-1:0]        table_data
+  output logic [SETUP_SLOPE_BITS-1:0]  dyv
 );
 
-  // SETUP REGISTERS
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      grid <= '0;
-      wz <= '0;
-      x0 <= '0;
-      xu <= '0;
-      xv <= '0;
-      y0 <= '0;
-      yu <= '0;
-      yv <= '0;
-      dx0 <= '0;
-      dxu <= '0;
-      dxv <= '0;
-      dy0 <= '0;
-      dyu <= '0;
-      dyv <= '0;
-    end
-    else if (write_valid) begin
-      case (write_addr)
-        REG_GRID: grid <= write_data[15:0];
-        REG_WZ: wz <= write_data[WZ_BITS-1:0];
-        REG_X0: x0 <= write_data;
-        REG_XU: xu <= write_data;
-        REG_XV: xv <= write_data;
-        REG_Y0: y0 <= write_data;
-        REG_YU: yu <= write_data;
-        REG_YV: yv <= write_data;
-        REG_DX0: dx0 <= write_data[SETUP_SLOPE_BITS-1:0];
-        REG_DXU: dxu <= write_data[SETUP_SLOPE_BITS-1:0];
-        REG_DXV: dxv <= write_data[SETUP_SLOPE_BITS-1:0];
-        REG_DY0: dy0 <= write_data[SETUP_SLOPE_BITS-1:0];
-        REG_DYU: dyu <= write_data[SETUP_SLOPE_BITS-1:0];
-        REG_DYV: dyv <= write_data[SETUP_SLOPE_BITS-1:0];
-        default: ;
-      endcase
-    end
+  localparam int REGISTERS = 14;
+  localparam logic [15:0] ADDRESS [REGISTERS] = '{
+    REG_GRID, REG_WZ, REG_X0, REG_XU, REG_XV, REG_Y0, REG_YU, REG_YV,
+    REG_DX0, REG_DXU, REG_DXV, REG_DY0, REG_DYU, REG_DYV
+  };
+
+  // One clock gate a register, open during reset so that every register takes its reset value.
+  logic [REGISTERS-1:0] register_clk;
+
+  for (genvar i = 0; i < REGISTERS; i++) begin : g_gate
+    drr_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_valid & (write_addr == ADDRESS[i]) | !reset_n),
+      .scan_en   (scan_en),
+      .gated_clk (register_clk[i])
+    );
   end
 
-  // TABLE WRITES
-  // Spine stage 0 registers these, so they leave here without a register of their own.
-  assign table_valid = write_valid & (write_addr[15:CFG_ADDR_BITS] == REG_TABLE[15:CFG_ADDR_BITS]);
-  assign table_addr = write_addr[CFG_ADDR_BITS-1:0];
-  assign table_data = write_data[TABLE_BITS-1:0];
+  // SETUP REGISTERS
+  always_ff @(posedge register_clk[0]) begin
+    if (!reset_n)
+      grid <= '0;
+    else
+      grid <= write_data[15:0];
+  end
+
+  always_ff @(posedge register_clk[1]) begin
+    if (!reset_n)
+      wz <= '0;
+    else
+      wz <= write_data[WZ_BITS-1:0];
+  end
+
+  always_ff @(posedge register_clk[2]) begin
+    if (!reset_n)
+      x0 <= '0;
+    else
+      x0 <= write_data;
+  end
+
+  always_ff @(posedge register_clk[3]) begin
+    if (!reset_n)
+      xu <= '0;
+    else
+      xu <= write_data;
+  end
+
+  always_ff @(posedge register_clk[4]) begin
+    if (!reset_n)
+      xv <= '0;
+    else
+      xv <= write_data;
+  end
+
+  always_ff @(posedge register_clk[5]) begin
+    if (!reset_n)
+      y0 <= '0;
+    else
+      y0 <= write_data;
+  end
+
+  always_ff @(posedge register_clk[6]) begin
+    if (!reset_n)
+      yu <= '0;
+    else
+      yu <= write_data;
+  end
+
+  always_ff @(posedge register_clk[7]) begin
+    if (!reset_n)
+      yv <= '0;
+    else
+      yv <= write_data;
+  end
+
+  always_ff @(posedge register_clk[8]) begin
+    if (!reset_n)
+      dx0 <= '0;
+    else
+      dx0 <= write_data[SETUP_SLOPE_BITS-1:0];
+  end
+
+  always_ff @(posedge register_clk[9]) begin
+    if (!reset_n)
+      dxu <= '0;
+    else
+      dxu <= write_data[SETUP_SLOPE_BITS-1:0];
+  end
+
+  always_ff @(posedge register_clk[10]) begin
+    if (!reset_n)
+      dxv <= '0;
+    else
+      dxv <= write_data[SETUP_SLOPE_BITS-1:0];
+  end
+
+  always_ff @(posedge register_clk[11]) begin
+    if (!reset_n)
+      dy0 <= '0;
+    else
+      dy0 <= write_data[SETUP_SLOPE_BITS-1:0];
+  end
+
+  always_ff @(posedge register_clk[12]) begin
+    if (!reset_n)
+      dyu <= '0;
+    else
+      dyu <= write_data[SETUP_SLOPE_BITS-1:0];
+  end
+
+  always_ff @(posedge register_clk[13]) begin
+    if (!reset_n)
+      dyv <= '0;
+    else
+      dyv <= write_data[SETUP_SLOPE_BITS-1:0];
+  end
 
 endmodule

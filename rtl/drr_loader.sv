@@ -1,47 +1,59 @@
-// Column assembly from two voxel beats into one word for every slab.
+// Column assembly from two voxel beats into the spine's voxel lanes, which also carry the command words.
 module drr_loader
   import drr_pkg::*;
 #(
   parameter int NUM_SLABS = 8
 ) (
-  input  logic                            clk,
-  input  logic                            reset_n,
+  input  logic                    clk,
+  input  logic                    reset_n,
+  input  logic                    scan_en,
 
-  input  logic                            voxel_valid,
-  input  logic [12:0]                     voxel_index,
-  input  logic [251:0]                    beat_data,
+  input  logic [251:0]            head_data,
+  input  logic                    voxel_take,
+  input  logic [12:0]             voxel_index,
+  input  logic [59:0]             command_word,
 
-  output logic                            load_valid,
-  output logic [2*COLUMN_BITS-1:0]        load_addr,
-  output logic [NUM_SLABS*WORD_BITS-1:0]  load_words,
-  output logic                            load_idle
+  output logic                    load_valid,
+  output logic [2*COLUMN_BITS-1:0] load_addr,
+  output logic [NUM_SLABS*SLAB_SLICES*VOXEL_BITS+VOXEL_BITS-1:0] lanes,
+  output logic                    load_idle
 );
 
-  localparam int COLUMN_VOXELS = SLAB_SLICES * NUM_SLABS + 1;
-  localparam int SECOND_VOXELS = COLUMN_VOXELS - BEAT_VOXELS * (BEATS_PER_COLUMN - 1);
-  localparam int BEAT_BITS = BEAT_VOXELS * VOXEL_BITS;
-  localparam int SETTLE_CYCLES = NUM_SLABS + 4;   // spine stages and the slab's load registers
+  localparam int SLAB_BITS = SLAB_SLICES * VOXEL_BITS;
+  localparam int LANE_BITS = NUM_SLABS * SLAB_BITS + VOXEL_BITS;          // voxels 0 to 4N, halo included once
+  localparam int SECOND_BITS = LANE_BITS - BEAT_VOXELS * VOXEL_BITS * (BEATS_PER_COLUMN - 1);
+  localparam int SETTLE_CYCLES = NUM_SLABS + 4;                          // spine stages and the slab's load registers
 
-  logic [BEAT_BITS-1:0]                 first_beat;
-  logic [COLUMN_VOXELS*VOXEL_BITS-1:0]  column;
-  logic [4:0]                           settle;
+  logic [BEAT_VOXELS*VOXEL_BITS-1:0] first_beat;
+  logic                              first_clk;
+  logic [4:0]                        settle;
 
   // FIRST BEAT OF A COLUMN
-  always_ff @(posedge clk) begin
-    if (voxel_valid & !voxel_index[0])
-      first_beat <= beat_data;
+  drr_clock_gate u_first_gate (
+    .clk       (clk),
+    .enable    (voxel_take & !voxel_index[0]),
+    .scan_en   (scan_en),
+    .gated_clk (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_beat <= head_data;
   end
 
-  // SLAB WORDS
-  assign column = {beat_data[SECOND_VOXELS*VOXEL_BITS-1:0], first_beat};
-
+  // LANES
+  // Slab k reads voxels 4k to 4k+4 from lane bits 48k+59 to 48k, and its table write from bits 48k+20 to 48k.
+  // A command word is repeated in the low bits of every slab's group, and the east end reads it whole from the
+  // last group.
   always_comb begin
-    for (int k = 0; k < NUM_SLABS; k++) begin
-      load_words[k*WORD_BITS +: WORD_BITS] = column[k*SLAB_SLICES*VOXEL_BITS +: WORD_BITS];
+    if (voxel_take) begin
+      lanes = {head_data[SECOND_BITS-1:0], first_beat};
+    end
+    else begin
+      lanes = {command_word[59:SLAB_BITS], {NUM_SLABS{command_word[SLAB_BITS-1:0]}}};
     end
   end
 
-  assign load_valid = voxel_valid & voxel_index[0];
+  assign load_valid = voxel_take & voxel_index[0];
   assign load_addr = voxel_index[12:1];
 
   // LAST WRITE SETTLED
@@ -54,6 +66,6 @@ module drr_loader
       settle <= settle - 5'd1;
   end
 
-  assign load_idle = !voxel_valid & (settle == 5'd0);
+  assign load_idle = settle == 5'd0;
 
 endmodule

@@ -18,11 +18,12 @@ module drr_mbist
   output logic [7:0] bist_addr,
   output logic       bist_data,
   output logic       bist_clear,
-  output logic       report_marker
+  output logic       slot_valid,
+  output logic [2:0] slot_index
 );
 
   // The last read reaches slab NUM_SLABS-1 after the spine and needs the slab's read and compare stages before its
-  // flag settles, so the marker that closes the test follows the last operation by this many cycles.
+  // flag settles, so the flag slots that close the test follow the last operation by this many cycles.
   localparam int TAIL_CYCLES = NUM_SLABS + 16;
 
   // March C- elements: up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
@@ -100,6 +101,22 @@ module drr_mbist
     end
   end
 
+  // FAIL FLAG SLOTS, ONE A SLAB
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot_valid <= 1'b0;
+      slot_index <= '0;
+    end
+    else if (tailing & (tail == 5'd0)) begin
+      slot_valid <= 1'b1;
+      slot_index <= '0;
+    end
+    else if (slot_valid) begin
+      slot_valid <= slot_index != 3'(NUM_SLABS - 1);
+      slot_index <= slot_index + 3'd1;
+    end
+  end
+
   // COMMANDS
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -109,7 +126,6 @@ module drr_mbist
       bist_addr <= '0;
       bist_data <= 1'b0;
       bist_clear <= 1'b0;
-      report_marker <= 1'b0;
     end
     else begin
       bist_valid <= running;
@@ -118,7 +134,6 @@ module drr_mbist
       bist_addr <= address;
       bist_data <= op_data;
       bist_clear <= start;
-      report_marker <= tailing & (tail == 5'd0);
     end
   end
 

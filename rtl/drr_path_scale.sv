@@ -1,9 +1,12 @@
 // Path length of each returning ray from its slopes and the voxel spacings, and the scaled sum.
 module drr_path_scale
   import drr_pkg::*;
-(
+#(
+  parameter int RESULT_BITS = SUM_BITS + LENGTH_BITS - 11     // scaled sums stay below 2^29
+) (
   input  logic                    clk,
   input  logic                    reset_n,
+  input  logic                    scan_en,
 
   input  logic                    spacing_valid,
   input  logic [47:0]             spacing_data,
@@ -16,7 +19,7 @@ module drr_path_scale
 
   output logic                    result_valid,
   output logic [TAG_BITS-1:0]     result_tag,
-  output logic [SCALED_BITS-1:0]  result_scaled
+  output logic [RESULT_BITS-1:0]  result_scaled
 );
 
   localparam int SIDE_BITS = SPACING_BITS;            // a and b, |dx| and |dy| at most one column per slice
@@ -34,13 +37,22 @@ module drr_path_scale
   logic [23:0]             dz_high;
   logic [TERM_BITS-1:0]    dz_term;
 
-  always_ff @(posedge clk) begin
+  logic                    spacing_clk;
+
+  drr_clock_gate u_spacing_gate (
+    .clk       (clk),
+    .enable    (spacing_valid | !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (spacing_clk)
+  );
+
+  always_ff @(posedge spacing_clk) begin
     if (!reset_n) begin
       sx <= '0;
       sy <= '0;
       dz <= '0;
     end
-    else if (spacing_valid) begin
+    else begin
       sx <= spacing_data[15:0];
       sy <= spacing_data[31:16];
       dz <= spacing_data[47:32];
@@ -205,13 +217,13 @@ module drr_path_scale
     return {shifted, LENGTH_BITS'({value, 1'b0})};
   endfunction
 
-  // First stage, root bits 15 to 10
+  // Root bits 15 to 11
   logic [RADICAND_BITS-1:0]    first_radicand;
   logic [ROOT_STATE_BITS-1:0]  first_state;
   logic                        first_valid;
-  logic [6:0]                  first_remainder;
-  logic [5:0]                  first_value;
-  logic [9:0]                  first_square;         // S bits still to be shifted in
+  logic [5:0]                  first_remainder;
+  logic [4:0]                  first_value;
+  logic [11:0]                 first_square;         // S bits still to be shifted in
   logic [SUM_BITS-1:0]         first_sum;
   logic [TAG_BITS-1:0]         first_tag;
 
@@ -219,7 +231,7 @@ module drr_path_scale
 
   always_comb begin
     first_state = '0;
-    for (int t = 0; t < 6; t++) begin
+    for (int t = 0; t < 5; t++) begin
       first_state = root_step(first_state, first_radicand[2 * (LENGTH_BITS - 1 - t) +: 2], t);
     end
   end
@@ -232,19 +244,20 @@ module drr_path_scale
   end
 
   always_ff @(posedge clk) begin
-    first_remainder <= 7'(first_state >> LENGTH_BITS);
-    first_value <= 6'(first_state);
-    first_square <= 10'(root_square);
+    first_remainder <= 6'(first_state >> LENGTH_BITS);
+    first_value <= 5'(first_state);
+    first_square <= 12'(root_square);
     first_sum <= root_sum;
     first_tag <= root_tag;
   end
 
-  // Second stage, root bits 9 to 4
-  logic [19:0]                 second_radicand;
+  // Root bits 10 to 7
+  logic [21:0]                 second_radicand;
   logic [ROOT_STATE_BITS-1:0]  second_state;
   logic                        second_valid;
-  logic [12:0]                 second_remainder;
-  logic [11:0]                 second_value;
+  logic [9:0]                  second_remainder;
+  logic [8:0]                  second_value;
+  logic [3:0]                  second_square;
   logic [SUM_BITS-1:0]         second_sum;
   logic [TAG_BITS-1:0]         second_tag;
 
@@ -252,7 +265,7 @@ module drr_path_scale
 
   always_comb begin
     second_state = {REMAINDER_BITS'(first_remainder), LENGTH_BITS'(first_value)};
-    for (int t = 6; t < 12; t++) begin
+    for (int t = 5; t < 9; t++) begin
       second_state = root_step(second_state, second_radicand[2 * (LENGTH_BITS - 1 - t) +: 2], t);
     end
   end
@@ -265,23 +278,56 @@ module drr_path_scale
   end
 
   always_ff @(posedge clk) begin
-    second_remainder <= 13'(second_state >> LENGTH_BITS);
-    second_value <= 12'(second_state);
+    second_remainder <= 10'(second_state >> LENGTH_BITS);
+    second_value <= 9'(second_state);
+    second_square <= 4'(first_square);
     second_sum <= first_sum;
     second_tag <= first_tag;
   end
 
-  // Third stage, root bits 3 to 0, where the radicand holds only the zeros of the shift
+  // Root bits 6 to 3, where the radicand runs into the zeros of the shift
+  logic [13:0]                 third_radicand;
   logic [ROOT_STATE_BITS-1:0]  third_state;
+  logic                        third_valid;
+  logic [13:0]                 third_remainder;
+  logic [12:0]                 third_value;
+  logic [SUM_BITS-1:0]         third_sum;
+  logic [TAG_BITS-1:0]         third_tag;
+
+  assign third_radicand = {second_square, 10'd0};
+
+  always_comb begin
+    third_state = {REMAINDER_BITS'(second_remainder), LENGTH_BITS'(second_value)};
+    for (int t = 9; t < 13; t++) begin
+      third_state = root_step(third_state, third_radicand[2 * (LENGTH_BITS - 1 - t) +: 2], t);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      third_valid <= 1'b0;
+    else
+      third_valid <= second_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    third_remainder <= 14'(third_state >> LENGTH_BITS);
+    third_value <= 13'(third_state);
+    third_sum <= second_sum;
+    third_tag <= second_tag;
+  end
+
+  // Root bits 2 to 0
+  logic [ROOT_STATE_BITS-1:0]  fourth_state;
   logic                        length_valid;
   logic [LENGTH_BITS-1:0]      length;
   logic [SUM_BITS-1:0]         length_sum;
   logic [TAG_BITS-1:0]         length_tag;
 
   always_comb begin
-    third_state = {REMAINDER_BITS'(second_remainder), LENGTH_BITS'(second_value)};
-    for (int t = 12; t < LENGTH_BITS; t++) begin
-      third_state = root_step(third_state, 2'b00, t);
+    fourth_state = {REMAINDER_BITS'(third_remainder), LENGTH_BITS'(third_value)};
+    for (int t = 13; t < LENGTH_BITS; t++) begin
+      fourth_state = root_step(fourth_state, 2'b00, t);
     end
   end
 
@@ -289,19 +335,18 @@ module drr_path_scale
     if (!reset_n)
       length_valid <= 1'b0;
     else
-      length_valid <= second_valid;
+      length_valid <= third_valid;
   end
 
   always_ff @(posedge clk) begin
-    length <= LENGTH_BITS'(third_state);
-    length_sum <= second_sum;
-    length_tag <= second_tag;
+    length <= LENGTH_BITS'(fourth_state);
+    length_sum <= third_sum;
+    length_tag <= third_tag;
   end
 
   // SCALED SUM, FIRST STAGE
   logic                    product_valid;
-  logic [31:0]             product_low;
-  logic [31:0]             product_high;
+  logic [27:0]             product_part [4];   // sum times four bits of the length
   logic [TAG_BITS-1:0]     product_tag;
 
   always_ff @(posedge clk) begin
@@ -312,8 +357,9 @@ module drr_path_scale
   end
 
   always_ff @(posedge clk) begin
-    product_low <= {8'd0, length_sum} * {24'd0, length[7:0]};
-    product_high <= {8'd0, length_sum} * {24'd0, length[15:8]};
+    for (int i = 0; i < 4; i++) begin
+      product_part[i] <= {4'd0, length_sum} * {24'd0, length[4 * i +: 4]};
+    end
     product_tag <= length_tag;
   end
 
@@ -326,7 +372,8 @@ module drr_path_scale
   end
 
   always_ff @(posedge clk) begin
-    result_scaled <= SCALED_BITS'(({8'd0, product_low} + {product_high, 8'd0}) >> 11);
+    result_scaled <= RESULT_BITS'(({12'd0, product_part[0]} + {8'd0, product_part[1], 4'd0}
+                                 + {4'd0, product_part[2], 8'd0} + {product_part[3], 12'd0}) >> 11);
     result_tag <= product_tag;
   end
 

@@ -4,6 +4,7 @@ module drr_ray_setup
 (
   input  logic                         clk,
   input  logic                         reset_n,
+  input  logic                         scan_en,
 
   input  logic                         render_start,
   input  logic [15:0]                  grid,
@@ -64,43 +65,81 @@ module drr_ray_setup
       active <= 1'b0;
       u <= '0;
       v <= '0;
-      x_row <= '0;
-      x_ray <= '0;
-      y_row <= '0;
-      y_ray <= '0;
-      dx_row <= '0;
-      dx_ray <= '0;
-      dy_row <= '0;
-      dy_ray <= '0;
     end
     else if (render_start) begin
       active <= 1'b1;
       u <= '0;
       v <= '0;
-      x_row <= x0;
-      x_ray <= x0;
-      y_row <= y0;
-      y_ray <= y0;
-      dx_row <= dx0;
-      dx_ray <= dx0;
-      dy_row <= dy0;
-      dy_ray <= dy0;
     end
     else if (issue & row_end) begin
       active <= !grid_end;
       u <= '0;
       v <= v + 8'd1;
-      x_row <= x_row + xv;
-      x_ray <= x_row + xv;
-      y_row <= y_row + yv;
-      y_ray <= y_row + yv;
-      dx_row <= dx_row + dxv;
-      dx_ray <= dx_row + dxv;
-      dy_row <= dy_row + dyv;
-      dy_ray <= dy_row + dyv;
     end
     else if (issue) begin
       u <= u + 8'd1;
+    end
+  end
+
+  // STEPPING ADDERS
+  logic row_clk;
+  logic ray_clk;
+
+  drr_clock_gate u_row_gate (
+    .clk       (clk),
+    .enable    (render_start | issue & row_end | !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    if (!reset_n) begin
+      x_row <= '0;
+      y_row <= '0;
+      dx_row <= '0;
+      dy_row <= '0;
+    end
+    else if (render_start) begin
+      x_row <= x0;
+      y_row <= y0;
+      dx_row <= dx0;
+      dy_row <= dy0;
+    end
+    else begin
+      x_row <= x_row + xv;
+      y_row <= y_row + yv;
+      dx_row <= dx_row + dxv;
+      dy_row <= dy_row + dyv;
+    end
+  end
+
+  drr_clock_gate u_ray_gate (
+    .clk       (clk),
+    .enable    (render_start | issue | !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (ray_clk)
+  );
+
+  always_ff @(posedge ray_clk) begin
+    if (!reset_n) begin
+      x_ray <= '0;
+      y_ray <= '0;
+      dx_ray <= '0;
+      dy_ray <= '0;
+    end
+    else if (render_start) begin
+      x_ray <= x0;
+      y_ray <= y0;
+      dx_ray <= dx0;
+      dy_ray <= dy0;
+    end
+    else if (row_end) begin
+      x_ray <= x_row + xv;
+      y_ray <= y_row + yv;
+      dx_ray <= dx_row + dxv;
+      dy_ray <= dy_row + dyv;
+    end
+    else begin
       x_ray <= x_ray + xu;
       y_ray <= y_ray + yu;
       dx_ray <= dx_ray + dxu;
@@ -109,22 +148,36 @@ module drr_ray_setup
   end
 
   // ISSUE REGISTER
+  logic issue_clk;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ray_valid <= 1'b0;
-      ray_data <= '0;
       gap <= '0;
     end
     else begin
       ray_valid <= issue;
-      if (issue) begin
-        ray_data <= {v, u, wz, dy_ray[SETUP_SLOPE_BITS-1 -: SLOPE_BITS], dx_ray[SETUP_SLOPE_BITS-1 -: SLOPE_BITS],
-                     y_ray[SETUP_POS_BITS-1 -: POS_BITS], x_ray[SETUP_POS_BITS-1 -: POS_BITS], {SUM_BITS{1'b0}}};
+      if (issue)
         gap <= 2'(SPACING - 1);
-      end
-      else if (gap != 2'd0) begin
+      else if (gap != 2'd0)
         gap <= gap - 2'd1;
-      end
+    end
+  end
+
+  drr_clock_gate u_issue_gate (
+    .clk       (clk),
+    .enable    (issue | !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    if (!reset_n) begin
+      ray_data <= '0;
+    end
+    else begin
+      ray_data <= {v, u, wz, dy_ray[SETUP_SLOPE_BITS-1 -: SLOPE_BITS], dx_ray[SETUP_SLOPE_BITS-1 -: SLOPE_BITS],
+                   y_ray[SETUP_POS_BITS-1 -: POS_BITS], x_ray[SETUP_POS_BITS-1 -: POS_BITS], {SUM_BITS{1'b0}}};
     end
   end
 

@@ -5,69 +5,59 @@ module drr_spine_stage
   parameter int INDEX = 0,
   parameter int NUM_SLABS = 8
 ) (
-  input  logic                                  clk,
+  input  logic                                   clk,
 
   // Reset, west to east
-  input  logic                                  reset_n_in,
-  output logic                                  reset_n_out,
-  output logic                                  slab_rst_n,
+  input  logic                                   reset_n_in,
+  output logic                                   reset_n_out,
+  output logic                                   slab_rst_n,
 
-  // Load words for slabs INDEX to NUM_SLABS-1; the lowest word is this slab's
-  input  logic                                  load_valid_in,
-  input  logic [2*COLUMN_BITS-1:0]              load_addr_in,
-  input  logic [(NUM_SLABS-INDEX)*WORD_BITS-1:0] load_words_in,
-  output logic                                  load_valid_out,
-  output logic [2*COLUMN_BITS-1:0]              load_addr_out,
-  output logic [(NUM_SLABS-INDEX)*WORD_BITS-1:0] load_words_out,
-
-  // Table writes
-  input  logic                                  cfg_valid_in,
-  input  logic [CFG_ADDR_BITS-1:0]              cfg_addr_in,
-  input  logic [TABLE_BITS-1:0]                 cfg_data_in,
-  output logic                                  cfg_valid_out,
-  output logic [CFG_ADDR_BITS-1:0]              cfg_addr_out,
-  output logic [TABLE_BITS-1:0]                 cfg_data_out,
+  // Voxel lanes of slabs INDEX to NUM_SLABS-1, with the table writes and east messages that share them
+  input  logic                                   load_valid_in,
+  input  logic [2*COLUMN_BITS-1:0]               load_addr_in,
+  input  logic [(NUM_SLABS-INDEX)*SLAB_SLICES*VOXEL_BITS+VOXEL_BITS-1:0] lanes_in,
+  input  logic                                   table_valid_in,
+  input  logic                                   message_valid_in,
+  output logic                                   load_valid_out,
+  output logic [2*COLUMN_BITS-1:0]               load_addr_out,
+  output logic [(NUM_SLABS-INDEX)*SLAB_SLICES*VOXEL_BITS+VOXEL_BITS-1:0] lanes_out,
+  output logic                                   table_valid_out,
+  output logic                                   message_valid_out,
 
   // MBIST command
-  input  logic                                  bist_active_in,
-  input  logic                                  bist_valid_in,
-  input  logic                                  bist_write_in,
-  input  logic [1:0]                            bist_macro_in,
-  input  logic [7:0]                            bist_addr_in,
-  input  logic                                  bist_data_in,
-  input  logic                                  bist_clear_in,
-  output logic                                  bist_active_out,
-  output logic                                  bist_valid_out,
-  output logic                                  bist_write_out,
-  output logic [1:0]                            bist_macro_out,
-  output logic [7:0]                            bist_addr_out,
-  output logic                                  bist_data_out,
-  output logic                                  bist_clear_out,
+  input  logic                                   bist_active_in,
+  input  logic                                   bist_valid_in,
+  input  logic                                   bist_write_in,
+  input  logic [1:0]                             bist_macro_in,
+  input  logic [7:0]                             bist_addr_in,
+  input  logic                                   bist_data_in,
+  input  logic                                   bist_clear_in,
+  output logic                                   bist_active_out,
+  output logic                                   bist_valid_out,
+  output logic                                   bist_write_out,
+  output logic [1:0]                             bist_macro_out,
+  output logic [7:0]                             bist_addr_out,
+  output logic                                   bist_data_out,
+  output logic                                   bist_clear_out,
 
-  // Fail flags of slabs 0 to INDEX above the count of failing macros
-  input  logic [15:0]                           bist_fail,
-  input  logic                                  marker_in,
-  input  logic [16*INDEX+7:0]                   flags_in,
-  output logic                                  marker_out,
-  output logic [16*INDEX+23:0]                  flags_out,
-
-  // Status words and spacing writes for the east end
-  input  logic                                  message_valid_in,
-  input  logic                                  message_status_in,
-  input  logic [51:0]                           message_data_in,
-  output logic                                  message_valid_out,
-  output logic                                  message_status_out,
-  output logic [51:0]                           message_data_out,
+  // Fail flag slots; the slot numbered INDEX takes this slab's flags
+  input  logic [15:0]                            bist_fail,
+  input  logic                                   slot_valid_in,
+  input  logic [2:0]                             slot_index_in,
+  input  logic [15:0]                            slot_flags_in,
+  output logic                                   slot_valid_out,
+  output logic [2:0]                             slot_index_out,
+  output logic [15:0]                            slot_flags_out,
 
   // Return, east to west
-  input  logic                                  captured_in,
-  input  logic                                  popped_in,
-  input  logic                                  status_sent_in,
-  input  logic                                  report_sent_in,
-  output logic                                  captured_out,
-  output logic                                  popped_out,
-  output logic                                  status_sent_out,
-  output logic                                  report_sent_out
+  input  logic                                   captured_in,
+  input  logic                                   popped_in,
+  input  logic                                   status_sent_in,
+  input  logic                                   report_sent_in,
+  output logic                                   captured_out,
+  output logic                                   popped_out,
+  output logic                                   status_sent_out,
+  output logic                                   report_sent_out
 );
 
   // Slab INDEX sees the reset after NUM_SLABS stages in all, and registers it once more inside. This stage's own
@@ -98,25 +88,28 @@ module drr_spine_stage
     stage_rst_n <= slab_rst_n;
   end
 
-  // LOAD WORDS
+  // VOXEL LANES
   always_ff @(posedge clk) begin
-    if (!stage_rst_n)
+    if (!stage_rst_n) begin
       load_valid_out <= 1'b0;
-    else
+      table_valid_out <= 1'b0;
+      message_valid_out <= 1'b0;
+    end
+    else begin
       load_valid_out <= load_valid_in;
+      table_valid_out <= table_valid_in;
+      message_valid_out <= message_valid_in;
+    end
   end
 
   always_ff @(posedge clk) begin
     load_addr_out <= load_addr_in;
-    load_words_out <= load_words_in;
+    lanes_out <= lanes_in;
   end
 
-  // TABLE WRITES AND MBIST COMMAND
+  // MBIST COMMAND
   always_ff @(posedge clk) begin
     if (!stage_rst_n) begin
-      cfg_valid_out <= 1'b0;
-      cfg_addr_out <= '0;
-      cfg_data_out <= '0;
       bist_active_out <= 1'b0;
       bist_valid_out <= 1'b0;
       bist_write_out <= 1'b0;
@@ -126,9 +119,6 @@ module drr_spine_stage
       bist_clear_out <= 1'b0;
     end
     else begin
-      cfg_valid_out <= cfg_valid_in;
-      cfg_addr_out <= cfg_addr_in;
-      cfg_data_out <= cfg_data_in;
       bist_active_out <= bist_active_in;
       bist_valid_out <= bist_valid_in;
       bist_write_out <= bist_write_in;
@@ -139,47 +129,18 @@ module drr_spine_stage
     end
   end
 
-  // FAIL FLAGS
-  logic [4:0] failing;
-
-  always_comb begin
-    failing = '0;
-    for (int i = 0; i < 16; i++) begin
-      failing = failing + 5'(bist_fail[i]);
-    end
-  end
-
-  logic [16*INDEX+23:0] flags_next;
-
-  if (INDEX == 0) begin : g_first_flags
-    assign flags_next = {bist_fail, flags_in + 8'(failing)};
-  end
-  else begin : g_more_flags
-    assign flags_next = {bist_fail, flags_in[16*INDEX+7:8], flags_in[7:0] + 8'(failing)};
-  end
-
+  // FAIL FLAG SLOTS
   always_ff @(posedge clk) begin
     if (!stage_rst_n) begin
-      marker_out <= 1'b0;
-      flags_out <= '0;
+      slot_valid_out <= 1'b0;
+      slot_index_out <= '0;
+      slot_flags_out <= '0;
     end
     else begin
-      marker_out <= marker_in;
-      flags_out <= flags_next;
+      slot_valid_out <= slot_valid_in;
+      slot_index_out <= slot_index_in;
+      slot_flags_out <= (slot_valid_in & (slot_index_in == 3'(INDEX))) ? bist_fail : slot_flags_in;
     end
-  end
-
-  // EAST MESSAGES
-  always_ff @(posedge clk) begin
-    if (!stage_rst_n)
-      message_valid_out <= 1'b0;
-    else
-      message_valid_out <= message_valid_in;
-  end
-
-  always_ff @(posedge clk) begin
-    message_status_out <= message_status_in;
-    message_data_out <= message_data_in;
   end
 
   // RETURN

@@ -26,19 +26,21 @@ module drr_top
   // adds its own pin register.
   localparam int RESET_STAGES = NUM_SLABS + 1;
 
-  // Spine stage k holds the load words of slabs k to NUM_SLABS-1, and the fail flags of slabs 0 to k above the
-  // failing count, packed one stage after the other.
-  localparam int LOAD_BUS_BITS = WORD_BITS * NUM_SLABS * (NUM_SLABS + 1) / 2;
-  localparam int FLAG_BUS_BITS = 8 * NUM_SLABS * (NUM_SLABS + 2);
+  // Spine stage k holds voxels 4k to 4N of the column, 48(N-k)+12 lane bits, packed one stage after the other.
+  localparam int SLAB_BITS = SLAB_SLICES * VOXEL_BITS;
+  localparam int LANE_BUS_BITS = SLAB_BITS * NUM_SLABS * (NUM_SLABS + 1) / 2 + VOXEL_BITS * NUM_SLABS;
+  localparam int RESULT_BITS = SUM_BITS + LENGTH_BITS - 11;
 
   // WEST END SIGNALS
   logic                             west_reset_n;
   logic                             west_port_open;
-  logic                             voxel_valid;
+  logic [251:0]                     head_data;
+  logic                             voxel_take;
   logic [12:0]                      voxel_index;
-  logic [251:0]                     beat_data;
+  logic [59:0]                      command_word;
   logic                             write_valid;
   logic [15:0]                      write_addr;
+  logic [SETUP_POS_BITS-1:0]        write_data;
   logic                             render_start;
   logic                             mbist_start;
   logic                             render_busy;
@@ -61,16 +63,15 @@ module drr_top
   logic [SETUP_SLOPE_BITS-1:0]      dy0;
   logic [SETUP_SLOPE_BITS-1:0]      dyu;
   logic [SETUP_SLOPE_BITS-1:0]      dyv;
-  logic [NUM_SLABS*WORD_BITS-1:0]   loader_words;
+  logic [SLAB_BITS*NUM_SLABS+VOXEL_BITS-1:0] loader_lanes;
 
   // SPINE, index k is the input of stage k
   logic                             spine_reset_n [NUM_SLABS+1];
   logic                             load_valid [NUM_SLABS+1];
   logic [2*COLUMN_BITS-1:0]         load_addr [NUM_SLABS+1];
-  logic [LOAD_BUS_BITS-1:0]         load_bus;
-  logic                             cfg_valid [NUM_SLABS+1];
-  logic [CFG_ADDR_BITS-1:0]         cfg_addr [NUM_SLABS+1];
-  logic [TABLE_BITS-1:0]            cfg_data [NUM_SLABS+1];
+  logic                             table_valid [NUM_SLABS+1];
+  logic                             message_valid [NUM_SLABS+1];
+  logic [LANE_BUS_BITS-1:0]         lane_bus;
   logic                             bist_active [NUM_SLABS+1];
   logic                             bist_valid [NUM_SLABS+1];
   logic                             bist_write [NUM_SLABS+1];
@@ -78,11 +79,9 @@ module drr_top
   logic [7:0]                       bist_addr [NUM_SLABS+1];
   logic                             bist_data [NUM_SLABS+1];
   logic                             bist_clear [NUM_SLABS+1];
-  logic                             marker [NUM_SLABS+1];
-  logic [FLAG_BUS_BITS-1:0]         flag_bus;
-  logic                             message_valid [NUM_SLABS+1];
-  logic                             message_status [NUM_SLABS+1];
-  logic [51:0]                      message_data [NUM_SLABS+1];
+  logic                             slot_valid [NUM_SLABS+1];
+  logic [2:0]                       slot_index [NUM_SLABS+1];
+  logic [15:0]                      slot_flags [NUM_SLABS+1];
   logic                             captured [NUM_SLABS+1];
   logic                             popped [NUM_SLABS+1];
   logic                             status_sent [NUM_SLABS+1];
@@ -98,12 +97,13 @@ module drr_top
   // EAST END SIGNALS
   logic                             east_reset_n;
   logic                             east_port_open;
+  logic [52:0]                      message_word;       // status flag above the status payload or spacings
   logic                             result_valid;
   logic [TAG_BITS-1:0]              result_tag;
-  logic [SCALED_BITS-1:0]           result_scaled;
+  logic [RESULT_BITS-1:0]           result_scaled;
   logic                             fifo_pop;
   logic                             fifo_empty;
-  logic [TAG_BITS+SCALED_BITS-1:0]  fifo_head;
+  logic [TAG_BITS+RESULT_BITS-1:0]  fifo_head;
 
   // WEST END
   drr_reset_dist #(
@@ -119,6 +119,7 @@ module drr_top
     .clk            (clk),
     .reset_n        (west_reset_n),
     .port_open      (west_port_open),
+    .scan_en        (scan_en),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tvalid  (s_axis_tvalid),
     .s_axis_tlast   (s_axis_tlast),
@@ -131,24 +132,26 @@ module drr_top
     .report_sent    (report_sent[0]),
     .rays_in_flight (rays_in_flight),
     .rays_issued    (rays_issued),
-    .voxel_valid    (voxel_valid),
+    .head_data      (head_data),
+    .voxel_take     (voxel_take),
     .voxel_index    (voxel_index),
-    .beat_data      (beat_data),
+    .table_take     (table_valid[0]),
+    .message_take   (message_valid[0]),
+    .command_word   (command_word),
     .write_valid    (write_valid),
     .write_addr     (write_addr),
+    .write_data     (write_data),
     .render_start   (render_start),
-    .mbist_start    (mbist_start),
-    .message_valid  (message_valid[0]),
-    .message_status (message_status[0]),
-    .message_data   (message_data[0])
+    .mbist_start    (mbist_start)
   );
 
   drr_config u_config (
     .clk         (clk),
     .reset_n     (west_reset_n),
+    .scan_en     (scan_en),
     .write_valid (write_valid),
     .write_addr  (write_addr),
-    .write_data  (beat_data[SETUP_POS_BITS-1:0]),
+    .write_data  (write_data),
     .grid        (grid),
     .wz          (wz),
     .x0          (x0),
@@ -162,15 +165,13 @@ module drr_top
     .dxv         (dxv),
     .dy0         (dy0),
     .dyu         (dyu),
-    .dyv         (dyv),
-    .table_valid (cfg_valid[0]),
-    .table_addr  (cfg_addr[0]),
-    .table_data  (cfg_data[0])
+    .dyv         (dyv)
   );
 
   drr_ray_setup u_setup (
     .clk            (clk),
     .reset_n        (west_reset_n),
+    .scan_en        (scan_en),
     .render_start   (render_start),
     .grid           (grid),
     .wz             (wz),
@@ -199,109 +200,102 @@ module drr_top
   drr_loader #(
     .NUM_SLABS (NUM_SLABS)
   ) u_loader (
-    .clk         (clk),
-    .reset_n     (west_reset_n),
-    .voxel_valid (voxel_valid),
-    .voxel_index (voxel_index),
-    .beat_data   (beat_data),
-    .load_valid  (load_valid[0]),
-    .load_addr   (load_addr[0]),
-    .load_words  (loader_words),
-    .load_idle   (load_idle)
+    .clk          (clk),
+    .reset_n      (west_reset_n),
+    .scan_en      (scan_en),
+    .head_data    (head_data),
+    .voxel_take   (voxel_take),
+    .voxel_index  (voxel_index),
+    .command_word (command_word),
+    .load_valid   (load_valid[0]),
+    .load_addr    (load_addr[0]),
+    .lanes        (loader_lanes),
+    .load_idle    (load_idle)
   );
 
   drr_mbist #(
     .NUM_SLABS (NUM_SLABS)
   ) u_mbist (
-    .clk           (clk),
-    .reset_n       (west_reset_n),
-    .start         (mbist_start),
-    .mbist_active  (bist_active[0]),
-    .busy          (mbist_busy),
-    .bist_valid    (bist_valid[0]),
-    .bist_write    (bist_write[0]),
-    .bist_macro    (bist_macro[0]),
-    .bist_addr     (bist_addr[0]),
-    .bist_data     (bist_data[0]),
-    .bist_clear    (bist_clear[0]),
-    .report_marker (marker[0])
+    .clk          (clk),
+    .reset_n      (west_reset_n),
+    .start        (mbist_start),
+    .mbist_active (bist_active[0]),
+    .busy         (mbist_busy),
+    .bist_valid   (bist_valid[0]),
+    .bist_write   (bist_write[0]),
+    .bist_macro   (bist_macro[0]),
+    .bist_addr    (bist_addr[0]),
+    .bist_data    (bist_data[0]),
+    .bist_clear   (bist_clear[0]),
+    .slot_valid   (slot_valid[0]),
+    .slot_index   (slot_index[0])
   );
 
+  assign slot_flags[0] = '0;
   assign spine_reset_n[0] = rst_n;
   assign scan_chain[0] = scan_in;
 
   // SPINE AND SLABS
   for (genvar k = 0; k < NUM_SLABS; k++) begin : g_slab
-    localparam int LOAD_OFFSET = WORD_BITS * (k * NUM_SLABS - k * (k - 1) / 2);
-    localparam int LOAD_BITS = WORD_BITS * (NUM_SLABS - k);
-    localparam int FLAG_OFFSET = 8 * k * (k + 2);
-    localparam int FLAG_BITS = 16 * k + 24;
+    localparam int LANE_OFFSET = SLAB_BITS * (k * NUM_SLABS - k * (k - 1) / 2) + VOXEL_BITS * k;
+    localparam int LANE_BITS = SLAB_BITS * (NUM_SLABS - k) + VOXEL_BITS;
 
-    logic [LOAD_BITS-1:0]   load_words_in;
-    logic [FLAG_BITS-17:0]  flags_in;
+    logic [LANE_BITS-1:0] lanes_in;
 
-    if (k == 0) begin : g_west_inputs
-      assign load_words_in = loader_words;
-      assign flags_in = '0;
+    if (k == 0) begin : g_west_lanes
+      assign lanes_in = loader_lanes;
     end
-    else begin : g_spine_inputs
-      assign load_words_in = load_bus[LOAD_OFFSET - 1 -: LOAD_BITS];
-      assign flags_in = flag_bus[FLAG_OFFSET - 1 -: FLAG_BITS - 16];
+    else begin : g_spine_lanes
+      assign lanes_in = lane_bus[LANE_OFFSET - 1 -: LANE_BITS];
     end
 
     drr_spine_stage #(
       .INDEX     (k),
       .NUM_SLABS (NUM_SLABS)
     ) u_spine (
-      .clk                (clk),
-      .reset_n_in         (spine_reset_n[k]),
-      .reset_n_out        (spine_reset_n[k+1]),
-      .slab_rst_n         (slab_rst_n[k]),
-      .load_valid_in      (load_valid[k]),
-      .load_addr_in       (load_addr[k]),
-      .load_words_in      (load_words_in),
-      .load_valid_out     (load_valid[k+1]),
-      .load_addr_out      (load_addr[k+1]),
-      .load_words_out     (load_bus[LOAD_OFFSET +: LOAD_BITS]),
-      .cfg_valid_in       (cfg_valid[k]),
-      .cfg_addr_in        (cfg_addr[k]),
-      .cfg_data_in        (cfg_data[k]),
-      .cfg_valid_out      (cfg_valid[k+1]),
-      .cfg_addr_out       (cfg_addr[k+1]),
-      .cfg_data_out       (cfg_data[k+1]),
-      .bist_active_in     (bist_active[k]),
-      .bist_valid_in      (bist_valid[k]),
-      .bist_write_in      (bist_write[k]),
-      .bist_macro_in      (bist_macro[k]),
-      .bist_addr_in       (bist_addr[k]),
-      .bist_data_in       (bist_data[k]),
-      .bist_clear_in      (bist_clear[k]),
-      .bist_active_out    (bist_active[k+1]),
-      .bist_valid_out     (bist_valid[k+1]),
-      .bist_write_out     (bist_write[k+1]),
-      .bist_macro_out     (bist_macro[k+1]),
-      .bist_addr_out      (bist_addr[k+1]),
-      .bist_data_out      (bist_data[k+1]),
-      .bist_clear_out     (bist_clear[k+1]),
-      .bist_fail          (bist_fail[k]),
-      .marker_in          (marker[k]),
-      .flags_in           (flags_in),
-      .marker_out         (marker[k+1]),
-      .flags_out          (flag_bus[FLAG_OFFSET +: FLAG_BITS]),
-      .message_valid_in   (message_valid[k]),
-      .message_status_in  (message_status[k]),
-      .message_data_in    (message_data[k]),
-      .message_valid_out  (message_valid[k+1]),
-      .message_status_out (message_status[k+1]),
-      .message_data_out   (message_data[k+1]),
-      .captured_in        (captured[k+1]),
-      .popped_in          (popped[k+1]),
-      .status_sent_in     (status_sent[k+1]),
-      .report_sent_in     (report_sent[k+1]),
-      .captured_out       (captured[k]),
-      .popped_out         (popped[k]),
-      .status_sent_out    (status_sent[k]),
-      .report_sent_out    (report_sent[k])
+      .clk               (clk),
+      .reset_n_in        (spine_reset_n[k]),
+      .reset_n_out       (spine_reset_n[k+1]),
+      .slab_rst_n        (slab_rst_n[k]),
+      .load_valid_in     (load_valid[k]),
+      .load_addr_in      (load_addr[k]),
+      .lanes_in          (lanes_in),
+      .table_valid_in    (table_valid[k]),
+      .message_valid_in  (message_valid[k]),
+      .load_valid_out    (load_valid[k+1]),
+      .load_addr_out     (load_addr[k+1]),
+      .lanes_out         (lane_bus[LANE_OFFSET +: LANE_BITS]),
+      .table_valid_out   (table_valid[k+1]),
+      .message_valid_out (message_valid[k+1]),
+      .bist_active_in    (bist_active[k]),
+      .bist_valid_in     (bist_valid[k]),
+      .bist_write_in     (bist_write[k]),
+      .bist_macro_in     (bist_macro[k]),
+      .bist_addr_in      (bist_addr[k]),
+      .bist_data_in      (bist_data[k]),
+      .bist_clear_in     (bist_clear[k]),
+      .bist_active_out   (bist_active[k+1]),
+      .bist_valid_out    (bist_valid[k+1]),
+      .bist_write_out    (bist_write[k+1]),
+      .bist_macro_out    (bist_macro[k+1]),
+      .bist_addr_out     (bist_addr[k+1]),
+      .bist_data_out     (bist_data[k+1]),
+      .bist_clear_out    (bist_clear[k+1]),
+      .bist_fail         (bist_fail[k]),
+      .slot_valid_in     (slot_valid[k]),
+      .slot_index_in     (slot_index[k]),
+      .slot_flags_in     (slot_flags[k]),
+      .slot_valid_out    (slot_valid[k+1]),
+      .slot_index_out    (slot_index[k+1]),
+      .slot_flags_out    (slot_flags[k+1]),
+      .captured_in       (captured[k+1]),
+      .popped_in         (popped[k+1]),
+      .status_sent_in    (status_sent[k+1]),
+      .report_sent_in    (report_sent[k+1]),
+      .captured_out      (captured[k]),
+      .popped_out        (popped[k]),
+      .status_sent_out   (status_sent[k]),
+      .report_sent_out   (report_sent[k])
     );
 
     drr_slab u_slab (
@@ -313,10 +307,10 @@ module drr_top
       .ray_out_data  (ray_data[k+1]),
       .ld_valid      (load_valid[k+1]),
       .ld_addr       (load_addr[k+1]),
-      .ld_data       (load_bus[LOAD_OFFSET +: WORD_BITS]),
-      .cfg_valid     (cfg_valid[k+1]),
-      .cfg_addr      (cfg_addr[k+1]),
-      .cfg_data      (cfg_data[k+1]),
+      .ld_data       (lane_bus[LANE_OFFSET +: WORD_BITS]),
+      .cfg_valid     (table_valid[k+1]),
+      .cfg_addr      (lane_bus[LANE_OFFSET + TABLE_BITS +: CFG_ADDR_BITS]),
+      .cfg_data      (lane_bus[LANE_OFFSET +: TABLE_BITS]),
       .bist_active   (bist_active[k+1]),
       .bist_valid    (bist_valid[k+1]),
       .bist_write    (bist_write[k+1]),
@@ -343,11 +337,15 @@ module drr_top
     .port_open (east_port_open)
   );
 
+  // The last slab's voxel lanes carry the command word east.
+  assign message_word = lane_bus[LANE_BUS_BITS - WORD_BITS +: 53];
+
   drr_path_scale u_path_scale (
     .clk           (clk),
     .reset_n       (east_reset_n),
-    .spacing_valid (message_valid[NUM_SLABS] & !message_status[NUM_SLABS]),
-    .spacing_data  (message_data[NUM_SLABS][47:0]),
+    .scan_en       (scan_en),
+    .spacing_valid (message_valid[NUM_SLABS] & !message_word[52]),
+    .spacing_data  (message_word[47:0]),
     .ray_valid     (ray_valid[NUM_SLABS]),
     .ray_sum       (ray_data[NUM_SLABS][RAY_SUM_LSB +: SUM_BITS]),
     .ray_dx        (ray_data[NUM_SLABS][RAY_DX_LSB +: SLOPE_BITS]),
@@ -358,9 +356,12 @@ module drr_top
     .result_scaled (result_scaled)
   );
 
-  drr_result_fifo u_fifo (
+  drr_result_fifo #(
+    .WIDTH (TAG_BITS + RESULT_BITS)
+  ) u_fifo (
     .clk       (clk),
     .reset_n   (east_reset_n),
+    .scan_en   (scan_en),
     .push      (result_valid),
     .push_data ({result_tag, result_scaled}),
     .pop       (fifo_pop),
@@ -374,11 +375,12 @@ module drr_top
     .clk            (clk),
     .reset_n        (east_reset_n),
     .port_open      (east_port_open),
-    .message_valid  (message_valid[NUM_SLABS]),
-    .message_status (message_status[NUM_SLABS]),
-    .message_data   (message_data[NUM_SLABS]),
-    .report_marker  (marker[NUM_SLABS]),
-    .report_flags   (flag_bus[FLAG_BUS_BITS-1 -: 16 * NUM_SLABS + 8]),
+    .scan_en        (scan_en),
+    .status_valid   (message_valid[NUM_SLABS] & message_word[52]),
+    .status_payload (message_word[51:0]),
+    .slot_valid     (slot_valid[NUM_SLABS]),
+    .slot_index     (slot_index[NUM_SLABS]),
+    .slot_flags     (slot_flags[NUM_SLABS]),
     .result_push    (result_valid),
     .fifo_empty     (fifo_empty),
     .fifo_head      (fifo_head),
