@@ -109,7 +109,8 @@ module drr_axis_tx
   assign transfer = m_axis_tvalid & m_axis_tready;
   assign load = !out_valid | port_open & m_axis_tready;
 
-  // Only between packets: a report that has started goes out whole, then a status word, a report, a result.
+  // A word is chosen between packets only. A report that has started goes out whole, and otherwise a held status word
+  // goes first, then a held report, then a result.
   assign load_slab = load & in_report;
   assign load_status = load & !in_report & status_held;
   assign load_summary = load & !in_report & !status_held & report_held;

@@ -1,4 +1,4 @@
-// One slab pitch of the spine: the register stage beside slab INDEX and its taps.
+// Register stage of the spine beside slab INDEX, with that slab's taps.
 module drr_spine_stage
   import drr_pkg::*;
 #(
@@ -40,7 +40,7 @@ module drr_spine_stage
   output logic                                   bist_data_out,
   output logic                                   bist_clear_out,
 
-  // Fail flag slots; the slot numbered INDEX takes this slab's flags
+  // Fail flag slots, of which slot INDEX takes this slab's flags
   input  logic [15:0]                            bist_fail,
   input  logic                                   slot_valid_in,
   input  logic [2:0]                             slot_index_in,

@@ -328,6 +328,8 @@ module drr_top
   assign scan_out = scan_chain[NUM_SLABS];
 
   // EAST END
+  // The east chain samples rst_n itself, so that the east port closes at the first edge that samples it low. The
+  // rst_n net therefore crosses the die within one cycle.
   drr_reset_dist #(
     .STAGES (RESET_STAGES)
   ) u_east_reset (
