@@ -33,8 +33,8 @@ module drr_path_scale
   logic [SPACING_BITS-1:0] sx;
   logic [SPACING_BITS-1:0] sy;
   logic [SPACING_BITS-1:0] dz;
-  logic [23:0]             dz_low;
-  logic [23:0]             dz_high;
+  logic [15:0]             dz_low;              // dz * dz[7:0], bits 23 to 8
+  logic [23:0]             dz_high;             // dz * dz[15:8]
   logic [TERM_BITS-1:0]    dz_term;
 
   logic                    spacing_clk;
@@ -67,9 +67,9 @@ module drr_path_scale
       dz_term <= '0;
     end
     else begin
-      dz_low <= {8'd0, dz} * {16'd0, dz[7:0]};
+      dz_low <= 16'(({8'd0, dz} * {16'd0, dz[7:0]}) >> 8);
       dz_high <= {8'd0, dz} * {16'd0, dz[15:8]};
-      dz_term <= TERM_BITS'(({8'd0, dz_low} + {dz_high, 8'd0}) >> POS_FRAC);
+      dz_term <= TERM_BITS'(({9'd0, dz_low} + {1'b0, dz_high}) >> (POS_FRAC - 8));
     end
   end
 
@@ -101,10 +101,10 @@ module drr_path_scale
   logic [12:0]            ones_x;
   logic [12:0]            ones_y;
   logic                   side_valid;
-  logic [22:0]            side_x_low;
-  logic [21:0]            side_x_high;
-  logic [22:0]            side_y_low;
-  logic [21:0]            side_y_high;
+  logic [15:0]            side_x_low;            // sx * |dx[6:0]|, bits 22 to 7
+  logic [20:0]            side_x_high;           // sx * dx[12:7], up to the bits that reach a
+  logic [15:0]            side_y_low;
+  logic [20:0]            side_y_high;
   logic [SUM_BITS-1:0]    side_sum;
   logic [TAG_BITS-1:0]    side_tag;
 
@@ -121,10 +121,10 @@ module drr_path_scale
   end
 
   always_ff @(posedge clk) begin
-    side_x_low <= {7'd0, sx} * {16'd0, ones_x[6:0]} + {7'd0, sx & {16{negative_x}}};
-    side_x_high <= {6'd0, sx} * {16'd0, ones_x[12:7]};
-    side_y_low <= {7'd0, sy} * {16'd0, ones_y[6:0]} + {7'd0, sy & {16{negative_y}}};
-    side_y_high <= {6'd0, sy} * {16'd0, ones_y[12:7]};
+    side_x_low <= 16'(({7'd0, sx} * {16'd0, ones_x[6:0]} + {7'd0, sx & {16{negative_x}}}) >> 7);
+    side_x_high <= 21'({6'd0, sx} * {16'd0, ones_x[12:7]});
+    side_y_low <= 16'(({7'd0, sy} * {16'd0, ones_y[6:0]} + {7'd0, sy & {16{negative_y}}}) >> 7);
+    side_y_high <= 21'({6'd0, sy} * {16'd0, ones_y[12:7]});
     side_sum <= capture_sum;
     side_tag <= capture_tag;
   end
@@ -144,17 +144,17 @@ module drr_path_scale
   end
 
   always_ff @(posedge clk) begin
-    side_a <= SIDE_BITS'(({6'd0, side_x_low} + {side_x_high, 7'd0}) >> POS_FRAC);
-    side_b <= SIDE_BITS'(({6'd0, side_y_low} + {side_y_high, 7'd0}) >> POS_FRAC);
+    side_a <= SIDE_BITS'(({5'd0, side_x_low} + side_x_high) >> (POS_FRAC - 7));
+    side_b <= SIDE_BITS'(({5'd0, side_y_low} + side_y_high) >> (POS_FRAC - 7));
     a_sum <= side_sum;
     a_tag <= side_tag;
   end
 
   // SQUARES, FIRST STAGE
   logic                   square_valid;
-  logic [23:0]            a_low;
-  logic [23:0]            a_high;
-  logic [23:0]            b_low;
+  logic [15:0]            a_low;                 // a * a[7:0], bits 23 to 8
+  logic [23:0]            a_high;                // a * a[15:8]
+  logic [15:0]            b_low;
   logic [23:0]            b_high;
   logic [SUM_BITS-1:0]    square_sum;
   logic [TAG_BITS-1:0]    square_tag;
@@ -167,9 +167,9 @@ module drr_path_scale
   end
 
   always_ff @(posedge clk) begin
-    a_low <= {8'd0, side_a} * {16'd0, side_a[7:0]};
+    a_low <= 16'(({8'd0, side_a} * {16'd0, side_a[7:0]}) >> 8);
     a_high <= {8'd0, side_a} * {16'd0, side_a[15:8]};
-    b_low <= {8'd0, side_b} * {16'd0, side_b[7:0]};
+    b_low <= 16'(({8'd0, side_b} * {16'd0, side_b[7:0]}) >> 8);
     b_high <= {8'd0, side_b} * {16'd0, side_b[15:8]};
     square_sum <= a_sum;
     square_tag <= a_tag;
@@ -189,8 +189,8 @@ module drr_path_scale
   end
 
   always_ff @(posedge clk) begin
-    root_square <= SQUARE_BITS'(({8'd0, a_low} + {a_high, 8'd0}) >> POS_FRAC)
-                 + SQUARE_BITS'(({8'd0, b_low} + {b_high, 8'd0}) >> POS_FRAC)
+    root_square <= SQUARE_BITS'(({9'd0, a_low} + {1'b0, a_high}) >> (POS_FRAC - 8))
+                 + SQUARE_BITS'(({9'd0, b_low} + {1'b0, b_high}) >> (POS_FRAC - 8))
                  + SQUARE_BITS'(dz_term);
     root_sum <= square_sum;
     root_tag <= square_tag;
@@ -346,7 +346,10 @@ module drr_path_scale
 
   // SCALED SUM, FIRST STAGE
   logic                    product_valid;
-  logic [27:0]             product_part [4];   // sum times four bits of the length
+  logic [23:0]             product_0;          // sum * length[3:0], bits 27 to 4
+  logic [27:0]             product_1;          // sum * length[7:4]
+  logic [27:0]             product_2;
+  logic [27:0]             product_3;
   logic [TAG_BITS-1:0]     product_tag;
 
   always_ff @(posedge clk) begin
@@ -357,9 +360,10 @@ module drr_path_scale
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      product_part[i] <= {4'd0, length_sum} * {24'd0, length[4 * i +: 4]};
-    end
+    product_0 <= 24'(({4'd0, length_sum} * {24'd0, length[3:0]}) >> 4);
+    product_1 <= {4'd0, length_sum} * {24'd0, length[7:4]};
+    product_2 <= {4'd0, length_sum} * {24'd0, length[11:8]};
+    product_3 <= {4'd0, length_sum} * {24'd0, length[15:12]};
     product_tag <= length_tag;
   end
 
@@ -372,8 +376,8 @@ module drr_path_scale
   end
 
   always_ff @(posedge clk) begin
-    result_scaled <= RESULT_BITS'(({12'd0, product_part[0]} + {8'd0, product_part[1], 4'd0}
-                                 + {4'd0, product_part[2], 8'd0} + {product_part[3], 12'd0}) >> 11);
+    result_scaled <= RESULT_BITS'(({12'd0, product_0} + {8'd0, product_1} + {4'd0, product_2, 4'd0}
+                                 + {product_3, 8'd0}) >> 7);
     result_tag <= product_tag;
   end
 
