@@ -323,7 +323,9 @@ def edges():
     case = Case("edges")
     case.registers(random_table(rng, steep=True))
     case.registers({REG_SPACING: spacing(1.0, 1.0, 2.5)})
+    case.registers(geometry(1, 1, 62.5, 0, 0, 62.5, 0, 0, 0.0, 0, 0, 0.0, 0, 0, 0x80))
     case.brick(EXTREME_SEED | 0x0009)
+    case.render()
     case.registers(geometry(17, 9, -3.0, 70.0 / 16, 0.1, -2.0, 0.05, 8.0, -1.0, 1.0 / 8, 0.0,
                             1.0, 0.0, -0.25, 0x00))
     case.render()
