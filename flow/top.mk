@@ -1,7 +1,7 @@
 TOP = drr_top
 TOP_BUILD = build/$(TOP)
 TOP_VIEWS = $(TOP_BUILD)/views
-TOP_SDC = constraints/$(TOP).func.sdc constraints/$(TOP).mbist.sdc constraints/$(TOP).shift.sdc constraints/$(TOP).common.sdc
+TOP_SDC = constraints/$(TOP).synth.sdc constraints/$(TOP).func.sdc constraints/$(TOP).mbist.sdc constraints/$(TOP).shift.sdc constraints/$(TOP).common.sdc
 TOP_MODES = func mbist shift
 TOP_CORNERS = SS TT FF
 
@@ -34,14 +34,14 @@ top-synth: $(TOP_BUILD)/synth/$(TOP).v
 $(TOP_BUILD)/synth/$(TOP).v: $(TOP_RTL) $(TOP_SDC) $(SLAB_LIB) tools/synth.tcl
 	mkdir -p $(@D)
 	DESIGN_TOP=$(TOP) RTL_FILES="$(TOP_RTL)" LIB_FILES="$(SS_LIBS)" MACRO_LIBS="$(SLAB_LIB)" LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" \
-	SYNTH_SDC=constraints/$(TOP).func.sdc SYNTH_DIR=$(@D) THREADS=$(THREADS) \
+	SYNTH_SDC=constraints/$(TOP).synth.sdc SYNTH_DIR=$(@D) THREADS=$(THREADS) \
 	$(SYNTHESIS) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
 	tail -5 $(@D)/synth.log
 
 # FLOORPLAN AND POWER GRID
 top-floorplan: $(TOP_BUILD)/2_pdn.odb
 
-$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth/$(TOP).v $(SLAB_LEF) $(SLAB_LIB) flow/top/floorplan.tcl flow/top/timing_views.tcl
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth/$(TOP).v $(SLAB_LEF) $(SLAB_LIB) flow/top/floorplan.tcl flow/top/scan_swap.tcl flow/top/timing_views.tcl
 	$(TOP_LAYOUT) flow/top/floorplan.tcl > $(TOP_BUILD)/floorplan.log 2>&1 || (tail -30 $(TOP_BUILD)/floorplan.log; exit 1)
 
 $(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/1_floorplan.odb flow/top/pdn.tcl
@@ -52,7 +52,7 @@ top-place: $(TOP_BUILD)/3_place.odb doc/images/drr_top_placed.png
 	$(foreach mode,$(TOP_MODES),MODE=$(mode) $(TOP_LAYOUT) flow/top/timing.tcl > $(TOP_BUILD)/timing.$(mode).log 2>&1;)
 	head -n 3 $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/reports/$(mode).summary.rpt)
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb $(TOP_SDC) flow/top/place.tcl
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb $(TOP_SDC) flow/top/place.tcl flow/top/scan_stitch.tcl
 	$(TOP_LAYOUT) flow/top/place.tcl > $(TOP_BUILD)/place.log 2>&1 || (tail -30 $(TOP_BUILD)/place.log; exit 1)
 
 doc/images/drr_top_placed.png: $(TOP_BUILD)/3_place.odb flow/top/image.tcl

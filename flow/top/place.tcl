@@ -13,17 +13,17 @@ set spine_top [tcl::mathfunc::max {*}[lmap row [$block getRows] {
     [$row getBBox] yMax
 }]]
 set band_bottom [expr {$spine_top - 30 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set slabs {}
+set slab_boxes {}
 set stages {}
 foreach inst [$block getInsts] {
     if {![regexp {^g_slab\\?\[(\d+)\\?\]} [$inst getName] -> k]} continue
     if {[[$inst getMaster] getName] eq "drr_slab"} {
-        dict set slabs $k [$inst getBBox]
+        dict set slab_boxes $k [$inst getBBox]
     } else {
         dict lappend stages $k $inst
     }
 }
-dict for {k box} $slabs {
+dict for {k box} $slab_boxes {
     set region [odb::dbRegion_create $block stage_$k]
     odb::dbBox_create $region [$box xMin] $band_bottom [$box xMax] $spine_top
     set group [odb::dbGroup_create $region stage_$k]
@@ -36,11 +36,33 @@ dict for {k box} $slabs {
 # The spine is mostly empty. At the default density the placer spreads the FIFO and path scale far west of the east
 # port, so a high target keeps the end units together.
 global_placement -timing_driven -density 0.85
+source flow/top/scan_stitch.tcl
+buffer_ports
 
 # REPAIR AND LEGALIZATION
+# The top's cells fill a small share of the spine, so repair may spend area freely on speed and still closes the ends
+# within reach when a few paths stay missed.
+set_opt_config -area_per_period 20 -close_reachable 1
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+
+# Repair puts each new buffer into its driver's fence, and legalization would carry a buffer that lies far from that
+# fence back into it. Every cell that the netlist did not place in a stage joins the stage whose band it lies in, or
+# none.
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [regexp {^g_slab\\?\[} [$inst getName]]} continue
+    if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] removeInst $inst
+    }
+    lassign [$inst getLocation] x y
+    if {$y < $band_bottom} continue
+    dict for {k box} $slab_boxes {
+        if {$x >= [$box xMin] && $x < [$box xMax]} {
+            [$block findGroup stage_$k] addInst $inst
+        }
+    }
+}
 detailed_placement
 check_placement -verbose
 
