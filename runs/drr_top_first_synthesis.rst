@@ -46,6 +46,13 @@ Every total lies below 206,000 and grows with the count, so 8 slabs come nearest
 is padded and no function is cut. The design is about half the planned size, and the placed totals will add the
 repair and clock buffers.
 
+Later synthesis
+---------------
+
+The top RTL was cut down in commits 40bef0c and dd4c5c0. On dd4c5c0 the top synthesizes to 20,788 cells with 7,427
+registers, and to 20,773 cells with the scan allowance of the placement runs. The total at 8 slabs is then 94,876,
+and 8 slabs still come nearest.
+
 What was not checked
 --------------------
 

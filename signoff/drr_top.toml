@@ -39,6 +39,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each west part of a scan chain ends in a negative-level lockup latch that hands its data to slab 0"
+
 # BUMP ARRAY
 # One feed point a bump, on the M9 strap under it; 50 um pitch for each rail.
 [power]
