@@ -4,7 +4,7 @@ module drr_axis_rx
 (
   input  logic                clk,
   input  logic                reset_n,
-  input  logic                port_open,
+  input  logic                port_open_next,
   input  logic                scan_en,
 
   input  logic [255:0]        s_axis_tdata,
@@ -52,23 +52,29 @@ module drr_axis_rx
   logic                 skid_last;
   logic                 take;
   logic                 head_held;
+  logic                 skid_next;
   logic                 consume;
   logic                 head_clk;
   logic                 skid_clk;
 
-  assign s_axis_tready = !skid_valid & port_open;
   assign take = s_axis_tvalid & s_axis_tready;
   assign head_held = head_valid & !consume;
+  assign skid_next = reset_n & (skid_valid | take) & (head_held | skid_valid & take);
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n)
       head_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end
-    else begin
+    else
       head_valid <= head_held | skid_valid | take;
-      skid_valid <= (skid_valid | take) & (head_held | skid_valid & take);
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    skid_valid <= skid_next;
+  end
+
+  // s_axis_tready leaves a flip-flop, which holds the room in the buffer qualified by every reset stage.
+  always_ff @(posedge clk) begin
+    s_axis_tready <= !skid_next & port_open_next;
   end
 
   drr_clock_gate u_head_gate (

@@ -7,7 +7,7 @@ module drr_axis_tx
 ) (
   input  logic                            clk,
   input  logic                            reset_n,
-  input  logic                            port_open,
+  input  logic                            port_open_next,
   input  logic                            scan_en,
 
   // Status word and fail flag slots from the spine
@@ -105,9 +105,8 @@ module drr_axis_tx
   logic        load_summary;
 
   // m_axis_tready arrives late in the cycle, so it reaches the output word only through a clock gate's enable.
-  assign m_axis_tvalid = out_valid & port_open;
   assign transfer = m_axis_tvalid & m_axis_tready;
-  assign load = !out_valid | port_open & m_axis_tready;
+  assign load = !out_valid | transfer;
 
   // A word is chosen between packets only. A report that has started goes out whole, and otherwise a held status word
   // goes first, then a held report, then a result.
@@ -148,15 +147,25 @@ module drr_axis_tx
   end
 
   logic out_clk;
+  logic out_valid_next;
+
+  assign out_valid_next = reset_n & (load ? (in_report | status_held | report_held | !fifo_empty) : out_valid);
+
+  always_ff @(posedge clk) begin
+    out_valid <= out_valid_next;
+  end
+
+  // m_axis_tvalid leaves a flip-flop, which holds the offered word qualified by every reset stage.
+  always_ff @(posedge clk) begin
+    m_axis_tvalid <= out_valid_next & port_open_next;
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      out_valid <= 1'b0;
       out_status <= 1'b0;
       out_report_end <= 1'b0;
     end
     else if (load) begin
-      out_valid <= in_report | status_held | report_held | !fifo_empty;
       out_status <= load_status;
       out_report_end <= load_slab & report_end;
     end

@@ -175,25 +175,25 @@ module drr_path_scale
     square_tag <= a_tag;
   end
 
-  // SQUARES, SECOND STAGE, AND S
-  logic                    root_valid;
-  logic [SQUARE_BITS-1:0]  root_square;
-  logic [SUM_BITS-1:0]     root_sum;
-  logic [TAG_BITS-1:0]     root_tag;
+  // SQUARES, SECOND STAGE
+  logic                    term_valid;
+  logic [TERM_BITS-1:0]    a_term;                // a * a >> 12
+  logic [TERM_BITS-1:0]    b_term;
+  logic [SUM_BITS-1:0]     term_sum;
+  logic [TAG_BITS-1:0]     term_tag;
 
   always_ff @(posedge clk) begin
     if (!reset_n)
-      root_valid <= 1'b0;
+      term_valid <= 1'b0;
     else
-      root_valid <= square_valid;
+      term_valid <= square_valid;
   end
 
   always_ff @(posedge clk) begin
-    root_square <= SQUARE_BITS'(({9'd0, a_low} + {1'b0, a_high}) >> (POS_FRAC - 8))
-                 + SQUARE_BITS'(({9'd0, b_low} + {1'b0, b_high}) >> (POS_FRAC - 8))
-                 + SQUARE_BITS'(dz_term);
-    root_sum <= square_sum;
-    root_tag <= square_tag;
+    a_term <= TERM_BITS'(({9'd0, a_low} + {1'b0, a_high}) >> (POS_FRAC - 8));
+    b_term <= TERM_BITS'(({9'd0, b_low} + {1'b0, b_high}) >> (POS_FRAC - 8));
+    term_sum <= square_sum;
+    term_tag <= square_tag;
   end
 
   // SQUARE ROOT OF S << 10, ONE BIT AN ITERATION
@@ -217,21 +217,23 @@ module drr_path_scale
     return {shifted, LENGTH_BITS'({value, 1'b0})};
   endfunction
 
-  // Root bits 15 to 11
+  // S, and root bits 15 to 13
+  logic [SQUARE_BITS-1:0]      square;
   logic [RADICAND_BITS-1:0]    first_radicand;
   logic [ROOT_STATE_BITS-1:0]  first_state;
   logic                        first_valid;
-  logic [5:0]                  first_remainder;
-  logic [4:0]                  first_value;
-  logic [11:0]                 first_square;         // S bits still to be shifted in
+  logic [3:0]                  first_remainder;
+  logic [2:0]                  first_value;
+  logic [15:0]                 first_square;         // S bits still to be shifted in
   logic [SUM_BITS-1:0]         first_sum;
   logic [TAG_BITS-1:0]         first_tag;
 
-  assign first_radicand = {root_square, 10'd0};
+  assign square = {2'd0, a_term} + {2'd0, b_term} + {2'd0, dz_term};
+  assign first_radicand = {square, 10'd0};
 
   always_comb begin
     first_state = '0;
-    for (int t = 0; t < 5; t++) begin
+    for (int t = 0; t < 3; t++) begin
       first_state = root_step(first_state, first_radicand[2 * (LENGTH_BITS - 1 - t) +: 2], t);
     end
   end
@@ -240,24 +242,24 @@ module drr_path_scale
     if (!reset_n)
       first_valid <= 1'b0;
     else
-      first_valid <= root_valid;
+      first_valid <= term_valid;
   end
 
   always_ff @(posedge clk) begin
-    first_remainder <= 6'(first_state >> LENGTH_BITS);
-    first_value <= 5'(first_state);
-    first_square <= 12'(root_square);
-    first_sum <= root_sum;
-    first_tag <= root_tag;
+    first_remainder <= 4'(first_state >> LENGTH_BITS);
+    first_value <= 3'(first_state);
+    first_square <= 16'(square);
+    first_sum <= term_sum;
+    first_tag <= term_tag;
   end
 
-  // Root bits 10 to 7
-  logic [21:0]                 second_radicand;
+  // Root bits 12 to 9
+  logic [25:0]                 second_radicand;
   logic [ROOT_STATE_BITS-1:0]  second_state;
   logic                        second_valid;
-  logic [9:0]                  second_remainder;
-  logic [8:0]                  second_value;
-  logic [3:0]                  second_square;
+  logic [7:0]                  second_remainder;
+  logic [6:0]                  second_value;
+  logic [7:0]                  second_square;
   logic [SUM_BITS-1:0]         second_sum;
   logic [TAG_BITS-1:0]         second_tag;
 
@@ -265,7 +267,7 @@ module drr_path_scale
 
   always_comb begin
     second_state = {REMAINDER_BITS'(first_remainder), LENGTH_BITS'(first_value)};
-    for (int t = 5; t < 9; t++) begin
+    for (int t = 3; t < 7; t++) begin
       second_state = root_step(second_state, second_radicand[2 * (LENGTH_BITS - 1 - t) +: 2], t);
     end
   end
@@ -278,19 +280,19 @@ module drr_path_scale
   end
 
   always_ff @(posedge clk) begin
-    second_remainder <= 10'(second_state >> LENGTH_BITS);
-    second_value <= 9'(second_state);
-    second_square <= 4'(first_square);
+    second_remainder <= 8'(second_state >> LENGTH_BITS);
+    second_value <= 7'(second_state);
+    second_square <= 8'(first_square);
     second_sum <= first_sum;
     second_tag <= first_tag;
   end
 
-  // Root bits 6 to 3, where the radicand runs into the zeros of the shift
-  logic [13:0]                 third_radicand;
+  // Root bits 8 to 5, where the radicand runs into the zeros of the shift
+  logic [17:0]                 third_radicand;
   logic [ROOT_STATE_BITS-1:0]  third_state;
   logic                        third_valid;
-  logic [13:0]                 third_remainder;
-  logic [12:0]                 third_value;
+  logic [11:0]                 third_remainder;
+  logic [10:0]                 third_value;
   logic [SUM_BITS-1:0]         third_sum;
   logic [TAG_BITS-1:0]         third_tag;
 
@@ -298,7 +300,7 @@ module drr_path_scale
 
   always_comb begin
     third_state = {REMAINDER_BITS'(second_remainder), LENGTH_BITS'(second_value)};
-    for (int t = 9; t < 13; t++) begin
+    for (int t = 7; t < 11; t++) begin
       third_state = root_step(third_state, third_radicand[2 * (LENGTH_BITS - 1 - t) +: 2], t);
     end
   end
@@ -311,23 +313,52 @@ module drr_path_scale
   end
 
   always_ff @(posedge clk) begin
-    third_remainder <= 14'(third_state >> LENGTH_BITS);
-    third_value <= 13'(third_state);
+    third_remainder <= 12'(third_state >> LENGTH_BITS);
+    third_value <= 11'(third_state);
     third_sum <= second_sum;
     third_tag <= second_tag;
   end
 
-  // Root bits 2 to 0
+  // Root bits 4 to 2
   logic [ROOT_STATE_BITS-1:0]  fourth_state;
+  logic                        fourth_valid;
+  logic [14:0]                 fourth_remainder;
+  logic [13:0]                 fourth_value;
+  logic [SUM_BITS-1:0]         fourth_sum;
+  logic [TAG_BITS-1:0]         fourth_tag;
+
+  always_comb begin
+    fourth_state = {REMAINDER_BITS'(third_remainder), LENGTH_BITS'(third_value)};
+    for (int t = 11; t < 14; t++) begin
+      fourth_state = root_step(fourth_state, 2'b00, t);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      fourth_valid <= 1'b0;
+    else
+      fourth_valid <= third_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    fourth_remainder <= 15'(fourth_state >> LENGTH_BITS);
+    fourth_value <= 14'(fourth_state);
+    fourth_sum <= third_sum;
+    fourth_tag <= third_tag;
+  end
+
+  // Root bits 1 and 0
+  logic [ROOT_STATE_BITS-1:0]  fifth_state;
   logic                        length_valid;
   logic [LENGTH_BITS-1:0]      length;
   logic [SUM_BITS-1:0]         length_sum;
   logic [TAG_BITS-1:0]         length_tag;
 
   always_comb begin
-    fourth_state = {REMAINDER_BITS'(third_remainder), LENGTH_BITS'(third_value)};
-    for (int t = 13; t < LENGTH_BITS; t++) begin
-      fourth_state = root_step(fourth_state, 2'b00, t);
+    fifth_state = {REMAINDER_BITS'(fourth_remainder), LENGTH_BITS'(fourth_value)};
+    for (int t = 14; t < LENGTH_BITS; t++) begin
+      fifth_state = root_step(fifth_state, 2'b00, t);
     end
   end
 
@@ -335,13 +366,13 @@ module drr_path_scale
     if (!reset_n)
       length_valid <= 1'b0;
     else
-      length_valid <= third_valid;
+      length_valid <= fourth_valid;
   end
 
   always_ff @(posedge clk) begin
-    length <= LENGTH_BITS'(fourth_state);
-    length_sum <= third_sum;
-    length_tag <= third_tag;
+    length <= LENGTH_BITS'(fifth_state);
+    length_sum <= fourth_sum;
+    length_tag <= fourth_tag;
   end
 
   // SCALED SUM, FIRST STAGE

@@ -32,8 +32,8 @@ module drr_top
   localparam int RESULT_BITS = SUM_BITS + LENGTH_BITS - 11;
 
   // WEST END SIGNALS
-  logic                             west_reset_n;
-  logic                             west_port_open;
+  logic [4:0]                       west_reset_n;       // rx, config, setup, loader, mbist
+  logic                             west_port_open_next;
   logic [251:0]                     head_data;
   logic                             voxel_take;
   logic [12:0]                      voxel_index;
@@ -95,8 +95,8 @@ module drr_top
   logic [7:0]                       scan_chain [NUM_SLABS+1];
 
   // EAST END SIGNALS
-  logic                             east_reset_n;
-  logic                             east_port_open;
+  logic [2:0]                       east_reset_n;       // path scale, fifo, tx
+  logic                             east_port_open_next;
   logic [52:0]                      message_word;       // status flag above the status payload or spacings
   logic                             result_valid;
   logic [TAG_BITS-1:0]              result_tag;
@@ -107,18 +107,19 @@ module drr_top
 
   // WEST END
   drr_reset_dist #(
-    .STAGES (RESET_STAGES)
+    .STAGES (RESET_STAGES),
+    .COPIES (5)
   ) u_west_reset (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .reset_n   (west_reset_n),
-    .port_open (west_port_open)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .reset_n        (west_reset_n),
+    .port_open_next (west_port_open_next)
   );
 
   drr_axis_rx u_rx (
     .clk            (clk),
-    .reset_n        (west_reset_n),
-    .port_open      (west_port_open),
+    .reset_n        (west_reset_n[0]),
+    .port_open_next (west_port_open_next),
     .scan_en        (scan_en),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tvalid  (s_axis_tvalid),
@@ -147,7 +148,7 @@ module drr_top
 
   drr_config u_config (
     .clk         (clk),
-    .reset_n     (west_reset_n),
+    .reset_n     (west_reset_n[1]),
     .scan_en     (scan_en),
     .write_valid (write_valid),
     .write_addr  (write_addr),
@@ -170,7 +171,7 @@ module drr_top
 
   drr_ray_setup u_setup (
     .clk            (clk),
-    .reset_n        (west_reset_n),
+    .reset_n        (west_reset_n[2]),
     .scan_en        (scan_en),
     .render_start   (render_start),
     .grid           (grid),
@@ -201,7 +202,7 @@ module drr_top
     .NUM_SLABS (NUM_SLABS)
   ) u_loader (
     .clk          (clk),
-    .reset_n      (west_reset_n),
+    .reset_n      (west_reset_n[3]),
     .scan_en      (scan_en),
     .head_data    (head_data),
     .voxel_take   (voxel_take),
@@ -217,7 +218,7 @@ module drr_top
     .NUM_SLABS (NUM_SLABS)
   ) u_mbist (
     .clk          (clk),
-    .reset_n      (west_reset_n),
+    .reset_n      (west_reset_n[4]),
     .start        (mbist_start),
     .mbist_active (bist_active[0]),
     .busy         (mbist_busy),
@@ -331,12 +332,13 @@ module drr_top
   // The east chain samples rst_n itself, so that the east port closes at the first edge that samples it low. The
   // rst_n net therefore crosses the die within one cycle.
   drr_reset_dist #(
-    .STAGES (RESET_STAGES)
+    .STAGES (RESET_STAGES),
+    .COPIES (3)
   ) u_east_reset (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .reset_n   (east_reset_n),
-    .port_open (east_port_open)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .reset_n        (east_reset_n),
+    .port_open_next (east_port_open_next)
   );
 
   // The last slab's voxel lanes carry the command word east.
@@ -344,7 +346,7 @@ module drr_top
 
   drr_path_scale u_path_scale (
     .clk           (clk),
-    .reset_n       (east_reset_n),
+    .reset_n       (east_reset_n[0]),
     .scan_en       (scan_en),
     .spacing_valid (message_valid[NUM_SLABS] & !message_word[52]),
     .spacing_data  (message_word[47:0]),
@@ -362,7 +364,7 @@ module drr_top
     .WIDTH (TAG_BITS + RESULT_BITS)
   ) u_fifo (
     .clk       (clk),
-    .reset_n   (east_reset_n),
+    .reset_n   (east_reset_n[1]),
     .scan_en   (scan_en),
     .push      (result_valid),
     .push_data ({result_tag, result_scaled}),
@@ -375,8 +377,8 @@ module drr_top
     .NUM_SLABS (NUM_SLABS)
   ) u_tx (
     .clk            (clk),
-    .reset_n        (east_reset_n),
-    .port_open      (east_port_open),
+    .reset_n        (east_reset_n[2]),
+    .port_open_next (east_port_open_next),
     .scan_en        (scan_en),
     .status_valid   (message_valid[NUM_SLABS] & message_word[52]),
     .status_payload (message_word[51:0]),
