@@ -6,6 +6,7 @@ module drr_spine_stage
   parameter int NUM_SLABS = 8
 ) (
   input  logic                                   clk,
+  input  logic                                   scan_en,
 
   // Reset, west to east
   input  logic                                   reset_n_in,
@@ -102,7 +103,17 @@ module drr_spine_stage
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The lanes only take a word that some slab or the east end will read, which saves their clock most of the time.
+  logic lane_clk;
+
+  drr_clock_gate u_lane_gate (
+    .clk       (clk),
+    .enable    (load_valid_in | table_valid_in | message_valid_in),
+    .scan_en   (scan_en),
+    .gated_clk (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
     load_addr_out <= load_addr_in;
     lanes_out <= lanes_in;
   end

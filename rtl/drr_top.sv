@@ -255,6 +255,7 @@ module drr_top
       .NUM_SLABS (NUM_SLABS)
     ) u_spine (
       .clk               (clk),
+      .scan_en           (scan_en),
       .reset_n_in        (spine_reset_n[k]),
       .reset_n_out       (spine_reset_n[k+1]),
       .slab_rst_n        (slab_rst_n[k]),
