@@ -13,3 +13,8 @@ set input_early -40
 set output_late 480
 set output_early 0
 source constraints/drr_slab.common.sdc
+
+# SCAN OUTPUTS
+# The lockup latch before each scan_out launches on the falling edge, and the next slab's first scan flop captures on
+# the following rising edge. The chains move only in shift, so setup to these ports is left out here and hold stays.
+set_false_path -setup -to [get_ports {scan_out[*]}]

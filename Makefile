@@ -1,0 +1,33 @@
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+SIGNOFF_SDC_DIR = /opt/signoff
+export PLATFORM_DIR SIGNOFF_SDC_DIR
+
+# CELL LIBRARIES
+# Every threshold flavour at each corner. The SRAM has a typical view alone, which serves at every corner.
+FLAVOURS = LVT RVT SLVT
+corner_libs = $(foreach vt,$(FLAVOURS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SS_LIBS = $(call corner_libs,SS)
+TT_LIBS = $(call corner_libs,TT)
+FF_LIBS = $(call corner_libs,FF)
+MACRO_LIBS = $(LIB_DIR)/fakeram_256x64.lib
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export SS_LIBS TT_LIBS FF_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
+
+# Scan flops are swapped in after the floorplan, DFFHQx4 has no scan twin and the weak xp cells crowd the pins.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN*
+export DONT_USE_CELLS
+
+.PHONY: all
+all: slab-place
+
+include tools/tools.mk
+include flow/slab.mk
+-include flow/top.mk

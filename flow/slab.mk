@@ -1,0 +1,62 @@
+SLAB = drr_slab
+SLAB_BUILD = build/$(SLAB)
+SLAB_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(SLAB).json'))['files']))")
+SLAB_SDC = constraints/$(SLAB).func.sdc constraints/$(SLAB).mbist.sdc constraints/$(SLAB).shift.sdc constraints/$(SLAB).common.sdc
+
+.PHONY: slab-synth slab-floorplan slab-scan slab-place slab-equiv slab-early check-floorplan
+
+# SYNTHESIS
+slab-synth: $(SLAB_BUILD)/synth/$(SLAB).v
+
+$(SLAB_BUILD)/synth/$(SLAB).v: $(SLAB_RTL) $(SLAB_SDC) tools/synth.tcl
+	mkdir -p $(@D)
+	DESIGN_TOP=$(SLAB) RTL_FILES="$(SLAB_RTL)" LIB_FILES="$(SS_LIBS)" LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	SYNTH_SDC=constraints/$(SLAB).func.sdc SYNTH_DIR=$(@D) THREADS=$(THREADS) \
+	$(SYNTHESIS) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
+	tail -5 $(@D)/synth.log
+
+# FLOORPLAN
+# Outline, macros, keep-outs, taps, power grid and pins
+slab-floorplan: $(SLAB_BUILD)/floorplan/$(SLAB).odb
+
+$(SLAB_BUILD)/floorplan/$(SLAB).odb: $(SLAB_BUILD)/synth/$(SLAB).v $(SLAB_SDC) flow/slab/setup.tcl flow/slab/floorplan.tcl flow/slab/pdn.tcl flow/slab/pins.tcl
+	mkdir -p $(@D)
+	DESIGN_TOP=$(SLAB) STAGE_IN=$< STAGE_DIR=$(@D) STAGE_SDC=constraints/$(SLAB).func.sdc \
+	CORE_UTILIZATION=0.53 MACRO_CHANNEL=5.0 \
+	$(LAYOUT) -log $(@D)/floorplan.log flow/slab/floorplan.tcl > /dev/null || (tail -20 $(@D)/floorplan.log; exit 1)
+
+# SCAN SWAP
+slab-scan: $(SLAB_BUILD)/scan/$(SLAB).odb
+
+$(SLAB_BUILD)/scan/$(SLAB).odb: $(SLAB_BUILD)/floorplan/$(SLAB).odb flow/slab/open.tcl flow/slab/scan.tcl flow/scan_swap.tcl
+	mkdir -p $(@D)
+	DESIGN_TOP=$(SLAB) STAGE_IN=$< STAGE_DIR=$(@D) STAGE_SDC=constraints/$(SLAB).func.sdc SCAN_ENABLE=scan_en \
+	$(LAYOUT) -log $(@D)/scan.log flow/slab/scan.tcl > /dev/null || (tail -20 $(@D)/scan.log; exit 1)
+
+# GLOBAL PLACEMENT, SCAN CHAINS AND DETAILED PLACEMENT
+SLAB_MODES = func mbist shift
+SCAN_PORTS = $(foreach chain,0 1 2 3 4 5 6 7,$(1)[$(chain)])
+
+slab-place: $(SLAB_BUILD)/place/timing.txt
+
+$(SLAB_BUILD)/place/$(SLAB).odb: $(SLAB_BUILD)/scan/$(SLAB).odb $(SLAB_SDC) flow/slab/place.tcl flow/slab/checks.tcl flow/scan_stitch.tcl
+	mkdir -p $(@D)
+	DESIGN_TOP=$(SLAB) STAGE_IN=$< STAGE_DIR=$(@D) STAGE_SDC=constraints/$(SLAB).func.sdc PLACE_DENSITY=0.6 \
+	SCAN_CHAINS=8 SCAN_INPUTS="$(call SCAN_PORTS,scan_in)" SCAN_OUTPUTS="$(call SCAN_PORTS,scan_out)" SCAN_CLOCK=clk \
+	SCAN_LOCKUP=DLLx1_ASAP7_75t_R SCAN_LOCKUP_ON=1 SCAN_MAP=$(@D)/scan_chains.map \
+	$(LAYOUT) -log $(@D)/place.log flow/slab/place.tcl > /dev/null || (tail -20 $(@D)/place.log; exit 1)
+
+$(SLAB_BUILD)/place/timing.txt: $(SLAB_BUILD)/place/$(SLAB).odb $(SLAB_SDC) flow/slab/timing.tcl
+	rm -f $@
+	for mode in $(SLAB_MODES); do \
+	  DESIGN_TOP=$(SLAB) STAGE_IN=$< STAGE_DIR=$(@D) STAGE_SDC=constraints/$(SLAB).$$mode.sdc MODE=$$mode \
+	  $(LAYOUT) -log $(@D)/timing_$$mode.log flow/slab/timing.tcl > /dev/null || (tail -20 $(@D)/timing_$$mode.log; exit 1); \
+	  grep '^timing ' $(@D)/timing_$$mode.log >> $@; \
+	done
+	cat $@
+
+# EQUIVALENCE
+# The placed netlist against the RTL, with scan held off and the scan outputs left out of both.
+slab-equiv: $(SLAB_BUILD)/place/$(SLAB).odb
+	$(EQUIVALENCE) $(SLAB) $(SLAB_BUILD)/equiv $(SLAB_BUILD)/place/$(SLAB).v $(SLAB_BUILD)/synth/stages scan_out \
+	  "$(SS_LIBS) $(MACRO_LIBS)" $(SLAB_RTL)

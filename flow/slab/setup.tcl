@@ -1,0 +1,8 @@
+# TECHNOLOGY AND CELLS
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+foreach library [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $library
+}
