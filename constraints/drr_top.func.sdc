@@ -4,10 +4,16 @@ set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # TEST CONTROLS
-# Scan is off in functional operation: every flop takes its functional input and every clock gate follows its enable.
+# Scan is off in functional operation, so every flop takes its functional input and every clock gate follows its enable.
 set_case_analysis 0 [get_ports scan_en]
 
 # mbist_active stays free, so its own paths and both settings of the selects it drives are timed at this period.
+
+# SCAN HAND-OVERS
+# Each slab's chain ends in a negative-level lockup latch, so the next slab's scan input would get half a cycle. Its
+# check does not depend on scan_en, but with scan_en low no flop loads its scan input, and the hand-over is timed in
+# shift.
+set_false_path -setup -to [get_pins g_slab*/scan_in*]
 
 # INTERFACES
 set west_budget 400

@@ -13,6 +13,12 @@ set mbist_level [expr {[get_property $mbist_pin lib_pin_name] eq "QN" ? 0 : 1}]
 # (QN) alone, so that pin is held at 0.
 set_case_analysis $mbist_level $mbist_pin
 
+# SCAN HAND-OVERS
+# Each slab's chain ends in a negative-level lockup latch, so the next slab's scan input would get half a cycle. Its
+# check does not depend on scan_en, but with scan_en low no flop loads its scan input, and the hand-over is timed in
+# shift.
+set_false_path -setup -to [get_pins g_slab*/scan_in*]
+
 # INTERFACES
 set west_budget 400
 set east_budget 355

@@ -10,8 +10,7 @@ TOP_RTL = $(shell python3 -c "import json; shared = ('rtl/drr_pkg.sv', 'rtl/drr_
   slab = set(json.load(open('designs/$(SLAB).json'))['files']) - set(shared); \
   print(' '.join(f for f in json.load(open('design.json'))['files'] if f not in slab))")
 
-# The slab's views come from its floorplan until its placed database exists.
-SLAB_DB = $(SLAB_BUILD)/floorplan/$(SLAB).odb
+SLAB_DB = $(SLAB_BUILD)/place/$(SLAB).odb
 SLAB_LEF = $(TOP_VIEWS)/$(SLAB).lef
 SLAB_LIB = $(TOP_VIEWS)/$(SLAB)_SS.lib
 SLAB_VIEWS = $(SLAB_LEF) $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/$(SLAB)_$(corner).lib)
