@@ -171,3 +171,24 @@ def test_render_before_load_is_masked():
     engine.beat(header_beat(OP_RENDER), 1)
     assert engine.results[-1].mask & 0xFFFFFFFF == 0
     assert engine.results[-1].mask >> 32 == 0xFFFFFFFF
+
+
+def test_depth_ramp_samples_every_slice_once():
+    engine = Engine()
+    beats = [pack_beat([100 * s + 50 for s in range(half * 21, half * 21 + 21)], KIND_VOX) for half in (0, 1)]
+    for index in range(8192):
+        data = beats[index % 2]
+        if index == 0:
+            data = pack_beat([100 * s + 50 for s in range(21)], KIND_VOX_FIRST)
+        engine.beat(data, brick_last(index))
+    identity = []
+    for segment in range(16):
+        identity += [segment << 8, 256]
+    write(engine, REG_TABLE, identity)
+    write(engine, REG_SPACING, [ONE << 32])
+    write(engine, REG_WZ, [128])
+    write(engine, REG_X0, [20 << 20])
+    write(engine, REG_Y0, [30 << 20])
+    engine.beat(header_beat(OP_RENDER), 1)
+    expected = sum(100 * s + 50 + 50 for s in range(32))
+    assert engine.results[-1].word & 0xFFFFFFFF == expected
