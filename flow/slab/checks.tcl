@@ -48,3 +48,18 @@ proc check_supplies {} {
         if {![check_power_grid -net $net]} { error "the $net grid is not joined" }
     }
 }
+
+# SLVT cells stay within their share of the logic cells; macros, taps and fill do not count.
+proc check_slvt_share {limit} {
+    set cells 0
+    set fast 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+        incr cells
+        if {[string match *_SL $master]} { incr fast }
+    }
+    set share [expr {double($fast) / $cells}]
+    puts [format "SLVT share: %d of %d cells (%.1f%%)" $fast $cells [expr {100 * $share}]]
+    if {$share > $limit} { error [format "SLVT share %.1f%% is over %.0f%%" [expr {100 * $share}] [expr {100 * $limit}]] }
+}

@@ -73,7 +73,7 @@ foreach inst $macros {
 # Rows end two sites short of every macro's side, so the pin channels hold wires only, and two rows short of its top
 # and bottom.
 set halo_x [expr {$channel / 2 + 2 * $site_width}]
-set halo_y [expr {2 * $row_height}]
+set halo_y [expr {$::env(MACRO_HALO_ROWS) * $row_height}]
 
 # ROUTING LAYERS
 # M1 holds the cell pins and rails, so signals route from M2. M6 is the top layer of the slab.
@@ -93,6 +93,7 @@ source flow/slab/pins.tcl
 source flow/slab/checks.tcl
 check_macros
 check_supplies
+check_slvt_share 0.32
 
 write_db $::env(STAGE_DIR)/$::env(DESIGN_TOP).odb
 write_def $::env(STAGE_DIR)/$::env(DESIGN_TOP).def

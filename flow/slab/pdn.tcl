@@ -21,3 +21,15 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 -h
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# SUPPLY PINS
+# The rails reach the die edge, where the grid gives them pin shapes too. Only the M6 straps are the slab's supply pins.
+foreach net {VDD VSS} {
+    foreach term [[[ord::get_db_block] findNet $net] getBTerms] {
+        foreach pin [$term getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[[$box getTechLayer] getName] ne "M6"} { odb::dbBox_destroy $box }
+            }
+        }
+    }
+}

@@ -25,6 +25,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+check_slvt_share 0.32
 
 write_db $::env(STAGE_DIR)/$::env(DESIGN_TOP).odb
 write_def $::env(STAGE_DIR)/$::env(DESIGN_TOP).def
