@@ -57,11 +57,12 @@ $(SLAB_BUILD)/place/$(SLAB).odb: $(SLAB_BUILD)/scan/$(SLAB).odb $(SLAB_SDC) flow
 
 $(SLAB_BUILD)/place/timing.txt: $(SLAB_BUILD)/place/$(SLAB).odb $(SLAB_SDC) flow/slab/timing.tcl
 	rm -f $@
-	for mode in $(SLAB_MODES); do \
-	  DESIGN_TOP=$(SLAB) STAGE_IN=$< STAGE_DIR=$(@D) STAGE_SDC=constraints/$(SLAB).$$mode.sdc MODE=$$mode \
-	  $(LAYOUT) -log $(@D)/timing_$$mode.log flow/slab/timing.tcl > /dev/null || (tail -20 $(@D)/timing_$$mode.log; exit 1); \
-	  grep '^timing ' $(@D)/timing_$$mode.log >> $@; \
-	done
+	for corner in SS TT FF; do for mode in $(SLAB_MODES); do \
+	  DESIGN_TOP=$(SLAB) STAGE_IN=$< STAGE_DIR=$(@D) STAGE_SDC=constraints/$(SLAB).$$mode.sdc MODE=$$mode CORNER=$$corner \
+	  $(LAYOUT) -log $(@D)/timing_$${mode}_$$corner.log flow/slab/timing.tcl > /dev/null \
+	    || (tail -20 $(@D)/timing_$${mode}_$$corner.log; exit 1) || exit 1; \
+	  grep '^timing ' $(@D)/timing_$${mode}_$$corner.log >> $@; \
+	done; done
 	cat $@
 
 # EQUIVALENCE

@@ -24,6 +24,20 @@ mbist    13.0             0.0        16.5
 shift    2,357.4          0.0        33.4
 =======  ===============  =========  ===============
 
+Hold was also timed at TT and FF on the same placement, with ideal clocks and no hold repair yet.
+
+=======  ==============  ==============
+mode     TT hold ps      FF hold ps
+=======  ==============  ==============
+func     -5.1            -17.5
+mbist    -5.1            -17.5
+shift    19.8            7.3
+=======  ==============  ==============
+
+The misses at FF are the input paths that the -40 ps budget leaves to the slab, from ``rst_n`` (-17.5 ps through
+its port buffer to the reset pin register), ``scan_in`` (-7.9 ps) and ``ld_data`` (-3.7 ps). The slab pads them
+itself, which is a job for hold repair once the clock tree is built.
+
 .. code-block:: text
 
    scan swap: 2592 flops
@@ -68,5 +82,5 @@ Both are inside the RTL's z-pass, and both still meet with ideal clocks.
 What was not checked
 --------------------
 
-- Hold at TT and FF, clock tree latency and skew, and routing: the flow ends at placement.
+- Hold repair, clock tree latency and skew, and routing: the flow ends at placement.
 - Global routing was tried once outside the flow on this placement: no overflow, and the channel mouth above.

@@ -1,5 +1,7 @@
 # SAVED STAGE
-foreach library [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
+# Stages run at SS, and timing also at TT and FF for hold.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+foreach library [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS)] {
     read_liberty $library
 }
 read_db $::env(STAGE_IN)
