@@ -24,7 +24,8 @@ SLAB_HALO_ROWS = 2
 
 slab-floorplan: $(SLAB_BUILD)/floorplan/$(SLAB).odb
 
-$(SLAB_BUILD)/floorplan/$(SLAB).odb: $(SLAB_BUILD)/synth/$(SLAB).v $(SLAB_SDC) flow/slab/setup.tcl flow/slab/floorplan.tcl flow/slab/pdn.tcl flow/slab/pins.tcl
+$(SLAB_BUILD)/floorplan/$(SLAB).odb: $(SLAB_BUILD)/synth/$(SLAB).v $(SLAB_SDC) flow/slab/setup.tcl flow/slab/strict_sdc.tcl \
+  flow/slab/floorplan.tcl flow/slab/pdn.tcl flow/slab/pins.tcl flow/slab/checks.tcl
 	mkdir -p $(@D)
 	DESIGN_TOP=$(SLAB) STAGE_IN=$< STAGE_DIR=$(@D) STAGE_SDC=constraints/$(SLAB).func.sdc \
 	CORE_UTILIZATION=$(SLAB_UTILIZATION) MACRO_CHANNEL=$(SLAB_CHANNEL) MACRO_HALO_ROWS=$(SLAB_HALO_ROWS) \
@@ -33,7 +34,7 @@ $(SLAB_BUILD)/floorplan/$(SLAB).odb: $(SLAB_BUILD)/synth/$(SLAB).v $(SLAB_SDC) f
 # SCAN SWAP
 slab-scan: $(SLAB_BUILD)/scan/$(SLAB).odb
 
-$(SLAB_BUILD)/scan/$(SLAB).odb: $(SLAB_BUILD)/floorplan/$(SLAB).odb flow/slab/open.tcl flow/slab/scan.tcl flow/scan_swap.tcl
+$(SLAB_BUILD)/scan/$(SLAB).odb: $(SLAB_BUILD)/floorplan/$(SLAB).odb flow/slab/open.tcl flow/slab/strict_sdc.tcl flow/slab/scan.tcl flow/scan_swap.tcl
 	mkdir -p $(@D)
 	DESIGN_TOP=$(SLAB) STAGE_IN=$< STAGE_DIR=$(@D) STAGE_SDC=constraints/$(SLAB).func.sdc SCAN_ENABLE=scan_en \
 	$(LAYOUT) -log $(@D)/scan.log flow/slab/scan.tcl > /dev/null || (tail -20 $(@D)/scan.log; exit 1)
@@ -48,14 +49,15 @@ slab-place: $(SLAB_BUILD)/place/timing.txt
 # the band, with 6% less wire than at 0.35 and the same congestion at the mouths of the pin channels.
 SLAB_DENSITY = 0.6
 
-$(SLAB_BUILD)/place/$(SLAB).odb: $(SLAB_BUILD)/scan/$(SLAB).odb $(SLAB_SDC) flow/slab/place.tcl flow/slab/checks.tcl flow/scan_stitch.tcl
+$(SLAB_BUILD)/place/$(SLAB).odb: $(SLAB_BUILD)/scan/$(SLAB).odb $(SLAB_SDC) flow/slab/open.tcl flow/slab/place.tcl \
+  flow/slab/checks.tcl flow/scan_stitch.tcl
 	mkdir -p $(@D)
 	DESIGN_TOP=$(SLAB) STAGE_IN=$< STAGE_DIR=$(@D) STAGE_SDC=constraints/$(SLAB).func.sdc PLACE_DENSITY=$(SLAB_DENSITY) \
 	SCAN_CHAINS=8 SCAN_INPUTS="$(call SCAN_PORTS,scan_in)" SCAN_OUTPUTS="$(call SCAN_PORTS,scan_out)" SCAN_CLOCK=clk \
 	SCAN_LOCKUP=DLLx1_ASAP7_75t_R SCAN_LOCKUP_ON=1 SCAN_MAP=$(@D)/scan_chains.map \
 	$(LAYOUT) -log $(@D)/place.log flow/slab/place.tcl > /dev/null || (tail -20 $(@D)/place.log; exit 1)
 
-$(SLAB_BUILD)/place/timing.txt: $(SLAB_BUILD)/place/$(SLAB).odb $(SLAB_SDC) flow/slab/timing.tcl
+$(SLAB_BUILD)/place/timing.txt: $(SLAB_BUILD)/place/$(SLAB).odb $(SLAB_SDC) flow/slab/open.tcl flow/slab/timing.tcl
 	rm -f $@
 	for corner in SS TT FF; do for mode in $(SLAB_MODES); do \
 	  DESIGN_TOP=$(SLAB) STAGE_IN=$< STAGE_DIR=$(@D) STAGE_SDC=constraints/$(SLAB).$$mode.sdc MODE=$$mode CORNER=$$corner \

@@ -70,8 +70,8 @@ foreach inst $macros {
 }
 
 # KEEP-OUTS
-# Rows end two sites short of every macro's side, so the pin channels hold wires only, and two rows short of its top
-# and bottom.
+# Rows stop half a channel and two sites short of each macro's side, so no row is left in a pin channel, and two rows
+# short of its top and bottom.
 set halo_x [expr {$channel / 2 + 2 * $site_width}]
 set halo_y [expr {$::env(MACRO_HALO_ROWS) * $row_height}]
 
