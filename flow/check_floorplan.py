@@ -75,6 +75,11 @@ def read_def(path):
         design["pins"][name] = {"layers": layers, "box": (x + box[0], y + box[1], x + box[2], y + box[3]),
                                 "special": "SPECIAL" in words}
 
+    design["nets"] = {}
+    for words in def_statements(path, "NETS"):
+        plus = words.index("+") if "+" in words else len(words)
+        design["nets"][words[1]] = [(words[i + 1], words[i + 2]) for i in range(2, plus) if words[i] == "("]
+
     for words in def_statements(path, "SPECIALNETS"):
         for i, word in enumerate(words):
             if word in ("ROUTED", "NEW", "FIXED", "SHIELD") and i + 1 < len(words):
@@ -186,6 +191,32 @@ def check_pins(check, design):
         check.expect(abs(centre - (x0 + x1) / 2) < 1.0, f"clk is at x = {centre:.2f} um, not at the middle of the south edge")
 
 
+def trace_chain(design, port, pin_nets):
+    """The cells that the netlist shifts through from a scan input port, through buffers, to the next port."""
+    components = design["components"]
+    path = []
+    net = pin_nets.get(("PIN", port))
+    while net is not None and len(path) <= len(components):
+        step = None
+        queue = [net]
+        while queue and step is None:
+            for inst, pin in design["nets"][queue.pop(0)]:
+                master = components.get(inst, ("",))[0]
+                if inst == "PIN" and pin != port:
+                    return path, pin
+                if (master.startswith("SDFH") and pin == "SI") or (master.startswith("DLL") and pin == "D"):
+                    step = inst
+                    break
+                if master.startswith(("BUF", "HB")) and pin == "A":
+                    queue.append(pin_nets[(inst, "Y")])
+        if step is None:
+            return path, None
+        path.append(step)
+        output = "QN" if components[step][0].startswith("SDFH") else "Q"
+        net = pin_nets.get((step, output))
+    return path, None
+
+
 def check_chains(check, design, path):
     chains = {}
     for line in open(path):
@@ -209,6 +240,14 @@ def check_chains(check, design, path):
     check.expect(not missing, f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[:1]}")
     foreign = set(stitched) - scan_flops
     check.expect(not foreign, f"{len(foreign)} chain entries are no scan flops, such as {sorted(foreign)[:1]}")
+
+    # The netlist shifts through each chain in the order of the map.
+    pin_nets = {pin: net for net, pins in design["nets"].items() for pin in pins}
+    for chain, names in sorted(chains.items()):
+        traced, end = trace_chain(design, f"scan_in[{chain}]", pin_nets)
+        check.expect(traced == names, f"chain {chain} in the netlist differs from the map after "
+                     f"{next((k for k, (a, b) in enumerate(zip(traced, names)) if a != b), min(len(traced), len(names)))} cells")
+        check.expect(end == f"scan_out[{chain}]", f"chain {chain} ends at {end}, not at scan_out[{chain}]")
 
 
 def check_layers(check, design, limits_path, flow_script):
