@@ -27,6 +27,10 @@ detailed_placement
 check_placement -verbose
 check_slvt_share 0.32
 
+# The latches and buffers added here join the supply nets by the rules of the grid stage.
+global_connect
+check_supplies
+
 write_db $::env(STAGE_DIR)/$::env(DESIGN_TOP).odb
 write_def $::env(STAGE_DIR)/$::env(DESIGN_TOP).def
 write_verilog -remove_cells {TAPCELL*} $::env(STAGE_DIR)/$::env(DESIGN_TOP).v
