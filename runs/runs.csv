@@ -1,3 +1,8 @@
 run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 slab-synth-1,2026-12-21,synthesis,-43.9,-530.6,,,,12555.7
 slab-place-1,2026-12-21,placement,13.0,0.0,16.5,0.099,not routed,13041.0
+top-synth-1,2026-12-21,synthesis,,,,,,4569.1
+top-synth-2,2026-12-21,synthesis,-87.5,-5348.5,,,,3476.8
+top-place-1,2026-12-21,placement,-78.8,-331.9,32.5,0.087,not routed,4473.9
+top-place-2,2026-12-21,placement,-124.8,-4757.4,31.4,0.087,not routed,4477.5
+slab-place-2,2026-12-21,placement,10.2,0.0,15.7,0.099,not routed,13041.5

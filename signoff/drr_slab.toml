@@ -55,3 +55,8 @@ reason = "flops become scan flops after the floorplan and the eight chains are s
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a negative-level latch ends each scan chain, so the next slab's first flop keeps a half cycle of hold in shift"
+
+# POWER
+# Every macro is charged 1.5 mW on top of its view, which bounds any choice of active macros in both modes.
+[power]
+macro_mw.fakeram_256x64 = 1.5
