@@ -40,15 +40,15 @@ $(TOP_BUILD)/synth/$(TOP).v: $(TOP_RTL) $(TOP_SDC) $(SLAB_LIB) tools/synth.tcl
 # FLOORPLAN AND POWER GRID
 top-floorplan: $(TOP_BUILD)/2_pdn.odb
 
-$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth/$(TOP).v $(SLAB_LEF) $(SLAB_LIB) flow/top/floorplan.tcl flow/top/scan_swap.tcl flow/top/timing_views.tcl
-	$(TOP_LAYOUT) flow/top/floorplan.tcl > $(TOP_BUILD)/floorplan.log 2>&1 || (tail -30 $(TOP_BUILD)/floorplan.log; exit 1)
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth/$(TOP).v $(SLAB_LEF) $(SLAB_LIB) flow/top/floorplan.tcl flow/scan_swap.tcl flow/top/timing_views.tcl
+	SCAN_ENABLE=scan_en $(TOP_LAYOUT) flow/top/floorplan.tcl > $(TOP_BUILD)/floorplan.log 2>&1 || (tail -30 $(TOP_BUILD)/floorplan.log; exit 1)
 
 $(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/1_floorplan.odb flow/top/pdn.tcl
 	$(TOP_LAYOUT) flow/top/pdn.tcl > $(TOP_BUILD)/pdn.log 2>&1 || (tail -30 $(TOP_BUILD)/pdn.log; exit 1)
 
 # PLACEMENT AND TIMING
 top-place: $(TOP_BUILD)/3_place.odb doc/images/drr_top_placed.png
-	$(foreach mode,$(TOP_MODES),MODE=$(mode) $(TOP_LAYOUT) flow/top/timing.tcl > $(TOP_BUILD)/timing.$(mode).log 2>&1;)
+	$(foreach mode,$(TOP_MODES),MODE=$(mode) $(TOP_LAYOUT) flow/top/timing.tcl > $(TOP_BUILD)/timing.$(mode).log 2>&1 || exit 1;)
 	head -n 3 $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/reports/$(mode).summary.rpt)
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb $(TOP_SDC) flow/top/place.tcl flow/top/scan_stitch.tcl

@@ -86,7 +86,7 @@ place_pins -hor_layers {M4 M6} -ver_layers M5
 # ROUTING LAYERS
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-source flow/top/scan_swap.tcl
+source flow/scan_swap.tcl
 
 write_db build/drr_top/1_floorplan.odb
 write_def build/drr_top/1_floorplan.def

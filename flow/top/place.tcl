@@ -40,9 +40,6 @@ source flow/top/scan_stitch.tcl
 buffer_ports
 
 # REPAIR AND LEGALIZATION
-# The top's cells fill a small share of the spine, so repair may spend area freely on speed and still closes the ends
-# within reach when a few paths stay missed.
-set_opt_config -area_per_period 20 -close_reachable 1
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
