@@ -72,9 +72,12 @@ scan hand-overs left to shift          -79.0       -453.4      not counted
 RTL scan path left out of synthesis    -78.8       -331.9      17
 rst_n beside clk (trial)               -1.1        -2.1        2
 OpenROAD repair settings only          -124.8      -4,757.4    76
+views of the slab's second placement   -68.6       -230.6      18
 =====================================  ==========  ==========  ==================
 
-The third row is run top-place-1 and the last row run top-place-2. The trial moved ``rst_n`` to the middle of the south edge, which the plan does not
+The third row is run top-place-1, and the last two rows are runs top-place-2 and top-place-3, which the committed
+flow gives. In top-place-3 the slab's views come from its second placement (run slab-place-2), and synthesis met its
+estimate with 13 ps to spare, so the path scale came out closer to the clock than in top-place-2. The trial moved ``rst_n`` to the middle of the south edge, which the plan does not
 allow, and was not committed. It shows that the two paths from ``rst_n`` decide the top's slack, and that repair
 then closes the path scale as well, since it no longer stops at an end that it cannot reach.
 
@@ -91,25 +94,28 @@ hook under ``tools/``, which the flow does not have yet.
 Remaining paths
 ---------------
 
-These are the worst paths of top-place-1 in ``func`` (``mbist`` is the same, ``shift`` meets with 4,580 ps).
+These are the worst paths of top-place-3 in ``func``. ``mbist`` gives the same, ``shift`` meets with 4,574 ps to
+spare, and hold meets with 24.0 ps under ideal clocks.
 
 .. code-block:: text
 
-   rst_n -> u_tx.m_axis_tvalid$_SDFF_PP0_/D                          -78.8 (VIOLATED)
-   rst_n -> u_east_reset.stage_n[0]$_DFF_P_/D                        -64.4 (VIOLATED)
-   u_path_scale.second_remainder -> u_path_scale.third_remainder     -26.9 (VIOLATED)
+   rst_n -> u_tx.m_axis_tvalid$_SDFF_PP0_/D                          -68.6 (VIOLATED)
+   rst_n -> u_east_reset.stage_n[0]$_DFF_P_/D                        -58.4 (VIOLATED)
+   u_path_scale.side_b[11] -> u_path_scale.b_low[15]                 -13.8 (VIOLATED)
 
 - ``rst_n`` to ``u_tx.m_axis_tvalid`` and to ``u_east_reset.stage_n[0]``: both registers sit at the east port and
-  take ``rst_n`` straight from the west edge, after a 400 ps input budget, across 1,329 um in one cycle. Fourteen
-  buffers on the way take about 500 ps.
-- ``u_path_scale``: the square root's second and third stages each run four iterations in one cycle, about 30
-  cells deep with almost no wire.
+  take ``rst_n`` straight from the west edge, after a 400 ps input budget, across 1,329 um in one cycle. Thirteen
+  buffers on the way take about 460 ps.
+- ``u_path_scale``: the 16 by 8 bit products of the squares (``b_low``, ``dz_low``) and the last square-root stages
+  are each formed in one cycle through an adder tree, and miss by up to 14 ps. The other 14 failing ends are of this
+  kind.
 
 What was not checked
 --------------------
 
-- While the views came from the slab's floorplan, slab 7's ``scan_out`` pins had no arcs, and the early sign-off run
-  failed ``constrained`` on the eight east-part flops that they feed. With the placed views it passes.
+- The early sign-off run on the DEF of top-place-3 passes lock, placement (taps), exceptions, constrained and sdc in
+  every mode, and judges nothing else. While the views came from the slab's floorplan, slab 7's ``scan_out`` pins
+  had no arcs, and it failed ``constrained`` on the eight east-part flops that they feed.
 - The false path to the slabs' scan inputs in ``func`` and ``mbist`` rests on scan_en being low. Sign-off asks the
   project to prove or assert it, and nothing does yet.
 - The chains were traced through the database (939 to 941 top flops a chain, with a latch at the end of each west
