@@ -57,7 +57,8 @@ $(SLAB_BUILD)/place/$(SLAB).odb: $(SLAB_BUILD)/scan/$(SLAB).odb $(SLAB_SDC) flow
 	SCAN_LOCKUP=DLLx1_ASAP7_75t_R SCAN_LOCKUP_ON=1 SCAN_MAP=$(@D)/scan_chains.map \
 	$(LAYOUT) -log $(@D)/place.log flow/slab/place.tcl > /dev/null || (tail -20 $(@D)/place.log; exit 1)
 
-$(SLAB_BUILD)/place/timing.txt: $(SLAB_BUILD)/place/$(SLAB).odb $(SLAB_SDC) flow/slab/open.tcl flow/slab/timing.tcl
+$(SLAB_BUILD)/place/timing.txt: $(SLAB_BUILD)/place/$(SLAB).odb $(SLAB_SDC) flow/slab/open.tcl flow/slab/checks.tcl \
+  flow/slab/timing.tcl
 	rm -f $@
 	for corner in SS TT FF; do for mode in $(SLAB_MODES); do \
 	  DESIGN_TOP=$(SLAB) STAGE_IN=$< STAGE_DIR=$(@D) STAGE_SDC=constraints/$(SLAB).$$mode.sdc MODE=$$mode CORNER=$$corner \

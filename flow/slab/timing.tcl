@@ -1,4 +1,6 @@
 source flow/slab/open.tcl
+source flow/slab/checks.tcl
+check_constraints
 estimate_parasitics -placement
 
 set report $::env(STAGE_DIR)/timing_$::env(MODE)_$corner
