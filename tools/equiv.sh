@@ -1,6 +1,9 @@
 #!/bin/bash
-# usage: tools/equiv.sh TOP WORK_DIR NETLIST STAGES_DIR "REMOVED_PORTS" "LIBS" RTL_FILES...
 set -euo pipefail
+if [ $# -lt 7 ]; then
+    echo "usage: tools/equiv.sh TOP WORK_DIR NETLIST STAGES_DIR 'REMOVED_PORTS' 'LIBS' RTL_FILES..." >&2
+    exit 2
+fi
 top=$1 work=$2 netlist=$3 stages=$4 removed=$5 libs=$6
 shift 6
 
