@@ -107,10 +107,244 @@ module drr_slab_tb;
     .scan_en(scan_en)
   );
 
-  // REFERENCE STATE
-  logic [MACRO_BITS-1:0] memory [COLUMNS];    // by column {y, x}
-  logic [TABLE_BITS-1:0] table_base [TABLE_SEGMENTS];
-  logic [TABLE_BITS-1:0] table_slope [TABLE_SEGMENTS];
+  // REFERENCE MODEL
+  class slab_model;
+    logic [MACRO_BITS-1:0] memory [COLUMNS];    // by column {y, x}
+    logic [TABLE_BITS-1:0] table_base [TABLE_SEGMENTS];
+    logic [TABLE_BITS-1:0] table_slope [TABLE_SEGMENTS];
+
+    function new();
+      foreach (memory[c])
+        memory[c] = 'x;
+      clear_table();
+    endfunction
+
+    static function int field(input packet_t packet, input int lsb, input int width);
+      return int'((packet >> lsb) & ((RAY_W'(1) << width) - 1));
+    endfunction
+
+    static function int field_signed(input packet_t packet, input int lsb, input int width);
+      int value;
+      value = field(packet, lsb, width);
+      if (value >= (1 << (width - 1)))
+        value -= 1 << width;
+      return value;
+    endfunction
+
+    static function packet_t make_packet(input int tag, input int x, input int y, input int dx, input int dy,
+                                         input int wz, input int sum);
+      packet_t packet;
+      packet = '0;
+      packet[RAY_TAG_LSB +: TAG_BITS] = TAG_BITS'(tag);
+      packet[RAY_X_LSB +: POS_BITS] = POS_BITS'(x);
+      packet[RAY_Y_LSB +: POS_BITS] = POS_BITS'(y);
+      packet[RAY_DX_LSB +: SLOPE_BITS] = SLOPE_BITS'(dx);
+      packet[RAY_DY_LSB +: SLOPE_BITS] = SLOPE_BITS'(dy);
+      packet[RAY_WZ_LSB +: WZ_BITS] = WZ_BITS'(wz);
+      packet[RAY_SUM_LSB +: SUM_BITS] = SUM_BITS'(sum);
+      return packet;
+    endfunction
+
+    static function packet_t with_sum(input packet_t packet, input int sum);
+      packet_t result;
+      result = packet;
+      result[RAY_SUM_LSB +: SUM_BITS] = SUM_BITS'(sum);
+      return result;
+    endfunction
+
+    static function logic [VOXEL_BITS-1:0] lerp(input logic [VOXEL_BITS-1:0] a, input logic [VOXEL_BITS-1:0] b,
+                                                input logic [7:0] w);
+      int step;
+      step = (int'(w) * (int'(b) - int'(a))) >>> 8;
+      return VOXEL_BITS'(int'(a) + step);
+    endfunction
+
+    // column {y, x} of macro m, word address a in bank b
+    static function int bank_column(input int bank, input int macro, input int address);
+      int y;
+      int x;
+      y = (macro << 4) | (((address >> 5) & 7) << 1) | ((bank >> 1) & 1);
+      x = ((address & 31) << 1) | (bank & 1);
+      return (y << COLUMN_BITS) | x;
+    endfunction
+
+    function void clear_table();
+      foreach (table_base[segment]) begin
+        table_base[segment] = '0;
+        table_slope[segment] = '0;
+      end
+    endfunction
+
+    function void write_table(input logic [CFG_ADDR_BITS-1:0] address, input logic [TABLE_BITS-1:0] value);
+      if (address[0])
+        table_slope[address[CFG_ADDR_BITS-1:1]] = value;
+      else
+        table_base[address[CFG_ADDR_BITS-1:1]] = value;
+    endfunction
+
+    function void load(input int column, input logic [WORD_BITS-1:0] data);
+      memory[column] = {{(MACRO_BITS - WORD_BITS){1'b0}}, data};
+    endfunction
+
+    function void bist_write(input int macro, input int address, input bit data);
+      for (int bank = 0; bank < 4; bank++)
+        memory[bank_column(bank, macro, address)] = {MACRO_BITS{data}};
+    endfunction
+
+    function logic [FLAGS-1:0] read_mismatch(input int macro, input int address, input bit data);
+      logic [FLAGS-1:0] mask;
+      mask = '0;
+      for (int bank = 0; bank < 4; bank++)
+        if (memory[bank_column(bank, macro, address)] !== {MACRO_BITS{data}})
+          mask[4*bank + macro] = 1'b1;
+      return mask;
+    endfunction
+
+    function int attenuation(input logic [VOXEL_BITS-1:0] ct);
+      logic [3:0] segment;
+      segment = ct[VOXEL_BITS-1 -: 4];
+      return int'(table_base[segment]) + ((int'(table_slope[segment]) * int'(ct[7:0])) >> 8);
+    endfunction
+
+    function int sample_contribution(input int xs, input int ys, input int j, input int wz);
+      int xi;
+      int yi;
+      int corner;
+      logic [VOXEL_BITS-1:0] pz [4];
+      xi = xs >>> POS_FRAC;
+      yi = ys >>> POS_FRAC;
+      if (xi < 0 || xi > LAST_CELL || yi < 0 || yi > LAST_CELL)
+        return 0;
+
+      // z passes, corners c00, c10, c01, c11
+      for (int k = 0; k < 4; k++) begin
+        corner = (yi + k / 2) * (1 << COLUMN_BITS) + xi + k % 2;
+        pz[k] = lerp(memory[corner][VOXEL_BITS*j +: VOXEL_BITS], memory[corner][VOXEL_BITS*(j+1) +: VOXEL_BITS],
+                     8'(wz));
+      end
+
+      return attenuation(lerp(lerp(pz[0], pz[1], 8'(xs >>> 4)), lerp(pz[2], pz[3], 8'(xs >>> 4)), 8'(ys >>> 4)));
+    endfunction
+
+    function packet_t process(input packet_t packet);
+      int x;
+      int y;
+      int dx;
+      int dy;
+      int wz;
+      longint total;
+      packet_t result;
+      x = field_signed(packet, RAY_X_LSB, POS_BITS);
+      y = field_signed(packet, RAY_Y_LSB, POS_BITS);
+      dx = field_signed(packet, RAY_DX_LSB, SLOPE_BITS);
+      dy = field_signed(packet, RAY_DY_LSB, SLOPE_BITS);
+      wz = field(packet, RAY_WZ_LSB, WZ_BITS);
+      total = longint'(field(packet, RAY_SUM_LSB, SUM_BITS));
+      for (int j = 0; j < SLAB_SLICES; j++)
+        total += longint'(sample_contribution(x + j * dx, y + j * dy, j, wz));
+      if (total > longint'(SUM_MAX))
+        total = longint'(SUM_MAX);
+      result = packet;
+      result[RAY_SUM_LSB +: SUM_BITS] = SUM_BITS'(total);
+      result[RAY_X_LSB +: POS_BITS] = POS_BITS'(x + SLAB_SLICES * dx);
+      result[RAY_Y_LSB +: POS_BITS] = POS_BITS'(y + SLAB_SLICES * dy);
+      return result;
+    endfunction
+
+    function int contributions(input packet_t packet);
+      return field(process(with_sum(packet, 0)), RAY_SUM_LSB, SUM_BITS);
+    endfunction
+  endclass
+
+  // RANDOM VALUES
+  class draw;
+    static function int range(input int low, input int high);
+      return low + int'($urandom_range(high - low));
+    endfunction
+
+    static function logic [WORD_BITS-1:0] word();
+      return WORD_BITS'({$urandom, $urandom});
+    endfunction
+
+    static function int position(input int low_cell, input int high_cell);
+      return range(low_cell, high_cell) * CELL + range(0, CELL - 1);
+    endfunction
+
+    static function int sum();
+      case ($urandom_range(9))
+        0: return SUM_MAX - range(0, 300000);
+        1: return range(0, SUM_MAX);
+        default: return range(0, 1 << 22);
+      endcase
+    endfunction
+
+    static function int edge_position();
+      case ($urandom_range(7))
+        0: return range(-3 * CELL, 3 * CELL);
+        1: return range((LAST_CELL - 2) * CELL, (LAST_CELL + 4) * CELL);
+        2: return -1;
+        3: return (LAST_CELL + 1) * CELL - 1;
+        4: return (LAST_CELL + 1) * CELL;
+        5: return range(-POS_HALF, POS_HALF - 1);
+        default: return position(0, LAST_CELL);
+      endcase
+    endfunction
+
+    static function int edge_slope();
+      case ($urandom_range(4))
+        0: return 0;
+        1: return range(-8, 8);
+        2: return ($urandom_range(1) == 1) ? SLOPE_ONE : -SLOPE_ONE;
+        default: return range(-SLOPE_ONE, SLOPE_ONE);
+      endcase
+    endfunction
+
+    static function packet_t cell_packet(input int xi, input int yi);
+      return slab_model::make_packet($urandom, xi * CELL + range(0, CELL - 1), yi * CELL + range(0, CELL - 1), 0, 0,
+                                     $urandom_range(255), sum());
+    endfunction
+
+    static function packet_t workload_packet();
+      return slab_model::make_packet($urandom, position(-8, LAST_CELL + 9), position(-8, LAST_CELL + 9),
+                                     range(-SLOPE_ONE, SLOPE_ONE), range(-SLOPE_ONE, SLOPE_ONE), $urandom_range(255),
+                                     sum());
+    endfunction
+
+    static function packet_t inside_packet();
+      return slab_model::make_packet($urandom, position(0, LAST_CELL - 3), position(0, LAST_CELL - 3),
+                                     range(0, SLOPE_ONE / 2), range(0, SLOPE_ONE / 2), $urandom_range(255), sum());
+    endfunction
+
+    static function packet_t edge_packet();
+      return slab_model::make_packet($urandom, edge_position(), edge_position(), edge_slope(), edge_slope(),
+                                     $urandom_range(255), sum());
+    endfunction
+
+    static function packet_t free_packet();
+      return slab_model::make_packet($urandom, range(-POS_HALF, POS_HALF - 1), range(-POS_HALF, POS_HALF - 1),
+                                     range(-SLOPE_HALF, SLOPE_HALF - 1), range(-SLOPE_HALF, SLOPE_HALF - 1),
+                                     $urandom_range(255), $urandom_range(SUM_MAX));
+    endfunction
+
+    static function packet_t packet_of_kind(input int kind);
+      case (kind)
+        0: return workload_packet();
+        1: return inside_packet();
+        2: return edge_packet();
+        3: return free_packet();
+        default: begin
+          case ($urandom_range(9))
+            0, 1, 2: return inside_packet();
+            3, 4: return edge_packet();
+            5: return free_packet();
+            default: return workload_packet();
+          endcase
+        end
+      endcase
+    endfunction
+  endclass
+
+  slab_model model = new();
   pending_t pending [$];
   flag_event_t flag_events [$];
   logic [FLAGS-1:0] expected_fail;
@@ -160,133 +394,6 @@ module drr_slab_tb;
                      packet[RAY_Y_LSB +: POS_BITS], packet[RAY_DX_LSB +: SLOPE_BITS],
                      packet[RAY_DY_LSB +: SLOPE_BITS], packet[RAY_WZ_LSB +: WZ_BITS],
                      packet[RAY_SUM_LSB +: SUM_BITS]);
-  endfunction
-
-  // PACKET FIELDS
-  function automatic int field(input packet_t packet, input int lsb, input int width);
-    return int'((packet >> lsb) & ((RAY_W'(1) << width) - 1));
-  endfunction
-
-  function automatic int field_signed(input packet_t packet, input int lsb, input int width);
-    int value;
-    value = field(packet, lsb, width);
-    if (value >= (1 << (width - 1)))
-      value -= 1 << width;
-    return value;
-  endfunction
-
-  function automatic packet_t make_packet(input int tag, input int x, input int y, input int dx,
-                                          input int dy, input int wz, input int sum);
-    packet_t packet;
-    packet = '0;
-    packet[RAY_TAG_LSB +: TAG_BITS] = TAG_BITS'(tag);
-    packet[RAY_X_LSB +: POS_BITS] = POS_BITS'(x);
-    packet[RAY_Y_LSB +: POS_BITS] = POS_BITS'(y);
-    packet[RAY_DX_LSB +: SLOPE_BITS] = SLOPE_BITS'(dx);
-    packet[RAY_DY_LSB +: SLOPE_BITS] = SLOPE_BITS'(dy);
-    packet[RAY_WZ_LSB +: WZ_BITS] = WZ_BITS'(wz);
-    packet[RAY_SUM_LSB +: SUM_BITS] = SUM_BITS'(sum);
-    return packet;
-  endfunction
-
-  function automatic packet_t with_sum(input packet_t packet, input int sum);
-    packet_t result;
-    result = packet;
-    result[RAY_SUM_LSB +: SUM_BITS] = SUM_BITS'(sum);
-    return result;
-  endfunction
-
-  // ARITHMETIC
-  function automatic logic [VOXEL_BITS-1:0] lerp(input logic [VOXEL_BITS-1:0] a,
-                                                 input logic [VOXEL_BITS-1:0] b,
-                                                 input logic [7:0] w);
-    int step;
-    step = (int'(w) * (int'(b) - int'(a))) >>> 8;
-    return VOXEL_BITS'(int'(a) + step);
-  endfunction
-
-  function automatic logic [VOXEL_BITS-1:0] voxel(input int column, input int index);
-    return memory[column][VOXEL_BITS*index +: VOXEL_BITS];
-  endfunction
-
-  function automatic int attenuation(input logic [VOXEL_BITS-1:0] ct);
-    logic [3:0] segment;
-    segment = ct[VOXEL_BITS-1 -: 4];
-    return int'(table_base[segment]) + ((int'(table_slope[segment]) * int'(ct[7:0])) >> 8);
-  endfunction
-
-  function automatic int sample_contribution(input int xs, input int ys, input int j, input int wz);
-    int xi;
-    int yi;
-    int corner;
-    logic [7:0] fx;
-    logic [7:0] fy;
-    logic [VOXEL_BITS-1:0] pz [4];
-    logic [VOXEL_BITS-1:0] r0;
-    logic [VOXEL_BITS-1:0] r1;
-    xi = xs >>> POS_FRAC;
-    yi = ys >>> POS_FRAC;
-    fx = 8'(xs >>> 4);
-    fy = 8'(ys >>> 4);
-    if (xi < 0 || xi > LAST_CELL || yi < 0 || yi > LAST_CELL)
-      return 0;
-
-    // z passes, corners c00, c10, c01, c11
-    for (int k = 0; k < 4; k++) begin
-      corner = (yi + k / 2) * (1 << COLUMN_BITS) + xi + k % 2;
-      pz[k] = lerp(voxel(corner, j), voxel(corner, j + 1), 8'(wz));
-    end
-
-    r0 = lerp(pz[0], pz[1], fx);
-    r1 = lerp(pz[2], pz[3], fx);
-    return attenuation(lerp(r0, r1, fy));
-  endfunction
-
-  function automatic packet_t slab_reference(input packet_t packet);
-    int x;
-    int y;
-    int dx;
-    int dy;
-    int wz;
-    longint total;
-    packet_t result;
-    x = field_signed(packet, RAY_X_LSB, POS_BITS);
-    y = field_signed(packet, RAY_Y_LSB, POS_BITS);
-    dx = field_signed(packet, RAY_DX_LSB, SLOPE_BITS);
-    dy = field_signed(packet, RAY_DY_LSB, SLOPE_BITS);
-    wz = field(packet, RAY_WZ_LSB, WZ_BITS);
-    total = longint'(field(packet, RAY_SUM_LSB, SUM_BITS));
-    for (int j = 0; j < SLAB_SLICES; j++)
-      total += longint'(sample_contribution(x + j * dx, y + j * dy, j, wz));
-    if (total > longint'(SUM_MAX))
-      total = longint'(SUM_MAX);
-    result = packet;
-    result[RAY_SUM_LSB +: SUM_BITS] = SUM_BITS'(total);
-    result[RAY_X_LSB +: POS_BITS] = POS_BITS'(x + SLAB_SLICES * dx);
-    result[RAY_Y_LSB +: POS_BITS] = POS_BITS'(y + SLAB_SLICES * dy);
-    return result;
-  endfunction
-
-  function automatic int contributions(input packet_t packet);
-    return field(slab_reference(with_sum(packet, 0)), RAY_SUM_LSB, SUM_BITS);
-  endfunction
-
-  // MEMORY MAP
-  function automatic int bist_column(input int bank, input int macro, input int address);
-    int y;
-    int x;
-    y = (macro << 4) | (((address >> 5) & 7) << 1) | ((bank >> 1) & 1);
-    x = ((address & 31) << 1) | (bank & 1);
-    return (y << COLUMN_BITS) | x;
-  endfunction
-
-  function automatic logic [FLAGS-1:0] read_mismatch(input int macro, input int address, input bit data);
-    logic [FLAGS-1:0] mask;
-    mask = '0;
-    for (int bank = 0; bank < 4; bank++)
-      if (memory[bist_column(bank, macro, address)] !== {MACRO_BITS{data}})
-        mask[4*bank + macro] = 1'b1;
-    return mask;
   endfunction
 
   function automatic bit packets_in_flight();
@@ -383,6 +490,43 @@ module drr_slab_tb;
     end
   endfunction
 
+  // INPUT MONITOR
+  // The reference takes every input at the edge that ends its cycle, as the slab's pin registers do.
+  always @(posedge clk) begin
+    logic [FLAGS-1:0] mask;
+    if (rst_n === 1'b0)
+      model.clear_table();
+
+    if (ray_in_valid === 1'b1) begin
+      pending.push_back('{packets_sent, cycle, ray_in_data, model.process(ray_in_data)});
+      packets_sent++;
+    end
+
+    if (ld_valid === 1'b1 && bist_active === 1'b0)
+      model.load(int'(ld_addr), ld_data);
+
+    if (cfg_valid === 1'b1)
+      model.write_table(cfg_addr, cfg_data);
+
+    if (bist_valid === 1'b1) begin
+      if (bist_write) begin
+        model.bist_write(int'(bist_macro), int'(bist_addr), bist_data);
+      end else begin
+        mask = model.read_mismatch(int'(bist_macro), int'(bist_addr), bist_data);
+        if (mask != '0)
+          flag_events.push_back('{cycle, cycle + FLAG_LATENCY, 1'b0, mask});
+      end
+    end
+
+    if (bist_clear === 1'b1) begin
+      if (clear_latency != 0)
+        flag_events.push_back('{cycle, cycle + clear_latency, 1'b1, '0});
+      else if (!flag_learning && (expected_fail != '0 || flag_events.size() > 0))
+        bench_fault("clear with flags set before the clear latency is measured");
+    end
+  end
+
+  // OUTPUT CHECKER
   always @(negedge clk) begin
     if (checking) begin
       check_flags();
@@ -398,99 +542,36 @@ module drr_slab_tb;
     end
   end
 
-  // RANDOM VALUES
-  function automatic int random_range(input int low, input int high);
-    return low + int'($urandom_range(high - low));
-  endfunction
-
-  function automatic logic [WORD_BITS-1:0] random_word();
-    return WORD_BITS'({$urandom, $urandom});
-  endfunction
-
-  function automatic int random_position(input int low_cell, input int high_cell);
-    return random_range(low_cell, high_cell) * CELL + random_range(0, CELL - 1);
-  endfunction
-
-  function automatic int random_sum();
-    case ($urandom_range(9))
-      0: return SUM_MAX - random_range(0, 300000);
-      1: return random_range(0, SUM_MAX);
-      default: return random_range(0, 1 << 22);
-    endcase
-  endfunction
-
-  function automatic int edge_position();
-    case ($urandom_range(7))
-      0: return random_range(-3 * CELL, 3 * CELL);
-      1: return random_range((LAST_CELL - 2) * CELL, (LAST_CELL + 4) * CELL);
-      2: return -1;
-      3: return (LAST_CELL + 1) * CELL - 1;
-      4: return (LAST_CELL + 1) * CELL;
-      5: return random_range(-POS_HALF, POS_HALF - 1);
-      default: return random_position(0, LAST_CELL);
-    endcase
-  endfunction
-
-  function automatic int edge_slope();
-    case ($urandom_range(4))
-      0: return 0;
-      1: return random_range(-8, 8);
-      2: return ($urandom_range(1) == 1) ? SLOPE_ONE : -SLOPE_ONE;
-      default: return random_range(-SLOPE_ONE, SLOPE_ONE);
-    endcase
-  endfunction
-
-  function automatic packet_t workload_packet();
-    return make_packet($urandom, random_position(-8, LAST_CELL + 9), random_position(-8, LAST_CELL + 9),
-                       random_range(-SLOPE_ONE, SLOPE_ONE), random_range(-SLOPE_ONE, SLOPE_ONE),
-                       $urandom_range(255), random_sum());
-  endfunction
-
-  function automatic packet_t inside_packet();
-    return make_packet($urandom, random_position(0, LAST_CELL - 3), random_position(0, LAST_CELL - 3),
-                       random_range(0, SLOPE_ONE / 2), random_range(0, SLOPE_ONE / 2),
-                       $urandom_range(255), random_sum());
-  endfunction
-
-  function automatic packet_t edge_packet();
-    return make_packet($urandom, edge_position(), edge_position(), edge_slope(), edge_slope(),
-                       $urandom_range(255), random_sum());
-  endfunction
-
-  function automatic packet_t free_packet();
-    return make_packet($urandom, random_range(-POS_HALF, POS_HALF - 1), random_range(-POS_HALF, POS_HALF - 1),
-                       random_range(-SLOPE_HALF, SLOPE_HALF - 1), random_range(-SLOPE_HALF, SLOPE_HALF - 1),
-                       $urandom_range(255), $urandom_range(SUM_MAX));
-  endfunction
-
-  function automatic packet_t mixed_packet();
-    case ($urandom_range(9))
-      0, 1, 2: return inside_packet();
-      3, 4: return edge_packet();
-      5: return free_packet();
-      default: return workload_packet();
-    endcase
-  endfunction
-
   // DRIVING
   task automatic tick();
     @(negedge clk);
     ray_in_valid = 1'b0;
-    ray_in_data = RAY_W'({$urandom, $urandom, $urandom, $urandom});
     ld_valid = 1'b0;
-    ld_addr = 12'($urandom);
-    ld_data = random_word();
     cfg_valid = 1'b0;
-    cfg_addr = 5'($urandom);
-    cfg_data = 16'($urandom);
     bist_valid = 1'b0;
-    bist_write = 1'($urandom);
-    bist_macro = 2'($urandom);
-    bist_addr = 8'($urandom);
-    bist_data = 1'($urandom);
     bist_clear = 1'b0;
-    scan_in = 8'($urandom);
   endtask
+
+  // Idle buses carry random values from the edge on, so the slab must qualify every bus by its valid.
+  always @(posedge clk) begin
+    if (ray_in_valid !== 1'b1)
+      ray_in_data <= RAY_W'({$urandom, $urandom, $urandom, $urandom});
+    if (ld_valid !== 1'b1) begin
+      ld_addr <= 12'($urandom);
+      ld_data <= draw::word();
+    end
+    if (cfg_valid !== 1'b1) begin
+      cfg_addr <= 5'($urandom);
+      cfg_data <= 16'($urandom);
+    end
+    if (bist_valid !== 1'b1) begin
+      bist_write <= 1'($urandom);
+      bist_macro <= 2'($urandom);
+      bist_addr <= 8'($urandom);
+      bist_data <= 1'($urandom);
+    end
+    scan_in <= 8'($urandom);
+  end
 
   task automatic idle(input int cycles);
     repeat (cycles) tick();
@@ -510,20 +591,12 @@ module drr_slab_tb;
       bench_fault("packet too close to a load, table write or BIST session");
     ray_in_valid = 1'b1;
     ray_in_data = packet;
-    pending.push_back('{packets_sent, cycle, packet, slab_reference(packet)});
-    packets_sent++;
     last_packet_cycle = cycle;
   endtask
 
   task automatic send_packets(input int count, input int kind);
     for (int n = 0; n < count; n++) begin
-      case (kind)
-        0: send_packet(workload_packet());
-        1: send_packet(inside_packet());
-        2: send_packet(edge_packet());
-        3: send_packet(free_packet());
-        default: send_packet(mixed_packet());
-      endcase
+      send_packet(draw::packet_of_kind(kind));
       idle(PACKET_SPACING);
     end
   endtask
@@ -537,10 +610,8 @@ module drr_slab_tb;
     ld_valid = 1'b1;
     ld_addr = 12'(column);
     ld_data = data;
-    if (!bist_active) begin
-      memory[column] = {{(MACRO_BITS - WORD_BITS){1'b0}}, data};
+    if (!bist_active)
       last_load_cycle = cycle;
-    end
   endtask
 
   // Loads go in y-major order as the loader sends them, or in a shuffled order.
@@ -552,13 +623,13 @@ module drr_slab_tb;
       order[c] = c;
     if (shuffled)
       for (int c = COLUMNS - 1; c > 0; c--) begin
-        other = random_range(0, c);
+        other = draw::range(0, c);
         swap = order[c];
         order[c] = order[other];
         order[other] = swap;
       end
     for (int c = 0; c < COLUMNS; c++) begin
-      load_word(order[c], random_word());
+      load_word(order[c], draw::word());
       idle(gap);
     end
   endtask
@@ -569,16 +640,12 @@ module drr_slab_tb;
     cfg_valid = 1'b1;
     cfg_addr = {4'(segment), select};
     cfg_data = value;
-    if (select)
-      table_slope[segment] = value;
-    else
-      table_base[segment] = value;
     last_cfg_cycle = cycle;
   endtask
 
   task automatic random_table(input int low, input int high);
     for (int address = 0; address < 2 * TABLE_SEGMENTS; address++) begin
-      write_table(address >> 1, address[0], TABLE_BITS'(random_range(low, high)));
+      write_table(address >> 1, address[0], TABLE_BITS'(draw::range(low, high)));
       tick();
     end
   endtask
@@ -599,7 +666,6 @@ module drr_slab_tb;
   endtask
 
   task automatic bist_command(input bit write, input int macro, input int address, input bit data);
-    logic [FLAGS-1:0] mask;
     if (!bist_active)
       bench_fault("BIST command without bist_active");
     bist_valid = 1'b1;
@@ -607,23 +673,12 @@ module drr_slab_tb;
     bist_macro = 2'(macro);
     bist_addr = 8'(address);
     bist_data = data;
-    if (write) begin
-      for (int bank = 0; bank < 4; bank++)
-        memory[bist_column(bank, macro, address)] = {MACRO_BITS{data}};
-    end else begin
-      mask = read_mismatch(macro, address, data);
-      if (mask != '0)
-        flag_events.push_back('{cycle, cycle + FLAG_LATENCY, 1'b0, mask});
+    if (!write)
       last_read_cycle = cycle;
-    end
   endtask
 
   task automatic bist_clear_now();
     bist_clear = 1'b1;
-    if (clear_latency != 0)
-      flag_events.push_back('{cycle, cycle + clear_latency, 1'b1, '0});
-    else if (expected_fail != '0 || flag_events.size() > 0)
-      bench_fault("clear with flags set before the clear latency is measured");
   endtask
 
   task automatic bist_clear_flags();
@@ -674,7 +729,7 @@ module drr_slab_tb;
 
   task automatic calibrate_flags();
     bist_begin();
-    bist_command(1'b0, random_range(0, 3), random_range(0, MACRO_WORDS - 1), 1'b1);
+    bist_command(1'b0, draw::range(0, 3), draw::range(0, MACRO_WORDS - 1), 1'b1);
     tick();
     learn_clear_latency();
     bist_end();
@@ -689,7 +744,7 @@ module drr_slab_tb;
     // loads while bist_active is high must leave the zeros in place
     idle(4);
     for (int n = 0; n < 8; n++) begin
-      load_word(bist_column(random_range(0, 3), macro, random_range(0, MACRO_WORDS - 1)), random_word() | 1);
+      load_word(slab_model::bank_column(draw::range(0, 3), macro, draw::range(0, MACRO_WORDS - 1)), draw::word() | 1);
       idle(LOAD_SPACING);
     end
     idle(4);
@@ -731,10 +786,6 @@ module drr_slab_tb;
     reset_start = cycle;
     reset_settled = 1'b0;
     last_packet_cycle = -PACKET_SPACING;
-    for (int segment = 0; segment < TABLE_SEGMENTS; segment++) begin
-      table_base[segment] = '0;
-      table_slope[segment] = '0;
-    end
   endtask
 
   // Returns in the first cycle whose inputs the slab's registers take after reset.
@@ -745,7 +796,7 @@ module drr_slab_tb;
 
   task automatic reset_in_traffic(input int count, input int phase, input int low_cycles);
     for (int n = 0; n < count; n++) begin
-      send_packet(inside_packet());
+      send_packet(draw::inside_packet());
       if (n < count - 1)
         idle(PACKET_SPACING);
     end
@@ -771,9 +822,7 @@ module drr_slab_tb;
     // every cell once, so every word and the halo are read
     for (int yi = 0; yi <= LAST_CELL; yi++)
       for (int xi = 0; xi <= LAST_CELL; xi++) begin
-        send_packet(make_packet($urandom, xi * CELL + random_range(0, CELL - 1),
-                                yi * CELL + random_range(0, CELL - 1), 0, 0, $urandom_range(255),
-                                random_sum()));
+        send_packet(draw::cell_packet(xi, yi));
         idle(PACKET_SPACING);
       end
     drain();
@@ -781,8 +830,8 @@ module drr_slab_tb;
     // overwrite half of the columns, with gaps
     for (int c = 0; c < COLUMNS; c++) begin
       if ($urandom_range(1) == 1) begin
-        load_word(c, random_word());
-        idle(random_range(LOAD_SPACING, LOAD_SPACING + 1));
+        load_word(c, draw::word());
+        idle(draw::range(LOAD_SPACING, LOAD_SPACING + 1));
       end
     end
     idle(LOAD_SETTLE);
@@ -802,9 +851,7 @@ module drr_slab_tb;
     random_table(0, (1 << TABLE_BITS) - 1);
     idle(LOAD_SETTLE);
     for (block = 0; block < COLUMNS / 4; block++) begin
-      send_packet(make_packet($urandom, (block % 32) * 2 * CELL + random_range(0, CELL - 1),
-                              (block / 32) * 2 * CELL + random_range(0, CELL - 1), 0, 0,
-                              $urandom_range(255), random_sum()));
+      send_packet(draw::cell_packet((block % 32) * 2, (block / 32) * 2));
       idle(PACKET_SPACING);
     end
     drain();
@@ -814,15 +861,13 @@ module drr_slab_tb;
       case (address % 4)
         0: value = (1 << TABLE_BITS) - 1;
         1: value = 0;
-        default: value = random_range(0, (1 << TABLE_BITS) - 1);
+        default: value = draw::range(0, (1 << TABLE_BITS) - 1);
       endcase
       write_table(address >> 1, address[0], TABLE_BITS'(value));
       tick();
       for (int n = 0; n < 16; n++) begin
-        block = (address >> 1) * 64 + random_range(0, 63);
-        send_packet(make_packet($urandom, (block % 32) * 2 * CELL + random_range(0, CELL - 1),
-                                (block / 32) * 2 * CELL + random_range(0, CELL - 1), 0, 0,
-                                $urandom_range(255), random_sum()));
+        block = (address >> 1) * 64 + draw::range(0, 63);
+        send_packet(draw::cell_packet((block % 32) * 2, (block / 32) * 2));
         idle(PACKET_SPACING);
       end
       drain();
@@ -867,9 +912,9 @@ module drr_slab_tb;
     // a clear that meets a mismatch, a cycle before it or a cycle after it
     bist_begin();
     for (int offset = -2; offset <= 2; offset++) begin
-      bist_command(1'b0, random_range(0, 3), random_range(0, MACRO_WORDS - 1), 1'b1);
+      bist_command(1'b0, draw::range(0, 3), draw::range(0, MACRO_WORDS - 1), 1'b1);
       idle(FLAG_LATENCY_LIMIT);
-      clear_against_read(offset, random_range(0, 3), random_range(0, MACRO_WORDS - 1), 1'b1);
+      clear_against_read(offset, draw::range(0, 3), draw::range(0, MACRO_WORDS - 1), 1'b1);
       bist_clear_flags();
     end
     bist_end();
@@ -878,7 +923,7 @@ module drr_slab_tb;
     for (int f = 0; f < FLAGS; f++)
       order[f] = f;
     for (int f = FLAGS - 1; f > 0; f--) begin
-      other = random_range(0, f);
+      other = draw::range(0, f);
       swap = order[f];
       order[f] = order[other];
       order[other] = swap;
@@ -886,9 +931,9 @@ module drr_slab_tb;
     for (int f = 0; f < FLAGS; f++) begin
       bank = order[f] / 4;
       macro = order[f] % 4;
-      address = random_range(0, MACRO_WORDS - 1);
-      addresses[0] = (address + random_range(1, MACRO_WORDS - 1)) % MACRO_WORDS;
-      macros[0] = random_range(0, 3);
+      address = draw::range(0, MACRO_WORDS - 1);
+      addresses[0] = (address + draw::range(1, MACRO_WORDS - 1)) % MACRO_WORDS;
+      macros[0] = draw::range(0, 3);
       bist_begin();
       bist_command(1'b1, macro, address, 1'b0);
       tick();
@@ -896,7 +941,7 @@ module drr_slab_tb;
       tick();
       bist_command(1'b1, macros[0], addresses[0], 1'(f));
       bist_end();
-      load_word(bist_column(bank, macro, address), WORD_BITS'(1) << random_range(0, WORD_BITS - 1));
+      load_word(slab_model::bank_column(bank, macro, address), WORD_BITS'(1) << draw::range(0, WORD_BITS - 1));
       idle(LOAD_SETTLE);
       bist_begin();
       bist_command(1'b0, macro, address, 1'b0);
@@ -912,7 +957,7 @@ module drr_slab_tb;
 
     // write one background, read the other
     for (macro = 0; macro < 4; macro++) begin
-      address = random_range(0, MACRO_WORDS - 1);
+      address = draw::range(0, MACRO_WORDS - 1);
       bist_command(1'b1, macro, address, 1'(macro % 2));
       tick();
       bist_command(1'b0, macro, address, 1'(macro % 2 == 0));
@@ -930,14 +975,14 @@ module drr_slab_tb;
         word = {WORD_BITS{bit_index == WORD_BITS}};
       bist_begin();
       for (bank = 0; bank < 4; bank++) begin
-        macros[bank] = random_range(0, 3);
-        addresses[bank] = random_range(0, MACRO_WORDS - 1);
+        macros[bank] = draw::range(0, 3);
+        addresses[bank] = draw::range(0, MACRO_WORDS - 1);
         bist_command(1'b1, macros[bank], addresses[bank], background);
         tick();
       end
       bist_end();
       for (bank = 0; bank < 4; bank++) begin
-        load_word(bist_column(bank, macros[bank], addresses[bank]), word);
+        load_word(slab_model::bank_column(bank, macros[bank], addresses[bank]), word);
         idle(LOAD_SPACING);
       end
       idle(LOAD_SETTLE);
@@ -950,12 +995,12 @@ module drr_slab_tb;
       bist_clear_flags();
 
       // a load while bist_active is high is ignored
-      bank = random_range(0, 3);
-      macro = random_range(0, 3);
-      address = random_range(0, MACRO_WORDS - 1);
+      bank = draw::range(0, 3);
+      macro = draw::range(0, 3);
+      address = draw::range(0, MACRO_WORDS - 1);
       bist_command(1'b1, macro, address, 1'b0);
       tick();
-      load_word(bist_column(bank, macro, address), random_word() | 1);
+      load_word(slab_model::bank_column(bank, macro, address), draw::word() | 1);
       idle(LOAD_SETTLE);
       bist_command(1'b0, macro, address, 1'b0);
       bist_end();
@@ -980,20 +1025,20 @@ module drr_slab_tb;
     random_table((1 << TABLE_BITS) - 4096, (1 << TABLE_BITS) - 1);
     idle(LOAD_SETTLE);
     for (int n = 0; n < 1500; n++) begin
-      packet = ($urandom_range(7) == 0) ? edge_packet() : inside_packet();
-      total = contributions(packet);
+      packet = ($urandom_range(7) == 0) ? draw::edge_packet() : draw::inside_packet();
+      total = model.contributions(packet);
       case (n % 7)
         0: sum = SUM_MAX - total;
         1: sum = (total > 0) ? SUM_MAX - total + 1 : SUM_MAX;
         2: sum = (total < SUM_MAX) ? SUM_MAX - total - 1 : 0;
         3: sum = SUM_MAX;
-        4: sum = SUM_MAX - random_range(0, total);
-        5: sum = SUM_MAX - random_range(0, 4 * total);
-        default: sum = random_range(0, SUM_MAX);
+        4: sum = SUM_MAX - draw::range(0, total);
+        5: sum = SUM_MAX - draw::range(0, 4 * total);
+        default: sum = draw::range(0, SUM_MAX);
       endcase
       if (sum < 0)
         sum = 0;
-      send_packet(with_sum(packet, sum));
+      send_packet(slab_model::with_sum(packet, sum));
       idle(PACKET_SPACING);
     end
   endtask
@@ -1006,7 +1051,7 @@ module drr_slab_tb;
     idle(LOAD_SETTLE);
     foreach (corner_x[i])
       foreach (corner_slope[k]) begin
-        send_packet(make_packet($urandom, corner_x[i], corner_x[(i + k) % 4], corner_slope[k],
+        send_packet(slab_model::make_packet($urandom, corner_x[i], corner_x[(i + k) % 4], corner_slope[k],
                                 corner_slope[(k + 3) % 6], $urandom_range(255), $urandom_range(SUM_MAX)));
         idle(PACKET_SPACING);
       end
@@ -1024,7 +1069,7 @@ module drr_slab_tb;
     // every flag set before the first reset
     bist_begin();
     for (int macro = 0; macro < 4; macro++) begin
-      bist_command(1'b0, macro, random_range(0, MACRO_WORDS - 1), 1'b1);
+      bist_command(1'b0, macro, draw::range(0, MACRO_WORDS - 1), 1'b1);
       tick();
     end
     bist_end();
@@ -1039,15 +1084,15 @@ module drr_slab_tb;
 
     // second: a load and a table write in the first cycle
     reset_in_traffic(24, 1, 3);
-    column = (random_range(0, LAST_CELL) << COLUMN_BITS) | random_range(0, LAST_CELL);
-    value = random_range(0, (1 << VOXEL_BITS) - 1);
+    column = (draw::range(0, LAST_CELL) << COLUMN_BITS) | draw::range(0, LAST_CELL);
+    value = draw::range(0, (1 << VOXEL_BITS) - 1);
     load_word(column, {WORD_VOXELS{VOXEL_BITS'(value)}});
-    write_table(value >> 8, 1'b0, TABLE_BITS'(random_range(1, (1 << TABLE_BITS) - 1)));
+    write_table(value >> 8, 1'b0, TABLE_BITS'(draw::range(1, (1 << TABLE_BITS) - 1)));
     tick();
-    write_table(value >> 8, 1'b1, TABLE_BITS'(random_range(1, (1 << TABLE_BITS) - 1)));
+    write_table(value >> 8, 1'b1, TABLE_BITS'(draw::range(1, (1 << TABLE_BITS) - 1)));
     idle(LOAD_SETTLE);
-    send_packet(make_packet($urandom, (column % (1 << COLUMN_BITS)) * CELL, (column >> COLUMN_BITS) * CELL, 0, 0,
-                            $urandom_range(255), random_sum()));
+    send_packet(slab_model::make_packet($urandom, (column % (1 << COLUMN_BITS)) * CELL, (column >> COLUMN_BITS) * CELL, 0, 0,
+                            $urandom_range(255), draw::sum()));
     idle(PACKET_SPACING);
     drain();
     random_table(0, (1 << TABLE_BITS) - 1);
@@ -1056,7 +1101,7 @@ module drr_slab_tb;
     // third: a BIST read in the first cycle
     reset_in_traffic(24, 2, 2);
     bist_active = 1'b1;
-    bist_command(1'b0, 1, random_range(0, MACRO_WORDS - 1), 1'b1);
+    bist_command(1'b0, 1, draw::range(0, MACRO_WORDS - 1), 1'b1);
     tick();
     idle(FLAG_LATENCY_LIMIT);
     bist_end();
@@ -1084,19 +1129,19 @@ module drr_slab_tb;
       case ($urandom_range(9))
         0, 1: begin
           drain();
-          count = random_range(1, 300);
+          count = draw::range(1, 300);
           repeat (count) begin
-            load_word(random_range(0, COLUMNS - 1), random_word());
-            idle(random_range(LOAD_SPACING, LOAD_SPACING + 2));
+            load_word(draw::range(0, COLUMNS - 1), draw::word());
+            idle(draw::range(LOAD_SPACING, LOAD_SPACING + 2));
           end
           idle(LOAD_SETTLE);
         end
         2: begin
           drain();
-          count = random_range(1, 2 * TABLE_SEGMENTS);
+          count = draw::range(1, 2 * TABLE_SEGMENTS);
           repeat (count) begin
-            write_table(random_range(0, TABLE_SEGMENTS - 1), 1'($urandom), TABLE_BITS'($urandom));
-            idle(random_range(1, 3));
+            write_table(draw::range(0, TABLE_SEGMENTS - 1), 1'($urandom), TABLE_BITS'($urandom));
+            idle(draw::range(1, 3));
           end
         end
         3: begin
@@ -1105,22 +1150,22 @@ module drr_slab_tb;
           if ($urandom_range(1) == 1)
             bist_clear_flags();
           foreach (addresses[i])
-            addresses[i] = random_range(0, MACRO_WORDS - 1);
-          count = random_range(1, 40);
+            addresses[i] = draw::range(0, MACRO_WORDS - 1);
+          count = draw::range(1, 40);
           repeat (count) begin
-            macro = random_range(0, 3);
-            address = addresses[random_range(0, 3)];
+            macro = draw::range(0, 3);
+            address = addresses[draw::range(0, 3)];
             bist_command(1'($urandom), macro, address, 1'($urandom));
-            idle(random_range(1, 3));
+            idle(draw::range(1, 3));
           end
           idle(FLAG_LATENCY_LIMIT);
           bist_end();
         end
         default: begin
-          count = random_range(20, 150);
+          count = draw::range(20, 150);
           repeat (count) begin
-            send_packet(mixed_packet());
-            idle(($urandom_range(3) == 0) ? random_range(PACKET_SPACING, 3 * PACKET_SPACING) : PACKET_SPACING);
+            send_packet(draw::packet_of_kind(4));
+            idle(($urandom_range(3) == 0) ? draw::range(PACKET_SPACING, 3 * PACKET_SPACING) : PACKET_SPACING);
           end
         end
       endcase
@@ -1170,12 +1215,6 @@ module drr_slab_tb;
     last_read_cycle = -FLAG_LATENCY_LIMIT - 1;
     bist_fall_cycle = -1;
     expected_fail = '0;
-    for (int c = 0; c < COLUMNS; c++)
-      memory[c] = 'x;
-    for (int segment = 0; segment < TABLE_SEGMENTS; segment++) begin
-      table_base[segment] = '0;
-      table_slope[segment] = '0;
-    end
 
     if (!$value$plusargs("test=%s", test))
       test = "workload";
