@@ -35,7 +35,21 @@
     ],
     "inc": [],
     "data": [],
-    "plusargs": []
+    "timescale": "1ns/1ps",
+    "seconds": 3,
+    "plusargs": [
+      "+test=workload",
+      "+test=load",
+      "+test=table",
+      "+test=march",
+      "+test=flags",
+      "+test=outside",
+      "+test=saturate",
+      "+test=forward",
+      "+test=reset",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/",
