@@ -3,13 +3,14 @@
 module drr_slab_tb;
   import drr_pkg::*;
 
-  localparam int LATENCY_TARGET = 17;
+  localparam int SLAB_LATENCY = 17;
   localparam int LATENCY_LIMIT = 18;
   localparam int PACKET_SPACING = 4;
   localparam int LOAD_SETTLE = 8;             // cycles from the last load write to the next packet
   localparam int LOAD_SPACING = 2;
   localparam int RESET_STAGES = 1;            // rst_n is registered at the pin
   localparam int FLAG_LATENCY = 5;            // read command at the pins to bist_fail
+  localparam int CLEAR_LATENCY = 2;           // bist_clear at the pins to bist_fail at 0
   localparam int FLAG_LATENCY_LIMIT = 12;
   localparam int BIST_SETTLE = 8;             // bist_active stays high this long after the last command
   localparam int ERROR_LIMIT = 10;
@@ -352,10 +353,7 @@ module drr_slab_tb;
   string test;
   int errors;
   bit checking;
-  bit flag_learning;
-  int latency;                                // 0 until the first packet leaves
   int latency_max;
-  int clear_latency;                          // bist_clear to flags at 0, 0 until measured
   int reset_start;
   bit reset_settled;
   int packets_sent;
@@ -414,16 +412,9 @@ module drr_slab_tb;
   function automatic void accept_output(input pending_t entry);
     int observed;
     observed = cycle - entry.sent;
-    if (latency == 0) begin
-      latency = observed;
-      if (latency > LATENCY_LIMIT)
-        fail($sformatf("slab latency %0d cycles is over the limit of %0d", latency, LATENCY_LIMIT));
-      if (latency != LATENCY_TARGET)
-        $display("NOTE slab latency is %0d cycles, the specification gives %0d", latency, LATENCY_TARGET);
-    end else if (observed != latency) begin
-      fail($sformatf("packet %0d sent in cycle %0d left after %0d cycles, earlier packets after %0d",
-                     entry.number, entry.sent, observed, latency));
-    end
+    if (observed != SLAB_LATENCY)
+      fail($sformatf("packet %0d sent in cycle %0d left after %0d cycles, not %0d", entry.number, entry.sent,
+                     observed, SLAB_LATENCY));
     if (observed > latency_max)
       latency_max = observed;
     compare_packet(entry);
@@ -455,7 +446,7 @@ module drr_slab_tb;
       end
     end
 
-    if (!flag_learning && bist_fail !== expected_fail)
+    if (bist_fail !== expected_fail)
       fail($sformatf("bist_fail is %04h, expected %04h", bist_fail, expected_fail));
   endfunction
 
@@ -477,16 +468,10 @@ module drr_slab_tb;
         fail("ray_out_valid with no packet due");
       else
         accept_output(pending.pop_front());
-    end else if (pending.size() > 0) begin
-      if (latency != 0 && cycle - pending[0].sent >= latency) begin
-        entry = pending.pop_front();
-        fail($sformatf("packet %0d sent in cycle %0d did not leave after %0d cycles", entry.number,
-                       entry.sent, latency));
-      end else if (latency == 0 && cycle - pending[0].sent > LATENCY_LIMIT) begin
-        entry = pending.pop_front();
-        fail($sformatf("packet %0d sent in cycle %0d did not leave within %0d cycles", entry.number,
-                       entry.sent, LATENCY_LIMIT));
-      end
+    end else if (pending.size() > 0 && cycle - pending[0].sent >= SLAB_LATENCY) begin
+      entry = pending.pop_front();
+      fail($sformatf("packet %0d sent in cycle %0d did not leave after %0d cycles", entry.number, entry.sent,
+                     SLAB_LATENCY));
     end
   endfunction
 
@@ -518,12 +503,8 @@ module drr_slab_tb;
       end
     end
 
-    if (bist_clear === 1'b1) begin
-      if (clear_latency != 0)
-        flag_events.push_back('{cycle, cycle + clear_latency, 1'b1, '0});
-      else if (!flag_learning && (expected_fail != '0 || flag_events.size() > 0))
-        bench_fault("clear with flags set before the clear latency is measured");
-    end
+    if (bist_clear === 1'b1)
+      flag_events.push_back('{cycle, cycle + CLEAR_LATENCY, 1'b1, '0});
   end
 
   // OUTPUT CHECKER
@@ -693,7 +674,7 @@ module drr_slab_tb;
   // The clear reaches bist_fail offset cycles after the read's mismatch does.
   task automatic clear_against_read(input int offset, input int macro, input int address, input bit data);
     int distance;
-    distance = FLAG_LATENCY + offset - clear_latency;
+    distance = FLAG_LATENCY + offset - CLEAR_LATENCY;
     for (int k = 0; k <= ((distance < 0) ? -distance : distance); k++) begin
       if (k == ((distance < 0) ? -distance : 0))
         bist_command(1'b0, macro, address, data);
@@ -702,37 +683,6 @@ module drr_slab_tb;
       tick();
     end
     idle(FLAG_LATENCY_LIMIT);
-  endtask
-
-  task automatic learn_clear_latency();
-    int start;
-    while (flag_events.size() > 0 || cycle - last_read_cycle <= FLAG_LATENCY_LIMIT)
-      tick();
-    if (expected_fail == '0)
-      bench_fault("clear latency needs flags set");
-    flag_learning = 1'b1;
-    bist_clear = 1'b1;
-    start = cycle;
-    tick();
-    while (bist_fail !== '0 && cycle - start <= FLAG_LATENCY_LIMIT) begin
-      if (bist_fail !== expected_fail)
-        fail($sformatf("bist_fail is %04h during a clear, expected %04h or 0", bist_fail, expected_fail));
-      tick();
-    end
-    if (bist_fail !== '0)
-      fail($sformatf("bist_clear did not clear the flags within %0d cycles", FLAG_LATENCY_LIMIT));
-    clear_latency = cycle - start;
-    $display("NOTE bist_clear reaches bist_fail after %0d cycles", clear_latency);
-    expected_fail = '0;
-    flag_learning = 1'b0;
-  endtask
-
-  task automatic calibrate_flags();
-    bist_begin();
-    bist_command(1'b0, draw::range(0, 3), draw::range(0, MACRO_WORDS - 1), 1'b1);
-    tick();
-    learn_clear_latency();
-    bist_end();
   endtask
 
   task automatic march(input int macro);
@@ -907,7 +857,11 @@ module drr_slab_tb;
     logic [WORD_BITS-1:0] word;
     load_brick(1'b1, LOAD_SPACING);
     idle(LOAD_SETTLE);
-    calibrate_flags();
+    bist_begin();
+    bist_command(1'b0, draw::range(0, 3), draw::range(0, MACRO_WORDS - 1), 1'b1);
+    tick();
+    bist_clear_flags();
+    bist_end();
 
     // a clear that meets a mismatch, a cycle before it or a cycle after it
     bist_begin();
@@ -1124,7 +1078,11 @@ module drr_slab_tb;
     load_brick(1'b1, LOAD_SPACING);
     random_table(0, (1 << TABLE_BITS) - 1);
     idle(LOAD_SETTLE);
-    calibrate_flags();
+    bist_begin();
+    bist_command(1'b0, draw::range(0, 3), draw::range(0, MACRO_WORDS - 1), 1'b1);
+    tick();
+    bist_clear_flags();
+    bist_end();
     for (int phase = 0; phase < 60; phase++) begin
       case ($urandom_range(9))
         0, 1: begin
@@ -1197,10 +1155,7 @@ module drr_slab_tb;
     int seed;
     errors = 0;
     checking = 1'b0;
-    flag_learning = 1'b0;
-    latency = 0;
     latency_max = 0;
-    clear_latency = 0;
     reset_start = -1;
     reset_settled = 1'b1;
     packets_sent = 0;
