@@ -18,6 +18,7 @@ module slab_atten
 );
 
   localparam int ENTRIES = 2 * TABLE_SEGMENTS;
+  localparam int SUM_WIDTH = TABLE_BITS + 9;
 
   logic                                   write_valid;
   logic [CFG_ADDR_BITS-1:0]               write_address;
@@ -29,13 +30,27 @@ module slab_atten
   logic [TABLE_BITS-1:0]                  slope_lookup;
   logic [7:0]                             fraction_lookup;
   logic [2:0]                             flags_lookup;
-  logic [TABLE_BITS-1:0]                  base_multiply;
-  logic [TABLE_BITS+3:0]                  product_low;
-  logic [TABLE_BITS+3:0]                  product_high;
+  logic [8:0][SUM_WIDTH-1:0]              row;
+  logic [1:0][SUM_WIDTH-1:0]              level1_a;
+  logic [1:0][SUM_WIDTH-1:0]              level1_b;
+  logic [1:0][SUM_WIDTH-1:0]              level1_c;
+  logic [1:0][SUM_WIDTH-1:0]              level2_a;
+  logic [1:0][SUM_WIDTH-1:0]              level2_b;
+  logic [1:0][SUM_WIDTH-1:0]              level3;
+  logic [1:0][SUM_WIDTH-1:0]              level4;
+  logic [1:0][SUM_WIDTH-1:0]              level4_held;
   logic [2:0]                             flags_multiply;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [TABLE_BITS+8:0]                  total;           // bits [7:0] are the dropped fraction
+  logic [SUM_WIDTH-1:0]                   total;           // bits [7:0] are the dropped fraction
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // Full adders on every bit, giving the sum word and the carry word shifted up one place.
+  function automatic logic [1:0][SUM_WIDTH-1:0] compress(input logic [SUM_WIDTH-1:0] first,
+                                                          input logic [SUM_WIDTH-1:0] second,
+                                                          input logic [SUM_WIDTH-1:0] third);
+    compress[0] = first ^ second ^ third;
+    compress[1] = ((first & second) | (first & third) | (second & third)) << 1;
+  endfunction
 
   // PIN REGISTERS
   always_ff @(posedge clk) begin
@@ -93,24 +108,34 @@ module slab_atten
     end
   end
 
-  // MULTIPLY, one nibble of the fraction per half product
+  // MULTIPLY, base << 8 and the slope rows reduced to two words
+  // The carry propagation is left to the second stage, so the first holds only the row gates and four adder levels.
+  assign row[0] = {1'b0, base_lookup, 8'd0};
+  for (genvar i = 0; i < 8; i++) begin : g_row
+    assign row[i+1] = SUM_WIDTH'(fraction_lookup[i] ? slope_lookup : '0) << i;
+  end
+
+  assign level1_a = compress(row[0], row[1], row[2]);
+  assign level1_b = compress(row[3], row[4], row[5]);
+  assign level1_c = compress(row[6], row[7], row[8]);
+  assign level2_a = compress(level1_a[0], level1_a[1], level1_b[0]);
+  assign level2_b = compress(level1_b[1], level1_c[0], level1_c[1]);
+  assign level3 = compress(level2_a[0], level2_a[1], level2_b[0]);
+  assign level4 = compress(level3[0], level3[1], level2_b[1]);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      base_multiply <= '0;
-      product_low <= '0;
-      product_high <= '0;
+      level4_held <= '0;
       flags_multiply <= '0;
     end
     else begin
-      base_multiply <= base_lookup;
-      product_low <= {4'd0, slope_lookup} * {16'd0, fraction_lookup[3:0]};
-      product_high <= {4'd0, slope_lookup} * {16'd0, fraction_lookup[7:4]};
+      level4_held <= level4;
       flags_multiply <= flags_lookup;
     end
   end
 
-  // ADD, base + (slope * fraction) >> 8
-  assign total = {1'b0, base_multiply, 8'd0} + {1'b0, product_high, 4'd0} + {5'd0, product_low};
+  // ADD, base + (slope * fraction) >> 8, held at 0 for a sample outside the brick
+  assign total = level4_held[0] + level4_held[1];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -119,7 +144,7 @@ module slab_atten
       contribution_last <= 1'b0;
     end
     else begin
-      contribution <= flags_multiply[2] ? total[TABLE_BITS+8:8] : '0;
+      contribution <= flags_multiply[2] ? total[SUM_WIDTH-1:8] : '0;
       contribution_first <= flags_multiply[1];
       contribution_last <= flags_multiply[0];
     end
