@@ -73,7 +73,7 @@ module slab_sample_gen
   end
 
   // Packets arrive at least four cycles apart, so a new one never meets samples 1 to 3.
-  assert property (@(posedge clk) disable iff (!reset_n) !(ray_valid && active));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(ray_valid && active));
 
   assign issue = ray_valid | active;
   assign current_index = ray_valid ? 2'd0 : index;
