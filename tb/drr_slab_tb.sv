@@ -863,7 +863,7 @@ module drr_slab_tb;
     bist_clear_flags();
     bist_end();
 
-    // a clear that meets a mismatch, a cycle before it or a cycle after it
+    // a clear that lands from two cycles before a mismatch to two cycles after it
     bist_begin();
     for (int offset = -2; offset <= 2; offset++) begin
       bist_command(1'b0, draw::range(0, 3), draw::range(0, MACRO_WORDS - 1), 1'b1);
