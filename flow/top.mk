@@ -51,7 +51,7 @@ top-place: $(TOP_BUILD)/3_place.odb doc/images/drr_top_placed.png
 	$(foreach mode,$(TOP_MODES),MODE=$(mode) $(TOP_LAYOUT) flow/top/timing.tcl > $(TOP_BUILD)/timing.$(mode).log 2>&1 || exit 1;)
 	head -n 3 $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/reports/$(mode).summary.rpt)
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb $(TOP_SDC) flow/top/place.tcl flow/top/scan_stitch.tcl
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb $(TOP_SDC) flow/top/place.tcl flow/top/scan_stitch.tcl $(wildcard tools/top_place.tcl)
 	$(TOP_LAYOUT) flow/top/place.tcl > $(TOP_BUILD)/place.log 2>&1 || (tail -30 $(TOP_BUILD)/place.log; exit 1)
 
 doc/images/drr_top_placed.png: $(TOP_BUILD)/3_place.odb flow/top/image.tcl

@@ -40,6 +40,10 @@ source flow/top/scan_stitch.tcl
 buffer_ports
 
 # REPAIR AND LEGALIZATION
+# Repair settings that only the layout tool knows stand in a hook beside its other files, which is read where present.
+if {[file exists tools/top_place.tcl]} {
+    source tools/top_place.tcl
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
