@@ -21,7 +21,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # WEST INTERFACE
-set west_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast rst_n scan_in[*]}]
+set west_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast scan_in[*]}]
 set_input_delay {*}$outside -max $west_budget $west_inputs
 set_input_delay {*}$outside -min 0 $west_inputs
 set_output_delay {*}$outside -max $west_budget [get_ports s_axis_tready]
@@ -35,5 +35,6 @@ set_input_delay {*}$outside -max $east_budget [get_ports m_axis_tready]
 set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
 
 # SOUTH EDGE
-set_input_delay {*}$outside -max $south_budget [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set south_inputs [get_ports {rst_n scan_en}]
+set_input_delay {*}$outside -max $south_budget $south_inputs
+set_input_delay {*}$outside -min 0 $south_inputs

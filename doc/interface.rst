@@ -35,8 +35,8 @@ Top ports
    * - ``rst_n``
      - in
      - 1
-     - west
-     - synchronous reset, active low
+     - south, middle
+     - synchronous reset, active low, with the west inputs' budget
    * - ``s_axis_tdata``
      - in
      - 256

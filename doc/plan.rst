@@ -378,6 +378,12 @@ spine at one stage per slab pitch, each tap is padded with local stages to the c
 its ``rst_n`` once more at its pin. The east end keeps its own chain of D stages whose first stage samples ``rst_n``
 directly, over a buffered net along the spine. D is counted in the RTL.
 
+Because both ends sample ``rst_n`` in the same cycle, its pin sits at the middle of the south edge beside ``clk``,
+which halves the distance to each end. With the pin on the west edge, the net to the east end crossed 1,329 um after
+the 400 ps input budget, and the east port's ``m_axis_tvalid`` register missed by 68.6 ps at placement (run
+top-place-3). With the pin at the middle, every path from ``rst_n`` met with at least 77 ps to spare (run
+top-place-5).
+
 ``s_axis_tready`` and ``m_axis_tvalid`` are each qualified with the AND of every stage of their end's chain, from the
 first to the last. Both therefore fall right after the first edge that samples ``rst_n`` low and rise only in the
 cycle after every internal register has left reset.
@@ -563,7 +569,8 @@ uncertainty they leave these internal budgets:
      - 508.8 ps
 
 Minimum delays are 0, inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 5 fF. In ``shift`` every port has
-2.5 ns. The net from ``rst_n`` to the east end's first reset stage crosses about 1.4 mm and must fit in the same
+2.5 ns. ``rst_n`` keeps the budget of the west inputs, although its pin sits at the middle of the south edge (section
+Reset distribution). Its nets to the first reset stage of each end cross about 0.66 mm and must fit in the same
 463.8 ps.
 
 Slab port budgets
@@ -695,9 +702,9 @@ This table receives the counts of the first synthesis, and the outlines frozen a
 Verification
 ============
 
-Apart from the two slab figures below, no figure in this document comes from a run yet. The top's cycle counts are
-derived from the stage lists and were checked by reading the top RTL, and the bench figures replace them once the
-runs are made. The slab testbench's run ``workload``, built in the simulator from the slab RTL of commit 0fc30ff, gave
+Apart from the two slab figures below and the top figures that name their run, no figure in this document comes from
+a run yet. The top's cycle counts are derived from the stage lists and were checked by reading the top RTL, and the
+bench figures replace them once the runs are made. The slab testbench's run ``workload``, built in the simulator from the slab RTL of commit 0fc30ff, gave
 ``slab_latency_cycles`` 17 and ``cycles_per_segment`` 4.00. No other run was made for this document.
 
 A bit-exact Python model comes first and writes the test vectors. The top testbench is written from the two

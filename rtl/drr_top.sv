@@ -331,7 +331,7 @@ module drr_top
 
   // EAST END
   // The east chain samples rst_n itself, so that the east port closes at the first edge that samples it low. The
-  // rst_n net therefore crosses the die within one cycle.
+  // rst_n net therefore reaches both ends within one cycle, from its pin at the middle of the south edge.
   drr_reset_dist #(
     .STAGES (RESET_STAGES),
     .COPIES (3)
