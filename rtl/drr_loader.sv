@@ -29,15 +29,20 @@ module drr_loader
   logic [4:0]                        settle;
 
   // FIRST BEAT OF A COLUMN
+  // The first beat has no valid bit of its own and reaches slab 0's load word, so it is reset to keep that word known
+  // from power-up in gate-level simulation.
   drr_clock_gate u_first_gate (
     .clk       (clk),
-    .enable    (voxel_take & !voxel_index[0]),
+    .enable    (voxel_take & !voxel_index[0] | !reset_n),
     .scan_en   (scan_en),
     .gated_clk (first_clk)
   );
 
   always_ff @(posedge first_clk) begin
-    first_beat <= head_data;
+    if (!reset_n)
+      first_beat <= '0;
+    else
+      first_beat <= head_data;
   end
 
   // LANES
