@@ -252,8 +252,10 @@ the input buffer, is decoded into a start, the setup loads its first position, a
 Path scale pipeline
 -------------------
 
-The path scale takes the packet from the capture register. Every multiply is split into two stages, as in the slab,
-and the square root takes three:
+The path scale takes the packet from the capture register. The products that give ``a``, ``b`` and the scaled sum
+take two stages each, as in the slab. Each square takes three. With two, its 16 by 8 bit half products filled a whole
+stage and missed by up to 13.8 ps at placement (run top-place-3). With three, no end of the squares has less than
+45 ps to spare (run top-place-6). The square root takes five:
 
 .. list-table::
    :header-rows: 1
@@ -263,17 +265,20 @@ and the square root takes three:
      - work
    * - 1, 2
      - ``|dx|`` and ``|dy|``, ``sx * |dx|`` and ``sy * |dy|``, giving ``a`` and ``b``
-   * - 3, 4
-     - ``a*a`` and ``b*b``, then ``S`` with ``dz*dz >> 12``, which is computed after every SPACING write
-   * - 5, 6, 7
-     - ``L = isqrt(S << 10)`` by restoring digit recurrence, root bits 15 to 10, 9 to 4 and 3 to 0
-   * - 8, 9
+   * - 3, 4, 5
+     - ``a*a`` and ``b*b``, as four products of four rows each, then the pairs of products, then the whole square
+       shifted by 12. ``dz*dz >> 12`` takes the same three stages after every SPACING write
+   * - 6
+     - ``S``, and root bits 15 to 13 of ``L = isqrt(S << 10)`` by restoring digit recurrence
+   * - 7 to 10
+     - root bits 12 to 9, 8 to 5, 4 to 2, and 1 and 0
+   * - 11, 12
      - ``(sum * L) >> 11``, into the FIFO on the next edge
 
-This gives P = 9, one more than the first-cut budget of 8, and the latency budget below absorbs it. The last
-four root bits take only the zeros of the shift, so the third root stage is the shortest. The first two, six trial
-subtractions each of up to 18 bits, are the tightest paths of the top at SS and the first candidates for LVT cells. P
-is taken from the RTL. SPACING reaches the east end on the spine long before any ray issued after the write, because
+This gives P = 12, four more than the first-cut budget of 8, and the latency budget below absorbs it. From root bit 4
+on, the radicand holds only the zeros of the shift. The root stages, up to four trial subtractions of up to 18 bits
+each, are the tightest paths of the top at placement, with 30.5 ps to spare (run top-place-6). P is taken from the
+RTL. SPACING reaches the east end on the spine long before any ray issued after the write, because
 such a ray needs 138 cycles to reach the path scale.
 
 Result latency and credit loop
@@ -299,20 +304,21 @@ with the port ready.
      - 1
      - 1
    * - path scale (P)
-     - 9
-     - 9
+     - 12
+     - 12
    * - FIFO entry and output register
      - 2
      - 2
    * - total, issue to transfer
-     - 149
-     - 157
+     - 152
+     - 160
 
 The specification's limit is 160 cycles. The bench measures from the RENDER header's transfer at the port, which adds
-I = 3 and gives 152. The 8 cycles left cover an 18th cycle in every slab, or up to 8 more path-scale stages.
+I = 3 and gives 155, the figure that the top testbench printed. The 5 cycles left allow up to 5 more path-scale
+stages. They no longer cover an 18th cycle in every slab, which would give 163.
 
-The credit loop adds the east-to-west return of N + 1 = 9 stages, 158 cycles in all. One ray every four cycles then
-needs ceil(158 / 4) = 40 credits, and 42 in the worst case of 157 + 9 = 166 cycles. We keep 48 credits, equal to
+The credit loop adds the east-to-west return of N + 1 = 9 stages, 161 cycles in all. One ray every four cycles then
+needs ceil(161 / 4) = 41 credits, and 43 in the worst case of 160 + 9 = 169 cycles. We keep 48 credits, equal to
 ``RESULT_FIFO_DEPTH``, so the loop can grow to 192 cycles before the rate falls, and the FIFO can never overflow.
 Back-pressure at the east port stops issue and never stalls a slab.
 

@@ -33,6 +33,7 @@ module drr_path_scale
   logic [SPACING_BITS-1:0] sx;
   logic [SPACING_BITS-1:0] sy;
   logic [SPACING_BITS-1:0] dz;
+  logic [19:0]             dz_rows [4];         // dz * dz[4i+3:4i]
   logic [15:0]             dz_low;              // dz * dz[7:0], bits 23 to 8
   logic [23:0]             dz_high;             // dz * dz[15:8]
   logic [TERM_BITS-1:0]    dz_term;
@@ -59,16 +60,20 @@ module drr_path_scale
     end
   end
 
-  // A spacing write waits until every ray has passed, so dz^2 may take its two stages while no ray needs it.
+  // A spacing write waits until every ray has passed, so dz^2 may take its three stages while no ray needs it.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      dz_rows <= '{default: '0};
       dz_low <= '0;
       dz_high <= '0;
       dz_term <= '0;
     end
     else begin
-      dz_low <= 16'(({8'd0, dz} * {16'd0, dz[7:0]}) >> 8);
-      dz_high <= {8'd0, dz} * {16'd0, dz[15:8]};
+      for (int i = 0; i < 4; i++) begin
+        dz_rows[i] <= {4'd0, dz} * {16'd0, dz[4*i +: 4]};
+      end
+      dz_low <= 16'(({4'd0, dz_rows[0]} + {dz_rows[1], 4'd0}) >> 8);
+      dz_high <= {4'd0, dz_rows[2]} + {dz_rows[3], 4'd0};
       dz_term <= TERM_BITS'(({9'd0, dz_low} + {1'b0, dz_high}) >> (POS_FRAC - 8));
     end
   end
@@ -151,6 +156,30 @@ module drr_path_scale
   end
 
   // SQUARES, FIRST STAGE
+  // Each square is built from four products of four rows, which the next two stages add in pairs and then whole.
+  logic                   row_valid;
+  logic [19:0]            a_rows [4];            // a * a[4i+3:4i]
+  logic [19:0]            b_rows [4];
+  logic [SUM_BITS-1:0]    row_sum;
+  logic [TAG_BITS-1:0]    row_tag;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      row_valid <= 1'b0;
+    else
+      row_valid <= a_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      a_rows[i] <= {4'd0, side_a} * {16'd0, side_a[4*i +: 4]};
+      b_rows[i] <= {4'd0, side_b} * {16'd0, side_b[4*i +: 4]};
+    end
+    row_sum <= a_sum;
+    row_tag <= a_tag;
+  end
+
+  // SQUARES, PAIRS
   logic                   square_valid;
   logic [15:0]            a_low;                 // a * a[7:0], bits 23 to 8
   logic [23:0]            a_high;                // a * a[15:8]
@@ -163,19 +192,19 @@ module drr_path_scale
     if (!reset_n)
       square_valid <= 1'b0;
     else
-      square_valid <= a_valid;
+      square_valid <= row_valid;
   end
 
   always_ff @(posedge clk) begin
-    a_low <= 16'(({8'd0, side_a} * {16'd0, side_a[7:0]}) >> 8);
-    a_high <= {8'd0, side_a} * {16'd0, side_a[15:8]};
-    b_low <= 16'(({8'd0, side_b} * {16'd0, side_b[7:0]}) >> 8);
-    b_high <= {8'd0, side_b} * {16'd0, side_b[15:8]};
-    square_sum <= a_sum;
-    square_tag <= a_tag;
+    a_low <= 16'(({4'd0, a_rows[0]} + {a_rows[1], 4'd0}) >> 8);
+    a_high <= {4'd0, a_rows[2]} + {a_rows[3], 4'd0};
+    b_low <= 16'(({4'd0, b_rows[0]} + {b_rows[1], 4'd0}) >> 8);
+    b_high <= {4'd0, b_rows[2]} + {b_rows[3], 4'd0};
+    square_sum <= row_sum;
+    square_tag <= row_tag;
   end
 
-  // SQUARES, SECOND STAGE
+  // SQUARES, WHOLE
   logic                    term_valid;
   logic [TERM_BITS-1:0]    a_term;                // a * a >> 12
   logic [TERM_BITS-1:0]    b_term;
