@@ -7,3 +7,4 @@ top-place-1,2026-12-21,placement,-78.8,-331.9,32.5,0.087,not routed,4473.9
 top-place-2,2026-12-21,placement,-124.8,-4757.4,31.4,0.087,not routed,4477.5
 slab-place-2,2026-12-21,placement,10.2,0.0,15.7,0.099,not routed,13041.5
 top-place-3,2026-12-21,placement,-68.6,-230.6,24.0,0.090,not routed,4448.3
+slab-place-3,2026-12-21,placement,35.5,0.0,16.2,0.100,not routed,13088.4
