@@ -8,3 +8,6 @@ top-place-2,2026-12-21,placement,-124.8,-4757.4,31.4,0.087,not routed,4477.5
 slab-place-2,2026-12-21,placement,10.2,0.0,15.7,0.099,not routed,13041.5
 top-place-3,2026-12-21,placement,-68.6,-230.6,24.0,0.090,not routed,4448.3
 slab-place-3,2026-12-21,placement,35.5,0.0,16.2,0.100,not routed,13088.4
+top-place-4,2026-12-21,placement,-68.6,-177.5,24.0,0.090,not routed,4447.8
+top-place-5,2026-12-21,placement,20.7,0.0,23.2,0.090,not routed,4481.3
+top-place-6,2026-12-21,placement,30.5,0.0,26.3,0.090,not routed,4603.6
