@@ -11,9 +11,9 @@ Floorplan
 ---------
 
 On the RTL of commit 44daea0 the outline is 155.142 x 155.520 um at 52.8% (12,748 um2 of cells and macros in
-24,128 um2), as the height is rounded up to an even number of rows. Eight macros stand
-along each of the north and south edges as four pairs, each pair facing a 5 um pin channel, with banks 00, 01, 10
-and 11 in the NW, NE, SW and SE quadrants. The ray and scan pins are level on the west and east edges at mid-height,
+24,128 um2), as the height is rounded up to an even number of rows. Eight macros stand along each of the north and
+south edges as four pairs, each pair facing a 5 um pin channel, with banks 00, 01, 10 and 11 in the NW, NE, SW and
+SE quadrants. The ray and scan pins are level on the west and east edges at mid-height,
 and the other pins are on the south edge, with ``clk`` at its middle. The M6 straps are the slab's only supply pins.
 
 Results
@@ -44,8 +44,9 @@ Slacks are in ps. ``mbist`` gives the same figures as ``func``, since ``bist_act
    [INFO DPL-0009] Utilization: 17.0%
    SLVT share: 486 of 10428 cells (4.7%)
 
-Those lines are of slab-place-3. Its chains hold 334 or 335 flops (324 each in the earlier runs), and a DLLx1 lockup latch ends each one before its ``scan_out``. Utilization over the
-core is 54.2% after the scan swap and the port buffers. The placed netlist was proved equal to the RTL with
+Those lines are of slab-place-3. Its chains hold 334 or 335 flops (324 each in the earlier runs), and a DLLx1
+lockup latch ends each one before its ``scan_out``. Utilization over the core is 54.2% after the scan swap and the
+port buffers. The placed netlist was proved equal to the RTL with
 ``scan_en`` held at 0 (``make slab-equiv``), the floorplan check traced every chain from ``scan_in`` to
 ``scan_out`` (``make check-floorplan``), and the early sign-off passed on the placed DEF (``make slab-early``).
 
