@@ -10,9 +10,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# The slab may drop only 0.5% of the supply. The rails carry the cells' current to the nearest M5 strap, and with
-# straps every 5.4 um the drop there came to 1.2% at the default activity, so they stand every 2.7 um.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+# The slab may drop only 0.5% of the supply. The rails carry the cells' current to the nearest M5 strap, and at the
+# default activity the drop in the middle of the logic came to 1.2% with straps every 5.4 um and 0.7% every 2.7 um,
+# so they stand every 1.8 um.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
