@@ -10,9 +10,10 @@ set_case_analysis 0 [get_ports scan_en]
 # mbist_active stays free, so its own paths and both settings of the selects it drives are timed at this period.
 
 # SCAN HAND-OVERS
-# Each slab's chain ends in a negative-level lockup latch, so the next slab's scan input would get half a cycle. Its
-# check does not depend on scan_en, but with scan_en low no flop loads its scan input, and the hand-over is timed in
-# shift.
+# Each slab's chain ends in a negative-level lockup latch, so the next slab's scan input would get half a cycle, and
+# its check does not depend on scan_en. The hand-over is timed in shift alone, because the equivalence check of the
+# placed slab against its RTL, which leaves scan_in unread, proves with scan_en held at 0 that no slab output but
+# scan_out depends on scan_in.
 set_false_path -setup -to [get_pins g_slab*/scan_in*]
 
 # INTERFACES
