@@ -57,18 +57,19 @@ In run top-place-6 the worst ends are the first root stages, and no end of the s
    u_path_scale.a_low[15]$_DFF_P_/D                   45.1 (MET)
    u_tx.m_axis_tvalid$_SDFF_PP0_/D                    86.4 (MET)
 
-Slab's third placement
-----------------------
+Later slab placements
+---------------------
 
-Run top-place-7 takes the same top files with new views of the slab's third placement (run slab-place-3,
-``make top-views``). It meets with 14.2 ps, and the worst ends are again the root stages of the path scale, which
-repair left between 14 and 24 ps this time. The paths from ``rst_n`` keep 61 ps or more, and the squares 36 ps.
+Runs top-place-7 and top-place-8 take the same top RTL with new views of the slab's third and fourth placements
+(runs slab-place-3 and slab-place-4, ``make top-views``). They meet with 14.2 and 23.5 ps, and the worst ends are
+again the root stages of the path scale. The paths from ``rst_n`` keep 61 ps or more, and the squares 36 ps.
 
 .. code-block:: text
 
-   u_path_scale.second_remainder[6]$_DFF_P_/D         14.2 (MET)
-   u_path_scale.second_remainder[7]$_DFF_P_/D         17.5 (MET)
-   u_tx.m_axis_tvalid$_SDFF_PP0_/D                    61.2 (MET)
+   top-place-7  u_path_scale.second_remainder[6]$_DFF_P_/D    14.2 (MET)
+   top-place-7  u_tx.m_axis_tvalid$_SDFF_PP0_/D               61.2 (MET)
+   top-place-8  u_path_scale.third_remainder[1]$_DFF_P_/D     23.5 (MET)
+   top-place-8  u_tx.m_axis_tvalid$_SDFF_PP0_/D               95.0 (MET)
 
 Results
 -------
@@ -81,22 +82,25 @@ top-place-4, repair hook               d50774d    -68.6       -177.5      24.0  
 top-place-5, rst_n at south middle     fce7301    20.7        0.0         23.2    0               4,481.3
 top-place-6, squares, first beat       00171f0    30.5        0.0         26.3    0               4,603.6
 top-place-7, views of slab-place-3     dc803f2    14.2        0.0         31.7    0               4,600.7
+top-place-8, views of slab-place-4     33478bd    23.5        0.0         31.3    0               4,606.1
 =====================================  =========  ==========  ==========  ======  ==============  =============
 
 ``mbist`` gives the same setup figures as ``func`` in every run, and ``shift`` meets with 4,557 ps or more. The
 runs of top-place-4 and top-place-5 were made in a copy of the repository that held the top's files of their
 commits. The top testbench passes all its runs on the RTL of top-place-6 with ``cycles_per_segment`` 4.000,
 ``result_latency_cycles`` 155, ``brick_load_cycles`` 8192 and ``mbist_cycles`` 10292. The early sign-off run on the
-DEF of top-place-6, and again on that of top-place-7, passes lock, placement (taps), exceptions, constrained and sdc.
+DEF of top-place-6, and again on that of top-place-7, passes lock, placement (taps), exceptions, constrained and
+sdc.
 
 What was not checked
 --------------------
 
-- No clock tree was built and nothing was routed, so every slack here is an estimate, and the margin of 14.2 ps on
+- No clock tree was built and nothing was routed, so every slack here is an estimate, and the margin of 23.5 ps on
   the current views is what is left for the tree's skew and the routed wires. The root stages moved by 16 ps between
-  two runs of the same top RTL, so they are the first paths to watch after routing.
-- The false path to the slabs' scan inputs in ``func`` and ``mbist`` still rests on scan_en being low. No
-  equivalence check of the top's netlist against the RTL with scan_en held at 0 has been run, and the early sign-off
-  lists it as needing a proof or an assertion.
+  runs of the same top RTL, so they are the first paths to watch after routing.
+- The false path to the slabs' scan inputs in ``func`` and ``mbist`` now gives as its reason the slab's own
+  equivalence check, which proves with scan_en held at 0 that no slab output but scan_out depends on scan_in, and
+  which passed on the netlist of slab-place-4. No equivalence check of the top's netlist against its RTL has been
+  run, so nothing yet proves that the top's own functional paths are free of its scan chains.
 - The reset of the loader's first beat was judged by the synthesis warning alone. No gate-level simulation from a
   random start was run.

@@ -13,3 +13,4 @@ top-place-5,2026-12-21,placement,20.7,0.0,23.2,0.090,not routed,4481.3
 top-place-6,2026-12-21,placement,30.5,0.0,26.3,0.090,not routed,4603.6
 top-place-7,2026-12-21,placement,14.2,0.0,31.7,0.090,not routed,4600.7
 slab-place-4,2026-12-21,placement,4.5,0.0,17.1,0.098,not routed,13092.1
+top-place-8,2026-12-21,placement,23.5,0.0,31.3,0.090,not routed,4606.1
