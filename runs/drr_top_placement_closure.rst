@@ -89,8 +89,8 @@ top-place-8, views of slab-place-4     33478bd    23.5        0.0         31.3  
 runs of top-place-4 and top-place-5 were made in a copy of the repository that held the top's files of their
 commits. The top testbench passes all its runs on the RTL of top-place-6 with ``cycles_per_segment`` 4.000,
 ``result_latency_cycles`` 155, ``brick_load_cycles`` 8192 and ``mbist_cycles`` 10292. The early sign-off run on the
-DEF of top-place-6, and again on that of top-place-7, passes lock, placement (taps), exceptions, constrained and
-sdc.
+DEF of top-place-6, and again on those of top-place-7 and top-place-8, passes lock, placement (taps), exceptions,
+constrained and sdc.
 
 What was not checked
 --------------------
