@@ -31,3 +31,4 @@ all: slab-place
 include tools/tools.mk
 include flow/slab.mk
 -include flow/top.mk
+-include flow/checks.mk
