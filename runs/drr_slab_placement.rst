@@ -49,7 +49,14 @@ Those lines are of slab-place-4. Its chains hold 334 or 335 flops (324 each in t
 lockup latch ends each one before its ``scan_out``. Utilization over the core is 54.2% after the scan swap and the
 port buffers. The placed netlist was proved equal to the RTL with
 ``scan_en`` held at 0 (``make slab-equiv``), the floorplan check traced every chain from ``scan_in`` to
-``scan_out`` (``make check-floorplan``), and the early sign-off passed on the placed DEF (``make slab-early``).
+``scan_out`` (``make check-floorplan``), and the early sign-off passed on the placed DEF (``make slab-early``). The scan shift and capture simulation
+(``make check-scan``) passed on slab-place-4:
+
+.. code-block:: text
+
+   chain lengths 334 to 335, spread 0.30% (limit 10%)
+   2674 scan flops, 2521 captured bits compared, 153 unknown in four states and not compared, shift clock 10 ns
+   SCAN PASS drr_slab
 
 Cause and fix
 -------------
