@@ -30,5 +30,7 @@ all: slab-place
 
 include tools/tools.mk
 include flow/slab.mk
+-include flow/slab_back.mk
 -include flow/top.mk
 -include flow/checks.mk
+include flow/ci.mk
