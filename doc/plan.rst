@@ -2,18 +2,19 @@
 Lorne-DRR design specification
 ==============================
 
-Lorne-DRR computes digitally reconstructed radiographs (DRRs) for the 2D/3D registration of an image-guided
-radiotherapy processor. Every candidate patient pose needs a new DRR, so this engine sets the pace of the
-registration's optimizer. It is built in ASAP7 for one clock of 1.125 GHz (T = 888.8 ps) and holds about 206,000
-placed cells and 128 SRAM macros.
+Lorne-DRR computes digitally reconstructed radiographs (DRRs) for the 2D/3D registration of an image-guided radiotherapy
+processor. Every candidate patient pose needs a new DRR, so this engine sets the pace of the registration's optimizer.
+It is built in ASAP7 for one clock of 1.125 GHz (T = 888.8 ps) with 128 SRAM macros. The requirement estimated about
+206,000 placed cells. As built, the block has 110,288 placed cells with eight slabs (``make check-slvt``, section Size),
+because a slab needs about 10,500 cells where 24,000 were estimated. Nothing was padded to reach the estimate.
 
-A CT brick of 64 x 64 columns and 4N slices is held in N identical partitions ``drr_slab``, placed in one
-west-to-east row under a thin top ``drr_top``. N is the top parameter ``NUM_SLABS``, planned at 8, and 6 to 8 are
-accepted. Each slab keeps four slices of every column plus the first slice of the next slab (the halo). A ray-segment
+A CT brick of 64 x 64 columns and 4N slices is held in N identical partitions ``drr_slab``, placed in one west-to-east
+row under a thin top ``drr_top``. N is the top parameter ``NUM_SLABS``, which is 8, and 6 to 8 are accepted (section
+Size). Each slab keeps four slices of every column plus the first slice of the next slab (the halo). A ray-segment
 packet enters slab 0 on the west, takes four trilinear samples in every slab and leaves slab N-1 on the east with its
 summed attenuation. The top parses the input stream, sets up one ray per base-plane pixel, loads bricks, runs MBIST,
-scales every sum by the ray's path length and sends the results east. The base-plane image is warped onto the
-detector plane downstream of this block.
+scales every sum by the ray's path length and sends the results east. The base-plane image is warped onto the detector
+plane downstream of this block.
 
 The ports, encodings, registers, output words, wait rules and ordering outcomes are given in the Lorne-DRR interface
 specification.
@@ -107,14 +108,16 @@ March controller and status requests to the status path. Each beat waits at the 
 allows it, and the beats behind it wait too.
 
 Everything the slabs need apart from rays runs along the spine under the slab row, west to east, with one register
-stage per slab pitch: the load words, table writes, the SPACING value for the path scale, the MBIST command and the
-reset. Stage k taps slab k's share and captures slab k's fail flags, which travel on east. One return path runs east to
-west: the counts of results captured and popped at the east end, and the 'sent' indications of the status word and
-the MBIST report.
+stage per slab pitch. The voxel lanes carry the load words, and they also carry the table writes and the east
+messages (the status payload and the SPACING value for the path scale). Beside them run the MBIST command, the fail
+flag slots and the reset. Stage k taps slab k's share and puts slab k's fail flags into its slot, which travels on
+east. One return path runs east to west. It carries an indication for each result captured and each result popped at
+the east end, and the 'sent' indications of the status word and the MBIST report.
 
-Rays take the other route. The issue register in the west corridor drives slab 0's west pins, each slab drives the
-next across a channel, and slab N-1's east pins feed the capture register in the east corridor. The path scale, the
-result FIFO and the output stage sit at the spine's east end.
+Rays take the other route. The issue register drives slab 0's west pins, each slab drives the next across a channel,
+and slab N-1's east pins feed the capture register, which is the first stage of the path scale. The path scale, the
+result FIFO and the output stage sit at the spine's east end. In the placed top the issue register stands in the
+west corridor and the capture register in the spine under slab 7.
 
 
 Data formats
@@ -206,12 +209,14 @@ and sample j runs j cycles behind it in every stage from the bank registers on.
      - total, with the specification's limit at 18
 
 Every multiply gets two stages because an 8 x 8 multiply missed 800 ps at the slow corner in one stage. A lerp forms
-``256a + w(b - a)`` as the sum of ``a`` and eight rows, row i being ``b`` where weight bit i is set and ``a`` where it is
-clear, each shifted by i. No subtraction precedes the product, the register sits between the two half sums, and the
-result is bits [19:8] of the total. The accumulator starts from the packet's incoming sum and
-is itself the sum field of the output register, so there is no separate accumulate stage. One cycle is spare. If
-placed timing needs another stage somewhere, the table lookup is first merged into the y pass's second stage, which
-keeps the total at 17. Using the spare cycle changes ``SLAB_LATENCY`` and is a change of this specification.
+``256a + w(b - a)`` as the sum of ``a`` and eight rows, row i being ``b`` where weight bit i is set and ``a`` where it
+is clear, each shifted by i. No subtraction precedes the product. The first stage reduces the nine rows to a sum word
+and a carry word with four levels of full adders, the register holds both, and the second stage adds them, so the
+carry chain falls in the second stage. The result is bits [19:8] of the total. The table multiply is built the same
+way. The accumulator starts from the packet's incoming sum and is itself the sum field of
+the output register, so there is no separate accumulate stage. One cycle is spare. If placed timing needs another stage
+somewhere, the table lookup is first merged into the y pass's second stage, which keeps the total at 17. Using the spare
+cycle changes ``SLAB_LATENCY`` and is a change of this specification.
 
 The four-entry buffer is enough. Packet n is written at edge 4n+2 and read into the output register at edge 4n+17, so
 it holds an entry for 15 cycles, and packets are at least four cycles apart. The SRAM read cycle carries only the macro,
@@ -277,9 +282,10 @@ stage and missed by up to 13.8 ps at placement (run top-place-3). With three, no
 
 This gives P = 12, four more than the first-cut budget of 8, and the latency budget below absorbs it. From root bit 4
 on, the radicand holds only the zeros of the shift. The root stages, up to four trial subtractions of up to 18 bits
-each, are the tightest paths of the top at placement, with 30.5 ps to spare (run top-place-6). P is taken from the
-RTL. SPACING reaches the east end on the spine long before any ray issued after the write, because
-such a ray needs 138 cycles to reach the path scale.
+each, are the tightest paths of the top at placement, with 23.5 ps to spare on the views of the slab's fourth placement
+(run top-place-8). P is taken from the RTL, where the capture register comes before these twelve stages. SPACING reaches
+the east end on the spine long before any ray issued after the write, because such a ray needs 138 cycles to reach the
+path scale.
 
 Result latency and credit loop
 ------------------------------
@@ -313,9 +319,10 @@ with the port ready.
      - 152
      - 160
 
-The specification's limit is 160 cycles. The bench measures from the RENDER header's transfer at the port, which adds
-I = 3 and gives 155, the figure that the top testbench printed. The 5 cycles left allow up to 5 more path-scale
-stages. They no longer cover an 18th cycle in every slab, which would give 163.
+The specification's limit is 160 cycles. The testbench measures from the RENDER header's transfer at the port, which
+adds I = 3 and gives 155. The top testbench printed ``result_latency_cycles`` 155 in its sign-off bench check, on the
+RTL of run top-place-6. The 5 cycles left allow up to 5 more path-scale stages. They no longer cover an 18th cycle in
+every slab, which would give 163.
 
 The credit loop adds the east-to-west return of N + 1 = 9 stages, 161 cycles in all. One ray every four cycles then
 needs ceil(161 / 4) = 41 credits, and 43 in the worst case of 160 + 9 = 169 cycles. We keep 48 credits, equal to
@@ -325,12 +332,17 @@ Back-pressure at the east port stops issue and never stalls a slab.
 Loader
 ------
 
-A brick is 8,192 voxel beats, two per column. The loader pairs them and, after the second beat of a column, forms
-the N slab words of the column and sends them east on the spine with the address ``{y, x}``. Stage k hands slab k its
-word and passes the rest on, so the load bus narrows by 60 bits a stage. Every slab thus receives one word every
-second cycle, 4,096 words per brick, and the west port is never throttled during a brick. The brick takes 8,192 cycles at the port. The
-write tail after the last beat is the skid register, the loader, N + 1 spine stages, the slab's load register, the
-bank registers and the macro edge, about 13 cycles for slab 7 (estimate from the stage count, measured in the RTL). A
+A brick is 8,192 voxel beats, two per column. The loader pairs them and, after the second beat of a column, puts
+the column's voxels 0 to 4N on the spine's voxel lanes with the address ``{y, x}``. Slab k reads voxels 4k to 4k+4
+from lane bits 48k to 48k+59, so its halo voxel is also the first voxel of slab k+1 and is carried once. The lanes
+hold 48N + 12 bits at the west end (396 bits with N = 8). Stage k hands slab k its word and passes voxels 4k+4 to 4N
+on, so the lanes narrow by 48 bits a stage. A table write rides in bits 48k to 48k+20 of every slab's group, and an
+east message is repeated in the low bits of every group and read whole from the last group at the east end.
+
+Every slab receives one word every second cycle, 4,096 words per brick, and the west port is never throttled during
+a brick. The brick takes 8,192 cycles at the port (``brick_load_cycles`` 8192, top testbench sign-off bench check on
+the RTL of run top-place-6). After its last column word the loader holds 'load writes finished' low for N + 4 = 12
+cycles (RTL), which covers the N spine stages, the slab's load register, the bank registers and the macro edge. A
 RENDER or MBIST header waits for it.
 
 MBIST controller
@@ -346,7 +358,7 @@ flag, so it covers the last operation in every slab.
    :header-rows: 1
    :widths: 50 12
 
-   * - step (estimate from stage counts)
+   * - step (from the stage counts of the RTL)
      - cycles
    * - start header transferred to the first command
      - 3
@@ -361,8 +373,9 @@ flag, so it covers the last operation in every slab.
    * - total
      - about 10,290
 
-The specification's limit is 12,000 cycles from the start header to the transfer of the report's last word, so about
-1,700 cycles remain.
+The top testbench measured ``mbist_cycles`` 10,292 in run ``mbist`` (sign-off bench check on the RTL of run
+top-place-6). The specification's limit is 12,000 cycles from the start header to the transfer of the report's last
+word, so 1,708 cycles remain.
 
 East end and output
 -------------------
@@ -382,13 +395,18 @@ registers inside every slab and the east end) through the same number of registe
 enters and leaves reset at the same edge. Stage 1 samples ``rst_n`` at the west end. The reset then runs east on the
 spine at one stage per slab pitch, each tap is padded with local stages to the common count, and every slab registers
 its ``rst_n`` once more at its pin. The east end keeps its own chain of D stages whose first stage samples ``rst_n``
-directly, over a buffered net along the spine. D is counted in the RTL.
+directly, over a buffered net along the spine. The RTL sets D = N + 1, which is 9 with eight slabs (``RESET_STAGES``
+in ``drr_top``). The four-state reset check (``make check-reset``) counted 9 stages on the top RTL and on the placed
+top, and ``s_axis_tready`` opened exactly 9 edges after ``rst_n`` rose. Every run of the top testbench reported
+its reset exit after 9 cycles.
 
 Because both ends sample ``rst_n`` in the same cycle, its pin sits at the middle of the south edge beside ``clk``,
 which halves the distance to each end. With the pin on the west edge, the net to the east end crossed 1,329 um after
 the 400 ps input budget, and the east port's ``m_axis_tvalid`` register missed by 68.6 ps at placement (run
 top-place-3). With the pin at the middle, every path from ``rst_n`` met with at least 77 ps to spare (run
-top-place-5).
+top-place-5), and with 61 ps or more on the later slab views (runs top-place-7 and top-place-8). In the floorplan of
+run top-place-8 the ``rst_n`` pin is at x = 660.6 um, beside ``scan_en`` (660.7 um) and ``clk`` (670.5 um), within
+5 um of the middle of the south edge (665.6 um).
 
 ``s_axis_tready`` and ``m_axis_tvalid`` are each qualified with the AND of every stage of their end's chain, from the
 first to the last. Both therefore fall right after the first edge that samples ``rst_n`` low and rise only in the
@@ -401,122 +419,178 @@ Floorplan
 Slab
 ----
 
-Starting utilization is 53%, counting cells and macros over the core.
+The outline is set by the macros and a starting utilization of 53%, counting cells and macros over the core. We
+planned it on the estimate of 24,000 cells. The slab came out far smaller, so the measured outline is tabled beside
+the planned one.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 18 45
+   :widths: 24 18 18 40
 
    * - quantity
-     - value
-     - derivation
+     - planned
+     - as placed
+     - derivation, and the run that measured it
    * - macro area
      - 11,236 um²
+     - 11,236 um²
      - 16 x 16.72 x 42 um
-   * - cell area (estimate)
-     - 2,700 um²
-     - 24,000 cells at about 0.11 um² each
+   * - cell and macro area
+     - 13,936 um²
+     - 12,748 um²
+     - planned with 24,000 cells at about 0.11 um² each, measured on the RTL of commit 44daea0 (run slab-place-4)
    * - core area
      - 26,300 um²
-     - (11,236 + 2,700) / 0.53
+     - 24,128 um²
+     - area over 0.53, with the height rounded up to an even number of rows
    * - outline
      - 162 x 162 um
-     - square root of 26,300 is 162.2, and 26,244 um² gives 53.1%
+     - 155.142 x 155.520 um
+     - square root of the core area, giving 52.8% (run slab-place-4)
    * - macro row
      - 153.8 um
-     - four facing pairs of 2 x 16.72 + 5 um, leaving 8.2 um for the ends and the gaps between pairs
+     - 153.8 um
+     - four facing pairs of 2 x 16.72 + 5 um, leaving 1.3 um of the 155.142 um width
    * - logic band
      - about 75 um
-     - 162 - 2 x 42, less the macro halos
+     - about 71 um
+     - 155.52 - 2 x 42, less the macro halos of two rows
 
 Eight macros line the north edge and eight the south edge. Each row is four pairs that face a shared pin channel of
-about 5 um, one macro of each pair mirrored, because the macro's pins lie along one 42 um side. The north-west,
-north-east, south-west and south-east quadrants hold banks 0, 1, 2 and 3 (``{y0, x0}`` = 00, 01, 10, 11), four macros
-each. The logic band between the rows holds, west to east: the ray input and sample generator, the bank registers and
-4:1 muxes under their quadrants, the z passes, the x passes (one per row), the y pass, the table and the accumulator,
-and the ray output.
+5 um, one macro of each pair mirrored, because the macro's pins lie along one 42 um side. The north-west, north-east,
+south-west and south-east quadrants hold banks 0, 1, 2 and 3 (``{y0, x0}`` = 00, 01, 10, 11), four macros each. The
+logic band between the rows holds the ray input and sample generator, the bank registers and 4:1 muxes under their
+quadrants, the interpolator, the table, the accumulator and the ray output. At a target density of 0.6 the placed
+logic gathers in the middle of the band (run slab-place-4).
 
-The slab has 125 pins on the west edge (117 ray, 8 scan) and 125 on the east edge, at mid-height in the logic band, on
-M4 and M6. At 0.192 um per pin on each layer they take about 12 um of the edge. The east pins have the same height and
-order as the west pins, so abutting slabs connect straight across the channel. The south edge has 129 pins (clock,
-reset, load, table, MBIST and ``scan_en``) on M5 near the middle, about 25 um at the same pitch. They reach the band
-over the south macros on M5. Slab signals use M1 to M6.
+The slab has 125 pins on the west edge (117 ray, 8 scan) and 125 on the east edge, all on M4 at a pitch of 0.144 um,
+centred at mid-height from y = 68.8 to 85.7 um. The east pins have the same heights and order as the west pins, so
+abutting slabs connect straight across the channel. The south edge has 129 pins on M5, placed on tracks clear of the
+M5 straps. ``clk`` is at the middle (x = 78.06 um), the load pins take the west half, and ``rst_n``, ``scan_en``, the
+table and the MBIST pins take the east half. They reach the band over the south macros on M5. Slab signals use M1
+to M6.
 
 Top
 ---
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 18 45
+   :widths: 24 18 18 40
 
    * - quantity
-     - value
+     - planned
+     - as placed
      - derivation
    * - die width
      - 1,386 um
-     - 10 + 8 x 162 + 7 x 10 + 10 (corridor, slabs, channels, corridor)
+     - 1,331.136 um
+     - 10 + 8 x 155.142 + 7 x 10 + 10 (corridor, slabs, channels, corridor)
    * - die height
      - 195 um
-     - 25 (spine, 93 rows of 0.27 um) + 4 + 162 + 4
+     - 188.63 um
+     - 25.11 (spine, 93 rows of 0.27 um) + 4 + 155.52 + 4
    * - aspect ratio
      - 7.1 : 1
-     - 1,386 / 195
+     - 7.06 : 1
+     - width over height
    * - slab k origin
      - (10 + 172k, 29) um
-     - corridor plus k pitches of 172 um, above the spine and the gap
+     - (10.03 + 165.14k, 29.136) um
+     - corridor plus k pitches of slab and channel, on the placement grid, above the spine and the gap
+   * - channels
+     - 10 um
+     - 9.978 to 10.026 um
+     - the slab origins rounded to the placement grid, within the specification's 12 um
+   * - corridors
+     - 10 um
+     - 10.032 um west, 9.978 um east
+     - as the channels
    * - corridor tracks
      - 641 vertical
+     - about 640 vertical
      - 10 um over M3 (277), M5 (208) and M7 (156), for 125 ray and scan wires
    * - spine tracks
      - 910 horizontal
-     - 25 um over M4 (520) and M6 (390), for about 600 wires at the west end
+     - 915 horizontal
+     - 25.11 um over M4 (523) and M6 (392), for about 450 wires at the west end
 
-The slabs sit in one row with 10 um channels, within the specification's 12 um. The 4 um gap under the row keeps
-spine cells off the slabs' south pins, and 4 um above it keep the row off the die edge. The spine runs under the row
-and holds every top cell apart from the two corridors. A 10 um corridor at each end carries the ray and scan buses
-between the spine and slab 0's west pins and slab 7's east pins, because the top has no horizontal signal layer over
-a slab. The ray issue register sits in the west corridor and the capture register in the east corridor. The input
-interface, configuration, ray setup, loader and MBIST controller sit at the spine's west end, and the path scale, FIFO
-and output at its east end.
+The as-placed figures are those of the floorplan of run top-place-8, on the views of the slab's fourth placement.
+Runs top-place-3 to top-place-6 used the earlier slab outline of 154.872 x 154.980 um, on which the die was 1,328.976
+x 188.09 um and the channels 9.96 to 10.008 um. The slab origins are:
 
-The spine's height is set by its buses. At the west end it carries the eight slab words (480 bits) with their
-address, the table writes, the status and SPACING lanes (54 bits), the MBIST command, the reset and the returns, about
-600 wires or two thirds of the M4 and M6 tracks. The load bus narrows eastward while the fail flags grow, and the
-east end carries about half as many. The east-end logic, about 9,000 cells with the FIFO (estimate), takes about 100 um of the spine at 40% local
-utilization. Top signals use up to M7, and M8 and M9 carry only power.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 12 12 12 12 12 12
+
+   * - slab
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - x (um)
+     - 10.032
+     - 175.152
+     - 340.320
+     - 505.440
+     - 670.608
+     - 835.728
+     - 1,000.896
+     - 1,166.016
+
+Every slab is placed in R0 at y = 29.136 um. The 4 um gap under the row keeps spine cells off the slabs' south pins,
+and 4 um above it keep the row off the die edge. The spine runs under the row and holds every top cell apart from
+the two corridors. A corridor at each end carries the ray and scan buses between the spine and slab 0's west pins
+and slab 7's east pins, because the top has no horizontal signal layer over a slab. The input interface,
+configuration, ray setup, loader and MBIST controller sit at the spine's west end, and the path scale, FIFO and output
+at its east end. ``s_axis_*`` and ``scan_in`` enter on the west edge and ``m_axis_*`` and ``scan_out`` leave on the
+east edge, at the spine's height on M4 and M6. ``clk``, ``rst_n`` and ``scan_en`` enter on M5 within 5 um of the
+middle of the south edge.
+
+The spine's height is set by its buses. At the west end it carries the 396 lane bits with their address and valid bits,
+the MBIST command, the fail flag slots, the reset and the returns, about 450 wires or half of the M4 and M6 tracks. The
+lanes narrow eastward by 48 bits a stage while the other buses keep their width. The placed top's 4,606.1 um² of cells
+fill about an eighth of the rows in the spine and corridors (run top-place-8). Top signals use M2 to M7, and M8 and M9
+carry only power.
 
 
 Clocking
 ========
 
-There is one clock, ``clk``. It enters at the middle of the south edge (x = 693 um) and drives a balanced binary trunk
-along the spine to eight taps, one at the middle of each slab's south edge (x = 91 + 172k um).
+There is one clock, ``clk``. It enters on M5 near the middle of the south edge (x = 670.5 um in the floorplan of run
+top-place-8) and drives a balanced binary trunk along the spine to eight taps, one under each slab's ``clk`` pin
+(x = 78.06 um from the slab's origin). The trunk's root sits midway between the outer taps, 4.4 um west of the pin.
+The branch points below are derived from the slab origins of run top-place-8. The clock tree has not been built yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 20
+   :widths: 20 40 20
 
    * - level
      - branch points (x, um)
      - branch length
    * - root
-     - 693
+     - 666.1
      -
    * - 2
-     - 349, 1037
-     - 344 um
+     - 335.8, 996.4
+     - 330.3 um
    * - 4
-     - 177, 521, 865, 1209
-     - 172 um
+     - 170.7, 500.9, 831.2, 1,161.5
+     - 165.1 um
    * - 8 taps
-     - 91, 263, 435, 607, 779, 951, 1123, 1295
-     - 86 um
+     - 88.1, 253.2, 418.4, 583.5, 748.7, 913.8, 1,079.0, 1,244.1
+     - 82.6 um
 
-Every tap is 602 um of trunk from the root. Each tap feeds that slab's ``clk`` pin and the spine registers beside it,
+Every tap is 578 um of trunk from the root. Each tap feeds that slab's ``clk`` pin and the spine registers beside it,
 and the corridor and end registers hang on the outer taps. The top's tree takes the slab's pin-to-register insertion
-delay from the slab's timing model (about 250 ps, an estimate until the model exists), so spine and end registers are
-clocked with the slab registers and not a whole slab tree earlier. Crossings between top and slab then carry only OCV
-and the residual skew, as crossings between slabs do. The hold budget below allows 15 ps of skew between taps.
+delay from the slab's timing model (about 250 ps, an estimate until the slab's tree is built), so spine and end
+registers are clocked with the slab registers and not a whole slab tree earlier. Crossings between top and slab then
+carry only OCV and the residual skew, as crossings between slabs do. The hold budget below allows 15 ps of skew
+between taps.
 
 Inside the slab the tree is built from its south pin. The 16 macros are clocked about 30 ps ahead of their bank
 registers. That eases hold at the macro pins and gives the read cycle the same 30 ps.
@@ -528,20 +602,26 @@ Power
 Slab grid:
 
 - M1 and M2 rails along the cell rows.
-- M5 straps, which cross the macros' M4 supply pins.
-- M6 straps, which are the slab's supply pins.
+- M5 straps every 1.8 um, which cross the macros' M4 supply pins.
+- M6 straps every 5.4 um, which are the slab's only supply pins.
 
 Top grid:
 
-- M1 and M2 rails with M5 and M6 straps in the spine and corridors.
-- M7 straps onto the slab M6 pins and the spine.
-- An M8 and M9 mesh, fed at a bump array on M9 at 50 um pitch for each rail. The bumps are modelled as feed points on
-  the M9 straps under each pad, 27 x 4 = 108 per rail on a 1,386 x 195 um die.
+- M1 and M2 rails along the rows of the spine and corridors.
+- M7 straps every 10.8 um over the whole die, which land on the slabs' M6 pins and feed the spine's rails.
+- M8 straps every 25 um and M9 straps every 50 um, fed at a bump array on M9 at 50 um pitch for each rail. VDD bumps
+  stand at x = 25 um and every 50 um after, and VSS bumps halfway between. The bumps are modelled as feed points on
+  the M9 straps under each pad, 26 x 4 = 104 per rail on the 1,331 x 189 um die.
 
 The static drop limit of 2.5% per rail is shared between the levels, because their drops add. The top holds 2.0% and
 each slab 0.5%, each checked in ``func`` and ``mbist``. Every macro is charged 1.5 mW in the analysis. At most 32
 macros are active at once in either mode (one per bank in every slab), so charging all 128 bounds any choice of
 active macros.
+
+The slab's M5 strap pitch was set by its drop. The layout tool's static analysis at SS and the default activity,
+without the 1.5 mW charge, gave 0.39% on VDD and VSS with straps every 1.8 um (run slab-place-4), against 1.21% with
+straps every 5.4 um (run slab-place-1). The top's drop has not been analysed, and neither level has been analysed
+with the workload's activity.
 
 
 Timing
@@ -549,10 +629,16 @@ Timing
 
 - Uncertainty is 25 ps for setup and 8 ps for hold in every mode.
 - OCV is modelled with 5% derates (0.95 early, 1.05 late) on cells and nets. The macro has a typical view only, so
-  every figure resting on it is an estimate, and the constraints give its arcs a wider derate.
+  every figure resting on it is an estimate, and the constraints give its cells 10% derates (0.90 early, 1.10 late).
 - Setup is closed at SS (0.63 V, 100 C) with maximum RC. Hold is closed at SS, TT and FF, with minimum RC at the fast
   corner.
-- SLVT cells are at most 32% of the cells at each level and overall.
+- SLVT cells are at most 32% of the cells at each level and overall. The placed slab has 2.90%, the placed top 5.86%
+  and the whole block 3.62% (``make check-slvt``).
+
+At placement, with ideal clocks and wires estimated from placement, the slab meets setup at SS by 4.5 ps (run
+slab-place-4) and the top by 23.5 ps (run top-place-8), with no negative slack in ``func`` or ``mbist``. The slab's
+input paths from ``rst_n`` and ``scan_in`` miss hold at FF by up to 11.9 ps (run slab-place-4), which the slab pads
+itself once its clock tree is built. These figures judge neither the clock trees nor routed wires.
 
 Top port budgets
 ----------------
@@ -575,7 +661,8 @@ uncertainty they leave these internal budgets:
      - 508.8 ps
 
 Minimum delays are 0, inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 5 fF. In ``shift`` every port has
-2.5 ns. ``rst_n`` keeps the budget of the west inputs, although its pin sits at the middle of the south edge (section
+2.5 ns. The constraints give ``scan_en`` the 400 ps input budget too, although case analysis holds it in every mode.
+``rst_n`` keeps the budget of the west inputs, although its pin sits at the middle of the south edge (section
 Reset distribution). Its nets to the first reset stage of each end cross about 0.66 mm and must fit in the same
 463.8 ps.
 
@@ -588,9 +675,9 @@ specification (section Slab port timing) and derived here.
 - Setup. A launching slab brings each output to its pin within T - 480 = 408.8 ps. The receiving slab assumes arrival
   at 450 ps, which leaves about 40 ps for the 10 um channel and the clock difference between neighbours. Both sides
   are also checked with the 25 ps uncertainty, which adds margin to a flat path.
-- Hold. Each slab's clock tree is about 250 ps (estimate), and 5% OCV on two of them gives 25 ps. With 15 ps of trunk skew the receiving
-  slab must cover data that changes up to 40 ps before its mean clock arrival, so it pads its own input paths
-  (minimum input delay -40 ps). Outputs come from registers and have a minimum output delay of 0.
+- Hold. Each slab's clock tree is about 250 ps (estimate), and 5% OCV on two of them gives 25 ps. With 15 ps of trunk
+  skew the receiving slab must cover data that changes up to 40 ps before its mean clock arrival, so it pads its own
+  input paths (minimum input delay -40 ps). Outputs come from registers and have a minimum output delay of 0.
 - Every data port is registered next to its pin inside the slab, so these budgets hold whatever the neighbour does.
 
 ``bist_active`` is an ordinary registered input of the slab and stays free in ``func`` and ``mbist``, so its paths and
@@ -613,7 +700,8 @@ March C- with one operation per cycle:
 That is 10 operations per word. The controller runs four passes, pass m testing macro m of every bank in every slab,
 32 macros at once. This is the same four reads per slab as a functional sample, through the same read registers, so
 MBIST adds no mux at the macro outputs and no macro current beyond the functional case. Four passes take
-4 x 10 x 256 = 10,240 operation cycles against the 12,000-cycle limit.
+4 x 10 x 256 = 10,240 operation cycles, and the whole test with its report took 10,292 cycles in the top testbench's
+run ``mbist``, against the 12,000-cycle limit.
 
 Read data is compared after the functional read register, all 64 bits, and BIST write data enters through the D-side
 select of the bank registers, so no BIST cell sits between a register and a macro pin. Fail flags are sticky per
@@ -633,9 +721,33 @@ location after the first global placement.
   east pins. Each segment ends in a negative-level lockup latch (``DLLx1``) before ``scan_out[i]``.
 - The top splits its own flops into eight west parts before slab 0 and eight east parts after slab N-1, sized so that
   the full chains are within 10% of each other. With slab segments within one flop, the slabs add at most N flops of
-  difference.
+  difference. Each west part ends in a ``DLLx1`` lockup latch that hands over to slab 0. The east parts end on a flop
+  next to ``scan_out``, because a latch there would leave too little of the east port's 355 ps budget.
 - ``scan_en`` is never registered. It is a buffered net from its pin to every scan flop and to the test enable of
   every clock gate, so shift and capture switch in the same cycle everywhere.
+
+The scan shift and capture simulation (``make check-scan``) traced, shifted and captured every chain of the placed
+netlists:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 20
+
+   * - level
+     - scan flops
+     - chain length
+     - spread
+   * - ``drr_slab`` (run slab-place-4)
+     - 2,674
+     - 334 to 335
+     - 0.30%
+   * - ``drr_top`` with eight slabs
+     - 29,180
+     - 3,645 to 3,655
+     - 0.27%
+
+The top owns 7,788 of the 29,180 scan flops, 973 to 975 a chain. Bits that the four-state simulation leaves unknown
+after capture (153 in the slab, 446 in the top) were not compared.
 
 Modes
 -----
@@ -672,50 +784,97 @@ launch paths and both settings of the selects it drives are timed at speed.
 Size
 ====
 
-Cell counts are estimates until the first synthesis: about 24,000 cells per slab and 14,000 in the top, 206,000 in
-all with N = 8. N stays between 6 and 8 and is chosen, once the cells are counted, as the one whose total is nearest
-206,000. With s cells per slab and t in the top, N = 8 is nearest while 15s + 2t < 412,000, that is while s stays
-below 25,600 with t = 14,000. The segment rate does not depend on N. A smaller N shortens the row, the spine and the
-trunk, and these are planned again.
+Before synthesis we estimated about 24,000 cells per slab and 14,000 in the top, 206,000 in all with N = 8. N stays
+between 6 and 8 and is chosen, once the cells are counted, as the one whose total is nearest 206,000. With s cells
+per slab and t in the top, N = 8 is nearest while 15s + 2t < 412,000, that is while s stays below 25,600 with
+t = 14,000. The segment rate does not depend on N. A smaller N shortens the row, the spine and the trunk, which would
+then be planned again.
+
+At first synthesis the slab had 9,844 cells (run slab-synth-1) and the top 30,350 (run top-synth-1). Every total
+from 6 to 8 slabs lies below 206,000 and grows with N, so 8 slabs come nearest and ``NUM_SLABS`` stays at 8. With
+these counts 15s + 2t is 208,360, far below the bound. The design is about half the estimated size because the slab
+needs far fewer cells than estimated. Nothing was padded and no function was cut.
 
 Counted figures
 ---------------
 
-This table receives the counts of the first synthesis, and the outlines frozen at RTL freeze. Neither exists yet.
-
 .. list-table::
    :header-rows: 1
-   :widths: 25 20 25 25
+   :widths: 18 12 22 22 14 12
 
    * - level
-     - planned cells
-     - counted cells
-     - outline at RTL freeze
+     - estimate
+     - first synthesis
+     - later synthesis
+     - placed
+     - SLVT placed
    * - ``drr_slab``
      - 24,000
-     - not counted
-     - not frozen
+     - 9,844 (run slab-synth-1)
+     - 9,244 (commit 0fc30ff, netlist of run slab-place-1)
+     - 10,465
+     - 2.90%
    * - ``drr_top``
      - 14,000
-     - not counted
-     - not frozen
+     - 30,350 (run top-synth-1)
+     - 21,052 (run top-synth-2)
+     - 26,568
+     - 5.86%
    * - total, N = 8
      - 206,000
-     - not counted
-     -
+     - 109,102
+     - 95,004
+     - 110,288
+     - 3.62%
+
+The placed counts and SLVT shares are from ``make check-slvt`` on the placed slab of run slab-place-4 and the placed top
+of the committed flow. They leave out the macros, the slab instances and the physical cells (taps and end caps). The top
+was cut down after its first synthesis, because its load bus and FIFO held far more registers than planned (run record
+"First synthesis of both levels and the slab count", section Cell counts). The top's placed count is above its synthesis
+count because the scan swap, the repair buffers and the lockup latches are added in placement.
+
+RTL freeze has not taken place, so no outline is frozen yet. The outlines in use are those of section Floorplan.
 
 
 Verification
 ============
 
-Apart from the two slab figures below and the top figures that name their run, no figure in this document comes from
-a run yet. The top's cycle counts are derived from the stage lists and were checked by reading the top RTL, and the
-bench figures replace them once the runs are made. The slab testbench's run ``workload``, built in the simulator from the slab RTL of commit 0fc30ff, gave
-``slab_latency_cycles`` 17 and ``cycles_per_segment`` 4.00. No other run was made for this document.
+A bit-exact Python model came first and wrote the test vectors of the top testbench. The top testbench is written
+from the two specifications and not from the RTL, and the slab testbench checks the slab's ports, latency and MBIST
+commands against a reference built from the specification. The figures they print, and how each is
+counted, are defined in the interface specification (section Performance figures). Every figure of this section was
+measured on the RTL of commit 00171f0, which the later commits up to c580dd4 leave unchanged.
 
-A bit-exact Python model comes first and writes the test vectors. The top testbench is written from the two
-specifications by someone other than the RTL's author, and the slab testbench checks the slab's ports and latency.
-The figures they print, and how each is counted, are defined in the interface specification (section Performance
-figures). Our own scripts run a scan shift through every chain with the balance figure, a four-state check that no
-control output is unknown after reset, flat timing across the hierarchy, and the SLVT share, utilization and channel
-widths.
+What was run:
+
+- The model's 35 unit tests pass (``python3 -m pytest model``).
+- The top testbench passes its nine runs (``workload``, ``backpressure``, ``inflight``, ``mbist``, ``status_stall``,
+  ``reset``, ``edges``, ``errors``, ``random``) in the sign-off design and bench checks
+  (``signoff run signoff/drr_top.toml --only design,bench``). It printed ``cycles_per_segment`` 4.000,
+  ``result_latency_cycles`` 155, ``brick_load_cycles`` 8192 and ``mbist_cycles`` 10292, against limits of 4.0, 160,
+  8,192 and 12,000.
+- The slab testbench passes its eleven runs in the same checks of the slab (``signoff/drr_slab.toml``). It printed
+  ``slab_latency_cycles`` 17 and ``cycles_per_segment`` 4, against limits of 18 and 4.0.
+- Code coverage of the top testbench is 99.79% of lines (943 of 945) and 99.68% of branches (312 of 313). The lines
+  left are the saturation of the slab's accumulator, which the top cannot reach, because 32 samples of at most
+  2^17 - 1 sum to less than 2^24 - 1. The slab testbench covers 100% of the slab's lines and branches, saturation
+  included (``--only coverage``).
+- The mutation checks (``--only mutants``) are listed, with their survivors, in the design review.
+- The placed slab was proved equal to its RTL with ``scan_en`` held at 0 (``make slab-equiv``, run slab-place-4).
+- The scan shift and capture simulation (``make check-scan``), the four-state reset check (``make check-reset``) and
+  the SLVT count (``make check-slvt``) passed on the placed slab of run slab-place-4 and on the placed top of the
+  committed flow, whose cell area of 4,606.1 um² is that of run top-place-8. Their figures are in sections Scan,
+  Reset distribution and Size.
+- The floorplan check of the slab (``make check-floorplan``) traced every chain from ``scan_in`` to ``scan_out``. The
+  early sign-off passed on the placed slab (``make slab-early``) and, for lock, placement, exceptions, constrained
+  and sdc, on the placed top of runs top-place-6 to top-place-8 (``make top-early``).
+- Placement timing in every mode and corner, with ideal clocks, is given in section Timing.
+
+Not run yet, because the flow ends at placement:
+
+- clock tree synthesis and routing at either level, and so no parasitics, no sign-off of slack at any corner, and no
+  flat timing across the hierarchy
+- the static drop with the 1.5 mW charge per macro and the top's drop
+- DRC, LVS and antenna checks, and the GDS merge
+- gate-level simulation of the final netlists, and an equivalence check of the top's netlist against its RTL
+- a check of the top's channel and corridor widths, which were read from the placed DEF for section Floorplan
