@@ -90,10 +90,11 @@ Top ports
    * - ``scan_en``
      - in
      - 1
-     - south
+     - south, middle
      - shift enable, 0 in functional operation and MBIST
 
-There is no other top port.
+There is no other top port. The pin positions and layers are given in the Lorne-DRR integration notes (section
+Ports).
 
 
 Input stream
@@ -491,7 +492,8 @@ status word and report, an open brick and an open WRITE (closed without an error
 are discarded. The macros keep their contents, except that words being written by a load or by MBIST when the reset
 arrives are unspecified.
 
-The reset reaches every register of the block through the same number of register stages, D, counted in the RTL. Let
+The reset reaches every register of the block through the same number of register stages, D = N + 1, which is 9
+with eight slabs. Let
 e0 be the first clock edge that samples ``rst_n`` low and e1 the first later edge that samples it high. Then:
 
 - The internal registers take their reset values at edges e0 + D to e1 + D - 1 and leave reset after edge
@@ -542,6 +544,9 @@ transfer at the west port, which the testbench sees.
    * - ``cycles_per_segment`` (slab)
      - cycles between packets at ``ray_out_valid`` with packets entering every four cycles
      - 4.0
+
+The values measured so far, with the runs that printed them, are in the design specification (section
+Verification).
 
 
 Slab ports
@@ -724,7 +729,8 @@ Slab port rules
   ``bist_addr``. ``bist_valid`` without ``bist_write`` reads that word in every bank and sets flag 4b + ``bist_macro``
   of each bank where any of the 64 bits differs from ``bist_data``. The result of a read is in ``bist_fail`` in the
   fifth cycle after the command is at the pins.
-- ``bist_clear`` clears every flag. A mismatch found in the cycle the clear takes effect is still recorded.
+- ``bist_clear`` clears every flag, and ``bist_fail`` reads 0 in the second cycle after ``bist_clear`` is at the
+  pins. A mismatch found in the cycle the clear takes effect is still recorded.
 - While ``bist_active`` is 1 functional reads and load writes are blocked in the bank registers. The D-side select of
   the bank registers takes MBIST first, then a load write, then a functional read. If a load write and a read meet in
   one bank the write is made and that sample is unspecified. The top never lets them meet.
