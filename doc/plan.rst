@@ -858,7 +858,7 @@ What was run:
 - Code coverage of the top testbench is 99.79% of lines (943 of 945) and 99.68% of branches (312 of 313). The lines
   left are the saturation of the slab's accumulator, which the top cannot reach, because 32 samples of at most
   2^17 - 1 sum to less than 2^24 - 1. The slab testbench covers 100% of the slab's lines and branches, saturation
-  included (``--only coverage``).
+  included. Both figures come from the sign-off coverage check (``--only coverage``) on commit c580dd4.
 - The mutation checks (``--only mutants``) are listed, with their survivors, in the design review.
 - The placed slab was proved equal to its RTL with ``scan_en`` held at 0 (``make slab-equiv``, run slab-place-4).
 - The scan shift and capture simulation (``make check-scan``), the four-state reset check (``make check-reset``) and
@@ -868,7 +868,7 @@ What was run:
 - The floorplan check of the slab (``make check-floorplan``) traced every chain from ``scan_in`` to ``scan_out``. The
   early sign-off passed on the placed slab (``make slab-early``) and, for lock, placement, exceptions, constrained
   and sdc, on the placed top of runs top-place-6 to top-place-8 (``make top-early``).
-- Placement timing in every mode and corner, with ideal clocks, is given in section Timing.
+- Placement timing with ideal clocks is given in section Timing.
 
 Not run yet, because the flow ends at placement:
 
