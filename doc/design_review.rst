@@ -86,9 +86,10 @@ routing are not built yet, so no row that needs them has been run.
      - 10 um corridor at each end holding the issue and capture registers. Die about 1,386 x 195 um.
      - Top global routing without overflow, at the top's routing stage. Corridor and channel widths of at most
        12 um in the top's floorplan.
-     - Not run. Global routing comes at the top's routing stage. No make target checks the top's widths yet. Read
-       from the floorplan of run top-place-8, the channels are 9.978 to 10.026 um and the corridors 10.032 and
-       9.978 um, within 12 um.
+     - Partly. Global routing comes at the top's routing stage. No make target checks the top's widths yet. Read
+       from the floorplan of run top-place-8, the die is 1,331.136 x 188.63 um, the channels are 9.978 to 10.026 um
+       and the corridors 10.032 and 9.978 um, within 12 um. The placed top keeps the issue register in the west
+       corridor, but the capture register in the spine at the east end.
    * - R8
      - Spine registers were clocked a whole slab tree before the slab registers. At FF the capture is 80 to 100 ps
        late against a 45 ps path, about -60 ps of hold slack on about 900 bits.

@@ -209,8 +209,8 @@ Clock and reset
 ===============
 
 ``clk`` is the only clock, with a period of 888.8 ps in functional operation and MBIST and 10 ns in scan shift. It
-drives a balanced trunk along the spine to one tap under each slab (design specification, section Clocking). The
-clock tree is not built yet, so no insertion delay or skew is available for the chip's clock budget.
+drives a balanced trunk along the spine to one tap under each slab (Lorne-DRR design specification, section Clocking).
+The clock tree is not built yet, so no insertion delay or skew is available for the chip's clock budget.
 
 ``rst_n`` is synchronous and active low, and must be driven from the ``clk`` domain within the input budget below.
 It reaches every register through D = 9 stages (``RESET_STAGES`` = N + 1 in the RTL), counted by the four-state
@@ -408,9 +408,9 @@ Known limits
   a steeper ray is not specified.
 - A render before any brick load reads whatever the macros hold. That is unknown after power-up and zero after MBIST,
   and reset does not change it.
-- MBIST cannot be told a failing macro from outside. The testbenches cannot inject a failing macro, so the macro
-  index and the fail count of the report are checked only with passing macros (design review, row R3).
-- Nothing is signed off yet. Clock trees and routing are being built, so there are no routed netlist, SPEF, top
+- The testbenches cannot make a macro fail, so the report's macro index and fail count have been checked with
+  passing macros only (Design review, section Mutation checks).
+- Nothing is signed off yet. Clock trees and routing are not built yet, so there are no routed netlist, SPEF, top
   Liberty or LEF views and no GDS. Slack at every corner, hold at FF, the static drop of the top and with the macro
   charge, DRC, LVS and antenna checks and gate-level simulation of the final netlists remain open.
 - The macro's timing rests on a typical view only, with 10% derates at every corner.
