@@ -453,7 +453,7 @@ the planned one.
      - four facing pairs of 2 x 16.72 + 5 um, leaving 1.3 um of the 155.142 um width
    * - logic band
      - about 75 um
-     - about 71 um
+     - about 70 um
      - 155.52 - 2 x 42, less the macro halos of two rows
 
 Eight macros line the north edge and eight the south edge. Each row is four pairs that face a shared pin channel of
@@ -831,7 +831,7 @@ The placed counts and SLVT shares are from ``make check-slvt`` on the placed sla
 of the committed flow. They leave out the macros, the slab instances and the physical cells (taps and end caps). The top
 was cut down after its first synthesis, because its load bus and FIFO held far more registers than planned (run record
 "First synthesis of both levels and the slab count", section Cell counts). The top's placed count is above its synthesis
-count because the scan swap, the repair buffers and the lockup latches are added in placement.
+count because placement repair, the port buffers and the lockup latches add cells.
 
 RTL freeze has not taken place, so no outline is frozen yet. The outlines in use are those of section Floorplan.
 
