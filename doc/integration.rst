@@ -9,8 +9,8 @@ the west edge, and results, status words and MBIST reports leave on a 64-bit AXI
 function, the packet formats and the wait rules are given in the Lorne-DRR design specification and the Lorne-DRR
 interface specification. These notes cover what the chip integrator needs beyond them.
 
-The block is placed but not yet routed. Every figure below names the run that measured it, and every view that is
-not built yet is marked as such.
+The top is placed but not routed, and the slab's clock tree and routing have no recorded run yet. Every figure below
+names the run that measured it, and every view that is not built yet is marked as such.
 
 
 Deliverables
@@ -29,9 +29,14 @@ top's views are the ones the chip integrator receives.
      - file
      - state
    * - GDS
-     - top, slab
+     - slab
+     - ``make slab-final``
+     - ``build/drr_slab/final/drr_slab.gds``
+     - target written, no run recorded
+   * - GDS
+     - top
      - none yet
-     - ``build/drr_top/final.gds``, ``build/drr_slab/final.gds``
+     -
      - not built
    * - LEF abstract
      - slab
@@ -68,7 +73,17 @@ top's views are the ones the chip integrator receives.
      - ``make slab-place``, ``make top-place``
      - ``build/drr_slab/place/drr_slab.def``, ``build/drr_top/3_place.def``
      - built
-   * - routed netlist and SPEF
+   * - routed netlist
+     - slab
+     - ``make slab-final``
+     - ``build/drr_slab/final/drr_slab.v``, and ``drr_slab.pg.v`` with the supply pins
+     - target written, no run recorded
+   * - routed netlist
+     - top
+     - none yet
+     -
+     - not built
+   * - SPEF
      - slab, top
      - none yet
      -
@@ -99,6 +114,11 @@ top's views are the ones the chip integrator receives.
      - none, fixed by the RTL
      - section MBIST below
      - written
+
+The slab's clock tree, routing, fill and GDS (``make slab-cts``, ``make slab-route``, ``make slab-final``) were
+added to the flow while these notes were written, and no run of them is recorded yet. The top has no target beyond
+placement. The slab's GDS holds the SRAM macro as an empty cell, because the kit has no layout for
+``fakeram_256x64``, so the macro's layout must be merged before the chip's GDS is complete.
 
 The top's chains are stitched on its database but no map file is written for them. ``make check-scan`` traces them
 from the placed netlist and checks them against the slab's map. The slab's Liberty views were written from the placed
@@ -410,7 +430,7 @@ Known limits
   and reset does not change it.
 - The testbenches cannot make a macro fail, so the report's macro index and fail count have been checked with
   passing macros only (Design review, section Mutation checks).
-- Nothing is signed off yet. Clock trees and routing are not built yet, so there are no routed netlist, SPEF, top
-  Liberty or LEF views and no GDS. Slack at every corner, hold at FF, the static drop of the top and with the macro
+- Nothing is signed off yet. No clock tree or routing has a recorded run, so there is no SPEF, no Liberty or LEF view of
+  the top and no GDS of the top. Slack at every corner, hold at FF, the static drop of the top and with the macro
   charge, DRC, LVS and antenna checks and gate-level simulation of the final netlists remain open.
 - The macro's timing rests on a typical view only, with 10% derates at every corner.
