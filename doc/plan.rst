@@ -870,9 +870,9 @@ What was run:
   and sdc, on the placed top of runs top-place-6 to top-place-8 (``make top-early``).
 - Placement timing with ideal clocks is given in section Timing.
 
-These steps are gathered in ``make ci``. The slab's clock tree, routing
-and GDS (``make slab-cts``, ``make slab-route``, ``make slab-final``) were added to the flow while this section was
-written, and the top's flow still ends at placement. With no recorded run past placement, these are not run yet:
+These steps are gathered in ``make ci``. The slab's clock tree, routing and GDS (``make slab-cts``, ``make slab-route``,
+``make slab-final``) were added to the flow while this section was written, and the top's flow still ends at placement.
+With no recorded run past placement, these are not run yet:
 
 - clock tree synthesis and routing at either level, and so no parasitics, no sign-off of slack at any corner, and no
   flat timing across the hierarchy
