@@ -218,11 +218,11 @@ Ports
      - M4, M6
      - y = 24.2 to 24.6 um, chain outputs
 
-The positions are those of the floorplan of run top-place-8, which placement keeps. Both streams
-meet the die edge at the spine's height, and the three south pins lie within 5 um of the middle of the south edge
-(665.6 um). Note that the bus bits are not in index order. The layout tool orders them within each edge range by
-wire length, so the pin order must be taken from the placed DEF, and later from the top's LEF abstract, and never
-from this table. The order can change whenever the top is placed again.
+The positions are those of the floorplan of run top-place-8, which placement keeps. Both streams meet the die edge at
+the spine's height, and the three south pins lie within 5 um of the middle of the south edge (665.6 um). Note that the
+bus bits are not in index order. The layout tool orders them within each edge range by wire length, so the pin order
+must be taken from the placed DEF, and later from the top's LEF abstract, and never from this table. The order can
+change whenever the top is placed again.
 
 
 Clock and reset
@@ -415,10 +415,10 @@ and reaches every scan flop and the test enable of every clock gate, so shift an
      - nine
      - ``make check-scan``, spread 0.27%
 
-The latches are negative-level, so each hands its data to the next segment half a cycle later. Note that every scan
-flop passes its data on through its inverted output, so a chain inverts once per flop and the pattern generator must
-take the inversions from the netlist. The shift and one capture were simulated in four states on the placed
-netlists, and 446 captured bits of the top that stayed unknown were not compared.
+The latches are negative-level, so each hands its data to the next segment half a cycle later. Note that every scan flop
+passes its data on from its inverted output (QN), so the data is inverted at every flop, and the pattern generator must
+take the inversions along each chain from the netlist. The shift and one capture were simulated in four states on the
+placed netlists, and 446 captured bits of the top that stayed unknown were not compared.
 
 
 Known limits
