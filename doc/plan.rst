@@ -107,17 +107,17 @@ beats to the loader, register writes to the configuration registers, renders to 
 March controller and status requests to the status path. Each beat waits at the head of the buffer until its wait rule
 allows it, and the beats behind it wait too.
 
-Everything the slabs need apart from rays runs along the spine under the slab row, west to east, with one register
-stage per slab pitch. The voxel lanes carry the load words, and they also carry the table writes and the east
-messages (the status payload and the SPACING value for the path scale). Beside them run the MBIST command, the fail
-flag slots and the reset. Stage k taps slab k's share and puts slab k's fail flags into its slot, which travels on
-east. One return path runs east to west. It carries an indication for each result captured and each result popped at
-the east end, and the 'sent' indications of the status word and the MBIST report.
+Everything the slabs need apart from rays runs along the spine under the slab row, west to east, with one register stage
+per slab pitch. The voxel lanes carry the load words, and they also carry the table writes and the east messages (the
+status payload and the SPACING value for the path scale). Beside them run the MBIST command, the fail flag slots and the
+reset. Stage k taps slab k's share and puts slab k's fail flags into its slot, which travels on east. One return path
+runs east to west. It carries an indication for each result captured and each result popped at the east end, and the
+'sent' indications of the status word and the MBIST report.
 
-Rays take the other route. The issue register drives slab 0's west pins, each slab drives the next across a channel,
-and slab N-1's east pins feed the capture register, which is the first stage of the path scale. The path scale, the
-result FIFO and the output stage sit at the spine's east end. In the placed top the issue register stands in the
-west corridor and the capture register in the spine under slab 7.
+Rays take the other route. The issue register drives slab 0's west pins, each slab drives the next across a channel, and
+slab N-1's east pins feed the capture register, which is the first stage of the path scale. The path scale, the result
+FIFO and the output stage sit at the spine's east end. In the placed top the issue register stands in the west corridor
+and the capture register in the spine under slab 7.
 
 
 Data formats
@@ -332,18 +332,18 @@ Back-pressure at the east port stops issue and never stalls a slab.
 Loader
 ------
 
-A brick is 8,192 voxel beats, two per column. The loader pairs them and, after the second beat of a column, puts
-the column's voxels 0 to 4N on the spine's voxel lanes with the address ``{y, x}``. Slab k reads voxels 4k to 4k+4
-from lane bits 48k to 48k+59, so its halo voxel is also the first voxel of slab k+1 and is carried once. The lanes
-hold 48N + 12 bits at the west end (396 bits with N = 8). Stage k hands slab k its word and passes voxels 4k+4 to 4N
-on, so the lanes narrow by 48 bits a stage. A table write rides in bits 48k to 48k+20 of every slab's group, and an
-east message is repeated in the low bits of every group and read whole from the last group at the east end.
+A brick is 8,192 voxel beats, two per column. The loader pairs them and, after the second beat of a column, puts the
+column's voxels 0 to 4N on the spine's voxel lanes with the address ``{y, x}``. Slab k reads voxels 4k to 4k+4 from lane
+bits 48k to 48k+59, so its halo voxel is also the first voxel of slab k+1 and is carried once. The lanes hold 48N + 12
+bits at the west end (396 bits with N = 8). Stage k hands slab k its word and passes voxels 4k+4 to 4N on, so the lanes
+narrow by 48 bits a stage. A table write rides in bits 48k to 48k+20 of every slab's group, and an east message is
+repeated in the low bits of every group and read whole from the last group at the east end.
 
-Every slab receives one word every second cycle, 4,096 words per brick, and the west port is never throttled during
-a brick. The brick takes 8,192 cycles at the port (``brick_load_cycles`` 8192, top testbench sign-off bench check on
-the RTL of run top-place-6). After its last column word the loader holds 'load writes finished' low for N + 4 = 12
-cycles (RTL), which covers the N spine stages, the slab's load register, the bank registers and the macro edge. A
-RENDER or MBIST header waits for it.
+Every slab receives one word every second cycle, 4,096 words per brick, and the west port is never throttled during a
+brick. The brick takes 8,192 cycles at the port (``brick_load_cycles`` 8192, top testbench sign-off bench check on the
+RTL of run top-place-6). After its last column word the loader holds 'load writes finished' low for N + 4 = 12 cycles
+(RTL), which covers the N spine stages, the slab's load register, the bank registers and the macro edge. A RENDER or
+MBIST header waits for it.
 
 MBIST controller
 ----------------
@@ -390,23 +390,23 @@ header be accepted.
 Reset distribution
 ------------------
 
-``rst_n`` is synchronous and active low, in one clock domain. It reaches every destination (the west end, the
-registers inside every slab and the east end) through the same number of register stages, D, so the whole block
-enters and leaves reset at the same edge. Stage 1 samples ``rst_n`` at the west end. The reset then runs east on the
-spine at one stage per slab pitch, each tap is padded with local stages to the common count, and every slab registers
-its ``rst_n`` once more at its pin. The east end keeps its own chain of D stages whose first stage samples ``rst_n``
-directly, over a buffered net along the spine. The RTL sets D = N + 1, which is 9 with eight slabs (``RESET_STAGES``
-in ``drr_top``). The four-state reset check (``make check-reset``) counted 9 stages on the top RTL and on the placed
-top, and ``s_axis_tready`` opened exactly 9 edges after ``rst_n`` rose. Every run of the top testbench reported
-its reset exit after 9 cycles.
+``rst_n`` is synchronous and active low, in one clock domain. It reaches every destination (the west end, the registers
+inside every slab and the east end) through the same number of register stages, D, so the whole block enters and leaves
+reset at the same edge. Stage 1 samples ``rst_n`` at the west end. The reset then runs east on the spine at one stage
+per slab pitch, each tap is padded with local stages to the common count, and every slab registers its ``rst_n`` once
+more at its pin. The east end keeps its own chain of D stages whose first stage samples ``rst_n`` directly, over a
+buffered net along the spine. The RTL sets D = N + 1, which is 9 with eight slabs (``RESET_STAGES`` in ``drr_top``). The
+four-state reset check (``make check-reset``) counted 9 stages on the top RTL and on the placed top, and
+``s_axis_tready`` opened exactly 9 edges after ``rst_n`` rose. Every run of the top testbench reported its reset exit
+after 9 cycles.
 
-Because both ends sample ``rst_n`` in the same cycle, its pin sits at the middle of the south edge beside ``clk``,
-which halves the distance to each end. With the pin on the west edge, the net to the east end crossed 1,329 um after
-the 400 ps input budget, and the east port's ``m_axis_tvalid`` register missed by 68.6 ps at placement (run
-top-place-3). With the pin at the middle, every path from ``rst_n`` met with at least 77 ps to spare (run
-top-place-5), and with 61 ps or more on the later slab views (runs top-place-7 and top-place-8). In the floorplan of
-run top-place-8 the ``rst_n`` pin is at x = 660.6 um, beside ``scan_en`` (660.7 um) and ``clk`` (670.5 um), within
-5 um of the middle of the south edge (665.6 um).
+Because both ends sample ``rst_n`` in the same cycle, its pin sits at the middle of the south edge beside ``clk``, which
+halves the distance to each end. With the pin on the west edge, the net to the east end crossed 1,329 um after the 400
+ps input budget, and the east port's ``m_axis_tvalid`` register missed by 68.6 ps at placement (run top-place-3). With
+the pin at the middle, every path from ``rst_n`` met with at least 77 ps to spare (run top-place-5), and with 61 ps or
+more on the later slab views (runs top-place-7 and top-place-8). In the floorplan of run top-place-8 the ``rst_n`` pin
+is at x = 660.6 um, beside ``scan_en`` (660.7 um) and ``clk`` (670.5 um), within 5 um of the middle of the south edge
+(665.6 um).
 
 ``s_axis_tready`` and ``m_axis_tvalid`` are each qualified with the AND of every stage of their end's chain, from the
 first to the last. Both therefore fall right after the first edge that samples ``rst_n`` low and rise only in the
@@ -465,10 +465,9 @@ logic gathers in the middle of the band (run slab-place-4).
 
 The slab has 125 pins on the west edge (117 ray, 8 scan) and 125 on the east edge, all on M4 at a pitch of 0.144 um,
 centred at mid-height from y = 68.8 to 85.7 um. The east pins have the same heights and order as the west pins, so
-abutting slabs connect straight across the channel. The south edge has 129 pins on M5, placed on tracks clear of the
-M5 straps. ``clk`` is at the middle (x = 78.06 um), the load pins take the west half, and ``rst_n``, ``scan_en``, the
-table and the MBIST pins take the east half. They reach the band over the south macros on M5. Slab signals use M1
-to M6.
+abutting slabs connect straight across the channel. The south edge has 129 pins on M5, placed on tracks clear of the M5
+straps. ``clk`` is at the middle (x = 78.06 um), the load pins take the west half, and ``rst_n``, ``scan_en``, the table
+and the MBIST pins take the east half. They reach the band over the south macros on M5. Slab signals use M1 to M6.
 
 Top
 ---
@@ -514,9 +513,9 @@ Top
      - 915 horizontal
      - 25.11 um over M4 (523) and M6 (392), for about 450 wires at the west end
 
-The as-placed figures are those of the floorplan of run top-place-8, on the views of the slab's fourth placement.
-Runs top-place-3 to top-place-6 used the earlier slab outline of 154.872 x 154.980 um, on which the die was 1,328.976
-x 188.09 um and the channels 9.96 to 10.008 um. The slab origins are:
+The as-placed figures are those of the floorplan of run top-place-8, on the views of the slab's fourth placement. Runs
+top-place-3 to top-place-6 used the earlier slab outline of 154.872 x 154.980 um, on which the die was 1,328.976 x
+188.09 um and the channels 9.96 to 10.008 um. The slab origins are:
 
 .. list-table::
    :header-rows: 1
@@ -541,14 +540,13 @@ x 188.09 um and the channels 9.96 to 10.008 um. The slab origins are:
      - 1,000.896
      - 1,166.016
 
-Every slab is placed in R0 at y = 29.136 um. The 4 um gap under the row keeps spine cells off the slabs' south pins,
-and 4 um above it keep the row off the die edge. The spine runs under the row and holds every top cell apart from
-the two corridors. A corridor at each end carries the ray and scan buses between the spine and slab 0's west pins
-and slab 7's east pins, because the top has no horizontal signal layer over a slab. The input interface,
-configuration, ray setup, loader and MBIST controller sit at the spine's west end, and the path scale, FIFO and output
-at its east end. ``s_axis_*`` and ``scan_in`` enter on the west edge and ``m_axis_*`` and ``scan_out`` leave on the
-east edge, at the spine's height on M4 and M6. ``clk``, ``rst_n`` and ``scan_en`` enter on M5 within 5 um of the
-middle of the south edge.
+Every slab is placed in R0 at y = 29.136 um. The 4 um gap under the row keeps spine cells off the slabs' south pins, and
+4 um above it keep the row off the die edge. The spine runs under the row and holds every top cell apart from the two
+corridors. A corridor at each end carries the ray and scan buses between the spine and slab 0's west pins and slab 7's
+east pins, because the top has no horizontal signal layer over a slab. The input interface, configuration, ray setup,
+loader and MBIST controller sit at the spine's west end, and the path scale, FIFO and output at its east end.
+``s_axis_*`` and ``scan_in`` enter on the west edge and ``m_axis_*`` and ``scan_out`` leave on the east edge, at the
+spine's height on M4 and M6. ``clk``, ``rst_n`` and ``scan_en`` enter on M5 within 5 um of the middle of the south edge.
 
 The spine's height is set by its buses. At the west end it carries the 396 lane bits with their address and valid bits,
 the MBIST command, the fail flag slots, the reset and the returns, about 450 wires or half of the M4 and M6 tracks. The
@@ -561,9 +559,9 @@ Clocking
 ========
 
 There is one clock, ``clk``. It enters on M5 near the middle of the south edge (x = 670.5 um in the floorplan of run
-top-place-8) and drives a balanced binary trunk along the spine to eight taps, one under each slab's ``clk`` pin
-(x = 78.06 um from the slab's origin). The trunk's root sits midway between the outer taps, 4.4 um west of the pin.
-The branch points below are derived from the slab origins of run top-place-8. The clock tree has not been built yet.
+top-place-8) and drives a balanced binary trunk along the spine to eight taps, one under each slab's ``clk`` pin (x =
+78.06 um from the slab's origin). The trunk's root sits midway between the outer taps, 4.4 um west of the pin. The
+branch points below are derived from the slab origins of run top-place-8. The clock tree has not been built yet.
 
 .. list-table::
    :header-rows: 1
@@ -589,8 +587,8 @@ Every tap is 578 um of trunk from the root. Each tap feeds that slab's ``clk`` p
 and the corridor and end registers hang on the outer taps. The top's tree takes the slab's pin-to-register insertion
 delay from the slab's timing model (about 250 ps, an estimate until the slab's tree is built), so spine and end
 registers are clocked with the slab registers and not a whole slab tree earlier. Crossings between top and slab then
-carry only OCV and the residual skew, as crossings between slabs do. The hold budget below allows 15 ps of skew
-between taps.
+carry only OCV and the residual skew, as crossings between slabs do. The hold budget below allows 15 ps of skew between
+taps.
 
 Inside the slab the tree is built from its south pin. The 16 macros are clocked about 30 ps ahead of their bank
 registers. That eases hold at the macro pins and gives the read cycle the same 30 ps.
@@ -618,10 +616,10 @@ each slab 0.5%, each checked in ``func`` and ``mbist``. Every macro is charged 1
 macros are active at once in either mode (one per bank in every slab), so charging all 128 bounds any choice of
 active macros.
 
-The slab's M5 strap pitch was set by its drop. The layout tool's static analysis at SS and the default activity,
-without the 1.5 mW charge, gave 0.39% on VDD and VSS with straps every 1.8 um (run slab-place-4), against 1.21% with
-straps every 5.4 um (run slab-place-1). The top's drop has not been analysed, and neither level has been analysed
-with the workload's activity.
+The slab's M5 strap pitch was set by its drop. The layout tool's static analysis at SS and the default activity, without
+the 1.5 mW charge, gave 0.39% on VDD and VSS with straps every 1.8 um (run slab-place-4), against 1.21% with straps
+every 5.4 um (run slab-place-1). The top's drop has not been analysed, and neither level has been analysed with the
+workload's activity.
 
 
 Timing
@@ -790,10 +788,10 @@ per slab and t in the top, N = 8 is nearest while 15s + 2t < 412,000, that is wh
 t = 14,000. The segment rate does not depend on N. A smaller N shortens the row, the spine and the trunk, which would
 then be planned again.
 
-At first synthesis the slab had 9,844 cells (run slab-synth-1) and the top 30,350 (run top-synth-1). Every total
-from 6 to 8 slabs lies below 206,000 and grows with N, so 8 slabs come nearest and ``NUM_SLABS`` stays at 8. With
-these counts 15s + 2t is 208,360, far below the bound. The design is about half the estimated size because the slab
-needs far fewer cells than estimated. Nothing was padded and no function was cut.
+At first synthesis the slab had 9,844 cells (run slab-synth-1) and the top 30,350 (run top-synth-1). Every total from 6
+to 8 slabs lies below 206,000 and grows with N, so 8 slabs come nearest and ``NUM_SLABS`` stays at 8. With these counts
+15s + 2t is 208,360, far below the bound. The design is about half the estimated size because the slab needs far fewer
+cells than estimated. Nothing was padded and no function was cut.
 
 Counted figures
 ---------------
@@ -839,11 +837,11 @@ RTL freeze has not taken place, so no outline is frozen yet. The outlines in use
 Verification
 ============
 
-A bit-exact Python model came first and wrote the test vectors of the top testbench. The top testbench is written
-from the two specifications and not from the RTL, and the slab testbench checks the slab's ports, latency and MBIST
-commands against a reference built from the specification. The figures they print, and how each is
-counted, are defined in the interface specification (section Performance figures). Every figure of this section was
-measured on the RTL of commit 00171f0, which the later commits up to c580dd4 leave unchanged.
+A bit-exact Python model came first and wrote the test vectors of the top testbench. The top testbench is written from
+the two specifications and not from the RTL, and the slab testbench checks the slab's ports, latency and MBIST commands
+against a reference built from the specification. The figures they print, and how each is counted, are defined in the
+interface specification (section Performance figures). Every figure of this section was measured on the RTL of commit
+00171f0, which the later commits up to c580dd4 leave unchanged.
 
 What was run:
 
