@@ -1,6 +1,6 @@
 # CONTINUOUS INTEGRATION
 # Every step runs even after an earlier one fails, and the last line counts them.
-.PHONY: ci ci-model ci-slab-function ci-top-function ci-slab-layout ci-top-layout ci-checks
+.PHONY: ci ci-model ci-slab-function ci-top-function ci-slab-layout ci-top-layout ci-checks check-top-floorplan
 
 ci-model:
 	python3 -m pytest -q model
@@ -15,7 +15,7 @@ ci-top-function:
 # an open supply. The equivalence check then proves the placed netlist against the RTL.
 ci-slab-layout: slab-place check-floorplan slab-equiv slab-early
 
-ci-top-layout: top-place top-early
+ci-top-layout: top-place check-top-floorplan top-early
 
 ci-checks: check-slvt check-scan check-reset
 
@@ -29,3 +29,12 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# TOP FLOORPLAN
+# Row, channels, corridors, spine, port edges and layers of the placed top.
+TOP_FLOORPLAN_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLAB_LEF)
+
+check-top-floorplan: $(TOP_BUILD)/3_place.odb flow/check_top_floorplan.py flow/check_floorplan.py signoff/pending
+	python3 flow/check_top_floorplan.py --def $(TOP_BUILD)/3_place.def --lef $(TOP_FLOORPLAN_LEFS) --block $(SLAB) \
+	  --count 8 --channel-max 12 --corridor 8 12 --limits signoff/$(TOP).limits.toml \
+	  --flow-script flow/top/floorplan.tcl --pending signoff/pending
