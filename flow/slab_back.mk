@@ -1,4 +1,4 @@
-.PHONY: slab-cts slab-route slab-final slab-eco slab-views slab-signoff
+.PHONY: slab-cts slab-route slab-final slab-eco slab-views slab-signoff slab-image-routed
 
 # CLOCK TREE AND REPAIR
 # The macros are clocked 30 ps ahead of the registers. Hold is repaired with 10 ps in hand at every corner.
@@ -40,3 +40,53 @@ $(SLAB_BUILD)/final/$(SLAB).gds: $(SLAB_BUILD)/route/$(SLAB).odb $(SLAB_SDC) flo
 	mkdir -p $(@D)
 	DESIGN_TOP=$(SLAB) STAGE_IN=$< STAGE_DIR=$(@D) STAGE_SDC=constraints/$(SLAB).func.sdc \
 	$(LAYOUT) -log $(@D)/finish.log flow/slab/finish.tcl > /dev/null || (tail -20 $(@D)/finish.log; exit 1)
+
+# VIEWS FOR THE TOP
+# LEF and one Liberty view a corner, each in its own session, from the layout after the ECO and the functional
+# constraints without the driving cell.
+SLAB_VIEW_CORNERS = SS TT FF
+
+slab-views: $(SLAB_BUILD)/views/clock_latency.txt
+
+$(SLAB_BUILD)/views/clock_latency.txt: $(SLAB_BUILD)/eco/$(SLAB).gds $(SLAB_SDC) flow/slab/views.tcl
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' constraints/$(SLAB).common.sdc > $(@D)/$(SLAB).common.sdc
+	sed 's#constraints/$(SLAB).common.sdc#$(@D)/$(SLAB).common.sdc#' constraints/$(SLAB).func.sdc > $(@D)/$(SLAB).func.sdc
+	rm -f $@
+	for corner in $(SLAB_VIEW_CORNERS); do \
+	  DESIGN_TOP=$(SLAB) STAGE_IN=$(SLAB_BUILD)/eco/$(SLAB).odb STAGE_DIR=$(@D) STAGE_SDC=$(@D)/$(SLAB).func.sdc CORNER=$$corner \
+	  $(LAYOUT) -log $(@D)/views_$$corner.log flow/slab/views.tcl > /dev/null || (tail -20 $(@D)/views_$$corner.log; exit 1) || exit 1; \
+	  cat $(@D)/clock_latency_$$corner.txt >> $@; \
+	done
+	grep '^clock insertion' $(@D)/views_*.log
+
+# ROUTED PICTURE
+slab-image-routed: doc/images/$(SLAB)_routed.png
+
+doc/images/$(SLAB)_routed.png: $(SLAB_BUILD)/route/$(SLAB).odb flow/slab/image.tcl
+	mkdir -p $(@D)
+	STAGE_IN=$(SLAB_BUILD)/route/$(SLAB).def IMAGE_WIDTH=800 IMAGE_FILE=$@ \
+	$(IMAGE) flow/slab/image.tcl > $(SLAB_BUILD)/route/image.log 2>&1 || (tail -20 $(SLAB_BUILD)/route/image.log; exit 1)
+
+# ECO
+# One round of hold repair on the routed slab, timed on the sign-off parasitics, then fill and GDS as for the final
+# layout.
+SLAB_ECO_HOLD_MARGIN = 4
+
+slab-eco: $(SLAB_BUILD)/eco/$(SLAB).gds
+
+$(SLAB_BUILD)/eco/$(SLAB)_routed.odb: $(SLAB_BUILD)/final/$(SLAB).odb $(SLAB_SDC) flow/slab/checks.tcl flow/slab/eco.tcl
+	mkdir -p $(@D)
+	DESIGN_TOP=$(SLAB) STAGE_IN=$< STAGE_DIR=$(@D) STAGE_SDC=constraints/$(SLAB).func.sdc \
+	ECO_PARASITICS=$(SLAB_BUILD)/signoff/parasitics HOLD_MARGIN=$(SLAB_ECO_HOLD_MARGIN) \
+	$(LAYOUT) -log $(@D)/eco.log flow/slab/eco.tcl > /dev/null || (tail -20 $(@D)/eco.log; exit 1)
+	grep -E '^eco|DRT-0199' $(@D)/eco.log
+
+$(SLAB_BUILD)/eco/$(SLAB).gds: $(SLAB_BUILD)/eco/$(SLAB)_routed.odb $(SLAB_SDC) flow/slab/open.tcl flow/slab/checks.tcl \
+  flow/slab/finish.tcl
+	DESIGN_TOP=$(SLAB) STAGE_IN=$< STAGE_DIR=$(@D) STAGE_SDC=constraints/$(SLAB).func.sdc \
+	$(LAYOUT) -log $(@D)/finish.log flow/slab/finish.tcl > /dev/null || (tail -20 $(@D)/finish.log; exit 1)
+
+# SIGN-OFF
+slab-signoff:
+	$(SIGNOFF) run signoff/$(SLAB).toml -j $(THREADS) --out $(SLAB_BUILD)/signoff

@@ -3,8 +3,8 @@ design = "designs/drr_slab.json"
 
 [files]
 synth = "build/drr_slab/synth/drr_slab.v"
-def = "build/drr_slab/final/drr_slab.def"
-gds = "build/drr_slab/final/drr_slab.gds"
+def = "build/drr_slab/eco/drr_slab.def"
+gds = "build/drr_slab/eco/drr_slab.gds"
 
 # SRAM
 [[macro]]
