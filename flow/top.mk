@@ -10,13 +10,17 @@ TOP_RTL = $(shell python3 -c "import json; shared = ('rtl/drr_pkg.sv', 'rtl/drr_
   slab = set(json.load(open('designs/$(SLAB).json'))['files']) - set(shared); \
   print(' '.join(f for f in json.load(open('design.json'))['files'] if f not in slab))")
 
-SLAB_DB = $(SLAB_BUILD)/place/$(SLAB).odb
+# The slab's final database, once there is one, gives views with its clock tree, so the top's tree can be balanced to
+# the slab's insertion delay.
+SLAB_FINAL_DB = $(SLAB_BUILD)/final/$(SLAB).odb
+SLAB_STAGE = $(if $(wildcard $(SLAB_FINAL_DB)),final,place)
+SLAB_DB = $(if $(wildcard $(SLAB_FINAL_DB)),$(SLAB_FINAL_DB),$(SLAB_BUILD)/place/$(SLAB).odb)
 SLAB_LEF = $(TOP_VIEWS)/$(SLAB).lef
 SLAB_LIB = $(TOP_VIEWS)/$(SLAB)_SS.lib
 SLAB_VIEWS = $(SLAB_LEF) $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/$(SLAB)_$(corner).lib)
 TOP_LAYOUT = TOP_NETLIST=$(TOP_BUILD)/synth/$(TOP).v SLAB_LEF=$(SLAB_LEF) SLAB_LIB=$(SLAB_LIB) LIB_FILES="$(SS_LIBS)" $(LAYOUT)
 
-.PHONY: top-synth top-views top-floorplan top-place top-early
+.PHONY: top-synth top-views top-floorplan top-place top-early top-cts top-route top-final top-timing top-signoff
 
 # SLAB VIEWS
 # One session for each corner, so that no view takes another corner's delays.
@@ -24,7 +28,7 @@ top-views: $(SLAB_VIEWS)
 
 $(SLAB_VIEWS) &: $(SLAB_DB) $(SLAB_SDC) flow/top/abstract.tcl flow/top/model_sdc.tcl
 	mkdir -p $(TOP_VIEWS)
-	$(foreach corner,$(TOP_CORNERS),SLAB_DB=$(SLAB_DB) SLAB_SDC=constraints/$(SLAB).func.sdc CORNER=$(corner) \
+	$(foreach corner,$(TOP_CORNERS),SLAB_DB=$(SLAB_DB) SLAB_STAGE=$(SLAB_STAGE) SLAB_SDC=constraints/$(SLAB).func.sdc CORNER=$(corner) \
 	LIB_FILES="$($(corner)_LIBS)" $(LAYOUT) flow/top/abstract.tcl > $(TOP_VIEWS)/abstract.$(corner).log 2>&1 || exit 1;)
 
 # SYNTHESIS
@@ -57,8 +61,62 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb $(TOP_SDC) flow/top/place.tcl f
 doc/images/drr_top_placed.png: $(TOP_BUILD)/3_place.odb flow/top/image.tcl
 	mkdir -p $(@D)
 	rm -f $@
-	SLAB_LEF=$(SLAB_LEF) $(IMAGE) flow/top/image.tcl > $(TOP_BUILD)/image.log 2>&1 && test -s $@ || (tail -30 $(TOP_BUILD)/image.log; exit 1)
+	IMAGE_DEF=$(TOP_BUILD)/3_place.def IMAGE_FILE=$@ SLAB_LEF=$(SLAB_LEF) $(IMAGE) flow/top/image.tcl > $(TOP_BUILD)/image.log 2>&1 \
+	  && test -s $@ || (tail -30 $(TOP_BUILD)/image.log; exit 1)
 
 # EARLY SIGN-OFF
 top-early: $(TOP_BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_BUILD)/3_place.def
+
+# CLOCK TREE AND REPAIR
+# Hold is repaired to a margin just under 0, which leaves out the router's own extra padding of ends that meet narrowly,
+# because the hold uncertainty of the constraints already covers them.
+TOP_SETUP_MARGIN = 5
+TOP_HOLD_MARGIN = -0.01
+TOP_STAGE_LAYOUT = TOP_NETLIST=$(TOP_BUILD)/synth/$(TOP).v SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(LAYOUT)
+
+top-cts: $(TOP_BUILD)/4_cts.odb
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(SLAB_VIEWS) $(TOP_SDC) flow/top/corners.tcl flow/top/cts.tcl $(wildcard tools/top_place.tcl)
+	$(TOP_STAGE_LAYOUT) flow/top/cts.tcl > $(TOP_BUILD)/cts.log 2>&1 || (tail -30 $(TOP_BUILD)/cts.log; exit 1)
+	cat $(TOP_BUILD)/reports/cts.tree.rpt
+
+# ROUTING
+# Every routing layer keeps a quarter of its tracks free in global routing. Detailed routing starts only within
+# 30 ps of setup at SS.
+TOP_ROUTE_ADJUSTMENT = 0.25
+TOP_ROUTE_SLACK_FLOOR = 30
+TOP_ROUTED_HOLD_MARGIN = 2
+
+top-route: $(TOP_BUILD)/5_route.odb
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_SDC) flow/top/corners.tcl flow/top/route.tcl $(wildcard tools/top_route.tcl)
+	ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_SLACK_FLOOR=$(TOP_ROUTE_SLACK_FLOOR) ROUTED_HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN) \
+	$(TOP_STAGE_LAYOUT) flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1 || (tail -30 $(TOP_BUILD)/route.log; exit 1)
+	grep -E '^global route|DRT-0199|Total wire length' $(TOP_BUILD)/route.log
+
+# FILL, FINAL DATABASE AND GDS
+# The GDS takes in the slab's own layout, so its cell is no longer empty.
+SLAB_GDS = $(SLAB_BUILD)/final/$(SLAB).gds
+
+top-final: $(TOP_BUILD)/final.gds doc/images/drr_top_routed.png
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/5_route.odb $(SLAB_GDS) flow/top/final.tcl
+	SLAB_LEF=$(SLAB_LEF) SLAB_GDS=$(SLAB_GDS) $(TOP_STAGE_LAYOUT) flow/top/final.tcl > $(TOP_BUILD)/final.log 2>&1 \
+	  || (tail -30 $(TOP_BUILD)/final.log; exit 1)
+
+doc/images/drr_top_routed.png: $(TOP_BUILD)/final.gds flow/top/image.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	IMAGE_DEF=$(TOP_BUILD)/final.def IMAGE_FILE=$@ SLAB_LEF=$(SLAB_LEF) $(IMAGE) flow/top/image.tcl > $(TOP_BUILD)/image.log 2>&1 \
+	  && test -s $@ || (tail -30 $(TOP_BUILD)/image.log; exit 1)
+
+# TIMING OF THE ROUTED TOP
+# Each mode in its own session, with every corner and extracted wires.
+top-timing: $(TOP_BUILD)/final.gds
+	$(foreach mode,$(TOP_MODES),MODE=$(mode) $(TOP_STAGE_LAYOUT) flow/top/report.tcl > $(TOP_BUILD)/report.$(mode).log 2>&1 || exit 1;)
+	cat $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/reports/$(mode).routed.rpt)
+
+# SIGN-OFF
+top-signoff: $(TOP_BUILD)/final.gds
+	$(SIGNOFF) run signoff/$(TOP).toml -j 4

@@ -2,7 +2,12 @@ read_db $::env(SLAB_DB)
 foreach library [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
     read_liberty $library
 }
+# A slab database with its clock tree gives the model the insertion delay from the clock pin to the registers.
+set ::clock_tree_built [expr {$::env(SLAB_STAGE) ne "place"}]
 source flow/top/model_sdc.tcl
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

@@ -76,12 +76,13 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # PORTS
 # Both streams meet the die edge at the spine's height. Clock and scan enable enter at the middle of the south edge,
 # where the clock trunk starts. rst_n enters there too, because both ends sample it in the same cycle and the middle
-# halves the longer of the two nets.
+# halves the longer of the two nets. Their window of 8 um stays clear of the M7 straps at 660.8 and 671.6 um, whose via
+# stacks reach down to the edge on M5.
 set spine_edge "0.5-[expr {$spine - 0.5}]"
 set middle [expr {$die_width / 2}]
 set_io_pin_constraint -pin_names [get_ports {s_axis_* scan_in*}] -region left:$spine_edge
 set_io_pin_constraint -pin_names [get_ports {m_axis_* scan_out*}] -region right:$spine_edge
-set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_en}] -region bottom:[expr {$middle - 5}]-[expr {$middle + 5}]
+set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_en}] -region bottom:[expr {$middle - 4}]-[expr {$middle + 4}]
 place_pins -hor_layers {M4 M6} -ver_layers M5
 
 # ROUTING LAYERS

@@ -2,7 +2,7 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(SLAB_LEF)] {
     read_lef $lef
 }
-read_def build/drr_top/3_place.def
+read_def $::env(IMAGE_DEF)
 
 # The supply mesh would hide the spine, so it is left out of the picture.
-save_image -width 6000 -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Instances/StdCells/* true} doc/images/drr_top_placed.png
+save_image -width 6000 -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Instances/StdCells/* true} $::env(IMAGE_FILE)

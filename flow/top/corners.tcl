@@ -1,0 +1,9 @@
+# CORNERS
+# Setup is closed at SS and hold at every corner, so each corner gets its own cells and its own view of the slab.
+define_corners SS TT FF
+foreach corner {SS TT FF} {
+    foreach library $::env(${corner}_LIBS) {
+        read_liberty -corner $corner $library
+    }
+    read_liberty -corner $corner build/drr_top/views/drr_slab_$corner.lib
+}

@@ -1,0 +1,62 @@
+read_db build/drr_top/4_cts.odb
+source flow/top/corners.tcl
+set ::clock_tree_built 1
+read_sdc constraints/drr_top.func.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+if {[file exists tools/top_place.tcl]} {
+    source tools/top_place.tcl
+}
+set reports build/drr_top/reports
+file mkdir $reports
+
+# GLOBAL ROUTE
+# M1 carries the cell pins and rails, and M8 and M9 carry only power. No signal layer runs east to west over a slab, so
+# the ray and scan buses turn up in the end corridors.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_ADJUSTMENT)
+global_route -congestion_report_file $reports/congestion.rpt
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+read_sdc constraints/drr_top.shift.sdc
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+read_sdc constraints/drr_top.func.sdc
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+# JUDGE BEFORE DETAILED ROUTE
+# The global router stops on overflow that it cannot clear, and detailed routing starts only with setup within
+# ROUTE_SLACK_FLOOR of met at SS.
+estimate_parasitics -global_routing
+set setup [get_property [lindex [find_timing_paths -path_delay max -corner SS] 0] slack]
+set hold [get_property [lindex [find_timing_paths -path_delay min -corner FF] 0] slack]
+puts [format "global route: setup slack %.1f ps at SS, hold slack %.1f ps at FF" $setup $hold]
+write_db build/drr_top/5_1_grt.odb
+if {$setup < -$::env(ROUTE_SLACK_FLOOR)} {
+    error "setup misses by [expr {-$setup}] ps at global route"
+}
+
+# DETAILED ROUTE AND ANTENNAS
+# The technology LEF has no antenna rules and the kit no diode cell, so antennas are only checked.
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+check_antennas
+
+# REPAIR ON EXTRACTED WIRES
+# Repair on routed wires belongs to the layout tool alone, so it stands in a hook beside its other files, which is read
+# where present.
+if {[file exists tools/top_route.tcl]} {
+    source tools/top_route.tcl
+    check_antennas
+}
+
+write_db build/drr_top/5_route.odb
+write_def build/drr_top/5_route.def
