@@ -16,5 +16,7 @@ source constraints/drr_slab.common.sdc
 
 # SCAN OUTPUTS
 # The lockup latch before each scan_out launches on the falling edge, and the next slab's first scan flop captures on
-# the following rising edge. The chains move only in shift, so setup to these ports is left out here and hold stays.
+# the following rising edge. Setup to these ports is left out here and hold stays. With scan_en held at 0 nothing
+# reads scan_out: the slab's equivalence check against its RTL (make slab-equiv), which leaves scan_in unread,
+# proves that no slab output but scan_out and no register depends on scan_in.
 set_false_path -setup -to [get_ports {scan_out[*]}]
