@@ -10,23 +10,25 @@ TOP_RTL = $(shell python3 -c "import json; shared = ('rtl/drr_pkg.sv', 'rtl/drr_
   slab = set(json.load(open('designs/$(SLAB).json'))['files']) - set(shared); \
   print(' '.join(f for f in json.load(open('design.json'))['files'] if f not in slab))")
 
-# The slab's final database, once there is one, gives views with its clock tree, so the top's tree can be balanced to
-# the slab's insertion delay.
+# The slab's own views, written from its routed layout, serve once they exist. Until then the top writes views from
+# the slab's latest database, and one with a clock tree gives them its insertion delay.
 SLAB_FINAL_DB = $(SLAB_BUILD)/final/$(SLAB).odb
 SLAB_STAGE = $(if $(wildcard $(SLAB_FINAL_DB)),final,place)
 SLAB_DB = $(if $(wildcard $(SLAB_FINAL_DB)),$(SLAB_FINAL_DB),$(SLAB_BUILD)/place/$(SLAB).odb)
-SLAB_LEF = $(TOP_VIEWS)/$(SLAB).lef
-SLAB_LIB = $(TOP_VIEWS)/$(SLAB)_SS.lib
-SLAB_VIEWS = $(SLAB_LEF) $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/$(SLAB)_$(corner).lib)
+TOP_OWN_VIEWS = $(TOP_VIEWS)/$(SLAB).lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/$(SLAB)_$(corner).lib)
+SLAB_VIEW_DIR = $(if $(wildcard $(SLAB_BUILD)/views/$(SLAB).lef),$(SLAB_BUILD)/views,$(TOP_VIEWS))
+SLAB_LEF = $(SLAB_VIEW_DIR)/$(SLAB).lef
+SLAB_LIB = $(SLAB_VIEW_DIR)/$(SLAB)_SS.lib
+SLAB_VIEWS = $(SLAB_LEF) $(foreach corner,$(TOP_CORNERS),$(SLAB_VIEW_DIR)/$(SLAB)_$(corner).lib)
 TOP_LAYOUT = TOP_NETLIST=$(TOP_BUILD)/synth/$(TOP).v SLAB_LEF=$(SLAB_LEF) SLAB_LIB=$(SLAB_LIB) LIB_FILES="$(SS_LIBS)" $(LAYOUT)
 
 .PHONY: top-synth top-views top-floorplan top-place top-early top-cts top-route top-final top-timing top-signoff
 
 # SLAB VIEWS
 # One session for each corner, so that no view takes another corner's delays.
-top-views: $(SLAB_VIEWS)
+top-views: $(TOP_OWN_VIEWS)
 
-$(SLAB_VIEWS) &: $(SLAB_DB) $(SLAB_SDC) flow/top/abstract.tcl flow/top/model_sdc.tcl
+$(TOP_OWN_VIEWS) &: $(SLAB_DB) $(SLAB_SDC) flow/top/abstract.tcl flow/top/model_sdc.tcl
 	mkdir -p $(TOP_VIEWS)
 	$(foreach corner,$(TOP_CORNERS),SLAB_DB=$(SLAB_DB) SLAB_STAGE=$(SLAB_STAGE) SLAB_SDC=constraints/$(SLAB).func.sdc CORNER=$(corner) \
 	LIB_FILES="$($(corner)_LIBS)" $(LAYOUT) flow/top/abstract.tcl > $(TOP_VIEWS)/abstract.$(corner).log 2>&1 || exit 1;)
@@ -73,7 +75,7 @@ top-early: $(TOP_BUILD)/3_place.odb
 # because the hold uncertainty of the constraints already covers them.
 TOP_SETUP_MARGIN = 5
 TOP_HOLD_MARGIN = -0.01
-TOP_STAGE_LAYOUT = TOP_NETLIST=$(TOP_BUILD)/synth/$(TOP).v SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(LAYOUT)
+TOP_STAGE_LAYOUT = TOP_NETLIST=$(TOP_BUILD)/synth/$(TOP).v SLAB_VIEW_DIR=$(SLAB_VIEW_DIR) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(LAYOUT)
 
 top-cts: $(TOP_BUILD)/4_cts.odb
 
@@ -96,8 +98,8 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_SDC) flow/top/corners.tcl
 	grep -E '^global route|DRT-0199|Total wire length' $(TOP_BUILD)/route.log
 
 # FILL, FINAL DATABASE AND GDS
-# The GDS takes in the slab's own layout, so its cell is no longer empty.
-SLAB_GDS = $(SLAB_BUILD)/final/$(SLAB).gds
+# The GDS takes in the slab's layout that its sign-off reads, so its cell is no longer empty.
+SLAB_GDS = $(SLAB_BUILD)/eco/$(SLAB).gds
 
 top-final: $(TOP_BUILD)/final.gds doc/images/drr_top_routed.png
 

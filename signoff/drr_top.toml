@@ -10,9 +10,9 @@ gds = "build/drr_top/final.gds"
 # HARDENED SLAB
 [[macro]]
 name = "drr_slab"
-lef = "build/drr_top/views/drr_slab.lef"
-gds = "build/drr_slab/final/drr_slab.gds"
-lib = { slow = "build/drr_top/views/drr_slab_SS.lib", typical = "build/drr_top/views/drr_slab_TT.lib", fast = "build/drr_top/views/drr_slab_FF.lib" }
+lef = "build/drr_slab/views/drr_slab.lef"
+gds = "build/drr_slab/eco/drr_slab.gds"
+lib = { slow = "build/drr_slab/views/drr_slab_SS.lib", typical = "build/drr_slab/views/drr_slab_TT.lib", fast = "build/drr_slab/views/drr_slab_FF.lib" }
 
 # The SRAM inside every slab
 [[macro]]

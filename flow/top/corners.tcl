@@ -5,5 +5,5 @@ foreach corner {SS TT FF} {
     foreach library $::env(${corner}_LIBS) {
         read_liberty -corner $corner $library
     }
-    read_liberty -corner $corner build/drr_top/views/drr_slab_$corner.lib
+    read_liberty -corner $corner $::env(SLAB_VIEW_DIR)/drr_slab_$corner.lib
 }

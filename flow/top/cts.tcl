@@ -215,7 +215,7 @@ proc tap_arrivals {corner} {
     set arrivals {}
     foreach pin $slab_clock_pins registers $spine_registers {
         set slew [get_property $pin slew_max_rise]
-        set insertion [model_insertion build/drr_top/views/drr_slab_$corner.lib $slew]
+        set insertion [model_insertion $::env(SLAB_VIEW_DIR)/drr_slab_$corner.lib $slew]
         set times [lmap register $registers {arrival $register $corner}]
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         lappend arrivals [list [expr {[arrival $pin $corner] + $insertion}] $mean $insertion \
