@@ -14,3 +14,7 @@ top-place-6,2026-12-21,placement,30.5,0.0,26.3,0.090,not routed,4603.6
 top-place-7,2026-12-21,placement,14.2,0.0,31.7,0.090,not routed,4600.7
 slab-place-4,2026-12-21,placement,4.5,0.0,17.1,0.098,not routed,13092.1
 top-place-8,2026-12-21,placement,23.5,0.0,31.3,0.090,not routed,4606.1
+top-cts-1,2026-12-21,clock tree,-10.8,-21.2,0.1,,not routed,
+top-route-1,2026-12-21,routing,38.4,0.0,3.9,0,0,5328.8
+top-cts-2,2026-12-21,clock tree,9.9,0.0,4.5,,not routed,
+top-route-2,2026-12-21,routing,31.8,0.0,2.6,0,0,5245.7
