@@ -2,17 +2,17 @@
 
 # CLOCK TREE AND REPAIR
 # The macros are clocked 30 ps ahead of the registers. Hold is repaired with 10 ps in hand at every corner.
-SLAB_MAX_SKEW = 20
 SLAB_MACRO_LEAD = 30
 SLAB_SETUP_MARGIN = 10
 SLAB_HOLD_MARGIN = 10
 
 slab-cts: $(SLAB_BUILD)/cts/$(SLAB).odb
 
-$(SLAB_BUILD)/cts/$(SLAB).odb: $(SLAB_BUILD)/place/$(SLAB).odb $(SLAB_SDC) flow/slab/checks.tcl flow/slab/cts.tcl
+$(SLAB_BUILD)/cts/$(SLAB).odb: $(SLAB_BUILD)/place/$(SLAB).odb $(SLAB_SDC) flow/slab/checks.tcl flow/slab/cts.tcl \
+  $(wildcard tools/slab_cts.tcl)
 	mkdir -p $(@D)
 	DESIGN_TOP=$(SLAB) STAGE_IN=$< STAGE_DIR=$(@D) STAGE_SDC=constraints/$(SLAB).func.sdc \
-	CTS_MAX_SKEW=$(SLAB_MAX_SKEW) MACRO_LEAD=$(SLAB_MACRO_LEAD) SETUP_MARGIN=$(SLAB_SETUP_MARGIN) HOLD_MARGIN=$(SLAB_HOLD_MARGIN) \
+	MACRO_LEAD=$(SLAB_MACRO_LEAD) SETUP_MARGIN=$(SLAB_SETUP_MARGIN) HOLD_MARGIN=$(SLAB_HOLD_MARGIN) \
 	$(LAYOUT) -log $(@D)/cts.log flow/slab/cts.tcl > /dev/null || (tail -20 $(@D)/cts.log; exit 1)
 	grep -E '^(macro clock|clock|timing|worst)' $(@D)/cts.log
 
@@ -69,8 +69,7 @@ doc/images/$(SLAB)_routed.png: $(SLAB_BUILD)/route/$(SLAB).odb flow/slab/image.t
 	$(IMAGE) flow/slab/image.tcl > $(SLAB_BUILD)/route/image.log 2>&1 || (tail -20 $(SLAB_BUILD)/route/image.log; exit 1)
 
 # ECO
-# One round of hold repair on the routed slab, timed on the sign-off parasitics, then fill and GDS as for the final
-# layout.
+# One round of hold repair on the routed slab, timed on extracted wires, then fill and GDS as for the final layout.
 SLAB_ECO_HOLD_MARGIN = 4
 
 slab-eco: $(SLAB_BUILD)/eco/$(SLAB).gds
@@ -78,7 +77,7 @@ slab-eco: $(SLAB_BUILD)/eco/$(SLAB).gds
 $(SLAB_BUILD)/eco/$(SLAB)_routed.odb: $(SLAB_BUILD)/final/$(SLAB).odb $(SLAB_SDC) flow/slab/checks.tcl flow/slab/eco.tcl
 	mkdir -p $(@D)
 	DESIGN_TOP=$(SLAB) STAGE_IN=$< STAGE_DIR=$(@D) STAGE_SDC=constraints/$(SLAB).func.sdc \
-	ECO_PARASITICS=$(SLAB_BUILD)/signoff/parasitics HOLD_MARGIN=$(SLAB_ECO_HOLD_MARGIN) \
+	HOLD_MARGIN=$(SLAB_ECO_HOLD_MARGIN) \
 	$(LAYOUT) -log $(@D)/eco.log flow/slab/eco.tcl > /dev/null || (tail -20 $(@D)/eco.log; exit 1)
 	grep -E '^eco|DRT-0199' $(@D)/eco.log
 

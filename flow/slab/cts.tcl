@@ -29,7 +29,13 @@ foreach macro $macros {
 # Clock wires are estimated on M5, where the trunks are routed, rather than at the platform's 51 ohm/um.
 set_wire_rc -clock -layer M5
 set clock_buffer BUFx12_ASAP7_75t_L
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $::env(CTS_MAX_SKEW)
+
+# Options that only the layout tool knows stand in a hook beside its other files, which is read where present.
+set tree_options {}
+if {[file exists tools/slab_cts.tcl]} {
+    source tools/slab_cts.tcl
+}
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer {*}$tree_options
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
 estimate_parasitics -placement

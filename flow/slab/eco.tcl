@@ -1,5 +1,4 @@
 # CORNERS AND PARASITICS
-# The round times the routed slab on the sign-off parasitics of each corner.
 define_corners SS TT FF
 foreach corner {SS TT FF} {
     foreach library [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS)] {
@@ -10,9 +9,8 @@ read_db $::env(STAGE_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source flow/slab/checks.tcl
-foreach corner {SS TT FF} {
-    read_spef -corner $corner $::env(ECO_PARASITICS)/$corner.spef
-}
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 source flow/slab/strict_sdc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
@@ -76,6 +74,5 @@ check_antennas
 
 write_db $::env(STAGE_DIR)/$::env(DESIGN_TOP)_routed.odb
 
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_slack after

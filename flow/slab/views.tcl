@@ -37,5 +37,5 @@ close $file
 # VIEWS
 write_timing_model -library_name $::env(DESIGN_TOP)_$corner $::env(STAGE_DIR)/$::env(DESIGN_TOP)_$corner.lib
 if {$corner eq "SS"} {
-    write_abstract_lef $::env(STAGE_DIR)/$::env(DESIGN_TOP).lef
+    write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/$::env(DESIGN_TOP).lef
 }
