@@ -74,9 +74,9 @@ SLAB_ECO_HOLD_MARGIN = 4
 
 slab-eco: $(SLAB_BUILD)/eco/$(SLAB).gds
 
-$(SLAB_BUILD)/eco/$(SLAB)_routed.odb: $(SLAB_BUILD)/final/$(SLAB).odb $(SLAB_SDC) flow/slab/checks.tcl flow/slab/eco.tcl
+$(SLAB_BUILD)/eco/$(SLAB)_routed.odb: $(SLAB_BUILD)/final/$(SLAB).gds $(SLAB_SDC) flow/slab/checks.tcl flow/slab/eco.tcl
 	mkdir -p $(@D)
-	DESIGN_TOP=$(SLAB) STAGE_IN=$< STAGE_DIR=$(@D) STAGE_SDC=constraints/$(SLAB).func.sdc \
+	DESIGN_TOP=$(SLAB) STAGE_IN=$(SLAB_BUILD)/final/$(SLAB).odb STAGE_DIR=$(@D) STAGE_SDC=constraints/$(SLAB).func.sdc \
 	HOLD_MARGIN=$(SLAB_ECO_HOLD_MARGIN) \
 	$(LAYOUT) -log $(@D)/eco.log flow/slab/eco.tcl > /dev/null || (tail -20 $(@D)/eco.log; exit 1)
 	grep -E '^eco|DRT-0199' $(@D)/eco.log
