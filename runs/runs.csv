@@ -18,3 +18,7 @@ top-cts-1,2026-12-21,clock tree,-10.8,-21.2,0.1,,not routed,
 top-route-1,2026-12-21,routing,38.4,0.0,3.9,0,0,5328.8
 top-cts-2,2026-12-21,clock tree,9.9,0.0,4.5,,not routed,
 top-route-2,2026-12-21,routing,31.8,0.0,2.6,0,0,5245.7
+slab-cts-1,2026-12-21,clock tree,32.9,0.0,9.5,,not routed,13187.8
+slab-route-1,2026-12-21,routing,40.4,0.0,-5.5,0.000,0,13216.3
+slab-eco-1,2026-12-21,ECO,40.4,0.0,5.9,0.000,0,13224.9
+slab-eco-2,2026-12-21,ECO,40.4,0.0,11.1,0.000,0,13224.4

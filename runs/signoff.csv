@@ -1,0 +1,15 @@
+name,figure,value
+drr_slab,bench_cycles_per_segment,4
+drr_slab,bench_slab_latency_cycles,17
+drr_slab,cell_area_um2,1988.55
+drr_slab,core_area_um2,10891
+drr_slab,die_area_um2,24127.7
+drr_slab,excepted_endpoints,16
+drr_slab,exceptions,5
+drr_slab,hold_slack_ns,0.011076
+drr_slab,period_ns,0.8888
+drr_slab,power_mw,81.2846
+drr_slab,setup_slack_ns,0.040436
+drr_slab,synth_cells,9300
+drr_slab,timed_endpoints,20051
+drr_slab,wire_length_um,152823
