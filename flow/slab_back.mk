@@ -1,7 +1,7 @@
 .PHONY: slab-cts slab-route slab-final slab-eco slab-views slab-signoff slab-image-routed
 
 # CLOCK TREE AND REPAIR
-# The macros are clocked 30 ps ahead of the registers. Hold is repaired with 10 ps in hand at every corner.
+# The macros are aimed 30 ps ahead of the registers at SS. Hold is repaired with 10 ps in hand at every corner.
 SLAB_MACRO_LEAD = 30
 SLAB_SETUP_MARGIN = 10
 SLAB_HOLD_MARGIN = 10

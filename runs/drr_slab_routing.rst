@@ -119,7 +119,9 @@ all three runs, DRC and LVS included, and signoff-3 signed the slab off:
    SIGNOFF PASS drr_slab: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The static drop is the largest of the two rails with the 1.5 mW charged to every macro, fed over the 87 M6 pin
-shapes of each rail. Clock skew, port skew and clock slew are sign-off's figures, with skew between the registers
+shapes of each rail. Sign-off takes the power of the functional mode. A run of the power and drop checks alone with
+the MBIST mode in a scratch copy of the configuration gave the same 81.3 mW and 0.18% (1.27 mV), since both modes
+run the same workload under the same clock. Clock skew, port skew and clock slew are sign-off's figures, with skew between the registers
 and the macros left out.
 
 In ``runs.csv`` the row of slab-cts-1 holds the tree stage's own figures on estimated wires (setup at SS, hold at
