@@ -12,6 +12,20 @@ if {[file exists tools/top_place.tcl]} {
 set reports build/drr_top/reports
 file mkdir $reports
 
+# SLAB KEEP-OUTS
+# The slab's abstract leaves gaps in its obstructions up to M6, and a top wire laid in one shorted to a slab net in
+# the GDS. Every layer up to M6 is blocked over each slab but for 0.5 um along its edges, where its pins lie.
+set block [ord::get_db_block]
+set inset [ord::microns_to_dbu 0.5]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "drr_slab"} continue
+    set box [$inst getBBox]
+    foreach layer {M1 M2 M3 M4 M5 M6} {
+        odb::dbObstruction_create $block [[$block getTech] findLayer $layer] [expr {[$box xMin] + $inset}] \
+            [expr {[$box yMin] + $inset}] [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
+    }
+}
+
 # GLOBAL ROUTE
 # M1 carries the cell pins and rails, and M8 and M9 carry only power. No signal layer runs east to west over a slab, so
 # the ray and scan buses turn up in the end corridors.
