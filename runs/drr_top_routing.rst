@@ -21,17 +21,17 @@ tap meet that slab's registers at the pin's arrival plus the insertion delay of 
 read from the model's clock-tree-path tables at the pin's slew. The balance is set at FF, where hold between top and
 slab is closest.
 
-Run top-cts-2, on the slab's own views, with 292 pads:
+Run top-cts-3, on the slab's own views, with 226 pads:
 
 =======  ===============  =============  ===========================  ================================
 corner   slab pin skew    model insert   top minus slab registers     spread of top registers in a tap
 =======  ===============  =============  ===========================  ================================
-SS       4.7 ps           190.6 ps       9.1 to 28.5 ps               up to 39 ps
-TT       4.3 ps           145.1 ps       1.6 to 12.5 ps               up to 27 ps
-FF       3.9 ps           119.4 ps       -5.7 to 5.3 ps               up to 22 ps
+SS       5.1 ps           190.6 ps       9.8 to 25.0 ps               up to 42 ps
+TT       4.4 ps           145.1 ps       0.2 to 12.2 ps               up to 25 ps
+FF       4.0 ps           119.4 ps       -5.7 to 6.0 ps               up to 17 ps
 =======  ===============  =============  ===========================  ================================
 
-The top registers track the slab's at FF and run up to 28.5 ps late at SS, because the gates (RVT) and the top
+The top registers track the slab's at FF and run up to 25.0 ps late at SS, because the gates (RVT) and the top
 trees scale more from FF to SS than the slab's tree does. This costs top-to-slab setup at SS, where the slab's
 input budget leaves far more than that.
 
@@ -81,9 +81,10 @@ top-place-8 (ideal clock)     33478bd    placed     23.5      31.3     n/a      
 top-route-1a, pins on strap   none       top's      -0.2 GR   4.2 GR   n/a       n/a          4            n/a
 top-route-1                   de36b86    top's      38.4      3.9      10.2      4,072        0            5,328.8
 top-route-2                   8e2f4f7    slab's     31.8      2.6      8.7       2,784        0            5,245.7
+top-route-3, keep-outs        7b6513e    slab's     38.2      3.7      8.5       3,121        0            5,293.1
 ============================  =========  =========  ========  =======  ========  ===========  ===========  ========
 
-Run top-route-1a is given at global route, where it was judged. ``mbist`` gives the same setup and hold as ``func`` at every corner, and ``shift`` meets setup with 4,397.9 ps or
+Run top-route-1a is given at global route, where it was judged. Run top-route-3 adds the keep-outs over the slabs (see the sign-off section). ``mbist`` gives the same setup and hold as ``func`` at every corner, and ``shift`` meets setup with 4,380.2 ps or
 more. Run top-route-1 took the views that the top wrote from the slab's final database. Run top-route-2 takes the
 slab's own views, written after its hold ECO, whose insertion at FF is 119.4 ps instead of 142.5 ps. The shorter
 clock latency left less derate on every path from a port, and the repair after routing found nothing to mend.
@@ -96,6 +97,8 @@ The worst setup ends are in the path scale, as at placement, and nothing fails i
    top-route-1  u_setup.dx_ray[20]$_DFF_P_/D                  41.2 (MET)
    top-route-2  u_path_scale.third_remainder[11]$_DFF_P_/D    31.8 (MET)
    top-route-2  u_fifo.count[6]$_DFF_P_/D                     34.0 (MET)
+   top-route-3  u_path_scale.third_remainder[11]$_DFF_P_/D    38.2 (MET)
+   top-route-3  u_fifo.u_read_gate.u_cell/ENA                 40.0 (MET)
 
 Hold buffers
 ------------
@@ -111,31 +114,74 @@ Slab boundary
 -------------
 
 The top sees the slabs only through their models, so these figures leave out the paths inside the slabs (run
-top-route-2, ``func``).
+top-route-3, ``func``).
 
 .. code-block:: text
 
-   slab to slab (rays)  max SS   276.3 ps  g_slab[3].u_slab/ray_out_data[6] -> g_slab[4].u_slab/ray_in_data[6]
-   slab to slab (rays)  min FF   103.0 ps  g_slab[5].u_slab/ray_out_data[53] -> g_slab[6].u_slab/ray_in_data[53]
-   top to slab          max SS   187.9 ps  g_slab[7].u_spine.lanes_out[9] -> g_slab[7].u_slab/cfg_data[9]
-   top to slab          min FF    64.0 ps  u_setup.ray_data[21] -> g_slab[0].u_slab/ray_in_data[21]
-   slab to top          max SS    95.2 ps  g_slab[7].u_slab/scan_out[3] -> u_path_scale.fourth_sum[8]/SI
-   slab to top          min FF    55.3 ps  g_slab[7].u_slab/ray_out_data[104] -> u_path_scale.capture_tag[4]/D
+   slab to slab (rays)  max SS   282.4 ps  g_slab[3].u_slab/ray_out_data[6] -> g_slab[4].u_slab/ray_in_data[6]
+   slab to slab (rays)  min FF   104.5 ps  g_slab[3].u_slab/ray_out_data[53] -> g_slab[4].u_slab/ray_in_data[53]
+   top to slab          max SS   187.1 ps  g_slab[7].u_spine.lanes_out[10] -> g_slab[7].u_slab/cfg_data[10]
+   top to slab          min FF    87.5 ps  u_setup.ray_data[106] -> g_slab[0].u_slab/ray_in_data[106]
+   slab to top          max SS    90.4 ps  g_slab[7].u_slab/scan_out[0] -> u_path_scale.side_x_high[6]/SI
+   slab to top          min FF    58.1 ps  g_slab[7].u_slab/ray_out_data[21] -> u_path_scale.capture_sum[21]/D
 
-- The tightest ray crossing for setup is between slab 3 and slab 4, whose clocks part at the trunk's root, so the
-  whole trunk is outside the common path there.
-- The slab pins differ by 3.9 ps at FF, well inside the 40 ps that the slab's input budget allows for its
+- The tightest ray crossings for setup and for hold are between slab 3 and slab 4, whose clocks part at the
+  trunk's root, so the whole trunk is outside the common path there.
+- The slab pins differ by 4.0 ps at FF, well inside the 40 ps that the slab's input budget allows for its
   neighbour's clock.
-- Every crossing between spine and slab keeps at least 55 ps of hold at FF in the models. Whether that holds inside
+- Every crossing between spine and slab keeps at least 58 ps of hold at FF in the models. Whether that holds inside
   the slabs is for the flat timing.
+
+Sign-off
+--------
+
+The whole sign-off run on the layout of run top-route-2 was stopped after 40 minutes, during drc, which checks the
+top on about 500 windows of 10 um and had finished 9. The checks that ended gave these results.
+
+============  ======  =========================================================================================
+check         result  figure or cause
+============  ======  =========================================================================================
+slack         pass    54 of 54 items, setup 16.9 ps at SS (``m_axis_tready`` to ``u_fifo.count[6]``), hold
+                      1.6 ps at FF
+clocks        pass    15 of 15 items
+electrical    pass    19 of 19 items
+sdc           pass    29 of 29 items, also constrained and exceptions
+grid, power   pass    grid 7 of 7, power 3 of 3
+placement     pass    4 of 4 items
+bench         pass    12 of 12 runs, also coverage, crossings, design, structure, size and lock
+equiv         fail    8 of 1,904 slab inputs differ from synthesis: ``g_slab[0].u_slab/scan_in[0]`` to ``[7]``
+rtl           fail    220 of 7,788 registers undecided in ``u_path_scale`` (``a_rows``, ``b_rows``), and the same
+                      8 slab inputs
+gatesim       fail    0 of 18 runs: the assertion at ``slab_sample_gen.sv:76`` fires at time 0 in slab 5
+lvs           fail    1 short, ``net2217`` (slab 7's ``bist_valid``) to ``net5711``
+                      (``u_path_scale.capture_sum[23]/D``)
+macros        fail    the slab's LEF differs from the one the layout was made with, in 12 obstructions
+============  ======  =========================================================================================
+
+- The short runs through slab 7. A repair buffer in the east corridor drives ``net5711``, and the router took it
+  on M6 and M7 over the slab's east edge, from x = 1309.6 to 1320.9 um and up to y = 76.2 um, where the slab's LEF
+  of 11:10 had no obstruction on M6. The slab's LEF written at 11:44 blocks every layer up to M6, and the top now
+  keeps every layer up to M6 free over each slab but for 0.5 um along its edges. No signal wire of run top-route-3
+  lies over a slab on M1 to M6.
+- The slab's views and GDS were written anew at 11:44, while the run was going, which is what macros reports.
+- The slab's scan inputs are driven by the west parts of the chains through their lockup latches, where the RTL
+  takes them from the ports. The slab's own equivalence check proves that they are unread with ``scan_en`` at 0,
+  but the check compares every input of a hardened block.
+- Timing repair rebuilt cones of logic in the path scale's products at placement and behind the tree, and the
+  check cannot decide their registers. Repair should keep the logic as it is in the next run.
+- The gate-level runs stop on the slab's assertion before the reset has reached the slab, so the assertion needs a
+  reset that is known to have been applied.
+
+Rows for the failing checks stand in the pending list. drc, routing, ir and levels were not reached.
 
 What was not checked
 --------------------
 
 - No flat timing across the top and the eight slab netlists was run. Hold inside a slab next to the top is judged
   only by the slab's own run.
-- The slab's own views were written while its layout was still being revised. The top was laid out on the views and
-  the GDS in place at 11:11, and a later slab layout needs another run of the top.
+- Run top-route-3 was laid out on the slab's views and GDS of 11:44, and no sign-off run has been made on it. A
+  later slab layout needs another run of the top.
+- SLVT cells are 9.0% of the routed top's 33,450 cells in run top-route-2, far under the limit of 32%, but the check
+  of the project was not run on the routed netlist.
 - Repair on global routes added about 2,700 buffers for slew and for wires that neighbours could disturb. Their cost
   was not measured against a run without them.
-- The SLVT share of the routed top was not counted.

@@ -22,3 +22,5 @@ slab-cts-1,2026-12-21,clock tree,32.9,0.0,9.5,,not routed,13187.8
 slab-route-1,2026-12-21,routing,40.4,0.0,-5.5,0.000,0,13216.3
 slab-eco-1,2026-12-21,ECO,40.4,0.0,5.9,0.000,0,13224.9
 slab-eco-2,2026-12-21,ECO,40.4,0.0,11.1,0.000,0,13224.4
+top-cts-3,2026-12-21,clock tree,9.8,0.0,5.6,,not routed,
+top-route-3,2026-12-21,routing,38.2,0.0,3.7,0,0,5293.1
