@@ -84,10 +84,12 @@ top-route-2                   8e2f4f7    slab's     31.8      2.6      8.7      
 top-route-3, keep-outs        7b6513e    slab's     38.2      3.7      8.5       3,121        0            5,293.1
 ============================  =========  =========  ========  =======  ========  ===========  ===========  ========
 
-Run top-route-1a is given at global route, where it was judged. Run top-route-3 adds the keep-outs over the slabs (see the sign-off section). ``mbist`` gives the same setup and hold as ``func`` at every corner, and ``shift`` meets setup with 4,380.2 ps or
-more. Run top-route-1 took the views that the top wrote from the slab's final database. Run top-route-2 takes the
-slab's own views, written after its hold ECO, whose insertion at FF is 119.4 ps instead of 142.5 ps. The shorter
-clock latency left less derate on every path from a port, and the repair after routing found nothing to mend.
+Run top-route-1a is given at global route, where it was judged. Run top-route-3 adds the keep-outs over the slabs
+(see the sign-off section). ``mbist`` gives the same setup and hold as ``func`` at every corner, and ``shift`` meets
+setup with 4,380.2 ps or more. Run top-route-1 took the views that the top wrote from the slab's final database. Run
+top-route-2 takes the slab's own views, written after its hold ECO, whose insertion at FF is 119.4 ps instead of
+142.5 ps. The shorter clock latency left less derate on every path from a port, and the repair after routing found
+nothing to mend.
 
 The worst setup ends are in the path scale, as at placement, and nothing fails in any mode.
 
