@@ -71,7 +71,7 @@ top-early: $(TOP_BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_BUILD)/3_place.def
 
 # CLOCK TREE AND REPAIR
-# Hold is repaired to a margin just under 0, which leaves out the router's own extra padding of ends that meet narrowly,
+# Hold is repaired to a margin just under 0, which leaves out the repair's own padding of ends that meet narrowly,
 # because the hold uncertainty of the constraints already covers them.
 TOP_SETUP_MARGIN = 5
 TOP_HOLD_MARGIN = -0.01
