@@ -182,9 +182,8 @@ What was not checked
 - No flat timing across the top and the eight slab netlists was run. Hold inside a slab next to the top is judged
   only by the slab's own run.
 - Run top-route-3 was laid out on the slab's views and GDS of 11:44. A sign-off run of lvs, routing and macros
-  alone was started on it. Its macros check passes, and lvs and routing had not ended when this record was
-  written, so the short is shown gone only by the layout's own wires. A later slab layout needs another run of the
-  top.
+  alone was made on it. Routing passes 6 of 6 items (528,440 um of signal wire), and macros and lvs find nothing,
+  so the short is gone. The other checks were not run on it. A later slab layout needs another run of the top.
 - SLVT cells are 9.0% of the routed top's 33,450 cells in run top-route-2, far under the limit of 32%, but the check
   of the project was not run on the routed netlist.
 - Repair on global routes added about 2,700 buffers for slew and for wires that neighbours could disturb. Their cost
