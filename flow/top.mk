@@ -68,7 +68,7 @@ doc/images/drr_top_placed.png: $(TOP_BUILD)/3_place.odb flow/top/image.tcl
 
 # EARLY SIGN-OFF
 top-early: $(TOP_BUILD)/3_place.odb
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_BUILD)/3_place.def
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_BUILD)/3_place.def -D slab_views=$(SLAB_VIEW_DIR)
 
 # CLOCK TREE AND REPAIR
 # Hold is repaired to a margin just under 0, which leaves out the repair's own padding of ends that meet narrowly,

@@ -2,6 +2,11 @@ include = "signoff/drr_top.limits.toml"
 design = "design.json"
 patience = 3
 
+# The slab's views from its routed layout. An early run before the slab is routed takes the top's own views of the
+# placed slab instead (-D slab_views=build/drr_top/views).
+[vars]
+slab_views = "build/drr_slab/views"
+
 [files]
 synth = "build/drr_top/synth/drr_top.v"
 def = "build/drr_top/final.def"
@@ -10,9 +15,9 @@ gds = "build/drr_top/final.gds"
 # HARDENED SLAB
 [[macro]]
 name = "drr_slab"
-lef = "build/drr_slab/views/drr_slab.lef"
+lef = "$slab_views/drr_slab.lef"
 gds = "build/drr_slab/eco/drr_slab.gds"
-lib = { slow = "build/drr_slab/views/drr_slab_SS.lib", typical = "build/drr_slab/views/drr_slab_TT.lib", fast = "build/drr_slab/views/drr_slab_FF.lib" }
+lib = { slow = "$slab_views/drr_slab_SS.lib", typical = "$slab_views/drr_slab_TT.lib", fast = "$slab_views/drr_slab_FF.lib" }
 
 # The SRAM inside every slab
 [[macro]]
