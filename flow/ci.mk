@@ -38,3 +38,14 @@ check-top-floorplan: $(TOP_BUILD)/3_place.odb flow/check_top_floorplan.py flow/c
 	python3 flow/check_top_floorplan.py --def $(TOP_BUILD)/3_place.def --lef $(TOP_FLOORPLAN_LEFS) --block $(SLAB) \
 	  --count 8 --channel-max 12 --corridor 8 12 --limits signoff/$(TOP).limits.toml \
 	  --flow-script flow/top/floorplan.tcl --pending signoff/pending
+
+# FULL SIGN-OFF
+# Every level from its RTL to GDS, the slab's ECO round included, each level's whole sign-off run, then the project's
+# own checks. It runs outside CI, and its failures are the next work.
+.PHONY: signoff
+signoff:
+	$(MAKE) slab-eco slab-views
+	$(MAKE) slab-signoff
+	$(MAKE) top-final
+	$(MAKE) top-signoff
+	$(MAKE) check-floorplan check-top-floorplan check-scan check-reset check-slvt
