@@ -33,4 +33,6 @@ include flow/slab.mk
 -include flow/slab_back.mk
 -include flow/top.mk
 -include flow/checks.mk
+-include flow/flat.mk
+-include flow/equiv.mk
 include flow/ci.mk
