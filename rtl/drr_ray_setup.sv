@@ -199,8 +199,16 @@ module drr_ray_setup
   assign drained = !render_busy & (in_flight == '0);
   assign rays_in_flight = in_flight != '0;
 
+`ifndef SYNTHESIS
+  // Invariants are judged once the reset has acted: a simulation from a random start state may hold any values
+  // before it, and the reset distribution's stages start as they please.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (reset_n === 1'b0) reset_seen <= 1'b1;
+
   // INVARIANTS
-  credits_in_range: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) credits <= CREDIT_BITS'(RESULT_FIFO_DEPTH));
-  flight_in_range: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) in_flight <= CREDIT_BITS'(RESULT_FIFO_DEPTH));
+  credits_in_range: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1) credits <= CREDIT_BITS'(RESULT_FIFO_DEPTH));
+  flight_in_range: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1) in_flight <= CREDIT_BITS'(RESULT_FIFO_DEPTH));
+`endif
 
 endmodule

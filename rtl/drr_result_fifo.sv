@@ -99,9 +99,17 @@ module drr_result_fifo
 
   assign empty = count == '0;
 
+`ifndef SYNTHESIS
+  // Invariants are judged once the reset has acted: a simulation from a random start state may hold any values
+  // before it, and the reset distribution's stages start as they please.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (reset_n === 1'b0) reset_seen <= 1'b1;
+
   // INVARIANTS
-  no_overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) count <= COUNT_BITS'(DEPTH));
-  no_push_when_full: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !push | pop | (count < COUNT_BITS'(DEPTH)));
-  no_underflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !pop | !empty);
+  no_overflow: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1) count <= COUNT_BITS'(DEPTH));
+  no_push_when_full: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1) !push | pop | (count < COUNT_BITS'(DEPTH)));
+  no_underflow: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1) !pop | !empty);
+`endif
 
 endmodule

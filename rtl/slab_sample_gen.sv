@@ -72,8 +72,16 @@ module slab_sample_gen
       index <= index + 2'd1;
   end
 
+`ifndef SYNTHESIS
+  // Invariants are judged once the reset has acted: a simulation from a random start state may hold any values
+  // before it, and the reset distribution's stages start as they please.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (reset_n === 1'b0) reset_seen <= 1'b1;
+
   // Packets arrive at least four cycles apart, so a new one never meets samples 1 to 3.
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(ray_valid && active));
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1) !(ray_valid && active));
+`endif
 
   assign issue = ray_valid | active;
   assign current_index = ray_valid ? 2'd0 : index;
