@@ -1,6 +1,11 @@
 include = "signoff/drr_slab.limits.toml"
 design = "designs/drr_slab.json"
 
+# Power and drop are judged in func by default, and in mbist by a run with -D power_mode=mbist -D power_run=test=march.
+[vars]
+power_mode = "func"
+power_run = "test=workload"
+
 [files]
 synth = "build/drr_slab/synth/drr_slab.v"
 def = "build/drr_slab/eco/drr_slab.def"
@@ -59,4 +64,6 @@ reason = "a negative-level latch ends each scan chain, so the next slab's first 
 # POWER
 # Every macro is charged 1.5 mW on top of its view, which bounds any choice of active macros in both modes.
 [power]
+mode = "$power_mode"
+workload = "$power_run"
 macro_mw.fakeram_256x64 = 1.5

@@ -27,5 +27,27 @@ add_pdn_connect -grid slab -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 
+# BUMP-LAYER SUPPLY PINS
+# The grid's terminals on the lower layers' edges are replaced by the M9 straps, so that the supplies enter only
+# under the bumps.
+set block [ord::get_db_block]
+set m9 [[$block getTech] findLayer M9]
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set bterm [$block findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire getTechLayer] ne $m9} continue
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin $m9 [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+            $bpin setPlacementStatus FIRM
+        }
+    }
+    puts "supply pins $name: [llength [$bterm getBPins]] on M9"
+}
+
 write_db build/drr_top/2_pdn.odb
 write_def build/drr_top/2_pdn.def
