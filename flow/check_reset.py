@@ -112,6 +112,7 @@ def main():
     parser.add_argument("--models", nargs="*", default=[])
     parser.add_argument("--simulate", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--stage", default="placed", help="name of the netlist's stage in the report")
     arguments = parser.parse_args()
 
     folder = Path(arguments.work)
@@ -128,6 +129,7 @@ def main():
         modules = {}
         for path in arguments.design:
             read_netlist(path, modules)
+            print(f"netlist {path}")
         if arguments.level not in modules:
             raise CheckError(f"no module {arguments.level} in {' '.join(arguments.design)}")
         cells = read_cell_models(arguments.cells + arguments.models)
@@ -147,7 +149,7 @@ def main():
         result = subprocess.run(shlex.split(arguments.simulate) + [str(file_list)], capture_output=True, text=True)
     except OSError as error:
         raise CheckError(f"the simulator did not start: {error}")
-    design = "placed netlist" if arguments.cells else "RTL"
+    design = f"{arguments.stage} netlist" if arguments.cells else "RTL"
     log = result.stdout + result.stderr
     (folder / "simulation.log").write_text(log)
     errors = [line for line in log.splitlines() if re.match(r"^\s*(ERROR|Error|%Error|error)\b", line)]

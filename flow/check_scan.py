@@ -335,6 +335,22 @@ def flatten(modules, graph_of, level, blocks):
     return chains, problems
 
 
+# Flops of the level and its blocks that no chain passes through
+def unchained(modules, level, blocks, chains):
+    chained = {tuple(path) for record in chains for path, _ in record["flops"]}
+    missing = []
+
+    def walk(module_name, prefix):
+        for cell, name, _ in modules[module_name].instances:
+            if cell in blocks:
+                walk(cell, prefix + [name])
+            elif re.match(r"(SDF|DFF)\w*x", cell) and tuple(prefix + [name]) not in chained:
+                missing.append(prefix + [name])
+
+    walk(level, [])
+    return missing
+
+
 def read_map(path):
     lengths = [0] * CHAINS
     order = [[] for _ in range(CHAINS)]
@@ -575,7 +591,7 @@ def evaluate(chain, record, report, streams, flush_cycles):
         shift = length - 1 - position
         if unloaded[shift] != invert(expected, shift + after[position]):
             unload_wrong.append(position)
-    names = ["/".join(path) for path, _ in record["flops"]]
+    names = ["/".join(path).replace(chr(92), "") for path, _ in record["flops"]]
     if capture_wrong:
         failures.append(f"chain {chain}: {len(capture_wrong)} flops did not capture their D input, first "
                         f"{names[capture_wrong[0]]} at position {capture_wrong[0]}")
@@ -616,6 +632,9 @@ def main():
     modules = {}
     for path in arguments.netlist:
         read_netlist(path, modules)
+        print(f"netlist {path}")
+    if arguments.map:
+        print(f"chain map {arguments.map}")
     if arguments.level not in modules:
         raise CheckError(f"no module {arguments.level} in {' '.join(arguments.netlist)}")
     cells = read_cell_models(arguments.cells + arguments.models)
@@ -623,8 +642,12 @@ def main():
     graph_of = {name: Graph(module, modules, cells) for name, module in modules.items()}
     chains, problems = flatten(modules, graph_of, arguments.level, blocks)
 
-    # Chain map against the netlist
     failures = list(problems)
+    missing = unchained(modules, arguments.level, blocks, chains)
+    if missing:
+        failures.append(f"{len(missing)} flops in no chain, first {'/'.join(missing[0]).replace(chr(92), '')}")
+
+    # Chain map against the netlist
     if arguments.map:
         map_lengths, map_order = read_map(arguments.map)
         for chain, record in enumerate(chains):

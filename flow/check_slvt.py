@@ -83,7 +83,7 @@ def main():
               f"{100 * value:>9.2f}%")
         if value > arguments.limit:
             failures.append(f"{level}: SLVT share {100 * value:.2f}% above {100 * arguments.limit:.0f}%")
-    print(f"overall is {top_name} with {copies} x {block_name}")
+    print(f"overall is {top_name} with {copies} x {block_name}, from {top_def} and {block_def}")
     for name, others in ((block_name, block_others), (top_name, top_others)):
         print(f"not counted in {name}: " + ", ".join(f"{count} {kind}" for kind, count in sorted(others.items())))
     for failure in failures:
