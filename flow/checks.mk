@@ -8,7 +8,7 @@ MACRO_MODEL = tb/models/fakeram_256x64.v
 GATE_MODEL = tb/models/ICGx1_ASAP7_75t_R.v
 DESIGN_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: check-scan check-reset check-slvt
+.PHONY: check-scan check-reset check-slvt check-selftest
 
 # NETLISTS AND LAYOUTS CHECKED
 # The slab after its ECO round and the routed top by default. CI builds a clean checkout only through placement, so
@@ -84,3 +84,64 @@ SLVT_LIMIT = 0.32
 
 check-slvt: $(CHECK_SLAB_LAYOUT) $(CHECK_TOP_LAYOUT) flow/check_slvt.py
 	python3 flow/check_slvt.py --block $(SLAB) $(CHECK_SLAB_DEF) --top $(TOP) $(CHECK_TOP_DEF) --limit $(SLVT_LIMIT)
+
+# SEEN TO FAIL
+# Every own check runs on a bad input made from the placed layouts, and each must fail with the line given. Scan and
+# reset run at the slab, whose code the top shares, to keep the run short.
+SELFTEST = $(CHECKS_BUILD)/selftest
+SELFTEST_NETLIST = $(SLAB_BUILD)/place/$(SLAB).v
+SELFTEST_DEF = $(SLAB_BUILD)/place/$(SLAB).def
+BAD_INPUT = python3 flow/bad_inputs.py
+EXPECT = python3 flow/expect_failure.py
+
+check-selftest: $(SLAB_BUILD)/place/$(SLAB).odb $(TOP_BUILD)/3_place.odb flow/bad_inputs.py flow/expect_failure.py \
+  flow/check_scan.py flow/check_reset.py flow/check_slvt.py flow/check_floorplan.py flow/check_top_floorplan.py \
+  $(RESET_BENCH) $(DESIGN_RTL) $(MACRO_MODEL) $(GATE_MODEL)
+	rm -rf $(SELFTEST)
+	$(BAD_INPUT) scan-cut --netlist $(SELFTEST_NETLIST) --map $(CHAIN_MAP) --chain 3 --position 100 \
+	  --out $(SELFTEST)/scan_cut/$(SLAB).v
+	$(BAD_INPUT) scan-enable --netlist $(SELFTEST_NETLIST) --map $(CHAIN_MAP) --chain 5 --position 200 --value 0 \
+	  --out $(SELFTEST)/scan_enable_off/$(SLAB).v
+	$(BAD_INPUT) scan-enable --netlist $(SELFTEST_NETLIST) --map $(CHAIN_MAP) --chain 6 --position 150 --value 1 \
+	  --out $(SELFTEST)/scan_enable_on/$(SLAB).v
+	$(BAD_INPUT) scan-bypass --netlist $(SELFTEST_NETLIST) --map $(CHAIN_MAP) --chain 0 --position 100 --count 40 \
+	  --out $(SELFTEST)/scan_bypass/$(SLAB).v
+	$(BAD_INPUT) reset-removed --netlist $(SELFTEST_NETLIST) --level $(SLAB) --register 'u_bist.bist_fail[0]' \
+	  --out $(SELFTEST)/reset_removed/$(SLAB).v
+	mkdir -p $(SELFTEST)/reset_late
+	sed 's/RESET_STAGES = NUM_SLABS + 1;/RESET_STAGES = NUM_SLABS + 2;/' $(RESET_BENCH) > $(SELFTEST)/reset_late/reset_x_tb.sv
+	grep -q 'RESET_STAGES = NUM_SLABS + 2;' $(SELFTEST)/reset_late/reset_x_tb.sv
+	$(BAD_INPUT) slvt-swap --def $(SELFTEST_DEF) --every 2 --out $(SELFTEST)/slvt_swap/$(SLAB).def
+	$(BAD_INPUT) macro-shift --def $(SELFTEST_DEF) --instance 'g_bank[0].u_bank.g_macro[1].u_sram.u_macro' --dx -1 \
+	  --out $(SELFTEST)/channel/$(SLAB).def
+	$(BAD_INPUT) die-widen --def $(TOP_BUILD)/3_place.def --east 20 --out $(SELFTEST)/outline/$(TOP).def
+	status=0; \
+	$(EXPECT) --name scan_cut --reason 'chain 3 of $(SLAB) broken after 100 flops' --log $(SELFTEST)/scan_cut.log -- \
+	  $(SCAN_SLAB) --netlist $(SELFTEST)/scan_cut/$(SLAB).v --work $(SELFTEST)/scan_cut || status=1; \
+	$(EXPECT) --name scan_enable_off --reason 'chain 5: scan_out is x' --log $(SELFTEST)/scan_enable_off.log -- \
+	  $(SCAN_SLAB) --netlist $(SELFTEST)/scan_enable_off/$(SLAB).v --work $(SELFTEST)/scan_enable_off || status=1; \
+	$(EXPECT) --name scan_enable_on --reason 'chain 6: 1 flops did not capture their D input, first .* at position 150' \
+	  --log $(SELFTEST)/scan_enable_on.log -- \
+	  $(SCAN_SLAB) --netlist $(SELFTEST)/scan_enable_on/$(SLAB).v --work $(SELFTEST)/scan_enable_on || status=1; \
+	$(EXPECT) --name scan_bypass --reason 'chain length spread .* above 10%' --log $(SELFTEST)/scan_bypass.log -- \
+	  $(SCAN_SLAB) --netlist $(SELFTEST)/scan_bypass/$(SLAB).v --work $(SELFTEST)/scan_bypass || status=1; \
+	$(EXPECT) --name reset_removed --reason 'control output unknown: ray_out_valid 0, bist_fail 0*x ' \
+	  --log $(SELFTEST)/reset_removed.log -- \
+	  $(RESET_SLAB) --design $(SELFTEST)/reset_removed/$(SLAB).v --work $(SELFTEST)/reset_removed || status=1; \
+	$(EXPECT) --name reset_late --reason 's_axis_tready is 1 before every reset stage has released' \
+	  --log $(SELFTEST)/reset_late.log -- \
+	  $(RESET_RTL) --bench $(SELFTEST)/reset_late/reset_x_tb.sv --work $(SELFTEST)/reset_late || status=1; \
+	$(EXPECT) --name slvt_swap --reason '^FAIL $(SLAB): SLVT share .* above 32%' --log $(SELFTEST)/slvt_swap.log -- \
+	  python3 flow/check_slvt.py --block $(SLAB) $(SELFTEST)/slvt_swap/$(SLAB).def --top $(TOP) $(TOP_BUILD)/3_place.def \
+	  --limit $(SLVT_LIMIT) || status=1; \
+	$(EXPECT) --name channel --reason 'pin channel at x = .* is 4.00 um' --log $(SELFTEST)/channel.log -- \
+	  python3 flow/check_floorplan.py --def $(SELFTEST)/channel/$(SLAB).def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --chains $(CHAIN_MAP) --limits signoff/$(SLAB).limits.toml --flow-script flow/slab/floorplan.tcl \
+	  --utilization $(SLAB_UTILIZATION) --channel $(SLAB_CHANNEL) --halo-rows $(SLAB_HALO_ROWS) || status=1; \
+	$(EXPECT) --name outline --reason 'east corridor is .* not within 8.0 to 12.0' --log $(SELFTEST)/outline.log -- \
+	  python3 flow/check_top_floorplan.py --def $(SELFTEST)/outline/$(TOP).def --lef $(TOP_FLOORPLAN_LEFS) --block $(SLAB) \
+	  --count 8 --channel-max 12 --corridor 8 12 --limits signoff/$(TOP).limits.toml \
+	  --flow-script flow/top/floorplan.tcl --pending signoff/pending || status=1; \
+	if [ $$status -eq 0 ]; then echo "SELFTEST PASS: every bad input failed its check"; \
+	else echo "SELFTEST FAIL"; fi; \
+	exit $$status

@@ -1,0 +1,199 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_scan import CheckError, read_map, read_netlist  # noqa: E402
+
+
+# NETLIST EDITS
+def verilog_name(name):
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else f"\\{name} "
+
+
+def instance_span(text, name):
+    pattern = re.compile(r"^[ \t]*\w+[ \t]+" + re.escape(verilog_name(name)) + r"\s*\((.*?)\);", flags=re.S | re.M)
+    match = pattern.search(text)
+    if not match:
+        raise CheckError(f"no instance {name} in the netlist")
+    return match.start(1), match.end(1)
+
+
+def set_pin(text, name, pin, net):
+    start, end = instance_span(text, name)
+    body = text[start:end]
+    connection = re.search(r"\." + pin + r"\(([^()]*)\)", body)
+    if not connection:
+        raise CheckError(f"instance {name} has no pin {pin}")
+    body = body[:connection.start(1)] + net + body[connection.end(1):]
+    return text[:start] + body + text[end:], connection.group(1)
+
+
+def chain_flop(map_path, chain, position):
+    _, order = read_map(map_path)
+    if position >= len(order[chain]):
+        raise CheckError(f"chain {chain} has no position {position}")
+    return order[chain][position]
+
+
+def scan_cut(arguments):
+    text = Path(arguments.netlist).read_text()
+    flop = chain_flop(arguments.map, arguments.chain, arguments.position)
+    text, old = set_pin(text, flop, "SI", "")
+    Path(arguments.out).write_text(text)
+    print(f"scan input of {flop} (chain {arguments.chain}, position {arguments.position}) opened, was {old}")
+
+
+def scan_enable(arguments):
+    text = Path(arguments.netlist).read_text()
+    flop = chain_flop(arguments.map, arguments.chain, arguments.position)
+    text, old = set_pin(text, flop, "SE", f"1'b{arguments.value}")
+    Path(arguments.out).write_text(text)
+    print(f"scan enable of {flop} (chain {arguments.chain}, position {arguments.position}) tied to "
+          f"{arguments.value}, was {old}")
+
+
+# The first flop of the bypassed run keeps a constant scan input, so that no net feeds two chains.
+def scan_bypass(arguments):
+    text = Path(arguments.netlist).read_text()
+    first = chain_flop(arguments.map, arguments.chain, arguments.position)
+    after = chain_flop(arguments.map, arguments.chain, arguments.position + arguments.count)
+    text, feed = set_pin(text, first, "SI", "1'b0")
+    text, _ = set_pin(text, after, "SI", feed)
+    Path(arguments.out).write_text(text)
+    print(f"chain {arguments.chain}: {arguments.count} flops from position {arguments.position} ({first}) bypassed, "
+          f"{after} shifts from {feed}")
+
+
+# A sticky flag without its reset term keeps its state while nothing sets or clears it, so its D input is taken
+# from the true output, the inverter on QN.
+def reset_removed(arguments):
+    text = Path(arguments.netlist).read_text()
+    modules = read_netlist(arguments.netlist, {})
+    module = modules[arguments.level]
+    flops = [(cell, name, pins) for cell, name, pins in module.instances
+             if name.lstrip("\\").split("$")[0] == arguments.register]
+    if len(flops) != 1:
+        raise CheckError(f"{len(flops)} flops hold register {arguments.register}")
+    _, flop, pins = flops[0]
+    inverted = pins["QN"][0]
+    outputs = [pins["Y"][0] for cell, _, pins in module.instances if cell.startswith("INV") and pins.get("A") == [inverted]]
+    if not outputs:
+        raise CheckError(f"no inverter on the QN output of {flop}")
+    text, old = set_pin(text, flop.lstrip("\\"), "D", outputs[0])
+    Path(arguments.out).write_text(text)
+    print(f"reset of {arguments.register} removed: D of {flop.lstrip(chr(92))} taken from its own output "
+          f"{outputs[0]}, was {old}")
+
+
+# DEF EDITS
+def components_section(text):
+    match = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, flags=re.S | re.M)
+    if not match:
+        raise CheckError("no COMPONENTS section")
+    return match.start(1), match.end(1)
+
+
+def slvt_swap(arguments):
+    text = Path(arguments.def_file).read_text()
+    start, end = components_section(text)
+    logic = re.compile(r"^(\s*-\s+\S+\s+)(?!TAPCELL|FILLER|DECAP)(\w+_ASAP7_75t_)R(\s)", flags=re.M)
+    count = 0
+
+    def swap(match):
+        nonlocal count
+        count += 1
+        if count % arguments.every:
+            return match.group(0)
+        return f"{match.group(1)}{match.group(2)}SL{match.group(3)}"
+
+    body = logic.sub(swap, text[start:end])
+    Path(arguments.out).write_text(text[:start] + body + text[end:])
+    print(f"{count // arguments.every} of {count} RVT cells swapped to SLVT")
+
+
+def macro_shift(arguments):
+    text = Path(arguments.def_file).read_text()
+    units = float(re.search(r"^UNITS DISTANCE MICRONS\s+(\d+)", text, flags=re.M).group(1))
+    start, end = components_section(text)
+    placed = re.compile(r"^\s*-\s+(\S+)\s+\S+\s[^;]*?(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s", flags=re.M)
+    match = next((match for match in placed.finditer(text, start, end)
+                  if match.group(1).replace("\\", "") == arguments.instance), None)
+    if not match:
+        raise CheckError(f"no placed instance {arguments.instance}")
+    moved = int(match.group(2)) + round(arguments.dx * units)
+    Path(arguments.out).write_text(text[:match.start(2)] + str(moved) + text[match.end(2):])
+    print(f"{arguments.instance} moved by {arguments.dx} um in x, from {match.group(2)} to {moved}")
+
+
+def die_widen(arguments):
+    text = Path(arguments.def_file).read_text()
+    units = float(re.search(r"^UNITS DISTANCE MICRONS\s+(\d+)", text, flags=re.M).group(1))
+    match = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, flags=re.M)
+    if not match:
+        raise CheckError("no rectangular DIEAREA")
+    east = int(match.group(3)) + round(arguments.east * units)
+    Path(arguments.out).write_text(text[:match.start(3)] + str(east) + text[match.end(3):])
+    print(f"die outline widened by {arguments.east} um to the east, x from {match.group(3)} to {east}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    kinds = parser.add_subparsers(dest="kind", required=True)
+
+    for kind, action in (("scan-cut", scan_cut), ("scan-enable", scan_enable), ("scan-bypass", scan_bypass)):
+        command = kinds.add_parser(kind)
+        command.set_defaults(action=action)
+        command.add_argument("--netlist", required=True)
+        command.add_argument("--map", required=True)
+        command.add_argument("--chain", type=int, required=True)
+        command.add_argument("--position", type=int, required=True)
+        command.add_argument("--out", required=True)
+        if kind == "scan-enable":
+            command.add_argument("--value", type=int, choices=(0, 1), required=True)
+        if kind == "scan-bypass":
+            command.add_argument("--count", type=int, required=True)
+
+    command = kinds.add_parser("reset-removed")
+    command.set_defaults(action=reset_removed)
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--level", required=True)
+    command.add_argument("--register", required=True)
+    command.add_argument("--out", required=True)
+
+    command = kinds.add_parser("slvt-swap")
+    command.set_defaults(action=slvt_swap)
+    command.add_argument("--def", dest="def_file", required=True)
+    command.add_argument("--every", type=int, required=True)
+    command.add_argument("--out", required=True)
+
+    command = kinds.add_parser("macro-shift")
+    command.set_defaults(action=macro_shift)
+    command.add_argument("--def", dest="def_file", required=True)
+    command.add_argument("--instance", required=True)
+    command.add_argument("--dx", type=float, required=True)
+    command.add_argument("--out", required=True)
+
+    command = kinds.add_parser("die-widen")
+    command.set_defaults(action=die_widen)
+    command.add_argument("--def", dest="def_file", required=True)
+    command.add_argument("--east", type=float, required=True)
+    command.add_argument("--out", required=True)
+
+    arguments = parser.parse_args()
+    for path in (getattr(arguments, "netlist", None), getattr(arguments, "def_file", None), getattr(arguments, "map", None)):
+        if path and not Path(path).is_file():
+            raise CheckError(f"missing input {path}")
+    Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
+    arguments.action(arguments)
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except CheckError as error:
+        print(f"FAIL {error}")
+        sys.exit(1)
