@@ -25,9 +25,16 @@ export SS_LIBS TT_LIBS FF_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN*
 export DONT_USE_CELLS
 
+# STAMPED SETTINGS
+# Every stage stamp holds the kit's views and the cell choices. The constraints source the sign-off's helper, so its
+# content is stamped with theirs.
+KIT_SETTINGS = PLATFORM_DIR SS_LIBS TT_LIBS FF_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS
+SDC_HELPER = $(SIGNOFF_SDC_DIR)/sdc.tcl
+
 .PHONY: all
 all: slab-place
 
+include flow/stamp.mk
 include tools/tools.mk
 include flow/slab.mk
 -include flow/slab_back.mk
