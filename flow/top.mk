@@ -2,6 +2,7 @@ TOP = drr_top
 TOP_BUILD = build/$(TOP)
 TOP_VIEWS = $(TOP_BUILD)/views
 TOP_SDC = constraints/$(TOP).synth.sdc constraints/$(TOP).func.sdc constraints/$(TOP).mbist.sdc constraints/$(TOP).shift.sdc constraints/$(TOP).common.sdc
+TOP_FUNC_SDC = constraints/$(TOP).func.sdc constraints/$(TOP).common.sdc $(SDC_HELPER)
 TOP_MODES = func mbist shift
 TOP_CORNERS = SS TT FF
 
@@ -28,7 +29,10 @@ TOP_LAYOUT = TOP_NETLIST=$(TOP_BUILD)/synth/$(TOP).v SLAB_LEF=$(SLAB_LEF) SLAB_L
 # One session for each corner, so that no view takes another corner's delays.
 top-views: $(TOP_OWN_VIEWS)
 
-$(TOP_OWN_VIEWS) &: $(SLAB_DB) $(SLAB_SDC) flow/top/abstract.tcl flow/top/model_sdc.tcl
+$(TOP_VIEWS)/abstract.stamp: STAMP_FILES = $(SLAB_FUNC_SDC) flow/top/abstract.tcl flow/top/model_sdc.tcl
+$(TOP_VIEWS)/abstract.stamp: STAMP_VARIABLES = SLAB_DB SLAB_STAGE TOP_CORNERS $(KIT_SETTINGS)
+
+$(TOP_OWN_VIEWS) &: $(SLAB_DB) $(TOP_VIEWS)/abstract.stamp
 	mkdir -p $(TOP_VIEWS)
 	$(foreach corner,$(TOP_CORNERS),SLAB_DB=$(SLAB_DB) SLAB_STAGE=$(SLAB_STAGE) SLAB_SDC=constraints/$(SLAB).func.sdc CORNER=$(corner) \
 	LIB_FILES="$($(corner)_LIBS)" $(LAYOUT) flow/top/abstract.tcl > $(TOP_VIEWS)/abstract.$(corner).log 2>&1 || exit 1;)
@@ -36,7 +40,10 @@ $(TOP_OWN_VIEWS) &: $(SLAB_DB) $(SLAB_SDC) flow/top/abstract.tcl flow/top/model_
 # SYNTHESIS
 top-synth: $(TOP_BUILD)/synth/$(TOP).v
 
-$(TOP_BUILD)/synth/$(TOP).v: $(TOP_RTL) $(TOP_SDC) $(SLAB_LIB) tools/synth.tcl
+$(TOP_BUILD)/synth/synth.stamp: STAMP_FILES = $(TOP_RTL) constraints/$(TOP).synth.sdc $(TOP_FUNC_SDC) tools/synth.tcl
+$(TOP_BUILD)/synth/synth.stamp: STAMP_VARIABLES = SLAB_LIB $(KIT_SETTINGS)
+
+$(TOP_BUILD)/synth/$(TOP).v: $(SLAB_LIB) $(TOP_BUILD)/synth/synth.stamp
 	mkdir -p $(@D)
 	DESIGN_TOP=$(TOP) RTL_FILES="$(TOP_RTL)" LIB_FILES="$(SS_LIBS)" MACRO_LIBS="$(SLAB_LIB)" LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" \
 	SYNTH_SDC=constraints/$(TOP).synth.sdc SYNTH_DIR=$(@D) THREADS=$(THREADS) \
@@ -46,21 +53,42 @@ $(TOP_BUILD)/synth/$(TOP).v: $(TOP_RTL) $(TOP_SDC) $(SLAB_LIB) tools/synth.tcl
 # FLOORPLAN AND POWER GRID
 top-floorplan: $(TOP_BUILD)/2_pdn.odb
 
-$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth/$(TOP).v $(SLAB_LEF) $(SLAB_LIB) flow/top/floorplan.tcl flow/scan_swap.tcl flow/top/timing_views.tcl
+$(TOP_BUILD)/floorplan.stamp: STAMP_FILES = $(TOP_FUNC_SDC) flow/top/floorplan.tcl flow/scan_swap.tcl \
+  flow/top/timing_views.tcl
+$(TOP_BUILD)/floorplan.stamp: STAMP_VARIABLES = SLAB_LEF SLAB_LIB $(KIT_SETTINGS)
+
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth/$(TOP).v $(SLAB_LEF) $(SLAB_LIB) $(TOP_BUILD)/floorplan.stamp
 	SCAN_ENABLE=scan_en $(TOP_LAYOUT) flow/top/floorplan.tcl > $(TOP_BUILD)/floorplan.log 2>&1 || (tail -30 $(TOP_BUILD)/floorplan.log; exit 1)
 
-$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/1_floorplan.odb flow/top/pdn.tcl
+$(TOP_BUILD)/pdn.stamp: STAMP_FILES = flow/top/pdn.tcl
+$(TOP_BUILD)/pdn.stamp: STAMP_VARIABLES = SLAB_LEF SLAB_LIB $(KIT_SETTINGS)
+
+$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/1_floorplan.odb $(TOP_BUILD)/pdn.stamp
 	$(TOP_LAYOUT) flow/top/pdn.tcl > $(TOP_BUILD)/pdn.log 2>&1 || (tail -30 $(TOP_BUILD)/pdn.log; exit 1)
 
 # PLACEMENT AND TIMING
-top-place: $(TOP_BUILD)/3_place.odb doc/images/drr_top_placed.png
-	$(foreach mode,$(TOP_MODES),MODE=$(mode) $(TOP_LAYOUT) flow/top/timing.tcl > $(TOP_BUILD)/timing.$(mode).log 2>&1 || exit 1;)
-	head -n 3 $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/reports/$(mode).summary.rpt)
+TOP_PLACE_REPORTS = $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/reports/$(mode).summary.rpt)
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb $(TOP_SDC) flow/top/place.tcl flow/top/scan_stitch.tcl $(wildcard tools/top_place.tcl)
+top-place: $(TOP_PLACE_REPORTS) doc/images/drr_top_placed.png
+	head -n 3 $(TOP_PLACE_REPORTS)
+
+$(TOP_BUILD)/place.stamp: STAMP_FILES = $(TOP_FUNC_SDC) flow/top/place.tcl flow/top/scan_stitch.tcl \
+  flow/top/timing_views.tcl $(wildcard tools/top_place.tcl)
+$(TOP_BUILD)/place.stamp: STAMP_VARIABLES = SLAB_LEF SLAB_LIB $(KIT_SETTINGS)
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb $(TOP_BUILD)/place.stamp
 	$(TOP_LAYOUT) flow/top/place.tcl > $(TOP_BUILD)/place.log 2>&1 || (tail -30 $(TOP_BUILD)/place.log; exit 1)
 
-doc/images/drr_top_placed.png: $(TOP_BUILD)/3_place.odb flow/top/image.tcl
+$(TOP_BUILD)/timing.stamp: STAMP_FILES = $(TOP_SDC) $(SDC_HELPER) flow/top/timing.tcl flow/top/timing_views.tcl
+$(TOP_BUILD)/timing.stamp: STAMP_VARIABLES = TOP_MODES SLAB_LEF SLAB_LIB $(KIT_SETTINGS)
+
+$(TOP_PLACE_REPORTS) &: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/timing.stamp
+	$(foreach mode,$(TOP_MODES),MODE=$(mode) $(TOP_LAYOUT) flow/top/timing.tcl > $(TOP_BUILD)/timing.$(mode).log 2>&1 || exit 1;)
+
+$(TOP_BUILD)/placed_image.stamp: STAMP_FILES = flow/top/image.tcl
+$(TOP_BUILD)/placed_image.stamp: STAMP_VARIABLES = SLAB_LEF $(KIT_SETTINGS)
+
+doc/images/drr_top_placed.png: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/placed_image.stamp
 	mkdir -p $(@D)
 	rm -f $@
 	IMAGE_DEF=$(TOP_BUILD)/3_place.def IMAGE_FILE=$@ SLAB_LEF=$(SLAB_LEF) $(IMAGE) flow/top/image.tcl > $(TOP_BUILD)/image.log 2>&1 \
@@ -79,7 +107,11 @@ TOP_STAGE_LAYOUT = TOP_NETLIST=$(TOP_BUILD)/synth/$(TOP).v SLAB_VIEW_DIR=$(SLAB_
 
 top-cts: $(TOP_BUILD)/4_cts.odb
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(SLAB_VIEWS) $(TOP_SDC) flow/top/corners.tcl flow/top/cts.tcl $(wildcard tools/top_place.tcl)
+$(TOP_BUILD)/cts.stamp: STAMP_FILES = $(TOP_FUNC_SDC) flow/top/corners.tcl flow/top/cts.tcl \
+  $(wildcard tools/top_place.tcl)
+$(TOP_BUILD)/cts.stamp: STAMP_VARIABLES = TOP_SETUP_MARGIN TOP_HOLD_MARGIN SLAB_VIEW_DIR $(KIT_SETTINGS)
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(SLAB_VIEWS) $(TOP_BUILD)/cts.stamp
 	$(TOP_STAGE_LAYOUT) flow/top/cts.tcl > $(TOP_BUILD)/cts.log 2>&1 || (tail -30 $(TOP_BUILD)/cts.log; exit 1)
 	cat $(TOP_BUILD)/reports/cts.tree.rpt
 
@@ -92,7 +124,12 @@ TOP_ROUTED_HOLD_MARGIN = 2
 
 top-route: $(TOP_BUILD)/5_route.odb
 
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_SDC) flow/top/corners.tcl flow/top/route.tcl $(wildcard tools/top_route.tcl)
+$(TOP_BUILD)/route.stamp: STAMP_FILES = $(TOP_FUNC_SDC) constraints/$(TOP).shift.sdc flow/top/corners.tcl \
+  flow/top/route.tcl $(wildcard tools/top_place.tcl tools/top_route.tcl)
+$(TOP_BUILD)/route.stamp: STAMP_VARIABLES = TOP_ROUTE_ADJUSTMENT TOP_ROUTE_SLACK_FLOOR TOP_ROUTED_HOLD_MARGIN \
+  TOP_SETUP_MARGIN TOP_HOLD_MARGIN SLAB_VIEW_DIR $(KIT_SETTINGS)
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/route.stamp
 	ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_SLACK_FLOOR=$(TOP_ROUTE_SLACK_FLOOR) ROUTED_HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN) \
 	$(TOP_STAGE_LAYOUT) flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1 || (tail -30 $(TOP_BUILD)/route.log; exit 1)
 	grep -E '^global route|DRT-0199|Total wire length' $(TOP_BUILD)/route.log
@@ -103,11 +140,17 @@ SLAB_GDS = $(SLAB_BUILD)/eco/$(SLAB).gds
 
 top-final: $(TOP_BUILD)/final.gds doc/images/drr_top_routed.png
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/5_route.odb $(SLAB_GDS) flow/top/final.tcl
+$(TOP_BUILD)/final.stamp: STAMP_FILES = flow/top/final.tcl
+$(TOP_BUILD)/final.stamp: STAMP_VARIABLES = SLAB_LEF SLAB_GDS $(KIT_SETTINGS)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/5_route.odb $(SLAB_GDS) $(TOP_BUILD)/final.stamp
 	SLAB_LEF=$(SLAB_LEF) SLAB_GDS=$(SLAB_GDS) $(TOP_STAGE_LAYOUT) flow/top/final.tcl > $(TOP_BUILD)/final.log 2>&1 \
 	  || (tail -30 $(TOP_BUILD)/final.log; exit 1)
 
-doc/images/drr_top_routed.png: $(TOP_BUILD)/final.gds flow/top/image.tcl
+$(TOP_BUILD)/routed_image.stamp: STAMP_FILES = flow/top/image.tcl
+$(TOP_BUILD)/routed_image.stamp: STAMP_VARIABLES = SLAB_LEF $(KIT_SETTINGS)
+
+doc/images/drr_top_routed.png: $(TOP_BUILD)/final.gds $(TOP_BUILD)/routed_image.stamp
 	mkdir -p $(@D)
 	rm -f $@
 	IMAGE_DEF=$(TOP_BUILD)/final.def IMAGE_FILE=$@ SLAB_LEF=$(SLAB_LEF) $(IMAGE) flow/top/image.tcl > $(TOP_BUILD)/image.log 2>&1 \
@@ -115,10 +158,23 @@ doc/images/drr_top_routed.png: $(TOP_BUILD)/final.gds flow/top/image.tcl
 
 # TIMING OF THE ROUTED TOP
 # Each mode in its own session, with every corner and extracted wires.
-top-timing: $(TOP_BUILD)/final.gds
+TOP_ROUTED_REPORTS = $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/reports/$(mode).routed.rpt)
+TOP_ROUTED_SPEFS = $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/final.$(mode).spef)
+
+top-timing: $(TOP_ROUTED_REPORTS)
+	cat $(TOP_ROUTED_REPORTS)
+
+$(TOP_BUILD)/report.stamp: STAMP_FILES = $(TOP_SDC) $(SDC_HELPER) flow/top/corners.tcl flow/top/report.tcl
+$(TOP_BUILD)/report.stamp: STAMP_VARIABLES = TOP_MODES SLAB_VIEW_DIR $(KIT_SETTINGS)
+
+$(TOP_ROUTED_REPORTS) $(TOP_ROUTED_SPEFS) &: $(TOP_BUILD)/final.gds $(TOP_BUILD)/report.stamp
 	$(foreach mode,$(TOP_MODES),MODE=$(mode) $(TOP_STAGE_LAYOUT) flow/top/report.tcl > $(TOP_BUILD)/report.$(mode).log 2>&1 || exit 1;)
-	cat $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/reports/$(mode).routed.rpt)
 
 # SIGN-OFF
 top-signoff: $(TOP_BUILD)/final.gds
 	$(SIGNOFF) run signoff/$(TOP).toml -j 4
+
+# STAMPED OUTPUTS
+STAGE_OUTPUTS += $(TOP_OWN_VIEWS) $(TOP_BUILD)/synth/$(TOP).v $(TOP_BUILD)/1_floorplan.odb $(TOP_BUILD)/2_pdn.odb \
+  $(TOP_BUILD)/3_place.odb $(TOP_PLACE_REPORTS) doc/images/drr_top_placed.png $(TOP_BUILD)/4_cts.odb \
+  $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/final.gds doc/images/drr_top_routed.png $(TOP_ROUTED_REPORTS) $(TOP_ROUTED_SPEFS)
