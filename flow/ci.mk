@@ -17,7 +17,9 @@ ci-slab-layout: slab-place check-floorplan slab-equiv slab-early
 
 ci-top-layout: top-place check-top-floorplan top-early
 
-ci-checks: check-slvt check-scan check-reset
+# A clean checkout's CI run has only the placed layouts, and every own check is also seen to fail on a bad input.
+ci-checks:
+	$(MAKE) --no-print-directory check-slvt check-scan check-reset check-selftest CHECK_STAGE=place
 
 CI_STEPS = ci-model ci-slab-function ci-top-function ci-slab-layout ci-top-layout ci-checks
 
