@@ -120,6 +120,26 @@ foreach pin [get_pins -of_objects $slabs] {
     }
 }
 
+# The worst path of each kind that starts and ends in one slab, so a hand-over between neighbours is left out.
+proc inside_line {kind starts ends} {
+    foreach path [find_timing_paths -path_delay $kind -from $starts -to $ends -group_path_count 100 -endpoint_path_count 1] {
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        if {[lindex [split $start /] 0] ne [lindex [split $end /] 0]} continue
+        return [format "%8.1f ps  %s -> %s" [get_property $path slack] $start $end]
+    }
+    return "none among the 100 worst"
+}
+
+set slab_clock_pins [lmap pin [all_registers -clock_pins] {
+    if {![string match *.u_slab/* [get_full_name $pin]]} continue
+    set pin
+}]
+set slab_data_pins [lmap pin [all_registers -data_pins] {
+    if {![string match *.u_slab/* [get_full_name $pin]]} continue
+    set pin
+}]
+
 # REPORT
 set report [open $::env(FLAT_DIR)/$mode.$corner.rpt w]
 puts $report "flat timing of drr_top with [llength $slabs] slab netlists, mode $mode, corner $corner"
@@ -130,11 +150,14 @@ puts $report "\nworst setup paths"
 puts $report [join [path_lines max 5] \n]
 puts $report "\nworst hold paths"
 puts $report [join [path_lines min 5] \n]
-puts $report "\nslab boundary"
+puts $report "\nslab paths"
 foreach {name pins} [list "into a slab" $slab_inputs "out of a slab" $slab_outputs "slab to slab" $handovers] {
     foreach kind {max min} {
         puts $report [format "%-14s %s %s" $name $kind [lindex [path_lines $kind 1 -through $pins] 0]]
     }
+}
+foreach kind {max min} {
+    puts $report [format "%-14s %s %s" "inside a slab" $kind [inside_line $kind $slab_clock_pins $slab_data_pins]]
 }
 puts $report "\n$slew_report$cap_report"
 with_output_to_variable skew {
