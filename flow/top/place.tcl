@@ -48,6 +48,38 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 
+# DANGLING BUFFERS
+# Setup repair can leave a buffer whose input is undriven and whose output drives nothing (seen on eight buffers by
+# the east edge). Such buffers are removed, since a floating input draws current in silicon.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCoreAutoPlaceable]} continue
+    set driven 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[$iterm isOutputSignal]} {
+            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} { set loaded 1 }
+        } elseif {[$iterm isInputSignal]} {
+            foreach other [$net getITerms] {
+                if {$other ne $iterm && [$other isOutputSignal]} { set driven 1 }
+            }
+            if {[llength [$net getBTerms]] > 0} { set driven 1 }
+        }
+    }
+    if {!$driven && !$loaded && [string match rebuffer* [$inst getName]]} {
+        puts "removed dangling buffer [$inst getName]"
+        set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
+        odb::dbInst_destroy $inst
+        foreach net $nets {
+            if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+    }
+}
+
 # Repair puts each new buffer into its driver's fence, and legalization would carry a buffer that lies far from that
 # fence back into it. Every cell that the netlist did not place in a stage joins the stage whose band it lies in, or
 # none.
