@@ -42,6 +42,7 @@
       "+test=load",
       "+test=table",
       "+test=march",
+      "+test=march +ram_fault=4825",
       "+test=flags",
       "+test=outside",
       "+test=saturate",

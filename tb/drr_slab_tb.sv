@@ -113,10 +113,12 @@ module drr_slab_tb;
     logic [MACRO_BITS-1:0] memory [COLUMNS];    // by column {y, x}
     logic [TABLE_BITS-1:0] table_base [TABLE_SEGMENTS];
     logic [TABLE_BITS-1:0] table_slope [TABLE_SEGMENTS];
+    logic [FLAGS-1:0] faulty;                   // macros whose bit 63 reads as 1, by flag index
 
     function new();
       foreach (memory[c])
         memory[c] = 'x;
+      faulty = '0;
       clear_table();
     endfunction
 
@@ -194,10 +196,15 @@ module drr_slab_tb;
 
     function logic [FLAGS-1:0] read_mismatch(input int macro, input int address, input bit data);
       logic [FLAGS-1:0] mask;
+      logic [MACRO_BITS-1:0] word;
       mask = '0;
-      for (int bank = 0; bank < 4; bank++)
-        if (memory[bank_column(bank, macro, address)] !== {MACRO_BITS{data}})
+      for (int bank = 0; bank < 4; bank++) begin
+        word = memory[bank_column(bank, macro, address)];
+        if (faulty[4*bank + macro])
+          word[MACRO_BITS-1] = 1'b1;
+        if (word !== {MACRO_BITS{data}})
           mask[4*bank + macro] = 1'b1;
+      end
       return mask;
     endfunction
 
@@ -1153,6 +1160,7 @@ module drr_slab_tb;
 
   initial begin
     int seed;
+    logic [FLAGS-1:0] fault_mask;
     errors = 0;
     checking = 1'b0;
     latency_max = 0;
@@ -1175,6 +1183,10 @@ module drr_slab_tb;
       test = "workload";
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
+
+    // faulty macros, as the SRAM model takes them
+    if ($value$plusargs("ram_fault=%h", fault_mask))
+      model.faulty = fault_mask;
 
     // reset from the first edge
     rst_n = 1'b0;
