@@ -55,7 +55,9 @@
       "+test=backpressure",
       "+test=inflight",
       "+test=mbist",
+      "+test=faults +ram_fault=48250000842000000000ffff00000001",
       "+test=status_stall",
+      "+test=fifo_full",
       "+test=reset",
       "+test=edges",
       "+test=errors",

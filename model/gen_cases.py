@@ -6,8 +6,9 @@
 #               2 idle    [31:0] cycles with s_axis_tvalid low
 #               3 reset   [31:0] cycles after the last beat's transfer, [63:32] cycles with rst_n low
 #               4 wait    until [31:0] results, [63:32] status words and [95:64] report words are received
-#               5 east    [3:0] mode (0 ready, 1 stalled, 2 random), [15:8] ready percent, [31:16] seed,
-#                         [47:32] longest stall, [95:64] cycles before the mode applies
+#               5 east    [3:0] mode (0 ready, 1 stalled, 2 random, 3 one ready cycle in every [47:32]),
+#                         [15:8] ready percent, [31:16] seed, [47:32] longest stall, [95:64] cycles before the
+#                         mode applies
 #               6 input   [7:0] percent of beats preceded by an idle cycle, [31:16] seed
 #   results.hex, status.hex, report.hex
 #               144 bits: [143:140] reset epoch, [139:128] render or report index, [127:64] compare
@@ -20,13 +21,27 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model.brick import EXTREME_SEED, brick_beat, brick_last
-from model.constants import (BRICK_BEATS, KIND_LSB, KIND_VOX, NUM_SLABS, OP_MBIST, OP_RENDER, OP_STATUS, OP_WRITE,
-                             REG_DX0, REG_GRID, REG_SPACING, REG_TABLE, REG_WZ, REG_X0, TABLE_SEGMENTS)
+from model.constants import (BRICK_BEATS, COLUMN_BITS, COLUMNS, KIND_LSB, KIND_VOX, NUM_SLABS, OP_MBIST, OP_RENDER,
+                             OP_STATUS, OP_WRITE, REG_DX0, REG_GRID, REG_SPACING, REG_TABLE, REG_WZ, REG_X0,
+                             TABLE_SEGMENTS)
 from model.engine import Engine, data_beat, header_beat
 from model.output import STATUS_MBIST_BUSY, STATUS_RENDER_ACTIVE
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 ONE = 1 << 12
+
+# Faulty macros of run faults, slab k's fail flags at index k. The run gives the SRAM model the same set as
+# +ram_fault=48250000842000000000ffff00000001 (slab 7 first).
+FAULT_FLAGS = (0x0001, 0x0000, 0xFFFF, 0x0000, 0x0000, 0x8420, 0x0000, 0x4825)
+
+# A reset this many cycles after an MBIST start lands in the second pass (macro 1) for any start latency that
+# lets the test end within 12,000 cycles. Pass 0 is then over by cycle 4,320 (1,760 + 2,560), and pass 2 starts at
+# cycle 5,120 at the earliest.
+MBIST_SECOND_PASS = 4700
+
+# One word leaves the east port in this many cycles, more than the credit loop of about 165, so the FIFO is full
+# again before every transfer.
+FIFO_PERIOD = 220
 
 
 def position(columns):
@@ -44,9 +59,9 @@ def spacing(sx_mm, sy_mm, dz_mm):
 
 
 class Case:
-    def __init__(self, name):
+    def __init__(self, name, fail_flags=None):
         self.name = name
-        self.engine = Engine(NUM_SLABS)
+        self.engine = Engine(NUM_SLABS, fail_flags)
         self.items = []
         self.cycles = 2000
 
@@ -120,6 +135,9 @@ class Case:
     def east(self, mode, ready_percent=100, seed=1, longest_stall=0, after=0):
         self.items.append(5 << 260 | after << 64 | longest_stall << 32 | seed << 16 | ready_percent << 8 | mode)
         self.cycles += after
+
+    def east_pulse(self, period, after=0):
+        self.east(3, longest_stall=period, after=after)
 
     def input_gaps(self, percent, seed=1):
         self.items.append(6 << 260 | seed << 16 | percent)
@@ -261,6 +279,56 @@ def mbist():
     case.render()
     case.fence()
     case.status(0x0402)
+    case.save()
+
+
+def faults():
+    rng = random.Random(1010)
+    case = Case("faults", fail_flags=FAULT_FLAGS)
+    state = dict(random_table(rng))
+    state.update({REG_SPACING: spacing(1.0, 1.0, 2.0)})
+    state.update(geometry(16, 4, 1.0, 3.6, 0.0, 1.5, 0.0, 3.0, 0.4, -0.05, 0.0, 0.1, 0.0, 0.0, 0x50))
+    case.registers(state)
+
+    # Macro 0 holds zeros after the first pass, macro 1 is in the middle of its pass and macros 2 and 3 are untouched.
+    # Every ray stays in rows 0 to 14, which macro 0 holds.
+    case.mbist()
+    case.reset(delay=MBIST_SECOND_PASS, low=3, keep_memory=True)
+    macro_of = [column >> (2 * COLUMN_BITS - 2) for column in range(COLUMNS)]
+    case.engine.memory = [[0 if macro == 0 else None for macro in macro_of] for _ in range(NUM_SLABS)]
+    case.registers(state)
+    case.render()
+    case.fence()
+    case.status(0x0A01)
+
+    # Two whole tests, so the count of failing macros starts again from 0. The second report waits behind a status
+    # word at a stalled east port, and its count must hold meanwhile.
+    case.mbist()
+    case.registers(across(12, 6, 0x90, tilt=0.8))
+    case.render()
+    case.east(1)
+    case.status(0x0A02)
+    case.mbist()
+    case.east(0, after=11500)
+    case.fence()
+    case.status(0x0A03)
+    case.save()
+
+
+def fifo_full():
+    case = Case("fifo_full")
+    # The rays pass beside the brick, so every sum is 0 whatever the macros hold, and results differ only by tag.
+    case.registers({REG_SPACING: spacing(1.0, 1.0, 2.5)})
+    case.registers(geometry(10, 10, -40.0, 0.5, 0.0, 10.0, 0.0, 4.0, 0.0, 0, 0, 0.0, 0, 0, 0x40))
+    case.east(1)
+    case.render()
+
+    # The first fill leaves the head at FIFO entry 1. Each transfer moves it on by one, so the full FIFO has its head
+    # at each of the 48 entries in turn.
+    case.east_pulse(FIFO_PERIOD, after=600)
+    case.east(0, after=50 * FIFO_PERIOD)
+    case.fence()
+    case.status(0x0B01)
     case.save()
 
 
@@ -460,7 +528,8 @@ def random_mix():
 
 
 def main():
-    for build in (workload, backpressure, inflight, mbist, status_stall, reset, edges, errors, random_mix):
+    for build in (workload, backpressure, inflight, mbist, faults, status_stall, fifo_full, reset, edges, errors,
+                  random_mix):
         build()
 
 

@@ -311,6 +311,13 @@ module drr_top_tb;
     case (east_mode)
       0: return 1'b1;
       1: return 1'b0;
+      3: begin                      // one ready cycle in every east_longest
+        east_stall++;
+        if (east_stall < east_longest)
+          return 1'b0;
+        east_stall = 0;
+        return 1'b1;
+      end
       default: begin
         if (east_stall > 0) begin
           east_stall--;
