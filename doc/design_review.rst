@@ -48,8 +48,8 @@ routing are not built yet, so no row that needs them has been run.
      - Top testbench, run ``mbist``, checks the report and ``mbist_cycles`` (at most 12,000) on the RTL, and on the
        final netlist at the sign-off gate-level simulation.
      - Passed on the RTL, with ``mbist_cycles`` 10,292. The gate-level simulation of the final netlist comes with
-       sign-off after routing. The testbench cannot make a macro fail, so the mutation check leaves the report's
-       macro index and fail count unproven (section Mutation checks).
+       sign-off after routing. Run ``faults`` checks the report's macro indices and fail count with 25 faulty
+       macros injected by the testbench's SRAM model (section Mutation checks).
    * - R4
      - The staged reset left the east end running about nine cycles after ``rst_n`` fell. It offered results during
        reset, and late credit returns drove the freshly reset count negative, so the next render never issued.
@@ -162,8 +162,9 @@ routing are not built yet, so no row that needs them has been run.
 Mutation checks
 ---------------
 
-The sign-off mutation check (``--only mutants``) was run on commit c580dd4 against both testbenches. Both pass the
-specification's bars of 85% of all mutants and 70% of the control mutants caught.
+The sign-off checks of bench, coverage and mutants (``--only bench,coverage,mutants``) were run on commit 5237914
+against both testbenches, with the default draw. Both pass the bars of 85% of all mutants and 70% of the control
+mutants caught, and both keep 100% (slab) and 99.79% (top) of lines and 100% and 99.69% of branches covered.
 
 .. list-table::
    :header-rows: 1
@@ -176,17 +177,40 @@ specification's bars of 85% of all mutants and 70% of the control mutants caught
    * - ``drr_slab``
      - 29 of 30
      - 19 of 20
-     - 12, the reset value of bit 2 of the table lookup stage's flags. 92, the reset term of the clock-gate enable of
-       the accumulator's output fields.
+     - 12 and 92, both equivalent (below)
    * - ``drr_top``
-     - 27 of 30
-     - 18 of 20
-     - 7, the macro index of slab 3's MBIST command. 105, the count of failing macros in the report. 11, a constant
-       bit of the voxel select in slab 7's interpolator. 14 and 101, the clock-gate enables of slab 5's output fields
-       and of FIFO entry 42.
+     - 28 of 30
+     - 20 of 20
+     - 11 and 14, both equivalent (below)
 
-The macro index and the fail count can only be seen with a failing macro, and the testbenches cannot make a macro
-fail, so these mutants survive until the testbenches get a memory model that can inject a fault. The clock-gate
-mutants change when the gated registers are clocked, and no testbench run sees a change of function. We expect them
-to change power only, which has not been proved. Survivor 11 and the slab's reset-value survivor have not been
-analysed further.
+A macro fault is injected through the testbenches' own SRAM model. The plusarg ``+ram_fault=HEX`` names the faulty
+macros by bit 16k + 4b + m (slab k, bank b, macro m, the bit order of the MBIST report), and a faulty macro reads bit
+63 as 1. MBIST's zero background sees it, and no functional read does, because the loader writes 0 there. The slab
+runs March C- with five faulty macros (``+test=march +ram_fault=4825``), and the top testbench's run ``faults`` has
+25 faulty macros in slabs 0, 2, 5 and 7.
+
+The earlier survivors are now caught:
+
+- Top 7, bit 0 of slab 3's ``command_macro`` inverted. The fail flag follows the macro actually read, so a fault alone
+  does not show it. Run ``faults`` resets the design in the second MBIST pass and then renders rays that read only
+  macro 0, which must hold zeros. In the slab testbench the runs ``flags``, ``reset``, ``mixed`` and the fault March
+  catch the same change.
+- Top 105, the count of failing macros updated outside the fail flag slots. Run ``faults`` holds its second report
+  behind a status word at a stalled east port, and the count must not change meanwhile.
+- Top 101, the clock gate of FIFO entry 42 opened without a push. Run ``fifo_full`` lets one word leave every 220
+  cycles, so the FIFO is full with its head at each of its 48 entries in turn, and the entry waiting to be written is
+  also the head. Copies of the FIFO with this change at entries 0, 1, 42 and 47 all fail the run.
+
+The remaining survivors change no behaviour that the specifications define:
+
+- Slab 12, the reset value of the valid bit of ``flags_lookup`` inverted. It reaches ``flags_multiply`` only in the
+  first cycle after reset, when the lookup registers still hold their reset zeros, so the contribution it enables is
+  0.
+- Slab 92 and top 14, the clock-gate enable of the accumulator's field register, open in every cycle (92) or in
+  every cycle but the last sample's (14). In the cycle of ``ray_out_valid`` the register holds the same packet,
+  because the read pointer and the head entry of the packet buffer do not change in the cycle before the last
+  sample. Only ``ray_out_data`` without ``ray_out_valid`` differs, which the Lorne-DRR interface specification
+  (section Slab port rules) leaves undefined.
+- Top 11, the voxel-low select of slab 7 given a negative index, whose read is unknown. Verilator reduces the index
+  to six bits and reads the same voxel, so no run in the sign-off simulator can see it. In a four-state simulation
+  of a copy with this change, the slab testbench's run ``workload`` fails on unknown sums.
