@@ -117,10 +117,11 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(SLAB_VIEWS) $(TOP_BUILD)/cts.
 
 # ROUTING
 # Every routing layer keeps a quarter of its tracks free in global routing. Detailed routing starts only within
-# 30 ps of setup at SS.
+# 30 ps of setup at SS. The routed hold repair aims 8 ps high, because its own view read 1.6 ps more than the final
+# report and sign-off read 2 ps less again (top-route-5, top-route-6).
 TOP_ROUTE_ADJUSTMENT = 0.25
 TOP_ROUTE_SLACK_FLOOR = 30
-TOP_ROUTED_HOLD_MARGIN = 2
+TOP_ROUTED_HOLD_MARGIN = 8
 
 top-route: $(TOP_BUILD)/5_route.odb
 

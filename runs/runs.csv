@@ -24,3 +24,7 @@ slab-eco-1,2026-12-21,ECO,40.4,0.0,5.9,0.000,0,13224.9
 slab-eco-2,2026-12-21,ECO,40.4,0.0,11.1,0.000,0,13224.4
 top-cts-3,2026-12-21,clock tree,9.8,0.0,5.6,,not routed,
 top-route-3,2026-12-21,routing,38.2,0.0,3.7,0,0,5293.1
+top-route-4,2026-12-21,routing,38.2,0.0,3.7,0,0,5293.1
+top-route-5,2026-12-21,routing,31.1,0.0,5.4,0,0,5268.2
+top-route-6,2026-12-21,routing,18.9,0.0,0.5,0,0,5175.1
+top-route-7,2026-12-21,routing,18.9,0.0,7.3,0,0,5345.7

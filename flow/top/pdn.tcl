@@ -7,13 +7,21 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # SPINE AND MESH
-# M9 straps lie under the bump columns, VDD every 50 um from x = 25 um and VSS halfway between.
+# M8 and M9 allow straps of 2 um at most, and a single strap a rail dropped 5.2% at the slabs, almost all of it along
+# M9 between bumps. So M8 has two straps a rail every 25 um and M9 four a rail, centred under the bump columns (VDD
+# every 50 um from x = 25 um, VSS halfway between). Straps of one rail stand 2.4 um apart, because pdngen drops a
+# strap that is nearer its neighbour. Both layers reach the die edge, so that the outer bump rows land on them.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 25.0 -starts_with POWER
+foreach offset {4.0 8.4} {
+    add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 10.5 -pitch 25.0 -offset $offset -extend_to_boundary
+}
+foreach offset {18.4 22.8 27.2 31.6} {
+    add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset $offset -starts_with POWER \
+        -extend_to_boundary
+}
 
 # Via arrays keep the deck's cut spacing: 78 nm on V2 to V7 and 114 nm on V8.
 add_pdn_connect -grid top -layers {M1 M2}
