@@ -100,11 +100,20 @@ module drr_result_fifo
   assign empty = count == '0;
 
 `ifndef SYNTHESIS
-  // Invariants are judged once the reset has acted: a simulation from a random start state may hold any values
-  // before it, and the reset distribution's stages start as they please.
-  logic reset_seen;
-  initial reset_seen = 1'b0;
-  always @(posedge clk) if (reset_n === 1'b0) reset_seen <= 1'b1;
+  // Invariants are judged once a reset of at least eight cycles has acted. From a random start state the reset
+  // distribution's stages hold random values, so a shorter low pulse can release a unit while its neighbours still
+  // send whatever they started with.
+  logic       reset_seen;
+  logic [3:0] reset_low_cycles;
+  initial begin
+    reset_seen = 1'b0;
+    reset_low_cycles = '0;
+  end
+  always @(posedge clk) begin
+    reset_low_cycles <= (reset_n === 1'b0) ? reset_low_cycles + 4'((reset_low_cycles != 4'hf)) : '0;
+    if (reset_low_cycles >= 4'd7 && reset_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
 
   // INVARIANTS
   no_overflow: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1) count <= COUNT_BITS'(DEPTH));

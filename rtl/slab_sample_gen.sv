@@ -73,11 +73,20 @@ module slab_sample_gen
   end
 
 `ifndef SYNTHESIS
-  // Invariants are judged once the reset has acted: a simulation from a random start state may hold any values
-  // before it, and the reset distribution's stages start as they please.
-  logic reset_seen;
-  initial reset_seen = 1'b0;
-  always @(posedge clk) if (reset_n === 1'b0) reset_seen <= 1'b1;
+  // Invariants are judged once a reset of at least eight cycles has acted. From a random start state the reset
+  // distribution's stages hold random values, so a shorter low pulse can release a unit while its neighbours still
+  // send whatever they started with.
+  logic       reset_seen;
+  logic [3:0] reset_low_cycles;
+  initial begin
+    reset_seen = 1'b0;
+    reset_low_cycles = '0;
+  end
+  always @(posedge clk) begin
+    reset_low_cycles <= (reset_n === 1'b0) ? reset_low_cycles + 4'((reset_low_cycles != 4'hf)) : '0;
+    if (reset_low_cycles >= 4'd7 && reset_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
 
   // Packets arrive at least four cycles apart, so a new one never meets samples 1 to 3.
   assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1) !(ray_valid && active));

@@ -1207,7 +1207,7 @@ module drr_slab_tb;
     bist_data = 1'b0;
     bist_clear = 1'b0;
     scan_in = '0;
-    idle(8);
+    idle(12);
     rst_n = 1'b1;
     checking = 1'b1;
     idle(8);
