@@ -29,3 +29,4 @@ top-route-5,2026-12-21,routing,31.1,0.0,5.4,0,0,5268.2
 top-route-6,2026-12-21,routing,18.9,0.0,0.5,0,0,5175.1
 top-route-7,2026-12-21,routing,18.9,0.0,7.3,0,0,5345.7
 top-route-8,2026-12-21,routing,38.1,0.0,8.3,0,0,5225.8
+top-route-9,2026-12-21,routing,30.4,0.0,8.2,0,0,5248.9

@@ -8,16 +8,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # SPINE AND MESH
 # M8 and M9 allow straps of 2 um at most. With a single 1.6 um strap a rail on each, the top dropped 5.2% at the
-# slabs, almost all of it along M9 between bumps, and with two M8 straps a rail every 25 um still 2.2%, most of it
-# along the M7 straps over each slab on their way to M8. So M8 has a 2 um strap a rail every 12.5 um, and M9 four a
-# rail, 2.4 um apart, centred under the bump columns (VDD every 50 um from x = 25 um, VSS halfway between). pdngen
-# drops a strap that stands nearer its neighbour. Both layers reach the die edge, so that the outer bump rows land
-# on them.
+# slabs, almost all of it along M9 between bumps. With four M9 straps a rail under each bump it still dropped 2.1%,
+# shared by M8, M7 and M9 in that order (top-route-8). So M7 has a strap a rail every 5.4 um, which the top's signals
+# barely use, M8 a 2 um strap a rail every 6.25 um, and M9 four a rail, 2.4 um apart, centred under the bump columns
+# (VDD every 50 um from x = 25 um, VSS halfway between). pdngen drops a strap that stands nearer a neighbour of its
+# own net. M8 and M9 reach the die edge, so that the outer bump rows land on them.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 4.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 4.0 -extend_to_boundary
 foreach offset {18.4 22.8 27.2 31.6} {
     add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset $offset -starts_with POWER \
         -extend_to_boundary

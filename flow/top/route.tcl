@@ -40,7 +40,9 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# The scan enable is constant in func, so its tree is repaired for slew in shift, where it is free.
 read_sdc constraints/drr_top.shift.sdc
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 read_sdc constraints/drr_top.func.sdc
 detailed_placement
