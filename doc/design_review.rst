@@ -9,8 +9,8 @@ review, and rows S1 to S5 from the second.
 The column 'test or run' names the testbench run (``+test=NAME``), the make target or the later stage that checks the
 fix, and the last column says what has been run so far. The top testbench's runs were made in the sign-off design
 and bench checks (``signoff run signoff/drr_top.toml --only design,bench``) on the RTL of run top-place-6, and the
-slab testbench's runs in the same checks of the slab on commit c580dd4, whose RTL is the same. Clock trees and
-routing are not built yet, so no row that needs them has been run.
+slab testbench's runs in the same checks of the slab on commit c580dd4, whose RTL is the same. Rows that need the
+layout were run on the slab of run slab-eco-2 and the top of run top-route-9, on the RTL frozen at commit e821b60.
 
 .. list-table::
    :header-rows: 1
@@ -47,8 +47,8 @@ routing are not built yet, so no row that needs them has been run.
      - Report packet of one summary word and one word per slab, each with its type, ``tlast`` on the last.
      - Top testbench, run ``mbist``, checks the report and ``mbist_cycles`` (at most 12,000) on the RTL, and on the
        final netlist at the sign-off gate-level simulation.
-     - Passed on the RTL, with ``mbist_cycles`` 10,292. The gate-level simulation of the final netlist comes with
-       sign-off after routing. Run ``faults`` checks the report's macro indices and fail count with 25 faulty
+     - Passed on the RTL, with ``mbist_cycles`` 10,292, and in the sign-off gate-level simulation of the
+       synthesised and the routed top (top-route-5 with 9 runs, top-route-8 with 11 runs, every start state). Run ``faults`` checks the report's macro indices and fail count with 25 faulty
        macros injected by the testbench's SRAM model (section Mutation checks).
    * - R4
      - The staged reset left the east end running about nine cycles after ``rst_n`` fell. It offered results during
@@ -58,8 +58,8 @@ routing are not built yet, so no row that needs them has been run.
        the same edge.
      - Top testbench, run ``reset``, with a reset in mid-traffic and a render and a voxel beat right after it. The
        four-state reset simulation (``make check-reset``).
-     - Passed. Run ``reset`` passed, and ``make check-reset`` passed on the top RTL, the placed slab of run slab-place-4
-       and the placed top, with 9 reset stages.
+     - Passed. Run ``reset`` passed, and ``make check-reset`` passed on the top RTL, the slab of slab-eco-2 and the
+       routed top, with 9 reset stages (``runs/own_checks_final.rst``).
    * - R5
      - A SPACING write accepted just after a render's last issue reached the path scale ahead of about 32 rays still
        in the slabs, which were scaled with the new value.
@@ -76,9 +76,9 @@ routing are not built yet, so no row that needs them has been run.
        ``func`` and ``mbist``.
      - Scan shift and capture simulation through every chain (``make check-scan``), on the final netlists.
        Sign-off timing, sdc and constrained checks in every mode.
-     - Passed on the placed netlists (``make check-scan``, slab-place-4 and the placed top, spread 0.27%). The early
-       sign-off passed sdc and constrained in every mode on runs top-place-6 to top-place-8. The final netlists come
-       after routing.
+     - Passed on the final netlists (``make check-scan``, slab-eco-2 and the routed top): slab chains of 334 to 335
+       flops, full chains of 3,645 to 3,655 (spread 0.27%). Sign-off passed sdc and constrained in every mode on the
+       routed top.
    * - R7
      - The die ends left about 2 um for 125 ray and scan wires to climb 80 um beside slab 0 and slab 7, in 127 raw
        vertical tracks, with no horizontal top layer over a slab.
@@ -86,10 +86,10 @@ routing are not built yet, so no row that needs them has been run.
      - 10 um corridor at each end holding the issue and capture registers. Die about 1,386 x 195 um.
      - Top global routing without overflow, at the top's routing stage. Corridor and channel widths of at most
        12 um in the top's floorplan.
-     - Partly. Global routing comes at the top's routing stage. No make target checks the top's widths yet. Read
-       from the floorplan of run top-place-8, the die is 1,331.136 x 188.63 um, the channels are 9.978 to 10.026 um
-       and the corridors 10.032 and 9.978 um, within 12 um. The placed top keeps the issue register in the west
-       corridor, but the capture register in the spine at the east end.
+     - Passed. The top routes with no overflow and no router violation (top-route-9). ``make check-top-floorplan``
+       reads a die of 1,331.136 x 188.63 um, channels of 9.978 to 10.026 um and corridors of 10.032 and 9.978 um,
+       within 12 um. The issue register stands in the west corridor and the capture register in the spine at the
+       east end.
    * - R8
      - Spine registers were clocked a whole slab tree before the slab registers. At FF the capture is 80 to 100 ps
        late against a 45 ps path, about -60 ps of hold slack on about 900 bits.
@@ -97,8 +97,9 @@ routing are not built yet, so no row that needs them has been run.
      - The top's tree balances spine and end registers to the slab's insertion delay from its timing model.
      - Flat timing across the hierarchy at FF in every mode, after the top's clock tree and routing. The hold-buffer
        count goes in the run record.
-     - Not run. It needs the top's clock tree and routing. With ideal clocks the placed top meets hold by 31.3 ps
-       (run top-place-8), which does not judge this fault.
+     - Passed. Flat timing of the routed top with its eight slab netlists (``make flat-timing``, top-route-9 and
+       slab-eco-2) meets hold by 6.0 ps at FF, 16.7 ps at TT and 26.2 ps at SS in every mode, with 4,694 hold
+       buffers in the top (``runs/drr_top_flat_timing.rst``).
    * - R9
      - The path length assumed cubic voxels. With 1.0 mm pixels, 2.5 mm slices and dx = 1 it gave 3.54 mm instead of
        2.69 mm, an error of 31% that varies from ray to ray.

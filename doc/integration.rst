@@ -4,13 +4,13 @@ Lorne-DRR integration notes
 
 Lorne-DRR is a DRR engine in ASAP7 for one clock of 1.125 GHz. It is delivered as one hard block, ``drr_top``, which
 contains eight instances of the hard partition ``drr_slab`` in a west-to-east row over a thin spine. Its die is
-1,331.136 x 188.63 um (floorplan of run top-place-8). Voxels and commands enter on a 256-bit AXI4-Stream port on
+1,331.136 x 188.63 um (run top-route-9). Voxels and commands enter on a 256-bit AXI4-Stream port on
 the west edge, and results, status words and MBIST reports leave on a 64-bit AXI4-Stream port on the east edge. The
 function, the packet formats and the wait rules are given in the Lorne-DRR design specification and the Lorne-DRR
 interface specification. These notes cover what the chip integrator needs beyond them.
 
-The top is placed but not routed, and the slab's clock tree and routing have no recorded run yet. Every figure below
-names the run that measured it, and every view that is not built yet is marked as such.
+Both levels are routed, filled and streamed to GDS, the slab passes its whole sign-off and the top's state is given
+in the README. Every figure below names the run that measured it.
 
 
 Deliverables
@@ -30,19 +30,19 @@ top's views are the ones the chip integrator receives.
      - state
    * - GDS
      - slab
-     - ``make slab-final``
-     - ``build/drr_slab/final/drr_slab.gds``
-     - target written, no run recorded
-   * - GDS
+     - ``make slab-eco``
+     - ``build/drr_slab/eco/drr_slab.gds``
+     - built (slab-eco-2)
+   * - GDS, slabs merged
      - top
-     - none yet
-     -
-     - not built
+     - ``make top-final``
+     - ``build/drr_top/final.gds``
+     - built (top-route-9)
    * - LEF abstract
      - slab
-     - ``make top-views``
-     - ``build/drr_top/views/drr_slab.lef``
-     - built from the placed slab
+     - ``make slab-views``
+     - ``build/drr_slab/views/drr_slab.lef``
+     - built from slab-eco-2
    * - LEF abstract
      - top
      - none yet
@@ -50,9 +50,9 @@ top's views are the ones the chip integrator receives.
      - not built
    * - Liberty, SS, TT and FF
      - slab
-     - ``make top-views``
-     - ``build/drr_top/views/drr_slab_{SS,TT,FF}.lib``
-     - built, ideal clock
+     - ``make slab-views``
+     - ``build/drr_slab/views/drr_slab_{SS,TT,FF}.lib``
+     - built, one corner a session, propagated clock
    * - Liberty, per corner
      - top
      - none yet
@@ -63,31 +63,21 @@ top's views are the ones the chip integrator receives.
      - ``make slab-synth``, ``make top-synth``
      - ``build/drr_slab/synth/drr_slab.v``, ``build/drr_top/synth/drr_top.v``
      - built
-   * - placed netlist
-     - slab, top
-     - ``make slab-place``, and for the top ``make check-scan`` or ``make check-reset``
-     - ``build/drr_slab/place/drr_slab.v``, ``build/checks/drr_top.v``
-     - built
-   * - placed DEF
-     - slab, top
-     - ``make slab-place``, ``make top-place``
-     - ``build/drr_slab/place/drr_slab.def``, ``build/drr_top/3_place.def``
-     - built
    * - routed netlist
-     - slab
-     - ``make slab-final``
-     - ``build/drr_slab/final/drr_slab.v``, and ``drr_slab.pg.v`` with the supply pins
-     - target written, no run recorded
-   * - routed netlist
-     - top
-     - none yet
-     -
-     - not built
+     - slab, top
+     - ``make slab-eco``, ``make top-final``
+     - ``build/drr_slab/eco/drr_slab.v``, ``build/drr_top/final.v``, and ``.pg.v`` of the slab with supply pins
+     - built
+   * - routed DEF
+     - slab, top
+     - ``make slab-eco``, ``make top-final``
+     - ``build/drr_slab/eco/drr_slab.def``, ``build/drr_top/final.def``
+     - built
    * - SPEF
      - slab, top
-     - none yet
-     -
-     - not built
+     - ``make slab-views``, ``make top-timing``
+     - ``build/drr_slab/views/drr_slab_{SS,TT,FF}.spef``, ``build/drr_top/final.{func,mbist,shift}.spef``
+     - built; one extraction rule set serves every corner
    * - SDC, one per mode
      - slab, top
      - kept in the repository
@@ -101,9 +91,9 @@ top's views are the ones the chip integrator receives.
      - written
    * - pin order
      - top
-     - ``make top-place``
-     - the placed DEF of the top
-     - placement only
+     - ``make top-final``
+     - the routed DEF of the top
+     - built
    * - scan map
      - slab
      - ``make slab-place``
@@ -115,14 +105,13 @@ top's views are the ones the chip integrator receives.
      - section MBIST below
      - written
 
-The slab's clock tree, routing, fill and GDS (``make slab-cts``, ``make slab-route``, ``make slab-final``) were
-added to the flow while these notes were written, and no run of them is recorded yet. The top has no target beyond
-placement. The slab's GDS holds the SRAM macro as an empty cell, because the kit has no layout for
-``fakeram_256x64``, so the macro's layout must be merged before the chip's GDS is complete.
+The slab's GDS holds the SRAM macro as an empty cell, because the kit has no layout for ``fakeram_256x64``, so the
+macro's layout must be merged before the chip's GDS is complete. The top's own LEF abstract and Liberty views are
+not written yet.
 
 The top's chains are stitched on its database but no map file is written for them. ``make check-scan`` traces them
-from the placed netlist and checks them against the slab's map. The slab's Liberty views were written from the placed
-slab of run slab-place-4 with ideal clocks, so their arcs carry no clock tree and no routed wires. The SRAM macro
+in the routed netlist and checks them against the slab's map. The slab's Liberty views carry its clock tree and
+routed wires (slab-eco-2). The SRAM macro
 (``fakeram_256x64``) has a typical view only, which serves at every corner.
 
 
@@ -348,9 +337,9 @@ The constraints also give ``scan_en`` an input budget of 400 ps. Setup uncertain
      - [0, 2.5] ns
      - [0, 2.5] ns
 
-At placement, with ideal clocks, the slab met setup at SS by 4.5 ps (run slab-place-4) and the top by 23.5 ps (run
-top-place-8), with no negative slack in ``func`` or ``mbist``. These figures are estimates until the clock trees and
-routing exist.
+On the routed layouts, with extracted wires and propagated clocks, the slab meets setup by 40.4 ps at SS and hold by
+11.1 ps at FF in its sign-off (run signoff-6 on slab-eco-2). The top with its eight slab netlists, timed flat, meets
+setup by 10.4 ps at SS and hold by 6.0 ps at FF in every mode (run flat-timing-6 on top-route-9 and slab-eco-2).
 
 
 Power
@@ -360,10 +349,12 @@ The block has one supply pair, VDD and VSS, in one domain. The grids are:
 
 - Slab: M1 and M2 rails, M5 straps every 1.8 um and M6 straps every 5.4 um. The M6 straps are the slab's only supply
   pins.
-- Top: M1 and M2 rails in the spine and corridors, M7 straps every 10.8 um that land on the slabs' M6 pins, M8 straps
-  every 25 um and M9 straps every 50 um.
+- Top: M1 and M2 rails in the spine and corridors, M7 straps of each rail every 5.4 um that land on the slabs' M6
+  pins, a 2 um M8 strap of each rail every 6.25 um, and four 2 um M9 straps of each rail under every bump column.
+  The supply pins are the M9 straps alone.
 - Bumps: one array for each rail at 50 um pitch, VDD from x = 25 um and VSS halfway between, four rows at y = 22.5,
-  72.5, 122.5 and 172.5 um. The sign-off analysis feeds each rail at 104 points on the M9 straps under the bumps.
+  72.5, 122.5 and 172.5 um. The sign-off analysis feeds each bump at three points along each of its four straps
+  (1,248 points a rail).
 
 The static drop limit of 2.5% per rail is split into 2.0% for the top and 0.5% for each slab, because their drops
 add. Each of the 128 macros is charged 1.5 mW in the drop analysis, which bounds any choice of active macros (at most
@@ -428,8 +419,9 @@ Known limits
   a steeper ray is not specified.
 - A render before any brick load reads whatever the macros hold. That is unknown after power-up and zero after MBIST,
   and reset does not change it.
-- The testbenches cannot make a macro fail, so the report's macro index and fail count have been checked with
-  passing macros only (Design review, section Mutation checks).
+- The testbenches make a macro fail only through their own SRAM model (``+ram_fault``), which reads bit 63 of the
+  chosen macros as 1. The report's macro index and fail count are checked that way (Design review, section Mutation
+  checks), not with a fault inside a real macro.
 - Nothing is signed off yet. No clock tree or routing has a recorded run, so there is no SPEF, no Liberty or LEF view of
   the top and no GDS of the top. Slack at every corner, hold at FF, the static drop of the top and with the macro
   charge, DRC, LVS and antenna checks and gate-level simulation of the final netlists remain open.

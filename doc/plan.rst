@@ -606,10 +606,18 @@ Slab grid:
 Top grid:
 
 - M1 and M2 rails along the rows of the spine and corridors.
-- M7 straps every 10.8 um over the whole die, which land on the slabs' M6 pins and feed the spine's rails.
-- M8 straps every 25 um and M9 straps every 50 um, fed at a bump array on M9 at 50 um pitch for each rail. VDD bumps
-  stand at x = 25 um and every 50 um after, and VSS bumps halfway between. The bumps are modelled as feed points on
-  the M9 straps under each pad, 26 x 4 = 104 per rail on the 1,331 x 189 um die.
+- M7 straps of each rail every 5.4 um over the whole die, which land on the slabs' M6 pins and feed the spine's
+  rails.
+- A 2 um M8 strap of each rail every 6.25 um, and four 2 um M9 straps of each rail under every bump column, 2.4 um
+  apart. Both layers reach the die edge, and the M9 straps are the top's only supply pins. The bump array stands on M9
+  at 50 um pitch for each rail. VDD bumps stand at x = 25 um and every 50 um after, and VSS bumps halfway between, 26
+  or 27 columns of four per rail on the 1,331 x 189 um die. Each bump is modelled as three feed points along each of
+  its rail's four straps under a 16 um pad.
+- 2 um is the widest strap that M8 and M9 allow, so the grid grew in number of straps. A single 1.6 um strap a rail
+  on M8 every 25 um and on M9 every 50 um dropped 5.2% at slab 5 (the stopped sign-off run on top-route-5). Four M9
+  straps a rail brought it to 2.2% (top-route-7), a 2 um M8 strap a rail every 12.5 um to 2.1% (top-route-8), with
+  the loss shared by M8, M7 and M9 in that order. The final grid doubles M7, which the top's signals barely use
+  (10.4 mm of 528 mm of signal wire), and halves the M8 pitch (top-route-9).
 
 The static drop limit of 2.5% per rail is shared between the levels, because their drops add. The top holds 2.0% and
 each slab 0.5%, each checked in ``func`` and ``mbist``. Every macro is charged 1.5 mW in the analysis. At most 32
@@ -618,8 +626,8 @@ active macros.
 
 The slab's M5 strap pitch was set by its drop. The layout tool's static analysis at SS and the default activity, without
 the 1.5 mW charge, gave 0.39% on VDD and VSS with straps every 1.8 um (run slab-place-4), against 1.21% with straps
-every 5.4 um (run slab-place-1). The top's drop has not been analysed, and neither level has been analysed with the
-workload's activity.
+every 5.4 um (run slab-place-1). Sign-off's analysis with the workload's activity and the charge gives the slab 0.18%
+in func and mbist (signoff-6), and the top's figures are in the README.
 
 
 Timing
@@ -637,6 +645,13 @@ At placement, with ideal clocks and wires estimated from placement, the slab mee
 slab-place-4) and the top by 23.5 ps (run top-place-8), with no negative slack in ``func`` or ``mbist``. The slab's
 input paths from ``rst_n`` and ``scan_in`` miss hold at FF by up to 11.9 ps (run slab-place-4), which the slab pads
 itself once its clock tree is built. These figures judge neither the clock trees nor routed wires.
+
+On the routed layouts with extracted wires, the slab meets setup by 40.4 ps at SS and hold by 11.1 ps at FF in its
+sign-off (signoff-6 on slab-eco-2). The top, with each slab timed by its Liberty view, meets setup by 20.4 ps at SS
+and hold by 6.2 ps at FF in every mode (top-signoff-5 on top-route-9). Timed flat with its eight slab netlists, it
+meets setup by 10.4 ps at SS and hold by 6.0 ps at FF (flat-timing-6). The worst flat setup paths are west port
+inputs, whose hold is padded 10 ps beyond the port budget because sign-off read that port's hold below the layout
+tool.
 
 Top port budgets
 ----------------
@@ -831,7 +846,34 @@ was cut down after its first synthesis, because its load bus and FIFO held far m
 "First synthesis of both levels and the slab count", section Cell counts). The top's placed count is above its synthesis
 count because placement repair, the port buffers and the lockup latches add cells.
 
-RTL freeze has not taken place, so no outline is frozen yet. The outlines in use are those of section Floorplan.
+RTL freeze
+----------
+
+The RTL was frozen at commit e821b60, after the first full pass of both levels through routing and sign-off. The
+last two changes before it (3a5ba46 and e821b60) only hold back the invariant assertions until a reset of at least
+eight cycles has acted, because gate-level runs from a random start failed them before the reset. Both left the
+synthesised netlists of both levels byte-identical. From the freeze on, an RTL change needs a reason from a report, a review or a failing test,
+and the reason is recorded in ``runs/`` beside the run that found it.
+
+The outlines that a starting slab utilization of 53% gives at freeze are these. The core of each level is its whole
+die, because the rows reach every edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - level
+     - die (um)
+     - core (um)
+     - set by
+   * - ``drr_slab``
+     - 155.142 x 155.520
+     - 155.142 x 155.520
+     - cells and macros over 0.53, 52.8% after rounding (run slab-place-4, unchanged through slab-eco-2)
+   * - ``drr_top``
+     - 1,331.136 x 188.630
+     - 1,331.136 x 188.630
+     - eight slabs with channels of 9.978 to 10.026 um, corridors of about 10 um and the spine (top-route-5)
 
 
 Verification
@@ -840,41 +882,35 @@ Verification
 A bit-exact Python model came first and wrote the test vectors of the top testbench. The top testbench is written from
 the two specifications and not from the RTL, and the slab testbench checks the slab's ports, latency and MBIST commands
 against a reference built from the specification. The figures they print, and how each is counted, are defined in the
-interface specification (section Performance figures). Every figure of this section was measured on the RTL of commit
-00171f0, which the later commits up to c580dd4 leave unchanged.
+interface specification (section Performance figures). The figures below were measured on the RTL frozen at commit
+e821b60, on the slab of run slab-eco-2 and on the top of run top-route-9.
 
 What was run:
 
 - The model's 35 unit tests pass (``python3 -m pytest model``).
-- The top testbench passes its nine runs (``workload``, ``backpressure``, ``inflight``, ``mbist``, ``status_stall``,
-  ``reset``, ``edges``, ``errors``, ``random``) in the sign-off design and bench checks
-  (``signoff run signoff/drr_top.toml --only design,bench``). It printed ``cycles_per_segment`` 4.000,
-  ``result_latency_cycles`` 155, ``brick_load_cycles`` 8192 and ``mbist_cycles`` 10292, against limits of 4.0, 160,
-  8,192 and 12,000.
-- The slab testbench passes its eleven runs in the same checks of the slab (``signoff/drr_slab.toml``). It printed
-  ``slab_latency_cycles`` 17 and ``cycles_per_segment`` 4, against limits of 18 and 4.0.
-- Code coverage of the top testbench is 99.79% of lines (943 of 945) and 99.68% of branches (312 of 313). The lines
-  left are the saturation of the slab's accumulator, which the top cannot reach, because 32 samples of at most
-  2^17 - 1 sum to less than 2^24 - 1. The slab testbench covers 100% of the slab's lines and branches, saturation
-  included. Both figures come from the sign-off coverage check (``--only coverage``) on commit c580dd4.
-- The mutation checks (``--only mutants``) are listed, with their survivors, in the design review.
-- The placed slab was proved equal to its RTL with ``scan_en`` held at 0 (``make slab-equiv``, run slab-place-4).
-- The scan shift and capture simulation (``make check-scan``), the four-state reset check (``make check-reset``) and
-  the SLVT count (``make check-slvt``) passed on the placed slab of run slab-place-4 and on the placed top of the
-  committed flow, whose cell area of 4,606.1 um² is that of run top-place-8. Their figures are in sections Scan,
-  Reset distribution and Size.
-- The floorplan check of the slab (``make check-floorplan``) traced every chain from ``scan_in`` to ``scan_out``. The
-  early sign-off passed on the placed slab (``make slab-early``) and, for lock, placement, exceptions, constrained
-  and sdc, on the placed top of runs top-place-6 to top-place-8 (``make top-early``).
-- Placement timing with ideal clocks is given in section Timing.
+- The top testbench passes its eleven runs (``workload``, ``backpressure``, ``inflight``, ``mbist``, ``faults``,
+  ``status_stall``, ``fifo_full``, ``reset``, ``edges``, ``errors``, ``random``) in the sign-off bench check. It
+  printed ``cycles_per_segment`` 4.000, ``result_latency_cycles`` 155, ``brick_load_cycles`` 8192 and
+  ``mbist_cycles`` 10292, against limits of 4.0, 160, 8,192 and 12,000.
+- The slab testbench passes its twelve runs. It printed ``slab_latency_cycles`` 17 and ``cycles_per_segment`` 4,
+  against limits of 18 and 4.0.
+- Code coverage is 100% of lines and branches in the slab testbench, and 99.79% of lines (949 of 951) and 99.69% of
+  branches (318 of 319) in the top testbench. The lines left are the saturation of the slab's accumulator, which the
+  top cannot reach, because 32 samples of at most 2^17 - 1 sum to less than 2^24 - 1. The slab testbench covers it.
+- The mutation checks and their survivors are listed in the design review (section Mutation checks).
+- The gate-level simulation of sign-off passes every run of both testbenches on the synthesised and on the routed
+  netlists, from three random start states and from all ones.
+- Equivalence: the slab of slab-eco-2 equals its RTL, and the top of top-route-9 equals its RTL with the eight slabs
+  compared at their pins, both with ``scan_en`` at 0 (``make slab-equiv-final top-equiv``, record "Equivalence of the
+  final netlists"). Sign-off's equiv and rtl checks pass at both levels.
+- Flat timing of the top with its eight slab netlists meets setup and hold in every mode at SS, TT and FF
+  (``make flat-timing``, record "Flat timing of the top with its slabs").
+- The scan shift and capture simulation, the four-state reset check and the SLVT count pass on the final netlists
+  (``make check-scan check-reset check-slvt``), and the floorplan checks on the slab and the routed top. Each of
+  these own checks was seen to fail on a bad input (``make check-selftest``, ``make flat-timing-selftest``,
+  ``make equiv-selftest``).
+- Each level's whole sign-off run is recorded in "Sign-off runs of the first full pass" under ``runs/``.
 
-These steps are gathered in ``make ci``. The slab's clock tree, routing and GDS (``make slab-cts``, ``make slab-route``,
-``make slab-final``) were added to the flow while this section was written, and the top's flow still ends at placement.
-With no recorded run past placement, these are not run yet:
-
-- clock tree synthesis and routing at either level, and so no parasitics, no sign-off of slack at any corner, and no
-  flat timing across the hierarchy
-- the static drop with the 1.5 mW charge per macro and the top's drop
-- DRC, LVS and antenna checks, and the GDS merge
-- gate-level simulation of the final netlists, and an equivalence check of the top's netlist against its RTL
-- a check of the top's channel and corridor widths, which were read from the placed DEF for section Floorplan
+Not run: an ATPG pattern set and its fault coverage, crosstalk analysis, timing with the SRAM's own slow and fast
+views (the kit has a typical view only), and an MBIST run against a real failing macro, which only the testbench's
+own SRAM model can imitate.

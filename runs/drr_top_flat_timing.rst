@@ -165,13 +165,33 @@ and 40 pins then exceed their slew limit. While the check was written it was als
 - Summaries with ``nan`` in place of a slack, or with another mode's name: the table marked them ``missing`` and
   exited 1.
 
+Later layouts
+-------------
+
+The same target was run on each later top, always with the slab of slab-eco-2 (4 threads, about 100 s each).
+
+=============  ===========  ==============================  ===============================  ==========
+run            top layout   setup WNS ps (SS, TT, FF)       hold WNS ps (SS, TT, FF)         violators
+=============  ===========  ==============================  ===============================  ==========
+flat-timing-2  top-route-5  24.5, 170.6, 238.9              19.6, 11.2, 5.4                  0
+flat-timing-3  top-route-6  18.9, 180.1, 243.1              9.0, 3.8, 0.5                    0
+flat-timing-4  top-route-7  18.9, 166.8, 237.3              25.7, 16.3, 8.0                  0
+flat-timing-5  top-route-8  24.5, 166.9, 235.5              26.2, 17.3, 8.3                  0
+flat-timing-6  top-route-9  10.4, 154.2, 229.7              26.2, 16.7, 6.0                  0
+=============  ===========  ==============================  ===============================  ==========
+
+``func`` and ``mbist`` give the same figures, and ``shift`` differs only in setup (4,379.4 ps at SS on
+top-route-9). Flat-timing-6 is the figure of record for the top of top-route-9: setup is met by 10.4 ps at SS and
+hold by 6.0 ps at FF in every mode. Its worst setup paths run from ``s_axis_tdata`` into ``u_rx.head_data``, which
+top-route-8 and top-route-9 pad for hold 10 ps beyond the port budget, because sign-off read that port's hold below
+the layout tool. Inside a slab the worst setup stays at 24.5 ps.
+
 Findings and what was not checked
 ---------------------------------
 
-- The top's netlist holds eight BUFx6f_ASAP7_75t_SL cells (``rebuffer4819`` to ``rebuffer4826``) whose input is
-  undriven and whose output is open. They sit in the east corridor (x = 1329.5 to 1330.1 um, y = 91.3 to 92.1 um)
-  and have been in the layout since the top's placement stage. They time nothing, but an undriven input can draw
-  current on silicon, so they should be removed.
+- The netlist of top-route-3 held eight BUFx6f_ASAP7_75t_SL cells (``rebuffer4819`` to ``rebuffer4826``) whose input
+  was undriven and whose output was open, left by setup repair in the top's placement. The placement script removes
+  them since top-route-5, and sign-off's structure check passes.
 - The constraints' setup false path to ``g_slab*/scan_in*`` holds only in the slab's model. A form that holds in
   both views, such as ``-through`` on those pins, would let both runs read the same file. We did not try it in the
   top's own run.

@@ -39,7 +39,8 @@ top-equiv-uncut-1               see below              different (exit 1)       
 ==============================  =====================  ==============================  ======  ==================
 
 No compared point was left open in any run. The top proof also passed, with the same scripts, on the netlist of
-top-route-3 (``cb9eb6f1a13b``) before top-route-5 replaced it.
+top-route-3 (``cb9eb6f1a13b``) before top-route-5 replaced it, and on the netlist of top-route-9 at commit 41a370d
+(run top-equiv-2, ``make top-equiv``, equal with exit 0 in 36.8 s), whose RTL is the frozen RTL of commit e821b60.
 
 Slab
 ----

@@ -2,7 +2,7 @@ Own checks on the final netlists
 ================================
 
 The scan, reset and SLVT checks read the slab after its ECO round (run slab-eco-2, ``build/drr_slab/eco/drr_slab.v``
-and ``.def``) and the routed top (run top-route-3, ``build/drr_top/final.v`` and ``final.def``). The top writes no
+and ``.def``) and the routed top (run top-route-9, ``build/drr_top/final.v`` and ``final.def``; first run on top-route-3). The top writes no
 chain map of its own, so its chains are traced from ``scan_in`` through its flops and through each slab, and the
 slab's map from the stitch after placement (``build/drr_slab/place/scan_chains.map``) is held against every slab's
 part of each chain. The map still matches the slab after the ECO round, which added hold buffers but left the
@@ -14,9 +14,8 @@ We ran, on 4 threads:
 
    make check-scan check-reset check-slvt
 
-``CHECK_STAGE=final`` is the default. The three checks pass, in 48 s together. A later run of the top had written
-``final.v`` and ``final.def`` anew shortly before. Its netlist is byte-identical to that of top-route-3, and its DEF
-holds the same cells (see SLVT).
+``CHECK_STAGE=final`` is the default. The three checks pass on top-route-9, as they did on top-route-3 and
+top-route-7. The scan and reset figures below are the same on all three, and the SLVT table gives each.
 
 Scan
 ----
@@ -57,7 +56,7 @@ design                       stages (D)    control outputs known after       s_a
 ===========================  ============  ================================  ==================================
 top RTL                      9             1 edge with rst_n low             9 edges with rst_n high
 slab, slab-eco-2             1             2 edges with rst_n low            (no ready at the slab)
-top, top-route-3 with slabs  9             10 edges with rst_n low           9 edges with rst_n high
+top, top-route-9 with slabs  9             10 edges with rst_n low           9 edges with rst_n high
 ===========================  ============  ================================  ==================================
 
 The slab's control outputs are ``ray_out_valid`` and ``bist_fail``. The top's are ``s_axis_tready``,
@@ -69,20 +68,24 @@ SLVT
 Standard cells are counted from the final DEFs by threshold flavour. Taps, fillers and decaps are left out, and so
 are the macros and the slab instances at the top. Overall is the top with eight slabs.
 
-=============  =======  ======  ======  =======  ==========
-level          RVT      LVT     SLVT    cells    SLVT share
-=============  =======  ======  ======  =======  ==========
-drr_slab       10,683   1,161   431     12,275   3.51%
-drr_top        25,623   4,055   3,934   33,612   11.70%
-overall        111,087  13,343  7,382   131,812  5.60%
-=============  =======  ======  ======  =======  ==========
+=======================  =======  ======  ======  =======  ==========
+level                    RVT      LVT     SLVT    cells    SLVT share
+=======================  =======  ======  ======  =======  ==========
+drr_slab, slab-eco-2     10,683   1,161   431     12,275   3.51%
+drr_top, top-route-9     27,959   3,614   1,725   33,298   5.18%
+overall, top-route-9     113,423  12,902  5,173   131,498  3.93%
+drr_top, top-route-7     27,724   4,496   2,788   35,008   7.96%
+overall, top-route-7     113,188  13,784  6,236   133,208  4.68%
+drr_top, top-route-3     25,623   4,055   3,934   33,612   11.70%
+overall, top-route-3     111,087  13,343  7,382   131,812  5.60%
+=======================  =======  ======  ======  =======  ==========
 
-Every share is far under the limit of 32%. The figures were first taken on the DEF of top-route-3 with the command
-that the target runs::
+Every share is far under the limit of 32%. The command that the target runs is::
 
    python3 flow/check_slvt.py --block drr_slab build/drr_slab/eco/drr_slab.def --top drr_top build/drr_top/final.def --limit 0.32
 
-The target's run above, on the DEF of the later run, printed the same counts.
+The counts move from layout to layout with the hold buffers of the routed repair and with the placement, which the
+grid changes between top-route-3, top-route-7 and top-route-9 altered.
 
 Placed netlists
 ---------------

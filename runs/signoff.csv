@@ -8,7 +8,7 @@ drr_slab,excepted_endpoints,16
 drr_slab,exceptions,5
 drr_slab,hold_slack_ns,0.011076
 drr_slab,period_ns,0.8888
-drr_slab,power_mw,81.2846
+drr_slab,power_mw,81.2995
 drr_slab,setup_slack_ns,0.040436
 drr_slab,synth_cells,9300
 drr_slab,timed_endpoints,20051
