@@ -855,12 +855,12 @@ eight cycles has acted, because gate-level runs from a random start failed them 
 synthesised netlists of both levels byte-identical. From the freeze on, an RTL change needs a reason from a report, a review or a failing test,
 and the reason is recorded in ``runs/`` beside the run that found it.
 
-The outlines that a starting slab utilization of 53% gives at freeze are these. The core of each level is its whole
-die, because the rows reach every edge.
+The outlines that a starting slab utilization of 53% gives at freeze are these. The floorplan sets each core to the
+whole die, and the core figures below are the areas that the cell rows cover, as sign-off counts them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 16 26 34 24
 
    * - level
      - die (um)
@@ -868,12 +868,12 @@ die, because the rows reach every edge.
      - set by
    * - ``drr_slab``
      - 155.142 x 155.520
-     - 155.142 x 155.520
+     - 155.142 x 70.200, the logic band between the macro rows (y = 42.66 to 112.86 um)
      - cells and macros over 0.53, 52.8% after rounding (run slab-place-4, unchanged through slab-eco-2)
    * - ``drr_top``
      - 1,331.136 x 188.630
-     - 1,331.136 x 188.630
-     - eight slabs with channels of 9.978 to 10.026 um, corridors of about 10 um and the spine (top-route-5)
+     - 1,331.136 x 188.460 (698 rows)
+     - eight slabs with channels of 9.978 to 10.026 um, corridors of about 10 um and the spine (top-route-9)
 
 
 Verification
@@ -894,8 +894,8 @@ What was run:
   ``mbist_cycles`` 10292, against limits of 4.0, 160, 8,192 and 12,000.
 - The slab testbench passes its twelve runs. It printed ``slab_latency_cycles`` 17 and ``cycles_per_segment`` 4,
   against limits of 18 and 4.0.
-- Code coverage is 100% of lines and branches in the slab testbench, and 99.79% of lines (949 of 951) and 99.69% of
-  branches (318 of 319) in the top testbench. The lines left are the saturation of the slab's accumulator, which the
+- Code coverage is 100% of lines and branches in the slab testbench (277 and 100, run signoff-6), and 99.79% of lines
+  (964 of 966) and 99.69% of branches (324 of 325) in the top testbench (run top-signoff-5). The lines left are the saturation of the slab's accumulator, which the
   top cannot reach, because 32 samples of at most 2^17 - 1 sum to less than 2^24 - 1. The slab testbench covers it.
 - The mutation checks and their survivors are listed in the design review (section Mutation checks).
 - The gate-level simulation of sign-off passes every run of both testbenches on the synthesised and on the routed
