@@ -44,7 +44,7 @@ these outlines. The core is the area that the cell rows cover, as sign-off count
 | static IR drop, top | 2.0% per rail | func 1.26% VDD, 0.96% VSS (664.7 mW); mbist 1.26% VDD, 0.96% VSS (661.2 mW) | top-signoff-5 on top-route-9; mbist by `--only power,ir -D power_mode=mbist` |
 | scan chains | 8, within 10% | slab 334 to 335 flops, full chains 3,645 to 3,655 (0.27%) | `make check-scan` on slab-eco-2 and top-route-9 |
 | coverage | 90% lines and branches | slab 100% and 100%, top 99.79% and 99.69% | signoff-6, top-signoff-5 |
-| mutants | 26 of 30, 14 of 20 control | slab 29/30 and 19/20, top 28/30 and 20/20 | `--only mutants`, `runs/` and the design review |
+| mutants | 26 of 30, 14 of 20 control | slab 29/30 and 19/20, top 28/30 and 20/20 | signoff-6, top-signoff-5; survivors in the design review |
 | equivalence | final netlists equal to the RTL | slab and top (slabs as boxes) equal with `scan_en` at 0 | `make slab-equiv-final top-equiv` on slab-eco-2 and top-route-9 |
 
 Every figure names its run. The runs are listed in `runs/runs.csv` and `runs/signoff.csv`, and each deciding run has a
