@@ -1,7 +1,7 @@
 # drr_slab: one four-slice slab of the CT brick, hardened once and placed NUM_SLABS times.
 kind = "block"
 kit = "asap7"
-cells = 48000                      # twice the estimate of 24,000 cells
+cells = 24000                      # twice the estimate of 12,000 placed cells, corrected at RTL freeze
 
 [limits]
 ir_drop_pct = 0.5                  # the slab's share of 2.5% per rail; the top holds the other 2.0%
@@ -29,3 +29,8 @@ max = 18
 [[goal]]
 figure = "bench_cycles_per_segment"
 max = 4.0
+
+# Outline at RTL freeze: 155.142 x 155.520 um at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 24128

@@ -1,7 +1,7 @@
 # drr_top: the thin top over NUM_SLABS slabs in one west-to-east row.
 kind = "block"
 kit = "asap7"
-cells = 28000                      # twice the estimate of 14,000 top cells
+cells = 44000                      # twice the estimate of 22,000 synthesized top cells, corrected at RTL freeze
 
 [limits]
 ir_drop_pct = 2.0                  # the top's share of 2.5% per rail; each slab holds the other 0.5%
@@ -64,3 +64,8 @@ max = 8192
 [[goal]]
 figure = "bench_max_mbist_cycles"
 max = 12000
+
+# Outline at RTL freeze: eight slabs, seven 10 um channels, two 10 um end corridors and the spine, 1,331.136 x 188.630 um
+[[goal]]
+figure = "die_area_um2"
+max = 251093
