@@ -42,4 +42,5 @@ include flow/slab.mk
 -include flow/checks.mk
 -include flow/flat.mk
 -include flow/equiv.mk
+-include flow/maps.mk
 include flow/ci.mk
