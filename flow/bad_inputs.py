@@ -88,6 +88,58 @@ def reset_removed(arguments):
           f"{outputs[0]}, was {old}")
 
 
+# TOP CHAIN MAP EDITS
+# Each fault leaves a well-formed map, so only its comparison with the netlist can find it.
+def scan_map(arguments):
+    lines = Path(arguments.map).read_text().splitlines()
+
+    def element_lines(kind):
+        return [index for index, line in enumerate(lines)
+                if re.match(rf"^{arguments.chain} \d+ {kind} ", line)]
+
+    header = next((index for index, line in enumerate(lines) if line.startswith(f"chain {arguments.chain} ")), None)
+    if header is None:
+        raise CheckError(f"no chain {arguments.chain} in {arguments.map}")
+    fields = lines[header].split()
+    if arguments.fault == "swap":
+        flops = element_lines("flop")
+        if arguments.position + 1 >= len(flops):
+            raise CheckError(f"chain {arguments.chain} has no flops {arguments.position} and {arguments.position + 1}")
+        first, second = flops[arguments.position], flops[arguments.position + 1]
+        head_first, path_first = lines[first].rsplit(" ", 1)
+        head_second, path_second = lines[second].rsplit(" ", 1)
+        lines[first], lines[second] = f"{head_first} {path_second}", f"{head_second} {path_first}"
+        print(f"chain {arguments.chain}: flops {arguments.position} and {arguments.position + 1} swapped "
+              f"({path_first}, {path_second})")
+    elif arguments.fault == "latch":
+        latches = element_lines("latch")
+        if arguments.position >= len(latches):
+            raise CheckError(f"chain {arguments.chain} has no latch {arguments.position}")
+        dropped = latches[arguments.position]
+        name = lines[dropped].split()[-1]
+        owner = name.split("/")[0] if "/" in name else "top"
+        del lines[dropped]
+        for index in range(dropped, len(lines)):
+            parts = lines[index].split(" ")
+            if len(parts) == 5 and parts[0] == str(arguments.chain) and parts[1].isdigit():
+                parts[1] = str(int(parts[1]) - 1)
+                lines[index] = " ".join(parts)
+        fields[9] = str(int(fields[9]) - 1)
+        lines[header] = " ".join(fields)
+        for index, line in enumerate(lines):
+            parts = line.split()
+            if parts[:2] == ["segment", str(arguments.chain)] and parts[3] == owner and parts[9] != "0":
+                parts[9] = str(int(parts[9]) - 1)
+                lines[index] = " ".join(parts)
+                break
+        print(f"chain {arguments.chain}: latch {name} left out of the map")
+    else:
+        fields[7] = str(int(fields[7]) + arguments.position)
+        lines[header] = " ".join(fields)
+        print(f"chain {arguments.chain}: length given as {fields[7]}")
+    Path(arguments.out).write_text("\n".join(lines) + "\n")
+
+
 # DEF EDITS
 def components_section(text):
     match = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, flags=re.S | re.M)
@@ -155,6 +207,14 @@ def main():
             command.add_argument("--value", type=int, choices=(0, 1), required=True)
         if kind == "scan-bypass":
             command.add_argument("--count", type=int, required=True)
+
+    command = kinds.add_parser("scan-map")
+    command.set_defaults(action=scan_map)
+    command.add_argument("--map", required=True)
+    command.add_argument("--fault", choices=("swap", "latch", "length"), required=True)
+    command.add_argument("--chain", type=int, required=True)
+    command.add_argument("--position", type=int, required=True, help="flop, latch or length added")
+    command.add_argument("--out", required=True)
 
     command = kinds.add_parser("reset-removed")
     command.set_defaults(action=reset_removed)

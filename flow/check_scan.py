@@ -258,7 +258,7 @@ def next_stage(graph, net, chain, ends):
             elif kind in ("buffer", "inverter") and pin == "A":
                 pending.append((graph.net(instance, "Y"), inversions + (kind == "inverter")))
             elif kind == "latch" and pin == "D":
-                pending.append((graph.net(instance, "Q"), inversions))
+                found.append(("latch", instance, inversions))
         if current == f"scan_out[{chain}]" and "scan_out" in graph.module.ports:
             found.append(("end", None, inversions))
     return found
@@ -271,7 +271,8 @@ def trace_chain(graph, chain, blocks):
         found = next_stage(graph, net, chain, blocks)
         if len(found) != 1:
             what = "no next stage" if not found else f"{len(found)} next stages"
-            return stages, f"chain {chain} of {graph.module.name} broken after {len(stages)} flops: {what} on net {net}"
+            count = sum(1 for stage in stages if stage[0] != "latch")
+            return stages, f"chain {chain} of {graph.module.name} broken after {count} flops: {what} on net {net}"
         kind, instance, inversions = found[0]
         if kind == "end":
             stages.append(("end", None, inversions))
@@ -279,6 +280,8 @@ def trace_chain(graph, chain, blocks):
         stages.append((kind, instance, inversions))
         if kind == "flop":
             net = graph.net(instance, "QN")
+        elif kind == "latch":
+            net = graph.net(instance, "Q")
         else:
             net = graph.net(instance, f"scan_out[{chain}]")
 
@@ -307,12 +310,15 @@ def clock_source(graph, instance, pin="CLK"):
 
 # Each flop is kept with its instance path and the path of the clock gate in front of it (None where its clock is
 # not gated). Segment i counts the inverters on the wire into flop i, and the last one those on the wire to scan_out.
+# The elements are the flops and latches in shift order, each with the inverters on the wire into it.
 def flatten(modules, graph_of, level, blocks):
     chains = []
     problems = []
     for chain in range(CHAINS):
         flops = []
         segments = [0]
+        elements = []
+        carry = [0]
 
         def walk(module_name, prefix, gated_by):
             graph = graph_of[module_name]
@@ -321,6 +327,10 @@ def flatten(modules, graph_of, level, blocks):
                 problems.append(f"{'.'.join(prefix) or level}: {problem}")
             for kind, instance, inversions in stages:
                 segments[-1] += inversions
+                carry[0] += inversions
+                if kind in ("flop", "latch"):
+                    elements.append((kind, prefix + [instance], carry[0]))
+                    carry[0] = 0
                 if kind == "flop":
                     gate = clock_source(graph, instance)
                     flops.append((prefix + [instance], prefix + [gate] if gate else gated_by))
@@ -331,7 +341,7 @@ def flatten(modules, graph_of, level, blocks):
                     walk(cell, prefix + [instance], prefix + [gate] if gate else gated_by)
 
         walk(level, [], None)
-        chains.append({"flops": flops, "segments": segments})
+        chains.append({"flops": flops, "segments": segments, "elements": elements, "tail": carry[0]})
     return chains, problems
 
 
@@ -368,6 +378,92 @@ def read_map(path):
         order[chain].append(fields[2].replace("\\", ""))
         lengths[chain] += 1
     return lengths, order
+
+
+# The top's map: a header line and segment lines for each chain, then its flops and latches in shift order.
+def read_top_map(path):
+    chains = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        where = f"{path}:{number}"
+        if fields[0] == "chain" and len(fields) == 12 and fields[2::2] == ["scan_in", "scan_out", "length", "latches",
+                                                                          "inversions"]:
+            chain = int(fields[1]) if fields[1].isdigit() else CHAINS
+            if chain >= CHAINS or chain in chains or not all(field.isdigit() for field in fields[7::2]):
+                raise CheckError(f"{where}: unreadable line {line!r}")
+            chains[chain] = {"scan_in": fields[3], "scan_out": fields[5], "length": int(fields[7]),
+                             "latches": int(fields[9]), "tail": int(fields[11]), "segments": [], "pins": [],
+                             "elements": []}
+        elif fields[0] == "segment" and len(fields) == 10 and fields[6] == "flops" and fields[8] == "latches":
+            if not fields[1].isdigit() or int(fields[1]) not in chains or not fields[2].isdigit() \
+                    or int(fields[2]) != len(chains[int(fields[1])]["segments"]) \
+                    or not fields[7].isdigit() or not fields[9].isdigit():
+                raise CheckError(f"{where}: unreadable or misplaced segment line {line!r}")
+            chains[int(fields[1])]["segments"].append((fields[3], int(fields[7]), int(fields[9])))
+            chains[int(fields[1])]["pins"].append((fields[4], fields[5]))
+        elif len(fields) == 5 and fields[0].isdigit() and fields[1].isdigit() and fields[2] in ("flop", "latch") \
+                and fields[3].isdigit():
+            chain = int(fields[0])
+            if chain not in chains or int(fields[1]) != len(chains[chain]["elements"]):
+                raise CheckError(f"{where}: position {fields[1]} of chain {fields[0]} out of order")
+            chains[chain]["elements"].append((fields[2], fields[4], int(fields[3])))
+        else:
+            raise CheckError(f"{where}: unreadable line {line!r}")
+    missing = [chain for chain in range(CHAINS) if chain not in chains]
+    if missing:
+        raise CheckError(f"{path}: no chain {missing[0]}")
+    return chains
+
+
+def owner_runs(elements):
+    runs = []
+    for kind, path, _ in elements:
+        owner = path.split("/")[0] if "/" in path else "top"
+        if not runs or runs[-1][0] != owner:
+            runs.append([owner, 0, 0])
+        runs[-1][1 if kind == "flop" else 2] += 1
+    return [tuple(run) for run in runs]
+
+
+# Each chain of the map must name its ports, flops, latches and inverters as the netlist has them, in shift order.
+def compare_top_map(path, chains):
+    failures = []
+    mapped = read_top_map(path)
+    for chain, record in enumerate(chains):
+        entry = mapped[chain]
+        listed = entry["elements"]
+        traced = [(kind, "/".join(name.lstrip("\\").rstrip() for name in names), inversions)
+                  for kind, names, inversions in record["elements"]]
+        listed_flops = sum(1 for kind, _, _ in listed if kind == "flop")
+        traced_flops = sum(1 for kind, _, _ in traced if kind == "flop")
+        traced_latches = len(traced) - traced_flops
+        if (entry["scan_in"], entry["scan_out"]) != (f"scan_in[{chain}]", f"scan_out[{chain}]"):
+            failures.append(f"chain {chain}: the top map runs from {entry['scan_in']} to {entry['scan_out']}")
+        if entry["length"] != listed_flops or entry["length"] != traced_flops:
+            failures.append(f"chain {chain}: the top map gives length {entry['length']} and lists {listed_flops} "
+                            f"flops, the netlist has {traced_flops}")
+        if entry["latches"] != len(listed) - listed_flops or entry["latches"] != traced_latches:
+            failures.append(f"chain {chain}: the top map gives {entry['latches']} lockup latches and lists "
+                            f"{len(listed) - listed_flops}, the netlist has {traced_latches}")
+        if entry["segments"] != owner_runs(listed):
+            failures.append(f"chain {chain}: the segment lines of the top map disagree with its flops and latches")
+        pins = [("-", "-") if owner == "top" else (f"scan_in[{chain}]", f"scan_out[{chain}]")
+                for owner, _, _ in entry["segments"]]
+        if entry["pins"] != pins:
+            failures.append(f"chain {chain}: the top map gives slab scan pins other than those the chain passes")
+        if entry["tail"] != record["tail"]:
+            failures.append(f"chain {chain}: the top map gives {entry['tail']} inverters before scan_out, the netlist "
+                            f"{record['tail']}")
+        for position in range(max(len(listed), len(traced))):
+            left = listed[position] if position < len(listed) else ("nothing", "", 0)
+            right = traced[position] if position < len(traced) else ("nothing", "", 0)
+            if left != right:
+                failures.append(f"chain {chain}: the top map differs from the netlist at position {position}: map "
+                                f"{' '.join(map(str, left))}, netlist {' '.join(map(str, right))}")
+                break
+    return failures
 
 
 # TESTBENCH
@@ -607,6 +703,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--netlist", nargs="+", required=True)
     parser.add_argument("--map", help="chain map of the slab, checked against each slab's chains")
+    parser.add_argument("--top-map", help="chain map of the level with its blocks, checked against the netlist")
     parser.add_argument("--block", default="drr_slab")
     parser.add_argument("--cells", nargs="+", required=True)
     parser.add_argument("--models", nargs="*", default=[])
@@ -619,7 +716,7 @@ def main():
     folder = Path(arguments.work)
     folder.mkdir(parents=True, exist_ok=True)
     for path in arguments.netlist + arguments.cells + arguments.models + [arguments.shift_sdc] + \
-            ([arguments.map] if arguments.map else []):
+            ([arguments.map] if arguments.map else []) + ([arguments.top_map] if arguments.top_map else []):
         if not Path(path).is_file():
             raise CheckError(f"missing input {path}")
 
@@ -635,6 +732,8 @@ def main():
         print(f"netlist {path}")
     if arguments.map:
         print(f"chain map {arguments.map}")
+    if arguments.top_map:
+        print(f"top chain map {arguments.top_map}")
     if arguments.level not in modules:
         raise CheckError(f"no module {arguments.level} in {' '.join(arguments.netlist)}")
     cells = read_cell_models(arguments.cells + arguments.models)
@@ -662,6 +761,12 @@ def main():
                                     f"{map_lengths[chain]} of the chain map")
     else:
         map_lengths = None
+
+    if arguments.top_map:
+        disagreements = compare_top_map(arguments.top_map, chains)
+        failures += disagreements
+        if not disagreements:
+            print(f"top chain map: all {CHAINS} chains agree with the netlist, flop by flop and latch by latch")
 
     # Pattern
     longest = max(len(record["flops"]) for record in chains)

@@ -37,9 +37,10 @@ CHECK_SLAB_NETLIST = $(CHECK_SLAB_DIR)/$(SLAB).v
 CHECK_SLAB_DEF = $(CHECK_SLAB_DIR)/$(SLAB).def
 CHECK_WORK = $(CHECKS_BUILD)/$(CHECK_STAGE)
 
-# The top writes no chain map of its own. Its chains are traced from scan_in through its flops and each slab, and
-# the slab's map, written at the stitch after placement, is held against every slab's part of each chain.
+# The slab's map, written at the stitch after placement, is held against every slab's part of each chain. The top's
+# map, written from the netlist of the same stage, is held against each whole chain.
 CHAIN_MAP = $(SLAB_BUILD)/place/scan_chains.map
+CHECK_TOP_MAP = build/maps/$(if $(filter place,$(CHECK_STAGE)),place/)scan_chains.txt
 
 # PLACED TOP NETLIST
 $(CHECKS_BUILD)/place/$(TOP).v: $(TOP_BUILD)/3_place.odb
@@ -52,13 +53,15 @@ $(CHECKS_BUILD)/place/$(TOP).v: $(TOP_BUILD)/3_place.odb
 SCAN_SLAB = python3 flow/check_scan.py --level $(SLAB) --map $(CHAIN_MAP) --shift-sdc constraints/$(SLAB).shift.sdc \
   --cells $(CELL_MODELS) --models $(MACRO_MODEL) --simulate "$(SCAN_SIMULATE)"
 
-check-scan: $(CHECK_SLAB_LAYOUT) $(CHECK_TOP_LAYOUT) $(CHECK_TOP_NETLIST) constraints/$(SLAB).shift.sdc \
+SCAN_TOP = python3 flow/check_scan.py --level $(TOP) --block $(SLAB) --map $(CHAIN_MAP) \
+  --shift-sdc constraints/$(TOP).shift.sdc --cells $(CELL_MODELS) --models $(MACRO_MODEL) --simulate "$(SCAN_SIMULATE)"
+
+check-scan: $(CHECK_SLAB_LAYOUT) $(CHECK_TOP_LAYOUT) $(CHECK_TOP_NETLIST) $(CHECK_TOP_MAP) constraints/$(SLAB).shift.sdc \
   constraints/$(TOP).shift.sdc flow/check_scan.py $(MACRO_MODEL)
 	status=0; \
 	$(SCAN_SLAB) --netlist $(CHECK_SLAB_NETLIST) --work $(CHECK_WORK)/scan_slab || status=1; \
-	python3 flow/check_scan.py --level $(TOP) --netlist $(CHECK_TOP_NETLIST) $(CHECK_SLAB_NETLIST) --block $(SLAB) \
-	  --map $(CHAIN_MAP) --shift-sdc constraints/$(TOP).shift.sdc --cells $(CELL_MODELS) --models $(MACRO_MODEL) \
-	  --simulate "$(SCAN_SIMULATE)" --work $(CHECK_WORK)/scan_top || status=1; \
+	$(SCAN_TOP) --netlist $(CHECK_TOP_NETLIST) $(CHECK_SLAB_NETLIST) --top-map $(CHECK_TOP_MAP) \
+	  --work $(CHECK_WORK)/scan_top || status=1; \
 	exit $$status
 
 # RESET FROM UNKNOWN STATE
@@ -87,15 +90,18 @@ check-slvt: $(CHECK_SLAB_LAYOUT) $(CHECK_TOP_LAYOUT) flow/check_slvt.py
 
 # SEEN TO FAIL
 # Every own check runs on a bad input made from the placed layouts, and each must fail with the line given. Scan and
-# reset run at the slab, whose code the top shares, to keep the run short.
+# reset run at the slab, whose code the top shares, to keep the run short. The top's chain map is the exception, as
+# only the top has one: each bad map is well formed and differs from the netlist in one way.
 SELFTEST = $(CHECKS_BUILD)/selftest
 SELFTEST_NETLIST = $(SLAB_BUILD)/place/$(SLAB).v
+SELFTEST_TOP_NETLIST = $(CHECKS_BUILD)/place/$(TOP).v
+SELFTEST_TOP_MAP = build/maps/place/scan_chains.txt
 SELFTEST_DEF = $(SLAB_BUILD)/place/$(SLAB).def
 BAD_INPUT = python3 flow/bad_inputs.py
 EXPECT = python3 flow/expect_failure.py
 
 check-selftest: $(SLAB_BUILD)/place/$(SLAB).odb $(TOP_BUILD)/3_place.odb flow/bad_inputs.py flow/expect_failure.py \
-  flow/check_scan.py flow/check_reset.py flow/check_slvt.py flow/check_floorplan.py flow/check_top_floorplan.py \
+  $(SELFTEST_TOP_NETLIST) $(SELFTEST_TOP_MAP) flow/check_scan.py flow/check_reset.py flow/check_slvt.py flow/check_floorplan.py flow/check_top_floorplan.py \
   $(RESET_BENCH) $(DESIGN_RTL) $(MACRO_MODEL) $(GATE_MODEL)
 	rm -rf $(SELFTEST)
 	$(BAD_INPUT) scan-cut --netlist $(SELFTEST_NETLIST) --map $(CHAIN_MAP) --chain 3 --position 100 \
@@ -106,6 +112,12 @@ check-selftest: $(SLAB_BUILD)/place/$(SLAB).odb $(TOP_BUILD)/3_place.odb flow/ba
 	  --out $(SELFTEST)/scan_enable_on/$(SLAB).v
 	$(BAD_INPUT) scan-bypass --netlist $(SELFTEST_NETLIST) --map $(CHAIN_MAP) --chain 0 --position 100 --count 40 \
 	  --out $(SELFTEST)/scan_bypass/$(SLAB).v
+	$(BAD_INPUT) scan-map --map $(SELFTEST_TOP_MAP) --fault swap --chain 2 --position 10 \
+	  --out $(SELFTEST)/top_map_swap/scan_chains.txt
+	$(BAD_INPUT) scan-map --map $(SELFTEST_TOP_MAP) --fault latch --chain 4 --position 3 \
+	  --out $(SELFTEST)/top_map_latch/scan_chains.txt
+	$(BAD_INPUT) scan-map --map $(SELFTEST_TOP_MAP) --fault length --chain 6 --position 1 \
+	  --out $(SELFTEST)/top_map_length/scan_chains.txt
 	$(BAD_INPUT) reset-removed --netlist $(SELFTEST_NETLIST) --level $(SLAB) --register 'u_bist.bist_fail[0]' \
 	  --out $(SELFTEST)/reset_removed/$(SLAB).v
 	mkdir -p $(SELFTEST)/reset_late
@@ -125,6 +137,15 @@ check-selftest: $(SLAB_BUILD)/place/$(SLAB).odb $(TOP_BUILD)/3_place.odb flow/ba
 	  $(SCAN_SLAB) --netlist $(SELFTEST)/scan_enable_on/$(SLAB).v --work $(SELFTEST)/scan_enable_on || status=1; \
 	$(EXPECT) --name scan_bypass --reason 'chain length spread .* above 10%' --log $(SELFTEST)/scan_bypass.log -- \
 	  $(SCAN_SLAB) --netlist $(SELFTEST)/scan_bypass/$(SLAB).v --work $(SELFTEST)/scan_bypass || status=1; \
+	$(EXPECT) --name top_map_swap --reason 'chain 2: the top map differs from the netlist at position [0-9]+: map flop' \
+	  --log $(SELFTEST)/top_map_swap.log -- $(SCAN_TOP) --netlist $(SELFTEST_TOP_NETLIST) $(SELFTEST_NETLIST) \
+	  --top-map $(SELFTEST)/top_map_swap/scan_chains.txt --work $(SELFTEST)/top_map_swap || status=1; \
+	$(EXPECT) --name top_map_latch --reason 'chain 4: the top map gives [0-9]+ lockup latches and lists [0-9]+, the netlist has' \
+	  --log $(SELFTEST)/top_map_latch.log -- $(SCAN_TOP) --netlist $(SELFTEST_TOP_NETLIST) $(SELFTEST_NETLIST) \
+	  --top-map $(SELFTEST)/top_map_latch/scan_chains.txt --work $(SELFTEST)/top_map_latch || status=1; \
+	$(EXPECT) --name top_map_length --reason 'chain 6: the top map gives length [0-9]+ and lists [0-9]+ flops' \
+	  --log $(SELFTEST)/top_map_length.log -- $(SCAN_TOP) --netlist $(SELFTEST_TOP_NETLIST) $(SELFTEST_NETLIST) \
+	  --top-map $(SELFTEST)/top_map_length/scan_chains.txt --work $(SELFTEST)/top_map_length || status=1; \
 	$(EXPECT) --name reset_removed --reason 'control output unknown: ray_out_valid 0, bist_fail 0*x ' \
 	  --log $(SELFTEST)/reset_removed.log -- \
 	  $(RESET_SLAB) --design $(SELFTEST)/reset_removed/$(SLAB).v --work $(SELFTEST)/reset_removed || status=1; \
