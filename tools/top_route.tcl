@@ -1,3 +1,4 @@
-# Hold is repaired once more on extracted wires, at every corner loaded. The routed clock tree differs from its
-# estimate by a few picoseconds between neighbours on a scan chain, which the repair on global routes cannot see.
-repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+# Setup and hold are repaired once more on extracted wires, at every corner loaded. The routed clock tree differs from
+# its estimate by a few picoseconds between neighbours, which the repair on global routes cannot see, and sign-off read
+# setup about 10 ps below this tool on the west port's paths.
+repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
