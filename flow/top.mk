@@ -23,7 +23,7 @@ SLAB_LIB = $(SLAB_VIEW_DIR)/$(SLAB)_SS.lib
 SLAB_VIEWS = $(SLAB_LEF) $(foreach corner,$(TOP_CORNERS),$(SLAB_VIEW_DIR)/$(SLAB)_$(corner).lib)
 TOP_LAYOUT = TOP_NETLIST=$(TOP_BUILD)/synth/$(TOP).v SLAB_LEF=$(SLAB_LEF) SLAB_LIB=$(SLAB_LIB) LIB_FILES="$(SS_LIBS)" $(LAYOUT)
 
-.PHONY: top-synth top-views top-floorplan top-place top-early top-cts top-route top-final top-timing top-signoff
+.PHONY: top-synth top-views top-floorplan top-place top-early top-cts top-route top-final top-timing top-hold-report top-signoff
 
 # SLAB VIEWS
 # One session for each corner, so that no view takes another corner's delays.
@@ -72,7 +72,7 @@ TOP_PLACE_REPORTS = $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/reports/$(mode).sum
 top-place: $(TOP_PLACE_REPORTS) doc/images/drr_top_placed.png
 	head -n 3 $(TOP_PLACE_REPORTS)
 
-$(TOP_BUILD)/place.stamp: STAMP_FILES = $(TOP_FUNC_SDC) flow/top/place.tcl flow/top/scan_stitch.tcl \
+$(TOP_BUILD)/place.stamp: STAMP_FILES = $(TOP_FUNC_SDC) flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/scan_enable.tcl \
   flow/top/timing_views.tcl $(wildcard tools/top_place.tcl)
 $(TOP_BUILD)/place.stamp: STAMP_VARIABLES = SLAB_LEF SLAB_LIB $(KIT_SETTINGS)
 
@@ -122,16 +122,20 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(SLAB_VIEWS) $(TOP_BUILD)/cts.
 TOP_ROUTE_ADJUSTMENT = 0.25
 TOP_ROUTE_SLACK_FLOOR = 30
 TOP_ROUTED_HOLD_MARGIN = 8
+# Sign-off read setup 10 ps below the layout tool on top-route-9, and the west port's paths are the closest, so the
+# routed repair aims 20 ps high.
+TOP_ROUTED_SETUP_MARGIN = 20
 
 top-route: $(TOP_BUILD)/5_route.odb
 
 $(TOP_BUILD)/route.stamp: STAMP_FILES = $(TOP_FUNC_SDC) constraints/$(TOP).shift.sdc flow/top/corners.tcl \
   flow/top/route.tcl $(wildcard tools/top_place.tcl tools/top_route.tcl)
-$(TOP_BUILD)/route.stamp: STAMP_VARIABLES = TOP_ROUTE_ADJUSTMENT TOP_ROUTE_SLACK_FLOOR TOP_ROUTED_HOLD_MARGIN \
+$(TOP_BUILD)/route.stamp: STAMP_VARIABLES = TOP_ROUTE_ADJUSTMENT TOP_ROUTE_SLACK_FLOOR TOP_ROUTED_HOLD_MARGIN TOP_ROUTED_SETUP_MARGIN \
   TOP_SETUP_MARGIN TOP_HOLD_MARGIN SLAB_VIEW_DIR $(KIT_SETTINGS)
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/route.stamp
 	ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_SLACK_FLOOR=$(TOP_ROUTE_SLACK_FLOOR) ROUTED_HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN) \
+	ROUTED_SETUP_MARGIN=$(TOP_ROUTED_SETUP_MARGIN) \
 	$(TOP_STAGE_LAYOUT) flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1 || (tail -30 $(TOP_BUILD)/route.log; exit 1)
 	grep -E '^global route|DRT-0199|Total wire length' $(TOP_BUILD)/route.log
 
@@ -165,15 +169,26 @@ TOP_ROUTED_SPEFS = $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/final.$(mode).spef)
 top-timing: $(TOP_ROUTED_REPORTS)
 	cat $(TOP_ROUTED_REPORTS)
 
-$(TOP_BUILD)/report.stamp: STAMP_FILES = $(TOP_SDC) $(SDC_HELPER) flow/top/corners.tcl flow/top/report.tcl
+$(TOP_BUILD)/report.stamp: STAMP_FILES = $(TOP_SDC) $(SDC_HELPER) flow/top/corners.tcl flow/top/report.tcl flow/top/electrical.tcl
 $(TOP_BUILD)/report.stamp: STAMP_VARIABLES = TOP_MODES SLAB_VIEW_DIR $(KIT_SETTINGS)
 
 $(TOP_ROUTED_REPORTS) $(TOP_ROUTED_SPEFS) &: $(TOP_BUILD)/final.gds $(TOP_BUILD)/report.stamp
 	$(foreach mode,$(TOP_MODES),MODE=$(mode) $(TOP_STAGE_LAYOUT) flow/top/report.tcl > $(TOP_BUILD)/report.$(mode).log 2>&1 || exit 1;)
 
+# HOLD BUFFERS BY PATH
+top-hold-report: $(TOP_BUILD)/reports/hold_buffers.rpt
+	cat $<
+
+$(TOP_BUILD)/reports/hold_buffers.rpt: $(TOP_BUILD)/final.gds flow/top/hold_report.tcl
+	HOLD_DB=$(TOP_BUILD)/final.odb HOLD_REPORT=$@ $(LAYOUT) flow/top/hold_report.tcl > $(TOP_BUILD)/hold_report.log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/hold_report.log; exit 1)
+
 # SIGN-OFF
+# Drc is most of the run, and it takes twelve jobs in about 75 minutes (top-signoff-5).
+TOP_SIGNOFF_JOBS = 12
+
 top-signoff: $(TOP_BUILD)/final.gds
-	$(SIGNOFF) run signoff/$(TOP).toml -j 4
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(TOP_SIGNOFF_JOBS) --record
 
 # STAMPED OUTPUTS
 STAGE_OUTPUTS += $(TOP_OWN_VIEWS) $(TOP_BUILD)/synth/$(TOP).v $(TOP_BUILD)/1_floorplan.odb $(TOP_BUILD)/2_pdn.odb \

@@ -30,3 +30,6 @@ top-route-6,2026-12-21,routing,18.9,0.0,0.5,0,0,5175.1
 top-route-7,2026-12-21,routing,18.9,0.0,7.3,0,0,5345.7
 top-route-8,2026-12-21,routing,38.1,0.0,8.3,0,0,5225.8
 top-route-9,2026-12-21,routing,30.4,0.0,8.2,0,0,5248.9
+top-route-10,2026-12-21,global route,-33.0,,9.6,0,not routed,
+top-route-11,2026-12-21,routing,1.7,0.0,10.2,0,0,5150.3
+top-route-12,2026-12-21,routing,23.0,0.0,11.3,0,0,5161.1

@@ -38,6 +38,7 @@ dict for {k box} $slab_boxes {
 global_placement -timing_driven -density 0.85
 source flow/top/scan_stitch.tcl
 buffer_ports
+source flow/top/scan_enable.tcl
 
 # REPAIR AND LEGALIZATION
 # Repair settings that only the layout tool knows stand in a hook beside its other files, which is read where present.
@@ -47,6 +48,12 @@ if {[file exists tools/top_place.tcl]} {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+
+# The scan enable is held constant in every mode, and the layout tool gives the cells behind a constant no output slew,
+# where sign-off's timer still measures it. Slew and capacitance are checked once more with scan_en free.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # DANGLING BUFFERS
 # Setup repair can leave a buffer whose input is undriven and whose output drives nothing (seen on eight buffers by

@@ -66,3 +66,4 @@ foreach {name options} [list "slab to slab (rays)" [list -from $ray_outputs -to 
     }
 }
 close $boundary
+source flow/top/electrical.tcl

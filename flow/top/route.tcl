@@ -40,11 +40,13 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-# The scan enable is constant in func, so its tree is repaired for slew in shift, where it is free.
-read_sdc constraints/drr_top.shift.sdc
+# The scan enable is held constant in every mode, and the layout tool gives the cells behind a constant no output slew,
+# where sign-off's timer still measures it (top-signoff-5). Its tree is checked for slew with scan_en free. The
+# constraints are not read again here: a second read measures the port budgets' reference arrival 34 ps late (seen at
+# global route of top-route-10), and hold in shift equals hold in func, since the scan inputs are timed in every mode.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15 -cap_margin 10
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-read_sdc constraints/drr_top.func.sdc
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 global_connect
