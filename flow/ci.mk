@@ -42,12 +42,31 @@ check-top-floorplan: $(TOP_BUILD)/3_place.odb flow/check_top_floorplan.py flow/c
 	  --flow-script flow/top/floorplan.tcl --pending signoff/pending
 
 # FULL SIGN-OFF
-# Every level from its RTL to GDS, the slab's ECO round included, each level's whole sign-off run, then the project's
-# own checks. It runs outside CI, and its failures are the next work.
+# Every level from its RTL to GDS, the slab's ECO round included, each level's whole sign-off run, flat timing and the
+# project's own checks. The slab's sign-off runs while the top is laid out, since the top needs only the slab's views.
+# Every step runs after a failure too, and the summary lists the verdicts and the steps that failed. It runs outside
+# CI, and its failures are the next work.
+SIGNOFF_SUMMARY = build/signoff_summary.txt
+OWN_CHECKS = check-floorplan check-top-floorplan check-scan check-reset check-slvt slab-equiv-final top-equiv
+
 .PHONY: signoff
 signoff:
-	$(MAKE) slab-eco slab-views
-	$(MAKE) slab-signoff
-	$(MAKE) top-final
-	$(MAKE) top-signoff
-	$(MAKE) check-floorplan check-top-floorplan check-scan check-reset check-slvt
+	@mkdir -p build; start=$$(date +%s); failed=""; \
+	step() { echo "== $$1 ($$(date +%H:%M:%S))"; shift; "$$@"; }; \
+	step "slab layout" $(MAKE) --no-print-directory slab-eco slab-views || failed="$$failed slab-layout"; \
+	( $(MAKE) --no-print-directory slab-signoff > build/slab_signoff.log 2>&1 ) & slab_run=$$!; \
+	step "top layout" $(MAKE) --no-print-directory top-final top-timing top-hold-report || failed="$$failed top-layout"; \
+	wait $$slab_run || failed="$$failed slab-signoff"; \
+	tail -n 40 build/slab_signoff.log; \
+	step "top sign-off" $(MAKE) --no-print-directory top-signoff > build/top_signoff.log 2>&1 || failed="$$failed top-signoff"; \
+	tail -n 40 build/top_signoff.log; \
+	step "flat timing" $(MAKE) --no-print-directory flat-timing || failed="$$failed flat-timing"; \
+	for check in $(OWN_CHECKS); do \
+	  step "$$check" $(MAKE) --no-print-directory CHECK_STAGE=final $$check || failed="$$failed $$check"; \
+	done; \
+	{ echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes')"; \
+	  echo "wall time $$(( ($$(date +%s) - start) / 60 )) min"; \
+	  grep -h '^SIGNOFF' build/slab_signoff.log build/top_signoff.log; \
+	  cat $(FLAT_BUILD)/summary.txt 2>/dev/null; \
+	  echo "failed steps:$${failed:- none}"; } | tee $(SIGNOFF_SUMMARY); \
+	test -z "$$failed"

@@ -121,7 +121,7 @@ $(SLAB_BUILD)/eco/$(SLAB).gds: $(SLAB_BUILD)/eco/$(SLAB)_routed.odb $(SLAB_BUILD
 
 # SIGN-OFF
 slab-signoff:
-	$(SIGNOFF) run signoff/$(SLAB).toml -j $(THREADS) --out $(SLAB_BUILD)/signoff
+	$(SIGNOFF) run signoff/$(SLAB).toml -j $(THREADS) --out $(SLAB_BUILD)/signoff --record
 
 # STAMPED OUTPUTS
 STAGE_OUTPUTS += $(SLAB_BUILD)/cts/$(SLAB).odb $(SLAB_BUILD)/route/$(SLAB).odb $(SLAB_BUILD)/final/$(SLAB).gds \
