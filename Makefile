@@ -43,3 +43,4 @@ include flow/slab.mk
 -include flow/flat.mk
 -include flow/equiv.mk
 include flow/ci.mk
+-include flow/handoff.mk
