@@ -1,4 +1,4 @@
-.PHONY: handoff
+.PHONY: handoff handoff-sdc-check handoff-liberty-check handoff-lef-check handoff-selftest
 
 # HAND-OFF VIEWS
 # One folder a level, built from the routed databases and the slab's views.
@@ -110,6 +110,130 @@ $(HANDOFF)/%/README:
 
 handoff: $(HANDOFF_MAPS) $(HANDOFF_VIEWS) $(HANDOFF_TOP)/README $(HANDOFF_SLAB)/README
 	@ls -l $(HANDOFF_TOP) $(HANDOFF_SLAB)
+
+# STAND-ALONE CONSTRAINTS CHECK
+# Each file is timed on the handed-off netlist and parasitics and must give every endpoint and port the slack that
+# the project's constraints give on the routed database, within 0.1 ps, with the same endpoints timed.
+HANDOFF_CHECK = $(HANDOFF)/check
+HANDOFF_SDC_TOLERANCE = 0.1
+SDC_CHECK = $(HANDOFF_CHECK)/sdc
+
+# sdc_check(level, mode, corner, stand-alone file, folder)
+define sdc_check
+{ $(call handoff_session,$(1),$(3),flow/handoff/timing.tcl,$(5)/$(1).$(2).$(3).original.log,\
+    DESIGN=$(HANDOFF_DB_$(1)) BLOCK_LIBS="$(call source_blocks,$(1),$(3))" SDC=constraints/$(1).$(2).sdc \
+    SDC_ROLE=original SPEF=$(call source_spef,$(1),$(3)) SUMMARY=$(5)/$(1).$(2).$(3).original.txt) \
+  && $(call handoff_session,$(1),$(3),flow/handoff/timing.tcl,$(5)/$(1).$(2).$(3).standalone.log,\
+    DESIGN=$(HANDOFF)/$(1)/$(1).v BLOCK_LIBS="$(call handoff_blocks,$(1),$(3))" SDC=$(4) SDC_ROLE=standalone \
+    SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef SUMMARY=$(5)/$(1).$(2).$(3).standalone.txt) \
+  && python3 flow/handoff/check_sdc.py --name "$(1) $(2) $(3)" --sdc $(4) \
+    --original $(5)/$(1).$(2).$(3).original.txt --standalone $(5)/$(1).$(2).$(3).standalone.txt \
+    --tolerance $(HANDOFF_SDC_TOLERANCE); }
+endef
+
+handoff-sdc-check: $(HANDOFF_VIEWS) flow/handoff/timing.tcl flow/handoff/check_sdc.py
+	@mkdir -p $(SDC_CHECK)
+	@status=0; \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call sdc_check,$(level),$(mode),$(corner),$(HANDOFF)/$(level)/$(level).$(mode).$(corner).sdc,$(SDC_CHECK)) \
+	  || status=1;))) \
+	exit $$status
+
+# TOP'S MODEL CHECK
+# Every port's setup and hold constraint and clock-to-output delay of the model against the handed-off netlist with
+# its parasitics and the slab's views, at each corner. The reference session stops if a port path reaches a slab,
+# since only then would the slab's own netlist change a figure. The model's tables are read between their index
+# points, which was seen to cost up to about 1 ps, so 5 ps leaves room for that and still finds an arc that misses a
+# single cell.
+HANDOFF_LIBERTY_TOLERANCE = 5
+HANDOFF_CONSTANT_PORTS = scan_en
+
+# liberty_check(corner, model, folder)
+define liberty_check
+{ $(call handoff_session,$(TOP),$(1),flow/handoff/ports.tcl,$(3)/reference.$(1).log,\
+    PORTS_ROLE=reference NETLIST=$(HANDOFF_TOP)/$(TOP).v BLOCK_LIBS="$(call handoff_blocks,$(TOP),$(1))" \
+    BLOCK_CELL=$(SLAB) SPEF=$(HANDOFF_TOP)/$(TOP)_$(1).spef FIGURES=$(3)/reference.$(1).txt) \
+  && $(call handoff_session,$(TOP),$(1),flow/handoff/ports.tcl,$(3)/model.$(1).log,\
+    PORTS_ROLE=model NETLIST=$(HANDOFF_TOP)/$(TOP).v MODEL_LIB=$(2) FIGURES=$(3)/model.$(1).txt) \
+  && python3 flow/handoff/check_liberty.py --corner $(1) --model $(3)/model.$(1).txt \
+    --reference $(3)/reference.$(1).txt --tolerance $(HANDOFF_LIBERTY_TOLERANCE) --constant $(HANDOFF_CONSTANT_PORTS); }
+endef
+
+handoff-liberty-check: $(HANDOFF_VIEWS) flow/handoff/ports.tcl flow/handoff/ports.sdc flow/handoff/check_liberty.py
+	@mkdir -p $(HANDOFF_CHECK)/liberty
+	@status=0; \
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call liberty_check,$(corner),$(HANDOFF_TOP)/$(TOP)_$(corner).lib,$(HANDOFF_CHECK)/liberty) || status=1;) \
+	exit $$status
+
+# TOP'S ABSTRACT CHECK
+# The abstract is read into a new database with the kit's LEFs and placed alone on an empty die. Its pins must match
+# the routed DEF by name, direction, layer and shape, the supplies must lie on the top layer alone, and every lower
+# routing layer must be blocked.
+HANDOFF_OBSTRUCTION_LAYERS = M1 M2 M3 M4 M5 M6 M7
+
+# lef_check(abstract, folder)
+define lef_check
+{ $(call handoff_session,$(TOP),SS,flow/handoff/lef.tcl,$(2)/lef.log,ABSTRACT=$(1) DUMP=$(2)/lef.txt) \
+  && python3 flow/handoff/check_lef.py --level $(TOP) --dump $(2)/lef.txt --def $(TOP_BUILD)/final.def \
+    --supply-layer $(HANDOFF_PIN_ONLY_LAYERS) --obstruction-layers $(HANDOFF_OBSTRUCTION_LAYERS); }
+endef
+
+handoff-lef-check: $(HANDOFF_TOP)/$(TOP).lef $(TOP_BUILD)/final.gds flow/handoff/lef.tcl flow/handoff/check_lef.py
+	@mkdir -p $(HANDOFF_CHECK)/lef
+	@$(call lef_check,$<,$(HANDOFF_CHECK)/lef)
+
+# SEEN TO FAIL
+# Each check runs once on a bad copy of a view and must fail with the line given: a model with one setup arc 20 ps
+# late, stand-alone constraints with one input budget 1 ps late, with a line that reads the helper again and with
+# the SRAM's derates lost, and abstracts with one pin on another layer and one pin missing.
+HANDOFF_SELFTEST = $(HANDOFF)/selftest
+BAD_VIEW = python3 flow/handoff/bad_views.py
+EXPECT = python3 flow/expect_failure.py
+
+handoff-selftest: $(HANDOFF_VIEWS) flow/handoff/bad_views.py flow/expect_failure.py flow/handoff/timing.tcl \
+  flow/handoff/check_sdc.py flow/handoff/ports.tcl flow/handoff/ports.sdc flow/handoff/check_liberty.py \
+  flow/handoff/lef.tcl flow/handoff/check_lef.py
+	rm -rf $(HANDOFF_SELFTEST)
+	mkdir -p $(HANDOFF_SELFTEST)
+	$(BAD_VIEW) liberty-shift --pin 's_axis_tdata[7]' --timing-type setup_rising --delta 20 \
+	  --source $(HANDOFF_TOP)/$(TOP)_SS.lib --out $(HANDOFF_SELFTEST)/late_arc/$(TOP)_SS.lib
+	$(BAD_VIEW) sdc-budget --port 's_axis_tdata[7]' --side max --delta 1 \
+	  --source $(HANDOFF_TOP)/$(TOP).func.SS.sdc --out $(HANDOFF_SELFTEST)/budget/$(TOP).func.SS.sdc
+	$(BAD_VIEW) sdc-source --file $(SDC_HELPER) \
+	  --source $(HANDOFF_SLAB)/$(SLAB).func.SS.sdc --out $(HANDOFF_SELFTEST)/helper/$(SLAB).func.SS.sdc
+	mkdir -p $(HANDOFF_SELFTEST)/derate
+	grep -v 'set_timing_derate .*fakeram_256x64' $(HANDOFF_SLAB)/$(SLAB).func.SS.sdc \
+	  > $(HANDOFF_SELFTEST)/derate/$(SLAB).func.SS.sdc
+	! cmp -s $(HANDOFF_SLAB)/$(SLAB).func.SS.sdc $(HANDOFF_SELFTEST)/derate/$(SLAB).func.SS.sdc
+	$(BAD_VIEW) lef-layer --pin 'm_axis_tdata[5]' --layer M3 \
+	  --source $(HANDOFF_TOP)/$(TOP).lef --out $(HANDOFF_SELFTEST)/layer/$(TOP).lef
+	$(BAD_VIEW) lef-remove --pin 'scan_in[2]' \
+	  --source $(HANDOFF_TOP)/$(TOP).lef --out $(HANDOFF_SELFTEST)/missing/$(TOP).lef
+	status=0; \
+	$(EXPECT) --name late_arc --reason 's_axis_tdata\[7\] setup .* \+20\.00 ps, beyond' \
+	  --log $(HANDOFF_SELFTEST)/late_arc.log -- \
+	  sh -c '$(call liberty_check,SS,$(HANDOFF_SELFTEST)/late_arc/$(TOP)_SS.lib,$(HANDOFF_SELFTEST)/late_arc)' \
+	  || status=1; \
+	$(EXPECT) --name budget --reason 'port s_axis_tdata\[7\] setup slack' --log $(HANDOFF_SELFTEST)/budget.log -- \
+	  sh -c '$(call sdc_check,$(TOP),func,SS,$(HANDOFF_SELFTEST)/budget/$(TOP).func.SS.sdc,$(HANDOFF_SELFTEST)/budget)' \
+	  || status=1; \
+	$(EXPECT) --name helper --reason 'line 4 sources another file' --log $(HANDOFF_SELFTEST)/helper.log -- \
+	  sh -c '$(call sdc_check,$(SLAB),func,SS,$(HANDOFF_SELFTEST)/helper/$(SLAB).func.SS.sdc,$(HANDOFF_SELFTEST)/helper)' \
+	  || status=1; \
+	$(EXPECT) --name derate --reason 'endpoint g_bank.*u_bank.read_word.* hold slack' \
+	  --log $(HANDOFF_SELFTEST)/derate.log -- \
+	  sh -c '$(call sdc_check,$(SLAB),func,SS,$(HANDOFF_SELFTEST)/derate/$(SLAB).func.SS.sdc,$(HANDOFF_SELFTEST)/derate)' \
+	  || status=1; \
+	$(EXPECT) --name layer --reason 'pin m_axis_tdata\[5\] is on M3 in the abstract and on M4' \
+	  --log $(HANDOFF_SELFTEST)/layer.log -- \
+	  sh -c '$(call lef_check,$(HANDOFF_SELFTEST)/layer/$(TOP).lef,$(HANDOFF_SELFTEST)/layer)' || status=1; \
+	$(EXPECT) --name missing --reason 'pin scan_in\[2\] of the routed DEF is missing from the abstract' \
+	  --log $(HANDOFF_SELFTEST)/missing.log -- \
+	  sh -c '$(call lef_check,$(HANDOFF_SELFTEST)/missing/$(TOP).lef,$(HANDOFF_SELFTEST)/missing)' || status=1; \
+	if [ $$status -eq 0 ]; then echo "HANDOFF SELFTEST PASS: every bad view failed its check"; \
+	else echo "HANDOFF SELFTEST FAIL"; fi; \
+	exit $$status
 
 # STAMPED OUTPUTS
 STAGE_OUTPUTS += $(HANDOFF_TOP_VIEWS) $(HANDOFF_SDC_$(TOP)) $(HANDOFF_SDC_$(SLAB))
