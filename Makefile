@@ -44,3 +44,4 @@ include flow/slab.mk
 -include flow/equiv.mk
 -include flow/maps.mk
 include flow/ci.mk
+-include flow/handoff.mk
