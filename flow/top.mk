@@ -107,7 +107,7 @@ TOP_STAGE_LAYOUT = TOP_NETLIST=$(TOP_BUILD)/synth/$(TOP).v SLAB_VIEW_DIR=$(SLAB_
 
 top-cts: $(TOP_BUILD)/4_cts.odb
 
-$(TOP_BUILD)/cts.stamp: STAMP_FILES = $(TOP_FUNC_SDC) flow/top/corners.tcl flow/top/cts.tcl \
+$(TOP_BUILD)/cts.stamp: STAMP_FILES = $(TOP_FUNC_SDC) flow/top/corners.tcl flow/top/cts.tcl flow/top/port_reference.tcl \
   $(wildcard tools/top_place.tcl)
 $(TOP_BUILD)/cts.stamp: STAMP_VARIABLES = TOP_SETUP_MARGIN TOP_HOLD_MARGIN SLAB_VIEW_DIR $(KIT_SETTINGS)
 
@@ -128,7 +128,7 @@ TOP_ROUTED_SETUP_MARGIN = 20
 
 top-route: $(TOP_BUILD)/5_route.odb
 
-$(TOP_BUILD)/route.stamp: STAMP_FILES = $(TOP_FUNC_SDC) constraints/$(TOP).shift.sdc flow/top/corners.tcl \
+$(TOP_BUILD)/route.stamp: STAMP_FILES = $(TOP_FUNC_SDC) constraints/$(TOP).shift.sdc flow/top/corners.tcl flow/top/port_reference.tcl \
   flow/top/route.tcl $(wildcard tools/top_place.tcl tools/top_route.tcl)
 $(TOP_BUILD)/route.stamp: STAMP_VARIABLES = TOP_ROUTE_ADJUSTMENT TOP_ROUTE_SLACK_FLOOR TOP_ROUTED_HOLD_MARGIN TOP_ROUTED_SETUP_MARGIN \
   TOP_SETUP_MARGIN TOP_HOLD_MARGIN SLAB_VIEW_DIR $(KIT_SETTINGS)
@@ -169,7 +169,7 @@ TOP_ROUTED_SPEFS = $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/final.$(mode).spef)
 top-timing: $(TOP_ROUTED_REPORTS)
 	cat $(TOP_ROUTED_REPORTS)
 
-$(TOP_BUILD)/report.stamp: STAMP_FILES = $(TOP_SDC) $(SDC_HELPER) flow/top/corners.tcl flow/top/report.tcl flow/top/electrical.tcl
+$(TOP_BUILD)/report.stamp: STAMP_FILES = $(TOP_SDC) $(SDC_HELPER) flow/top/corners.tcl flow/top/report.tcl flow/top/electrical.tcl flow/top/port_reference.tcl
 $(TOP_BUILD)/report.stamp: STAMP_VARIABLES = TOP_MODES SLAB_VIEW_DIR $(KIT_SETTINGS)
 
 $(TOP_ROUTED_REPORTS) $(TOP_ROUTED_SPEFS) &: $(TOP_BUILD)/final.gds $(TOP_BUILD)/report.stamp

@@ -33,3 +33,6 @@ top-route-9,2026-12-21,routing,30.4,0.0,8.2,0,0,5248.9
 top-route-10,2026-12-21,global route,-33.0,,9.6,0,not routed,
 top-route-11,2026-12-21,routing,1.7,0.0,10.2,0,0,5150.3
 top-route-12,2026-12-21,routing,23.0,0.0,11.3,0,0,5161.1
+top-route-13,2026-12-21,routing,22.5,0.0,11.3,0,0,
+top-route-14,2026-12-21,routing,14.1,0.0,11.0,0,0,5186.9
+top-route-15,2026-12-21,routing,47.4,0.0,8.7,0,0,

@@ -326,10 +326,10 @@ proc write_tree_report {path} {
 write_tree_report $reports/cts.tree.rpt
 
 # TIMING REPAIR BEHIND THE TREE
-# Port budgets count from the mean arrival at the registers, so the constraints are read again now that it is known.
+# Port budgets count from the registers nearest the mean arrival, so the constraints are read again now that it is known.
 set ::clock_tree_built 1
-read_sdc constraints/drr_top.func.sdc
-set_propagated_clock [all_clocks]
+source flow/top/port_reference.tcl
+read_port_sdc func
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

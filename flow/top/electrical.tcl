@@ -15,6 +15,24 @@ foreach line [lrange $near_pins 0 19] {
     puts $electrical $line
 }
 
+# The scan-enable tree's own worst slew, at every pin that its buffers drive.
+set tree_slew 0
+set tree_pin none
+foreach buffer [get_cells -quiet scan_en_buf_*] {
+    set net [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        foreach property {slew_max_rise slew_max_fall} {
+            set slew [get_property $pin $property]
+            if {$slew > $tree_slew} {
+                set tree_slew $slew
+                set tree_pin [get_full_name $pin]
+            }
+        }
+    }
+}
+puts $electrical [format "\nscan enable tree: %d buffers, worst slew %.1f ps at %s" [llength [get_cells -quiet scan_en_buf_*]] \
+    $tree_slew $tree_pin]
+
 set widest ""
 set fanout 0
 foreach net [[ord::get_db_block] getNets] {

@@ -10,6 +10,8 @@ write_spef build/drr_top/final.$mode.spef
 foreach corner {SS TT FF} {
     read_spef -corner $corner build/drr_top/final.$mode.spef
 }
+source flow/top/port_reference.tcl
+read_port_sdc $mode
 
 # SLACK PER CORNER
 set reports build/drr_top/reports

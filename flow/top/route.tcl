@@ -35,8 +35,9 @@ global_route -congestion_report_file $reports/congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
-# Sign-off read slews up to 5% above the layout tool's on the routed scan enable tree (top-route-7), so slew and
-# capacitance are repaired with a margin.
+source flow/top/port_reference.tcl
+read_port_sdc func
+# Slew and capacitance keep a margin for the step from global routes to extracted wires.
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
@@ -73,11 +74,6 @@ check_antennas
 # REPAIR ON EXTRACTED WIRES
 # Repair on routed wires belongs to the layout tool alone, so it stands in a hook beside its other files, which is read
 # where present.
-# PORT HOLD MARGIN
-# Sign-off takes the port budgets from its own reference register, and on top-route-7 it read the west port's hold
-# 7.5 ps below the layout tool. For the routed repair alone, every input's hold budget starts 10 ps earlier.
-set_input_delay {*}[at_mean_arrival clk] -min -10 [all_inputs -no_clocks]
-
 if {[file exists tools/top_route.tcl]} {
     source tools/top_route.tcl
     check_antennas
