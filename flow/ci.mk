@@ -52,6 +52,7 @@ OWN_CHECKS = check-floorplan check-top-floorplan check-scan check-reset check-sl
 .PHONY: signoff
 signoff:
 	@mkdir -p build; start=$$(date +%s); failed=""; \
+	commit="$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes')"; \
 	step() { echo "== $$1 ($$(date +%H:%M:%S))"; shift; "$$@"; }; \
 	step "slab layout" $(MAKE) --no-print-directory slab-eco slab-views || failed="$$failed slab-layout"; \
 	( $(MAKE) --no-print-directory slab-signoff > build/slab_signoff.log 2>&1 ) & slab_run=$$!; \
@@ -64,7 +65,7 @@ signoff:
 	for check in $(OWN_CHECKS); do \
 	  step "$$check" $(MAKE) --no-print-directory CHECK_STAGE=final $$check || failed="$$failed $$check"; \
 	done; \
-	{ echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes')"; \
+	{ echo "commit $$commit"; \
 	  echo "wall time $$(( ($$(date +%s) - start) / 60 )) min"; \
 	  grep -h '^SIGNOFF' build/slab_signoff.log build/top_signoff.log; \
 	  cat $(FLAT_BUILD)/summary.txt 2>/dev/null; \
