@@ -4,115 +4,285 @@ Lorne-DRR integration notes
 
 Lorne-DRR is a DRR engine in ASAP7 for one clock of 1.125 GHz. It is delivered as one hard block, ``drr_top``, which
 contains eight instances of the hard partition ``drr_slab`` in a west-to-east row over a thin spine. Its die is
-1,331.136 x 188.63 um (run top-route-9). Voxels and commands enter on a 256-bit AXI4-Stream port on
+1,331.136 x 188.63 um (run top-route-9, unchanged since). Voxels and commands enter on a 256-bit AXI4-Stream port on
 the west edge, and results, status words and MBIST reports leave on a 64-bit AXI4-Stream port on the east edge. The
 function, the packet formats and the wait rules are given in the Lorne-DRR design specification and the Lorne-DRR
 interface specification. These notes cover what the chip integrator needs beyond them.
 
-Both levels are routed, filled and streamed to GDS, the slab passes its whole sign-off and the top's state is given
-in the README. Every figure below names the run that measured it.
+Both levels are routed, filled and streamed to GDS. The slab passes its whole sign-off (run signoff-6 on slab-eco-2).
+The top's last whole sign-off run, top-signoff-5 on top-route-9, passed 28 checks and failed one, the slew of the
+scan-enable net at SS, which the scan-enable tree described under Test now mends. On the current layout of the top,
+top-route-15, sign-off's slack and electrical checks pass, with setup met by 51.0 ps at SS and hold by 7.0 ps at FF
+(run top-only-15). No whole sign-off run of top-route-15 has been recorded. The views and maps below were built and
+checked on top-route-9 and slab-eco-2, and figures from later layouts name their runs.
 
 
 Deliverables
 ============
 
-Each view is built by a make target from the project's root. The slab's views serve the top's own flow, and the
-top's views are the ones the chip integrator receives.
+Two targets write everything the integrator receives, from the routed top and from the slab after its ECO round.
+``make maps`` writes the integration maps into ``build/maps``, and ``make handoff`` runs it and then writes the views
+of both levels into ``build/handoff``. Neither target rebuilds a layout stage. Both need the routed databases, so
+neither is part of ``make ci``, and ``make signoff`` does not run them either. Run them without ``-j`` or with
+``-j 2``, since a higher count starts several layout-tool sessions at once.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 10 24 34 14
+   :widths: 24 14 40 22
+
+   * - deliverable
+     - make target
+     - files
+     - built on
+   * - views of ``drr_top``
+     - ``make handoff``
+     - ``build/handoff/drr_top/``, with a README
+     - top-route-9
+   * - views of ``drr_slab``
+     - ``make handoff``
+     - ``build/handoff/drr_slab/``, with a README
+     - slab-eco-2
+   * - partition budgets and boundary slack
+     - ``make maps``
+     - ``build/maps/budgets.csv``, ``budgets.txt``, ``budget_clocks.csv``, ``boundary.csv``
+     - maps-1
+   * - pin order
+     - ``make maps``
+     - ``build/maps/pins_drr_top.csv``, ``pins_drr_slab.csv``
+     - maps-1
+   * - scan map
+     - ``make maps``
+     - ``build/maps/scan_chains.txt``
+     - maps-1
+   * - BIST map
+     - ``make maps``
+     - ``build/maps/bist_map.csv``, ``bist.txt``
+     - maps-1
+   * - clock budget
+     - ``make maps``
+     - ``build/maps/clock_budget.csv``, ``clock_budget.txt``
+     - maps-1
+
+Run maps-1 is ``make maps`` on the routed top of top-route-9 and the slab of slab-eco-2 with its views. The
+project's own constraints (``constraints/``) stay with the team's flow. They source sign-off's SDC library, so the
+integrator takes the stand-alone files from the hand-off folders instead.
+
+
+Hand-off views
+==============
+
+Each level's folder holds the views below. Its README lists the files, names the cells that the GDS leaves empty
+(read from the GDS itself) and says how the SPEF files relate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
 
    * - view
-     - level
-     - make target
-     - file
-     - state
+     - ``drr_top``
+     - ``drr_slab``
    * - GDS
-     - slab
-     - ``make slab-eco``
-     - ``build/drr_slab/eco/drr_slab.gds``
-     - built (slab-eco-2)
-   * - GDS, slabs merged
-     - top
-     - ``make top-final``
-     - ``build/drr_top/final.gds``
-     - built (top-route-9)
+     - ``drr_top.gds``, slabs merged, ``fakeram_256x64`` empty
+     - ``drr_slab.gds``, ``fakeram_256x64`` empty
    * - LEF abstract
-     - slab
-     - ``make slab-views``
-     - ``build/drr_slab/views/drr_slab.lef``
-     - built from slab-eco-2
-   * - LEF abstract
-     - top
-     - none yet
-     -
-     - not built
-   * - Liberty, SS, TT and FF
-     - slab
-     - ``make slab-views``
-     - ``build/drr_slab/views/drr_slab_{SS,TT,FF}.lib``
-     - built, one corner a session, propagated clock
-   * - Liberty, per corner
-     - top
-     - none yet
-     -
-     - not built
-   * - synthesis netlist
-     - slab, top
-     - ``make slab-synth``, ``make top-synth``
-     - ``build/drr_slab/synth/drr_slab.v``, ``build/drr_top/synth/drr_top.v``
-     - built
-   * - routed netlist
-     - slab, top
-     - ``make slab-eco``, ``make top-final``
-     - ``build/drr_slab/eco/drr_slab.v``, ``build/drr_top/final.v``, and ``.pg.v`` of the slab with supply pins
-     - built
-   * - routed DEF
-     - slab, top
-     - ``make slab-eco``, ``make top-final``
-     - ``build/drr_slab/eco/drr_slab.def``, ``build/drr_top/final.def``
-     - built
+     - ``drr_top.lef``, signal pins on M4, M5 and M6, VDD and VSS on M9, M1 to M8 blocked
+     - ``drr_slab.lef``, signal pins on M4 and M5, VDD and VSS on M6, M1 to M6 blocked
+   * - Liberty
+     - ``drr_top_{SS,TT,FF}.lib``, timing model of the routed top, functional mode, one corner a session
+     - ``drr_slab_{SS,TT,FF}.lib``, functional mode, clock tree inside, one corner a session
+   * - netlist
+     - ``drr_top.v``, and ``drr_top.pg.v`` with supply pins (taps and fillers left out)
+     - ``drr_slab.v`` and ``drr_slab.pg.v``, likewise
    * - SPEF
-     - slab, top
-     - ``make slab-views``, ``make top-timing``
-     - ``build/drr_slab/views/drr_slab_{SS,TT,FF}.spef``, ``build/drr_top/final.{func,mbist,shift}.spef``
-     - built; one extraction rule set serves every corner
-   * - SDC, one per mode
-     - slab, top
-     - kept in the repository
-     - ``constraints/drr_top.{func,mbist,shift}.sdc``, ``constraints/drr_slab.{func,mbist,shift}.sdc``, each
-       with its ``common`` part
-     - written
-   * - partition budgets
-     - slab, top
-     - kept in the repository
-     - ``signoff/drr_slab.toml``, ``signoff/drr_top.limits.toml``
-     - written
-   * - pin order
-     - top
-     - ``make top-final``
-     - the routed DEF of the top
-     - built
-   * - scan map
-     - slab
-     - ``make slab-place``
-     - ``build/drr_slab/place/scan_chains.map``
-     - built
-   * - BIST map
-     - top
-     - none, fixed by the RTL
-     - section MBIST below
-     - written
+     - ``drr_top_{SS,TT,FF}.spef``, copies of one extraction
+     - ``drr_slab_{SS,TT,FF}.spef``, one extraction a corner
+   * - SDC
+     - ``drr_top.{func,mbist,shift}.{SS,TT,FF}.sdc``, stand-alone
+     - ``drr_slab.{func,mbist,shift}.{SS,TT,FF}.sdc``, stand-alone
 
-The slab's GDS holds the SRAM macro as an empty cell, because the kit has no layout for ``fakeram_256x64``, so the
-macro's layout must be merged before the chip's GDS is complete. The top's own LEF abstract and Liberty views are
-not written yet.
+The kit has no layout for the SRAM macro, so its layout must be merged before the chip's GDS is complete. ASAP7 has
+one extraction rule file, so the same parasitics serve every corner. The slab's three SPEF files come from three
+sessions and differ in at most 110 of 477,930 lines.
 
-The top's chains are stitched on its database but no map file is written for them. ``make check-scan`` traces them
-in the routed netlist and checks them against the slab's map. The slab's Liberty views carry its clock tree and
-routed wires (slab-eco-2). The SRAM macro
-(``fakeram_256x64``) has a typical view only, which serves at every corner.
+Stand-alone constraints
+-----------------------
+
+The project's constraints count each port budget from the mean clock arrival at the registers and call sign-off's
+SDC library to find the register nearest that mean. A hand-off file holds the arrival as a number instead, so it
+reads no other file. Each file is written in a session with the routed database, its SPEF and one corner, and
+every delay that named a reference pin is replaced:
+
+- an input delay by the budget plus the reference register's arrival, late for ``-max`` and early for ``-min``
+- an output delay by the budget less the capturing register's arrival, less the clock pessimism removed on that
+  port's worst path
+
+The pessimism term keeps the credit that the reference pin gave for the clock path shared by the reference and the
+launching register (23.7 ps on the east outputs and 5.6 ps on ``s_axis_tready``, ``func`` at SS, top-route-9). The
+arrival differs by corner, so there is one file for each mode and corner. A single file resolved at SS would time
+hold at FF on the inputs 189 ps too optimistically.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 20 24 24
+
+   * - corner
+     - late arrival
+     - early arrival
+     - ``s_axis_tdata[0]`` in, max / min
+     - ``m_axis_tdata[0]`` out, max / min
+   * - SS
+     - 578.9 ps
+     - 503.9 ps
+     - 978.9 / 503.9 ps
+     - -172.5 / -555.2 ps
+   * - TT
+     - 440.5 ps
+     - 383.7 ps
+     - 840.5 / 383.7 ps
+     - -46.9 / -422.3 ps
+   * - FF
+     - 360.9 ps
+     - 315.0 ps
+     - 760.9 / 315.0 ps
+     - 25.0 / -345.9 ps
+
+The figures are those of ``make handoff`` on top-route-9, for the reference register of each corner.
+
+Timing model of the top
+-----------------------
+
+The model is written from the functional constraints without their driving cells, which it would otherwise count
+into every arc. It has 268 timed inputs and 75 outputs, each with an arc at every corner. Note the following when
+instantiating it:
+
+- The model's setup and hold checks carry the block's derates, but its clock-to-output arcs do not. The instance
+  must get the block's 5% cell derates (0.95 early, 1.05 late). Without them the outputs read 33 to 44 ps early at SS
+  in a session outside the targets, about 5% of their delay, while the inputs still matched within 0.01 ps.
+- The model covers ``func`` only. ``scan_en`` is held at 0 and has no arc, and shift and MBIST timing at the top's
+  ports is not modelled.
+- The model leaves out the setup false path to the slabs' ``scan_in`` pins, which touches no port.
+
+Where the model differs from the netlist, it errs on the safe side, later at maximum and earlier at minimum delay.
+
+Abstract of the top
+-------------------
+
+M9 holds nothing but the supply pins (211 M9 straps, 107 VDD and 104 VSS ports), and signal routing stops at M7.
+The abstract writer blocks every layer in use over the whole die, which would cover the supply pins, so the M9
+obstruction is dropped and M1 to M8 stay blocked. The obstruction rectangles start at y = -0.027 um, 27 nm below the
+die, as the writer emits them.
+
+The slab's abstract is the view that the top's own flow reads. It blocks M6 over the slab's own supply pins, and no
+check of the hand-off reads it.
+
+Checks of the views
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - target
+     - check
+     - result (top-route-9, slab-eco-2)
+   * - ``make handoff-sdc-check``
+     - For every level, mode and corner, the stand-alone file on the handed-off netlist and SPEF against the
+       project's constraints on the routed database. Every endpoint and port must agree within 0.1 ps, the same
+       endpoints must be timed and none left unconstrained, and the file must hold no ``source``, library call,
+       reference pin or absolute path.
+     - 18 of 18 pass, largest difference 0.001 ps
+   * - ``make handoff-liberty-check``
+     - The top's model against the handed-off netlist with its SPEF and the slab's views, at each corner. Setup and
+       hold of every input and clock-to-output of every output must agree within 5 ps, and every port but
+       ``scan_en`` must have an arc. The reference session stops if any port path reaches a slab pin.
+     - 3 of 3 pass, largest 1.05 ps
+   * - ``make handoff-lef-check``
+     - The top's abstract placed alone on an empty die of the block's size, against the routed DEF. Names,
+       directions, uses, layers and shapes must agree within 1 nm, the supplies must lie on M9 alone, and M1 to M7
+       must be blocked.
+     - pass, 347 of 347 pins
+   * - ``make handoff-selftest``
+     - Each check on a bad view, which must fail with the expected line.
+     - 6 of 6 bad views fail
+
+The comparison covers every endpoint and not just the worst slack per mode. The worst slack alone missed a copy of
+the slab's constraints without the SRAM derates, where the endpoint comparison found hold at the read registers
+10.9 ps apart.
+
+The slacks of ``make handoff-sdc-check`` come from the layout tool's timer, not sign-off's, and are identical in both
+sessions to the digits shown. They are given in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 20 20 20 18
+
+   * - level
+     - mode
+     - SS setup / hold
+     - TT setup / hold
+     - FF setup / hold
+     - endpoints, setup / hold
+   * - ``drr_top``
+     - ``func``
+     - 30.38 / 26.21
+     - 177.10 / 16.70
+     - 236.08 / 8.18
+     - 17,534 / 17,598
+   * - ``drr_top``
+     - ``mbist``
+     - 30.38 / 26.21
+     - 177.10 / 16.70
+     - 236.08 / 8.18
+     - 17,533 / 17,597
+   * - ``drr_top``
+     - ``shift``
+     - 4,380.73 / 26.21
+     - 4,568.37 / 16.70
+     - 4,672.02 / 8.18
+     - 17,598 / 17,598
+   * - ``drr_slab``
+     - ``func``
+     - 31.99 / 33.22
+     - 193.51 / 22.30
+     - 245.46 / 11.65
+     - 6,681 / 6,689
+   * - ``drr_slab``
+     - ``mbist``
+     - 31.99 / 33.22
+     - 193.51 / 22.30
+     - 245.46 / 11.65
+     - 6,681 / 6,689
+   * - ``drr_slab``
+     - ``shift``
+     - 2,336.54 / 33.22
+     - 2,385.05 / 22.50
+     - 2,411.48 / 11.65
+     - 6,689 / 6,689
+
+The model's largest difference from the netlist, model minus netlist, is given below. Inputs agree within 0.01 ps
+at every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - corner
+     - output, maximum
+     - output, minimum
+   * - SS
+     - +1.05 ps (``scan_out[4]``)
+     - -0.78 ps (``m_axis_tdata[44]``)
+   * - TT
+     - +0.54 ps (``scan_out[4]``)
+     - -0.53 ps (``m_axis_tdata[5]``)
+   * - FF
+     - +0.67 ps (``m_axis_tdata[2]``)
+     - -0.47 ps (``m_axis_tdata[16]``)
+
+The 5 ps tolerance leaves room for the model's table interpolation, which was seen to cost up to 1.05 ps, and still
+catches an arc that is off by a single cell. The six bad views of the self-test are a model arc 20 ps late, an input
+budget 1 ps late, a line that sources the library, the SRAM derates removed, a pin moved to M3 and a pin missing from
+the abstract.
 
 
 Ports
@@ -133,98 +303,170 @@ Ports
      - 1
      - south
      - M5
-     - x = 670.5 um, the only clock
+     - x = 669.516 um, the only clock
    * - ``rst_n``
      - in
      - 1
      - south
      - M5
-     - x = 660.6 um, synchronous reset, active low
+     - x = 661.644 um, synchronous reset, active low
    * - ``scan_en``
      - in
      - 1
      - south
      - M5
-     - x = 660.7 um, shift enable
+     - x = 661.740 um, shift enable
    * - ``s_axis_tdata``
      - in
      - 256
      - west
      - M4, M6
-     - y = 7.2 to 23.7 um, input beat
+     - y = 7.02 to 23.72 um, input beat
    * - ``s_axis_tvalid``
      - in
      - 1
      - west
-     - M4, M6
-     - among the data pins
+     - M4
+     - y = 16.52 um
    * - ``s_axis_tlast``
      - in
      - 1
      - west
-     - M4, M6
-     - among the data pins
+     - M4
+     - y = 12.97 um
    * - ``s_axis_tready``
      - out
      - 1
      - west
-     - M4, M6
-     - among the data pins, from a register
+     - M6
+     - y = 16.40 um, from a register
    * - ``scan_in``
      - in
      - 8
      - west
      - M4, M6
-     - y = 24.2 to 24.6 um, chain inputs
+     - y = 24.21 to 24.59 um, chain inputs
    * - ``m_axis_tdata``
      - out
      - 64
      - east
      - M4, M6
-     - y = 14.2 to 23.9 um, output word, from a register
+     - y = 15.50 to 23.95 um, output word, from a register
    * - ``m_axis_tvalid``
      - out
      - 1
      - east
-     - M4, M6
-     - among the data pins, from a register
+     - M6
+     - y = 19.86 um, from a register
    * - ``m_axis_tlast``
      - out
      - 1
      - east
-     - M4, M6
-     - among the data pins, from a register
+     - M4
+     - y = 20.36 um, from a register
    * - ``m_axis_tready``
      - in
      - 1
      - east
-     - M4, M6
-     - among the data pins
+     - M4
+     - y = 19.98 um
    * - ``scan_out``
      - out
      - 8
      - east
      - M4, M6
-     - y = 24.2 to 24.6 um, chain outputs
+     - y = 24.21 to 24.59 um, chain outputs
 
-The positions are those of the floorplan of run top-place-8, which placement keeps. Both streams meet the die edge at
-the spine's height, and the three south pins lie within 5 um of the middle of the south edge (665.6 um). Note that the
-bus bits are not in index order. The layout tool orders them within each edge range by wire length, so the pin order
-must be taken from the placed DEF, and later from the top's LEF abstract, and never from this table. The order can
-change whenever the top is placed again.
+The positions are the centres of the pin shapes in the routed DEF of top-route-9 (run maps-1). Both streams meet the
+die edge at the spine's height, and the three south pins lie within 5 um of the middle of the south edge (665.6 um).
+The top has 345 signal pins, 267 on the west edge, 3 on the south edge and 75 on the east edge, and its supplies are
+the M9 straps alone. The slab has 379 signal pins, 125 west, 129 south and 125 east, and one M6 port for each
+supply.
+
+The bus bits are not in index order. The layout tool orders them within each edge range by wire length, so the order
+must be taken from ``build/maps/pins_drr_top.csv`` (or the LEF abstract) and never from this table. Each row gives
+the pin, its direction, use, edge, layer and the centre of its shape, sorted by edge and then along the edge. The
+order can change whenever the top is placed again.
 
 
 Clock and reset
 ===============
 
 ``clk`` is the only clock, with a period of 888.8 ps in functional operation and MBIST and 10 ns in scan shift. It
-drives a balanced trunk along the spine to one tap under each slab (Lorne-DRR design specification, section Clocking).
-The clock tree is not built yet, so no insertion delay or skew is available for the chip's clock budget.
+drives a balanced trunk along the spine to one tap under each slab (Lorne-DRR design specification, section
+Clocking). The insertion delay from ``clk`` to the registers of the routed top is given below (run maps-1, extracted
+wires, each slab by its timing model, one corner a session). Insertion is midway between early and late arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 12 12 12 12 18
+
+   * - corner
+     - sinks
+     - least
+     - largest
+     - mean
+     - skew
+     - slab's own tree
+   * - SS
+     - 7,788 top registers
+     - 534.0 ps
+     - 590.5 ps
+     - 567.1 ps
+     - 56.5 ps
+     -
+   * - SS
+     - 8 slab ``clk`` pins
+     - 342.1 ps
+     - 366.6 ps
+     - 355.5 ps
+     - 24.5 ps
+     - 211.1 ps
+   * - TT
+     - 7,788 top registers
+     - 404.4 ps
+     - 444.7 ps
+     - 430.7 ps
+     - 40.3 ps
+     -
+   * - TT
+     - 8 slab ``clk`` pins
+     - 263.0 ps
+     - 285.4 ps
+     - 275.5 ps
+     - 22.4 ps
+     - 154.6 ps
+   * - FF
+     - 7,788 top registers
+     - 331.2 ps
+     - 368.4 ps
+     - 353.8 ps
+     - 37.2 ps
+     -
+   * - FF
+     - 8 slab ``clk`` pins
+     - 219.1 ps
+     - 239.5 ps
+     - 230.4 ps
+     - 20.4 ps
+     - 122.7 ps
+
+A slab register's arrival is its slab's pin arrival plus the slab's own tree from its views. The mean over the slab
+registers then lies within 0.7 ps of the top registers' mean at every corner, which is the balance that the top's
+tree aims for. Over top and slab registers together the skew is the top's own (56.5, 40.3 and 37.2 ps). Slab 0 has the
+latest pin (366.6 ps at SS) and slab 5 the earliest (342.1 ps). With the derates of the constraints, the top
+registers' earliest and latest arrivals at SS are 497.3 and 633.8 ps. The budget counts edge-triggered registers
+only, and leaves out the lockup latches and the clock gates. ``build/maps/clock_budget.csv`` gives every register
+and slab pin at each corner.
+
+Note that the skew between slab pins (20.4 to 24.5 ps) is above the 15 ps between taps that the slab's hold budget
+assumes. Flat hold at the slab pins is still met by 62.2 ps or more at FF (run maps-1).
 
 ``rst_n`` is synchronous and active low, and must be driven from the ``clk`` domain within the input budget below.
 It reaches every register through D = 9 stages (``RESET_STAGES`` = N + 1 in the RTL), counted by the four-state
-reset check (``make check-reset``) on the RTL and on the placed top. A reset of one cycle is a full reset. The ports
-behave as follows, with e0 the first edge that samples ``rst_n`` low and e1 the first later edge that samples it high:
+reset check (``make check-reset``) on the RTL and on the routed top (top-route-9). A reset of one cycle is a full
+reset. The ports behave as follows, with e0 the first edge that samples ``rst_n`` low and e1 the first later edge
+that samples it high:
 
 - ``s_axis_tready`` and ``m_axis_tvalid`` are low from edge e0 + 1 to edge e1 + 8. No beat is accepted and no word is
   offered while the logic behind a port is in reset. ``m_axis_tdata`` and ``m_axis_tlast`` have no meaning while
@@ -269,16 +511,20 @@ The block is timed in three modes. Case analysis holds only the values marked he
 ``mbist_active`` is free in ``func``, so its own launch paths and both settings of the selects it drives are timed at
 speed. Its flops have an inverted output only, so the ``mbist`` constraints hold that output at 0. The hand-over from
 each slab's last lockup latch to the next slab's ``scan_in`` is timed in ``shift`` alone. This rests on the slab's
-equivalence check with ``scan_en`` held at 0, which proves that no slab output but ``scan_out`` depends on
-``scan_in`` (``make slab-equiv``, run slab-place-4). No equivalence check of the top's netlist has been run, so
-nothing yet proves the same for the top's own chains.
+equivalence proof with ``scan_en`` held at 0, which shows that no slab output but ``scan_out`` depends on
+``scan_in`` (``make slab-equiv-final``, run slab-equiv-final-1 on slab-eco-2). The top's own proof compares every
+output but ``scan_out`` with ``scan_en`` at 0 and the top's ``scan_in`` free, so the same holds for the top's chains
+(``make top-equiv``, run top-equiv-2 on top-route-9).
+
+``scan_en`` is held in every mode, so no path from it is timed. Its delay through the tree to the scan flops is
+therefore not checked against the capture edge, and the tester must settle ``scan_en`` well ahead of it.
 
 
 Port timing budgets
 ===================
 
-The budgets count from the mean clock arrival at the registers once the tree is built. The top's budgets are the
-specification's. The slab's are the project's own, and the chip integrator needs them only to read the slab's views.
+The budgets count from the mean clock arrival at the registers. The top's budgets are the specification's. The
+slab's are the project's own, and the chip integrator needs them only to read the slab's views.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +534,7 @@ specification's. The slab's are the project's own, and the chip integrator needs
      - modes
      - input delay [min, max]
      - output delay [min, max]
-   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``scan_in``, ``rst_n``
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``scan_in``, ``rst_n``, ``scan_en``
      - ``func``, ``mbist``
      - [0, 400] ps
      -
@@ -313,9 +559,6 @@ specification's. The slab's are the project's own, and the chip integrator needs
      - driver ``BUFx4_ASAP7_75t_R``
      - load 5 fF
 
-The constraints also give ``scan_en`` an input budget of 400 ps. Setup uncertainty is 25 ps and hold uncertainty
-8 ps in every mode.
-
 .. list-table::
    :header-rows: 1
    :widths: 42 16 21 21
@@ -324,11 +567,11 @@ The constraints also give ``scan_en`` an input budget of 400 ps. Setup uncertain
      - modes
      - input delay [min, max]
      - output delay [min, max]
-   * - every input
+   * - every input (``ray_in_*``, ``ld_*``, ``cfg_*``, ``bist_*`` inputs, ``rst_n``, ``scan_in``, ``scan_en``)
      - ``func``, ``mbist``
      - [-40, 450] ps
      -
-   * - every output
+   * - every output (``ray_out_*``, ``bist_fail``, ``scan_out``)
      - ``func``, ``mbist``
      -
      - [0, 480] ps
@@ -337,9 +580,85 @@ The constraints also give ``scan_en`` an input budget of 400 ps. Setup uncertain
      - [0, 2.5] ns
      - [0, 2.5] ns
 
-On the routed layouts, with extracted wires and propagated clocks, the slab meets setup by 40.4 ps at SS and hold by
-11.1 ps at FF in its sign-off (run signoff-6 on slab-eco-2). The top with its eight slab netlists, timed flat, meets
-setup by 10.4 ps at SS and hold by 6.0 ps at FF in every mode (run flat-timing-6 on top-route-9 and slab-eco-2).
+Setup uncertainty is 25 ps and hold uncertainty 8 ps in every mode. The top's 400 ps and 355 ps leave 463.8 ps and
+508.8 ps inside the block. A slab brings each output to its pin within T - 480 = 408.8 ps and its neighbour assumes
+450 ps, which leaves 41.2 ps for the 10 um channel and the clock difference between the two. The slab's minimum input
+delay of -40 ps covers the clock difference for hold. The derivations are in the design specification (section
+Timing).
+
+``make maps`` reads each level's constraints behind its built tree and writes every port's delays back as resolved
+numbers into ``build/maps/budgets.csv``, one row per level, pin group and mode. The delays are the same at every
+corner. The mean arrivals they count from are in ``budget_clocks.csv``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - level and session
+     - SS
+     - TT
+     - FF
+   * - ``drr_slab`` alone, own SPEF and constraints
+     - 235.6 ps
+     - 168.6 ps
+     - 131.5 ps
+   * - ``drr_top`` with the slab's models
+     - 567.1 ps
+     - 430.7 ps
+     - 353.8 ps
+
+The slab's 235.6 ps at SS lies 24.5 ps above its views' insertion of 211.1 ps, because the views are written without
+the driving cell on ``clk``.
+
+Sign-off times one corner a session and finds, at each corner, the register nearest that corner's mean arrival
+(``u_tx.report[127]`` at SS, ``g_slab[0].u_spine.lanes_out[201]`` at FF and ``u_setup.ray_data[107]`` at TT on
+top-route-12). The top's layout flow loads every corner in one session. From the clock tree on, it therefore reads
+the budgets' maximum delays from the register nearest the mean at SS and their minimum delays from the one nearest
+the mean at FF, as sign-off does.
+
+The worst flat slack of each pin group across the slab and top pins is in ``budgets.csv`` too, setup at SS and hold
+at FF. The tightest groups of run maps-1 (top-route-9, ``func``, with ``mbist`` giving the same figures) are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - pin group
+     - level
+     - setup slack at SS
+     - hold slack at FF
+   * - ``s_axis_tdata``
+     - top
+     - 10.4 ps
+     - 25.3 ps
+   * - ``m_axis_tdata``
+     - top
+     - 145.9 ps
+     - 6.0 ps
+   * - ``scan_out``
+     - top
+     - 193.9 ps
+     - 14.1 ps
+   * - ``ray_out_data``
+     - slab
+     - 222.9 ps (slab 7)
+     - 62.2 ps (slab 7)
+   * - ``bist_fail``
+     - slab
+     - 319.7 ps (slab 7)
+     - 62.8 ps (slab 0)
+   * - ``ld_valid``
+     - slab
+     - 159.6 ps (slab 0)
+     - 110.4 ps (slab 7)
+   * - ``scan_out``
+     - slab
+     - 81.4 ps (slab 7), half a cycle from the lockup latch
+     - 490.3 ps (slab 7)
+
+The design's tightest margins lie at the top's ports and not at a slab boundary. On top-route-15 the top's own
+sign-off timing meets setup by 51.0 ps at SS and hold by 7.0 ps at FF (run top-only-15). The boundary table has not
+been written for that layout.
 
 
 Power
@@ -358,8 +677,45 @@ The block has one supply pair, VDD and VSS, in one domain. The grids are:
 
 The static drop limit of 2.5% per rail is split into 2.0% for the top and 0.5% for each slab, because their drops
 add. Each of the 128 macros is charged 1.5 mW in the drop analysis, which bounds any choice of active macros (at most
-32 are active at once). The slab dropped 0.39% on each rail at SS with the layout tool's default activity, without
-that charge (run slab-place-4). The top's drop has not been analysed.
+32 are active at once).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 14 14 32
+
+   * - level
+     - mode
+     - power
+     - VDD drop
+     - VSS drop
+     - run
+   * - ``drr_slab``
+     - ``func``
+     - 81.3 mW
+     - 0.18%
+     - 0.17%
+     - signoff-6 on slab-eco-2
+   * - ``drr_slab``
+     - ``mbist``
+     - 80.8 mW
+     - 0.18%
+     - 0.17%
+     - slab-mbist-ir-2 on slab-eco-2
+   * - ``drr_top``
+     - ``func``
+     - 664.7 mW
+     - 1.26%
+     - 0.96%
+     - top-signoff-5 on top-route-9
+   * - ``drr_top``
+     - ``mbist``
+     - 661.2 mW
+     - 1.26%
+     - 0.96%
+     - top-mbist-ir-9 on top-route-9
+
+The top's worst points lie in slab instances, slab 7 on VDD and slab 1 on VSS. With the slab's own drop added the
+worst rail reaches 1.44%. No drop analysis of top-route-15, which carries the scan-enable tree, has been recorded.
 
 
 Test
@@ -369,47 +725,174 @@ MBIST
 -----
 
 A HEADER beat with opcode ``OP_MBIST`` (0x03) starts March C- on all 128 macros, one macro of every bank in every
-slab at a time. The block then sends one report packet of N + 1 words: an ``OUT_MBIST_SUMMARY`` word with the number
-of failing macros and N, and one ``OUT_MBIST_SLAB`` word per slab with its 16 fail flags, ``tlast`` on the last. The
-whole test took 10,292 cycles from the header to the report's last word in the top testbench's run ``mbist``,
-against the specification's 12,000. Every macro holds zeros afterwards.
+slab at a time. The element order is::
 
-Fail flag 4b + m of slab k's word belongs to macro m of bank b, which is the instance
-``g_slab[k].u_slab.g_bank[b].u_bank.g_macro[m].u_sram.u_macro``. Bank b holds the columns with ``{y[0], x[0]}`` = b,
-and macro m the columns with ``y[5:4]`` = m.
+    up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+That is 10 operations a word, in 4 passes of 256 words, or 10,240 operation cycles. The whole test took 10,292 cycles
+from the header to the report's last word in the top testbench's run ``mbist`` (top-signoff-5), against the
+specification's 12,000. Every macro holds zeros afterwards.
+
+The report is one packet of 9 words. Word 0 is ``OUT_MBIST_SUMMARY`` with the number of failing macros and N, and
+word k + 1 is the ``OUT_MBIST_SLAB`` word of slab k with its 16 fail flags, ``tlast`` on word 8. The field layout is
+in the interface specification (section Output words).
+
+``make maps`` writes the BIST map into ``build/maps/bist_map.csv``, one row for each of the 128 macros, with these
+fields: slab, bank, macro, routed instance, cell, columns, bank rule, macro rule, x and y values, word address,
+voxels, report word and report bit. ``bist.txt`` gives the element order, the operation and cycle counts and the
+report format. Both are parsed from the RTL and the netlists' macro instances (run maps-1), and the writer fails if
+the March comment of the controller and its logic disagree.
+
+Fail flag 4b + m of slab k's word belongs to macro m of bank b, the instance
+``g_slab[k].u_slab/g_bank[b].u_bank.g_macro[m].u_sram.u_macro`` (the slab is its own module in the netlist). Column
+c = ``{y[5:0], x[5:0]}`` lies in bank ``{y[0], x[0]}``, in macro ``y[5:4]`` and at word address ``{y[3:1], x[5:1]}``.
+A word holds the slab's voxels 4k to 4k + 4 in bits [59:0], with voxel 4k in [11:0] and bits [63:60] written 0.
 
 Scan
 ----
 
 Eight chains run west to east, from ``scan_in[i]`` through the top's west part i, segment i of every slab and the
-top's east part i to ``scan_out[i]``. Shift runs at 10 ns with ``scan_en`` held at 1. ``scan_en`` is not registered
-and reaches every scan flop and the test enable of every clock gate, so shift and capture switch in the same cycle.
+top's east part i to ``scan_out[i]``. Each chain enters slab k at ``scan_in[i]`` and leaves it at ``scan_out[i]``.
+Shift runs at 10 ns with ``scan_en`` held at 1. ``scan_en`` is not registered and reaches every scan flop and the
+test enable of every clock gate, so shift and capture switch in the same cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 30 20 22 28
 
    * - chain part
      - flops
      - lockup latch
      - measured by
+   * - top's west and east parts
+     - 950 to 994 together
+     - ``DLLx1`` at the end of the west part
+     - ``make check-scan``, top-route-15
    * - slab segment
      - 334 or 335
      - ``DLLx1`` at its end
-     - ``make check-scan``, run slab-place-4
-   * - top's west and east parts
-     - 973 to 975 together
-     - ``DLLx1`` at the end of the west part
-     - ``make check-scan``
+     - ``make check-scan``, slab-eco-2
    * - full chain
-     - 3,645 to 3,655
+     - 3,622 to 3,674
      - nine
-     - ``make check-scan``, spread 0.27%
+     - ``make check-scan``, top-route-15, spread 1.42%
 
-The latches are negative-level, so each hands its data to the next segment half a cycle later. Note that every scan flop
-passes its data on from its inverted output (QN), so the data is inverted at every flop, and the pattern generator must
-take the inversions along each chain from the netlist. The shift and one capture were simulated in four states on the
-placed netlists, and 446 captured bits of the top that stayed unknown were not compared.
+The latches are negative-level, so each hands its data to the next segment half a cycle later. The east parts end on a
+flop and have no latch. Note that every scan flop passes its data on from its inverted output (QN), so the data is
+inverted at every flop, and the pattern generator must take the inversions along each chain from the netlist or the
+scan map. No chain of top-route-9 had an inverter before ``scan_out`` (run maps-1). The shift and one capture were
+simulated in four states, and the captured bits that stayed unknown were not compared (446 over the top of
+top-route-9).
+
+Each half of the top is stitched within clock groups. A group is the registers of one clock gate, or the ungated
+registers of one slab's clock tap, and a group is cut along x into pieces of at most 120 flops. The pieces are shared
+out largest first, each to the chain with the fewest flops so far, so the eight full chains come out nearly equal.
+Each part runs away from the die edge through every other piece of its own and back through the rest, so both of
+its ends lie at the edge and no hop crosses the middle of the die. A hop between two clock groups needs hold delay
+for the pessimism of their unshared clock paths, and the stitching removes most such hops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - hold buffers, by the path they delay
+     - top-route-9
+     - top-route-15
+   * - west port inputs
+     - 586
+     - 783
+   * - scan hops
+     - 2,658
+     - 56
+   * - lockup latches
+     - 7
+     - 13
+   * - east port
+     - 2
+     - 16
+   * - inside the spine
+     - 1,441
+     - 1,365
+   * - spine to slab and slab to slab
+     - 0
+     - 0
+   * - all
+     - 4,694
+     - 2,233
+
+Hold at FF is met by 8.7 ps in the layout tool and by 7.0 ps in sign-off on top-route-15 (run top-only-15), against
+8.2 ps and 6.2 ps on top-route-9 (top-signoff-5). ``make top-hold-report`` writes the table from the routed top.
+Clock groups that lie side by side do not share hold buffers.
+
+``make maps`` writes the scan map into ``build/maps/scan_chains.txt``. Each chain has a header line with its ports,
+length, latch count and the inverters before ``scan_out``, then a line for each segment with its owner (the top or a
+slab instance and the slab pins it uses), then one line for every flop and latch in shift order with the inverters
+on the wire into it. ``make check-scan`` holds this map against the routed netlist flop by flop, latch by latch and
+inverter by inverter, and the slab's own map against each slab's part of every chain. Its self-test sees it fail on
+a map with two flops swapped, one without a lockup latch and one with a wrong length. Run maps-1 wrote the map of
+top-route-9, before the stitching within clock groups, so a map of the current chains needs ``make maps`` on
+top-route-15.
+
+Scan enable
+-----------
+
+``scan_en`` enters at the middle of the south edge and drives the eight slab pins and about 7,870 top scan flops and
+clock gates through a placed tree, built right after the chains are stitched:
+
+- a trunk of BUFx16f repeaters along the bottom of the spine, both ways from the pin and at most 80 um apart
+  (18 cells)
+- one BUFx4f branch for each slab pin, taken from the nearest trunk node
+- at each trunk node, one BUFx12f branch buffer for the flops and gates nearest it, under which the loads are cut
+  into clusters of at most 20 pins, each driven by a BUFx4f leaf (561 leaves), with BUFx6f nodes of at most eight
+  in between (70 nodes)
+
+On top-route-12 the tree has 668 buffers besides the port buffer. Its sizes keep every slew under three quarters of
+the 320 ps limit at SS, and repair may not resize or remove it. ``scan_en`` is held constant in every mode, and the
+layout tool gives the cells behind a constant no output slew, while sign-off's timer still measures it. The flow
+therefore repairs slew and capacitance with ``scan_en`` free after placement and on global routes, and the routed
+report writes its electrical margins the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - at SS, ``scan_en`` free
+     - top-route-9
+     - top-route-12
+   * - worst slew anywhere
+     - 361.4 ps, 12.9% over
+     - 196.9 ps, 38.5% margin
+   * - worst slew in the tree
+     - 361.4 ps
+     - 114.0 ps
+   * - pins above 288 ps
+     - 175
+     - 0
+   * - worst capacitance, of 23.0 fF
+     - 10.7 fF
+     - 12.4 fF
+   * - buffers on ``scan_en``
+     - 395, placed by repair
+     - 669
+
+Sign-off's electrical check, which failed on 78 pins in top-signoff-5 (worst 357.2 ps), passes on top-route-12 (run
+top-only-11) and top-route-15 (run top-only-15). The record "Scan-enable distribution of the top" under ``runs/``
+gives the comparison of the two timers.
+
+
+Not run
+=======
+
+- No ATPG pattern set was generated, so the fault coverage of the chains is not known.
+- No crosstalk analysis was made.
+- The SRAM's timing rests on its typical view, with 10% derates at every corner, since the kit has no slow or fast
+  view.
+- The stand-alone SDC files, the top's model and its abstract were read back by the layout tool alone. No third
+  timer read the SDC files, and no other tool read the model or the abstract.
+- MBIST was never run against a real failing macro. The testbenches imitate one through their own SRAM model
+  (``+ram_fault``), which reads bit 63 of the chosen macros as 1.
+- Flat boundary slack was read at SS for setup and FF for hold, and not at TT.
+- ``make maps`` and ``make handoff`` have not been run on top-route-15.
 
 
 Known limits
@@ -419,10 +902,5 @@ Known limits
   a steeper ray is not specified.
 - A render before any brick load reads whatever the macros hold. That is unknown after power-up and zero after MBIST,
   and reset does not change it.
-- The testbenches make a macro fail only through their own SRAM model (``+ram_fault``), which reads bit 63 of the
-  chosen macros as 1. The report's macro index and fail count are checked that way (Design review, section Mutation
-  checks), not with a fault inside a real macro.
-- Nothing is signed off yet. No clock tree or routing has a recorded run, so there is no SPEF, no Liberty or LEF view of
-  the top and no GDS of the top. Slack at every corner, hold at FF, the static drop of the top and with the macro
-  charge, DRC, LVS and antenna checks and gate-level simulation of the final netlists remain open.
-- The macro's timing rests on a typical view only, with 10% derates at every corner.
+- The top's model covers the functional mode only, and its instance must carry the block's 5% cell derates.
+- The scan-enable tree's delay is not timed in any mode.
