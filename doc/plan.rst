@@ -404,9 +404,9 @@ Because both ends sample ``rst_n`` in the same cycle, its pin sits at the middle
 halves the distance to each end. With the pin on the west edge, the net to the east end crossed 1,329 um after the 400
 ps input budget, and the east port's ``m_axis_tvalid`` register missed by 68.6 ps at placement (run top-place-3). With
 the pin at the middle, every path from ``rst_n`` met with at least 77 ps to spare (run top-place-5), and with 61 ps or
-more on the later slab views (runs top-place-7 and top-place-8). In the floorplan of run top-place-8 the ``rst_n`` pin
-is at x = 660.6 um, beside ``scan_en`` (660.7 um) and ``clk`` (670.5 um), within 5 um of the middle of the south edge
-(665.6 um).
+more on the later slab views (runs top-place-7 and top-place-8). In the routed top of top-route-9 the ``rst_n`` pin is
+at x = 661.644 um, beside ``scan_en`` (661.740 um) and ``clk`` (669.516 um), within 5 um of the middle of the south
+edge (665.6 um, run maps-1).
 
 ``s_axis_tready`` and ``m_axis_tvalid`` are each qualified with the AND of every stage of their end's chain, from the
 first to the last. Both therefore fall right after the first edge that samples ``rst_n`` low and rise only in the
@@ -558,10 +558,10 @@ carry only power.
 Clocking
 ========
 
-There is one clock, ``clk``. It enters on M5 near the middle of the south edge (x = 670.5 um in the floorplan of run
-top-place-8) and drives a balanced binary trunk along the spine to eight taps, one under each slab's ``clk`` pin (x =
-78.06 um from the slab's origin). The trunk's root sits midway between the outer taps, 4.4 um west of the pin. The
-branch points below are derived from the slab origins of run top-place-8. The clock tree has not been built yet.
+There is one clock, ``clk``. It enters on M5 near the middle of the south edge (x = 669.516 um in the routed top of
+top-route-9) and drives a balanced binary trunk along the spine to eight taps, one under each slab's ``clk`` pin (x =
+78.06 um from the slab's origin). The trunk's root sits midway between the outer taps, 3.4 um west of the pin. The
+branch points below are derived from the slab origins, which have not moved since run top-place-8.
 
 .. list-table::
    :header-rows: 1
@@ -585,10 +585,15 @@ branch points below are derived from the slab origins of run top-place-8. The cl
 
 Every tap is 578 um of trunk from the root. Each tap feeds that slab's ``clk`` pin and the spine registers beside it,
 and the corridor and end registers hang on the outer taps. The top's tree takes the slab's pin-to-register insertion
-delay from the slab's timing model (about 250 ps, an estimate until the slab's tree is built), so spine and end
-registers are clocked with the slab registers and not a whole slab tree earlier. Crossings between top and slab then
-carry only OCV and the residual skew, as crossings between slabs do. The hold budget below allows 15 ps of skew between
-taps.
+delay from the slab's timing model, so spine and end registers are clocked with the slab registers and not a whole
+slab tree earlier. Crossings between top and slab then carry only OCV and the residual skew, as crossings between
+slabs do. The hold budget below allowed 15 ps of skew between taps.
+
+We planned the slab's own tree at about 250 ps. Its views give 211.1 ps at SS, 154.6 ps at TT and 122.7 ps at FF
+(slab-eco-2). On the routed top the mean arrival at the slab registers lies within 0.7 ps of the mean at the top
+registers at every corner (567.1 ps at SS over the top's 7,788 registers). The slab pins are 24.5 ps apart at SS,
+22.4 ps at TT and 20.4 ps at FF, and the top registers 56.5, 40.3 and 37.2 ps (run maps-1 on top-route-9). Every
+register's figure is listed in the Lorne-DRR integration notes (section Clock and reset).
 
 Inside the slab the tree is built from its south pin. The 16 macros are clocked about 30 ps ahead of their bank
 registers. That eases hold at the macro pins and gives the read cycle the same 30 ps.
@@ -627,7 +632,10 @@ active macros.
 The slab's M5 strap pitch was set by its drop. The layout tool's static analysis at SS and the default activity, without
 the 1.5 mW charge, gave 0.39% on VDD and VSS with straps every 1.8 um (run slab-place-4), against 1.21% with straps
 every 5.4 um (run slab-place-1). Sign-off's analysis with the workload's activity and the charge gives the slab 0.18%
-in func and mbist (signoff-6), and the top's figures are in the README.
+on VDD and 0.17% on VSS in func and mbist (signoff-6 and slab-mbist-ir-2). The top drops 1.26% on VDD and 0.96% on
+VSS in both modes (top-signoff-5 and top-mbist-ir-9 on top-route-9), with its worst points in slab 7 on VDD and slab 1
+on VSS. With the slab's own drop added, the worst rail reaches 1.44% of the 2.5%. The scan-enable tree (section Scan)
+came later, and no drop analysis of a layout with it has been recorded.
 
 
 Timing
@@ -639,7 +647,9 @@ Timing
 - Setup is closed at SS (0.63 V, 100 C) with maximum RC. Hold is closed at SS, TT and FF, with minimum RC at the fast
   corner.
 - SLVT cells are at most 32% of the cells at each level and overall. The placed slab has 2.90%, the placed top 5.86%
-  and the whole block 3.62% (``make check-slvt``).
+  and the whole block 3.62% (``make check-slvt``). After routing the slab has 3.51% and the top 5.18%, 3.93% overall
+  (slab-eco-2 and top-route-9).
+- Slew and capacitance are limited by Liberty (320 ps of slew at SS). Neither Liberty nor the constraints limit fanout.
 
 At placement, with ideal clocks and wires estimated from placement, the slab meets setup at SS by 4.5 ps (run
 slab-place-4) and the top by 23.5 ps (run top-place-8), with no negative slack in ``func`` or ``mbist``. The slab's
@@ -647,11 +657,20 @@ input paths from ``rst_n`` and ``scan_in`` miss hold at FF by up to 11.9 ps (run
 itself once its clock tree is built. These figures judge neither the clock trees nor routed wires.
 
 On the routed layouts with extracted wires, the slab meets setup by 40.4 ps at SS and hold by 11.1 ps at FF in its
-sign-off (signoff-6 on slab-eco-2). The top, with each slab timed by its Liberty view, meets setup by 20.4 ps at SS
-and hold by 6.2 ps at FF in every mode (top-signoff-5 on top-route-9). Timed flat with its eight slab netlists, it
-meets setup by 10.4 ps at SS and hold by 6.0 ps at FF (flat-timing-6). The worst flat setup paths are west port
-inputs, whose hold is padded 10 ps beyond the port budget because sign-off read that port's hold below the layout
-tool.
+sign-off (signoff-6 on slab-eco-2). The top of top-route-9, with each slab timed by its Liberty view, met setup by
+20.4 ps at SS and hold by 6.2 ps at FF in every mode (top-signoff-5). Timed flat with its eight slab netlists, it met
+setup by 10.4 ps at SS and hold by 6.0 ps at FF (flat-timing-6), with the worst setup at the west port. That layout
+padded the west port's hold 10 ps beyond its budget, because sign-off read the port's hold below the layout tool.
+
+The current top, top-route-15, has the scan-enable tree, the chains stitched within clock groups and the port
+budgets read as sign-off reads them (section Top port budgets), and no longer pads the west port. It meets setup by
+47.4 ps at SS and hold by 8.7 ps at FF in the layout tool, and by 51.0 ps and 7.0 ps in sign-off's slack check (run
+top-only-15, ``--only slack,electrical``).
+
+The layout tool gives no output slew to a cell whose input is held constant by case analysis, while sign-off's timer
+still measures it. ``scan_en`` is held in every mode, so the flow repairs slew and capacitance once more with
+``scan_en`` free after placement and on global routes, and the routed report writes electrical margins the same way
+(``build/drr_top/reports/MODE.electrical.rpt``).
 
 Top port budgets
 ----------------
@@ -679,6 +698,20 @@ Minimum delays are 0, inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs car
 Reset distribution). Its nets to the first reset stage of each end cross about 0.66 mm and must fit in the same
 463.8 ps.
 
+The mean clock arrival is resolved as the register nearest it. Sign-off times one corner a session and takes a
+register for each corner (``u_tx.report[127]`` at SS, ``u_setup.ray_data[107]`` at TT and
+``g_slab[0].u_spine.lanes_out[201]`` at FF on top-route-12). With every corner loaded in one session, the
+constraints take one register for all corners. On top-route-12 that register lay 38 ps below the mean at SS, and the
+layout tool read the west port's setup 30 ps better than sign-off (+23.0 ps against -7.4 ps, run top-only-11). From
+the clock tree on, the layout flow therefore reads a copy of the constraints whose maximum delays count from the
+register nearest the mean at SS and whose minimum delays from the one nearest the mean at FF. This happens after the
+clock tree, after global routing and in the routed report. The constraints are read once in the routing session,
+because a second read measured the reference arrival 34 ps late (top-route-10 stopped at global route with
+-33.0 ps).
+
+The hand-off constraints hold the reference arrival as a number, one file for each mode and corner (Lorne-DRR
+integration notes, section Hand-off views).
+
 Slab port budgets
 -----------------
 
@@ -688,10 +721,17 @@ specification (section Slab port timing) and derived here.
 - Setup. A launching slab brings each output to its pin within T - 480 = 408.8 ps. The receiving slab assumes arrival
   at 450 ps, which leaves about 40 ps for the 10 um channel and the clock difference between neighbours. Both sides
   are also checked with the 25 ps uncertainty, which adds margin to a flat path.
-- Hold. Each slab's clock tree is about 250 ps (estimate), and 5% OCV on two of them gives 25 ps. With 15 ps of trunk
-  skew the receiving slab must cover data that changes up to 40 ps before its mean clock arrival, so it pads its own
-  input paths (minimum input delay -40 ps). Outputs come from registers and have a minimum output delay of 0.
+- Hold. Each slab's clock tree was estimated at about 250 ps, and 5% OCV on two of them gives 25 ps. With 15 ps of
+  trunk skew the receiving slab must cover data that changes up to 40 ps before its mean clock arrival, so it pads its
+  own input paths (minimum input delay -40 ps). Outputs come from registers and have a minimum output delay of 0.
 - Every data port is registered next to its pin inside the slab, so these budgets hold whatever the neighbour does.
+
+The routed top does not bear out the 15 ps of skew. Its slab clock pins are 24.5 ps apart at SS and 20.4 ps at FF
+(run maps-1 on top-route-9), so the skew term of the hold budget is 5 to 10 ps short. The slab's own tree is shorter
+than estimated (211.1 ps at SS and 122.7 ps at FF), which brings the OCV term down to 21.1 ps at SS and 12.3 ps at
+FF. At FF, where hold is closest, the two terms add up to 32.7 ps, within the 40 ps. At SS they add up to 45.6 ps,
+5.6 ps beyond it. We keep -40 ps, because flat timing, which does not rest on the budget, meets hold at every slab
+pin by 62.2 ps or more at FF (``ray_out_data`` of slab 7, run maps-1). Flat hold at the slab pins was not read at SS.
 
 ``bist_active`` is an ordinary registered input of the slab and stays free in ``func`` and ``mbist``, so its paths and
 both settings of the bank-register select are timed at 888.8 ps. At the top, ``mbist_active`` is free in ``func`` and
@@ -725,8 +765,8 @@ Scan
 
 Both levels declare ``scan_in[7:0]``, ``scan_out[7:0]`` and ``scan_en``. In the RTL the slab drives ``scan_out`` to 0
 and leaves ``scan_in`` unread, and the top wires ``scan_in`` through slab 0 to slab N-1 and on to ``scan_out``. The
-chains are made on the layout database. Flops become scan flops after the floorplan, and the chains are stitched by
-location after the first global placement.
+chains are made on the layout database. Flops become scan flops after the floorplan, and the chains are stitched
+after the first global placement.
 
 - Eight chains run west to east. Chain i enters at ``scan_in[i]``, passes the top's west part i, segment i of every
   slab in order and the top's east part i, and leaves at ``scan_out[i]``.
@@ -736,10 +776,25 @@ location after the first global placement.
   the full chains are within 10% of each other. With slab segments within one flop, the slabs add at most N flops of
   difference. Each west part ends in a ``DLLx1`` lockup latch that hands over to slab 0. The east parts end on a flop
   next to ``scan_out``, because a latch there would leave too little of the east port's 355 ps budget.
-- ``scan_en`` is never registered. It is a buffered net from its pin to every scan flop and to the test enable of
-  every clock gate, so shift and capture switch in the same cycle everywhere.
+- The top stitches each half within clock groups. A group is the registers of one clock gate, or the ungated
+  registers of one slab's clock tap, and a group is cut along x into pieces of at most 120 flops. The pieces go out
+  largest first, each to the chain with the fewest flops so far. Each part runs away from the die edge through every
+  other piece of its own and back through the rest, so both of its ends lie at the edge.
+- ``scan_en`` is never registered. It runs from its pin through a placed buffer tree to every scan flop, to the test
+  enable of every clock gate and to the slab pins, so shift and capture switch in the same cycle everywhere.
 
-The scan shift and capture simulation (``make check-scan``) traced, shifted and captured every chain of the placed
+A hop between two clock groups needs hold delay for the pessimism of their unshared clock paths. Stitched by location
+alone, the top of top-route-9 spent 2,658 of its 4,694 hold buffers on scan hops. Stitched within clock groups, the
+top of top-route-15 spends 56 of 2,233. Hold pads are not shared between clock groups that lie side by side.
+
+The scan-enable tree is built right after stitching. A trunk of BUFx16f repeaters at most 80 um apart runs along the
+bottom of the spine both ways from the pin. Each slab pin has a BUFx4f branch of its own, and the flops and gates
+nearest each trunk node hang under a BUFx12f branch buffer, in clusters of at most 20 pins, each under a BUFx4f leaf,
+with BUFx6f nodes of at most eight between. These sizes keep every slew under three quarters of the 320 ps limit at
+SS, and repair may not change them. The record "Scan-enable distribution of the top" under ``runs/`` gives the slews
+before and after.
+
+The scan shift and capture simulation (``make check-scan``) traced, shifted and captured every chain of the final
 netlists:
 
 .. list-table::
@@ -750,17 +805,19 @@ netlists:
      - scan flops
      - chain length
      - spread
-   * - ``drr_slab`` (run slab-place-4)
+   * - ``drr_slab`` (slab-eco-2)
      - 2,674
      - 334 to 335
      - 0.30%
-   * - ``drr_top`` with eight slabs
+   * - ``drr_top`` with eight slabs (top-route-15)
      - 29,180
-     - 3,645 to 3,655
-     - 0.27%
+     - 3,622 to 3,674
+     - 1.42%
 
-The top owns 7,788 of the 29,180 scan flops, 973 to 975 a chain. Bits that the four-state simulation leaves unknown
-after capture (153 in the slab, 446 in the top) were not compared.
+The top owns 7,788 of the 29,180 scan flops, 950 to 994 a chain. Stitched by location, the top of top-route-9 had
+973 to 975 a chain and full chains of 3,645 to 3,655 (0.27%). Bits that the four-state simulation leaves unknown
+after capture were not compared (153 in the slab, 446 in the top of top-route-9). ``make maps`` writes the map of
+every chain from the routed netlists, and ``make check-scan`` holds that map against the netlist flop by flop.
 
 Modes
 -----
@@ -849,11 +906,11 @@ count because placement repair, the port buffers and the lockup latches add cell
 RTL freeze
 ----------
 
-The RTL was frozen at commit e821b60, after the first full pass of both levels through routing and sign-off. The
-last two changes before it (3a5ba46 and e821b60) only hold back the invariant assertions until a reset of at least
-eight cycles has acted, because gate-level runs from a random start failed them before the reset. Both left the
-synthesised netlists of both levels byte-identical. From the freeze on, an RTL change needs a reason from a report, a review or a failing test,
-and the reason is recorded in ``runs/`` beside the run that found it.
+The RTL was frozen at commit e821b60, after the first full pass of both levels through routing and sign-off. The last
+two changes before it (3a5ba46 and e821b60) only hold back the invariant assertions until a reset of at least eight
+cycles has acted, because gate-level runs from a random start failed them before the reset. Both left the synthesised
+netlists of both levels byte-identical. From the freeze on, an RTL change needs a reason from a report, a review or a
+failing test, and the reason is recorded in ``runs/`` beside the run that found it.
 
 The outlines that a starting slab utilization of 53% gives at freeze are these. The floorplan sets each core to the
 whole die, and the core figures below are the areas that the cell rows cover, as sign-off counts them.
@@ -875,6 +932,10 @@ whole die, and the core figures below are the areas that the cell rows cover, as
      - 1,331.136 x 188.460 (698 rows)
      - eight slabs with channels of 9.978 to 10.026 um, corridors of about 10 um and the spine (top-route-9)
 
+The limits locked at freeze take their die area goals from these outlines, at most 24,128 um² for the slab and
+251,093 um² for the top. Their cell ceilings come from the corrected estimates, 24,000 cells for the slab and 44,000
+for the top.
+
 
 Verification
 ============
@@ -883,7 +944,16 @@ A bit-exact Python model came first and wrote the test vectors of the top testbe
 the two specifications and not from the RTL, and the slab testbench checks the slab's ports, latency and MBIST commands
 against a reference built from the specification. The figures they print, and how each is counted, are defined in the
 interface specification (section Performance figures). The figures below were measured on the RTL frozen at commit
-e821b60, on the slab of run slab-eco-2 and on the top of run top-route-9.
+e821b60, on the slab of run slab-eco-2 and on the top of run top-route-9, unless a later top is named.
+
+``make ci`` runs the model tests, both testbenches with coverage and mutants, both levels' flow through placement
+with the floorplan checks, the slab's equivalence proof, early sign-off of both levels, and the scan, reset and SLVT
+checks on the placed layouts with every own check's bad-input run. On commit 485fc7b, from a fresh clone with an
+empty home folder, it passed all six steps in 15 min 34 s. ``make signoff`` runs the rest outside CI. It lays out the
+slab through its ECO round and views, signs the slab off while the top is laid out, then signs off the top
+(``-j 12``), runs flat timing and every own check on the final netlists (``check-floorplan``,
+``check-top-floorplan``, ``check-scan``, ``check-reset``, ``check-slvt``, ``slab-equiv-final``, ``top-equiv``), and
+writes the verdicts and failed steps to ``build/signoff_summary.txt``. Every step runs after a failure too.
 
 What was run:
 
@@ -895,8 +965,9 @@ What was run:
 - The slab testbench passes its twelve runs. It printed ``slab_latency_cycles`` 17 and ``cycles_per_segment`` 4,
   against limits of 18 and 4.0.
 - Code coverage is 100% of lines and branches in the slab testbench (277 and 100, run signoff-6), and 99.79% of lines
-  (964 of 966) and 99.69% of branches (324 of 325) in the top testbench (run top-signoff-5). The lines left are the saturation of the slab's accumulator, which the
-  top cannot reach, because 32 samples of at most 2^17 - 1 sum to less than 2^24 - 1. The slab testbench covers it.
+  (964 of 966) and 99.69% of branches (324 of 325) in the top testbench (run top-signoff-5). The lines left are the
+  saturation of the slab's accumulator, which the top cannot reach, because 32 samples of at most 2^17 - 1 sum to less
+  than 2^24 - 1. The slab testbench covers it.
 - The mutation checks and their survivors are listed in the design review (section Mutation checks).
 - The gate-level simulation of sign-off passes every run of both testbenches on the synthesised and on the routed
   netlists, from three random start states and from all ones.
@@ -905,12 +976,21 @@ What was run:
   final netlists"). Sign-off's equiv and rtl checks pass at both levels.
 - Flat timing of the top with its eight slab netlists meets setup and hold in every mode at SS, TT and FF
   (``make flat-timing``, record "Flat timing of the top with its slabs").
-- The scan shift and capture simulation, the four-state reset check and the SLVT count pass on the final netlists
-  (``make check-scan check-reset check-slvt``), and the floorplan checks on the slab and the routed top. Each of
-  these own checks was seen to fail on a bad input (``make check-selftest``, ``make flat-timing-selftest``,
-  ``make equiv-selftest``).
+- The four-state reset check and the SLVT count pass on the final netlists (``make check-reset check-slvt``), and
+  the floorplan checks on the slab and the routed top. The scan check passes on the final netlists of top-route-15,
+  with the top's chain map held against the netlist. Each of these own checks was seen to fail on a bad input
+  (``make check-selftest``, ``make flat-timing-selftest``, ``make equiv-selftest``).
+- Sign-off's slack and electrical checks pass on top-route-15 (run top-only-15), with setup met by 51.0 ps at SS,
+  hold by 7.0 ps at FF and every slew within its limit.
+- The hand-off views of both levels pass their own checks on top-route-9 and slab-eco-2. Every stand-alone SDC gives
+  every endpoint the slack of the project's constraints within 0.001 ps (``make handoff-sdc-check``, 18 of 18), the
+  top's model matches its netlist within 1.05 ps at every port and corner (``make handoff-liberty-check``), and the
+  abstract's 347 pins match the routed DEF (``make handoff-lef-check``). Each check fails on a bad view
+  (``make handoff-selftest``, 6 of 6).
 - Each level's whole sign-off run is recorded in "Sign-off runs of the first full pass" under ``runs/``.
 
 Not run: an ATPG pattern set and its fault coverage, crosstalk analysis, timing with the SRAM's own slow and fast
-views (the kit has a typical view only), and an MBIST run against a real failing macro, which only the testbench's
-own SRAM model can imitate.
+views (the kit has a typical view only), the stand-alone SDC files in any timer but the layout tool's, the top's
+model and abstract in any tool but the layout tool, and an MBIST run against a real failing macro, which only the
+testbench's own SRAM model can imitate. No whole sign-off run of top-route-15 has been recorded, and neither the maps
+nor the hand-off views have been written from it.
