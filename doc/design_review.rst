@@ -2,15 +2,18 @@
 Design review
 =============
 
-The plan was reviewed twice before design work. Each fault below was shown with a concrete failing case, and the fix is
-in the Lorne-DRR design specification and the Lorne-DRR interface specification. Rows R1 to R10 come from the first
-review, and rows S1 to S5 from the second.
+The plan was reviewed twice before design work. After RTL freeze, a closure pass went over the routed top and a
+hand-off review over what the chip integrator receives. Each fault below was shown with a concrete failing case, and
+the fix is in the Lorne-DRR design specification, the Lorne-DRR interface specification, the Lorne-DRR integration
+notes or the flow. Rows R1 to R10 come from the first review of the plan and rows S1 to S5 from the second. Rows C1
+to C3 come from the closure pass and rows H1 to H3 from the hand-off review.
 
 The column 'test or run' names the testbench run (``+test=NAME``), the make target or the later stage that checks the
 fix, and the last column says what has been run so far. The top testbench's runs were made in the sign-off design
 and bench checks (``signoff run signoff/drr_top.toml --only design,bench``) on the RTL of run top-place-6, and the
 slab testbench's runs in the same checks of the slab on commit c580dd4, whose RTL is the same. Rows that need the
-layout were run on the slab of run slab-eco-2 and the top of run top-route-9, on the RTL frozen at commit e821b60.
+layout were run on the slab of run slab-eco-2 and the top of run top-route-9, on the RTL frozen at commit e821b60,
+unless the row names a later top.
 
 .. list-table::
    :header-rows: 1
@@ -47,9 +50,10 @@ layout were run on the slab of run slab-eco-2 and the top of run top-route-9, on
      - Report packet of one summary word and one word per slab, each with its type, ``tlast`` on the last.
      - Top testbench, run ``mbist``, checks the report and ``mbist_cycles`` (at most 12,000) on the RTL, and on the
        final netlist at the sign-off gate-level simulation.
-     - Passed on the RTL, with ``mbist_cycles`` 10,292, and in the sign-off gate-level simulation of the
-       synthesised and the routed top (top-route-5 with 9 runs, top-route-8 with 11 runs, every start state). Run ``faults`` checks the report's macro indices and fail count with 25 faulty
-       macros injected by the testbench's SRAM model (section Mutation checks).
+     - Passed on the RTL, with ``mbist_cycles`` 10,292, and in the sign-off gate-level simulation of the synthesised
+       and the routed top (top-route-5 with 9 runs, top-route-8 with 11 runs, every start state). Run ``faults``
+       checks the report's macro indices and fail count with 25 faulty macros injected by the testbench's SRAM model
+       (section Mutation checks).
    * - R4
      - The staged reset left the east end running about nine cycles after ``rst_n`` fell. It offered results during
        reset, and late credit returns drove the freshly reset count negative, so the next render never issued.
@@ -73,12 +77,12 @@ layout were run on the slab of run slab-eco-2 and the top of run top-route-9, on
        the registered copy still shifts, and case analysis stops at that register.
      - high
      - ``scan_en`` is a buffered net from its pin, exempt from the port-register rule, and held by case analysis in
-       ``func`` and ``mbist``.
+       ``func`` and ``mbist``. Since C1 the buffers form a placed tree.
      - Scan shift and capture simulation through every chain (``make check-scan``), on the final netlists.
        Sign-off timing, sdc and constrained checks in every mode.
      - Passed on the final netlists (``make check-scan``, slab-eco-2 and the routed top): slab chains of 334 to 335
-       flops, full chains of 3,645 to 3,655 (spread 0.27%). Sign-off passed sdc and constrained in every mode on the
-       routed top.
+       flops, full chains of 3,645 to 3,655 (spread 0.27%) on top-route-9 and 3,622 to 3,674 (1.42%) on
+       top-route-15. Sign-off passed sdc and constrained in every mode on the routed top.
    * - R7
      - The die ends left about 2 um for 125 ray and scan wires to climb 80 um beside slab 0 and slab 7, in 127 raw
        vertical tracks, with no horizontal top layer over a slab.
@@ -156,9 +160,86 @@ layout were run on the slab of run slab-eco-2 and the top of run top-route-9, on
      - The functional constraints leave ``mbist_active`` free, so its launch paths and both select settings are
        timed at 888.8 ps. The MBIST constraints hold it at 1.
      - Sign-off timing in ``func`` and ``mbist``, with the sdc and constrained checks and slack.
-     - Partly. The early sign-off passed sdc and constrained in ``func`` and ``mbist`` on runs top-place-6 to
-       top-place-8, and placement timing meets in both modes with 23.5 ps (run top-place-8). Slack is signed off
-       after routing.
+     - Passed. The early sign-off passed sdc and constrained in ``func`` and ``mbist`` on runs top-place-6 to
+       top-place-8. The whole sign-off run of the routed top passed slack in every mode, 54 of 54 items, with setup
+       20.4 ps at SS and hold 6.2 ps at FF (top-signoff-5 on top-route-9).
+
+   * - C1
+     - The whole sign-off run of top-route-9 failed its electrical check on 78 pins of the scan-enable net, over
+       the 320 ps slew limit at SS (worst 357.2 ps at ``load_slew7849/A``, top-signoff-5). ``scan_en`` is held by
+       case analysis in every mode, and the layout tool gives the cells behind a constant no output slew, so its
+       repair never saw the net.
+     - high
+     - A placed scan-enable tree, built after stitching and kept from repair: a BUFx16f trunk with repeaters at most
+       80 um apart, a BUFx4f branch for each slab pin, and BUFx12f, BUFx6f and BUFx4f levels with at most 20 pins a
+       leaf, sized to keep every slew under 240 ps at SS. Slew and capacitance are repaired once more with
+       ``scan_en`` free after placement and on global routes, and the routed report measures margins the same way.
+     - Sign-off's electrical check (``signoff run --only slack,electrical``). The routed report
+       ``MODE.electrical.rpt``.
+     - Passed on top-route-12 (top-only-11) and top-route-15 (top-only-15). At SS on top-route-12 the worst slew is
+       196.9 ps, 114.0 ps in the tree, with no pin above 288 ps, where top-route-9 reached 361.4 ps with 175 pins
+       above it.
+   * - C2
+     - The top's chains were stitched by location across clock groups, and each hop between two groups needed hold
+       delay for the pessimism of their unshared clock paths. Top-route-9 held 4,694 hold buffers, 2,658 of them on
+       scan hops, and met hold at FF by 6.2 ps in sign-off (top-signoff-5).
+     - medium
+     - Each half is stitched within clock groups (the registers of one clock gate, or the ungated registers of one
+       slab's tap), cut into pieces of at most 120 flops along x and shared out largest first to the shortest chain.
+       Each part runs from the die edge through every other piece and back through the rest.
+     - Hold buffers by path (``make top-hold-report``). Chain balance within 10% (``make check-scan`` on the final
+       netlists). Hold at FF in sign-off's slack check.
+     - Passed on top-route-15: 2,233 hold buffers, 56 on scan hops, chains of 3,622 to 3,674 flops (1.42%), hold at
+       FF met by 8.7 ps in the layout tool and 7.0 ps in sign-off (top-only-15). Hold pads are not shared between
+       clock groups that lie side by side.
+   * - C3
+     - The port budgets count from the register nearest the mean clock arrival. Sign-off finds one for each corner,
+       one corner a session, while the layout flow loaded every corner in one session and took one register for
+       all, 38 ps below the mean at SS. Sign-off read the west port's setup at -7.4 ps on top-route-12
+       (top-only-11) and -7.5 ps on top-route-13 (top-only-13), where the layout tool read +23.0 and +22.5 ps.
+     - high
+     - From the clock tree on, the layout flow reads a copy of the constraints whose maximum delays count from the
+       register nearest the mean at SS and whose minimum delays from the one nearest it at FF. The routing session
+       reads the constraints once before detailed routing, since a second read put the reference 34 ps late
+       (top-route-10), and the west port's extra 10 ps of hold margin is dropped.
+     - Sign-off's slack check against the layout tool's routed report on the same layout.
+     - Passed on top-route-15: setup +47.4 ps at SS and hold +8.7 ps at FF in the layout tool, +51.0 ps and
+       +7.0 ps in sign-off (top-only-15).
+   * - H1
+     - The project's constraints source sign-off's SDC library by absolute path and count port budgets from a
+       reference pin, so an integrator's timer cannot read them alone. A single file resolved at SS would time hold
+       at FF on the inputs 189 ps too optimistically, and plain numbers without the shared clock path would lose
+       23.7 ps of pessimism credit on the east outputs.
+     - high
+     - ``make handoff`` writes one stand-alone file for each mode and corner, with every reference-pin delay
+       resolved to a number for that corner's arrival and each output delay holding the pessimism credit of its
+       worst path.
+     - ``make handoff-sdc-check``, every endpoint of both levels in every mode and corner within 0.1 ps of the
+       project's constraints. ``make handoff-selftest`` with a budget 1 ps late, a line that sources the library
+       and the SRAM derates removed.
+     - Passed, 18 of 18 within 0.001 ps, and all three bad files fail (top-route-9, slab-eco-2). No timer but the
+       layout tool's has read the files.
+   * - H2
+     - The integration notes had fallen behind the routed design. They said that no clock tree was built and
+       nothing was signed off, gave the BIST map as none and no map for the top's chains, pointed the budgets at
+       sign-off configuration files, and placed ``clk`` at 670.5 um where the routed DEF has 669.516 um.
+     - medium
+     - Integration notes brought to the routed design, each figure with its run, with sections on the hand-off
+       views, the maps, the scan-enable tree, the stitching and what was not run.
+     - Reading the notes against the maps (run maps-1), the hand-off checks and the run records.
+     - Done for top-route-9, slab-eco-2 and the runs of top-route-12 to top-route-15.
+   * - H3
+     - The top had no LEF abstract, no Liberty view, no stand-alone constraints, and no scan, BIST, pin-order or
+       clock map, so the integrator would have had to read the layout database.
+     - high
+     - ``make handoff`` writes GDS, abstract, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF
+       and constraints of both levels. ``make maps`` writes the budgets, pin order, scan map, BIST map and clock
+       budget.
+     - ``make handoff-liberty-check``, ``make handoff-lef-check`` and ``make handoff-selftest``. ``make check-scan``
+       holds the scan map against the netlist, and ``make check-selftest`` sees it fail on three bad maps.
+     - Passed on top-route-9 and slab-eco-2 (maps-1): model within 1.05 ps of the netlist, 347 of 347 abstract pins.
+       The model covers ``func`` only, has no ``scan_en`` arc and needs the block's 5% cell derates on its
+       instance. Maps and views have not been written from top-route-15.
 
 Mutation checks
 ---------------
