@@ -107,3 +107,7 @@ calculation gives these pins 77 to 106 ps, on its own parasitics and on sign-off
 362 ps on the same files (``load_slew7849/A`` 77 against 362 ps). The repair therefore sees no violation, even with a
 15% slew margin and run in shift mode, where the scan enable is free. The next step is a scripted ECO on the routed
 top that sizes up the tree's buffers from OpenSTA's slews, followed by a new whole run.
+
+This diagnosis was later found wrong in its cause. The scan enable is held by case analysis in every mode, shift
+included, and the layout tool gives the cells behind a constant no output slew, where sign-off's timer still measures
+it. The tree was rebuilt as a placed structure instead of an ECO (``runs/drr_top_scan_enable.rst``).
