@@ -1,13 +1,15 @@
 source flow/handoff/load.tcl
 
-# CONSTRAINTS AS THE FLOW READS THEM
+# CONSTRAINTS AS SIGN-OFF READS THEM
 # After the clock tree the sign-off's helper turns each port budget into a delay against the register nearest the
-# mean clock arrival, so the constraints are read with the tree counted and every clock propagated.
+# mean clock arrival, so the constraints are read with the tree counted and every clock propagated. The parasitics
+# come first, as in sign-off: read after the constraints, they left the helper a register chosen on bare pins, whose
+# latency at FF lay 17 ps below sign-off's, and the west port's hold read -5.2 ps where sign-off read +7.0 ps.
+read_spef $::env(SPEF)
 source flow/slab/strict_sdc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
 
 set out $::env(OUT)
 write_sdc -digits 6 $out.written

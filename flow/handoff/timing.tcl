@@ -3,6 +3,7 @@ source flow/handoff/load.tcl
 # CONSTRAINTS
 # The project's constraints are read as the flow reads them after the clock tree. A stand-alone file must load on
 # its own, so nothing is added to it.
+read_spef $::env(SPEF)
 source flow/slab/strict_sdc.tcl
 if {$::env(SDC_ROLE) eq "original"} {
     set ::clock_tree_built 1
@@ -11,7 +12,6 @@ read_sdc $::env(SDC)
 if {$::env(SDC_ROLE) eq "original"} {
     set_propagated_clock [all_clocks]
 }
-read_spef $::env(SPEF)
 
 # SLACK AND ENDPOINTS
 proc worst_slack {kind args} {
