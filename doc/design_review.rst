@@ -217,8 +217,11 @@ unless the row names a later top.
      - ``make handoff-sdc-check``, every endpoint of both levels in every mode and corner within 0.1 ps of the
        project's constraints. ``make handoff-selftest`` with a budget 1 ps late, a line that sources the library
        and the SRAM derates removed.
-     - Passed, 18 of 18 within 0.001 ps, and all three bad files fail (top-route-9, slab-eco-2). No timer but the
-       layout tool's has read the files.
+     - Passed, 18 of 18 within 0.001 ps, and all three bad files fail (top-route-9, slab-eco-2). On the clean-1
+       build the files had been resolved with the constraints read before the parasitics, which left the reference
+       register chosen on bare pins and put the west port's hold at FF at -5.2 ps against sign-off's +7.0 ps. Both
+       the writer and the check now read the parasitics first, as sign-off does. No timer but the layout tool's has
+       read the files.
    * - H2
      - The integration notes had fallen behind the routed design. They said that no clock tree was built and
        nothing was signed off, gave the BIST map as none and no map for the top's chains, pointed the budgets at
