@@ -92,3 +92,35 @@ a wide margin in flat timing at FF: slab to slab 98.9 ps (``g_slab[3].u_slab/u_a
 ``g_slab[4].u_slab/u_ray_in.ray_data[53]``), spine to slab 87.2 ps (``u_setup.ray_data[113]`` to
 ``g_slab[0].u_slab/u_ray_in.ray_data[113]``), and slab to spine 55.3 ps (``g_slab[0].u_slab/u_bist.bist_fail[6]`` to
 ``g_slab[0].u_spine.slot_flags_out[6]``). Inside a slab hold keeps 11.7 ps on a scan hop.
+
+Clean-2, at commit ab51c57, is the release build. It took 80 minutes and ended with every step passing::
+
+    commit ab51c57
+    wall time 80 min
+    SIGNOFF PASS drr_slab: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS drr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    failed steps: none
+
+Its flat timing table and its slab boundary paths equal clean-1's above, its own checks all passed, and its figures
+are the release's:
+
+================================  ===========================================================================
+figure                            clean-2
+================================  ===========================================================================
+slab setup and hold               +40.4 ps at SS, +11.1 ps at FF
+top setup and hold                +51.0 ps at SS, +7.0 ps at FF, in func, mbist and shift
+top power and drop, func          664.9 mW with the slabs' own power, 1.255% on VDD and 0.956% on VSS
+slab power and drop, func         81.3 mW, 0.181% on VDD and 0.170% on VSS
+hold buffers of the top           2,233 (west port 783, scan hops 56, lockup latches 13, east port 16,
+                                  spine internal 1,365)
+chains                            slab 334 to 335 flops; full chains 3,622 to 3,674 (1.42%)
+reset                             9 stages; no control output unknown after reset at either level
+cells                             12,275 a slab and 31,367 at the top, 129,567 in all
+SLVT share                        3.51% slab, 14.96% top, 6.28% overall (limit 32%)
+coverage and mutants, top         99.79% lines, 99.69% branches; 28 of 30 and 20 of 20 control mutants
+coverage and mutants, slab        100% and 100%; 29 of 30 and 19 of 20
+================================  ===========================================================================
+
+The SLVT share of the top rose from 5.18% (top-route-9) to 14.96%. The routed repair now aims setup 20 ps high and
+starts from port budgets that sign-off reads, and which cells it swapped was not traced. The share stays well under
+the limit.

@@ -184,8 +184,8 @@ flat-timing-6  top-route-9  10.4, 154.2, 229.7              26.2, 16.7, 6.0     
 top-route-9). Flat-timing-6 is the figure of record for the top of top-route-9: setup is met by 10.4 ps at SS and
 hold by 6.0 ps at FF in every mode. Its worst setup paths run from ``s_axis_tdata`` into ``u_rx.head_data``, which
 top-route-8 and top-route-9 pad for hold 10 ps beyond the port budget, because sign-off read that port's hold below
-the layout tool. Inside a slab the worst setup stays at 24.5 ps. From top-route-15 on, that padding is gone and the layout tool
-times the ports from sign-off's own reference registers (``runs/drr_top_closure.rst``).
+the layout tool. Inside a slab the worst setup stays at 24.5 ps. From top-route-15 on, that padding is gone and the
+layout tool times the ports from sign-off's own reference registers (``runs/drr_top_closure.rst``).
 
 Findings and what was not checked
 ---------------------------------

@@ -50,19 +50,20 @@ Results
 Figures at SS from the layout tool with scan_en free, on extracted wires. The limits are Liberty's, and neither Liberty
 nor the constraints limit fanout.
 
-========================================  ===========================  ==============================
-figure                                    before (top-route-9)         after (top-route-12)
-========================================  ===========================  ==============================
-worst slew anywhere                       361.4 ps, 12.9% over         196.9 ps, 38.5% margin
-worst slew in the tree                    361.4 ps (load_slew7846/A)   114.0 ps, 64.4% margin
-pins above 288 ps (90%)                   175                          0
-worst capacitance                         10.7 of 23.0 fF, 53% margin  12.4 of 23.0 fF, 46% margin
-largest fanout of a signal                60                           60
-buffers on scan_en, port buffer included  395, placed by repair        669, 668 of them by the script
-========================================  ===========================  ==============================
+========================================  ===========================  ==============================  ==============================
+figure                                    before (top-route-9)         after (top-route-12)            after (clean-2)
+========================================  ===========================  ==============================  ==============================
+worst slew anywhere                       361.4 ps, 12.9% over         196.9 ps, 38.5% margin          188.9 ps, 41.0% margin
+worst slew in the tree                    361.4 ps (load_slew7846/A)   114.0 ps, 64.4% margin          113.1 ps, 64.7% margin
+pins above 288 ps (90%)                   175                          0                               0
+worst capacitance                         10.7 of 23.0 fF, 53% margin  12.4 of 23.0 fF, 46% margin     11.2 of 23.0 fF, 51% margin
+largest fanout of a signal                60                           60                              60
+buffers on scan_en, port buffer included  395, placed by repair        669, 668 of them by the script  669, 668 of them by the script
+========================================  ===========================  ==============================  ==============================
 
-Sign-off's electrical check on top-route-12 (``signoff run --only slack,electrical``, run top-only-11) passed every
-item, and its only failure was the pending row for this item, which has been removed. No other electrical item had a
-margin under 10% after the change, so none needed its own fix.
+Clean-2 is the release build (``runs/drr_top_closure.rst``), whose routed top gives the same figures as top-route-15.
+Sign-off's electrical check passed every item on top-route-12 (``signoff run --only slack,electrical``, run top-
+only-11), where its only failure was the pending row for this item, which has been removed, and again in the whole run
+of clean-2. No other electrical item had a margin under 10% after the change, so none needed its own fix.
 
 The margins above were measured at SS alone. Sign-off's check covers every corner and mode.

@@ -17,15 +17,15 @@ drr_top,bench_brick_load_cycles,8192
 drr_top,bench_cycles_per_segment,4
 drr_top,bench_mbist_cycles,10292
 drr_top,bench_result_latency_cycles,155
-drr_top,cell_area_um2,5248.9
+drr_top,cell_area_um2,5170.8
 drr_top,core_area_um2,250859
 drr_top,die_area_um2,251092
 drr_top,excepted_endpoints,128
 drr_top,exceptions,6
-drr_top,hold_slack_ns,0.006172
+drr_top,hold_slack_ns,0.007036
 drr_top,period_ns,0.8888
-drr_top,power_mw,664.67
-drr_top,setup_slack_ns,0.020431
+drr_top,power_mw,664.914
+drr_top,setup_slack_ns,0.051024
 drr_top,synth_cells,21643
 drr_top,timed_endpoints,52665
-drr_top,wire_length_um,534891
+drr_top,wire_length_um,551541
