@@ -4,17 +4,17 @@ Lorne-DRR integration notes
 
 Lorne-DRR is a DRR engine in ASAP7 for one clock of 1.125 GHz. It is delivered as one hard block, ``drr_top``, which
 contains eight instances of the hard partition ``drr_slab`` in a west-to-east row over a thin spine. Its die is
-1,331.136 x 188.63 um (run top-route-9, unchanged since). Voxels and commands enter on a 256-bit AXI4-Stream port on
-the west edge, and results, status words and MBIST reports leave on a 64-bit AXI4-Stream port on the east edge. The
-function, the packet formats and the wait rules are given in the Lorne-DRR design specification and the Lorne-DRR
-interface specification. These notes cover what the chip integrator needs beyond them.
+1,331.136 x 188.63 um (run clean-2, unchanged since top-route-9). Voxels and commands enter on a 256-bit AXI4-Stream
+port on the west edge, and results, status words and MBIST reports leave on a 64-bit AXI4-Stream port on the east
+edge. The function, the packet formats and the wait rules are given in the Lorne-DRR design specification and the
+Lorne-DRR interface specification. These notes cover what the chip integrator needs beyond them.
 
-Both levels are routed, filled and streamed to GDS. The slab passes its whole sign-off (run signoff-6 on slab-eco-2).
-The top's last whole sign-off run, top-signoff-5 on top-route-9, passed 28 checks and failed one, the slew of the
-scan-enable net at SS, which the scan-enable tree described under Test now mends. On the current layout of the top,
-top-route-15, sign-off's slack and electrical checks pass, with setup met by 51.0 ps at SS and hold by 7.0 ps at FF
-(run top-only-15). No whole sign-off run of top-route-15 has been recorded. The views and maps below were built and
-checked on top-route-9 and slab-eco-2, and figures from later layouts name their runs.
+Both levels are routed, filled, streamed to GDS and signed off. The release build, run clean-2, is one
+``make signoff`` at commit ab51c57 (tag v1.0) in a fresh clone with an empty build folder. It laid out both levels
+again and passed sign-off at both, 28 checks for the slab and 29 for the top, together with flat timing and every
+own check. The top meets setup by 51.0 ps at SS and hold by 7.0 ps at FF in sign-off. ``make maps`` (run maps-2) and
+``make handoff`` (run handoff-2) were then run in the same build folder, and the views, maps and figures below are
+theirs unless another run is named.
 
 
 Deliverables
@@ -37,35 +37,37 @@ neither is part of ``make ci``, and ``make signoff`` does not run them either. R
    * - views of ``drr_top``
      - ``make handoff``
      - ``build/handoff/drr_top/``, with a README
-     - top-route-9
+     - handoff-2 on clean-2
    * - views of ``drr_slab``
      - ``make handoff``
      - ``build/handoff/drr_slab/``, with a README
-     - slab-eco-2
+     - handoff-2 on clean-2
    * - partition budgets and boundary slack
      - ``make maps``
      - ``build/maps/budgets.csv``, ``budgets.txt``, ``budget_clocks.csv``, ``boundary.csv``
-     - maps-1
+     - maps-2
    * - pin order
      - ``make maps``
      - ``build/maps/pins_drr_top.csv``, ``pins_drr_slab.csv``
-     - maps-1
+     - maps-2
    * - scan map
      - ``make maps``
      - ``build/maps/scan_chains.txt``
-     - maps-1
+     - clean-2
    * - BIST map
      - ``make maps``
      - ``build/maps/bist_map.csv``, ``bist.txt``
-     - maps-1
+     - maps-2
    * - clock budget
      - ``make maps``
      - ``build/maps/clock_budget.csv``, ``clock_budget.txt``
-     - maps-1
+     - maps-2
 
-Run maps-1 is ``make maps`` on the routed top of top-route-9 and the slab of slab-eco-2 with its views. The
-project's own constraints (``constraints/``) stay with the team's flow. They source sign-off's SDC library, so the
-integrator takes the stand-alone files from the hand-off folders instead.
+Run maps-2 is ``make maps`` on the routed top and slab of the release build, and run handoff-2 is ``make handoff``
+after it. The two took 2 min 32 s, and the checks of the views 1 min 44 s. The scan map in the build folder was
+written by the release build's ``make check-scan``, and maps-2 did not write it again. The project's own constraints
+(``constraints/``) stay with the team's flow. They source sign-off's SDC library, so the integrator takes the
+stand-alone files from the hand-off folders instead.
 
 
 Hand-off views
@@ -117,9 +119,9 @@ every delay that named a reference pin is replaced:
   port's worst path
 
 The pessimism term keeps the credit that the reference pin gave for the clock path shared by the reference and the
-launching register (23.7 ps on the east outputs and 5.6 ps on ``s_axis_tready``, ``func`` at SS, top-route-9). The
+launching register (5.6 ps on the east outputs and 34.9 ps on ``s_axis_tready``, ``func`` at SS, handoff-2). The
 arrival differs by corner, so there is one file for each mode and corner. A single file resolved at SS would time
-hold at FF on the inputs 189 ps too optimistically.
+hold at FF on the inputs 204 ps too optimistically (handoff-2).
 
 .. list-table::
    :header-rows: 1
@@ -131,33 +133,34 @@ hold at FF on the inputs 189 ps too optimistically.
      - ``s_axis_tdata[0]`` in, max / min
      - ``m_axis_tdata[0]`` out, max / min
    * - SS
-     - 578.9 ps
-     - 503.9 ps
-     - 978.9 / 503.9 ps
-     - -172.5 / -555.2 ps
+     - 629.8 ps
+     - 543.7 ps
+     - 1,029.8 / 543.7 ps
+     - -194.3 / -624.2 ps
    * - TT
-     - 440.5 ps
-     - 383.7 ps
-     - 840.5 / 383.7 ps
-     - -46.9 / -422.3 ps
+     - 475.9 ps
+     - 414.1 ps
+     - 875.9 / 414.1 ps
+     - -86.4 / -448.6 ps
    * - FF
-     - 360.9 ps
-     - 315.0 ps
-     - 760.9 / 315.0 ps
-     - 25.0 / -345.9 ps
+     - 389.6 ps
+     - 339.6 ps
+     - 789.6 / 339.6 ps
+     - -7.7 / -366.6 ps
 
-The figures are those of ``make handoff`` on top-route-9, for the reference register of each corner.
+The figures are those of the ``func`` files of run handoff-2, for the reference register of each corner.
 
 Timing model of the top
 -----------------------
 
 The model is written from the functional constraints without their driving cells, which it would otherwise count
-into every arc. It has 268 timed inputs and 75 outputs, each with an arc at every corner. Note the following when
-instantiating it:
+into every arc. It has 268 timed inputs and 75 outputs, each with an arc at every corner (handoff-2). Note the
+following when instantiating it:
 
 - The model's setup and hold checks carry the block's derates, but its clock-to-output arcs do not. The instance
   must get the block's 5% cell derates (0.95 early, 1.05 late). Without them the outputs read 33 to 44 ps early at SS
-  in a session outside the targets, about 5% of their delay, while the inputs still matched within 0.01 ps.
+  in a session outside the targets on the views of top-route-9, about 5% of their delay, while the inputs still
+  matched within 0.01 ps.
 - The model covers ``func`` only. ``scan_en`` is held at 0 and has no arc, and shift and MBIST timing at the top's
   ports is not modelled.
 - The model leaves out the setup false path to the slabs' ``scan_in`` pins, which touches no port.
@@ -167,7 +170,8 @@ Where the model differs from the netlist, it errs on the safe side, later at max
 Abstract of the top
 -------------------
 
-M9 holds nothing but the supply pins (211 M9 straps, 107 VDD and 104 VSS ports), and signal routing stops at M7.
+M9 holds nothing but the supply pins (211 M9 straps, 107 VDD and 104 VSS ports, handoff-2), and signal routing stops
+at M7.
 The abstract writer blocks every layer in use over the whole die, which would cover the supply pins, so the M9
 obstruction is dropped and M1 to M8 stay blocked. The obstruction rectangles start at y = -0.027 um, 27 nm below the
 die, as the writer emits them.
@@ -184,7 +188,7 @@ Checks of the views
 
    * - target
      - check
-     - result (top-route-9, slab-eco-2)
+     - result (handoff-2)
    * - ``make handoff-sdc-check``
      - For every level, mode and corner, the stand-alone file on the handed-off netlist and SPEF against the
        project's constraints on the routed database. Every endpoint and port must agree within 0.1 ps, the same
@@ -195,7 +199,7 @@ Checks of the views
      - The top's model against the handed-off netlist with its SPEF and the slab's views, at each corner. Setup and
        hold of every input and clock-to-output of every output must agree within 5 ps, and every port but
        ``scan_en`` must have an arc. The reference session stops if any port path reaches a slab pin.
-     - 3 of 3 pass, largest 1.05 ps
+     - 3 of 3 pass, largest 0.99 ps
    * - ``make handoff-lef-check``
      - The top's abstract placed alone on an empty die of the block's size, against the routed DEF. Names,
        directions, uses, layers and shapes must agree within 1 nm, the supplies must lie on M9 alone, and M1 to M7
@@ -207,10 +211,11 @@ Checks of the views
 
 The comparison covers every endpoint and not just the worst slack per mode. The worst slack alone missed a copy of
 the slab's constraints without the SRAM derates, where the endpoint comparison found hold at the read registers
-10.9 ps apart.
+10.9 ps apart (handoff-2).
 
-The slacks of ``make handoff-sdc-check`` come from the layout tool's timer, not sign-off's, and are identical in both
-sessions to the digits shown. They are given in ps.
+The slacks of ``make handoff-sdc-check`` in run handoff-2 are given below in ps. They come from the layout tool's
+timer, not sign-off's, and both sessions of each file agree within 0.001 ps. On the same layout sign-off reads the
+top's hold at FF as 7.0 ps (run clean-2).
 
 .. list-table::
    :header-rows: 1
@@ -224,43 +229,43 @@ sessions to the digits shown. They are given in ps.
      - endpoints, setup / hold
    * - ``drr_top``
      - ``func``
-     - 30.38 / 26.21
-     - 177.10 / 16.70
-     - 236.08 / 8.18
+     - 47.44 / 28.34
+     - 171.81 / 17.23
+     - 225.12 / 8.67
      - 17,534 / 17,598
    * - ``drr_top``
      - ``mbist``
-     - 30.38 / 26.21
-     - 177.10 / 16.70
-     - 236.08 / 8.18
+     - 47.44 / 28.34
+     - 171.81 / 17.23
+     - 225.12 / 8.67
      - 17,533 / 17,597
    * - ``drr_top``
      - ``shift``
-     - 4,380.73 / 26.21
-     - 4,568.37 / 16.70
-     - 4,672.02 / 8.18
+     - 4,338.73 / 28.34
+     - 4,540.12 / 17.23
+     - 4,653.27 / 8.67
      - 17,598 / 17,598
    * - ``drr_slab``
      - ``func``
      - 31.99 / 33.22
-     - 193.51 / 22.30
-     - 245.46 / 11.65
+     - 194.49 / 22.30
+     - 245.78 / 11.65
      - 6,681 / 6,689
    * - ``drr_slab``
      - ``mbist``
      - 31.99 / 33.22
-     - 193.51 / 22.30
-     - 245.46 / 11.65
+     - 194.49 / 22.30
+     - 245.78 / 11.65
      - 6,681 / 6,689
    * - ``drr_slab``
      - ``shift``
-     - 2,336.54 / 33.22
-     - 2,385.05 / 22.50
-     - 2,411.48 / 11.65
+     - 2,335.51 / 33.22
+     - 2,382.49 / 22.50
+     - 2,411.79 / 11.65
      - 6,689 / 6,689
 
-The model's largest difference from the netlist, model minus netlist, is given below. Inputs agree within 0.01 ps
-at every corner.
+The model's largest difference from the netlist, model minus netlist, is given below (handoff-2). Inputs agree
+within 0.01 ps at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -270,16 +275,16 @@ at every corner.
      - output, maximum
      - output, minimum
    * - SS
-     - +1.05 ps (``scan_out[4]``)
-     - -0.78 ps (``m_axis_tdata[44]``)
+     - +0.99 ps (``m_axis_tdata[42]``)
+     - -0.71 ps (``m_axis_tdata[60]``)
    * - TT
-     - +0.54 ps (``scan_out[4]``)
-     - -0.53 ps (``m_axis_tdata[5]``)
+     - +0.50 ps (``m_axis_tdata[63]``)
+     - -0.59 ps (``m_axis_tdata[48]``)
    * - FF
-     - +0.67 ps (``m_axis_tdata[2]``)
-     - -0.47 ps (``m_axis_tdata[16]``)
+     - +0.62 ps (``m_axis_tdata[57]``)
+     - -0.52 ps (``m_axis_tdata[45]``)
 
-The 5 ps tolerance leaves room for the model's table interpolation, which was seen to cost up to 1.05 ps, and still
+The 5 ps tolerance leaves room for the model's table interpolation, which has cost up to about 1 ps, and still
 catches an arc that is off by a single cell. The six bad views of the self-test are a model arc 20 ps late, an input
 budget 1 ps late, a line that sources the library, the SRAM derates removed, a pin moved to M3 and a pin missing from
 the abstract.
@@ -377,11 +382,11 @@ Ports
      - M4, M6
      - y = 24.21 to 24.59 um, chain outputs
 
-The positions are the centres of the pin shapes in the routed DEF of top-route-9 (run maps-1). Both streams meet the
-die edge at the spine's height, and the three south pins lie within 5 um of the middle of the south edge (665.6 um).
-The top has 345 signal pins, 267 on the west edge, 3 on the south edge and 75 on the east edge, and its supplies are
-the M9 straps alone. The slab has 379 signal pins, 125 west, 129 south and 125 east, and one M6 port for each
-supply.
+The positions are the centres of the pin shapes in the routed DEF of the release build (run maps-2), unchanged since
+top-route-9. Both streams meet the die edge at the spine's height, and the three south pins lie within 5 um of the
+middle of the south edge (665.6 um). The top has 345 signal pins, 267 on the west edge, 3 on the south edge and 75 on
+the east edge, and its supplies are the M9 straps alone. The slab has 379 signal pins, 125 west, 129 south and 125
+east, and one M6 port for each supply.
 
 The bus bits are not in index order. The layout tool orders them within each edge range by wire length, so the order
 must be taken from ``build/maps/pins_drr_top.csv`` (or the LEF abstract) and never from this table. Each row gives
@@ -394,7 +399,7 @@ Clock and reset
 
 ``clk`` is the only clock, with a period of 888.8 ps in functional operation and MBIST and 10 ns in scan shift. It
 drives a balanced trunk along the spine to one tap under each slab (Lorne-DRR design specification, section
-Clocking). The insertion delay from ``clk`` to the registers of the routed top is given below (run maps-1, extracted
+Clocking). The insertion delay from ``clk`` to the registers of the routed top is given below (run maps-2, extracted
 wires, each slab by its timing model, one corner a session). Insertion is midway between early and late arrival.
 
 .. list-table::
@@ -410,61 +415,62 @@ wires, each slab by its timing model, one corner a session). Insertion is midway
      - slab's own tree
    * - SS
      - 7,788 top registers
-     - 534.0 ps
-     - 590.5 ps
-     - 567.1 ps
-     - 56.5 ps
+     - 555.7 ps
+     - 616.3 ps
+     - 586.7 ps
+     - 60.7 ps
      -
    * - SS
      - 8 slab ``clk`` pins
-     - 342.1 ps
-     - 366.6 ps
-     - 355.5 ps
-     - 24.5 ps
+     - 364.2 ps
+     - 381.5 ps
+     - 371.7 ps
+     - 17.3 ps
      - 211.1 ps
    * - TT
      - 7,788 top registers
-     - 404.4 ps
-     - 444.7 ps
-     - 430.7 ps
-     - 40.3 ps
+     - 421.7 ps
+     - 463.5 ps
+     - 445.0 ps
+     - 41.8 ps
      -
    * - TT
      - 8 slab ``clk`` pins
-     - 263.0 ps
-     - 285.4 ps
-     - 275.5 ps
-     - 22.4 ps
+     - 280.3 ps
+     - 295.0 ps
+     - 286.7 ps
+     - 14.7 ps
      - 154.6 ps
    * - FF
      - 7,788 top registers
-     - 331.2 ps
-     - 368.4 ps
-     - 353.8 ps
-     - 37.2 ps
+     - 345.0 ps
+     - 379.3 ps
+     - 364.6 ps
+     - 34.3 ps
      -
    * - FF
      - 8 slab ``clk`` pins
-     - 219.1 ps
-     - 239.5 ps
-     - 230.4 ps
-     - 20.4 ps
+     - 233.2 ps
+     - 246.0 ps
+     - 238.8 ps
+     - 12.8 ps
      - 122.7 ps
 
 A slab register's arrival is its slab's pin arrival plus the slab's own tree from its views. The mean over the slab
-registers then lies within 0.7 ps of the top registers' mean at every corner, which is the balance that the top's
-tree aims for. Over top and slab registers together the skew is the top's own (56.5, 40.3 and 37.2 ps). Slab 0 has the
-latest pin (366.6 ps at SS) and slab 5 the earliest (342.1 ps). With the derates of the constraints, the top
-registers' earliest and latest arrivals at SS are 497.3 and 633.8 ps. The budget counts edge-triggered registers
-only, and leaves out the lockup latches and the clock gates. ``build/maps/clock_budget.csv`` gives every register
-and slab pin at each corner.
+registers then lies 3.1 to 3.9 ps below the top registers' mean (582.8 against 586.7 ps at SS), close to the balance
+that the top's tree aims for. Over top and slab registers together the skew is the top's own (60.7, 41.8 and 34.3 ps).
+Slab 6 has the latest pin (381.5 ps at SS) and slab 3 the earliest (364.2 ps). With the derates of the constraints,
+the top registers' earliest and latest arrivals at SS are 517.2 and 661.6 ps. The budget counts edge-triggered
+registers only, and leaves out the lockup latches and the clock gates. ``build/maps/clock_budget.csv`` gives every
+register and slab pin at each corner.
 
-Note that the skew between slab pins (20.4 to 24.5 ps) is above the 15 ps between taps that the slab's hold budget
-assumes. Flat hold at the slab pins is still met by 62.2 ps or more at FF (run maps-1).
+The skew between slab pins is 17.3 ps at SS, 14.7 ps at TT and 12.8 ps at FF. At SS it is 2.3 ps above the 15 ps
+between taps that the slab's hold budget assumes, and the budget still holds (Lorne-DRR design specification, section
+Slab port budgets). Flat hold at the slab pins is met by 55.3 ps or more at FF (run maps-2).
 
 ``rst_n`` is synchronous and active low, and must be driven from the ``clk`` domain within the input budget below.
 It reaches every register through D = 9 stages (``RESET_STAGES`` = N + 1 in the RTL), counted by the four-state
-reset check (``make check-reset``) on the RTL and on the routed top (top-route-9). A reset of one cycle is a full
+reset check (``make check-reset``) on the RTL and on the routed top (run clean-2). A reset of one cycle is a full
 reset. The ports behave as follows, with e0 the first edge that samples ``rst_n`` low and e1 the first later edge
 that samples it high:
 
@@ -512,9 +518,9 @@ The block is timed in three modes. Case analysis holds only the values marked he
 speed. Its flops have an inverted output only, so the ``mbist`` constraints hold that output at 0. The hand-over from
 each slab's last lockup latch to the next slab's ``scan_in`` is timed in ``shift`` alone. This rests on the slab's
 equivalence proof with ``scan_en`` held at 0, which shows that no slab output but ``scan_out`` depends on
-``scan_in`` (``make slab-equiv-final``, run slab-equiv-final-1 on slab-eco-2). The top's own proof compares every
-output but ``scan_out`` with ``scan_en`` at 0 and the top's ``scan_in`` free, so the same holds for the top's chains
-(``make top-equiv``, run top-equiv-2 on top-route-9).
+``scan_in`` (``make slab-equiv-final`` in run clean-2). The top's own proof compares every output but ``scan_out``
+with ``scan_en`` at 0 and the top's ``scan_in`` free, so the same holds for the top's chains (``make top-equiv`` in
+run clean-2).
 
 ``scan_en`` is held in every mode, so no path from it is timed. Its delay through the tree to the scan flops is
 therefore not checked against the capture edge, and the tester must settle ``scan_en`` well ahead of it.
@@ -588,7 +594,7 @@ Timing).
 
 ``make maps`` reads each level's constraints behind its built tree and writes every port's delays back as resolved
 numbers into ``build/maps/budgets.csv``, one row per level, pin group and mode. The delays are the same at every
-corner. The mean arrivals they count from are in ``budget_clocks.csv``:
+corner. The mean arrivals they count from are in ``budget_clocks.csv`` (run maps-2):
 
 .. list-table::
    :header-rows: 1
@@ -603,21 +609,22 @@ corner. The mean arrivals they count from are in ``budget_clocks.csv``:
      - 168.6 ps
      - 131.5 ps
    * - ``drr_top`` with the slab's models
-     - 567.1 ps
-     - 430.7 ps
-     - 353.8 ps
+     - 586.7 ps
+     - 445.0 ps
+     - 364.6 ps
 
 The slab's 235.6 ps at SS lies 24.5 ps above its views' insertion of 211.1 ps, because the views are written without
 the driving cell on ``clk``.
 
-Sign-off times one corner a session and finds, at each corner, the register nearest that corner's mean arrival
-(``u_tx.report[127]`` at SS, ``g_slab[0].u_spine.lanes_out[201]`` at FF and ``u_setup.ray_data[107]`` at TT on
-top-route-12). The top's layout flow loads every corner in one session. From the clock tree on, it therefore reads
+Sign-off times one corner a session and finds, at each corner, the register nearest that corner's mean arrival.
+``make maps`` does the same and names the register in ``budget_clocks.csv`` (``g_slab[0].u_spine.lanes_out[255]`` at
+SS, ``u_path_scale.product_0[22]`` at TT and ``u_path_scale.b_rows[3][7]`` at FF in run maps-2). The top's layout
+flow loads every corner in one session. From the clock tree on, it therefore reads
 the budgets' maximum delays from the register nearest the mean at SS and their minimum delays from the one nearest
 the mean at FF, as sign-off does.
 
 The worst flat slack of each pin group across the slab and top pins is in ``budgets.csv`` too, setup at SS and hold
-at FF. The tightest groups of run maps-1 (top-route-9, ``func``, with ``mbist`` giving the same figures) are these:
+at FF. The tightest groups of run maps-2 (``func``, with ``mbist`` giving the same figures) are these:
 
 .. list-table::
    :header-rows: 1
@@ -629,36 +636,36 @@ at FF. The tightest groups of run maps-1 (top-route-9, ``func``, with ``mbist`` 
      - hold slack at FF
    * - ``s_axis_tdata``
      - top
-     - 10.4 ps
-     - 25.3 ps
+     - 46.9 ps
+     - 5.7 ps
    * - ``m_axis_tdata``
      - top
-     - 145.9 ps
-     - 6.0 ps
+     - 137.5 ps
+     - 23.4 ps
    * - ``scan_out``
      - top
-     - 193.9 ps
-     - 14.1 ps
+     - 162.9 ps
+     - 20.8 ps
    * - ``ray_out_data``
      - slab
-     - 222.9 ps (slab 7)
-     - 62.2 ps (slab 7)
+     - 271.1 ps (slab 7)
+     - 61.9 ps (slab 7)
    * - ``bist_fail``
      - slab
-     - 319.7 ps (slab 7)
-     - 62.8 ps (slab 0)
+     - 317.8 ps (slab 7)
+     - 55.3 ps (slab 0)
    * - ``ld_valid``
      - slab
-     - 159.6 ps (slab 0)
-     - 110.4 ps (slab 7)
+     - 199.2 ps (slab 0)
+     - 111.4 ps (slab 7)
    * - ``scan_out``
      - slab
-     - 81.4 ps (slab 7), half a cycle from the lockup latch
-     - 490.3 ps (slab 7)
+     - 88.5 ps (slab 7), half a cycle from the lockup latch
+     - 468.6 ps (slab 7)
 
-The design's tightest margins lie at the top's ports and not at a slab boundary. On top-route-15 the top's own
-sign-off timing meets setup by 51.0 ps at SS and hold by 7.0 ps at FF (run top-only-15). The boundary table has not
-been written for that layout.
+The design's tightest port margins lie at the top's west port and not at a slab boundary. In sign-off the top meets
+setup by 51.0 ps at SS and hold by 7.0 ps at FF (run clean-2). ``boundary.csv`` gives the flat slack of every pin
+group of the top and of each slab instance, setup at SS and hold at FF (run maps-2).
 
 
 Power
@@ -694,7 +701,7 @@ add. Each of the 128 macros is charged 1.5 mW in the drop analysis, which bounds
      - 81.3 mW
      - 0.18%
      - 0.17%
-     - signoff-6 on slab-eco-2
+     - clean-2
    * - ``drr_slab``
      - ``mbist``
      - 80.8 mW
@@ -703,10 +710,10 @@ add. Each of the 128 macros is charged 1.5 mW in the drop analysis, which bounds
      - slab-mbist-ir-2 on slab-eco-2
    * - ``drr_top``
      - ``func``
-     - 664.7 mW
+     - 664.9 mW
      - 1.26%
      - 0.96%
-     - top-signoff-5 on top-route-9
+     - clean-2
    * - ``drr_top``
      - ``mbist``
      - 661.2 mW
@@ -715,7 +722,9 @@ add. Each of the 128 macros is charged 1.5 mW in the drop analysis, which bounds
      - top-mbist-ir-9 on top-route-9
 
 The top's worst points lie in slab instances, slab 7 on VDD and slab 1 on VSS. With the slab's own drop added the
-worst rail reaches 1.44%. No drop analysis of top-route-15, which carries the scan-enable tree, has been recorded.
+worst rail reaches 1.44% (run clean-2). The two ``mbist`` rows are older. The slab's comes from slab-eco-2, and the
+top's from top-route-9, before the scan-enable tree. The analysis of the release layout in ``mbist`` (run
+top-mbist-ir-clean2) has not yet reported its drop.
 
 
 Test
@@ -730,8 +739,9 @@ slab at a time. The element order is::
     up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
 
 That is 10 operations a word, in 4 passes of 256 words, or 10,240 operation cycles. The whole test took 10,292 cycles
-from the header to the report's last word in the top testbench's run ``mbist`` (top-signoff-5), against the
-specification's 12,000. Every macro holds zeros afterwards.
+from the header to the report's last word in the top testbench's run ``mbist`` (run clean-2), against the
+specification's 12,000. The gate-level simulation of the routed top in the same build gave 10,292 cycles from each of
+its four start states. Every macro holds zeros afterwards.
 
 The report is one packet of 9 words. Word 0 is ``OUT_MBIST_SUMMARY`` with the number of failing macros and N, and
 word k + 1 is the ``OUT_MBIST_SLAB`` word of slab k with its 16 fail flags, ``tlast`` on word 8. The field layout is
@@ -740,7 +750,7 @@ in the interface specification (section Output words).
 ``make maps`` writes the BIST map into ``build/maps/bist_map.csv``, one row for each of the 128 macros, with these
 fields: slab, bank, macro, routed instance, cell, columns, bank rule, macro rule, x and y values, word address,
 voxels, report word and report bit. ``bist.txt`` gives the element order, the operation and cycle counts and the
-report format. Both are parsed from the RTL and the netlists' macro instances (run maps-1), and the writer fails if
+report format. Both are parsed from the RTL and the netlists' macro instances (run maps-2), and the writer fails if
 the March comment of the controller and its logic disagree.
 
 Fail flag 4b + m of slab k's word belongs to macro m of bank b, the instance
@@ -767,22 +777,21 @@ test enable of every clock gate, so shift and capture switch in the same cycle.
    * - top's west and east parts
      - 950 to 994 together
      - ``DLLx1`` at the end of the west part
-     - ``make check-scan``, top-route-15
+     - ``make check-scan``, clean-2
    * - slab segment
      - 334 or 335
      - ``DLLx1`` at its end
-     - ``make check-scan``, slab-eco-2
+     - ``make check-scan``, clean-2
    * - full chain
      - 3,622 to 3,674
      - nine
-     - ``make check-scan``, top-route-15, spread 1.42%
+     - ``make check-scan``, clean-2, spread 1.42%
 
 The latches are negative-level, so each hands its data to the next segment half a cycle later. The east parts end on a
 flop and have no latch. Note that every scan flop passes its data on from its inverted output (QN), so the data is
 inverted at every flop, and the pattern generator must take the inversions along each chain from the netlist or the
-scan map. No chain of top-route-9 had an inverter before ``scan_out`` (run maps-1). The shift and one capture were
-simulated in four states, and the captured bits that stayed unknown were not compared (446 over the top of
-top-route-9).
+scan map. No chain has an inverter before ``scan_out`` (run clean-2). The shift and one capture were simulated in
+four states, and the captured bits that stayed unknown were not compared (465 over the top, run clean-2).
 
 Each half of the top is stitched within clock groups. A group is the registers of one clock gate, or the ungated
 registers of one slab's clock tap, and a group is cut along x into pieces of at most 120 flops. The pieces are shared
@@ -797,7 +806,7 @@ for the pessimism of their unshared clock paths, and the stitching removes most 
 
    * - hold buffers, by the path they delay
      - top-route-9
-     - top-route-15
+     - clean-2
    * - west port inputs
      - 586
      - 783
@@ -820,7 +829,7 @@ for the pessimism of their unshared clock paths, and the stitching removes most 
      - 4,694
      - 2,233
 
-Hold at FF is met by 8.7 ps in the layout tool and by 7.0 ps in sign-off on top-route-15 (run top-only-15), against
+Hold at FF is met by 8.7 ps in the layout tool and by 7.0 ps in sign-off in the release build (run clean-2), against
 8.2 ps and 6.2 ps on top-route-9 (top-signoff-5). ``make top-hold-report`` writes the table from the routed top.
 Clock groups that lie side by side do not share hold buffers.
 
@@ -829,9 +838,8 @@ length, latch count and the inverters before ``scan_out``, then a line for each 
 slab instance and the slab pins it uses), then one line for every flop and latch in shift order with the inverters
 on the wire into it. ``make check-scan`` holds this map against the routed netlist flop by flop, latch by latch and
 inverter by inverter, and the slab's own map against each slab's part of every chain. Its self-test sees it fail on
-a map with two flops swapped, one without a lockup latch and one with a wrong length. Run maps-1 wrote the map of
-top-route-9, before the stitching within clock groups, so a map of the current chains needs ``make maps`` on
-top-route-15.
+a map with two flops swapped, one without a lockup latch and one with a wrong length. In the release build the check
+found all eight chains of the map in agreement with the routed netlist (run clean-2).
 
 Scan enable
 -----------
@@ -846,7 +854,7 @@ clock gates through a placed tree, built right after the chains are stitched:
   into clusters of at most 20 pins, each driven by a BUFx4f leaf (561 leaves), with BUFx6f nodes of at most eight
   in between (70 nodes)
 
-On top-route-12 the tree has 668 buffers besides the port buffer. Its sizes keep every slew under three quarters of
+In the release build the tree has 668 buffers (run clean-2). Its sizes keep every slew under three quarters of
 the 320 ps limit at SS, and repair may not resize or remove it. ``scan_en`` is held constant in every mode, and the
 layout tool gives the cells behind a constant no output slew, while sign-off's timer still measures it. The flow
 therefore repairs slew and capacitance with ``scan_en`` free after placement and on global routes, and the routed
@@ -858,26 +866,26 @@ report writes its electrical margins the same way.
 
    * - at SS, ``scan_en`` free
      - top-route-9
-     - top-route-12
+     - clean-2
    * - worst slew anywhere
      - 361.4 ps, 12.9% over
-     - 196.9 ps, 38.5% margin
+     - 188.9 ps, 41.0% margin
    * - worst slew in the tree
      - 361.4 ps
-     - 114.0 ps
+     - 113.1 ps
    * - pins above 288 ps
      - 175
      - 0
    * - worst capacitance, of 23.0 fF
      - 10.7 fF
-     - 12.4 fF
+     - 11.2 fF
    * - buffers on ``scan_en``
      - 395, placed by repair
-     - 669
+     - 668 in the tree
 
-Sign-off's electrical check, which failed on 78 pins in top-signoff-5 (worst 357.2 ps), passes on top-route-12 (run
-top-only-11) and top-route-15 (run top-only-15). The record "Scan-enable distribution of the top" under ``runs/``
-gives the comparison of the two timers.
+Sign-off's electrical check, which failed on 78 pins in top-signoff-5 (worst 357.2 ps), passes at every mode and
+corner in the release build, with a worst slew of 182.4 ps at SS (run clean-2). The record "Scan-enable distribution
+of the top" under ``runs/`` gives the comparison of the two timers.
 
 
 Not run
@@ -892,7 +900,7 @@ Not run
 - MBIST was never run against a real failing macro. The testbenches imitate one through their own SRAM model
   (``+ram_fault``), which reads bit 63 of the chosen macros as 1.
 - Flat boundary slack was read at SS for setup and FF for hold, and not at TT.
-- ``make maps`` and ``make handoff`` have not been run on top-route-15.
+- The top's drop in ``mbist`` has not yet been recorded on the release layout (section Power).
 
 
 Known limits
