@@ -5,8 +5,9 @@ Lorne-DRR design specification
 Lorne-DRR computes digitally reconstructed radiographs (DRRs) for the 2D/3D registration of an image-guided radiotherapy
 processor. Every candidate patient pose needs a new DRR, so this engine sets the pace of the registration's optimizer.
 It is built in ASAP7 for one clock of 1.125 GHz (T = 888.8 ps) with 128 SRAM macros. The requirement estimated about
-206,000 placed cells. As built, the block has 110,288 placed cells with eight slabs (``make check-slvt``, section Size),
-because a slab needs about 10,500 cells where 24,000 were estimated. Nothing was padded to reach the estimate.
+206,000 placed cells. As built, the block has 129,567 cells with eight slabs (``make check-slvt`` in the release build,
+run clean-2, section Size), because a slab needs about 12,300 cells where 24,000 were estimated. Nothing was padded to
+reach the estimate.
 
 A CT brick of 64 x 64 columns and 4N slices is held in N identical partitions ``drr_slab``, placed in one west-to-east
 row under a thin top ``drr_top``. N is the top parameter ``NUM_SLABS``, which is 8, and 6 to 8 are accepted (section
@@ -396,17 +397,18 @@ reset at the same edge. Stage 1 samples ``rst_n`` at the west end. The reset the
 per slab pitch, each tap is padded with local stages to the common count, and every slab registers its ``rst_n`` once
 more at its pin. The east end keeps its own chain of D stages whose first stage samples ``rst_n`` directly, over a
 buffered net along the spine. The RTL sets D = N + 1, which is 9 with eight slabs (``RESET_STAGES`` in ``drr_top``). The
-four-state reset check (``make check-reset``) counted 9 stages on the top RTL and on the placed top, and
+four-state reset check (``make check-reset``) counted 9 stages on the top RTL and on the routed top, and
 ``s_axis_tready`` opened exactly 9 edges after ``rst_n`` rose. Every run of the top testbench reported its reset exit
-after 9 cycles.
+after 9 cycles (run clean-2).
 
 Because both ends sample ``rst_n`` in the same cycle, its pin sits at the middle of the south edge beside ``clk``, which
 halves the distance to each end. With the pin on the west edge, the net to the east end crossed 1,329 um after the 400
 ps input budget, and the east port's ``m_axis_tvalid`` register missed by 68.6 ps at placement (run top-place-3). With
 the pin at the middle, every path from ``rst_n`` met with at least 77 ps to spare (run top-place-5), and with 61 ps or
-more on the later slab views (runs top-place-7 and top-place-8). In the routed top of top-route-9 the ``rst_n`` pin is
-at x = 661.644 um, beside ``scan_en`` (661.740 um) and ``clk`` (669.516 um), within 5 um of the middle of the south
-edge (665.6 um, run maps-1).
+more on the later slab views (runs top-place-7 and top-place-8). Flat timing of the release build meets setup on the
+paths from the ``rst_n`` pin by 88.4 ps or more at SS (run maps-2). In its routed top the ``rst_n`` pin is at
+x = 661.644 um, beside ``scan_en`` (661.740 um) and ``clk`` (669.516 um), within 5 um of the middle of the south edge
+(665.6 um, run maps-2).
 
 ``s_axis_tready`` and ``m_axis_tvalid`` are each qualified with the AND of every stage of their end's chain, from the
 first to the last. Both therefore fall right after the first edge that samples ``rst_n`` low and rise only in the
@@ -460,8 +462,9 @@ Eight macros line the north edge and eight the south edge. Each row is four pair
 5 um, one macro of each pair mirrored, because the macro's pins lie along one 42 um side. The north-west, north-east,
 south-west and south-east quadrants hold banks 0, 1, 2 and 3 (``{y0, x0}`` = 00, 01, 10, 11), four macros each. The
 logic band between the rows holds the ray input and sample generator, the bank registers and 4:1 muxes under their
-quadrants, the interpolator, the table, the accumulator and the ray output. At a target density of 0.6 the placed
-logic gathers in the middle of the band (run slab-place-4).
+quadrants, the interpolator, the table, the accumulator and the ray output. At a target density of 0.6 the placed logic
+gathers in the middle of the band (run slab-place-4). In the release build ``make check-floorplan`` reads a utilization
+of 54.3%, cells and macros over the core (run clean-2).
 
 The slab has 125 pins on the west edge (117 ray, 8 scan) and 125 on the east edge, all on M4 at a pitch of 0.144 um,
 centred at mid-height from y = 68.8 to 85.7 um. The east pins have the same heights and order as the west pins, so
@@ -513,7 +516,8 @@ Top
      - 915 horizontal
      - 25.11 um over M4 (523) and M6 (392), for about 450 wires at the west end
 
-The as-placed figures are those of the floorplan of run top-place-8, on the views of the slab's fourth placement. Runs
+The as-placed figures are those of the floorplan of run top-place-8, on the views of the slab's fourth placement.
+``make check-top-floorplan`` reads the same die, channels and corridors in the release build (run clean-2). Runs
 top-place-3 to top-place-6 used the earlier slab outline of 154.872 x 154.980 um, on which the die was 1,328.976 x
 188.09 um and the channels 9.96 to 10.008 um. The slab origins are:
 
@@ -558,10 +562,10 @@ carry only power.
 Clocking
 ========
 
-There is one clock, ``clk``. It enters on M5 near the middle of the south edge (x = 669.516 um in the routed top of
-top-route-9) and drives a balanced binary trunk along the spine to eight taps, one under each slab's ``clk`` pin (x =
-78.06 um from the slab's origin). The trunk's root sits midway between the outer taps, 3.4 um west of the pin. The
-branch points below are derived from the slab origins, which have not moved since run top-place-8.
+There is one clock, ``clk``. It enters on M5 near the middle of the south edge (x = 669.516 um in the routed top of the
+release build, run maps-2) and drives a balanced binary trunk along the spine to eight taps, one under each slab's
+``clk`` pin (x = 78.06 um from the slab's origin). The trunk's root sits midway between the outer taps, 3.4 um west of
+the pin. The branch points below are derived from the slab origins, which have not moved since run top-place-8.
 
 .. list-table::
    :header-rows: 1
@@ -589,10 +593,10 @@ delay from the slab's timing model, so spine and end registers are clocked with 
 slab tree earlier. Crossings between top and slab then carry only OCV and the residual skew, as crossings between
 slabs do. The hold budget below allowed 15 ps of skew between taps.
 
-We planned the slab's own tree at about 250 ps. Its views give 211.1 ps at SS, 154.6 ps at TT and 122.7 ps at FF
-(slab-eco-2). On the routed top the mean arrival at the slab registers lies within 0.7 ps of the mean at the top
-registers at every corner (567.1 ps at SS over the top's 7,788 registers). The slab pins are 24.5 ps apart at SS,
-22.4 ps at TT and 20.4 ps at FF, and the top registers 56.5, 40.3 and 37.2 ps (run maps-1 on top-route-9). Every
+We planned the slab's own tree at about 250 ps. The views of the release build's slab give 211.1 ps at SS, 154.6 ps at
+TT and 122.7 ps at FF (run maps-2). On the routed top the mean arrival at the slab registers lies 3.1 to 3.9 ps below
+the mean at the top registers (582.8 against 586.7 ps at SS over the top's 7,788 registers). The slab pins are 17.3 ps
+apart at SS, 14.7 ps at TT and 12.8 ps at FF, and the top registers 60.7, 41.8 and 34.3 ps (run maps-2). Every
 register's figure is listed in the Lorne-DRR integration notes (section Clock and reset).
 
 Inside the slab the tree is built from its south pin. The 16 macros are clocked about 30 ps ahead of their bank
@@ -622,7 +626,7 @@ Top grid:
   on M8 every 25 um and on M9 every 50 um dropped 5.2% at slab 5 (the stopped sign-off run on top-route-5). Four M9
   straps a rail brought it to 2.2% (top-route-7), a 2 um M8 strap a rail every 12.5 um to 2.1% (top-route-8), with
   the loss shared by M8, M7 and M9 in that order. The final grid doubles M7, which the top's signals barely use
-  (10.4 mm of 528 mm of signal wire), and halves the M8 pitch (top-route-9).
+  (15.9 mm of 551.5 mm of signal wire in run clean-2), and halves the M8 pitch (top-route-9).
 
 The static drop limit of 2.5% per rail is shared between the levels, because their drops add. The top holds 2.0% and
 each slab 0.5%, each checked in ``func`` and ``mbist``. Every macro is charged 1.5 mW in the analysis. At most 32
@@ -631,11 +635,12 @@ active macros.
 
 The slab's M5 strap pitch was set by its drop. The layout tool's static analysis at SS and the default activity, without
 the 1.5 mW charge, gave 0.39% on VDD and VSS with straps every 1.8 um (run slab-place-4), against 1.21% with straps
-every 5.4 um (run slab-place-1). Sign-off's analysis with the workload's activity and the charge gives the slab 0.18%
-on VDD and 0.17% on VSS in func and mbist (signoff-6 and slab-mbist-ir-2). The top drops 1.26% on VDD and 0.96% on
-VSS in both modes (top-signoff-5 and top-mbist-ir-9 on top-route-9), with its worst points in slab 7 on VDD and slab 1
-on VSS. With the slab's own drop added, the worst rail reaches 1.44% of the 2.5%. The scan-enable tree (section Scan)
-came later, and no drop analysis of a layout with it has been recorded.
+every 5.4 um (run slab-place-1). Sign-off's analysis with the workload's activity and the charge gives the slab 0.18% on
+VDD and 0.17% on VSS in func in the release build (run clean-2), and the same in mbist on slab-eco-2 (slab-mbist-ir-2).
+The release build's top drops 1.26% on VDD and 0.96% on VSS in func (run clean-2), with its worst points in slab 7 on
+VDD and slab 1 on VSS. With the slab's own drop added, the worst rail reaches 1.44% of the 2.5%. In mbist the top
+dropped 1.26% and 0.96% on top-route-9 (top-mbist-ir-9), before the scan-enable tree (section Scan). The analysis of the
+release layout in mbist (run top-mbist-ir-clean2) has not yet reported its drop.
 
 
 Timing
@@ -646,9 +651,8 @@ Timing
   every figure resting on it is an estimate, and the constraints give its cells 10% derates (0.90 early, 1.10 late).
 - Setup is closed at SS (0.63 V, 100 C) with maximum RC. Hold is closed at SS, TT and FF, with minimum RC at the fast
   corner.
-- SLVT cells are at most 32% of the cells at each level and overall. The placed slab has 2.90%, the placed top 5.86%
-  and the whole block 3.62% (``make check-slvt``). After routing the slab has 3.51% and the top 5.18%, 3.93% overall
-  (slab-eco-2 and top-route-9).
+- SLVT cells are at most 32% of the cells at each level and overall. In the release build the slab has 3.51%, the
+  top 14.96% and the whole block 6.28% (``make check-slvt``, run clean-2).
 - Slew and capacitance are limited by Liberty (320 ps of slew at SS). Neither Liberty nor the constraints limit fanout.
 
 At placement, with ideal clocks and wires estimated from placement, the slab meets setup at SS by 4.5 ps (run
@@ -656,16 +660,16 @@ slab-place-4) and the top by 23.5 ps (run top-place-8), with no negative slack i
 input paths from ``rst_n`` and ``scan_in`` miss hold at FF by up to 11.9 ps (run slab-place-4), which the slab pads
 itself once its clock tree is built. These figures judge neither the clock trees nor routed wires.
 
-On the routed layouts with extracted wires, the slab meets setup by 40.4 ps at SS and hold by 11.1 ps at FF in its
-sign-off (signoff-6 on slab-eco-2). The top of top-route-9, with each slab timed by its Liberty view, met setup by
-20.4 ps at SS and hold by 6.2 ps at FF in every mode (top-signoff-5). Timed flat with its eight slab netlists, it met
-setup by 10.4 ps at SS and hold by 6.0 ps at FF (flat-timing-6), with the worst setup at the west port. That layout
-padded the west port's hold 10 ps beyond its budget, because sign-off read the port's hold below the layout tool.
+On the routed layouts of the release build, with extracted wires, the slab meets setup by 40.4 ps at SS and hold by
+11.1 ps at FF in its sign-off (run clean-2). The top, with each slab timed by its Liberty view, meets setup by 51.0 ps
+at SS and hold by 7.0 ps at FF in every mode in sign-off, and by 47.4 ps and 8.7 ps in the layout tool's routed report
+(run clean-2). Timed flat with its eight slab netlists, it meets setup by 24.5 ps at SS, on a path inside slab 0, and
+hold by 5.7 ps at FF, on the west port's ``s_axis_tdata[144]`` (``make flat-timing``, run clean-2).
 
-The current top, top-route-15, has the scan-enable tree, the chains stitched within clock groups and the port
-budgets read as sign-off reads them (section Top port budgets), and no longer pads the west port. It meets setup by
-47.4 ps at SS and hold by 8.7 ps at FF in the layout tool, and by 51.0 ps and 7.0 ps in sign-off's slack check (run
-top-only-15, ``--only slack,electrical``).
+The release layout has the scan-enable tree, the chains stitched within clock groups and the port budgets read as
+sign-off reads them (section Top port budgets), and no longer pads the west port. The first full pass, top-route-9, had
+none of these. It met setup by 20.4 ps at SS and hold by 6.2 ps at FF in sign-off (top-signoff-5) and padded the west
+port's hold 10 ps beyond its budget, because sign-off read the port's hold below the layout tool.
 
 The layout tool gives no output slew to a cell whose input is held constant by case analysis, while sign-off's timer
 still measures it. ``scan_en`` is held in every mode, so the flow repairs slew and capacitance once more with
@@ -726,12 +730,12 @@ specification (section Slab port timing) and derived here.
   own input paths (minimum input delay -40 ps). Outputs come from registers and have a minimum output delay of 0.
 - Every data port is registered next to its pin inside the slab, so these budgets hold whatever the neighbour does.
 
-The routed top does not bear out the 15 ps of skew. Its slab clock pins are 24.5 ps apart at SS and 20.4 ps at FF
-(run maps-1 on top-route-9), so the skew term of the hold budget is 5 to 10 ps short. The slab's own tree is shorter
-than estimated (211.1 ps at SS and 122.7 ps at FF), which brings the OCV term down to 21.1 ps at SS and 12.3 ps at
-FF. At FF, where hold is closest, the two terms add up to 32.7 ps, within the 40 ps. At SS they add up to 45.6 ps,
-5.6 ps beyond it. We keep -40 ps, because flat timing, which does not rest on the budget, meets hold at every slab
-pin by 62.2 ps or more at FF (``ray_out_data`` of slab 7, run maps-1). Flat hold at the slab pins was not read at SS.
+The routed top comes close to the 15 ps of skew. Its slab clock pins are 17.3 ps apart at SS and 12.8 ps at FF (run
+maps-2), so the skew term of the hold budget is 2.3 ps short at SS and holds at FF. The slab's own tree is shorter than
+estimated (211.1 ps at SS and 122.7 ps at FF), which brings the OCV term down to 21.1 ps at SS and 12.3 ps at FF. The
+two terms add up to 38.4 ps at SS and 25.1 ps at FF, both within the 40 ps. Flat timing, which does not rest on the
+budget, meets hold at every slab pin by 55.3 ps or more at FF (``bist_fail`` of slab 0, run maps-2). Flat hold at the
+slab pins was not read at SS.
 
 ``bist_active`` is an ordinary registered input of the slab and stays free in ``func`` and ``mbist``, so its paths and
 both settings of the bank-register select are timed at 888.8 ps. At the top, ``mbist_active`` is free in ``func`` and
@@ -784,8 +788,9 @@ after the first global placement.
   enable of every clock gate and to the slab pins, so shift and capture switch in the same cycle everywhere.
 
 A hop between two clock groups needs hold delay for the pessimism of their unshared clock paths. Stitched by location
-alone, the top of top-route-9 spent 2,658 of its 4,694 hold buffers on scan hops. Stitched within clock groups, the
-top of top-route-15 spends 56 of 2,233. Hold pads are not shared between clock groups that lie side by side.
+alone, the top of top-route-9 spent 2,658 of its 4,694 hold buffers on scan hops. Stitched within clock groups, the top
+of the release build spends 56 of 2,233 (run clean-2). Hold pads are not shared between clock groups that lie side by
+side.
 
 The scan-enable tree is built right after stitching. A trunk of BUFx16f repeaters at most 80 um apart runs along the
 bottom of the spine both ways from the pin. Each slab pin has a BUFx4f branch of its own, and the flops and gates
@@ -805,18 +810,18 @@ netlists:
      - scan flops
      - chain length
      - spread
-   * - ``drr_slab`` (slab-eco-2)
+   * - ``drr_slab`` (clean-2)
      - 2,674
      - 334 to 335
      - 0.30%
-   * - ``drr_top`` with eight slabs (top-route-15)
+   * - ``drr_top`` with eight slabs (clean-2)
      - 29,180
      - 3,622 to 3,674
      - 1.42%
 
 The top owns 7,788 of the 29,180 scan flops, 950 to 994 a chain. Stitched by location, the top of top-route-9 had
 973 to 975 a chain and full chains of 3,645 to 3,655 (0.27%). Bits that the four-state simulation leaves unknown
-after capture were not compared (153 in the slab, 446 in the top of top-route-9). ``make maps`` writes the map of
+after capture were not compared (153 in the slab and 465 in the top, run clean-2). ``make maps`` writes the map of
 every chain from the routed netlists, and ``make check-scan`` holds that map against the netlist flop by flop.
 
 Modes
@@ -875,33 +880,34 @@ Counted figures
    * - level
      - estimate
      - first synthesis
-     - later synthesis
-     - placed
-     - SLVT placed
+     - release synthesis
+     - routed
+     - SLVT routed
    * - ``drr_slab``
      - 24,000
      - 9,844 (run slab-synth-1)
-     - 9,244 (commit 0fc30ff, netlist of run slab-place-1)
-     - 10,465
-     - 2.90%
+     - 9,300
+     - 12,275
+     - 3.51%
    * - ``drr_top``
      - 14,000
      - 30,350 (run top-synth-1)
-     - 21,052 (run top-synth-2)
-     - 26,568
-     - 5.86%
+     - 21,643
+     - 31,367
+     - 14.96%
    * - total, N = 8
      - 206,000
      - 109,102
-     - 95,004
-     - 110,288
-     - 3.62%
+     - 96,043
+     - 129,567
+     - 6.28%
 
-The placed counts and SLVT shares are from ``make check-slvt`` on the placed slab of run slab-place-4 and the placed top
-of the committed flow. They leave out the macros, the slab instances and the physical cells (taps and end caps). The top
-was cut down after its first synthesis, because its load bus and FIFO held far more registers than planned (run record
-"First synthesis of both levels and the slab count", section Cell counts). The top's placed count is above its synthesis
-count because placement repair, the port buffers and the lockup latches add cells.
+The last three columns are those of the release build (run clean-2). The synthesis counts are sign-off's, and the routed
+counts and SLVT shares come from ``make check-slvt`` on the final layouts. These leave out the macros, the slab
+instances and the physical cells. The top was cut down after its first synthesis, because its load bus and FIFO held far
+more registers than planned (run record "First synthesis of both levels and the slab count", section Cell counts). Each
+level's routed count is above its synthesis count because repair, the clock tree, the hold buffers and the lockup
+latches add cells, and at the top the port buffers too.
 
 RTL freeze
 ----------
@@ -943,8 +949,8 @@ Verification
 A bit-exact Python model came first and wrote the test vectors of the top testbench. The top testbench is written from
 the two specifications and not from the RTL, and the slab testbench checks the slab's ports, latency and MBIST commands
 against a reference built from the specification. The figures they print, and how each is counted, are defined in the
-interface specification (section Performance figures). The figures below were measured on the RTL frozen at commit
-e821b60, on the slab of run slab-eco-2 and on the top of run top-route-9, unless a later top is named.
+interface specification (section Performance figures). The figures below were measured in the release build (run
+clean-2, commit ab51c57, tag v1.0), on the RTL frozen at commit e821b60, unless another run is named.
 
 ``make ci`` runs the model tests, both testbenches with coverage and mutants, both levels' flow through placement
 with the floorplan checks, the slab's equivalence proof, early sign-off of both levels, and the scan, reset and SLVT
@@ -953,44 +959,46 @@ empty home folder, it passed all six steps in 15 min 34 s. ``make signoff`` runs
 slab through its ECO round and views, signs the slab off while the top is laid out, then signs off the top
 (``-j 12``), runs flat timing and every own check on the final netlists (``check-floorplan``,
 ``check-top-floorplan``, ``check-scan``, ``check-reset``, ``check-slvt``, ``slab-equiv-final``, ``top-equiv``), and
-writes the verdicts and failed steps to ``build/signoff_summary.txt``. Every step runs after a failure too.
+writes the verdicts and failed steps to ``build/signoff_summary.txt``. Every step runs after a failure too. The release
+build is one such run in a fresh clone with an empty build folder and an empty home folder. It took 80 minutes and ended
+with both levels signed off and no failed step.
 
 What was run:
 
-- The model's 35 unit tests pass (``python3 -m pytest model``).
+- The model's 35 unit tests pass (``python3 -m pytest model``, part of ``make ci``).
 - The top testbench passes its eleven runs (``workload``, ``backpressure``, ``inflight``, ``mbist``, ``faults``,
   ``status_stall``, ``fifo_full``, ``reset``, ``edges``, ``errors``, ``random``) in the sign-off bench check. It
   printed ``cycles_per_segment`` 4.000, ``result_latency_cycles`` 155, ``brick_load_cycles`` 8192 and
   ``mbist_cycles`` 10292, against limits of 4.0, 160, 8,192 and 12,000.
 - The slab testbench passes its twelve runs. It printed ``slab_latency_cycles`` 17 and ``cycles_per_segment`` 4,
   against limits of 18 and 4.0.
-- Code coverage is 100% of lines and branches in the slab testbench (277 and 100, run signoff-6), and 99.79% of lines
-  (964 of 966) and 99.69% of branches (324 of 325) in the top testbench (run top-signoff-5). The lines left are the
-  saturation of the slab's accumulator, which the top cannot reach, because 32 samples of at most 2^17 - 1 sum to less
-  than 2^24 - 1. The slab testbench covers it.
+- Code coverage is 100% of lines and branches in the slab testbench (277 and 100), and 99.79% of lines (964 of 966)
+  and 99.69% of branches (324 of 325) in the top testbench. The lines left are the saturation of the slab's
+  accumulator, which the top cannot reach, because 32 samples of at most 2^17 - 1 sum to less than 2^24 - 1. The slab
+  testbench covers it.
 - The mutation checks and their survivors are listed in the design review (section Mutation checks).
 - The gate-level simulation of sign-off passes every run of both testbenches on the synthesised and on the routed
   netlists, from three random start states and from all ones.
-- Equivalence: the slab of slab-eco-2 equals its RTL, and the top of top-route-9 equals its RTL with the eight slabs
-  compared at their pins, both with ``scan_en`` at 0 (``make slab-equiv-final top-equiv``, record "Equivalence of the
+- Equivalence: the final slab equals its RTL, and the final top equals its RTL with the eight slabs compared at their
+  pins, both with ``scan_en`` at 0 (``make slab-equiv-final top-equiv``, method in the record "Equivalence of the
   final netlists"). Sign-off's equiv and rtl checks pass at both levels.
-- Flat timing of the top with its eight slab netlists meets setup and hold in every mode at SS, TT and FF
-  (``make flat-timing``, record "Flat timing of the top with its slabs").
-- The four-state reset check and the SLVT count pass on the final netlists (``make check-reset check-slvt``), and
-  the floorplan checks on the slab and the routed top. The scan check passes on the final netlists of top-route-15,
-  with the top's chain map held against the netlist. Each of these own checks was seen to fail on a bad input
+- Flat timing of the top with its eight slab netlists meets setup and hold in every mode at SS, TT and FF with no
+  violating endpoint (``make flat-timing``, method in the record "Flat timing of the top with its slabs").
+- The four-state reset check, the SLVT count and the scan check pass on the final netlists (``make check-reset
+  check-slvt check-scan``), the scan check holding the top's chain map against the netlist, and the floorplan checks
+  pass on the placed slab and top. Each of these own checks was seen to fail on a bad input in earlier runs
   (``make check-selftest``, ``make flat-timing-selftest``, ``make equiv-selftest``).
-- Sign-off's slack and electrical checks pass on top-route-15 (run top-only-15), with setup met by 51.0 ps at SS,
+- Sign-off passes both levels, 28 checks for the slab and 29 for the top, with the top's setup met by 51.0 ps at SS,
   hold by 7.0 ps at FF and every slew within its limit.
-- The hand-off views of both levels pass their own checks on top-route-9 and slab-eco-2. Every stand-alone SDC gives
-  every endpoint the slack of the project's constraints within 0.001 ps (``make handoff-sdc-check``, 18 of 18), the
-  top's model matches its netlist within 1.05 ps at every port and corner (``make handoff-liberty-check``), and the
-  abstract's 347 pins match the routed DEF (``make handoff-lef-check``). Each check fails on a bad view
-  (``make handoff-selftest``, 6 of 6).
-- Each level's whole sign-off run is recorded in "Sign-off runs of the first full pass" under ``runs/``.
+- The hand-off views of both levels pass their own checks (run handoff-2). Every stand-alone SDC gives every endpoint
+  the slack of the project's constraints within 0.001 ps (``make handoff-sdc-check``, 18 of 18), the top's model
+  matches its netlist within 0.99 ps at every port and corner (``make handoff-liberty-check``), and the abstract's 347
+  pins match the routed DEF (``make handoff-lef-check``). Each check fails on a bad view (``make handoff-selftest``,
+  6 of 6).
+- The release build is recorded in "Closure of the top and the clean full build" (section Clean full builds) under
+  ``runs/``, and the earlier whole runs in "Sign-off runs of the first full pass".
 
 Not run: an ATPG pattern set and its fault coverage, crosstalk analysis, timing with the SRAM's own slow and fast
 views (the kit has a typical view only), the stand-alone SDC files in any timer but the layout tool's, the top's
 model and abstract in any tool but the layout tool, and an MBIST run against a real failing macro, which only the
-testbench's own SRAM model can imitate. No whole sign-off run of top-route-15 has been recorded, and neither the maps
-nor the hand-off views have been written from it.
+testbench's own SRAM model can imitate. The top's drop in ``mbist`` on the release layout has not yet been recorded.
