@@ -9,11 +9,11 @@ notes or the flow. Rows R1 to R10 come from the first review of the plan and row
 to C3 come from the closure pass and rows H1 to H3 from the hand-off review.
 
 The column 'test or run' names the testbench run (``+test=NAME``), the make target or the later stage that checks the
-fix, and the last column says what has been run so far. The top testbench's runs were made in the sign-off design
-and bench checks (``signoff run signoff/drr_top.toml --only design,bench``) on the RTL of run top-place-6, and the
-slab testbench's runs in the same checks of the slab on commit c580dd4, whose RTL is the same. Rows that need the
-layout were run on the slab of run slab-eco-2 and the top of run top-route-9, on the RTL frozen at commit e821b60,
-unless the row names a later top.
+fix, and the last column says what has been run so far. The testbench runs and the rows that need the layout are
+those of the release build (run clean-2, commit ab51c57, tag v1.0) unless the row names another run. Its
+``make signoff`` ran both testbenches in sign-off's bench check, laid out and signed off both levels on the RTL frozen
+at commit e821b60, and ran flat timing and every own check on the final netlists. The hand-off views and maps were
+then written from it (runs handoff-2 and maps-2).
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +33,8 @@ unless the row names a later top.
        separate accumulate stage. 17 cycles with one spare.
      - Slab testbench, run ``workload``, ``slab_latency_cycles`` (at most 18, exactly 17 by design). The RTL's stage
        list is compared with the table in the design specification.
-     - Passed. ``slab_latency_cycles`` 17 in run ``workload``, and every packet of the eleven runs left after exactly
-       17 cycles. The stage-by-stage comparison of the RTL with the table has not been made.
+     - Passed. ``slab_latency_cycles`` 17 in run ``workload``, and each of the twelve runs of the slab testbench
+       printed 17. The stage-by-stage comparison of the RTL with the table has not been made.
    * - R2
      - The credits had no way back. The FIFO pops at the east end 1.3 mm from the issuer, and the spine ran only west
        to east. With 18-cycle slabs the loop is 165 cycles, and 40 credits give one ray per 4.13 cycles.
@@ -51,7 +51,8 @@ unless the row names a later top.
      - Top testbench, run ``mbist``, checks the report and ``mbist_cycles`` (at most 12,000) on the RTL, and on the
        final netlist at the sign-off gate-level simulation.
      - Passed on the RTL, with ``mbist_cycles`` 10,292, and in the sign-off gate-level simulation of the synthesised
-       and the routed top (top-route-5 with 9 runs, top-route-8 with 11 runs, every start state). Run ``faults``
+       and the routed top, all 11 runs from four start states, where the routed top's run ``mbist`` also printed
+       10,292. Run ``faults``
        checks the report's macro indices and fail count with 25 faulty macros injected by the testbench's SRAM model
        (section Mutation checks).
    * - R4
@@ -62,8 +63,8 @@ unless the row names a later top.
        the same edge.
      - Top testbench, run ``reset``, with a reset in mid-traffic and a render and a voxel beat right after it. The
        four-state reset simulation (``make check-reset``).
-     - Passed. Run ``reset`` passed, and ``make check-reset`` passed on the top RTL, the slab of slab-eco-2 and the
-       routed top, with 9 reset stages (``runs/own_checks_final.rst``).
+     - Passed. Run ``reset`` passed, and ``make check-reset`` passed on the top RTL, the final slab and the routed
+       top, with 9 reset stages.
    * - R5
      - A SPACING write accepted just after a render's last issue reached the path scale ahead of about 32 rays still
        in the slabs, which were scaled with the new value.
@@ -80,9 +81,9 @@ unless the row names a later top.
        ``func`` and ``mbist``. Since C1 the buffers form a placed tree.
      - Scan shift and capture simulation through every chain (``make check-scan``), on the final netlists.
        Sign-off timing, sdc and constrained checks in every mode.
-     - Passed on the final netlists (``make check-scan``, slab-eco-2 and the routed top): slab chains of 334 to 335
-       flops, full chains of 3,645 to 3,655 (spread 0.27%) on top-route-9 and 3,622 to 3,674 (1.42%) on
-       top-route-15. Sign-off passed sdc and constrained in every mode on the routed top.
+     - Passed on the final netlists (``make check-scan``): slab chains of 334 to 335 flops and full chains of 3,622
+       to 3,674 (1.42%), where top-route-9 had 3,645 to 3,655 (0.27%) before the stitching within clock groups.
+       Sign-off passed sdc and constrained in every mode at both levels.
    * - R7
      - The die ends left about 2 um for 125 ray and scan wires to climb 80 um beside slab 0 and slab 7, in 127 raw
        vertical tracks, with no horizontal top layer over a slab.
@@ -90,10 +91,10 @@ unless the row names a later top.
      - 10 um corridor at each end holding the issue and capture registers. Die about 1,386 x 195 um.
      - Top global routing without overflow, at the top's routing stage. Corridor and channel widths of at most
        12 um in the top's floorplan.
-     - Passed. The top routes with no overflow and no router violation (top-route-9). ``make check-top-floorplan``
-       reads a die of 1,331.136 x 188.63 um, channels of 9.978 to 10.026 um and corridors of 10.032 and 9.978 um,
-       within 12 um. The issue register stands in the west corridor and the capture register in the spine at the
-       east end.
+     - Passed. The top routes with no router violation and no open net, and every gcell edge that global routing
+       leaves above its adjusted capacity keeps free tracks. ``make check-top-floorplan`` reads a die of
+       1,331.136 x 188.63 um, channels of 9.978 to 10.026 um and corridors of 10.032 and 9.978 um, within 12 um.
+       The issue register stands in the west corridor and the capture register in the spine at the east end.
    * - R8
      - Spine registers were clocked a whole slab tree before the slab registers. At FF the capture is 80 to 100 ps
        late against a 45 ps path, about -60 ps of hold slack on about 900 bits.
@@ -101,9 +102,9 @@ unless the row names a later top.
      - The top's tree balances spine and end registers to the slab's insertion delay from its timing model.
      - Flat timing across the hierarchy at FF in every mode, after the top's clock tree and routing. The hold-buffer
        count goes in the run record.
-     - Passed. Flat timing of the routed top with its eight slab netlists (``make flat-timing``, top-route-9 and
-       slab-eco-2) meets hold by 6.0 ps at FF, 16.7 ps at TT and 26.2 ps at SS in every mode, with 4,694 hold
-       buffers in the top (``runs/drr_top_flat_timing.rst``).
+     - Passed. Flat timing of the routed top with its eight slab netlists (``make flat-timing``) meets hold by
+       5.7 ps at FF, 17.2 ps at TT and 28.3 ps at SS in every mode, with 2,233 hold buffers in the top. Hold from
+       slab to slab keeps 98.9 ps at FF and from spine to slab 87.2 ps.
    * - R9
      - The path length assumed cubic voxels. With 1.0 mm pixels, 2.5 mm slices and dx = 1 it gave 3.54 mm instead of
        2.69 mm, an error of 31% that varies from ray to ray.
@@ -161,8 +162,8 @@ unless the row names a later top.
        timed at 888.8 ps. The MBIST constraints hold it at 1.
      - Sign-off timing in ``func`` and ``mbist``, with the sdc and constrained checks and slack.
      - Passed. The early sign-off passed sdc and constrained in ``func`` and ``mbist`` on runs top-place-6 to
-       top-place-8. The whole sign-off run of the routed top passed slack in every mode, 54 of 54 items, with setup
-       20.4 ps at SS and hold 6.2 ps at FF (top-signoff-5 on top-route-9).
+       top-place-8. The release build's sign-off of the routed top passed sdc, constrained and slack in every mode,
+       54 of 54 slack items, with setup 51.0 ps at SS and hold 7.0 ps at FF.
 
    * - C1
      - The whole sign-off run of top-route-9 failed its electrical check on 78 pins of the scan-enable net, over
@@ -176,9 +177,9 @@ unless the row names a later top.
        ``scan_en`` free after placement and on global routes, and the routed report measures margins the same way.
      - Sign-off's electrical check (``signoff run --only slack,electrical``). The routed report
        ``MODE.electrical.rpt``.
-     - Passed on top-route-12 (top-only-11) and top-route-15 (top-only-15). At SS on top-route-12 the worst slew is
-       196.9 ps, 114.0 ps in the tree, with no pin above 288 ps, where top-route-9 reached 361.4 ps with 175 pins
-       above it.
+     - Passed in every mode and corner, with sign-off's worst slew at SS 182.4 ps. The routed report gives at SS a
+       worst slew of 188.9 ps, 113.1 ps in the tree, with no pin above 288 ps, where top-route-9 reached 361.4 ps
+       with 175 pins above it.
    * - C2
      - The top's chains were stitched by location across clock groups, and each hop between two groups needed hold
        delay for the pessimism of their unshared clock paths. Top-route-9 held 4,694 hold buffers, 2,658 of them on
@@ -189,9 +190,9 @@ unless the row names a later top.
        Each part runs from the die edge through every other piece and back through the rest.
      - Hold buffers by path (``make top-hold-report``). Chain balance within 10% (``make check-scan`` on the final
        netlists). Hold at FF in sign-off's slack check.
-     - Passed on top-route-15: 2,233 hold buffers, 56 on scan hops, chains of 3,622 to 3,674 flops (1.42%), hold at
-       FF met by 8.7 ps in the layout tool and 7.0 ps in sign-off (top-only-15). Hold pads are not shared between
-       clock groups that lie side by side.
+     - Passed: 2,233 hold buffers, 56 on scan hops, chains of 3,622 to 3,674 flops (1.42%), hold at FF met by
+       8.7 ps in the layout tool and 7.0 ps in sign-off. Hold pads are not shared between clock groups that lie side
+       by side.
    * - C3
      - The port budgets count from the register nearest the mean clock arrival. Sign-off finds one for each corner,
        one corner a session, while the layout flow loaded every corner in one session and took one register for
@@ -203,13 +204,13 @@ unless the row names a later top.
        reads the constraints once before detailed routing, since a second read put the reference 34 ps late
        (top-route-10), and the west port's extra 10 ps of hold margin is dropped.
      - Sign-off's slack check against the layout tool's routed report on the same layout.
-     - Passed on top-route-15: setup +47.4 ps at SS and hold +8.7 ps at FF in the layout tool, +51.0 ps and
-       +7.0 ps in sign-off (top-only-15).
+     - Passed: setup +47.4 ps at SS and hold +8.7 ps at FF in the layout tool's routed report, +51.0 ps and
+       +7.0 ps in sign-off.
    * - H1
      - The project's constraints source sign-off's SDC library by absolute path and count port budgets from a
-       reference pin, so an integrator's timer cannot read them alone. A single file resolved at SS would time hold
-       at FF on the inputs 189 ps too optimistically, and plain numbers without the shared clock path would lose
-       23.7 ps of pessimism credit on the east outputs.
+       reference pin, so an integrator's timer cannot read them alone. On top-route-9 a single file resolved at SS
+       would time hold at FF on the inputs 189 ps too optimistically, and plain numbers without the shared clock path
+       would lose 23.7 ps of pessimism credit on the east outputs.
      - high
      - ``make handoff`` writes one stand-alone file for each mode and corner, with every reference-pin delay
        resolved to a number for that corner's arrival and each output delay holding the pessimism credit of its
@@ -217,11 +218,11 @@ unless the row names a later top.
      - ``make handoff-sdc-check``, every endpoint of both levels in every mode and corner within 0.1 ps of the
        project's constraints. ``make handoff-selftest`` with a budget 1 ps late, a line that sources the library
        and the SRAM derates removed.
-     - Passed, 18 of 18 within 0.001 ps, and all three bad files fail (top-route-9, slab-eco-2). On the clean-1
-       build the files had been resolved with the constraints read before the parasitics, which left the reference
-       register chosen on bare pins and put the west port's hold at FF at -5.2 ps against sign-off's +7.0 ps. Both
-       the writer and the check now read the parasitics first, as sign-off does. No timer but the layout tool's has
-       read the files.
+     - Passed in handoff-2, 18 of 18 within 0.001 ps, and all three bad files fail. On the clean-1 build the files
+       had been resolved with the constraints read before the parasitics, which left the reference register chosen
+       on bare pins and put the west port's hold at FF at -5.2 ps against sign-off's +7.0 ps. Both the writer and
+       the check now read the parasitics first, as sign-off does, and in handoff-2 the top's worst hold at FF reads
+       +8.7 ps, as in the layout tool's routed report. No timer but the layout tool's has read the files.
    * - H2
      - The integration notes had fallen behind the routed design. They said that no clock tree was built and
        nothing was signed off, gave the BIST map as none and no map for the top's chains, pointed the budgets at
@@ -229,8 +230,8 @@ unless the row names a later top.
      - medium
      - Integration notes brought to the routed design, each figure with its run, with sections on the hand-off
        views, the maps, the scan-enable tree, the stitching and what was not run.
-     - Reading the notes against the maps (run maps-1), the hand-off checks and the run records.
-     - Done for top-route-9, slab-eco-2 and the runs of top-route-12 to top-route-15.
+     - Reading the notes against the maps, the hand-off checks and the run records.
+     - Done for the release build and its runs maps-2 and handoff-2.
    * - H3
      - The top had no LEF abstract, no Liberty view, no stand-alone constraints, and no scan, BIST, pin-order or
        clock map, so the integrator would have had to read the layout database.
@@ -240,15 +241,15 @@ unless the row names a later top.
        budget.
      - ``make handoff-liberty-check``, ``make handoff-lef-check`` and ``make handoff-selftest``. ``make check-scan``
        holds the scan map against the netlist, and ``make check-selftest`` sees it fail on three bad maps.
-     - Passed on top-route-9 and slab-eco-2 (maps-1): model within 1.05 ps of the netlist, 347 of 347 abstract pins.
-       The model covers ``func`` only, has no ``scan_en`` arc and needs the block's 5% cell derates on its
-       instance. Maps and views have not been written from top-route-15.
+     - Passed in handoff-2: model within 0.99 ps of the netlist, 347 of 347 abstract pins. ``make check-scan`` in
+       the release build found the scan map in agreement with the routed netlist flop by flop. The model covers
+       ``func`` only, has no ``scan_en`` arc and needs the block's 5% cell derates on its instance.
 
 Mutation checks
 ---------------
 
-The sign-off checks of bench, coverage and mutants (``--only bench,coverage,mutants``) were run on commit 5237914
-against both testbenches, with the default draw. Both pass the bars of 85% of all mutants and 70% of the control
+The sign-off checks of bench, coverage and mutants ran against both testbenches in the release build (run clean-2),
+as they had on commit 5237914 with the default draw. Both pass the bars of 85% of all mutants and 70% of the control
 mutants caught, and both keep 100% (slab) and 99.79% (top) of lines and 100% and 99.69% of branches covered.
 
 .. list-table::
