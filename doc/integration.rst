@@ -851,7 +851,7 @@ clock gates through a placed tree, built right after the chains are stitched:
   (18 cells)
 - one BUFx4f branch for each slab pin, taken from the nearest trunk node
 - at each trunk node, one BUFx12f branch buffer for the flops and gates nearest it, under which the loads are cut
-  into clusters of at most 20 pins, each driven by a BUFx4f leaf (561 leaves), with BUFx6f nodes of at most eight
+  into clusters of at most 20 pins, each driven by a BUFx4f leaf (553 leaves), with BUFx6f nodes of at most eight
   in between (70 nodes)
 
 In the release build the tree has 668 buffers (run clean-2). Its sizes keep every slew under three quarters of

@@ -37,7 +37,7 @@ The tree is now a placed structure, built by ``flow/top/scan_enable.tcl`` right 
 - one BUFx4f branch for each slab pin, taken from the nearest trunk node
 - for the flops and clock gates nearest each trunk node, one BUFx12f branch buffer, under which the loads are cut at
   the median of the longer side into clusters of at most 20 pins, each driven by a BUFx4f, and BUFx6f nodes of at most
-  eight leaves each in between (561 leaves and 70 nodes)
+  eight leaves each in between (553 leaves and 70 nodes)
 
 The sizes keep every slew under three quarters of the limit at SS, and repair may not resize or remove the tree. The
 scan enable stays unregistered, as the design review requires. Slew and capacitance are also repaired once more with
@@ -58,7 +58,7 @@ worst slew in the tree                    361.4 ps (load_slew7846/A)   114.0 ps,
 pins above 288 ps (90%)                   175                          0                               0
 worst capacitance                         10.7 of 23.0 fF, 53% margin  12.4 of 23.0 fF, 46% margin     11.2 of 23.0 fF, 51% margin
 largest fanout of a signal                60                           60                              60
-buffers on scan_en, port buffer included  395, placed by repair        669, 668 of them by the script  669, 668 of them by the script
+buffers on scan_en                        395, placed by repair        668, placed by the script       668, placed by the script
 ========================================  ===========================  ==============================  ==============================
 
 Clean-2 is the release build (``runs/drr_top_closure.rst``), whose routed top gives the same figures as top-route-15.
