@@ -716,15 +716,15 @@ add. Each of the 128 macros is charged 1.5 mW in the drop analysis, which bounds
      - clean-2
    * - ``drr_top``
      - ``mbist``
-     - 661.2 mW
+     - 661.3 mW
      - 1.26%
      - 0.96%
-     - top-mbist-ir-9 on top-route-9
+     - top-mbist-ir-clean2 on clean-2
 
 The top's worst points lie in slab instances, slab 7 on VDD and slab 1 on VSS. With the slab's own drop added the
-worst rail reaches 1.44% (run clean-2). The two ``mbist`` rows are older. The slab's comes from slab-eco-2, and the
-top's from top-route-9, before the scan-enable tree. The analysis of the release layout in ``mbist`` (run
-top-mbist-ir-clean2) has not yet reported its drop.
+worst rail reaches 1.44% (run clean-2). The top's ``mbist`` row is the release layout's, from ``signoff run
+signoff/drr_top.toml --only power,ir -D power_mode=mbist -D power_run=test=mbist`` on the clean-2 build folder. The
+slab's ``mbist`` row comes from slab-eco-2, whose sign-off figures clean-2 repeats.
 
 
 Test
@@ -900,7 +900,6 @@ Not run
 - MBIST was never run against a real failing macro. The testbenches imitate one through their own SRAM model
   (``+ram_fault``), which reads bit 63 of the chosen macros as 1.
 - Flat boundary slack was read at SS for setup and FF for hold, and not at TT.
-- The top's drop in ``mbist`` has not yet been recorded on the release layout (section Power).
 
 
 Known limits

@@ -639,8 +639,7 @@ every 5.4 um (run slab-place-1). Sign-off's analysis with the workload's activit
 VDD and 0.17% on VSS in func in the release build (run clean-2), and the same in mbist on slab-eco-2 (slab-mbist-ir-2).
 The release build's top drops 1.26% on VDD and 0.96% on VSS in func (run clean-2), with its worst points in slab 7 on
 VDD and slab 1 on VSS. With the slab's own drop added, the worst rail reaches 1.44% of the 2.5%. In mbist the top
-dropped 1.26% and 0.96% on top-route-9 (top-mbist-ir-9), before the scan-enable tree (section Scan). The analysis of the
-release layout in mbist (run top-mbist-ir-clean2) has not yet reported its drop.
+drops the same 1.26% and 0.96% at 661.3 mW on the release layout (run top-mbist-ir-clean2).
 
 
 Timing
@@ -1001,4 +1000,4 @@ What was run:
 Not run: an ATPG pattern set and its fault coverage, crosstalk analysis, timing with the SRAM's own slow and fast
 views (the kit has a typical view only), the stand-alone SDC files in any timer but the layout tool's, the top's
 model and abstract in any tool but the layout tool, and an MBIST run against a real failing macro, which only the
-testbench's own SRAM model can imitate. The top's drop in ``mbist`` on the release layout has not yet been recorded.
+testbench's own SRAM model can imitate.

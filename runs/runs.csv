@@ -38,3 +38,4 @@ top-route-14,2026-12-21,routing,14.1,0.0,11.0,0,0,5186.9
 top-route-15,2026-12-21,routing,47.4,0.0,8.7,0,0,
 clean-1,2026-12-21,sign-off (make signoff at af8fb1c),51.0,0.0,7.0,0,0,5170.8
 clean-2,2026-12-21,sign-off (make signoff at ab51c57),51.0,0.0,7.0,0,0,5170.8
+top-mbist-ir-clean2,2026-12-21,drop in mbist on clean-2,,,,,,
