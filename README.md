@@ -6,49 +6,96 @@ samples in each of eight identical partitions (`drr_slab`, one four-slice slab o
 macros each) and leaves the east end of the row with its summed attenuation, which the thin top (`drr_top`) scales by
 the ray's path length. It is built in ASAP7 for one clock of 1.125 GHz.
 
-<img src="doc/images/drr_top_routed.png" alt="Routed top: eight slabs in one row over the spine" width="100%">
+<img src="doc/images/drr_top_routed.png" alt="Routed top: eight slabs in one row over the spine" width="60%">
 
-The design is **not signed off**. The slab passes its whole sign-off run (SIGNOFF PASS, 28 passed, run signoff-6 at
-commit e821b60). The top's whole run on the routed top of top-route-9 passes 28 checks, DRC, LVS, drop, gate-level
-simulation, equivalence and the levels check among them, and fails one: electrical, with a slew above 0.32 ns at SS on
-78 pins of the scan-enable tree (SIGNOFF FAIL, run top-signoff-5 at commit 41a370d). That miss is listed with its
-cause in `signoff/pending`.
+## Release 1.0
 
-The RTL is frozen at commit e821b60 (`doc/plan.rst`, section RTL freeze). From then on an RTL change needs a reason
-from a report, a review or a failing test, recorded in `runs/`. At freeze a starting slab utilization of 53% gives
-these outlines. The core is the area that the cell rows cover, as sign-off counts it.
+Release 1.0 is commit ab51c57, tagged `v1.0`. One clean `make signoff` from a fresh clone with an empty build folder
+(run clean-2, 80 minutes at `THREADS=8`) rebuilt both levels from RTL to GDS, the slab's ECO round included, and
+ended with:
 
-| level | die (um) | core (um) | run |
-|---|---|---|---|
-| `drr_slab` | 155.142 x 155.520 | 155.142 x 70.200, the logic band between the macro rows (y = 42.66 to 112.86) | slab-place-4, unchanged to slab-eco-2; signoff-6 |
-| `drr_top` | 1,331.136 x 188.630 | 1,331.136 x 188.460 (698 rows) | top-route-9; top-signoff-5 |
+```
+commit ab51c57
+wall time 80 min
+SIGNOFF PASS drr_slab: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS drr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+failed steps: none
+```
+
+Flat timing of the top with its eight slab netlists met setup and hold in every mode at every corner, and every own
+check passed (scan, reset, SLVT, both floorplans and both equivalence proofs). The commits after ab51c57 change only
+documents, run records and this page, none of which the build reads. `make handoff` then wrote the integrator's views
+and maps in the same build folder (runs handoff-2 and maps-2), and every hand-off check passed.
 
 ## Targets and measured results
 
-| target (specification) | limit | measured | run, commit |
-|---|---|---|---|
-| clock, slab | 1.125 GHz (888.8 ps), SS setup, FF hold | setup +40.4 ps at SS, hold +11.1 ps at FF, signed off | signoff-6 on slab-eco-2, e821b60 |
-| clock, top | as above | setup +20.4 ps at SS, hold +6.2 ps at FF in func, mbist and shift, the slabs timed by their views | top-signoff-5 on top-route-9, 41a370d |
-| clock, flat (top with its eight slab netlists) | as above, every mode at SS, TT and FF | setup +10.4 ps at SS, hold +6.0 ps at FF, no violating endpoint in func, mbist or shift | flat-timing-6 on top-route-9 and slab-eco-2 |
-| throughput | one segment every 4 cycles | 4.000 cycles per segment | top bench `workload`, top-signoff-5 |
-| slab latency | at most 18 cycles | 17 | slab bench `workload`, signoff-6 |
-| result latency | at most 160 cycles | 155 | top bench `workload`, top-signoff-5 |
-| brick load | 8,192 cycles | 8,192 | top bench `workload`, top-signoff-5 |
-| MBIST | at most 12,000 cycles | 10,292 | top bench `mbist`, top-signoff-5 |
-| SRAM macros | 128 | 128 (16 per slab, 8 slabs) | design |
-| placed cells | about 206,000 (estimate) | 131,498 routed (12,275 per slab, 33,298 top); the design needs about half the estimate | `make check-slvt` on slab-eco-2 and top-route-9 |
-| SLVT share | at most 32% | 3.51% slab, 5.18% top, 3.93% overall | `make check-slvt` on slab-eco-2 and top-route-9 |
-| slab starting utilization | 53% | 52.8% (155.1 x 155.5 um) | slab-place-4 |
-| channels and corridors | at most 12 um | channels 9.98 to 10.03 um, corridors 10.03 and 9.98 um, die 1,331 x 189 um (7.06:1) | `make check-top-floorplan` on top-route-9 |
-| static IR drop, slab | 0.5% per rail | func 0.18% VDD, 0.17% VSS; mbist 0.18% VDD, 0.17% VSS (81.3 and 80.8 mW) | signoff-6; mbist by `--only power,ir -D power_mode=mbist` on slab-eco-2 |
-| static IR drop, top | 2.0% per rail | func 1.26% VDD, 0.96% VSS (664.7 mW); mbist 1.26% VDD, 0.96% VSS (661.2 mW) | top-signoff-5 on top-route-9; mbist by `--only power,ir -D power_mode=mbist` |
-| scan chains | 8, within 10% | slab 334 to 335 flops, full chains 3,645 to 3,655 (0.27%) | `make check-scan` on slab-eco-2 and top-route-9 |
-| coverage | 90% lines and branches | slab 100% and 100%, top 99.79% and 99.69% | signoff-6, top-signoff-5 |
-| mutants | 26 of 30, 14 of 20 control | slab 29/30 and 19/20, top 28/30 and 20/20 | signoff-6, top-signoff-5; survivors in the design review |
-| equivalence | final netlists equal to the RTL | slab and top (slabs as boxes) equal with `scan_en` at 0 | `make slab-equiv-final top-equiv` on slab-eco-2 and top-route-9 |
+Every figure below comes from clean-2 at commit ab51c57 unless its row names another run.
 
-Every figure names its run. The runs are listed in `runs/runs.csv` and `runs/signoff.csv`, and each deciding run has a
-record in `runs/`. The sign-off runs of this pass are in `runs/signoff_first_pass.rst`, with excerpts of their reports.
+| target (specification) | limit | measured | run |
+|---|---|---|---|
+| clock, slab | 1.125 GHz (888.8 ps), setup at SS, hold at FF | setup +40.4 ps at SS, hold +11.1 ps at FF | clean-2, slab sign-off |
+| clock, top | as above, in `func`, `mbist` and `shift` | setup +51.0 ps at SS, hold +7.0 ps at FF, the slabs timed by their views | clean-2, top sign-off |
+| clock, flat (top with its eight slab netlists) | as above, every mode at SS, TT and FF | setup +24.5 ps at SS, hold +5.7 ps at FF, no violating endpoint; hold slab to slab 98.9 ps and spine to slab 87.2 ps at FF | clean-2, `make flat-timing` |
+| throughput | one segment every 4 cycles | 4 cycles per segment | clean-2, top bench `workload` |
+| slab latency | at most 18 cycles | 17 | clean-2, slab bench `workload` |
+| result latency | at most 160 cycles | 155 | clean-2, top bench `workload` |
+| brick load | 8,192 cycles | 8,192 | clean-2, top bench `workload` |
+| MBIST | at most 12,000 cycles, on RTL and netlist | 10,292 on the RTL and on the routed top's netlist | clean-2, top bench `mbist` and gate-level run `final/test=mbist` |
+| SRAM macros | 128 | 128 (16 per slab, 8 slabs) | design |
+| placed cells | about 206,000 (estimate) | 129,567 (12,275 per slab, 31,367 top), 63% of the estimate | clean-2, `make check-slvt` |
+| cell ceilings | slab 24,000, top 44,000 | 12,275 and 31,367 placed | clean-2, sign-off size |
+| die area | slab at most 24,128 um2, top at most 251,093 um2 | 24,127.7 and 251,092.2 um2 | clean-2, sign-off goals |
+| SLVT share | at most 32% | 3.51% slab, 14.96% top, 6.28% overall | clean-2, `make check-slvt` |
+| channels and corridors | at most 12 um | channels 9.98 to 10.03 um, corridors 10.03 and 9.98 um, die 1,331 x 189 um (7.06:1) | clean-2, `make check-top-floorplan` |
+| static IR drop, slab | 0.5% per rail | func 0.181% VDD, 0.170% VSS at 81.3 mW; mbist 0.183% and 0.173% | clean-2; mbist by slab-mbist-ir-2 on slab-eco-2, whose sign-off figures clean-2 repeats |
+| static IR drop, top | 2.0% per rail | func 1.255% VDD, 0.956% VSS at 664.9 mW; mbist 1.255% and 0.956% at 661.3 mW | clean-2; mbist by `--only power,ir -D power_mode=mbist` on clean-2 (top-mbist-ir-clean2) |
+| slew, capacitance, fanout | Liberty's limits (320 ps at SS) | worst slew 182.4 ps in sign-off; scan-enable tree 113.1 ps and no pin above 288 ps in the routed report; capacitance 11.2 of 23.0 fF | clean-2, top sign-off and `func.electrical.rpt` |
+| scan chains | 8, within 10% | slab 334 to 335 flops, full chains 3,622 to 3,674 (1.42%), chain map held against the netlist | clean-2, `make check-scan` |
+| reset | no control output unknown after reset | none unknown in the top's RTL and in both final netlists; 9 stages, ports ready after 9 edges | clean-2, `make check-reset` |
+| coverage | 90% lines and branches | slab 100% and 100%, top 99.79% and 99.69% | clean-2 |
+| mutants | 85% of all, 70% of control | slab 29/30 and 19/20, top 28/30 and 20/20 | clean-2; survivors in the design review |
+| equivalence | final netlists equal to the RTL | slab and top (slabs as boxes) equal with `scan_en` at 0 | clean-2, `make slab-equiv-final top-equiv` |
+
+## Closed and open
+
+Closed in this release: the top's scan-enable slew (a placed scan-enable tree, `runs/drr_top_scan_enable.rst`), the
+hold spent on scan hops (chains stitched within clock groups, `runs/drr_top_hold_structure.rst`), the west port's
+setup that only sign-off saw (port budgets from sign-off's reference registers, `runs/drr_top_closure.rst`), and the
+hand-off views and maps. `signoff/pending` is empty.
+
+Open or not run:
+
+- Hold pads are not shared between clock groups that lie together. Hold buffers on the spine's own paths (1,365 of
+  2,233) are the largest share left.
+- ATPG and fault coverage, crosstalk, and SRAM timing beyond the macro's typical view (every SRAM figure is an
+  estimate on that view) were not run.
+- MBIST against a real failing macro: only the testbench's SRAM model can inject a fault.
+- The top's Liberty model covers `func` only and has no `scan_en` arc, and it needs the block's 5% cell derates on
+  its instance. The handed-off constraints and views have been read only by the layout tool's timer.
+- DRC runs on 510 of the top's 2,546 windows of 10 um and 52 of the slab's 256, as sign-off draws them.
+
+## Hand-off
+
+`make handoff` writes every view of both levels into `build/handoff/`, after `make signoff` in the same build folder,
+and calls `make maps` for the integration maps in `build/maps/`. The integration notes (`doc/integration.rst`) give
+the contents and the checks.
+
+| view | top | slab |
+|---|---|---|
+| GDS | slabs merged, SRAM cell left empty | SRAM cell left empty |
+| LEF abstract | pins, obstructions up to M8, supply pins on M9 | as written for the top's flow |
+| Liberty at SS, TT and FF | port timing against `clk` with the clock tree inside | the same |
+| netlist | routed, with and without supply pins | the same |
+| SPEF | per corner | per corner |
+| SDC | stand-alone, per mode and corner | the same |
+
+| check | what it holds | result (handoff-2 on clean-2) |
+|---|---|---|
+| `make handoff-liberty-check` | the top's model against the routed netlist, every port path, within 5 ps | pass; largest difference 0.99, 0.50 and 0.62 ps at SS, TT and FF, 268 inputs and 75 outputs |
+| `make handoff-sdc-check` | stand-alone constraints against the project's, every endpoint and port, within 0.1 ps | pass; 18 sessions, largest difference 0.001 ps |
+| `make handoff-lef-check` | the abstract read back into an empty floorplan, pins and layers against the routed DEF | pass; 347 of 347 pins, signal pins on M4 to M6, VDD and VSS on M9 |
+| `make handoff-selftest` | each check fails on a bad view | pass; every bad view failed its check |
+| `make check-scan` | the scan map against the routed netlist, every chain shifted in simulation | pass; 8 chains agree flop by flop and latch by latch |
 
 ## Running it
 
@@ -57,14 +104,16 @@ make ci          # the test command: model tests, benches, coverage and mutants 
                  # through placement with the floorplan checks, the slab's equivalence proof, early sign-off of
                  # both levels, the scan, reset and SLVT checks on the placed layouts, and every own check's
                  # bad-input run
-make signoff     # every level to GDS, each level's whole sign-off run and the own checks (outside CI)
-make slab-eco slab-views top-final top-timing flat-timing
+make signoff     # every level to GDS, both whole sign-off runs, flat timing and the own checks (outside CI)
+make handoff     # views and maps for the integrator, after make signoff
+make slab-eco slab-views top-final top-timing top-hold-report flat-timing
 make check-scan check-reset check-slvt slab-equiv-final top-equiv
 ```
 
 `.ci/run` installs what CI needs and calls `make ci`. The build folder is `build/`. A stage reruns when the content of
 its sources or its make settings change, not their dates. A build folder made before the stamps existed is taken in
-once with `make stamps-adopt`.
+once with `make stamps-adopt`. Layout runs repeat exactly at a fixed thread count, so give `THREADS=8` as the
+release build did.
 
 Required tools: the `signoff` command (the project's sign-off, configured in `signoff/`), and the synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst`, with Verilator, OpenROAD (pictures) and KLayout. The
@@ -77,7 +126,7 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `model/`, `tests/cases/` | testbenches, the bit-exact Python model and the vectors it writes |
 | `constraints/` | SDC per level and mode (`func`, `mbist`, `shift`) |
-| `flow/` | stage scripts per level, make rules and the project's own checks |
+| `flow/` | stage scripts per level, make rules, the project's own checks and the hand-off |
 | `tools/` | everything that names a tool: make include, synthesis script, hooks, versions |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface specification, design review, integration notes, layout pictures |
