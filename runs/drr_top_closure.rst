@@ -110,6 +110,7 @@ figure                            clean-2
 slab setup and hold               +40.4 ps at SS, +11.1 ps at FF
 top setup and hold                +51.0 ps at SS, +7.0 ps at FF, in func, mbist and shift
 top power and drop, func          664.9 mW with the slabs' own power, 1.255% on VDD and 0.956% on VSS
+top power and drop, mbist         661.3 mW, 1.255% and 0.956% (top-mbist-ir-clean2, ``--only power,ir``)
 slab power and drop, func         81.3 mW, 0.181% on VDD and 0.170% on VSS
 hold buffers of the top           2,233 (west port 783, scan hops 56, lockup latches 13, east port 16,
                                   spine internal 1,365)
