@@ -45,3 +45,4 @@ include flow/slab.mk
 -include flow/maps.mk
 include flow/ci.mk
 -include flow/handoff.mk
+-include flow/scan_enable.mk

@@ -4,8 +4,9 @@ set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # TEST CONTROLS
-# Shift moves every flop's scan input into it and holds every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held in this mode but timed as an input against its budget. A tester sets it for the shift cycles and
+# clears it for the capture cycle, both at this clock, so every scan flop's scan and functional inputs, and every
+# clock gate's enable and test enable, are checked for setup and hold at this period.
 
 # INTERFACES
 set west_budget 2500
