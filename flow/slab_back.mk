@@ -9,15 +9,21 @@ SLAB_HOLD_MARGIN = 10
 slab-cts: $(SLAB_BUILD)/cts/$(SLAB).odb
 
 $(SLAB_BUILD)/cts/cts.stamp: STAMP_FILES = $(SLAB_SDC) $(SDC_HELPER) flow/slab/strict_sdc.tcl flow/slab/checks.tcl \
-  flow/slab/cts.tcl $(wildcard tools/slab_cts.tcl)
-$(SLAB_BUILD)/cts/cts.stamp: STAMP_VARIABLES = SLAB_MACRO_LEAD SLAB_SETUP_MARGIN SLAB_HOLD_MARGIN $(KIT_SETTINGS)
+  flow/slab/cts.tcl flow/scan_enable_delay.tcl $(wildcard tools/slab_cts.tcl)
+$(SLAB_BUILD)/cts/cts.stamp: STAMP_VARIABLES = SLAB_MACRO_LEAD SLAB_SETUP_MARGIN SLAB_HOLD_MARGIN SLAB_SCAN_ENABLE_CELL \
+  SLAB_SCAN_ENABLE_MARGIN $(KIT_SETTINGS)
+
+# The root of scan_en's buffers is delayed until every path from it meets hold by the margin in shift.
+SLAB_SCAN_ENABLE_CELL = BUFx4f_ASAP7_75t_L
+SLAB_SCAN_ENABLE_MARGIN = 25
 
 $(SLAB_BUILD)/cts/$(SLAB).odb: $(SLAB_BUILD)/place/$(SLAB).odb $(SLAB_BUILD)/cts/cts.stamp
 	mkdir -p $(@D)
 	DESIGN_TOP=$(SLAB) STAGE_IN=$< STAGE_DIR=$(@D) STAGE_SDC=constraints/$(SLAB).func.sdc \
 	MACRO_LEAD=$(SLAB_MACRO_LEAD) SETUP_MARGIN=$(SLAB_SETUP_MARGIN) HOLD_MARGIN=$(SLAB_HOLD_MARGIN) \
+	SCAN_ENABLE_CELL=$(SLAB_SCAN_ENABLE_CELL) SCAN_ENABLE_MARGIN=$(SLAB_SCAN_ENABLE_MARGIN) \
 	$(LAYOUT) -log $(@D)/cts.log flow/slab/cts.tcl > /dev/null || (tail -20 $(@D)/cts.log; exit 1)
-	grep -E '^(macro clock|clock|timing|worst)' $(@D)/cts.log
+	grep -E '^(macro clock|clock|timing|worst|scan enable)' $(@D)/cts.log
 
 # ROUTING
 # Every routing layer keeps 30% of its tracks free in global routing. Detailed routing starts only within 10 ps of

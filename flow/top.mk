@@ -107,11 +107,17 @@ TOP_STAGE_LAYOUT = TOP_NETLIST=$(TOP_BUILD)/synth/$(TOP).v SLAB_VIEW_DIR=$(SLAB_
 
 top-cts: $(TOP_BUILD)/4_cts.odb
 
-$(TOP_BUILD)/cts.stamp: STAMP_FILES = $(TOP_FUNC_SDC) flow/top/corners.tcl flow/top/cts.tcl flow/top/port_reference.tcl \
-  $(wildcard tools/top_place.tcl)
-$(TOP_BUILD)/cts.stamp: STAMP_VARIABLES = TOP_SETUP_MARGIN TOP_HOLD_MARGIN SLAB_VIEW_DIR $(KIT_SETTINGS)
+$(TOP_BUILD)/cts.stamp: STAMP_FILES = $(TOP_FUNC_SDC) constraints/$(TOP).shift.sdc flow/top/corners.tcl flow/top/cts.tcl \
+  flow/top/port_reference.tcl flow/scan_enable_delay.tcl $(wildcard tools/top_place.tcl)
+$(TOP_BUILD)/cts.stamp: STAMP_VARIABLES = TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_SCAN_ENABLE_CELL TOP_SCAN_ENABLE_MARGIN \
+  SLAB_VIEW_DIR $(KIT_SETTINGS)
+
+# The scan-enable tree's root is delayed until every path from scan_en meets hold by the margin in shift.
+TOP_SCAN_ENABLE_CELL = BUFx4f_ASAP7_75t_L
+TOP_SCAN_ENABLE_MARGIN = 25
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(SLAB_VIEWS) $(TOP_BUILD)/cts.stamp
+	SCAN_ENABLE_CELL=$(TOP_SCAN_ENABLE_CELL) SCAN_ENABLE_MARGIN=$(TOP_SCAN_ENABLE_MARGIN) \
 	$(TOP_STAGE_LAYOUT) flow/top/cts.tcl > $(TOP_BUILD)/cts.log 2>&1 || (tail -30 $(TOP_BUILD)/cts.log; exit 1)
 	cat $(TOP_BUILD)/reports/cts.tree.rpt
 

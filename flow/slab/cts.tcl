@@ -127,6 +127,15 @@ foreach corner {SS TT FF} {
 }
 global_connect
 
+# SCAN ENABLE
+# The root of the scan-enable buffers is delayed against the built clock tree, with scan_en free as in shift.
+source flow/scan_enable_delay.tcl
+unset_case_analysis [get_ports scan_en]
+read_sdc constraints/$::env(DESIGN_TOP).shift.sdc
+scan_enable_delay $::env(SCAN_ENABLE_CELL) $::env(SCAN_ENABLE_MARGIN) 8 {SS TT FF}
+read_sdc $::env(STAGE_SDC)
+global_connect
+
 # TIMING REPAIR
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
@@ -135,7 +144,9 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # 50 ps of hold at every corner.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
-# Shift paths run through the scan inputs, which the functional constraints leave untimed.
+# Shift paths run through the scan inputs, which the functional constraints leave untimed. The functional case
+# analysis on scan_en outlives the next read, so it is taken off first.
+unset_case_analysis [get_ports scan_en]
 read_sdc constraints/$::env(DESIGN_TOP).shift.sdc
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 read_sdc $::env(STAGE_SDC)
@@ -156,6 +167,7 @@ foreach corner {SS TT FF} {
     puts [format "clock %s: mean register arrival %.1f ps" $corner [mean_clock_arrival clk $corner]]
 }
 foreach mode {func mbist shift} {
+    unset_case_analysis [get_ports scan_en]
     read_sdc constraints/$::env(DESIGN_TOP).$mode.sdc
     foreach corner {SS TT FF} {
         set setup [get_property [lindex [find_timing_paths -path_delay max -corner $corner] 0] slack]

@@ -34,6 +34,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_case_analysis [get_ports scan_en]
 read_sdc constraints/$::env(DESIGN_TOP).shift.sdc
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 read_sdc $::env(STAGE_SDC)

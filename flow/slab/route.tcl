@@ -26,6 +26,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_case_analysis [get_ports scan_en]
 read_sdc constraints/$::env(DESIGN_TOP).shift.sdc
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 read_sdc $::env(STAGE_SDC)

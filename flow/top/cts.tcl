@@ -325,6 +325,16 @@ proc write_tree_report {path} {
 }
 write_tree_report $reports/cts.tree.rpt
 
+# SCAN ENABLE
+# The root of the scan-enable tree is delayed against the built clock tree, with scan_en free as in shift.
+set ::clock_tree_built 1
+source flow/top/port_reference.tcl
+source flow/scan_enable_delay.tcl
+unset_case_analysis [get_ports scan_en]
+read_port_sdc shift
+scan_enable_delay $::env(SCAN_ENABLE_CELL) $::env(SCAN_ENABLE_MARGIN) 8 {SS TT FF}
+global_connect
+
 # TIMING REPAIR BEHIND THE TREE
 # Port budgets count from the registers nearest the mean arrival, so the constraints are read again now that it is known.
 set ::clock_tree_built 1
