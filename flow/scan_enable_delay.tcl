@@ -41,8 +41,12 @@ proc scan_enable_delay {cell margin limit corners} {
         $inst setPlacementStatus PLACED
         set output [odb::dbNet_create $block ${name}_out]
         foreach iterm [$input getITerms] {
+            set load [$iterm getInst]
+            set kept [$load isDoNotTouch]
+            $load setDoNotTouch 0
             $iterm disconnect
             $iterm connect $output
+            $load setDoNotTouch $kept
         }
         [$inst findITerm A] connect $input
         [$inst findITerm Y] connect $output

@@ -102,6 +102,25 @@ foreach {kind check} {max setup min hold} {
 }
 close $lines
 
+# ARRIVAL AT THE SLAB PINS
+# The slab's own budget for scan_en counts from its mean clock arrival, so each slab's pin is read against the mean
+# arrival at that slab's registers.
+if {$scope eq "flat"} {
+    set clock_pins [all_registers -clock_pins]
+    foreach slab $slabs {
+        set name [get_full_name $slab]
+        set times [lmap pin $clock_pins {
+            if {[string first $name/ [get_full_name $pin]] != 0} continue
+            get_property $pin arrival_max_rise
+        }]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set pin [get_pins $name/scan_en]
+        puts $report [format "%s %s %s slab_pin %s latest %.1f earliest %.1f after its mean clock arrival %.1f" \
+            $scope $mode $corner $name [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall]) - $mean}] \
+            [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall]) - $mean}] $mean]
+    }
+}
+
 # ENDPOINTS ADDED
 # Every timed endpoint with scan_en as the constraints leave it, then with it held at 1 as before.
 proc endpoint_count {} {
