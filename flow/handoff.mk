@@ -52,21 +52,24 @@ $(HANDOFF_SLAB_VIEWS): $(HANDOFF_SLAB)/%: $(SLAB_BUILD)/views/%
 
 # TOP'S MODEL, ABSTRACT AND NETLIST WITH SUPPLIES
 # One corner a session, since with several loaded the fast model takes the slow corner's delays. The model is
-# written from the functional constraints without their driving cells, which it would count into every arc.
+# written from the functional constraints without their driving cells, which it would count into every arc, and
+# with scan_en free, so that one model a corner holds the port paths of every mode, as the slab's views do.
 HANDOFF_MODEL = $(HANDOFF)/model
 HANDOFF_PIN_ONLY_LAYERS = M9
+HANDOFF_MODEL_FREE = scan_en
 HANDOFF_TOP_VIEWS = $(HANDOFF_TOP)/$(TOP).lef $(HANDOFF_TOP)/$(TOP).pg.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/$(TOP)_$(corner).lib)
 
 $(HANDOFF)/views.stamp: STAMP_FILES = $(TOP_FUNC_SDC) flow/slab/strict_sdc.tcl flow/handoff/load.tcl \
   flow/handoff/views.tcl
-$(HANDOFF)/views.stamp: STAMP_VARIABLES = HANDOFF_CORNERS HANDOFF_PIN_ONLY_LAYERS $(KIT_SETTINGS)
+$(HANDOFF)/views.stamp: STAMP_VARIABLES = HANDOFF_CORNERS HANDOFF_PIN_ONLY_LAYERS HANDOFF_MODEL_FREE $(KIT_SETTINGS)
 
 $(HANDOFF_TOP_VIEWS) &: $(HANDOFF_DONE_$(TOP)) $(HANDOFF_DONE_$(SLAB)) $(HANDOFF)/views.stamp
 	mkdir -p $(HANDOFF_MODEL) $(HANDOFF_TOP) $(HANDOFF_LOG)
 	grep -v '^set_driving_cell' constraints/$(TOP).common.sdc > $(HANDOFF_MODEL)/$(TOP).common.sdc
-	sed 's#constraints/$(TOP).common.sdc#$(HANDOFF_MODEL)/$(TOP).common.sdc#' constraints/$(TOP).func.sdc \
-	  > $(HANDOFF_MODEL)/$(TOP).func.sdc
+	grep -vx 'set_case_analysis 0 \[get_ports $(HANDOFF_MODEL_FREE)\]' constraints/$(TOP).func.sdc \
+	  | sed 's#constraints/$(TOP).common.sdc#$(HANDOFF_MODEL)/$(TOP).common.sdc#' > $(HANDOFF_MODEL)/$(TOP).func.sdc
+	! grep -q '^set_case_analysis.*$(HANDOFF_MODEL_FREE)' $(HANDOFF_MODEL)/$(TOP).func.sdc
 	grep -q '^source $(HANDOFF_MODEL)/$(TOP).common.sdc$$' $(HANDOFF_MODEL)/$(TOP).func.sdc
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_session,$(TOP),$$corner,flow/handoff/views.tcl,$(HANDOFF_LOG)/$(TOP).views.$$corner.log,\

@@ -56,13 +56,15 @@ $(SLAB_BUILD)/final/$(SLAB).gds: $(SLAB_BUILD)/route/$(SLAB).odb $(SLAB_BUILD)/f
 
 # VIEWS FOR THE TOP
 # LEF and one Liberty view a corner, each in its own session, from the layout after the ECO and the functional
-# constraints without the driving cell.
+# constraints without the driving cell. scan_en is left free there as well, so that one view a corner carries every
+# port path of the three modes, scan_en's own setup and hold included.
 SLAB_VIEW_CORNERS = SS TT FF
+SLAB_VIEW_FREE = scan_en
 
 slab-views: $(SLAB_BUILD)/views/clock_latency.txt
 
 $(SLAB_BUILD)/views/views.stamp: STAMP_FILES = $(SLAB_FUNC_SDC) flow/slab/strict_sdc.tcl flow/slab/views.tcl
-$(SLAB_BUILD)/views/views.stamp: STAMP_VARIABLES = SLAB_VIEW_CORNERS $(KIT_SETTINGS)
+$(SLAB_BUILD)/views/views.stamp: STAMP_VARIABLES = SLAB_VIEW_CORNERS SLAB_VIEW_FREE $(KIT_SETTINGS)
 
 # The LEF, Liberty and parasitics files take the date of the clock latency, which is written last, so that the top's
 # stages that read them follow it, also in a dry run.
@@ -74,7 +76,10 @@ $(SLAB_VIEW_FILES): $(SLAB_BUILD)/views/clock_latency.txt ;
 $(SLAB_BUILD)/views/clock_latency.txt: $(SLAB_BUILD)/eco/$(SLAB).gds $(SLAB_BUILD)/views/views.stamp
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' constraints/$(SLAB).common.sdc > $(@D)/$(SLAB).common.sdc
-	sed 's#constraints/$(SLAB).common.sdc#$(@D)/$(SLAB).common.sdc#' constraints/$(SLAB).func.sdc > $(@D)/$(SLAB).func.sdc
+	grep -vx 'set_case_analysis 0 \[get_ports $(SLAB_VIEW_FREE)\]' constraints/$(SLAB).func.sdc \
+	  | sed 's#constraints/$(SLAB).common.sdc#$(@D)/$(SLAB).common.sdc#' > $(@D)/$(SLAB).func.sdc
+	! grep -q '^set_case_analysis.*$(SLAB_VIEW_FREE)' $(@D)/$(SLAB).func.sdc
+	grep -q '^source $(@D)/$(SLAB).common.sdc$$' $(@D)/$(SLAB).func.sdc
 	rm -f $@
 	for corner in $(SLAB_VIEW_CORNERS); do \
 	  DESIGN_TOP=$(SLAB) STAGE_IN=$(SLAB_BUILD)/eco/$(SLAB).odb STAGE_DIR=$(@D) STAGE_SDC=$(@D)/$(SLAB).func.sdc CORNER=$$corner \
