@@ -142,31 +142,40 @@ handoff-sdc-check: $(HANDOFF_VIEWS) flow/handoff/timing.tcl flow/handoff/check_s
 	  || status=1;))) \
 	exit $$status
 
-# TOP'S MODEL CHECK
-# Every port's setup and hold constraint and clock-to-output delay of the model against the handed-off netlist with
-# its parasitics and the slab's views, at each corner. The reference session stops if a port path reaches a slab,
-# since only then would the slab's own netlist change a figure. The model's tables are read between their index
-# points, which was seen to cost up to about 1 ps, so 5 ps leaves room for that and still finds an arc that misses a
-# single cell.
+# MODEL CHECK
+# Every port's setup and hold constraint and clock-to-output delay of each level's model against its handed-off
+# netlist and parasitics, in every mode at every corner. The top's netlist reads the slab's handed-off views. A mode's
+# port constraints give its period and hold scan_en where the project's do, and at the top in mbist the netlist also
+# gets the mbist_active register's case analysis. The model's tables are read between their index points, which was
+# seen to cost up to about 1 ps, so 5 ps leaves room for that and still finds an arc that misses a single cell.
 HANDOFF_LIBERTY_TOLERANCE = 5
-HANDOFF_CONSTANT_PORTS = scan_en
+HANDOFF_HELD_func = scan_en
+HANDOFF_HELD_mbist = scan_en
+HANDOFF_HELD_shift =
+HANDOFF_NETLIST_SDC_$(TOP)_mbist = flow/handoff/mbist_register.sdc
+HANDOFF_PORTS_SDC = flow/handoff/ports.common.sdc $(foreach mode,$(HANDOFF_MODES),flow/handoff/ports.$(mode).sdc) \
+  flow/handoff/mbist_register.sdc
+handoff_model = $(HANDOFF)/$(1)/$(1)_$(2).lib
 
-# liberty_check(corner, model, folder)
+# liberty_check(level, mode, corner, model, folder)
 define liberty_check
-{ $(call handoff_session,$(TOP),$(1),flow/handoff/ports.tcl,$(3)/reference.$(1).log,\
-    PORTS_ROLE=reference NETLIST=$(HANDOFF_TOP)/$(TOP).v BLOCK_LIBS="$(call handoff_blocks,$(TOP),$(1))" \
-    BLOCK_CELL=$(SLAB) SPEF=$(HANDOFF_TOP)/$(TOP)_$(1).spef FIGURES=$(3)/reference.$(1).txt) \
-  && $(call handoff_session,$(TOP),$(1),flow/handoff/ports.tcl,$(3)/model.$(1).log,\
-    PORTS_ROLE=model NETLIST=$(HANDOFF_TOP)/$(TOP).v MODEL_LIB=$(2) FIGURES=$(3)/model.$(1).txt) \
-  && python3 flow/handoff/check_liberty.py --corner $(1) --model $(3)/model.$(1).txt \
-    --reference $(3)/reference.$(1).txt --tolerance $(HANDOFF_LIBERTY_TOLERANCE) --constant $(HANDOFF_CONSTANT_PORTS); }
+{ $(call handoff_session,$(1),$(3),flow/handoff/ports.tcl,$(5)/$(1).$(2).$(3).netlist.log,\
+    PORTS_ROLE=reference MODE=$(2) NETLIST=$(HANDOFF)/$(1)/$(1).v BLOCK_LIBS="$(call handoff_blocks,$(1),$(3))" \
+    NETLIST_SDC="$(HANDOFF_NETLIST_SDC_$(1)_$(2))" SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
+    FIGURES=$(5)/$(1).$(2).$(3).netlist.txt) \
+  && $(call handoff_session,$(1),$(3),flow/handoff/ports.tcl,$(5)/$(1).$(2).$(3).model.log,\
+    PORTS_ROLE=model MODE=$(2) NETLIST=$(HANDOFF)/$(1)/$(1).v MODEL_LIB=$(4) FIGURES=$(5)/$(1).$(2).$(3).model.txt) \
+  && python3 flow/handoff/check_liberty.py --name "$(1) $(2) $(3)" --model $(5)/$(1).$(2).$(3).model.txt \
+    --reference $(5)/$(1).$(2).$(3).netlist.txt --tolerance $(HANDOFF_LIBERTY_TOLERANCE) \
+    $(if $(HANDOFF_HELD_$(2)),--constant $(HANDOFF_HELD_$(2))); }
 endef
 
-handoff-liberty-check: $(HANDOFF_VIEWS) flow/handoff/ports.tcl flow/handoff/ports.sdc flow/handoff/check_liberty.py
+handoff-liberty-check: $(HANDOFF_VIEWS) flow/handoff/ports.tcl $(HANDOFF_PORTS_SDC) flow/handoff/check_liberty.py
 	@mkdir -p $(HANDOFF_CHECK)/liberty
 	@status=0; \
-	$(foreach corner,$(HANDOFF_CORNERS),\
-	  $(call liberty_check,$(corner),$(HANDOFF_TOP)/$(TOP)_$(corner).lib,$(HANDOFF_CHECK)/liberty) || status=1;) \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call liberty_check,$(level),$(mode),$(corner),$(call handoff_model,$(level),$(corner)),$(HANDOFF_CHECK)/liberty) \
+	  || status=1;))) \
 	exit $$status
 
 # TOP'S ABSTRACT CHECK
@@ -195,7 +204,7 @@ BAD_VIEW = python3 flow/handoff/bad_views.py
 EXPECT = python3 flow/expect_failure.py
 
 handoff-selftest: $(HANDOFF_VIEWS) flow/handoff/bad_views.py flow/expect_failure.py flow/handoff/timing.tcl \
-  flow/handoff/check_sdc.py flow/handoff/ports.tcl flow/handoff/ports.sdc flow/handoff/check_liberty.py \
+  flow/handoff/check_sdc.py flow/handoff/ports.tcl $(HANDOFF_PORTS_SDC) flow/handoff/check_liberty.py \
   flow/handoff/lef.tcl flow/handoff/check_lef.py
 	rm -rf $(HANDOFF_SELFTEST)
 	mkdir -p $(HANDOFF_SELFTEST)
@@ -216,7 +225,7 @@ handoff-selftest: $(HANDOFF_VIEWS) flow/handoff/bad_views.py flow/expect_failure
 	status=0; \
 	$(EXPECT) --name late_arc --reason 's_axis_tdata\[7\] setup .* \+20\.00 ps, beyond' \
 	  --log $(HANDOFF_SELFTEST)/late_arc.log -- \
-	  sh -c '$(call liberty_check,SS,$(HANDOFF_SELFTEST)/late_arc/$(TOP)_SS.lib,$(HANDOFF_SELFTEST)/late_arc)' \
+	  sh -c '$(call liberty_check,$(TOP),func,SS,$(HANDOFF_SELFTEST)/late_arc/$(TOP)_SS.lib,$(HANDOFF_SELFTEST)/late_arc)' \
 	  || status=1; \
 	$(EXPECT) --name budget --reason 'port s_axis_tdata\[7\] setup slack' --log $(HANDOFF_SELFTEST)/budget.log -- \
 	  sh -c '$(call sdc_check,$(TOP),func,SS,$(HANDOFF_SELFTEST)/budget/$(TOP).func.SS.sdc,$(HANDOFF_SELFTEST)/budget)' \

@@ -20,13 +20,13 @@ def read_figures(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--corner", required=True)
+    parser.add_argument("--name", required=True, help="level, mode and corner")
     parser.add_argument("--model", required=True)
     parser.add_argument("--reference", required=True)
     parser.add_argument("--tolerance", type=float, required=True)
-    parser.add_argument("--constant", nargs="*", default=[], help="ports held by case analysis, with no arc anywhere")
+    parser.add_argument("--constant", nargs="*", default=[], help="ports that the mode holds by case analysis")
     arguments = parser.parse_args()
-    name = f"liberty check {arguments.corner}"
+    name = f"liberty check {arguments.name}"
 
     try:
         model = read_figures(arguments.model)

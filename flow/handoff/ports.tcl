@@ -1,6 +1,6 @@
 # DESIGN
-# The reference is the routed netlist with its parasitics and the slabs' views. The model stands alone in a shell
-# with the netlist's ports, each wired straight to its pin.
+# The reference is the routed netlist with its parasitics, and at the top with the slab's views. The model stands
+# alone in a shell with the netlist's ports, each wired straight to its pin.
 if {$::env(PORTS_ROLE) eq "model"} {
     read_liberty $::env(MODEL_LIB)
     set shell $::env(FIGURES).v
@@ -25,24 +25,17 @@ if {$::env(PORTS_ROLE) eq "model"} {
     close $file
     read_verilog $shell
     link_design $::env(LEVEL)_shell
-    read_sdc flow/handoff/ports.sdc
+    read_sdc flow/handoff/ports.$::env(MODE).sdc
 } else {
+    # At the top a port path may end at a slab pin (scan_en in shift). The slab's view stands in for its netlist
+    # there, and the same target checks that view against the slab's routed netlist.
     set ::env(DESIGN) $::env(NETLIST)
     source flow/handoff/load.tcl
-    read_sdc flow/handoff/ports.sdc
+    read_sdc flow/handoff/ports.$::env(MODE).sdc
+    foreach file $::env(NETLIST_SDC) {
+        read_sdc $file
+    }
     read_spef $::env(SPEF)
-
-    # The blocks are timed by their views here, which holds only while no port path reaches a block.
-    set block_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $::env(BLOCK_CELL)" *]]
-    if {![llength $block_pins]} {
-        error "no $::env(BLOCK_CELL) instance in $::env(NETLIST)"
-    }
-    foreach kind {max min} {
-        if {[llength [find_timing_paths -path_delay $kind -from [all_inputs -no_clocks] -to $block_pins]]
-            || [llength [find_timing_paths -path_delay $kind -from $block_pins -to [all_outputs]]]} {
-            error "a port path reaches a $::env(BLOCK_CELL) pin, so its view stands in for its netlist"
-        }
-    }
 }
 
 # PORT FIGURES

@@ -1,9 +1,4 @@
-# CLOCK
-create_clock -name clk -period 888.8 [get_ports clk]
 set_propagated_clock [get_clocks clk]
-
-# TEST CONTROLS
-set_case_analysis 0 [get_ports scan_en]
 
 # OCV DERATES
 # The model's setup and hold checks carry the block's derates already, and its clock-to-output arcs take them where
@@ -12,6 +7,14 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view alone, so its cells get twice the derate, as in the slab's own constraints. Only the
+# slab's netlist has them.
+set typical_only [get_lib_cells -quiet */fakeram_256x64]
+if {[llength $typical_only]} {
+    set_timing_derate -early 0.90 -cell_delay $typical_only
+    set_timing_derate -late 1.10 -cell_delay $typical_only
+}
 
 # PORTS
 # Every port counts from the clock edge at clk, with no uncertainty, so a slack reads as a constraint or a delay.
