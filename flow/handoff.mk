@@ -197,7 +197,7 @@ handoff-lef-check: $(HANDOFF_TOP)/$(TOP).lef $(TOP_BUILD)/final.gds flow/handoff
 
 # SEEN TO FAIL
 # Each check runs once on a bad copy of a view and must fail with the line given: a model with one setup arc 20 ps
-# late, stand-alone constraints with one input budget 1 ps late, with a line that reads the helper again and with
+# late, a model without its scan_en arcs, checked in shift, stand-alone constraints with one input budget 1 ps late, with a line that reads the helper again and with
 # the SRAM's derates lost, and abstracts with one pin on another layer and one pin missing.
 HANDOFF_SELFTEST = $(HANDOFF)/selftest
 BAD_VIEW = python3 flow/handoff/bad_views.py
@@ -210,6 +210,8 @@ handoff-selftest: $(HANDOFF_VIEWS) flow/handoff/bad_views.py flow/expect_failure
 	mkdir -p $(HANDOFF_SELFTEST)
 	$(BAD_VIEW) liberty-shift --pin 's_axis_tdata[7]' --timing-type setup_rising --delta 20 \
 	  --source $(HANDOFF_TOP)/$(TOP)_SS.lib --out $(HANDOFF_SELFTEST)/late_arc/$(TOP)_SS.lib
+	$(BAD_VIEW) liberty-drop --pin scan_en \
+	  --source $(HANDOFF_TOP)/$(TOP)_SS.lib --out $(HANDOFF_SELFTEST)/no_scan_en/$(TOP)_SS.lib
 	$(BAD_VIEW) sdc-budget --port 's_axis_tdata[7]' --side max --delta 1 \
 	  --source $(HANDOFF_TOP)/$(TOP).func.SS.sdc --out $(HANDOFF_SELFTEST)/budget/$(TOP).func.SS.sdc
 	$(BAD_VIEW) sdc-source --file $(SDC_HELPER) \
@@ -226,6 +228,10 @@ handoff-selftest: $(HANDOFF_VIEWS) flow/handoff/bad_views.py flow/expect_failure
 	$(EXPECT) --name late_arc --reason 's_axis_tdata\[7\] setup .* \+20\.00 ps, beyond' \
 	  --log $(HANDOFF_SELFTEST)/late_arc.log -- \
 	  sh -c '$(call liberty_check,$(TOP),func,SS,$(HANDOFF_SELFTEST)/late_arc/$(TOP)_SS.lib,$(HANDOFF_SELFTEST)/late_arc)' \
+	  || status=1; \
+	$(EXPECT) --name no_scan_en --reason 'scan_en has no setup arc in the model' \
+	  --log $(HANDOFF_SELFTEST)/no_scan_en.log -- \
+	  sh -c '$(call liberty_check,$(TOP),shift,SS,$(HANDOFF_SELFTEST)/no_scan_en/$(TOP)_SS.lib,$(HANDOFF_SELFTEST)/no_scan_en)' \
 	  || status=1; \
 	$(EXPECT) --name budget --reason 'port s_axis_tdata\[7\] setup slack' --log $(HANDOFF_SELFTEST)/budget.log -- \
 	  sh -c '$(call sdc_check,$(TOP),func,SS,$(HANDOFF_SELFTEST)/budget/$(TOP).func.SS.sdc,$(HANDOFF_SELFTEST)/budget)' \

@@ -43,6 +43,29 @@ def liberty_shift(arguments):
     write(arguments.out, "\n".join(out) + "\n")
 
 
+# Every timing group of one pin is taken out, so the pin is left bare.
+def liberty_drop(arguments):
+    out = []
+    depth, pin_depth, group_depth, dropped = 0, None, None, 0
+    for line in Path(arguments.source).read_text().splitlines():
+        stripped = line.strip()
+        if pin_depth is None and stripped.startswith(f'pin("{arguments.pin}")'):
+            pin_depth = depth
+        elif pin_depth is not None and group_depth is None and stripped.startswith("timing()"):
+            group_depth = depth
+            dropped += 1
+        if group_depth is None:
+            out.append(line)
+        depth += line.count("{") - line.count("}")
+        if group_depth is not None and depth <= group_depth:
+            group_depth = None
+        if pin_depth is not None and depth <= pin_depth:
+            pin_depth = None
+    if not dropped:
+        sys.exit(f"no timing group of pin {arguments.pin} in {arguments.source}")
+    write(arguments.out, "\n".join(out) + "\n")
+
+
 # One pin's shapes move to another layer.
 def lef_layer(arguments):
     lines = Path(arguments.source).read_text().splitlines()
@@ -106,6 +129,8 @@ def main():
     command.add_argument("--pin", required=True)
     command.add_argument("--timing-type", required=True)
     command.add_argument("--delta", type=float, required=True)
+    command = commands.add_parser("liberty-drop")
+    command.add_argument("--pin", required=True)
     command = commands.add_parser("lef-layer")
     command.add_argument("--pin", required=True)
     command.add_argument("--layer", required=True)
@@ -121,7 +146,7 @@ def main():
         command.add_argument("--source", required=True)
         command.add_argument("--out", required=True)
     arguments = parser.parse_args()
-    {"liberty-shift": liberty_shift, "lef-layer": lef_layer, "lef-remove": lef_remove, "sdc-budget": sdc_budget,
+    {"liberty-shift": liberty_shift, "liberty-drop": liberty_drop, "lef-layer": lef_layer, "lef-remove": lef_remove, "sdc-budget": sdc_budget,
      "sdc-source": sdc_source}[arguments.command](arguments)
 
 
