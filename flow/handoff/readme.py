@@ -8,7 +8,7 @@ import klayout.db
 CONTENTS = [
     ("*.gds", "layout, streamed from the routed database"),
     ("*.lef", "abstract: pins with layer and shape, each routing layer in use blocked"),
-    ("*_??.lib", "timing model of the corner, clock tree inside, for the functional mode"),
+    ("*_??.lib", "timing model of the corner, clock tree inside, with every port path of func, mbist and shift"),
     ("*.pg.v", "routed netlist with supply pins"),
     ("*.v", "routed netlist"),
     ("*_??.spef", "parasitics of the routed wires"),
@@ -55,6 +55,10 @@ def main():
         lines.append("The kit has no layout for the SRAM macro (fakeram_256x64), so its layout must be merged before "
                      "the chip's GDS is complete.")
     lines.append(spef_note(sorted(folder.glob("*_??.spef"))))
+    lines.append("Each Liberty model serves every mode. It was written with scan_en free, so scan_en has setup "
+                 "and hold arcs, and a mode that holds scan_en at 0 sets that case on the instance. The setup and "
+                 "hold arcs carry the block's 5% derates already. The clock-to-output arcs carry none, so the "
+                 "instance takes cell delay derates of 0.95 early and 1.05 late and no check derate.")
     lines.append("Each port budget counts from the mean clock arrival at the registers. The SDC files hold it as a "
                  "number for the routed clock tree at their corner, so each corner has its own file, and none of them "
                  "reads another file.")
