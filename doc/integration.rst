@@ -14,7 +14,9 @@ Both levels are routed, filled, streamed to GDS and signed off. The release buil
 again and passed sign-off at both, 28 checks for the slab and 29 for the top, together with flat timing and every
 own check. The top meets setup by 51.0 ps at SS and hold by 7.0 ps at FF in sign-off. ``make maps`` (run maps-2) and
 ``make handoff`` (run handoff-2) were then run in the same build folder, and the views, maps and figures below are
-theirs unless another run is named.
+theirs unless another run is named. Once ``scan_en`` was timed in ``shift``, the slab's views and the top's models
+were written again on the same layouts and checked in every mode. Run handoff-3 is that ``make handoff`` (2 min 35 s
+with the maps), and run model-check-1 is the model check and the self-test after it (37 s and 30 s).
 
 
 Deliverables
@@ -37,11 +39,11 @@ neither is part of ``make ci``, and ``make signoff`` does not run them either. R
    * - views of ``drr_top``
      - ``make handoff``
      - ``build/handoff/drr_top/``, with a README
-     - handoff-2 on clean-2
+     - handoff-2 on clean-2, models handoff-3
    * - views of ``drr_slab``
      - ``make handoff``
      - ``build/handoff/drr_slab/``, with a README
-     - handoff-2 on clean-2
+     - handoff-2 on clean-2, models handoff-3
    * - partition budgets and boundary slack
      - ``make maps``
      - ``build/maps/budgets.csv``, ``budgets.txt``, ``budget_clocks.csv``, ``boundary.csv``
@@ -90,8 +92,8 @@ Each level's folder holds the views below. Its README lists the files, names the
      - ``drr_top.lef``, signal pins on M4, M5 and M6, VDD and VSS on M9, M1 to M8 blocked
      - ``drr_slab.lef``, signal pins on M4 and M5, VDD and VSS on M6, M1 to M6 blocked
    * - Liberty
-     - ``drr_top_{SS,TT,FF}.lib``, timing model of the routed top, functional mode, one corner a session
-     - ``drr_slab_{SS,TT,FF}.lib``, functional mode, clock tree inside, one corner a session
+     - ``drr_top_{SS,TT,FF}.lib``, timing model of the routed top for every mode, one corner a session
+     - ``drr_slab_{SS,TT,FF}.lib``, likewise, clock tree inside
    * - netlist
      - ``drr_top.v``, and ``drr_top.pg.v`` with supply pins (taps and fillers left out)
      - ``drr_slab.v`` and ``drr_slab.pg.v``, likewise
@@ -150,22 +152,54 @@ hold at FF on the inputs 204 ps too optimistically (handoff-2).
 
 The figures are those of the ``func`` files of run handoff-2, for the reference register of each corner.
 
-Timing model of the top
------------------------
+Timing models
+-------------
 
-The model is written from the functional constraints without their driving cells, which it would otherwise count
-into every arc. It has 268 timed inputs and 75 outputs, each with an arc at every corner (handoff-2). Note the
-following when instantiating it:
+Each level is handed over with one Liberty model a corner, and the same model serves ``func``, ``mbist`` and
+``shift``. It is written in a session of its own corner from the level's functional constraints, less their driving
+cells, which it would count into every arc, and less the case analysis on ``scan_en``. ``mbist_active`` at the top
+and ``bist_active`` at the slab are free in those constraints already, so every port path that is timed in any mode
+has an arc. The slab's models are the views that the top's layout and sign-off read, and the slab's hand-off folder
+holds copies of them.
 
-- The model's setup and hold checks carry the block's derates, but its clock-to-output arcs do not. The instance
-  must get the block's 5% cell derates (0.95 early, 1.05 late). Without them the outputs read 33 to 44 ps early at SS
-  in a session outside the targets on the views of top-route-9, about 5% of their delay, while the inputs still
-  matched within 0.01 ps.
-- The model covers ``func`` only. ``scan_en`` is held at 0 and has no arc, and shift and MBIST timing at the top's
-  ports is not modelled.
-- The model leaves out the setup false path to the slabs' ``scan_in`` pins, which touches no port.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
 
-Where the model differs from the netlist, it errs on the safe side, later at maximum and earlier at minimum delay.
+   * - port
+     - arcs
+     - timed in
+   * - ``scan_en``
+     - setup and hold against ``clk``
+     - ``shift``
+   * - ``scan_in``
+     - setup and hold against ``clk``
+     - every mode
+   * - ``scan_out``
+     - clock to output (the slab's from the falling edge, at its lockup latches)
+     - every mode, at the slab setup in ``shift`` only
+   * - functional and MBIST ports
+     - setup and hold, or clock to output
+     - every mode
+
+A mode that holds ``scan_en`` at 0 sets that case on the instance, and the model's ``scan_en`` arcs then drop out.
+Holding the top's ``mbist_active`` register changes no port figure of the routed netlist (model-check-1), so the
+merged model also serves ``mbist`` and no model per mode is needed. At SS the slab's ``scan_en`` arcs read 683.7 ps
+of setup and 181.1 ps of hold for a rising input, and 629.9 and 197.6 ps for a falling one, at 40 ps of slew on the
+clock and on the pin. At FF they read 326.6 and 104.8 ps rising, 326.1 and 114.5 ps falling (handoff-3).
+
+The block's OCV derates (5% on cells and nets) are applied as follows when a model is instantiated:
+
+- The setup and hold arcs were measured on paths timed with the block's derates, so they carry them already. Cell
+  and net delay derates on the instance leave them unchanged. The instance must get no check derate
+  (``-cell_check``), since 5% of one moved the setup slack of ``s_axis_tdata[0]`` by 11.6 ps at SS.
+- The clock-to-output arcs carry no derate and take the cell delay derates that the instantiating design sets on the
+  instance. The instance must therefore get the block's own, 0.95 early and 1.05 late, whatever the chip uses
+  elsewhere. Without them ``m_axis_tdata[0]`` reads 856.5 ps late and 810.7 ps early at SS, and with them 899.3 and
+  770.2 ps, against 898.5 and 770.5 ps in the netlist.
+
+The derate figures come from a session on the top's SS model of handoff-3. The model leaves out the setup false path
+to the slabs' ``scan_in`` pins, which touches no port.
 
 Abstract of the top
 -------------------
@@ -188,26 +222,29 @@ Checks of the views
 
    * - target
      - check
-     - result (handoff-2)
+     - result
    * - ``make handoff-sdc-check``
      - For every level, mode and corner, the stand-alone file on the handed-off netlist and SPEF against the
        project's constraints on the routed database. Every endpoint and port must agree within 0.1 ps, the same
        endpoints must be timed and none left unconstrained, and the file must hold no ``source``, library call,
        reference pin or absolute path.
-     - 18 of 18 pass, largest difference 0.001 ps
+     - 18 of 18 pass, largest difference 0.001 ps (handoff-2)
    * - ``make handoff-liberty-check``
-     - The top's model against the handed-off netlist with its SPEF and the slab's views, at each corner. Setup and
-       hold of every input and clock-to-output of every output must agree within 5 ps, and every port but
-       ``scan_en`` must have an arc. The reference session stops if any port path reaches a slab pin.
-     - 3 of 3 pass, largest 0.99 ps
+     - Each level's model against its handed-off netlist and SPEF, the top's with the slab's handed-off models, in
+       every mode at every corner. Each mode has its own port constraints: its period, ``scan_en`` held at 0 in
+       ``func`` and ``mbist``, and at the top in ``mbist`` the ``mbist_active`` register held on the netlist side.
+       Setup and hold of every input and clock-to-output of every output must agree within 5 ps. A port that one
+       side times and the other does not fails, unless the mode holds it. Where a top path ends at a slab pin
+       (``scan_en`` in ``shift``), the slab's model stands in for its netlist, and the same target checks that model.
+     - 18 of 18 pass, largest 0.99 ps (model-check-1)
    * - ``make handoff-lef-check``
      - The top's abstract placed alone on an empty die of the block's size, against the routed DEF. Names,
        directions, uses, layers and shapes must agree within 1 nm, the supplies must lie on M9 alone, and M1 to M7
        must be blocked.
-     - pass, 347 of 347 pins
+     - pass, 347 of 347 pins (handoff-2)
    * - ``make handoff-selftest``
      - Each check on a bad view, which must fail with the expected line.
-     - 6 of 6 bad views fail
+     - 7 of 7 bad views fail (model-check-1)
 
 The comparison covers every endpoint and not just the worst slack per mode. The worst slack alone missed a copy of
 the slab's constraints without the SRAM derates, where the endpoint comparison found hold at the read registers
@@ -264,30 +301,47 @@ top's hold at FF as 7.0 ps (run clean-2).
      - 2,411.79 / 11.65
      - 6,689 / 6,689
 
-The model's largest difference from the netlist, model minus netlist, is given below (handoff-2). Inputs agree
-within 0.01 ps at every corner.
+The largest differences of the models from the netlists, model minus netlist, are given below (model-check-1).
+They are the same in ``func``, ``mbist`` and ``shift``, and every input, ``scan_en`` in ``shift`` included, agrees
+within 0.01 ps. The top times 268 inputs and 75 outputs, and 269 inputs in ``shift``. The slab times 236 inputs and
+141 outputs, and 237 inputs in ``shift``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 44 44
+   :widths: 14 10 38 38
 
-   * - corner
+   * - level
+     - corner
      - output, maximum
      - output, minimum
-   * - SS
+   * - ``drr_top``
+     - SS
      - +0.99 ps (``m_axis_tdata[42]``)
      - -0.71 ps (``m_axis_tdata[60]``)
-   * - TT
+   * - ``drr_top``
+     - TT
      - +0.50 ps (``m_axis_tdata[63]``)
      - -0.59 ps (``m_axis_tdata[48]``)
-   * - FF
+   * - ``drr_top``
+     - FF
      - +0.62 ps (``m_axis_tdata[57]``)
      - -0.52 ps (``m_axis_tdata[45]``)
-
+   * - ``drr_slab``
+     - SS
+     - +0.61 ps (``scan_out[7]``)
+     - -0.71 ps (``bist_fail[11]``)
+   * - ``drr_slab``
+     - TT
+     - +0.50 ps (``ray_out_data[8]``)
+     - -0.47 ps (``bist_fail[11]``)
+   * - ``drr_slab``
+     - FF
+     - +0.41 ps (``bist_fail[14]``)
+     - -0.24 ps (``bist_fail[8]``)
 The 5 ps tolerance leaves room for the model's table interpolation, which has cost up to about 1 ps, and still
-catches an arc that is off by a single cell. The six bad views of the self-test are a model arc 20 ps late, an input
-budget 1 ps late, a line that sources the library, the SRAM derates removed, a pin moved to M3 and a pin missing from
-the abstract.
+catches an arc that is off by a single cell. The seven bad views of the self-test are a model arc 20 ps late, the
+top's model without its ``scan_en`` arcs (checked in ``shift``), an input budget 1 ps late, a line that sources the
+library, the SRAM derates removed, a pin moved to M3 and a pin missing from the abstract.
 
 
 Ports
@@ -510,7 +564,7 @@ The block is timed in three modes. Case analysis holds only the values marked he
      - as in ``func``
    * - ``shift``
      - 10 ns
-     - held 1
+     - free, timed against its budget
      - free
      - none
 
@@ -522,8 +576,8 @@ equivalence proof with ``scan_en`` held at 0, which shows that no slab output bu
 with ``scan_en`` at 0 and the top's ``scan_in`` free, so the same holds for the top's chains (``make top-equiv`` in
 run clean-2).
 
-``scan_en`` is held in every mode, so no path from it is timed. Its delay through the tree to the scan flops is
-therefore not checked against the capture edge, and the tester must settle ``scan_en`` well ahead of it.
+``scan_en`` is held at 0 in ``func`` and ``mbist``. In ``shift`` it is free, so its paths through the tree to the
+scan flops and clock gates are timed against its input budget.
 
 
 Port timing budgets

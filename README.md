@@ -25,7 +25,9 @@ failed steps: none
 Flat timing of the top with its eight slab netlists met setup and hold in every mode at every corner, and every own
 check passed (scan, reset, SLVT, both floorplans and both equivalence proofs). The commits after ab51c57 change only
 documents, run records and this page, none of which the build reads. `make handoff` then wrote the integrator's views
-and maps in the same build folder (runs handoff-2 and maps-2), and every hand-off check passed.
+and maps in the same build folder (runs handoff-2 and maps-2), and every hand-off check passed. Once `scan_en` was
+timed in `shift`, run handoff-3 wrote both levels' models again with an arc for every mode's port paths, and run
+model-check-1 checked them in every mode.
 
 ## Targets and measured results
 
@@ -70,8 +72,8 @@ Open or not run:
 - ATPG and fault coverage, crosstalk, and SRAM timing beyond the macro's typical view (every SRAM figure is an
   estimate on that view) were not run.
 - MBIST against a real failing macro: only the testbench's SRAM model can inject a fault.
-- The top's Liberty model covers `func` only and has no `scan_en` arc, and it needs the block's 5% cell derates on
-  its instance. The handed-off constraints and views have been read only by the layout tool's timer.
+- Each model's clock-to-output arcs need the block's 5% cell derates on its instance. The handed-off constraints and
+  views have been read only by the layout tool's timer.
 - DRC runs on 510 of the top's 2,546 windows of 10 um and 52 of the slab's 256, as sign-off draws them.
 
 ## Hand-off
@@ -84,17 +86,17 @@ the contents and the checks.
 |---|---|---|
 | GDS | slabs merged, SRAM cell left empty | SRAM cell left empty |
 | LEF abstract | pins, obstructions up to M8, supply pins on M9 | as written for the top's flow |
-| Liberty at SS, TT and FF | port timing against `clk` with the clock tree inside | the same |
+| Liberty at SS, TT and FF | port timing against `clk` with the clock tree inside, one model for every mode | the same |
 | netlist | routed, with and without supply pins | the same |
 | SPEF | per corner | per corner |
 | SDC | stand-alone, per mode and corner | the same |
 
-| check | what it holds | result (handoff-2 on clean-2) |
+| check | what it holds | result (on clean-2) |
 |---|---|---|
-| `make handoff-liberty-check` | the top's model against the routed netlist, every port path, within 5 ps | pass; largest difference 0.99, 0.50 and 0.62 ps at SS, TT and FF, 268 inputs and 75 outputs |
-| `make handoff-sdc-check` | stand-alone constraints against the project's, every endpoint and port, within 0.1 ps | pass; 18 sessions, largest difference 0.001 ps |
-| `make handoff-lef-check` | the abstract read back into an empty floorplan, pins and layers against the routed DEF | pass; 347 of 347 pins, signal pins on M4 to M6, VDD and VSS on M9 |
-| `make handoff-selftest` | each check fails on a bad view | pass; every bad view failed its check |
+| `make handoff-liberty-check` | each level's model against its routed netlist, every port path in every mode, within 5 ps | pass (model-check-1 on handoff-3); 18 of 18, largest difference 0.99 ps |
+| `make handoff-sdc-check` | stand-alone constraints against the project's, every endpoint and port, within 0.1 ps | pass (handoff-2); 18 sessions, largest difference 0.001 ps |
+| `make handoff-lef-check` | the abstract read back into an empty floorplan, pins and layers against the routed DEF | pass (handoff-2); 347 of 347 pins, signal pins on M4 to M6, VDD and VSS on M9 |
+| `make handoff-selftest` | each check fails on a bad view | pass (model-check-1); 7 of 7 bad views failed their check |
 | `make check-scan` | the scan map against the routed netlist, every chain shifted in simulation | pass; 8 chains agree flop by flop and latch by latch |
 
 ## Running it
