@@ -42,8 +42,8 @@ check-top-floorplan: $(TOP_BUILD)/3_place.odb flow/check_top_floorplan.py flow/c
 	  --flow-script flow/top/floorplan.tcl --pending signoff/pending
 
 # FULL SIGN-OFF
-# Every level from its RTL to GDS, the slab's ECO round included, each level's whole sign-off run, flat timing and the
-# project's own checks. The slab's sign-off runs while the top is laid out, since the top needs only the slab's views.
+# Every level from its RTL to GDS, the slab's ECO round included, each level's whole sign-off run, flat timing, the
+# paths from scan_en and the project's own checks. The slab's sign-off runs while the top is laid out, since the top needs only the slab's views.
 # Every step runs after a failure too, and the summary lists the verdicts and the steps that failed. It runs outside
 # CI, and its failures are the next work.
 SIGNOFF_SUMMARY = build/signoff_summary.txt
@@ -62,6 +62,7 @@ signoff:
 	step "top sign-off" $(MAKE) --no-print-directory top-signoff > build/top_signoff.log 2>&1 || failed="$$failed top-signoff"; \
 	tail -n 40 build/top_signoff.log; \
 	step "flat timing" $(MAKE) --no-print-directory flat-timing || failed="$$failed flat-timing"; \
+	step "scan enable timing" $(MAKE) --no-print-directory scan-enable-timing || failed="$$failed scan-enable-timing"; \
 	for check in $(OWN_CHECKS); do \
 	  step "$$check" $(MAKE) --no-print-directory CHECK_STAGE=final $$check || failed="$$failed $$check"; \
 	done; \
@@ -69,5 +70,6 @@ signoff:
 	  echo "wall time $$(( ($$(date +%s) - start) / 60 )) min"; \
 	  grep -h '^SIGNOFF' build/slab_signoff.log build/top_signoff.log; \
 	  cat $(FLAT_BUILD)/summary.txt 2>/dev/null; \
+	  grep -h ' scan_en endpoints' $(SCAN_EN_BUILD)/summary.txt 2>/dev/null; \
 	  echo "failed steps:$${failed:- none}"; } | tee $(SIGNOFF_SUMMARY); \
 	test -z "$$failed"
