@@ -43,9 +43,9 @@ check-top-floorplan: $(TOP_BUILD)/3_place.odb flow/check_top_floorplan.py flow/c
 
 # FULL SIGN-OFF
 # Every level from its RTL to GDS, the slab's ECO round included, each level's whole sign-off run, flat timing, the
-# paths from scan_en and the project's own checks. The slab's sign-off runs while the top is laid out, since the top needs only the slab's views.
-# Every step runs after a failure too, and the summary lists the verdicts and the steps that failed. It runs outside
-# CI, and its failures are the next work.
+# paths from scan_en and the project's own checks. The slab's sign-off runs while the top is laid out, since the top
+# needs only the slab's views. Every step runs after a failure too, and the summary lists the verdicts and the steps
+# that failed. It runs outside CI, and its failures are the next work.
 SIGNOFF_SUMMARY = build/signoff_summary.txt
 OWN_CHECKS = check-floorplan check-top-floorplan check-scan check-reset check-slvt slab-equiv-final top-equiv
 
