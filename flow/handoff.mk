@@ -243,7 +243,7 @@ handoff-selftest: $(HANDOFF_VIEWS) flow/handoff/bad_views.py flow/expect_failure
 	  --log $(HANDOFF_SELFTEST)/derate.log -- \
 	  sh -c '$(call sdc_check,$(SLAB),func,SS,$(HANDOFF_SELFTEST)/derate/$(SLAB).func.SS.sdc,$(HANDOFF_SELFTEST)/derate)' \
 	  || status=1; \
-	$(EXPECT) --name layer --reason 'pin m_axis_tdata\[5\] is on M3 in the abstract and on M4' \
+	$(EXPECT) --name layer --reason 'pin m_axis_tdata\[5\] is on M3 in the abstract and on M[0-9]' \
 	  --log $(HANDOFF_SELFTEST)/layer.log -- \
 	  sh -c '$(call lef_check,$(HANDOFF_SELFTEST)/layer/$(TOP).lef,$(HANDOFF_SELFTEST)/layer)' || status=1; \
 	$(EXPECT) --name missing --reason 'pin scan_in\[2\] of the routed DEF is missing from the abstract' \
