@@ -6,7 +6,8 @@ The plan was reviewed twice before design work. After RTL freeze, a closure pass
 hand-off review over what the chip integrator receives. Each fault below was shown with a concrete failing case, and
 the fix is in the Lorne-DRR design specification, the Lorne-DRR interface specification, the Lorne-DRR integration
 notes or the flow. Rows R1 to R10 come from the first review of the plan and rows S1 to S5 from the second. Rows C1
-to C3 come from the closure pass and rows H1 to H3 from the hand-off review.
+to C3 come from the closure pass and rows H1 to H3 from the hand-off review. Rows P1 to P3 come from reading release
+1.0's constraints and views as a chip integrator will, for release 1.0.1.
 
 The column 'test or run' names the testbench run (``+test=NAME``), the make target or the later stage that checks the
 fix, and the last column says what has been run so far. The testbench runs and the rows that need the layout are
@@ -242,8 +243,42 @@ then written from it (runs handoff-2 and maps-2).
      - ``make handoff-liberty-check``, ``make handoff-lef-check`` and ``make handoff-selftest``. ``make check-scan``
        holds the scan map against the netlist, and ``make check-selftest`` sees it fail on three bad maps.
      - Passed in handoff-2: model within 0.99 ps of the netlist, 347 of 347 abstract pins. ``make check-scan`` in
-       the release build found the scan map in agreement with the routed netlist flop by flop. The model covers
-       ``func`` only, has no ``scan_en`` arc and needs the block's 5% cell derates on its instance.
+       the release build found the scan map in agreement with the routed netlist flop by flop. In release 1.0 the
+       model covered ``func`` only and had no ``scan_en`` arc (row P2).
+
+   * - P1
+     - ``scan_en`` was held by case analysis in every mode at both levels (0 in ``func`` and ``mbist``, 1 in
+       ``shift``), so no path from it was timed, although a tester changes it between the last shift cycle and the
+       capture cycle at the shift clock. Timed with it free in ``shift``, the release 1.0 layouts missed hold at SE
+       pins: the slab on 2 pins by 8.8 ps at FF (sign-off, slab-shift-0), the top on 44 to 50 pins by up to 3.6 ps
+       (sign-off, top-shift-0), and flat on 64 pins by 8.3 ps at FF (scan-enable-1).
+     - high
+     - ``shift`` leaves ``scan_en`` free, against 2.5 ns at the top's pin and 4.0 ns at the slab's. Each level's clock
+       tree stage delays the root of its scan-enable buffers by BUFx4f cells at the pin until every path from
+       ``scan_en`` meets hold by 25 ps at every corner (four in the slab, five at the top). ``scan_en`` stays
+       unregistered (R6).
+     - Sign-off's slack check in ``shift`` at both levels, flat timing, ``make scan-enable-timing``.
+     - P1_STATE
+   * - P2
+     - The slab's views had ``scan_en`` as a bare pin, and the top's model was written for ``func`` alone, also
+       without a ``scan_en`` arc, so an integrator could not time shift or the ``scan_en`` change at chip level.
+     - high
+     - Each level's model is written one corner a session from the functional constraints less their driving cells
+       and less the case analysis on ``scan_en``, which gives one model a corner with an arc on every port path timed
+       in any mode. ``make handoff-liberty-check`` compares both levels' models with their routed netlists in every
+       mode at every corner.
+     - ``make handoff-liberty-check`` and ``make handoff-selftest`` with a model that lacks its ``scan_en`` arcs.
+     - P2_STATE
+   * - P3
+     - A constraints file adds to what was read before it in a session. The slab's stages read the functional file,
+       then the shift file for the shift hold repair. Once the shift file no longer set ``scan_en``, the functional
+       case analysis at 0 stayed in force, and in a test session on the release 1.0 slab no path left ``scan_en``
+       after both reads. The shift repair would have timed neither the SE pins nor the scan inputs behind them.
+     - high
+     - Each shift read in the slab's clock tree, routing and ECO stages is preceded by ``unset_case_analysis`` on
+       ``scan_en``. The top's stages repair in ``func`` alone and free ``scan_en`` explicitly for the slew repair.
+     - Sign-off's hold in ``shift`` at the slab, on the scan inputs and the SE pins.
+     - P3_STATE
 
 Mutation checks
 ---------------

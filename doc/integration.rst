@@ -338,6 +338,7 @@ within 0.01 ps. The top times 268 inputs and 75 outputs, and 269 inputs in ``shi
      - FF
      - +0.41 ps (``bist_fail[14]``)
      - -0.24 ps (``bist_fail[8]``)
+
 The 5 ps tolerance leaves room for the model's table interpolation, which has cost up to about 1 ps, and still
 catches an arc that is off by a single cell. The seven bad views of the self-test are a model arc 20 ps late, the
 top's model without its ``scan_en`` arcs (checked in ``shift``), an input budget 1 ps late, a line that sources the
@@ -635,10 +636,14 @@ slab's are the project's own, and the chip integrator needs them only to read th
      - ``func``, ``mbist``
      -
      - [0, 480] ps
-   * - every port
+   * - every port but ``scan_en``
      - ``shift``
      - [0, 2.5] ns
      - [0, 2.5] ns
+   * - ``scan_en``
+     - ``shift``
+     - [0, 4.0] ns
+     -
 
 Setup uncertainty is 25 ps and hold uncertainty 8 ps in every mode. The top's 400 ps and 355 ps leave 463.8 ps and
 508.8 ps inside the block. A slab brings each output to its pin within T - 480 = 408.8 ps and its neighbour assumes
@@ -817,8 +822,9 @@ Scan
 
 Eight chains run west to east, from ``scan_in[i]`` through the top's west part i, segment i of every slab and the
 top's east part i to ``scan_out[i]``. Each chain enters slab k at ``scan_in[i]`` and leaves it at ``scan_out[i]``.
-Shift runs at 10 ns with ``scan_en`` held at 1. ``scan_en`` is not registered and reaches every scan flop and the
-test enable of every clock gate, so shift and capture switch in the same cycle.
+Shift runs at 10 ns. ``scan_en`` is not registered and reaches every scan flop and the test enable of every clock gate,
+so shift and capture switch in the same cycle. The ``shift`` constraints time it against its budget of 2.5 ns at the
+top's pin, setup and hold at every SE pin and test enable (section Scan enable).
 
 .. list-table::
    :header-rows: 1
@@ -908,11 +914,42 @@ clock gates through a placed tree, built right after the chains are stitched:
   into clusters of at most 20 pins, each driven by a BUFx4f leaf (553 leaves), with BUFx6f nodes of at most eight
   in between (70 nodes)
 
-In the release build the tree has 668 buffers (run clean-2). Its sizes keep every slew under three quarters of
-the 320 ps limit at SS, and repair may not resize or remove it. ``scan_en`` is held constant in every mode, and the
-layout tool gives the cells behind a constant no output slew, while sign-off's timer still measures it. The flow
-therefore repairs slew and capacitance with ``scan_en`` free after placement and on global routes, and the routed
-report writes its electrical margins the same way.
+In the release build the tree has 641 buffers, 532 of them leaves (run clean-3). Its sizes keep every slew under
+three quarters of the 320 ps limit at SS, and repair may not resize or remove it. ``scan_en`` is held constant in
+``func``, where the layout flow repairs, and the layout tool gives the cells behind a constant no output slew, while
+sign-off's timer still measures it. The flow therefore repairs slew and capacitance with ``scan_en`` free after
+placement and on global routes, and the routed report writes its electrical margins the same way.
+
+In ``shift`` ``scan_en`` may change at the mean clock arrival, so it must reach each SE pin later than that flop's own
+clock edge plus the hold time and 8 ps of uncertainty. After the clock tree is built, each level delays the root of
+its scan-enable buffers by BUFx4f cells at the pin until every path from ``scan_en`` meets hold by 25 ps at every
+corner: four cells in the slab and five at the top. Paths from ``scan_en`` in ``shift`` (``make scan-enable-timing``,
+run clean-3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - figure
+     - slab alone
+     - top, slabs by their views
+     - flat
+   * - setup at SS
+     - +4,975.5 ps
+     - +5,985.8 ps
+     - +5,979.2 ps
+   * - hold at FF
+     - +26.9 ps
+     - +31.5 ps
+     - +35.0 ps
+   * - endpoints
+     - 2,716
+     - 7,879 (8 slab pins)
+     - 29,599
+
+The slab's own budget for ``scan_en`` in ``shift`` is [0, 4.0] ns. Timed flat, the top brings ``scan_en`` to the
+slab pins 2,988.9 ps at most after each slab's mean clock arrival at SS and 60.5 ps at least at FF (run clean-3), so
+the slab's budget holds what the top drives.
 
 .. list-table::
    :header-rows: 1
@@ -963,5 +1000,4 @@ Known limits
   a steeper ray is not specified.
 - A render before any brick load reads whatever the macros hold. That is unknown after power-up and zero after MBIST,
   and reset does not change it.
-- The top's model covers the functional mode only, and its instance must carry the block's 5% cell derates.
-- The scan-enable tree's delay is not timed in any mode.
+- Each model's instance must carry the block's 5% cell derates (section Timing models).

@@ -757,14 +757,20 @@ specification (section Timing).
      - ``func``, ``mbist``
      -
      - [0, 480] ps
-   * - every port
+   * - every port but ``scan_en``
      - ``shift``
      - [0, 2.5] ns
      - [0, 2.5] ns
+   * - ``scan_en``
+     - ``shift``
+     - [0, 4.0] ns
+     -
    * - every port
      - all
      - driver ``BUFx4_ASAP7_75t_R``
      - load 5 fF
 
-``scan_en`` is held by case analysis at 0 in ``func`` and ``mbist`` and at 1 in ``shift``. ``bist_active`` stays free
-in ``func`` and ``mbist``.
+``scan_en`` is held by case analysis at 0 in ``func`` and ``mbist``. In ``shift`` it is timed like any input, because a
+tester changes it between the last shift cycle and the capture cycle at the shift clock. Its latest arrival of 4.0 ns
+covers the top's own budget of 2.5 ns at its pin and the top's scan-enable tree. ``bist_active`` stays free in
+``func`` and ``mbist``.

@@ -671,9 +671,9 @@ none of these. It met setup by 20.4 ps at SS and hold by 6.2 ps at FF in sign-of
 port's hold 10 ps beyond its budget, because sign-off read the port's hold below the layout tool.
 
 The layout tool gives no output slew to a cell whose input is held constant by case analysis, while sign-off's timer
-still measures it. ``scan_en`` is held in every mode, so the flow repairs slew and capacitance once more with
-``scan_en`` free after placement and on global routes, and the routed report writes electrical margins the same way
-(``build/drr_top/reports/MODE.electrical.rpt``).
+still measures it. The layout flow repairs in ``func``, where ``scan_en`` is held, so it repairs slew and capacitance
+once more with ``scan_en`` free after placement and on global routes, and the routed report writes electrical margins
+the same way (``build/drr_top/reports/MODE.electrical.rpt``).
 
 Top port budgets
 ----------------
@@ -696,7 +696,8 @@ uncertainty they leave these internal budgets:
      - 508.8 ps
 
 Minimum delays are 0, inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 5 fF. In ``shift`` every port has
-2.5 ns. The constraints give ``scan_en`` the 400 ps input budget too, although case analysis holds it in every mode.
+2.5 ns, ``scan_en`` included. ``scan_en`` is held at 0 in ``func`` and ``mbist`` and timed in ``shift`` alone (section
+Scan), so its 400 ps in the other two modes binds nothing.
 ``rst_n`` keeps the budget of the west inputs, although its pin sits at the middle of the south edge (section
 Reset distribution). Its nets to the first reset stage of each end cross about 0.66 mm and must fit in the same
 463.8 ps.
@@ -797,6 +798,36 @@ nearest each trunk node hang under a BUFx12f branch buffer, in clusters of at mo
 with BUFx6f nodes of at most eight between. These sizes keep every slew under three quarters of the 320 ps limit at
 SS, and repair may not change them. The record "Scan-enable distribution of the top" under ``runs/`` gives the slews
 before and after.
+
+``scan_en`` is timed in ``shift`` and held at 0 in ``func`` and ``mbist``. A tester clears it between the last shift
+cycle and the capture cycle at the 10 ns shift clock and sets it again after capture, so its arrival at every SE pin
+and test enable is a setup and a hold check at that period. This adds 2,716 endpoints in the slab (2,674 SE pins and
+42 test enables) and 7,879 at the top (7,788 SE pins, 83 test enables and the eight slab pins). The top's pin has the
+locked 2.5 ns, and the slab's pin 4.0 ns, which covers the top's 2.5 ns and its tree. The shift constraints let
+``scan_en`` change at the mean clock arrival, so an SE pin meets hold only if the tree delays ``scan_en`` by more than
+that flop's clock arrives after the mean, plus hold time and uncertainty. At each level the clock tree stage therefore
+delays the root of the scan-enable buffers by a chain of BUFx4f cells at the pin, one cell at a time, until every path
+from ``scan_en`` meets hold by 25 ps at every corner. The slab takes four cells and the top five (run clean-3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - paths from ``scan_en`` (clean-3)
+     - slab
+     - top, slabs by their views
+     - flat
+   * - setup at SS
+     - +4,975.5 ps
+     - +5,985.8 ps
+     - +5,979.2 ps
+   * - hold at FF
+     - +26.9 ps
+     - +31.5 ps
+     - +35.0 ps
+
+The record "Scan enable timed in shift" under ``runs/`` gives the paths that missed hold before the chains, in the
+release 1.0 layouts.
 
 The scan shift and capture simulation (``make check-scan``) traced, shifted and captured every chain of the final
 netlists:
