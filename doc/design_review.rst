@@ -11,10 +11,11 @@ to C3 come from the closure pass and rows H1 to H3 from the hand-off review. Row
 
 The column 'test or run' names the testbench run (``+test=NAME``), the make target or the later stage that checks the
 fix, and the last column says what has been run so far. The testbench runs and the rows that need the layout are
-those of the release build (run clean-2, commit ab51c57, tag v1.0) unless the row names another run. Its
-``make signoff`` ran both testbenches in sign-off's bench check, laid out and signed off both levels on the RTL frozen
-at commit e821b60, and ran flat timing and every own check on the final netlists. The hand-off views and maps were
-then written from it (runs handoff-2 and maps-2).
+those of the release 1.0 build (run clean-2, commit ab51c57, tag v1.0) unless the row names another run. Rows P1 to
+P3 are those of the release 1.0.1 build (run clean-3). Each build's ``make signoff`` ran both testbenches in
+sign-off's bench check, laid out and signed off both levels on the RTL frozen at commit e821b60, and ran flat timing
+and every own check on the final netlists. The hand-off views and maps were then written from it (runs handoff-2 and
+maps-2 for 1.0, handoff-4 and maps-3 for 1.0.1).
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +259,10 @@ then written from it (runs handoff-2 and maps-2).
        ``scan_en`` meets hold by 25 ps at every corner (four in the slab, five at the top). ``scan_en`` stays
        unregistered (R6).
      - Sign-off's slack check in ``shift`` at both levels, flat timing, ``make scan-enable-timing``.
-     - P1_STATE
+     - Passed in clean-3. Sign-off's slack check passed in ``shift`` at both levels, with hold at FF of +11.1 ps in the
+       slab and +3.4 ps at the top on paths not from ``scan_en``, and flat timing found no violating endpoint. From
+       ``scan_en``, setup at SS is +4,975.5, +5,985.8 and +5,979.2 ps and hold at FF +26.9, +31.5 and +35.0 ps in the
+       slab, at the top and flat (``make scan-enable-timing``).
    * - P2
      - The slab's views had ``scan_en`` as a bare pin, and the top's model was written for ``func`` alone, also
        without a ``scan_en`` arc, so an integrator could not time shift or the ``scan_en`` change at chip level.
@@ -268,7 +272,9 @@ then written from it (runs handoff-2 and maps-2).
        in any mode. ``make handoff-liberty-check`` compares both levels' models with their routed netlists in every
        mode at every corner.
      - ``make handoff-liberty-check`` and ``make handoff-selftest`` with a model that lacks its ``scan_en`` arcs.
-     - P2_STATE
+     - Passed in model-check-2 on handoff-4: 18 of 18 level, mode and corner checks within LIB_GAP ps, ``scan_en`` in
+       ``shift`` within 0.01 ps at both levels. The model without its ``scan_en`` arcs failed with 'scan_en has no
+       setup arc in the model'.
    * - P3
      - A constraints file adds to what was read before it in a session. The slab's stages read the functional file,
        then the shift file for the shift hold repair. Once the shift file no longer set ``scan_en``, the functional
@@ -278,7 +284,8 @@ then written from it (runs handoff-2 and maps-2).
      - Each shift read in the slab's clock tree, routing and ECO stages is preceded by ``unset_case_analysis`` on
        ``scan_en``. The top's stages repair in ``func`` alone and free ``scan_en`` explicitly for the slew repair.
      - Sign-off's hold in ``shift`` at the slab, on the scan inputs and the SE pins.
-     - P3_STATE
+     - Passed in clean-3. The slab's worst hold in ``shift`` (+11.1 ps at FF) ends at a scan input, and every SE pin
+       meets hold by 26.9 ps or more.
 
 Mutation checks
 ---------------
