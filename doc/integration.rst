@@ -4,19 +4,18 @@ Lorne-DRR integration notes
 
 Lorne-DRR is a DRR engine in ASAP7 for one clock of 1.125 GHz. It is delivered as one hard block, ``drr_top``, which
 contains eight instances of the hard partition ``drr_slab`` in a west-to-east row over a thin spine. Its die is
-1,331.136 x 188.63 um (run clean-2, unchanged since top-route-9). Voxels and commands enter on a 256-bit AXI4-Stream
+1,331.136 x 188.63 um (run clean-3, unchanged since top-route-9). Voxels and commands enter on a 256-bit AXI4-Stream
 port on the west edge, and results, status words and MBIST reports leave on a 64-bit AXI4-Stream port on the east
 edge. The function, the packet formats and the wait rules are given in the Lorne-DRR design specification and the
 Lorne-DRR interface specification. These notes cover what the chip integrator needs beyond them.
 
-Both levels are routed, filled, streamed to GDS and signed off. The release build, run clean-2, is one
-``make signoff`` at commit ab51c57 (tag v1.0) in a fresh clone with an empty build folder. It laid out both levels
-again and passed sign-off at both, 28 checks for the slab and 29 for the top, together with flat timing and every
-own check. The top meets setup by 51.0 ps at SS and hold by 7.0 ps at FF in sign-off. ``make maps`` (run maps-2) and
-``make handoff`` (run handoff-2) were then run in the same build folder, and the views, maps and figures below are
-theirs unless another run is named. Once ``scan_en`` was timed in ``shift``, the slab's views and the top's models
-were written again on the same layouts and checked in every mode. Run handoff-3 is that ``make handoff`` (2 min 35 s
-with the maps), and run model-check-1 is the model check and the self-test after it (37 s and 30 s).
+Both levels are routed, filled, streamed to GDS and signed off. The build of release 1.0.1, run clean-3, is one
+``make signoff`` with ``scan_en`` timed in ``shift``. It laid out the slab again from its clock tree on and the top
+from its floorplan on, over the slab's new views, and passed sign-off at both levels, 28 checks for the slab and 29
+for the top, together with flat timing, the scan-enable timing and every own check. The top meets setup by 38.9 ps
+at SS and hold by 3.4 ps at FF in sign-off. ``make maps`` (run maps-3) and ``make handoff`` (run handoff-4) were
+then run in the same build folder, and the views, maps and figures below are theirs unless another run is named.
+Run model-check-2 is the model check and the self-test on the views of handoff-4 (45 s and 39 s).
 
 
 Deliverables
@@ -39,35 +38,35 @@ neither is part of ``make ci``, and ``make signoff`` does not run them either. R
    * - views of ``drr_top``
      - ``make handoff``
      - ``build/handoff/drr_top/``, with a README
-     - handoff-2 on clean-2, models handoff-3
+     - handoff-4 on clean-3
    * - views of ``drr_slab``
      - ``make handoff``
      - ``build/handoff/drr_slab/``, with a README
-     - handoff-2 on clean-2, models handoff-3
+     - handoff-4 on clean-3
    * - partition budgets and boundary slack
      - ``make maps``
      - ``build/maps/budgets.csv``, ``budgets.txt``, ``budget_clocks.csv``, ``boundary.csv``
-     - maps-2
+     - maps-3
    * - pin order
      - ``make maps``
      - ``build/maps/pins_drr_top.csv``, ``pins_drr_slab.csv``
-     - maps-2
+     - maps-3
    * - scan map
      - ``make maps``
      - ``build/maps/scan_chains.txt``
-     - clean-2
+     - clean-3
    * - BIST map
      - ``make maps``
      - ``build/maps/bist_map.csv``, ``bist.txt``
-     - maps-2
+     - maps-3
    * - clock budget
      - ``make maps``
      - ``build/maps/clock_budget.csv``, ``clock_budget.txt``
-     - maps-2
+     - maps-3
 
-Run maps-2 is ``make maps`` on the routed top and slab of the release build, and run handoff-2 is ``make handoff``
-after it. The two took 2 min 32 s, and the checks of the views 1 min 44 s. The scan map in the build folder was
-written by the release build's ``make check-scan``, and maps-2 did not write it again. The project's own constraints
+Run maps-3 is ``make maps`` on the routed top and slab of the release build, and run handoff-4 is ``make handoff``
+after it. The two took 4 min 23 s, and the checks of the views 2 min 47 s. The scan map in the build folder was
+written by the release build's ``make check-scan``, and maps-3 did not write it again. The project's own constraints
 (``constraints/``) stay with the team's flow. They source sign-off's SDC library, so the integrator takes the
 stand-alone files from the hand-off folders instead.
 
@@ -106,7 +105,7 @@ Each level's folder holds the views below. Its README lists the files, names the
 
 The kit has no layout for the SRAM macro, so its layout must be merged before the chip's GDS is complete. ASAP7 has
 one extraction rule file, so the same parasitics serve every corner. The slab's three SPEF files come from three
-sessions and differ in at most 110 of 477,930 lines.
+sessions and differ in at most 77 of 478,595 lines (handoff-4).
 
 Stand-alone constraints
 -----------------------
@@ -121,9 +120,10 @@ every delay that named a reference pin is replaced:
   port's worst path
 
 The pessimism term keeps the credit that the reference pin gave for the clock path shared by the reference and the
-launching register (5.6 ps on the east outputs and 34.9 ps on ``s_axis_tready``, ``func`` at SS, handoff-2). The
-arrival differs by corner, so there is one file for each mode and corner. A single file resolved at SS would time
-hold at FF on the inputs 204 ps too optimistically (handoff-2).
+launching register (``func`` at SS, handoff-4). It is 33.9 ps on ``m_axis_tdata`` and ``m_axis_tlast``, 51.4 ps on
+``m_axis_tvalid``, 33.9 to 78.2 ps on ``scan_out`` and 5.6 ps on ``s_axis_tready``. The arrival differs by corner,
+so there is one file for each mode and corner. A single file resolved at SS would time hold at FF on the inputs
+196 ps too optimistically (handoff-4).
 
 .. list-table::
    :header-rows: 1
@@ -135,22 +135,22 @@ hold at FF on the inputs 204 ps too optimistically (handoff-2).
      - ``s_axis_tdata[0]`` in, max / min
      - ``m_axis_tdata[0]`` out, max / min
    * - SS
-     - 629.8 ps
-     - 543.7 ps
-     - 1,029.8 / 543.7 ps
-     - -194.3 / -624.2 ps
+     - 606.6 ps
+     - 523.6 ps
+     - 1,006.6 / 523.6 ps
+     - -202.5 / -572.7 ps
    * - TT
-     - 475.9 ps
-     - 414.1 ps
-     - 875.9 / 414.1 ps
-     - -86.4 / -448.6 ps
+     - 460.3 ps
+     - 398.2 ps
+     - 860.3 / 398.2 ps
+     - -69.7 / -433.8 ps
    * - FF
-     - 389.6 ps
-     - 339.6 ps
-     - 789.6 / 339.6 ps
-     - -7.7 / -366.6 ps
+     - 377.5 ps
+     - 327.6 ps
+     - 777.5 / 327.6 ps
+     - +5.3 / -355.3 ps
 
-The figures are those of the ``func`` files of run handoff-2, for the reference register of each corner.
+The figures are those of the ``func`` files of run handoff-4, for the reference register of each corner.
 
 Timing models
 -------------
@@ -183,28 +183,32 @@ holds copies of them.
      - every mode
 
 A mode that holds ``scan_en`` at 0 sets that case on the instance, and the model's ``scan_en`` arcs then drop out.
-Holding the top's ``mbist_active`` register changes no port figure of the routed netlist (model-check-1), so the
-merged model also serves ``mbist`` and no model per mode is needed. At SS the slab's ``scan_en`` arcs read 683.7 ps
-of setup and 181.1 ps of hold for a rising input, and 629.9 and 197.6 ps for a falling one, at 40 ps of slew on the
-clock and on the pin. At FF they read 326.6 and 104.8 ps rising, 326.1 and 114.5 ps falling (handoff-3).
+Holding the top's ``mbist_active`` register changes no port figure of the routed netlist (model-check-2), so the
+merged model also serves ``mbist`` and no model per mode is needed. At SS the slab's ``scan_en`` arcs read 750.2 ps
+of setup and 127.6 ps of hold for a rising input, and 707.3 and 133.9 ps for a falling one, at 40 ps of slew on the
+clock and on the pin. At FF they read 362.4 and 76.9 ps rising, 363.9 and 84.9 ps falling (handoff-4). The root
+delay of the slab's scan-enable buffers is inside these arcs.
 
 The block's OCV derates (5% on cells and nets) are applied as follows when a model is instantiated:
 
 - The setup and hold arcs were measured on paths timed with the block's derates, so they carry them already. Cell
   and net delay derates on the instance leave them unchanged. The instance must get no check derate
-  (``-cell_check``), since 5% of one moved the setup slack of ``s_axis_tdata[0]`` by 11.6 ps at SS.
+  (``-cell_check``), since 5% of one moved the setup slack of ``s_axis_tdata[0]`` by 11.6 ps at SS on the release
+  1.0 model (handoff-3).
 - The clock-to-output arcs carry no derate and take the cell delay derates that the instantiating design sets on the
   instance. The instance must therefore get the block's own, 0.95 early and 1.05 late, whatever the chip uses
-  elsewhere. Without them ``m_axis_tdata[0]`` reads 856.5 ps late and 810.7 ps early at SS, and with them 899.3 and
-  770.2 ps, against 898.5 and 770.5 ps in the netlist.
+  elsewhere. On the release 1.0 model (handoff-3) ``m_axis_tdata[0]`` read 856.5 ps late and 810.7 ps early at SS
+  without them, and 899.3 and 770.2 ps with them, against 898.5 and 770.5 ps in the netlist.
 
-The derate figures come from a session on the top's SS model of handoff-3. The model leaves out the setup false path
-to the slabs' ``scan_in`` pins, which touches no port.
+The figures of handoff-3 come from a session on release 1.0's SS model of the top, which was not repeated on
+handoff-4. With the block's derates on the instance, model-check-2 reads ``m_axis_tdata[0]`` on the SS model of
+handoff-4 at 876.4 ps late and 753.3 ps early, against 876.0 and 753.5 ps in the netlist. The model leaves out the
+setup false path to the slabs' ``scan_in`` pins, which touches no port.
 
 Abstract of the top
 -------------------
 
-M9 holds nothing but the supply pins (211 M9 straps, 107 VDD and 104 VSS ports, handoff-2), and signal routing stops
+M9 holds nothing but the supply pins (211 M9 straps, 107 VDD and 104 VSS ports, handoff-4), and signal routing stops
 at M7.
 The abstract writer blocks every layer in use over the whole die, which would cover the supply pins, so the M9
 obstruction is dropped and M1 to M8 stay blocked. The obstruction rectangles start at y = -0.027 um, 27 nm below the
@@ -228,7 +232,7 @@ Checks of the views
        project's constraints on the routed database. Every endpoint and port must agree within 0.1 ps, the same
        endpoints must be timed and none left unconstrained, and the file must hold no ``source``, library call,
        reference pin or absolute path.
-     - 18 of 18 pass, largest difference 0.001 ps (handoff-2)
+     - 18 of 18 pass, largest difference 0.001 ps (handoff-4)
    * - ``make handoff-liberty-check``
      - Each level's model against its handed-off netlist and SPEF, the top's with the slab's handed-off models, in
        every mode at every corner. Each mode has its own port constraints: its period, ``scan_en`` held at 0 in
@@ -236,23 +240,24 @@ Checks of the views
        Setup and hold of every input and clock-to-output of every output must agree within 5 ps. A port that one
        side times and the other does not fails, unless the mode holds it. Where a top path ends at a slab pin
        (``scan_en`` in ``shift``), the slab's model stands in for its netlist, and the same target checks that model.
-     - 18 of 18 pass, largest 0.99 ps (model-check-1)
+     - 18 of 18 pass, largest 0.98 ps (model-check-2)
    * - ``make handoff-lef-check``
      - The top's abstract placed alone on an empty die of the block's size, against the routed DEF. Names,
        directions, uses, layers and shapes must agree within 1 nm, the supplies must lie on M9 alone, and M1 to M7
        must be blocked.
-     - pass, 347 of 347 pins (handoff-2)
+     - pass, 347 of 347 pins (handoff-4)
    * - ``make handoff-selftest``
      - Each check on a bad view, which must fail with the expected line.
-     - 7 of 7 bad views fail (model-check-1)
+     - 7 of 7 bad views fail (model-check-2)
 
 The comparison covers every endpoint and not just the worst slack per mode. The worst slack alone missed a copy of
 the slab's constraints without the SRAM derates, where the endpoint comparison found hold at the read registers
-10.9 ps apart (handoff-2).
+10.9 ps apart (model-check-2).
 
-The slacks of ``make handoff-sdc-check`` in run handoff-2 are given below in ps. They come from the layout tool's
+The slacks of ``make handoff-sdc-check`` in run handoff-4 are given below in ps. They come from the layout tool's
 timer, not sign-off's, and both sessions of each file agree within 0.001 ps. On the same layout sign-off reads the
-top's hold at FF as 7.0 ps (run clean-2).
+top's hold at FF as 3.4 ps (run clean-3). In ``shift`` the endpoints include the SE pins and test enables that a
+free ``scan_en`` adds.
 
 .. list-table::
    :header-rows: 1
@@ -266,42 +271,42 @@ top's hold at FF as 7.0 ps (run clean-2).
      - endpoints, setup / hold
    * - ``drr_top``
      - ``func``
-     - 47.44 / 28.34
-     - 171.81 / 17.23
-     - 225.12 / 8.67
+     - 34.84 / 16.70
+     - 167.06 / 8.76
+     - 227.88 / 3.98
      - 17,534 / 17,598
    * - ``drr_top``
      - ``mbist``
-     - 47.44 / 28.34
-     - 171.81 / 17.23
-     - 225.12 / 8.67
+     - 34.84 / 16.70
+     - 167.06 / 8.76
+     - 227.88 / 3.98
      - 17,533 / 17,597
    * - ``drr_top``
      - ``shift``
-     - 4,338.73 / 28.34
-     - 4,540.12 / 17.23
-     - 4,653.27 / 8.67
-     - 17,598 / 17,598
+     - 4,362.17 / 16.70
+     - 4,550.39 / 8.76
+     - 4,657.00 / 3.98
+     - 25,477 / 25,477
    * - ``drr_slab``
      - ``func``
-     - 31.99 / 33.22
-     - 194.49 / 22.30
-     - 245.78 / 11.65
+     - 41.66 / 33.06
+     - 196.93 / 22.24
+     - 245.33 / 11.42
      - 6,681 / 6,689
    * - ``drr_slab``
      - ``mbist``
-     - 31.99 / 33.22
-     - 194.49 / 22.30
-     - 245.78 / 11.65
+     - 41.66 / 33.06
+     - 196.93 / 22.24
+     - 245.33 / 11.42
      - 6,681 / 6,689
    * - ``drr_slab``
      - ``shift``
-     - 2,335.51 / 33.22
-     - 2,382.49 / 22.50
-     - 2,411.79 / 11.65
-     - 6,689 / 6,689
+     - 2,335.60 / 33.06
+     - 2,382.26 / 22.24
+     - 2,411.51 / 11.85
+     - 9,405 / 9,405
 
-The largest differences of the models from the netlists, model minus netlist, are given below (model-check-1).
+The largest differences of the models from the netlists, model minus netlist, are given below (model-check-2).
 They are the same in ``func``, ``mbist`` and ``shift``, and every input, ``scan_en`` in ``shift`` included, agrees
 within 0.01 ps. The top times 268 inputs and 75 outputs, and 269 inputs in ``shift``. The slab times 236 inputs and
 141 outputs, and 237 inputs in ``shift``.
@@ -316,28 +321,28 @@ within 0.01 ps. The top times 268 inputs and 75 outputs, and 269 inputs in ``shi
      - output, minimum
    * - ``drr_top``
      - SS
-     - +0.99 ps (``m_axis_tdata[42]``)
-     - -0.71 ps (``m_axis_tdata[60]``)
+     - +0.98 ps (``m_axis_tdata[40]``)
+     - -0.59 ps (``m_axis_tdata[62]``)
    * - ``drr_top``
      - TT
-     - +0.50 ps (``m_axis_tdata[63]``)
-     - -0.59 ps (``m_axis_tdata[48]``)
+     - +0.54 ps (``m_axis_tdata[49]``)
+     - -0.48 ps (``s_axis_tready``)
    * - ``drr_top``
      - FF
-     - +0.62 ps (``m_axis_tdata[57]``)
-     - -0.52 ps (``m_axis_tdata[45]``)
+     - +0.63 ps (``m_axis_tdata[32]``)
+     - -0.42 ps (``m_axis_tdata[20]``)
    * - ``drr_slab``
      - SS
-     - +0.61 ps (``scan_out[7]``)
-     - -0.71 ps (``bist_fail[11]``)
+     - +0.60 ps (``scan_out[6]``)
+     - -0.44 ps (``bist_fail[9]``)
    * - ``drr_slab``
      - TT
-     - +0.50 ps (``ray_out_data[8]``)
-     - -0.47 ps (``bist_fail[11]``)
+     - +0.48 ps (``ray_out_data[6]``)
+     - -0.24 ps (``bist_fail[15]``)
    * - ``drr_slab``
      - FF
-     - +0.41 ps (``bist_fail[14]``)
-     - -0.24 ps (``bist_fail[8]``)
+     - +0.46 ps (``ray_out_data[95]``)
+     - -0.22 ps (``bist_fail[8]``)
 
 The 5 ps tolerance leaves room for the model's table interpolation, which has cost up to about 1 ps, and still
 catches an arc that is off by a single cell. The seven bad views of the self-test are a model arc 20 ps late, the
@@ -381,13 +386,13 @@ Ports
      - 256
      - west
      - M4, M6
-     - y = 7.02 to 23.72 um, input beat
+     - y = 6.54 to 23.72 um, input beat
    * - ``s_axis_tvalid``
      - in
      - 1
      - west
-     - M4
-     - y = 16.52 um
+     - M6
+     - y = 15.89 um
    * - ``s_axis_tlast``
      - in
      - 1
@@ -398,8 +403,8 @@ Ports
      - out
      - 1
      - west
-     - M6
-     - y = 16.40 um, from a register
+     - M4
+     - y = 15.85 um, from a register
    * - ``scan_in``
      - in
      - 8
@@ -411,25 +416,25 @@ Ports
      - 64
      - east
      - M4, M6
-     - y = 15.50 to 23.95 um, output word, from a register
+     - y = 15.56 to 23.95 um, output word, from a register
    * - ``m_axis_tvalid``
      - out
      - 1
      - east
      - M6
-     - y = 19.86 um, from a register
+     - y = 23.06 um, from a register
    * - ``m_axis_tlast``
      - out
      - 1
      - east
-     - M4
-     - y = 20.36 um, from a register
+     - M6
+     - y = 22.54 um, from a register
    * - ``m_axis_tready``
      - in
      - 1
      - east
-     - M4
-     - y = 19.98 um
+     - M6
+     - y = 23.18 um
    * - ``scan_out``
      - out
      - 8
@@ -437,11 +442,12 @@ Ports
      - M4, M6
      - y = 24.21 to 24.59 um, chain outputs
 
-The positions are the centres of the pin shapes in the routed DEF of the release build (run maps-2), unchanged since
-top-route-9. Both streams meet the die edge at the spine's height, and the three south pins lie within 5 um of the
-middle of the south edge (665.6 um). The top has 345 signal pins, 267 on the west edge, 3 on the south edge and 75 on
-the east edge, and its supplies are the M9 straps alone. The slab has 379 signal pins, 125 west, 129 south and 125
-east, and one M6 port for each supply.
+The positions are the centres of the pin shapes in the routed DEF of the release build (run maps-3). The south pins
+have not moved since top-route-9. The west and east pins moved along their edges when the top was placed again on
+the slab's new views, and some of them changed layer. Both streams meet the die edge at the spine's height, and the
+three south pins lie within 5 um of the middle of the south edge (665.6 um). The top has 345 signal pins, 267 on the
+west edge, 3 on the south edge and 75 on the east edge, and its supplies are the M9 straps alone. The slab has 379
+signal pins, 125 west, 129 south and 125 east, and one M6 port for each supply.
 
 The bus bits are not in index order. The layout tool orders them within each edge range by wire length, so the order
 must be taken from ``build/maps/pins_drr_top.csv`` (or the LEF abstract) and never from this table. Each row gives
@@ -454,7 +460,7 @@ Clock and reset
 
 ``clk`` is the only clock, with a period of 888.8 ps in functional operation and MBIST and 10 ns in scan shift. It
 drives a balanced trunk along the spine to one tap under each slab (Lorne-DRR design specification, section
-Clocking). The insertion delay from ``clk`` to the registers of the routed top is given below (run maps-2, extracted
+Clocking). The insertion delay from ``clk`` to the registers of the routed top is given below (run maps-3, extracted
 wires, each slab by its timing model, one corner a session). Insertion is midway between early and late arrival.
 
 .. list-table::
@@ -470,62 +476,62 @@ wires, each slab by its timing model, one corner a session). Insertion is midway
      - slab's own tree
    * - SS
      - 7,788 top registers
-     - 555.7 ps
-     - 616.3 ps
-     - 586.7 ps
-     - 60.7 ps
+     - 526.8 ps
+     - 588.1 ps
+     - 565.1 ps
+     - 61.3 ps
      -
    * - SS
      - 8 slab ``clk`` pins
-     - 364.2 ps
-     - 381.5 ps
-     - 371.7 ps
-     - 17.3 ps
-     - 211.1 ps
+     - 348.6 ps
+     - 360.5 ps
+     - 355.1 ps
+     - 11.9 ps
+     - 212.0 ps
    * - TT
      - 7,788 top registers
-     - 421.7 ps
-     - 463.5 ps
-     - 445.0 ps
-     - 41.8 ps
+     - 401.8 ps
+     - 444.9 ps
+     - 429.3 ps
+     - 43.1 ps
      -
    * - TT
      - 8 slab ``clk`` pins
-     - 280.3 ps
-     - 295.0 ps
-     - 286.7 ps
-     - 14.7 ps
-     - 154.6 ps
+     - 269.3 ps
+     - 279.4 ps
+     - 274.9 ps
+     - 10.2 ps
+     - 155.7 ps
    * - FF
      - 7,788 top registers
-     - 345.0 ps
-     - 379.3 ps
-     - 364.6 ps
-     - 34.3 ps
+     - 330.9 ps
+     - 364.8 ps
+     - 352.6 ps
+     - 33.9 ps
      -
    * - FF
      - 8 slab ``clk`` pins
-     - 233.2 ps
-     - 246.0 ps
-     - 238.8 ps
-     - 12.8 ps
-     - 122.7 ps
+     - 224.9 ps
+     - 233.8 ps
+     - 229.9 ps
+     - 8.9 ps
+     - 123.9 ps
 
 A slab register's arrival is its slab's pin arrival plus the slab's own tree from its views. The mean over the slab
-registers then lies 3.1 to 3.9 ps below the top registers' mean (582.8 against 586.7 ps at SS), close to the balance
-that the top's tree aims for. Over top and slab registers together the skew is the top's own (60.7, 41.8 and 34.3 ps).
-Slab 6 has the latest pin (381.5 ps at SS) and slab 3 the earliest (364.2 ps). With the derates of the constraints,
-the top registers' earliest and latest arrivals at SS are 517.2 and 661.6 ps. The budget counts edge-triggered
+registers then lies 1.2 to 2.0 ps above the top registers' mean (567.1 against 565.1 ps at SS), close to the balance
+that the top's tree aims for. Over top and slab registers together the skew is the top's own (61.3, 43.1 and 33.9 ps).
+Slab 0 has the latest pin (360.5 ps at SS) and slab 5 the earliest (348.6 ps). With the derates of the constraints,
+the top registers' earliest and latest arrivals at SS are 491.0 and 631.3 ps. The budget counts edge-triggered
 registers only, and leaves out the lockup latches and the clock gates. ``build/maps/clock_budget.csv`` gives every
 register and slab pin at each corner.
 
-The skew between slab pins is 17.3 ps at SS, 14.7 ps at TT and 12.8 ps at FF. At SS it is 2.3 ps above the 15 ps
-between taps that the slab's hold budget assumes, and the budget still holds (Lorne-DRR design specification, section
-Slab port budgets). Flat hold at the slab pins is met by 55.3 ps or more at FF (run maps-2).
+The skew between slab pins is 11.9 ps at SS, 10.2 ps at TT and 8.9 ps at FF, within the 15 ps between taps that the
+slab's hold budget assumes at every corner (Lorne-DRR design specification, section Slab port budgets). Flat hold at
+the slab pins is met by 54.9 ps or more at FF (run maps-3).
 
 ``rst_n`` is synchronous and active low, and must be driven from the ``clk`` domain within the input budget below.
 It reaches every register through D = 9 stages (``RESET_STAGES`` = N + 1 in the RTL), counted by the four-state
-reset check (``make check-reset``) on the RTL and on the routed top (run clean-2). A reset of one cycle is a full
+reset check (``make check-reset``) on the RTL and on the routed top (run clean-3). A reset of one cycle is a full
 reset. The ports behave as follows, with e0 the first edge that samples ``rst_n`` low and e1 the first later edge
 that samples it high:
 
@@ -573,9 +579,9 @@ The block is timed in three modes. Case analysis holds only the values marked he
 speed. Its flops have an inverted output only, so the ``mbist`` constraints hold that output at 0. The hand-over from
 each slab's last lockup latch to the next slab's ``scan_in`` is timed in ``shift`` alone. This rests on the slab's
 equivalence proof with ``scan_en`` held at 0, which shows that no slab output but ``scan_out`` depends on
-``scan_in`` (``make slab-equiv-final`` in run clean-2). The top's own proof compares every output but ``scan_out``
+``scan_in`` (``make slab-equiv-final`` in run clean-3). The top's own proof compares every output but ``scan_out``
 with ``scan_en`` at 0 and the top's ``scan_in`` free, so the same holds for the top's chains (``make top-equiv`` in
-run clean-2).
+run clean-3).
 
 ``scan_en`` is held at 0 in ``func`` and ``mbist``. In ``shift`` it is free, so its paths through the tree to the
 scan flops and clock gates are timed against its input budget.
@@ -653,7 +659,7 @@ Timing).
 
 ``make maps`` reads each level's constraints behind its built tree and writes every port's delays back as resolved
 numbers into ``build/maps/budgets.csv``, one row per level, pin group and mode. The delays are the same at every
-corner. The mean arrivals they count from are in ``budget_clocks.csv`` (run maps-2):
+corner. The mean arrivals they count from are in ``budget_clocks.csv`` (run maps-3):
 
 .. list-table::
    :header-rows: 1
@@ -664,26 +670,26 @@ corner. The mean arrivals they count from are in ``budget_clocks.csv`` (run maps
      - TT
      - FF
    * - ``drr_slab`` alone, own SPEF and constraints
-     - 235.6 ps
-     - 168.6 ps
-     - 131.5 ps
+     - 236.3 ps
+     - 169.7 ps
+     - 132.7 ps
    * - ``drr_top`` with the slab's models
-     - 586.7 ps
-     - 445.0 ps
-     - 364.6 ps
+     - 565.1 ps
+     - 429.3 ps
+     - 352.6 ps
 
-The slab's 235.6 ps at SS lies 24.5 ps above its views' insertion of 211.1 ps, because the views are written without
+The slab's 236.3 ps at SS lies 24.3 ps above its views' insertion of 212.0 ps, because the views are written without
 the driving cell on ``clk``.
 
 Sign-off times one corner a session and finds, at each corner, the register nearest that corner's mean arrival.
-``make maps`` does the same and names the register in ``budget_clocks.csv`` (``g_slab[0].u_spine.lanes_out[255]`` at
-SS, ``u_path_scale.product_0[22]`` at TT and ``u_path_scale.b_rows[3][7]`` at FF in run maps-2). The top's layout
+``make maps`` does the same and names the register in ``budget_clocks.csv`` (``u_fifo.g_entry[17].value[1]`` at SS,
+``u_fifo.g_entry[45].value[44]`` at TT and ``u_fifo.g_entry[39].value[26]`` at FF in run maps-3). The top's layout
 flow loads every corner in one session. From the clock tree on, it therefore reads
 the budgets' maximum delays from the register nearest the mean at SS and their minimum delays from the one nearest
 the mean at FF, as sign-off does.
 
 The worst flat slack of each pin group across the slab and top pins is in ``budgets.csv`` too, setup at SS and hold
-at FF. The tightest groups of run maps-2 (``func``, with ``mbist`` giving the same figures) are these:
+at FF. The main groups of run maps-3 (``func``, with ``mbist`` giving the same figures) are these:
 
 .. list-table::
    :header-rows: 1
@@ -695,36 +701,38 @@ at FF. The tightest groups of run maps-2 (``func``, with ``mbist`` giving the sa
      - hold slack at FF
    * - ``s_axis_tdata``
      - top
-     - 46.9 ps
-     - 5.7 ps
+     - 28.8 ps
+     - 7.4 ps
    * - ``m_axis_tdata``
      - top
-     - 137.5 ps
-     - 23.4 ps
+     - 154.2 ps
+     - 21.6 ps
    * - ``scan_out``
      - top
-     - 162.9 ps
-     - 20.8 ps
+     - 121.4 ps
+     - 49.7 ps
    * - ``ray_out_data``
      - slab
-     - 271.1 ps (slab 7)
-     - 61.9 ps (slab 7)
+     - 267.5 ps (slab 7)
+     - 62.5 ps (slab 7)
    * - ``bist_fail``
      - slab
-     - 317.8 ps (slab 7)
-     - 55.3 ps (slab 0)
+     - 296.0 ps (slab 7)
+     - 54.9 ps (slab 6)
    * - ``ld_valid``
      - slab
-     - 199.2 ps (slab 0)
-     - 111.4 ps (slab 7)
+     - 246.0 ps (slab 4)
+     - 107.3 ps (slab 7)
    * - ``scan_out``
      - slab
-     - 88.5 ps (slab 7), half a cycle from the lockup latch
-     - 468.6 ps (slab 7)
+     - 73.7 ps (slab 7), half a cycle from the lockup latch
+     - 469.7 ps (slab 7)
 
-The design's tightest port margins lie at the top's west port and not at a slab boundary. In sign-off the top meets
-setup by 51.0 ps at SS and hold by 7.0 ps at FF (run clean-2). ``boundary.csv`` gives the flat slack of every pin
-group of the top and of each slab instance, setup at SS and hold at FF (run maps-2).
+The design's tightest port margins lie at the top's west port and not at a slab boundary. The top's single-bit
+inputs come next for setup (42.6 ps on ``s_axis_tvalid`` and 44.8 ps on ``m_axis_tready``), and among the slab
+groups only ``scan_out`` has less setup slack than ``cfg_data`` (170.7 ps, slab 7). In sign-off the top meets setup
+by 38.9 ps at SS and hold by 3.4 ps at FF (run clean-3). ``boundary.csv`` gives the flat slack of every pin group of
+the top and of each slab instance, setup at SS and hold at FF (run maps-3).
 
 
 Power
@@ -758,32 +766,33 @@ add. Each of the 128 macros is charged 1.5 mW in the drop analysis, which bounds
    * - ``drr_slab``
      - ``func``
      - 81.3 mW
+     - 0.16%
      - 0.18%
-     - 0.17%
-     - clean-2
+     - clean-3
    * - ``drr_slab``
      - ``mbist``
      - 80.8 mW
      - 0.18%
      - 0.17%
-     - slab-mbist-ir-2 on slab-eco-2
+     - slab-mbist-ir-2 on slab-eco-2 (release 1.0)
    * - ``drr_top``
      - ``func``
-     - 664.9 mW
-     - 1.26%
+     - 664.7 mW
+     - 1.25%
      - 0.96%
-     - clean-2
+     - clean-3
    * - ``drr_top``
      - ``mbist``
      - 661.3 mW
      - 1.26%
      - 0.96%
-     - top-mbist-ir-clean2 on clean-2
+     - top-mbist-ir-clean2 on clean-2 (release 1.0)
 
 The top's worst points lie in slab instances, slab 7 on VDD and slab 1 on VSS. With the slab's own drop added the
-worst rail reaches 1.44% (run clean-2). The top's ``mbist`` row is the release layout's, from ``signoff run
-signoff/drr_top.toml --only power,ir -D power_mode=mbist -D power_run=test=mbist`` on the clean-2 build folder. The
-slab's ``mbist`` row comes from slab-eco-2, whose sign-off figures clean-2 repeats.
+worst rail reaches 1.41% (run clean-3). The ``mbist`` rows were measured on release 1.0's layouts and not again on
+those of clean-3. The top's comes from ``signoff run signoff/drr_top.toml --only power,ir -D power_mode=mbist -D
+power_run=test=mbist`` on the clean-2 build folder, and the slab's from slab-eco-2, whose sign-off figures clean-2
+repeated. In release 1.0 each level's drop in ``mbist`` matched its drop in ``func``.
 
 
 Test
@@ -798,7 +807,7 @@ slab at a time. The element order is::
     up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
 
 That is 10 operations a word, in 4 passes of 256 words, or 10,240 operation cycles. The whole test took 10,292 cycles
-from the header to the report's last word in the top testbench's run ``mbist`` (run clean-2), against the
+from the header to the report's last word in the top testbench's run ``mbist`` (run clean-3), against the
 specification's 12,000. The gate-level simulation of the routed top in the same build gave 10,292 cycles from each of
 its four start states. Every macro holds zeros afterwards.
 
@@ -809,7 +818,7 @@ in the interface specification (section Output words).
 ``make maps`` writes the BIST map into ``build/maps/bist_map.csv``, one row for each of the 128 macros, with these
 fields: slab, bank, macro, routed instance, cell, columns, bank rule, macro rule, x and y values, word address,
 voxels, report word and report bit. ``bist.txt`` gives the element order, the operation and cycle counts and the
-report format. Both are parsed from the RTL and the netlists' macro instances (run maps-2), and the writer fails if
+report format. Both are parsed from the RTL and the netlists' macro instances (run maps-3), and the writer fails if
 the March comment of the controller and its logic disagree.
 
 Fail flag 4b + m of slab k's word belongs to macro m of bank b, the instance
@@ -835,23 +844,23 @@ top's pin, setup and hold at every SE pin and test enable (section Scan enable).
      - lockup latch
      - measured by
    * - top's west and east parts
-     - 950 to 994 together
+     - 945 to 990 together
      - ``DLLx1`` at the end of the west part
-     - ``make check-scan``, clean-2
+     - ``make check-scan``, clean-3
    * - slab segment
      - 334 or 335
      - ``DLLx1`` at its end
-     - ``make check-scan``, clean-2
+     - ``make check-scan``, clean-3
    * - full chain
-     - 3,622 to 3,674
+     - 3,617 to 3,666
      - nine
-     - ``make check-scan``, clean-2, spread 1.42%
+     - ``make check-scan``, clean-3, spread 1.34%
 
 The latches are negative-level, so each hands its data to the next segment half a cycle later. The east parts end on a
 flop and have no latch. Note that every scan flop passes its data on from its inverted output (QN), so the data is
 inverted at every flop, and the pattern generator must take the inversions along each chain from the netlist or the
-scan map. No chain has an inverter before ``scan_out`` (run clean-2). The shift and one capture were simulated in
-four states, and the captured bits that stayed unknown were not compared (465 over the top, run clean-2).
+scan map. No chain has an inverter before ``scan_out`` (run clean-3). The shift and one capture were simulated in
+four states, and the captured bits that stayed unknown were not compared (398 over the top, run clean-3).
 
 Each half of the top is stitched within clock groups. A group is the registers of one clock gate, or the ungated
 registers of one slab's clock tap, and a group is cut along x into pieces of at most 120 flops. The pieces are shared
@@ -866,32 +875,32 @@ for the pessimism of their unshared clock paths, and the stitching removes most 
 
    * - hold buffers, by the path they delay
      - top-route-9
-     - clean-2
+     - clean-3
    * - west port inputs
      - 586
-     - 783
+     - 717
    * - scan hops
      - 2,658
-     - 56
+     - 58
    * - lockup latches
      - 7
-     - 13
+     - 6
    * - east port
      - 2
-     - 16
+     - 18
    * - inside the spine
      - 1,441
-     - 1,365
+     - 1,556
    * - spine to slab and slab to slab
      - 0
      - 0
    * - all
      - 4,694
-     - 2,233
+     - 2,355
 
-Hold at FF is met by 8.7 ps in the layout tool and by 7.0 ps in sign-off in the release build (run clean-2), against
-8.2 ps and 6.2 ps on top-route-9 (top-signoff-5). ``make top-hold-report`` writes the table from the routed top.
-Clock groups that lie side by side do not share hold buffers.
+Hold at FF is met by 4.0 ps in the layout tool and by 3.4 ps in sign-off in the release build (run clean-3), less
+than the 8.2 ps and 6.2 ps of top-route-9 (top-signoff-5). ``make top-hold-report`` writes the table from the routed
+top. Clock groups that lie side by side do not share hold buffers.
 
 ``make maps`` writes the scan map into ``build/maps/scan_chains.txt``. Each chain has a header line with its ports,
 length, latch count and the inverters before ``scan_out``, then a line for each segment with its owner (the top or a
@@ -899,7 +908,7 @@ slab instance and the slab pins it uses), then one line for every flop and latch
 on the wire into it. ``make check-scan`` holds this map against the routed netlist flop by flop, latch by latch and
 inverter by inverter, and the slab's own map against each slab's part of every chain. Its self-test sees it fail on
 a map with two flops swapped, one without a lockup latch and one with a wrong length. In the release build the check
-found all eight chains of the map in agreement with the routed netlist (run clean-2).
+found all eight chains of the map in agreement with the routed netlist (run clean-3).
 
 Scan enable
 -----------
@@ -957,25 +966,25 @@ the slab's budget holds what the top drives.
 
    * - at SS, ``scan_en`` free
      - top-route-9
-     - clean-2
+     - clean-3
    * - worst slew anywhere
      - 361.4 ps, 12.9% over
-     - 188.9 ps, 41.0% margin
+     - 196.6 ps, 38.6% margin
    * - worst slew in the tree
      - 361.4 ps
-     - 113.1 ps
+     - 89.9 ps
    * - pins above 288 ps
      - 175
      - 0
    * - worst capacitance, of 23.0 fF
      - 10.7 fF
-     - 11.2 fF
+     - 7.3 fF
    * - buffers on ``scan_en``
      - 395, placed by repair
-     - 668 in the tree
+     - 641 in the tree and 5 at its root
 
 Sign-off's electrical check, which failed on 78 pins in top-signoff-5 (worst 357.2 ps), passes at every mode and
-corner in the release build, with a worst slew of 182.4 ps at SS (run clean-2). The record "Scan-enable distribution
+corner in the release build, with a worst slew of 189.1 ps at SS (run clean-3). The record "Scan-enable distribution
 of the top" under ``runs/`` gives the comparison of the two timers.
 
 
