@@ -5,8 +5,8 @@ Lorne-DRR design specification
 Lorne-DRR computes digitally reconstructed radiographs (DRRs) for the 2D/3D registration of an image-guided radiotherapy
 processor. Every candidate patient pose needs a new DRR, so this engine sets the pace of the registration's optimizer.
 It is built in ASAP7 for one clock of 1.125 GHz (T = 888.8 ps) with 128 SRAM macros. The requirement estimated about
-206,000 placed cells. As built, the block has 129,567 cells with eight slabs (``make check-slvt`` in the release build,
-run clean-2, section Size), because a slab needs about 12,300 cells where 24,000 were estimated. Nothing was padded to
+206,000 placed cells. As built, the block has 128,926 cells with eight slabs (``make check-slvt`` in the release build,
+run clean-3, section Size), because a slab needs about 12,200 cells where 24,000 were estimated. Nothing was padded to
 reach the estimate.
 
 A CT brick of 64 x 64 columns and 4N slices is held in N identical partitions ``drr_slab``, placed in one west-to-east
@@ -399,16 +399,16 @@ more at its pin. The east end keeps its own chain of D stages whose first stage 
 buffered net along the spine. The RTL sets D = N + 1, which is 9 with eight slabs (``RESET_STAGES`` in ``drr_top``). The
 four-state reset check (``make check-reset``) counted 9 stages on the top RTL and on the routed top, and
 ``s_axis_tready`` opened exactly 9 edges after ``rst_n`` rose. Every run of the top testbench reported its reset exit
-after 9 cycles (run clean-2).
+after 9 cycles (run clean-3).
 
 Because both ends sample ``rst_n`` in the same cycle, its pin sits at the middle of the south edge beside ``clk``, which
 halves the distance to each end. With the pin on the west edge, the net to the east end crossed 1,329 um after the 400
 ps input budget, and the east port's ``m_axis_tvalid`` register missed by 68.6 ps at placement (run top-place-3). With
 the pin at the middle, every path from ``rst_n`` met with at least 77 ps to spare (run top-place-5), and with 61 ps or
 more on the later slab views (runs top-place-7 and top-place-8). Flat timing of the release build meets setup on the
-paths from the ``rst_n`` pin by 88.4 ps or more at SS (run maps-2). In its routed top the ``rst_n`` pin is at
+paths from the ``rst_n`` pin by 99.8 ps or more at SS (run maps-3). In its routed top the ``rst_n`` pin is at
 x = 661.644 um, beside ``scan_en`` (661.740 um) and ``clk`` (669.516 um), within 5 um of the middle of the south edge
-(665.6 um, run maps-2).
+(665.6 um, run maps-3).
 
 ``s_axis_tready`` and ``m_axis_tvalid`` are each qualified with the AND of every stage of their end's chain, from the
 first to the last. Both therefore fall right after the first edge that samples ``rst_n`` low and rise only in the
@@ -464,7 +464,7 @@ south-west and south-east quadrants hold banks 0, 1, 2 and 3 (``{y0, x0}`` = 00,
 logic band between the rows holds the ray input and sample generator, the bank registers and 4:1 muxes under their
 quadrants, the interpolator, the table, the accumulator and the ray output. At a target density of 0.6 the placed logic
 gathers in the middle of the band (run slab-place-4). In the release build ``make check-floorplan`` reads a utilization
-of 54.3%, cells and macros over the core (run clean-2).
+of 54.3%, cells and macros over the core (run clean-3).
 
 The slab has 125 pins on the west edge (117 ray, 8 scan) and 125 on the east edge, all on M4 at a pitch of 0.144 um,
 centred at mid-height from y = 68.8 to 85.7 um. The east pins have the same heights and order as the west pins, so
@@ -517,7 +517,7 @@ Top
      - 25.11 um over M4 (523) and M6 (392), for about 450 wires at the west end
 
 The as-placed figures are those of the floorplan of run top-place-8, on the views of the slab's fourth placement.
-``make check-top-floorplan`` reads the same die, channels and corridors in the release build (run clean-2). Runs
+``make check-top-floorplan`` reads the same die, channels and corridors in the release build (run clean-3). Runs
 top-place-3 to top-place-6 used the earlier slab outline of 154.872 x 154.980 um, on which the die was 1,328.976 x
 188.09 um and the channels 9.96 to 10.008 um. The slab origins are:
 
@@ -563,7 +563,7 @@ Clocking
 ========
 
 There is one clock, ``clk``. It enters on M5 near the middle of the south edge (x = 669.516 um in the routed top of the
-release build, run maps-2) and drives a balanced binary trunk along the spine to eight taps, one under each slab's
+release build, run maps-3) and drives a balanced binary trunk along the spine to eight taps, one under each slab's
 ``clk`` pin (x = 78.06 um from the slab's origin). The trunk's root sits midway between the outer taps, 3.4 um west of
 the pin. The branch points below are derived from the slab origins, which have not moved since run top-place-8.
 
@@ -593,10 +593,10 @@ delay from the slab's timing model, so spine and end registers are clocked with 
 slab tree earlier. Crossings between top and slab then carry only OCV and the residual skew, as crossings between
 slabs do. The hold budget below allowed 15 ps of skew between taps.
 
-We planned the slab's own tree at about 250 ps. The views of the release build's slab give 211.1 ps at SS, 154.6 ps at
-TT and 122.7 ps at FF (run maps-2). On the routed top the mean arrival at the slab registers lies 3.1 to 3.9 ps below
-the mean at the top registers (582.8 against 586.7 ps at SS over the top's 7,788 registers). The slab pins are 17.3 ps
-apart at SS, 14.7 ps at TT and 12.8 ps at FF, and the top registers 60.7, 41.8 and 34.3 ps (run maps-2). Every
+We planned the slab's own tree at about 250 ps. The views of the release build's slab give 212.0 ps at SS, 155.7 ps at
+TT and 123.9 ps at FF (run maps-3). On the routed top the mean arrival at the slab registers lies 1.2 to 2.0 ps above
+the mean at the top registers (567.1 against 565.1 ps at SS over the top's 7,788 registers). The slab pins are 11.9 ps
+apart at SS, 10.2 ps at TT and 8.9 ps at FF, and the top registers 61.3, 43.1 and 33.9 ps (run maps-3). Every
 register's figure is listed in the Lorne-DRR integration notes (section Clock and reset).
 
 Inside the slab the tree is built from its south pin. The 16 macros are clocked about 30 ps ahead of their bank
@@ -626,7 +626,7 @@ Top grid:
   on M8 every 25 um and on M9 every 50 um dropped 5.2% at slab 5 (the stopped sign-off run on top-route-5). Four M9
   straps a rail brought it to 2.2% (top-route-7), a 2 um M8 strap a rail every 12.5 um to 2.1% (top-route-8), with
   the loss shared by M8, M7 and M9 in that order. The final grid doubles M7, which the top's signals barely use
-  (15.9 mm of 551.5 mm of signal wire in run clean-2), and halves the M8 pitch (top-route-9).
+  (14.8 mm of 553.1 mm of signal wire in run clean-3), and halves the M8 pitch (top-route-9).
 
 The static drop limit of 2.5% per rail is shared between the levels, because their drops add. The top holds 2.0% and
 each slab 0.5%, each checked in ``func`` and ``mbist``. Every macro is charged 1.5 mW in the analysis. At most 32
@@ -635,11 +635,12 @@ active macros.
 
 The slab's M5 strap pitch was set by its drop. The layout tool's static analysis at SS and the default activity, without
 the 1.5 mW charge, gave 0.39% on VDD and VSS with straps every 1.8 um (run slab-place-4), against 1.21% with straps
-every 5.4 um (run slab-place-1). Sign-off's analysis with the workload's activity and the charge gives the slab 0.18% on
-VDD and 0.17% on VSS in func in the release build (run clean-2), and the same in mbist on slab-eco-2 (slab-mbist-ir-2).
-The release build's top drops 1.26% on VDD and 0.96% on VSS in func (run clean-2), with its worst points in slab 7 on
-VDD and slab 1 on VSS. With the slab's own drop added, the worst rail reaches 1.44% of the 2.5%. In mbist the top
-drops the same 1.26% and 0.96% at 661.3 mW on the release layout (run top-mbist-ir-clean2).
+every 5.4 um (run slab-place-1). Sign-off's analysis with the workload's activity and the charge gives the slab 0.16% on
+VDD and 0.18% on VSS in func in the release build (run clean-3). The release build's top drops 1.25% on VDD and 0.96%
+on VSS in func (run clean-3), with its worst points in slab 7 on VDD and slab 1 on VSS. With the slab's own drop
+added, the worst rail reaches 1.41% of the 2.5%. The drop in mbist was measured on release 1.0's layouts only and
+not on those of clean-3. There it matched the drop in func at both levels, 0.18% and 0.17% in the slab
+(slab-mbist-ir-2 on slab-eco-2) and 1.26% and 0.96% in the top at 661.3 mW (top-mbist-ir-clean2 on clean-2).
 
 
 Timing
@@ -650,8 +651,8 @@ Timing
   every figure resting on it is an estimate, and the constraints give its cells 10% derates (0.90 early, 1.10 late).
 - Setup is closed at SS (0.63 V, 100 C) with maximum RC. Hold is closed at SS, TT and FF, with minimum RC at the fast
   corner.
-- SLVT cells are at most 32% of the cells at each level and overall. In the release build the slab has 3.51%, the
-  top 14.96% and the whole block 6.28% (``make check-slvt``, run clean-2).
+- SLVT cells are at most 32% of the cells at each level and overall. In the release build the slab has 2.83%, the
+  top 10.77% and the whole block 4.74% (``make check-slvt``, run clean-3).
 - Slew and capacitance are limited by Liberty (320 ps of slew at SS). Neither Liberty nor the constraints limit fanout.
 
 At placement, with ideal clocks and wires estimated from placement, the slab meets setup at SS by 4.5 ps (run
@@ -659,11 +660,11 @@ slab-place-4) and the top by 23.5 ps (run top-place-8), with no negative slack i
 input paths from ``rst_n`` and ``scan_in`` miss hold at FF by up to 11.9 ps (run slab-place-4), which the slab pads
 itself once its clock tree is built. These figures judge neither the clock trees nor routed wires.
 
-On the routed layouts of the release build, with extracted wires, the slab meets setup by 40.4 ps at SS and hold by
-11.1 ps at FF in its sign-off (run clean-2). The top, with each slab timed by its Liberty view, meets setup by 51.0 ps
-at SS and hold by 7.0 ps at FF in every mode in sign-off, and by 47.4 ps and 8.7 ps in the layout tool's routed report
-(run clean-2). Timed flat with its eight slab netlists, it meets setup by 24.5 ps at SS, on a path inside slab 0, and
-hold by 5.7 ps at FF, on the west port's ``s_axis_tdata[144]`` (``make flat-timing``, run clean-2).
+On the routed layouts of the release build, with extracted wires, the slab meets setup by 47.7 ps at SS and hold by
+11.1 ps at FF in its sign-off (run clean-3). The top, with each slab timed by its Liberty view, meets setup by 38.9 ps
+at SS and hold by 3.4 ps at FF in every mode in sign-off, and by 34.8 ps and 4.0 ps in the layout tool's routed report
+(run clean-3). Timed flat with its eight slab netlists, it meets setup by 28.8 ps at SS and hold by 7.4 ps at FF,
+both on the west port (``s_axis_tdata[176]`` and ``s_axis_tdata[197]``, ``make flat-timing``, run clean-3).
 
 The release layout has the scan-enable tree, the chains stitched within clock groups and the port budgets read as
 sign-off reads them (section Top port budgets), and no longer pads the west port. The first full pass, top-route-9, had
@@ -730,11 +731,11 @@ specification (section Slab port timing) and derived here.
   own input paths (minimum input delay -40 ps). Outputs come from registers and have a minimum output delay of 0.
 - Every data port is registered next to its pin inside the slab, so these budgets hold whatever the neighbour does.
 
-The routed top comes close to the 15 ps of skew. Its slab clock pins are 17.3 ps apart at SS and 12.8 ps at FF (run
-maps-2), so the skew term of the hold budget is 2.3 ps short at SS and holds at FF. The slab's own tree is shorter than
-estimated (211.1 ps at SS and 122.7 ps at FF), which brings the OCV term down to 21.1 ps at SS and 12.3 ps at FF. The
-two terms add up to 38.4 ps at SS and 25.1 ps at FF, both within the 40 ps. Flat timing, which does not rest on the
-budget, meets hold at every slab pin by 55.3 ps or more at FF (``bist_fail`` of slab 0, run maps-2). Flat hold at the
+The routed top stays within the 15 ps of skew. Its slab clock pins are 11.9 ps apart at SS and 8.9 ps at FF (run
+maps-3), so the skew term of the hold budget holds at both corners. The slab's own tree is shorter than estimated
+(212.0 ps at SS and 123.9 ps at FF), which brings the OCV term down to 21.2 ps at SS and 12.4 ps at FF. The two terms
+add up to 33.1 ps at SS and 21.3 ps at FF, both within the 40 ps. Flat timing, which does not rest on the budget,
+meets hold at every slab pin by 54.9 ps or more at FF (``bist_fail`` of slab 6, run maps-3). Flat hold at the
 slab pins was not read at SS.
 
 ``bist_active`` is an ordinary registered input of the slab and stays free in ``func`` and ``mbist``, so its paths and
@@ -789,7 +790,7 @@ after the first global placement.
 
 A hop between two clock groups needs hold delay for the pessimism of their unshared clock paths. Stitched by location
 alone, the top of top-route-9 spent 2,658 of its 4,694 hold buffers on scan hops. Stitched within clock groups, the top
-of the release build spends 56 of 2,233 (run clean-2). Hold pads are not shared between clock groups that lie side by
+of the release build spends 58 of 2,355 (run clean-3). Hold pads are not shared between clock groups that lie side by
 side.
 
 The scan-enable tree is built right after stitching. A trunk of BUFx16f repeaters at most 80 um apart runs along the
@@ -840,18 +841,18 @@ netlists:
      - scan flops
      - chain length
      - spread
-   * - ``drr_slab`` (clean-2)
+   * - ``drr_slab`` (clean-3)
      - 2,674
      - 334 to 335
      - 0.30%
-   * - ``drr_top`` with eight slabs (clean-2)
+   * - ``drr_top`` with eight slabs (clean-3)
      - 29,180
-     - 3,622 to 3,674
-     - 1.42%
+     - 3,617 to 3,666
+     - 1.34%
 
-The top owns 7,788 of the 29,180 scan flops, 950 to 994 a chain. Stitched by location, the top of top-route-9 had
+The top owns 7,788 of the 29,180 scan flops, 945 to 990 a chain. Stitched by location, the top of top-route-9 had
 973 to 975 a chain and full chains of 3,645 to 3,655 (0.27%). Bits that the four-state simulation leaves unknown
-after capture were not compared (153 in the slab and 465 in the top, run clean-2). ``make maps`` writes the map of
+after capture were not compared (153 in the slab and 398 in the top, run clean-3). ``make maps`` writes the map of
 every chain from the routed netlists, and ``make check-scan`` holds that map against the netlist flop by flop.
 
 Modes
@@ -917,22 +918,22 @@ Counted figures
      - 24,000
      - 9,844 (run slab-synth-1)
      - 9,300
-     - 12,275
-     - 3.51%
+     - 12,241
+     - 2.83%
    * - ``drr_top``
      - 14,000
      - 30,350 (run top-synth-1)
-     - 21,643
-     - 31,367
-     - 14.96%
+     - 21,706
+     - 30,998
+     - 10.77%
    * - total, N = 8
      - 206,000
      - 109,102
-     - 96,043
-     - 129,567
-     - 6.28%
+     - 96,106
+     - 128,926
+     - 4.74%
 
-The last three columns are those of the release build (run clean-2). The synthesis counts are sign-off's, and the routed
+The last three columns are those of the release build (run clean-3). The synthesis counts are sign-off's, and the routed
 counts and SLVT shares come from ``make check-slvt`` on the final layouts. These leave out the macros, the slab
 instances and the physical cells. The top was cut down after its first synthesis, because its load bus and FIFO held far
 more registers than planned (run record "First synthesis of both levels and the slab count", section Cell counts). Each
@@ -980,7 +981,7 @@ A bit-exact Python model came first and wrote the test vectors of the top testbe
 the two specifications and not from the RTL, and the slab testbench checks the slab's ports, latency and MBIST commands
 against a reference built from the specification. The figures they print, and how each is counted, are defined in the
 interface specification (section Performance figures). The figures below were measured in the release build (run
-clean-2, commit ab51c57, tag v1.0), on the RTL frozen at commit e821b60, unless another run is named.
+clean-3), on the RTL frozen at commit e821b60, unless another run is named.
 
 ``make ci`` runs the model tests, both testbenches with coverage and mutants, both levels' flow through placement
 with the floorplan checks, the slab's equivalence proof, early sign-off of both levels, and the scan, reset and SLVT
@@ -990,8 +991,9 @@ slab through its ECO round and views, signs the slab off while the top is laid o
 (``-j 12``), runs flat timing and every own check on the final netlists (``check-floorplan``,
 ``check-top-floorplan``, ``check-scan``, ``check-reset``, ``check-slvt``, ``slab-equiv-final``, ``top-equiv``), and
 writes the verdicts and failed steps to ``build/signoff_summary.txt``. Every step runs after a failure too. The release
-build is one such run in a fresh clone with an empty build folder and an empty home folder. It took 80 minutes and ended
-with both levels signed off and no failed step.
+1.0 build (run clean-2, commit ab51c57, tag v1.0) was one such run in a fresh clone with an empty build folder and an
+empty home folder. It took 80 minutes and ended with both levels signed off and no failed step. The release 1.0.1
+build (run clean-3) also ended with both levels signed off and no failed step.
 
 What was run:
 
@@ -1018,13 +1020,13 @@ What was run:
   check-slvt check-scan``), the scan check holding the top's chain map against the netlist, and the floorplan checks
   pass on the placed slab and top. Each of these own checks was seen to fail on a bad input in earlier runs
   (``make check-selftest``, ``make flat-timing-selftest``, ``make equiv-selftest``).
-- Sign-off passes both levels, 28 checks for the slab and 29 for the top, with the top's setup met by 51.0 ps at SS,
-  hold by 7.0 ps at FF and every slew within its limit.
-- The hand-off views of both levels pass their own checks (run handoff-2). Every stand-alone SDC gives every endpoint
-  the slack of the project's constraints within 0.001 ps (``make handoff-sdc-check``, 18 of 18), the top's model
-  matches its netlist within 0.99 ps at every port and corner (``make handoff-liberty-check``), and the abstract's 347
-  pins match the routed DEF (``make handoff-lef-check``). Each check fails on a bad view (``make handoff-selftest``,
-  6 of 6).
+- Sign-off passes both levels, 28 checks for the slab and 29 for the top, with the top's setup met by 38.9 ps at SS,
+  hold by 3.4 ps at FF and every slew within its limit.
+- The hand-off views of both levels pass their own checks (runs handoff-4 and model-check-2). Every stand-alone SDC
+  gives every endpoint the slack of the project's constraints within 0.001 ps (``make handoff-sdc-check``, 18 of 18),
+  the top's model matches its netlist within 0.98 ps at every port, mode and corner (``make handoff-liberty-check``),
+  and the abstract's 347 pins match the routed DEF (``make handoff-lef-check``). Each check fails on a bad view
+  (``make handoff-selftest``, 7 of 7).
 - The release build is recorded in "Closure of the top and the clean full build" (section Clean full builds) under
   ``runs/``, and the earlier whole runs in "Sign-off runs of the first full pass".
 
