@@ -920,14 +920,15 @@ clock gates through a placed tree, built right after the chains are stitched:
   (18 cells)
 - one BUFx4f branch for each slab pin, taken from the nearest trunk node
 - at each trunk node, one BUFx12f branch buffer for the flops and gates nearest it, under which the loads are cut
-  into clusters of at most 20 pins, each driven by a BUFx4f leaf (553 leaves), with BUFx6f nodes of at most eight
-  in between (70 nodes)
+  into clusters of at most 20 pins, each driven by a BUFx4f leaf (532 leaves), with BUFx6f nodes of at most eight
+  in between (64 nodes)
 
-In the release build the tree has 641 buffers, 532 of them leaves (run clean-3). Its sizes keep every slew under
-three quarters of the 320 ps limit at SS, and repair may not resize or remove it. ``scan_en`` is held constant in
-``func``, where the layout flow repairs, and the layout tool gives the cells behind a constant no output slew, while
-sign-off's timer still measures it. The flow therefore repairs slew and capacitance with ``scan_en`` free after
-placement and on global routes, and the routed report writes its electrical margins the same way.
+In the release build the tree has 641 buffers, 532 of them leaves, behind five root-delay cells (run clean-3). Its
+sizes keep every slew under three quarters of the 320 ps limit at SS, and repair may not resize or remove it.
+``scan_en`` is held constant in ``func``, where the layout flow repairs, and the layout tool gives the cells behind a
+constant no output slew, while sign-off's timer still measures it. The flow therefore repairs slew and capacitance
+with ``scan_en`` free after placement and on global routes, and the routed report writes its electrical margins the
+same way.
 
 In ``shift`` ``scan_en`` may change at the mean clock arrival, so it must reach each SE pin later than that flop's own
 clock edge plus the hold time and 8 ps of uncertainty. After the clock tree is built, each level delays the root of
