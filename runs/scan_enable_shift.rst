@@ -80,7 +80,10 @@ After
 -----
 
 Both levels were laid out again from the clock tree on (the slab) and from the floorplan on (the top, whose stages
-read the slab's new views), and signed off whole in the release build (run clean-3). The delay stage logged:
+read the slab's new views). A first whole run in the working build (rc-1, commit 46d5a09) passed, and the release
+build from a fresh clone (clean-3, commit b34e510, 113 minutes) gave the same layouts (equal DEF, netlist, Liberty
+and SPEF files) and the same verdicts: SIGNOFF PASS at both levels, flat timing and every own check passing. The
+delay stage logged:
 
 ::
 
