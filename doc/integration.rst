@@ -15,7 +15,7 @@ from its floorplan on, over the slab's new views, and passed sign-off at both le
 for the top, together with flat timing, the scan-enable timing and every own check. The top meets setup by 38.9 ps
 at SS and hold by 3.4 ps at FF in sign-off. ``make maps`` (run maps-3) and ``make handoff`` (run handoff-4) were
 then run in the same build folder, and the views, maps and figures below are theirs unless another run is named.
-Run model-check-2 is the model check and the self-test on the views of handoff-4 (45 s and 39 s).
+Run model-check-2 is the model check and the self-test on the views of handoff-4 (34 s and about 25 s).
 
 
 Deliverables
@@ -65,10 +65,10 @@ neither is part of ``make ci``, and ``make signoff`` does not run them either. R
      - maps-3
 
 Run maps-3 is ``make maps`` on the routed top and slab of the release build, and run handoff-4 is ``make handoff``
-after it. The two took 4 min 23 s, and the checks of the views 2 min 47 s. The scan map in the build folder was
-written by the release build's ``make check-scan``, and maps-3 did not write it again. The project's own constraints
-(``constraints/``) stay with the team's flow. They source sign-off's SDC library, so the integrator takes the
-stand-alone files from the hand-off folders instead.
+after it. The two took 3 min 53 s at ``THREADS=8``, and the checks of the views 3 min 2 s. The scan map in the build
+folder was written by the release build's ``make check-scan``, and maps-3 did not write it again. The project's own
+constraints (``constraints/``) stay with the team's flow. They source sign-off's SDC library, so the integrator takes
+the stand-alone files from the hand-off folders instead.
 
 
 Hand-off views

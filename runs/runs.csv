@@ -39,3 +39,13 @@ top-route-15,2026-12-21,routing,47.4,0.0,8.7,0,0,
 clean-1,2026-12-21,sign-off (make signoff at af8fb1c),51.0,0.0,7.0,0,0,5170.8
 clean-2,2026-12-21,sign-off (make signoff at ab51c57),51.0,0.0,7.0,0,0,5170.8
 top-mbist-ir-clean2,2026-12-21,drop in mbist on clean-2,,,,,,
+scan-enable-1,2026-12-22,paths from scan_en in shift on clean-2 (make scan-enable-timing),,,-8.3,,,
+slab-shift-0,2026-12-22,sign-off slack of clean-2's slab with scan_en free in shift,40.4,0.0,-8.8,,,
+top-shift-0,2026-12-22,sign-off slack of clean-2's top with scan_en free in shift,51.0,0.0,-3.6,,,
+handoff-3,2026-12-22,models with scan_en arcs written on clean-2,,,,,,
+model-check-1,2026-12-22,model check in every mode on handoff-3,,,,,,
+rc-1,2026-12-22,sign-off (make signoff at 46d5a09 in the working build),38.9,0.0,3.4,0,0,5129.5
+clean-3,2026-12-22,sign-off (make signoff at b34e510),38.9,0.0,3.4,0,0,5129.5
+maps-3,2026-12-22,make maps on clean-3,,,,,,
+handoff-4,2026-12-22,make handoff on clean-3 (at 351359e),,,,,,
+model-check-2,2026-12-22,model check and self-test on handoff-4,,,,,,
