@@ -8,11 +8,80 @@ the ray's path length. It is built in ASAP7 for one clock of 1.125 GHz.
 
 <img src="doc/images/drr_top_routed.png" alt="Routed top: eight slabs in one row over the spine" width="60%">
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit ab51c57, tagged `v1.0`. One clean `make signoff` from a fresh clone with an empty build folder
-(run clean-2, 80 minutes at `THREADS=8`) rebuilt both levels from RTL to GDS, the slab's ECO round included, and
-ended with:
+Release 1.0.1 times the scan enable in `shift` and hands over timing models with scan arcs. It changes no RTL, no
+outline and no locked limit. One clean `make signoff` from a fresh clone with an empty build folder (run clean-3,
+113 minutes at `THREADS=8`, the first 26 of them beside another run's DRC, commit b34e510) rebuilt both levels from RTL to GDS, the slab's ECO round
+included, and ended with:
+
+```
+commit b34e510
+wall time 113 min
+SIGNOFF PASS drr_slab: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS drr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+failed steps: none
+```
+
+Flat timing of the top with its eight slab netlists met setup and hold in every mode at every corner, and every own
+check passed (scan, reset, SLVT, both floorplans and both equivalence proofs). `make handoff` then wrote the views and
+maps in the same build folder (runs handoff-4 and maps-3), and every hand-off check passed (model-check-2). The tag
+`v1.0.1` is on the commit that brings this page to 1.0.1. The commits from b34e510 to it change only documents, run
+records, pictures, this page and the hand-off self-test's expected message (074efd4), none of which a layout stage
+reads, and the hand-off ran at 351359e with that message.
+
+What changed from 1.0:
+
+- `scan_en` is no longer held in `shift`. It is timed as an input against the locked 2.5 ns at the top's pin and
+  4.0 ns at the slab's, setup and hold at every SE pin, test enable and slab pin, which adds 2,716 endpoints in the
+  slab and 7,879 at the top. `func` and `mbist` keep it at 0, and it stays unregistered.
+- The release 1.0 layouts missed hold from `scan_en` at SE pins (sign-off: 2 pins by 8.8 ps in the slab, up to 50
+  pins by 3.6 ps at the top). Each level's clock tree stage now delays the root of its scan-enable buffers by BUFx4f
+  cells at the pin until every path from `scan_en` meets hold by 25 ps: four in each slab and five at the top.
+- Both levels' Liberty models carry setup and hold arcs on `scan_en` beside those of `scan_in`, `scan_out` and the
+  functional ports, one model a corner for every mode, and `make handoff-liberty-check` compares them with the routed
+  netlists in every mode.
+- The slab's stages took the functional case analysis on `scan_en` into their shift hold repair, since a constraints
+  file adds to what was read before. Each shift read now lifts it first.
+
+The record `runs/scan_enable_shift.rst` gives the paths before and after.
+
+## Targets and measured results
+
+Every figure below comes from clean-3 at commit b34e510 unless its row names another run.
+
+| target (specification) | limit | measured | run |
+|---|---|---|---|
+| clock, slab | 1.125 GHz (888.8 ps), setup at SS, hold at FF | setup +47.7 ps at SS, hold +11.1 ps at FF | clean-3, slab sign-off |
+| clock, top | as above, in `func`, `mbist` and `shift` | setup +38.9 ps at SS, hold +3.4 ps at FF, the slabs timed by their views | clean-3, top sign-off |
+| clock, flat (top with its eight slab netlists) | as above, every mode at SS, TT and FF | setup +28.8 ps at SS, hold +7.4 ps at FF, no violating endpoint | clean-3, `make flat-timing` |
+| `scan_en` in `shift` (10 ns) | setup and hold met, top pin 2.5 ns | setup at SS: slab +4,975.5 ps, top +5,985.8 ps, flat +5,979.2 ps; hold at FF: slab +26.9 ps, top +31.5 ps, flat +35.0 ps; no endpoint misses | clean-3, `make scan-enable-timing`; sign-off slack in `shift` at both levels |
+| throughput | one segment every 4 cycles | 4 cycles per segment | clean-3, top bench `workload` |
+| slab latency | at most 18 cycles | 17 | clean-3, slab bench `workload` |
+| result latency | at most 160 cycles | 155 | clean-3, top bench `workload` |
+| brick load | 8,192 cycles | 8,192 | clean-3, top bench `workload` |
+| MBIST | at most 12,000 cycles, on RTL and netlist | 10,292 on the RTL and on the routed top's netlist | clean-3, top bench `mbist` and gate-level run `final/test=mbist` |
+| SRAM macros | 128 | 128 (16 per slab, 8 slabs) | design |
+| placed cells | about 206,000 (estimate) | 128,926 (12,241 per slab, 30,998 top), 63% of the estimate | clean-3, `make check-slvt` |
+| cell ceilings | slab 24,000, top 44,000 | 12,241 and 30,998 placed | clean-3, sign-off size |
+| die area | slab at most 24,128 um2, top at most 251,093 um2 | 24,127.7 and 251,092.2 um2 | clean-3, sign-off goals |
+| SLVT share | at most 32% | 2.83% slab, 10.77% top, 4.74% overall | clean-3, `make check-slvt` |
+| channels and corridors | at most 12 um | channels 9.98 to 10.03 um, corridors 10.03 and 9.98 um, die 1,331 x 189 um (7.06:1) | clean-3, `make check-top-floorplan` |
+| static IR drop, slab | 0.5% per rail | func 0.161% VDD, 0.178% VSS at 81.3 mW | clean-3 |
+| static IR drop, top | 2.0% per rail | func 1.254% VDD, 0.956% VSS at 664.7 mW | clean-3 |
+| slew, capacitance, fanout | Liberty's limits (320 ps at SS) | worst slew 189.1 ps at the top and 258.8 ps in the slab in sign-off; capacitance 7.6 of 23.0 fF | clean-3, sign-off electrical |
+| scan chains | 8, within 10% | slab 334 to 335 flops, full chains 3,617 to 3,666 (1.34%), chain map held against the netlist | clean-3, `make check-scan` |
+| reset | no control output unknown after reset | none unknown in the top's RTL and in both final netlists; 9 stages, ports ready after 9 edges | clean-3, `make check-reset` |
+| coverage | 90% lines and branches | slab 100% and 100%, top 99.79% and 99.69% | clean-3 |
+| mutants | 85% of all, 70% of control | slab 29/30 and 19/20, top 28/30 and 20/20 | clean-3; survivors in the design review |
+| equivalence | final netlists equal to the RTL | slab and top (slabs as boxes) equal with `scan_en` at 0 | clean-3, `make slab-equiv-final top-equiv` |
+
+The drop in `mbist` was measured on release 1.0's layouts (top 1.255% VDD and 0.956% VSS at 661.3 mW,
+top-mbist-ir-clean2; slab 0.183% and 0.173%, slab-mbist-ir-2) and not again on 1.0.1's.
+
+## History
+
+Release 1.0 is commit ab51c57, tagged `v1.0`. Its clean build (run clean-2, 80 minutes at `THREADS=8`) ended with:
 
 ```
 commit ab51c57
@@ -22,53 +91,21 @@ SIGNOFF PASS drr_top: 29 passed; not applicable: frozen, antenna, rebuilt, fault
 failed steps: none
 ```
 
-Flat timing of the top with its eight slab netlists met setup and hold in every mode at every corner, and every own
-check passed (scan, reset, SLVT, both floorplans and both equivalence proofs). The commits after ab51c57 change only
-documents, run records and this page, none of which the build reads. `make handoff` then wrote the integrator's views
-and maps in the same build folder (runs handoff-2 and maps-2), and every hand-off check passed. Once `scan_en` was
-timed in `shift`, run handoff-3 wrote both levels' models again with an arc for every mode's port paths, and run
-model-check-1 checked them in every mode.
-
-## Targets and measured results
-
-Every figure below comes from clean-2 at commit ab51c57 unless its row names another run.
-
-| target (specification) | limit | measured | run |
-|---|---|---|---|
-| clock, slab | 1.125 GHz (888.8 ps), setup at SS, hold at FF | setup +40.4 ps at SS, hold +11.1 ps at FF | clean-2, slab sign-off |
-| clock, top | as above, in `func`, `mbist` and `shift` | setup +51.0 ps at SS, hold +7.0 ps at FF, the slabs timed by their views | clean-2, top sign-off |
-| clock, flat (top with its eight slab netlists) | as above, every mode at SS, TT and FF | setup +24.5 ps at SS, hold +5.7 ps at FF, no violating endpoint; hold slab to slab 98.9 ps and spine to slab 87.2 ps at FF | clean-2, `make flat-timing` |
-| throughput | one segment every 4 cycles | 4 cycles per segment | clean-2, top bench `workload` |
-| slab latency | at most 18 cycles | 17 | clean-2, slab bench `workload` |
-| result latency | at most 160 cycles | 155 | clean-2, top bench `workload` |
-| brick load | 8,192 cycles | 8,192 | clean-2, top bench `workload` |
-| MBIST | at most 12,000 cycles, on RTL and netlist | 10,292 on the RTL and on the routed top's netlist | clean-2, top bench `mbist` and gate-level run `final/test=mbist` |
-| SRAM macros | 128 | 128 (16 per slab, 8 slabs) | design |
-| placed cells | about 206,000 (estimate) | 129,567 (12,275 per slab, 31,367 top), 63% of the estimate | clean-2, `make check-slvt` |
-| cell ceilings | slab 24,000, top 44,000 | 12,275 and 31,367 placed | clean-2, sign-off size |
-| die area | slab at most 24,128 um2, top at most 251,093 um2 | 24,127.7 and 251,092.2 um2 | clean-2, sign-off goals |
-| SLVT share | at most 32% | 3.51% slab, 14.96% top, 6.28% overall | clean-2, `make check-slvt` |
-| channels and corridors | at most 12 um | channels 9.98 to 10.03 um, corridors 10.03 and 9.98 um, die 1,331 x 189 um (7.06:1) | clean-2, `make check-top-floorplan` |
-| static IR drop, slab | 0.5% per rail | func 0.181% VDD, 0.170% VSS at 81.3 mW; mbist 0.183% and 0.173% | clean-2; mbist by slab-mbist-ir-2 on slab-eco-2, whose sign-off figures clean-2 repeats |
-| static IR drop, top | 2.0% per rail | func 1.255% VDD, 0.956% VSS at 664.9 mW; mbist 1.255% and 0.956% at 661.3 mW | clean-2; mbist by `--only power,ir -D power_mode=mbist` on clean-2 (top-mbist-ir-clean2) |
-| slew, capacitance, fanout | Liberty's limits (320 ps at SS) | worst slew 182.4 ps in sign-off; scan-enable tree 113.1 ps and no pin above 288 ps in the routed report; capacitance 11.2 of 23.0 fF | clean-2, top sign-off and `func.electrical.rpt` |
-| scan chains | 8, within 10% | slab 334 to 335 flops, full chains 3,622 to 3,674 (1.42%), chain map held against the netlist | clean-2, `make check-scan` |
-| reset | no control output unknown after reset | none unknown in the top's RTL and in both final netlists; 9 stages, ports ready after 9 edges | clean-2, `make check-reset` |
-| coverage | 90% lines and branches | slab 100% and 100%, top 99.79% and 99.69% | clean-2 |
-| mutants | 85% of all, 70% of control | slab 29/30 and 19/20, top 28/30 and 20/20 | clean-2; survivors in the design review |
-| equivalence | final netlists equal to the RTL | slab and top (slabs as boxes) equal with `scan_en` at 0 | clean-2, `make slab-equiv-final top-equiv` |
+It held `scan_en` in every mode and handed over models without `scan_en` arcs (design review rows P1 and P2). Its
+figures stand in `runs/signoff.csv` of that commit and in the run records.
 
 ## Closed and open
 
-Closed in this release: the top's scan-enable slew (a placed scan-enable tree, `runs/drr_top_scan_enable.rst`), the
-hold spent on scan hops (chains stitched within clock groups, `runs/drr_top_hold_structure.rst`), the west port's
-setup that only sign-off saw (port budgets from sign-off's reference registers, `runs/drr_top_closure.rst`), and the
-hand-off views and maps. `signoff/pending` is empty.
+Closed in 1.0.1: `scan_en` timed in `shift` at both levels and flat, its hold met by the tree's root delay, and both
+levels' models with an arc on every port path of every mode. Closed in 1.0: the top's scan-enable slew
+(`runs/drr_top_scan_enable.rst`), the hold spent on scan hops (`runs/drr_top_hold_structure.rst`), the west port's
+setup that only sign-off saw (`runs/drr_top_closure.rst`), and the hand-off views and maps. `signoff/pending` is
+empty.
 
 Open or not run:
 
-- Hold pads are not shared between clock groups that lie together. Hold buffers on the spine's own paths (1,365 of
-  2,233) are the largest share left.
+- Hold pads are not shared between clock groups that lie together. Hold buffers on the spine's own paths (1,556 of
+  the top's 2,355) are the largest share.
 - ATPG and fault coverage, crosstalk, and SRAM timing beyond the macro's typical view (every SRAM figure is an
   estimate on that view) were not run.
 - MBIST against a real failing macro: only the testbench's SRAM model can inject a fault.
@@ -91,12 +128,12 @@ the contents and the checks.
 | SPEF | per corner | per corner |
 | SDC | stand-alone, per mode and corner | the same |
 
-| check | what it holds | result (on clean-2) |
+| check | what it holds | result (on clean-3) |
 |---|---|---|
-| `make handoff-liberty-check` | each level's model against its routed netlist, every port path in every mode, within 5 ps | pass (model-check-1 on handoff-3); 18 of 18, largest difference 0.99 ps |
-| `make handoff-sdc-check` | stand-alone constraints against the project's, every endpoint and port, within 0.1 ps | pass (handoff-2); 18 sessions, largest difference 0.001 ps |
-| `make handoff-lef-check` | the abstract read back into an empty floorplan, pins and layers against the routed DEF | pass (handoff-2); 347 of 347 pins, signal pins on M4 to M6, VDD and VSS on M9 |
-| `make handoff-selftest` | each check fails on a bad view | pass (model-check-1); 7 of 7 bad views failed their check |
+| `make handoff-liberty-check` | each level's model against its routed netlist, every port path in every mode, within 5 ps | pass (model-check-2 on handoff-4); 18 of 18, largest difference 0.98 ps |
+| `make handoff-sdc-check` | stand-alone constraints against the project's, every endpoint and port, within 0.1 ps | pass (handoff-4); 18 sessions, largest difference 0.001 ps |
+| `make handoff-lef-check` | the abstract read back into an empty floorplan, pins and layers against the routed DEF | pass (handoff-4); 347 of 347 pins, signal pins on M4 to M6, VDD and VSS on M9 |
+| `make handoff-selftest` | each check fails on a bad view | pass (handoff-4); 7 of 7 bad views failed their check |
 | `make check-scan` | the scan map against the routed netlist, every chain shifted in simulation | pass; 8 chains agree flop by flop and latch by latch |
 
 ## Running it
@@ -106,9 +143,10 @@ make ci          # the test command: model tests, benches, coverage and mutants 
                  # through placement with the floorplan checks, the slab's equivalence proof, early sign-off of
                  # both levels, the scan, reset and SLVT checks on the placed layouts, and every own check's
                  # bad-input run
-make signoff     # every level to GDS, both whole sign-off runs, flat timing and the own checks (outside CI)
+make signoff     # every level to GDS, both whole sign-off runs, flat timing, the paths from scan_en and the own
+                 # checks (outside CI)
 make handoff     # views and maps for the integrator, after make signoff
-make slab-eco slab-views top-final top-timing top-hold-report flat-timing
+make slab-eco slab-views top-final top-timing top-hold-report flat-timing scan-enable-timing
 make check-scan check-reset check-slvt slab-equiv-final top-equiv
 ```
 
