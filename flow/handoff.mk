@@ -197,8 +197,9 @@ handoff-lef-check: $(HANDOFF_TOP)/$(TOP).lef $(TOP_BUILD)/final.gds flow/handoff
 
 # SEEN TO FAIL
 # Each check runs once on a bad copy of a view and must fail with the line given: a model with one setup arc 20 ps
-# late, a model without its scan_en arcs, checked in shift, stand-alone constraints with one input budget 1 ps late, with a line that reads the helper again and with
-# the SRAM's derates lost, and abstracts with one pin on another layer and one pin missing.
+# late, a model without its scan_en arcs (checked in shift), stand-alone constraints with one input budget 1 ps late,
+# with a line that sources sign-off's SDC library again and with the SRAM's derates lost, and abstracts with one pin
+# on another layer and one pin missing.
 HANDOFF_SELFTEST = $(HANDOFF)/selftest
 BAD_VIEW = python3 flow/handoff/bad_views.py
 EXPECT = python3 flow/expect_failure.py
