@@ -44,7 +44,8 @@ What changed from 1.0:
 - The slab's stages took the functional case analysis on `scan_en` into their shift hold repair, since a constraints
   file adds to what was read before. Each shift read now lifts it first.
 
-The record `runs/scan_enable_shift.rst` gives the paths before and after.
+The record `runs/scan_enable_shift.rst` gives the paths before and after, and `runs/release_1_0_1.rst` the release
+build's summary, flat timing table and hand-off check lines.
 
 ## Targets and measured results
 
