@@ -112,6 +112,28 @@ The worst hold from ``scan_en`` is now at ``u_load.load_data[58]`` in the slab a
 and five at the top. Setup from ``scan_en`` to the flops and gates gave up about 75 ps at each level. The top's worst
 setup from ``scan_en`` now ends at slab 7's pin (+5,985.8 ps), which the release 1.0 model did not time.
 
+Worst hold path at the top at FF, before (sign-off, top-shift-0, ``timing/shift/FF/hold.rpt``, times in ns) and
+after (``make scan-enable-timing``, clean-3, times in ps):
+
+::
+
+    before  0.3436 ^ u_path_scale.a_high[15]$_DFF_P_/CLK      reference register
+            0.3540 v scan_en (in)
+            0.3680 v scan_en_buf_30/Y (BUFx12f_ASAP7_75t_L)
+            0.3920 v scan_en_buf_28/Y (BUFx4f_ASAP7_75t_L)
+            0.3931 v g_slab[4].u_spine.load_addr_out[9]$_DFF_P_/SE   data arrival
+            0.3826 ^ g_slab[4].u_spine.load_addr_out[9]$_DFF_P_/CLK  + 0.0080 uncertainty + 0.0055 hold
+           -0.0030   slack (VIOLATED)
+
+    after    327.6 ^ u_fifo.g_entry[39].value[26]$_DFF_P_/CLK   reference register
+             328.4 v scan_en (in)
+             379.0 v scan_en_delay_0/Y (BUFx4f_ASAP7_75t_L)   after five delay cells
+             393.3 v scan_en_buf_30/Y (BUFx12f_ASAP7_75t_L)
+             413.7 v scan_en_buf_26/Y (BUFx4f_ASAP7_75t_L)
+             414.2 v g_slab[3].u_spine.slot_index_out[2]$_DFF_P_/SE   data arrival
+             369.5 ^ g_slab[3].u_spine.slot_index_out[2]$_DFF_P_/CLK  + 8.0 uncertainty + 5.2 hold
+              31.5   slack
+
 Budgets
 -------
 
