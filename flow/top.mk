@@ -103,14 +103,25 @@ top-early: $(TOP_BUILD)/3_place.odb
 # because the hold uncertainty of the constraints already covers them.
 TOP_SETUP_MARGIN = 5
 TOP_HOLD_MARGIN = -0.01
-TOP_STAGE_LAYOUT = TOP_NETLIST=$(TOP_BUILD)/synth/$(TOP).v SLAB_VIEW_DIR=$(SLAB_VIEW_DIR) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(LAYOUT)
+# Hold repair may take the kit's hold-delay cells, which the stock dont-use list of weak cells would leave out.
+TOP_HOLD_CELLS = HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
+TOP_STAGE_LAYOUT = HOLD_CELLS="$(TOP_HOLD_CELLS)" TOP_NETLIST=$(TOP_BUILD)/synth/$(TOP).v SLAB_VIEW_DIR=$(SLAB_VIEW_DIR) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(LAYOUT)
 
 top-cts: $(TOP_BUILD)/4_cts.odb
 
 $(TOP_BUILD)/cts.stamp: STAMP_FILES = $(TOP_FUNC_SDC) constraints/$(TOP).shift.sdc flow/top/corners.tcl flow/top/cts.tcl \
   flow/top/port_reference.tcl flow/scan_enable_delay.tcl $(wildcard tools/top_place.tcl)
-$(TOP_BUILD)/cts.stamp: STAMP_VARIABLES = TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_SCAN_ENABLE_CELL TOP_SCAN_ENABLE_MARGIN \
-  SLAB_VIEW_DIR $(KIT_SETTINGS)
+$(TOP_BUILD)/cts.stamp: STAMP_VARIABLES = TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_CELLS TOP_SCAN_ENABLE_CELL \
+  TOP_SCAN_ENABLE_MARGIN TOP_PORT_CAPTURE_LEADS TOP_PORT_DELAY_PORTS TOP_PORT_DELAY_CELL SLAB_VIEW_DIR $(KIT_SETTINGS)
+
+# The gates of the registers that capture the west inputs are clocked ahead of their tap, in ps at FF. The skid
+# registers feed only the head registers, through the skid multiplexer. The head registers feed the loader directly
+# and stay with their tap, since a lead there moved the padding to the loader (runs hold-route-9 and hold-route-14).
+TOP_PORT_CAPTURE_LEADS = u_rx.u_skid_gate.u_cell=30
+
+# Each west data input takes one hold-delay cell at its pin.
+TOP_PORT_DELAY_PORTS = s_axis_tdata[*] s_axis_tlast
+TOP_PORT_DELAY_CELL = HB2xp67_ASAP7_75t_R
 
 # The scan-enable tree's root is delayed until every path from scan_en meets hold by the margin in shift.
 TOP_SCAN_ENABLE_CELL = BUFx4f_ASAP7_75t_L
@@ -118,6 +129,8 @@ TOP_SCAN_ENABLE_MARGIN = 25
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(SLAB_VIEWS) $(TOP_BUILD)/cts.stamp
 	SCAN_ENABLE_CELL=$(TOP_SCAN_ENABLE_CELL) SCAN_ENABLE_MARGIN=$(TOP_SCAN_ENABLE_MARGIN) \
+	PORT_CAPTURE_LEADS="$(TOP_PORT_CAPTURE_LEADS)" PORT_DELAY_PORTS="$(TOP_PORT_DELAY_PORTS)" \
+	PORT_DELAY_CELL=$(TOP_PORT_DELAY_CELL) \
 	$(TOP_STAGE_LAYOUT) flow/top/cts.tcl > $(TOP_BUILD)/cts.log 2>&1 || (tail -30 $(TOP_BUILD)/cts.log; exit 1)
 	cat $(TOP_BUILD)/reports/cts.tree.rpt
 
@@ -135,8 +148,8 @@ TOP_ROUTED_SETUP_MARGIN = 20
 top-route: $(TOP_BUILD)/5_route.odb
 
 $(TOP_BUILD)/route.stamp: STAMP_FILES = $(TOP_FUNC_SDC) constraints/$(TOP).shift.sdc flow/top/corners.tcl flow/top/port_reference.tcl \
-  flow/top/route.tcl $(wildcard tools/top_place.tcl tools/top_route.tcl)
-$(TOP_BUILD)/route.stamp: STAMP_VARIABLES = TOP_ROUTE_ADJUSTMENT TOP_ROUTE_SLACK_FLOOR TOP_ROUTED_HOLD_MARGIN TOP_ROUTED_SETUP_MARGIN \
+  flow/top/route.tcl flow/top/route_repair.tcl $(wildcard tools/top_place.tcl tools/top_route.tcl)
+$(TOP_BUILD)/route.stamp: STAMP_VARIABLES = TOP_HOLD_CELLS TOP_ROUTE_ADJUSTMENT TOP_ROUTE_SLACK_FLOOR TOP_ROUTED_HOLD_MARGIN TOP_ROUTED_SETUP_MARGIN \
   TOP_SETUP_MARGIN TOP_HOLD_MARGIN SLAB_VIEW_DIR $(KIT_SETTINGS)
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/route.stamp
@@ -144,6 +157,9 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/route.stamp
 	ROUTED_SETUP_MARGIN=$(TOP_ROUTED_SETUP_MARGIN) \
 	$(TOP_STAGE_LAYOUT) flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1 || (tail -30 $(TOP_BUILD)/route.log; exit 1)
 	grep -E '^global route|DRT-0199|Total wire length' $(TOP_BUILD)/route.log
+	ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTED_HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN) \
+	ROUTED_SETUP_MARGIN=$(TOP_ROUTED_SETUP_MARGIN) $(TOP_STAGE_LAYOUT) flow/top/route_repair.tcl > $(TOP_BUILD)/route_repair.log 2>&1 \
+	  || (tail -30 $(TOP_BUILD)/route_repair.log; exit 1)
 
 # FILL, FINAL DATABASE AND GDS
 # The GDS takes in the slab's layout that its sign-off reads, so its cell is no longer empty.
@@ -185,9 +201,9 @@ $(TOP_ROUTED_REPORTS) $(TOP_ROUTED_SPEFS) &: $(TOP_BUILD)/final.gds $(TOP_BUILD)
 top-hold-report: $(TOP_BUILD)/reports/hold_buffers.rpt
 	cat $<
 
-$(TOP_BUILD)/reports/hold_buffers.rpt: $(TOP_BUILD)/final.gds flow/top/hold_report.tcl
-	HOLD_DB=$(TOP_BUILD)/final.odb HOLD_REPORT=$@ $(LAYOUT) flow/top/hold_report.tcl > $(TOP_BUILD)/hold_report.log 2>&1 \
-	  || (tail -20 $(TOP_BUILD)/hold_report.log; exit 1)
+$(TOP_BUILD)/reports/hold_buffers.rpt: $(TOP_BUILD)/final.gds $(TOP_ROUTED_SPEFS) flow/top/hold_report.tcl
+	HOLD_DB=$(TOP_BUILD)/final.odb HOLD_SPEF=$(TOP_BUILD)/final.func.spef SLAB_VIEW_DIR=$(SLAB_VIEW_DIR) HOLD_REPORT=$@ \
+	  $(LAYOUT) flow/top/hold_report.tcl > $(TOP_BUILD)/hold_report.log 2>&1 || (tail -20 $(TOP_BUILD)/hold_report.log; exit 1)
 
 # SIGN-OFF
 # Drc is most of the run, and it takes twelve jobs in about 75 minutes (top-signoff-5).

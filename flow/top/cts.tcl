@@ -95,8 +95,8 @@ for {set level 1} {$level <= 3} {incr level} {
 
 # TAPS
 # Each tap drives two roots, one for its slab's clock pin and one for the tree of the top registers beside that slab,
-# so that either can be delayed alone. A register belongs to the tap whose slab lies over it, the end units to the
-# taps of slab 0 and slab 7. Below the top root, the registers that no clock gate drives get a root of their own.
+# so that either can be delayed alone. Below the top root, the registers that no clock gate drives get a root of their
+# own.
 set tap_nets [dict get $node_nets 3]
 set spine_nets {}
 set direct_nets {}
@@ -108,19 +108,59 @@ dict for {k tap_net} $tap_nets {
     lappend direct_nets [add_clock_buffer clk_direct_root_$k $trunk_cell $x $trunk_y $spine_net]
 }
 
+# A unit's registers talk mostly among themselves, so every unit hangs from one tap, the one nearest the mean place of
+# its clock sinks. Each spine stage hangs from the tap of its slab. Split by place alone, the path scale spanned three
+# taps and its pipeline paths crossed two tap boundaries (run hold-before).
+proc unit_of {inst} {
+    set name [$inst getName]
+    if {[regexp {^g_slab\\?\[(\d+)\\?\]\.u_spine\.} $name -> k]} {
+        return "stage $k"
+    }
+    if {[regexp {^([^.]+)\.} $name -> unit]} {
+        return $unit
+    }
+    return $name
+}
+
+proc nearest_tap {x} {
+    set k 0
+    while {$k < $::taps - 1 && $x >= [lindex $::bounds $k]} {
+        incr k
+    }
+    return $k
+}
+
 set bounds {}
 for {set k 1} {$k < $taps} {incr k} {
     lappend bounds [expr {([dict get $nodes 3 [expr {$k - 1}]] + [dict get $nodes 3 $k]) / 2}]
 }
+set places {}
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "drr_slab"} continue
+    dict lappend places [unit_of $inst] [microns [lindex [$inst getLocation] 0]]
+}
+set unit_taps {}
+dict for {unit xs} $places {
+    if {[regexp {^stage (\d+)$} $unit -> k]} {
+        dict set unit_taps $unit $k
+    } else {
+        dict set unit_taps $unit [nearest_tap [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+    }
+}
+set report [open $reports/cts.taps.rpt w]
+dict for {unit k} [lsort -stride 2 -index 0 $unit_taps] {
+    set xs [dict get $places $unit]
+    puts $report [format "%-24s tap %d  sinks %5d  x %7.1f to %7.1f um" $unit $k [llength $xs] \
+        [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+}
+close $report
+
 set gates [lrepeat $taps {}]
 foreach iterm $sinks {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq "drr_slab"} continue
-    set x [microns [lindex [$inst getLocation] 0]]
-    set k 0
-    while {$k < $taps - 1 && $x >= [lindex $bounds $k]} {
-        incr k
-    }
+    set k [dict get $unit_taps [unit_of $inst]]
     if {[string match ICG* [[$inst getMaster] getName]]} {
         $iterm connect [lindex $spine_nets $k]
         lset gates $k [concat [lindex $gates $k] [list [$inst getName]]]
@@ -245,6 +285,16 @@ proc pads_for {gap} {
     expr {max(0, int(round($gap / $::pad_delay)))}
 }
 
+# The west inputs have a minimum delay of 0 from the mean clock arrival, and no common clock path with the registers
+# that capture them, so their hold pays the derates on a whole tree. The gates of those registers are therefore balanced
+# ahead of the rest of their tap, each by its lead in PORT_CAPTURE_LEADS (gate=ps at FF), as far as their paths into
+# other groups have the slack to cover it.
+set port_capture_leads {}
+foreach entry $::env(PORT_CAPTURE_LEADS) {
+    lassign [split $entry =] name lead
+    dict set port_capture_leads $name/CLK $lead
+}
+
 # Each group of a tap is its pad pin and its registers.
 set groups {}
 foreach k [dict keys $tap_nets] direct_net $direct_nets names $gates {
@@ -265,9 +315,12 @@ for {set round 0} {$round < 3} {incr round} {
             set times [lmap register [lindex $group 1] {arrival $register $balance_corner}]
             expr {[tcl::mathop::+ {*}$times] / [llength $times]}
         }]
-        set latest [tcl::mathfunc::max {*}$means]
-        foreach group $tap_groups mean $means {
-            set pads [pads_for [expr {$latest - $mean}]]
+        set leads [lmap group $tap_groups {
+            expr {[dict exists $port_capture_leads [lindex $group 0]] ? [dict get $port_capture_leads [lindex $group 0]] : 0.0}
+        }]
+        set latest [tcl::mathfunc::max {*}[lmap mean $means lead $leads {expr {$mean + $lead}}]]
+        foreach group $tap_groups mean $means lead $leads {
+            set pads [pads_for [expr {$latest - $lead - $mean}]]
             add_pads [lindex $group 0] clk_pad_group_$k $pads
             incr padded $pads
         }
@@ -335,6 +388,19 @@ read_port_sdc shift
 scan_enable_delay $::env(SCAN_ENABLE_CELL) $::env(SCAN_ENABLE_MARGIN) 8 {SS TT FF}
 global_connect
 
+# WEST INPUT DELAY
+# Every west data input reaches a skid register through its input buffer alone and a head register through the skid
+# multiplexer, both against the derates on a whole clock path. One hold-delay cell between the pin and its input buffer
+# covers both registers, where hold repair would pad each of them (run hold-route-8).
+foreach port [get_ports $::env(PORT_DELAY_PORTS)] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set box [$bterm getBBox]
+    set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    insert_buffer -buffer_cell $::env(PORT_DELAY_CELL) -load_pins $loads \
+        -location [list [microns [expr {[$box xMin] + 200}]] [microns [$box yMin]]] -buffer_name hold_port -net_name hold_port
+}
+detailed_placement
+
 # TIMING REPAIR BEHIND THE TREE
 # Port budgets count from the registers nearest the mean arrival, so the constraints are read again now that it is known.
 set ::clock_tree_built 1
@@ -342,7 +408,10 @@ source flow/top/port_reference.tcl
 read_port_sdc func
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# Hold repair alone may take the hold-delay cells, which are slower than a buffer of their area.
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

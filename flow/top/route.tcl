@@ -40,7 +40,10 @@ read_port_sdc func
 # Slew and capacitance keep a margin for the step from global routes to extracted wires.
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# Hold repair alone may take the hold-delay cells, which are slower than a buffer of their area.
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
 # The scan enable is held constant in every mode, and the layout tool gives the cells behind a constant no output slew,
 # where sign-off's timer still measures it (top-signoff-5). Its tree is checked for slew with scan_en free. The
 # constraints are not read again here: a second read measures the port budgets' reference arrival 34 ps late (seen at
@@ -71,13 +74,4 @@ if {$setup < -$::env(ROUTE_SLACK_FLOOR)} {
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 check_antennas
 
-# REPAIR ON EXTRACTED WIRES
-# Repair on routed wires belongs to the layout tool alone, so it stands in a hook beside its other files, which is read
-# where present.
-if {[file exists tools/top_route.tcl]} {
-    source tools/top_route.tcl
-    check_antennas
-}
-
-write_db build/drr_top/5_route.odb
-write_def build/drr_top/5_route.def
+write_db build/drr_top/5_2_detailed.odb
