@@ -21,7 +21,11 @@ CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2201
 MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export SS_LIBS TT_LIBS FF_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
 
-# Scan flops are swapped in after the floorplan, DFFHQx4 has no scan twin and the weak xp cells crowd the pins.
+# CELLS KEPT OUT
+# *x1p* and *xp* are the weak cells of the flow's stock list. The top's hold repair takes the four hold-delay cells
+# among them (TOP_HOLD_CELLS), which routed without a router or pin-access marker (run hold-route-10). The weak logic
+# cells were not tried at either level and stay out. SDF* are the scan flops, which are swapped in after the
+# floorplan. DFFHQx4 has no scan twin, and the design has no falling-edge or asynchronous flop (DFFLQx4, DFFASRHQN).
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN*
 export DONT_USE_CELLS
 
@@ -37,12 +41,12 @@ all: slab-place
 include flow/stamp.mk
 include tools/tools.mk
 include flow/slab.mk
--include flow/slab_back.mk
--include flow/top.mk
--include flow/checks.mk
--include flow/flat.mk
--include flow/equiv.mk
--include flow/maps.mk
+include flow/slab_back.mk
+include flow/top.mk
+include flow/checks.mk
+include flow/flat.mk
+include flow/equiv.mk
+include flow/maps.mk
 include flow/ci.mk
--include flow/handoff.mk
--include flow/scan_enable.mk
+include flow/handoff.mk
+include flow/scan_enable.mk

@@ -4,9 +4,9 @@
 # se_segment. Every slab pin gets a branch of its own from the nearest trunk node, and the flops and gates of each
 # trunk segment get a branch buffer at that node, under which the loads are cut by location into clusters.
 #
-# The whole tree is constant in every mode, so the layout tool's repair sees no slew on it. Its sizes therefore follow
-# sign-off's timer at SS: a leaf drives at most se_leaf_loads pins, any other node at most se_fanout buffers, which keeps
-# every slew under three quarters of the 320 ps limit.
+# The tree is held constant in func and mbist, where the layout tool's repair runs and sees no slew on it, and toggles
+# only in shift. Its sizes therefore follow sign-off's timer at SS: a leaf drives at most se_leaf_loads pins, any other
+# node at most se_fanout buffers, which keeps every slew under three quarters of the 320 ps limit.
 set se_segment 80.0
 set se_leaf_loads 20
 set se_fanout 8
