@@ -112,16 +112,11 @@ top-cts: $(TOP_BUILD)/4_cts.odb
 $(TOP_BUILD)/cts.stamp: STAMP_FILES = $(TOP_FUNC_SDC) constraints/$(TOP).shift.sdc flow/top/corners.tcl flow/top/cts.tcl \
   flow/top/port_reference.tcl flow/scan_enable_delay.tcl $(wildcard tools/top_place.tcl)
 $(TOP_BUILD)/cts.stamp: STAMP_VARIABLES = TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_CELLS TOP_SCAN_ENABLE_CELL \
-  TOP_SCAN_ENABLE_MARGIN TOP_PORT_CAPTURE_LEADS TOP_PORT_DELAY_PORTS TOP_PORT_DELAY_CELL SLAB_VIEW_DIR $(KIT_SETTINGS)
-
-# The gates of the registers that capture the west inputs are clocked ahead of their tap, in ps at FF. The skid
-# registers feed only the head registers, through the skid multiplexer. The head registers feed the loader directly
-# and stay with their tap, since a lead there moved the padding to the loader (runs hold-route-9 and hold-route-14).
-TOP_PORT_CAPTURE_LEADS = u_rx.u_skid_gate.u_cell=30
+  TOP_SCAN_ENABLE_MARGIN TOP_PORT_DELAY_PORTS TOP_PORT_DELAY_CELL SLAB_VIEW_DIR $(KIT_SETTINGS)
 
 # Each west data input takes one hold-delay cell at its pin.
 TOP_PORT_DELAY_PORTS = s_axis_tdata[*] s_axis_tlast
-TOP_PORT_DELAY_CELL = HB2xp67_ASAP7_75t_R
+TOP_PORT_DELAY_CELL = HB4xp67_ASAP7_75t_R
 
 # The scan-enable tree's root is delayed until every path from scan_en meets hold by the margin in shift.
 TOP_SCAN_ENABLE_CELL = BUFx4f_ASAP7_75t_L
@@ -129,7 +124,7 @@ TOP_SCAN_ENABLE_MARGIN = 25
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(SLAB_VIEWS) $(TOP_BUILD)/cts.stamp
 	SCAN_ENABLE_CELL=$(TOP_SCAN_ENABLE_CELL) SCAN_ENABLE_MARGIN=$(TOP_SCAN_ENABLE_MARGIN) \
-	PORT_CAPTURE_LEADS="$(TOP_PORT_CAPTURE_LEADS)" PORT_DELAY_PORTS="$(TOP_PORT_DELAY_PORTS)" \
+	PORT_DELAY_PORTS="$(TOP_PORT_DELAY_PORTS)" \
 	PORT_DELAY_CELL=$(TOP_PORT_DELAY_CELL) \
 	$(TOP_STAGE_LAYOUT) flow/top/cts.tcl > $(TOP_BUILD)/cts.log 2>&1 || (tail -30 $(TOP_BUILD)/cts.log; exit 1)
 	cat $(TOP_BUILD)/reports/cts.tree.rpt

@@ -285,16 +285,6 @@ proc pads_for {gap} {
     expr {max(0, int(round($gap / $::pad_delay)))}
 }
 
-# The west inputs have a minimum delay of 0 from the mean clock arrival, and no common clock path with the registers
-# that capture them, so their hold pays the derates on a whole tree. The gates of those registers are therefore balanced
-# ahead of the rest of their tap, each by its lead in PORT_CAPTURE_LEADS (gate=ps at FF), as far as their paths into
-# other groups have the slack to cover it.
-set port_capture_leads {}
-foreach entry $::env(PORT_CAPTURE_LEADS) {
-    lassign [split $entry =] name lead
-    dict set port_capture_leads $name/CLK $lead
-}
-
 # Each group of a tap is its pad pin and its registers.
 set groups {}
 foreach k [dict keys $tap_nets] direct_net $direct_nets names $gates {
@@ -315,12 +305,9 @@ for {set round 0} {$round < 3} {incr round} {
             set times [lmap register [lindex $group 1] {arrival $register $balance_corner}]
             expr {[tcl::mathop::+ {*}$times] / [llength $times]}
         }]
-        set leads [lmap group $tap_groups {
-            expr {[dict exists $port_capture_leads [lindex $group 0]] ? [dict get $port_capture_leads [lindex $group 0]] : 0.0}
-        }]
-        set latest [tcl::mathfunc::max {*}[lmap mean $means lead $leads {expr {$mean + $lead}}]]
-        foreach group $tap_groups mean $means lead $leads {
-            set pads [pads_for [expr {$latest - $lead - $mean}]]
+        set latest [tcl::mathfunc::max {*}$means]
+        foreach group $tap_groups mean $means {
+            set pads [pads_for [expr {$latest - $mean}]]
             add_pads [lindex $group 0] clk_pad_group_$k $pads
             incr padded $pads
         }
@@ -390,8 +377,9 @@ global_connect
 
 # WEST INPUT DELAY
 # Every west data input reaches a skid register through its input buffer alone and a head register through the skid
-# multiplexer, both against the derates on a whole clock path. One hold-delay cell between the pin and its input buffer
-# covers both registers, where hold repair would pad each of them (run hold-route-8).
+# multiplexer, both against the derates on two whole clock paths, since the port budgets count from the register
+# nearest the mean arrival. One hold-delay cell between the pin and its input buffer covers both registers, where hold
+# repair padded each of them (run hold-route-8).
 foreach port [get_ports $::env(PORT_DELAY_PORTS)] {
     set bterm [$block findBTerm [get_full_name $port]]
     set box [$bterm getBBox]
