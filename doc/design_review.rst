@@ -5,17 +5,18 @@ Design review
 The plan was reviewed twice before design work. After RTL freeze, a closure pass went over the routed top and a
 hand-off review over what the chip integrator receives. Each fault below was shown with a concrete failing case, and
 the fix is in the Lorne-DRR design specification, the Lorne-DRR interface specification, the Lorne-DRR integration
-notes or the flow. Rows R1 to R10 come from the first review of the plan and rows S1 to S5 from the second. Rows C1
-to C3 come from the closure pass and rows H1 to H3 from the hand-off review. Rows P1 to P3 come from reading release
-1.0's constraints and views as a chip integrator will, for release 1.0.1.
+notes or the flow. Rows R1 to R10 come from the first review of the plan and rows S1 to S5 from the second. Rows C1 to
+C3 come from the closure pass and rows H1 to H3 from the hand-off review. Rows P1 to P3 come from reading release
+1.0's constraints and views as a chip integrator will, for release 1.0.1, and rows Q1 to Q5 from the hold recovery of
+release 1.1 (run record ``runs/top_hold_recovery.rst``).
 
 The column 'test or run' names the testbench run (``+test=NAME``), the make target or the later stage that checks the
-fix, and the last column says what has been run so far. The testbench runs and the rows that need the layout are
-those of the release 1.0 build (run clean-2, commit ab51c57, tag v1.0) unless the row names another run. Rows P1 to
-P3 are those of the release 1.0.1 build (run clean-3). Each build's ``make signoff`` ran both testbenches in
-sign-off's bench check, laid out and signed off both levels on the RTL frozen at commit e821b60, and ran flat timing
-and every own check on the final netlists. The hand-off views and maps were then written from it (runs handoff-2 and
-maps-2 for 1.0, handoff-4 and maps-3 for 1.0.1).
+fix, and the last column says what has been run so far. The testbench runs and the rows that need the layout are those
+of the release 1.0 build (run clean-2, commit ab51c57, tag v1.0) unless the row names another run. Rows P1 to P3 are
+those of the release 1.0.1 build (run clean-3), rows Q1 to Q5 those of the release 1.1 build (run clean-5). Each
+build's ``make signoff`` ran both testbenches in sign-off's bench check, laid out and signed off both levels on the
+RTL frozen at commit e821b60, and ran flat timing and every own check on the final netlists. The hand-off views and
+maps were then written from it (runs handoff-2 and maps-2 for 1.0, handoff-4 and maps-3 for 1.0.1).
 
 .. list-table::
    :header-rows: 1
@@ -286,6 +287,53 @@ maps-2 for 1.0, handoff-4 and maps-3 for 1.0.1).
      - Sign-off's hold in ``shift`` at the slab, on the scan inputs and the SE pins.
      - Passed in clean-3. The slab's worst hold in ``shift`` (+11.1 ps at FF) ends at a scan input, and every SE pin
        meets hold by 26.9 ps or more.
+   * - Q1
+     - The top's west data inputs have a minimum delay of 0 counted from the register nearest the mean clock arrival,
+       which shares only the clock port with the skid and head registers. Their hold carries the derates on two whole
+       trees (about 36 ps at FF) against an input buffer of 12 ps, and in release 1.0.1 they took 1,794 of the top's
+       2,355 hold buffers, 1,077 of them behind the input multiplexer where the report counted them on the spine's own
+       paths (hold-before).
+     - medium
+     - Each west data input takes one HB4xp67 hold-delay cell between its pin and its input buffer, shared by both
+       registers. The budget is unchanged. ``make top-hold-report`` charges every buffer to the worst path through it.
+     - ``make top-hold-report``; sign-off's slack and clocks checks.
+     - West port 273 and port paths behind the multiplexer 674 buffers (hold-route-12). Still the largest share, and
+       the 1.0.1 count of the spine's own paths stays above its target of 400 (``signoff/pending``).
+   * - Q2
+     - The top hung each register from the tap whose slab lay over it. The path scale spans taps 5 to 7, and its
+       pipeline crossed two tap boundaries with 26 to 33 ps of pessimism and up to 24 ps of skew: about 230 hold
+       buffers (hold-before).
+     - medium
+     - Every unit hangs from the tap nearest the mean place of its clock sinks, each spine stage from its slab's tap
+       (``cts.taps.rpt``).
+     - ``make top-hold-report``, pairs of clock groups.
+     - No path-scale pair padded across a tap boundary (hold-route-12). The balance pads rose from 286 to 510,
+       because tap 6 now holds the latest tree.
+   * - Q3
+     - The routed repair timed the port budgets from a reference register chosen on global-route estimates, which put
+       the clock 20 to 54 ps late and in another order. That register lay about 20 ps below the routed mean, and the
+       repair padded the west inputs to 57 to 67 ps of hold (hold-route-3).
+     - medium
+     - The routed repair runs in a session of its own that extracts the routed design and chooses the reference on it.
+     - Routed repair log against the final report.
+     - Routed repair inserted 505 hold buffers instead of 1,344 on the same settings' predecessor (hold-route-12,
+       hold-route-3).
+   * - Q4
+     - The stock dont-use list removes the kit's hold-delay cells with the weak cells, so every hold fix was a BUFx2
+       or larger. Allowed to every repair, they were sized into input buffers and setup at SS fell to 14.2 ps
+       (hold-route-1).
+     - low
+     - Hold repair alone takes HB1xp67 to HB4xp67 at every top stage. The reasons for the other patterns stand beside
+       the list.
+     - Router markers and sign-off's slack.
+     - Hold cell area 195.3 to 83.2 um2 (hold-route-12), no router marker.
+   * - Q5
+     - Clocking the skid registers 30 ps ahead of their tap at FF removed their port hold, but took them 44.9 ps from
+       the mean at SS, past sign-off's limit of 44.4 ps for port registers (clean-4).
+     - high
+     - No lead. The delay cell at each pin covers the port.
+     - Sign-off's clocks check.
+     - Passed in hold-route-12's sign-off run of slack, clocks and electrical.
 
 Mutation checks
 ---------------

@@ -460,8 +460,10 @@ Clock and reset
 
 ``clk`` is the only clock, with a period of 888.8 ps in functional operation and MBIST and 10 ns in scan shift. It
 drives a balanced trunk along the spine to one tap under each slab (Lorne-DRR design specification, section
-Clocking). The insertion delay from ``clk`` to the registers of the routed top is given below (run maps-3, extracted
-wires, each slab by its timing model, one corner a session). Insertion is midway between early and late arrival.
+Clocking). Every unit of the top hangs from one tap, each spine stage from its slab's tap. The insertion delay from
+``clk`` to the registers of the routed top is given below (``make maps`` on the layout of the release build clean-5,
+extracted wires, each slab by its timing model, one corner a session). Insertion is midway between early and late
+arrival.
 
 .. list-table::
    :header-rows: 1
@@ -476,58 +478,59 @@ wires, each slab by its timing model, one corner a session). Insertion is midway
      - slab's own tree
    * - SS
      - 7,788 top registers
-     - 526.8 ps
-     - 588.1 ps
-     - 565.1 ps
-     - 61.3 ps
+     - 559.2 ps
+     - 628.1 ps
+     - 598.2 ps
+     - 68.9 ps
      -
    * - SS
      - 8 slab ``clk`` pins
-     - 348.6 ps
-     - 360.5 ps
-     - 355.1 ps
-     - 11.9 ps
+     - 374.8 ps
+     - 396.5 ps
+     - 386.1 ps
+     - 21.7 ps
      - 212.0 ps
    * - TT
      - 7,788 top registers
-     - 401.8 ps
-     - 444.9 ps
-     - 429.3 ps
-     - 43.1 ps
+     - 424.7 ps
+     - 473.3 ps
+     - 453.5 ps
+     - 48.6 ps
      -
    * - TT
      - 8 slab ``clk`` pins
-     - 269.3 ps
-     - 279.4 ps
-     - 274.9 ps
-     - 10.2 ps
+     - 286.2 ps
+     - 305.6 ps
+     - 296.8 ps
+     - 19.4 ps
      - 155.7 ps
    * - FF
      - 7,788 top registers
-     - 330.9 ps
-     - 364.8 ps
-     - 352.6 ps
-     - 33.9 ps
+     - 346.2 ps
+     - 385.6 ps
+     - 371.4 ps
+     - 39.4 ps
      -
    * - FF
      - 8 slab ``clk`` pins
-     - 224.9 ps
-     - 233.8 ps
-     - 229.9 ps
-     - 8.9 ps
+     - 236.5 ps
+     - 253.8 ps
+     - 246.2 ps
+     - 17.3 ps
      - 123.9 ps
 
 A slab register's arrival is its slab's pin arrival plus the slab's own tree from its views. The mean over the slab
-registers then lies 1.2 to 2.0 ps above the top registers' mean (567.1 against 565.1 ps at SS), close to the balance
-that the top's tree aims for. Over top and slab registers together the skew is the top's own (61.3, 43.1 and 33.9 ps).
-Slab 0 has the latest pin (360.5 ps at SS) and slab 5 the earliest (348.6 ps). With the derates of the constraints,
-the top registers' earliest and latest arrivals at SS are 491.0 and 631.3 ps. The budget counts edge-triggered
-registers only, and leaves out the lockup latches and the clock gates. ``build/maps/clock_budget.csv`` gives every
-register and slab pin at each corner.
+registers then lies within 1.3 ps of the top registers' mean (598.1 against 598.2 ps at SS). Slab 6 has the latest
+pin (396.5 ps at SS) and slab 5 the earliest (374.8 ps). With the derates of the constraints, the top registers'
+earliest and latest arrivals at SS are 520.9 and 673.2 ps. The budget counts edge-triggered registers only, and
+leaves out the lockup latches and the clock gates. ``build/maps/clock_budget.csv`` gives every register and slab pin
+at each corner. Release 1.0.1's tree was about 33 ps earlier at SS (mean 565.1 ps, run maps-3).
 
-The skew between slab pins is 11.9 ps at SS, 10.2 ps at TT and 8.9 ps at FF, within the 15 ps between taps that the
-slab's hold budget assumes at every corner (Lorne-DRR design specification, section Slab port budgets). Flat hold at
-the slab pins is met by 54.9 ps or more at FF (run maps-3).
+The skew between slab pins is 21.7 ps at SS, 19.4 ps at TT and 17.3 ps at FF, above the 15 ps between taps that the
+slab's hold budget assumes (Lorne-DRR design specification, section Slab port budgets). The trunk's east level-2
+branch, to taps 6 and 7, routed 11 to 16 ps slower than the others. This stands open in ``signoff/pending``. Flat hold
+at the slab pins, which does not rest on the budget, is met by 45.1 ps or more at FF (out of slab 7 into the path
+scale) and by 83.2 ps into a slab and 96.6 ps from slab to slab (``make flat-timing`` on the same layout).
 
 ``rst_n`` is synchronous and active low, and must be driven from the ``clk`` domain within the input budget below.
 It reaches every register through D = 9 stages (``RESET_STAGES`` = N + 1 in the RTL), counted by the four-state
@@ -871,36 +874,55 @@ for the pessimism of their unshared clock paths, and the stitching removes most 
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
    * - hold buffers, by the path they delay
      - top-route-9
      - clean-3
+     - clean-5
    * - west port inputs
      - 586
      - 717
+     - 273
    * - scan hops
      - 2,658
      - 58
+     - 79
    * - lockup latches
      - 7
      - 6
+     - 12
    * - east port
      - 2
      - 18
-   * - inside the spine
+     - 16
+   * - inside the spine, by their driver
      - 1,441
      - 1,556
-   * - spine to slab and slab to slab
+     - 837
+   * - of these, on paths from or to a port
+     -
+     - 1,077
+     - 674
+   * - spine to slab, slab to spine and slab to slab
      - 0
      - 0
+     - 1
    * - all
      - 4,694
      - 2,355
+     - 1,218
+   * - hold cell area
+     -
+     - 195.3 um2
+     - 83.2 um2
 
-Hold at FF is met by 4.0 ps in the layout tool and by 3.4 ps in sign-off in the release build (run clean-3), less
-than the 8.2 ps and 6.2 ps of top-route-9 (top-signoff-5). ``make top-hold-report`` writes the table from the routed
-top. Clock groups that lie side by side do not share hold buffers.
+Release 1.1 (clean-5) hangs every unit from one clock tap, puts a hold-delay cell (HB4xp67) at each west data input,
+lets hold repair take the kit's hold-delay cells and times the routed repair from a reference register chosen on the
+extracted clock tree. Hold at FF is met by 8.3 ps in the layout tool and by 9.2 ps in sign-off (run
+hold-route-12-signoff on the same layout), against 4.0 ps and 3.4 ps in release 1.0.1 (run clean-3).
+``make top-hold-report`` writes the table from the routed top and charges each buffer of the spine to the worst path
+through it, by pair of clock groups.
 
 ``make maps`` writes the scan map into ``build/maps/scan_chains.txt``. Each chain has a header line with its ports,
 length, latch count and the inverters before ``scan_out``, then a line for each segment with its owner (the top or a

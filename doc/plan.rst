@@ -587,17 +587,35 @@ the pin. The branch points below are derived from the slab origins, which have n
      - 88.1, 253.2, 418.4, 583.5, 748.7, 913.8, 1,079.0, 1,244.1
      - 82.6 um
 
-Every tap is 578 um of trunk from the root. Each tap feeds that slab's ``clk`` pin and the spine registers beside it,
-and the corridor and end registers hang on the outer taps. The top's tree takes the slab's pin-to-register insertion
+Every tap is 578 um of trunk from the root. Each tap feeds that slab's ``clk`` pin and the top registers of the units
+that hang from it. A unit's registers talk mostly among themselves, so each unit hangs from one tap as a whole, the
+tap nearest the mean place of its clock sinks, and each spine stage from its slab's tap. The input, loader, setup,
+configuration and MBIST units hang from tap 0, the path scale, the FIFO and the east reset stages from tap 6, and the
+output unit from tap 7 (``build/drr_top/reports/cts.taps.rpt``). Pipeline paths then cross a tap boundary only
+between neighbouring spine stages. Split by place, as in release 1.0.1, the path scale spanned taps 5 to 7, and its
+paths across two tap boundaries took about 230 hold buffers. The top's tree takes the slab's pin-to-register insertion
 delay from the slab's timing model, so spine and end registers are clocked with the slab registers and not a whole
 slab tree earlier. Crossings between top and slab then carry only OCV and the residual skew, as crossings between
 slabs do. The hold budget below allowed 15 ps of skew between taps.
 
 We planned the slab's own tree at about 250 ps. The views of the release build's slab give 212.0 ps at SS, 155.7 ps at
-TT and 123.9 ps at FF (run maps-3). On the routed top the mean arrival at the slab registers lies 1.2 to 2.0 ps above
-the mean at the top registers (567.1 against 565.1 ps at SS over the top's 7,788 registers). The slab pins are 11.9 ps
-apart at SS, 10.2 ps at TT and 8.9 ps at FF, and the top registers 61.3, 43.1 and 33.9 ps (run maps-3). Every
-register's figure is listed in the Lorne-DRR integration notes (section Clock and reset).
+TT and 123.9 ps at FF (run maps-3). On the routed top of release 1.1 the mean arrival at the slab registers lies
+within 1.3 ps of the mean at the top registers (598.1 against 598.2 ps at SS over the top's 7,788 registers). The slab
+pins are 21.7 ps apart at SS, 19.4 ps at TT and 17.3 ps at FF, and the top registers 68.9, 48.6 and 39.4 ps (make
+maps on the layout of clean-5). The trunk's east level-2 branch, to taps 6 and 7, routed 11 to 16 ps slower than the
+others, so the slab pins exceed the 15 ps that the slab's hold budget allowed (below). Every register's figure is
+listed in the Lorne-DRR integration notes (section Clock and reset).
+
+Each top register group (a clock gate's registers, or the ungated registers of a tap) is padded with BUFx2 cells at
+its root until its mean arrival at FF meets the latest group of its tap, and then the slab pins or the tap's top root
+until slab and top registers meet. In release 1.1 the tree has 510 such pads (286 in release 1.0.1), because tap 6,
+which now holds the path scale and the FIFO, has the latest tree and every other group is padded to it.
+
+The west data inputs' hold at the locked minimum delay of 0 counts from the register nearest the mean arrival, which
+shares only the clock port with the capture registers, so it carries the derates on two whole trees. Each west data
+input therefore takes one HB4xp67 hold-delay cell between its pin and its input buffer, shared by its skid and head
+registers. Clocking those registers ahead of their tap instead took them past sign-off's skew limit at port registers
+(run clean-4).
 
 Inside the slab the tree is built from its south pin. The 16 macros are clocked about 30 ps ahead of their bank
 registers. That eases hold at the macro pins and gives the read cycle the same 30 ps.
@@ -731,12 +749,12 @@ specification (section Slab port timing) and derived here.
   own input paths (minimum input delay -40 ps). Outputs come from registers and have a minimum output delay of 0.
 - Every data port is registered next to its pin inside the slab, so these budgets hold whatever the neighbour does.
 
-The routed top stays within the 15 ps of skew. Its slab clock pins are 11.9 ps apart at SS and 8.9 ps at FF (run
-maps-3), so the skew term of the hold budget holds at both corners. The slab's own tree is shorter than estimated
-(212.0 ps at SS and 123.9 ps at FF), which brings the OCV term down to 21.2 ps at SS and 12.4 ps at FF. The two terms
-add up to 33.1 ps at SS and 21.3 ps at FF, both within the 40 ps. Flat timing, which does not rest on the budget,
-meets hold at every slab pin by 54.9 ps or more at FF (``bist_fail`` of slab 6, run maps-3). Flat hold at the
-slab pins was not read at SS.
+The routed top of release 1.1 does not stay within the 15 ps of skew. Its slab clock pins are 21.7 ps apart at SS
+and 17.3 ps at FF (make maps on clean-5's layout), and the item stands open in the pending list. The slab's own tree
+is shorter than estimated (212.0 ps at SS and 123.9 ps at FF), which brings the OCV term down to 21.2 ps at SS and
+12.4 ps at FF. The two terms add up to 42.9 ps at SS, 2.9 ps beyond the 40 ps, and to 29.7 ps at FF. Flat timing,
+which does not rest on the budget, meets hold at every slab pin by 45.1 ps or more at FF (out of slab 7 into the path
+scale, make flat-timing on the same layout). Flat hold at the slab pins was not read at SS.
 
 ``bist_active`` is an ordinary registered input of the slab and stays free in ``func`` and ``mbist``, so its paths and
 both settings of the bank-register select are timed at 888.8 ps. At the top, ``mbist_active`` is free in ``func`` and

@@ -49,3 +49,20 @@ clean-3,2026-12-22,sign-off (make signoff at b34e510),38.9,0.0,3.4,0,0,5129.5
 maps-3,2026-12-22,make maps on clean-3,,,,,,
 handoff-4,2026-12-22,make handoff on clean-3 (at 351359e),,,,,,
 model-check-2,2026-12-22,model check and self-test on handoff-4,,,,,,
+hold-before,2026-12-22,top route and routed report,34.8,0.0,4.0,0,0,5129.5
+hold-route-1,2026-12-22,top route and routed report,14.2,0.0,8.8,0,0,5035.1
+hold-route-2,2026-12-22,top route and routed report,29.7,0.0,10.4,0,0,5109.8
+hold-route-3,2026-12-22,top route and routed report,29.4,0.0,-3.0,0,0,5072.5
+hold-route-5,2026-12-22,top route and routed report,21.0,0.0,10.4,0,0,5090.1
+hold-route-6,2026-12-22,top route and routed report,32.2,0.0,10.4,0,0,5068.8
+hold-route-7,2026-12-22,top route and routed report,32.9,0.0,10.4,0,0,5036.3
+hold-route-8,2026-12-22,top route and routed report,32.5,0.0,10.4,0,0,5019.2
+hold-route-9,2026-12-22,top route and routed report,29.9,0.0,11.2,0,0,5044.8
+hold-route-10,2026-12-22,top route and routed report,26.2,0.0,11.3,0,0,5012.2
+hold-route-11,2026-12-22,top route and routed report,24.1,0.0,8.0,0,0,5056.5
+hold-route-12,2026-12-22,top route and routed report,21.3,0.0,8.3,0,0,4993.7
+hold-route-13,2026-12-22,top route and routed report,21.4,0.0,11.4,0,0,5080.8
+hold-route-14,2026-12-22,top route and routed report,22.1,0.0,1.0,0,0,5025.3
+hold-route-12-signoff,2026-12-22,top sign-off (slack clocks electrical) on hold-route-12,29.2,0.0,9.2,,,
+clean-4,2026-12-22,make signoff at 7f0a703 (stopped: top clocks failed port skew 44.9 ps),,,,,,
+hold-before-power,2026-12-22,signoff --only power on hold-before (top own cells 14.45 mW),,,,,,
