@@ -66,3 +66,5 @@ hold-route-14,2026-12-22,top route and routed report,22.1,0.0,1.0,0,0,5025.3
 hold-route-12-signoff,2026-12-22,top sign-off (slack clocks electrical) on hold-route-12,29.2,0.0,9.2,,,
 clean-4,2026-12-22,make signoff at 7f0a703 (stopped: top clocks failed port skew 44.9 ps),,,,,,
 hold-before-power,2026-12-22,signoff --only power on hold-before (top own cells 14.45 mW),,,,,,
+clean-5,2026-12-22,sign-off (make signoff at acd3be2),29.2,0.0,9.2,0,0,
+handoff-5,2026-12-22,make handoff and hand-off checks on clean-5,,,,,,

@@ -8,68 +8,86 @@ the ray's path length. It is built in ASAP7 for one clock of 1.125 GHz.
 
 <img src="doc/images/drr_top_routed.png" alt="Routed top: eight slabs in one row over the spine" width="60%">
 
-## Release 1.0.1
+## Release 1.1
 
-Release 1.0.1 times the scan enable in `shift` and hands over timing models with scan arcs. It changes no RTL, no
-outline and no locked limit. One clean `make signoff` from a fresh clone with an empty build folder (run clean-3,
-113 minutes at `THREADS=8`, the first 26 of them beside another run's DRC, commit b34e510) rebuilt both levels from RTL to GDS, the slab's ECO round
-included, and ended with:
+Release 1.1 recovers hold at the top: fewer hold cells, less hold-cell area and a wider hold margin at the same
+clock. The slab, the RTL, the port budgets, the uncertainties, the derates and the locked limits are unchanged. One
+clean `make signoff` from a fresh clone with an empty build folder (run clean-5, commit acd3be2, 80 minutes at `THREADS=8`) rebuilt
+both levels from RTL to GDS and ended with:
 
 ```
-commit b34e510
-wall time 113 min
+commit acd3be2
+wall time 80 min
 SIGNOFF PASS drr_slab: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 SIGNOFF PASS drr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 failed steps: none
 ```
 
-Flat timing of the top with its eight slab netlists met setup and hold in every mode at every corner, and every own
-check passed (scan, reset, SLVT, both floorplans and both equivalence proofs). `make handoff` then wrote the views and
-maps in the same build folder (runs handoff-4 and maps-3), and every hand-off check passed (model-check-2). The tag
-`v1.0.1` is on the commit that brings this page to 1.0.1. The commits from b34e510 to it change only documents, run
-records, pictures, this page and the hand-off self-test's expected message (074efd4), none of which a layout stage
-reads, and the hand-off ran at 351359e with that message.
+Flat timing of the top with its eight slab netlists met setup and hold in every mode at every corner (setup
++17.5 ps at SS, hold +8.3 ps at FF), and every own check passed (scan, reset, SLVT, both floorplans and both
+equivalence proofs). `make handoff` then ran in the same build folder, and every hand-off check passed (run handoff-5). The tag `v1.1` is on the commit that brings
+this page to 1.1. The commits after acd3be2 change only documents, run records, pictures, this page and the pending
+list, none of which a layout stage reads. The record `runs/release_1_1.rst` gives the summary and the hand-off lines.
 
-What changed from 1.0:
+What changed from 1.0.1 (record `runs/top_hold_recovery.rst`):
 
-- `scan_en` is no longer held in `shift`. It is timed as an input against the locked 2.5 ns at the top's pin and
-  4.0 ns at the slab's, setup and hold at every SE pin, test enable and slab pin, which adds 2,716 endpoints in the
-  slab and 7,879 at the top. `func` and `mbist` keep it at 0, and it stays unregistered.
-- The release 1.0 layouts missed hold from `scan_en` at SE pins (sign-off: 2 pins by 8.8 ps in the slab, up to 50
-  pins by 3.6 ps at the top). Each level's clock tree stage now delays the root of its scan-enable buffers by BUFx4f
-  cells at the pin until every path from `scan_en` meets hold by 25 ps: four in each slab and five at the top.
-- Both levels' Liberty models carry setup and hold arcs on `scan_en` beside those of `scan_in`, `scan_out` and the
-  functional ports, one model a corner for every mode, and `make handoff-liberty-check` compares them with the routed
-  netlists in every mode.
-- The slab's stages took the functional case analysis on `scan_en` into their shift hold repair, since a constraints
-  file adds to what was read before. Each shift read now lifts it first.
+- Most of the top's hold cells served the west inputs, not the spine. Their minimum delay of 0 counts from the
+  register nearest the mean clock arrival, which shares only the clock port with the capture registers, so their
+  hold carries the derates on two whole trees. Each west data input now takes one hold-delay cell at its pin, shared
+  by both registers that capture it.
+- Every unit of the top hangs from one clock tap, each spine stage from its slab's tap. Split by place, the path
+  scale spanned three taps.
+- Hold repair may take the kit's hold-delay cells (HB1xp67 to HB4xp67), which the stock dont-use list left out.
+- The routed repair times the port budgets from a reference register chosen on the extracted clock tree, no longer
+  on global-route estimates that put it about 20 ps low and padded the west inputs by as much.
+- `make top-hold-report` charges each hold cell to the worst path through it, by pair of clock groups, with their
+  common point, unshared delay, pessimism, skew and balance pads, and gives the hold cell area.
 
-The record `runs/scan_enable_shift.rst` gives the paths before and after, and `runs/release_1_0_1.rst` the release
-build's summary, flat timing table and hand-off check lines.
+| figure | 1.0.1 (clean-3) | 1.1 (clean-5) |
+|---|---|---|
+| hold cells at the top | 2,355 | 1,218 |
+| west port, on the port nets | 717 | 273 |
+| spine, by their driver (target 400) | 1,556 | 837, in `signoff/pending` |
+| of these, on paths from or to a port | 1,077 | 674 |
+| of these, on register paths | 479 | 163 |
+| scan hops, lockup latches, east port, slab | 58, 6, 18, 0 | 79, 12, 16, 1 |
+| hold cell area (target at most 97.6 um2) | 195.3 um2 | 83.2 um2 |
+| top cells | 30,998 | 30,108 |
+| balance pads in the clock tree | 286 | 510 |
+| hold at FF, top sign-off, every mode | +3.4 ps | +9.2 ps |
+| setup at SS, top sign-off | +38.9 ps | +29.2 ps |
+| top power in `func` (top's own cells; hold cells, clock cells) | 664.7 mW (14.45 mW; 0.66, 1.22 mW) | 664.4 mW (14.18 mW; 0.22, 1.56 mW) |
+
+The hold-cell counts, areas and pads come from `make top-hold-report` and the tree report on each build (clean-3's
+layout rebuilt as run hold-before). The 1.0.1 count by driver was the target's base. Of its 1,556 cells, 1,077 sit
+behind the west input multiplexer on port paths, and the port's hold at the locked budget is the largest share that
+remains. That target is missed and stands in `signoff/pending` with its attempts.
 
 ## Targets and measured results
 
-Every figure below comes from clean-3 at commit b34e510 unless its row names another run.
+Every figure below comes from the release build clean-5 at commit acd3be2 where its row names clean-5, and from the
+release 1.0.1 build clean-3 at commit b34e510 otherwise. The slab, the RTL and the testbenches did not change between
+them.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | clock, slab | 1.125 GHz (888.8 ps), setup at SS, hold at FF | setup +47.7 ps at SS, hold +11.1 ps at FF | clean-3, slab sign-off |
-| clock, top | as above, in `func`, `mbist` and `shift` | setup +38.9 ps at SS, hold +3.4 ps at FF, the slabs timed by their views | clean-3, top sign-off |
-| clock, flat (top with its eight slab netlists) | as above, every mode at SS, TT and FF | setup +28.8 ps at SS, hold +7.4 ps at FF, no violating endpoint | clean-3, `make flat-timing` |
-| `scan_en` in `shift` (10 ns) | setup and hold met, top pin 2.5 ns | setup at SS: slab +4,975.5 ps, top +5,985.8 ps, flat +5,979.2 ps; hold at FF: slab +26.9 ps, top +31.5 ps, flat +35.0 ps; no endpoint misses | clean-3, `make scan-enable-timing`; sign-off slack in `shift` at both levels |
+| clock, top | as above, in `func`, `mbist` and `shift` | setup +29.2 ps at SS, hold +9.2 ps at FF, the slabs timed by their views | clean-5, top sign-off |
+| clock, flat (top with its eight slab netlists) | as above, every mode at SS, TT and FF | setup +17.5 ps at SS, hold +8.3 ps at FF, no violating endpoint | clean-5, `make flat-timing` |
+| `scan_en` in `shift` (10 ns) | setup and hold met, top pin 2.5 ns | setup at SS: slab +4,975.5 ps, top +5,984.1 ps, flat +5,979.8 ps; hold at FF: slab +26.9 ps, top +33.1 ps, flat +33.9 ps; no endpoint misses | clean-5, `make scan-enable-timing`; sign-off slack in `shift` at both levels |
 | throughput | one segment every 4 cycles | 4 cycles per segment | clean-3, top bench `workload` |
 | slab latency | at most 18 cycles | 17 | clean-3, slab bench `workload` |
 | result latency | at most 160 cycles | 155 | clean-3, top bench `workload` |
 | brick load | 8,192 cycles | 8,192 | clean-3, top bench `workload` |
 | MBIST | at most 12,000 cycles, on RTL and netlist | 10,292 on the RTL and on the routed top's netlist | clean-3, top bench `mbist` and gate-level run `final/test=mbist` |
 | SRAM macros | 128 | 128 (16 per slab, 8 slabs) | design |
-| placed cells | about 206,000 (estimate) | 128,926 (12,241 per slab, 30,998 top), 63% of the estimate | clean-3, `make check-slvt` |
-| cell ceilings | slab 24,000, top 44,000 | 12,241 and 30,998 placed | clean-3, sign-off size |
+| placed cells | about 206,000 (estimate) | 128,036 (12,241 per slab, 30,108 top), 62% of the estimate | clean-5, `make check-slvt` |
+| cell ceilings | slab 24,000, top 44,000 | 12,241 and 30,108 placed | clean-5, sign-off size |
 | die area | slab at most 24,128 um2, top at most 251,093 um2 | 24,127.7 and 251,092.2 um2 | clean-3, sign-off goals |
-| SLVT share | at most 32% | 2.83% slab, 10.77% top, 4.74% overall | clean-3, `make check-slvt` |
+| SLVT share | at most 32% | 2.83% slab, 7.59% top, 3.95% overall | clean-5, `make check-slvt` |
 | channels and corridors | at most 12 um | channels 9.98 to 10.03 um, corridors 10.03 and 9.98 um, die 1,331 x 189 um (7.06:1) | clean-3, `make check-top-floorplan` |
 | static IR drop, slab | 0.5% per rail | func 0.161% VDD, 0.178% VSS at 81.3 mW | clean-3 |
-| static IR drop, top | 2.0% per rail | func 1.254% VDD, 0.956% VSS at 664.7 mW | clean-3 |
+| static IR drop, top | 2.0% per rail | func 1.254% on the worst rail at 664.4 mW | clean-5 |
 | slew, capacitance, fanout | Liberty's limits (320 ps at SS) | worst slew 189.1 ps at the top and 258.8 ps in the slab in sign-off; capacitance 7.6 of 23.0 fF | clean-3, sign-off electrical |
 | scan chains | 8, within 10% | slab 334 to 335 flops, full chains 3,617 to 3,666 (1.34%), chain map held against the netlist | clean-3, `make check-scan` |
 | reset | no control output unknown after reset | none unknown in the top's RTL and in both final netlists; 9 stages, ports ready after 9 edges | clean-3, `make check-reset` |
@@ -81,6 +99,18 @@ The drop in `mbist` was measured on release 1.0's layouts (top 1.255% VDD and 0.
 top-mbist-ir-clean2; slab 0.183% and 0.173%, slab-mbist-ir-2) and not again on 1.0.1's.
 
 ## History
+
+Release 1.0.1 is commit 0c006a6, tagged `v1.0.1`, built as commit b34e510 (run clean-3, 113 minutes):
+
+```
+commit b34e510
+SIGNOFF PASS drr_slab: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS drr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+failed steps: none
+```
+
+It timed `scan_en` in `shift` at both levels, delayed the root of each scan-enable tree for hold, and handed over
+models with `scan_en` arcs (`runs/scan_enable_shift.rst`, `runs/release_1_0_1.rst`).
 
 Release 1.0 is commit ab51c57, tagged `v1.0`. Its clean build (run clean-2, 80 minutes at `THREADS=8`) ended with:
 
@@ -97,16 +127,22 @@ figures stand in `runs/signoff.csv` of that commit and in the run records.
 
 ## Closed and open
 
-Closed in 1.0.1: `scan_en` timed in `shift` at both levels and flat, its hold met by the tree's root delay, and both
-levels' models with an arc on every port path of every mode. Closed in 1.0: the top's scan-enable slew
+Closed in 1.1: the top's hold cells halved, their area more than halved, hold at FF widened. Closed in 1.0.1:
+`scan_en` timed in `shift` at both levels and flat, its hold met by the tree's root delay, and both levels' models
+with an arc on every port path of every mode. Closed in 1.0: the top's scan-enable slew
 (`runs/drr_top_scan_enable.rst`), the hold spent on scan hops (`runs/drr_top_hold_structure.rst`), the west port's
-setup that only sign-off saw (`runs/drr_top_closure.rst`), and the hand-off views and maps. `signoff/pending` is
-empty.
+setup that only sign-off saw (`runs/drr_top_closure.rst`), and the hand-off views and maps. `signoff/pending` holds
+one row of the project's own, the hold-cell count above.
 
 Open or not run:
 
-- Hold pads are not shared between clock groups that lie together. Hold buffers on the spine's own paths (1,556 of
-  the top's 2,355) are the largest share.
+- The west inputs' hold at the locked 0 ns minimum delay still takes most of the top's hold cells (273 on the port
+  nets and 674 behind the input multiplexer in clean-5), and the count of hold cells behind the spine's own drivers
+  stays above its target of 400 (`signoff/pending`).
+- The balance pads of the clock tree rose from 286 to 510, and the clock latency at FF from about 373 to 392 ps,
+  because the path scale's registers on one tap made tap 6's tree the latest. The pads were not moved onto shared
+  path.
+- The weak logic cells of the dont-use list (`*xp*`, `*x1p*` but for the hold-delay cells) were not tried.
 - ATPG and fault coverage, crosstalk, and SRAM timing beyond the macro's typical view (every SRAM figure is an
   estimate on that view) were not run.
 - MBIST against a real failing macro: only the testbench's SRAM model can inject a fault.
@@ -129,12 +165,12 @@ the contents and the checks.
 | SPEF | per corner | per corner |
 | SDC | stand-alone, per mode and corner | the same |
 
-| check | what it holds | result (on clean-3) |
+| check | what it holds | result (on clean-5) |
 |---|---|---|
-| `make handoff-liberty-check` | each level's model against its routed netlist, every port path in every mode, within 5 ps | pass (model-check-2 on handoff-4); 18 of 18, largest difference 0.98 ps |
-| `make handoff-sdc-check` | stand-alone constraints against the project's, every endpoint and port, within 0.1 ps | pass (handoff-4); 18 sessions, largest difference 0.001 ps |
-| `make handoff-lef-check` | the abstract read back into an empty floorplan, pins and layers against the routed DEF | pass (handoff-4); 347 of 347 pins, signal pins on M4 to M6, VDD and VSS on M9 |
-| `make handoff-selftest` | each check fails on a bad view | pass (handoff-4); 7 of 7 bad views failed their check |
+| `make handoff-liberty-check` | each level's model against its routed netlist, every port path in every mode, within 5 ps | pass (handoff-5); 18 of 18, largest difference 1.01 ps |
+| `make handoff-sdc-check` | stand-alone constraints against the project's, every endpoint and port, within 0.1 ps | pass (handoff-5); 18 sessions, largest difference 0.0005 ps |
+| `make handoff-lef-check` | the abstract read back into an empty floorplan, pins and layers against the routed DEF | pass (handoff-5); 347 of 347 pins, signal pins on M4 to M6, VDD and VSS on M9 |
+| `make handoff-selftest` | each check fails on a bad view | pass (handoff-5); every bad view failed its check |
 | `make check-scan` | the scan map against the routed netlist, every chain shifted in simulation | pass; 8 chains agree flop by flop and latch by latch |
 
 ## Running it
