@@ -23,7 +23,7 @@ SLAB_LIB = $(SLAB_VIEW_DIR)/$(SLAB)_SS.lib
 SLAB_VIEWS = $(SLAB_LEF) $(foreach corner,$(TOP_CORNERS),$(SLAB_VIEW_DIR)/$(SLAB)_$(corner).lib)
 TOP_LAYOUT = TOP_NETLIST=$(TOP_BUILD)/synth/$(TOP).v SLAB_LEF=$(SLAB_LEF) SLAB_LIB=$(SLAB_LIB) LIB_FILES="$(SS_LIBS)" $(LAYOUT)
 
-.PHONY: top-synth top-views top-floorplan top-place top-early top-cts top-route top-final top-timing top-hold-report top-signoff
+.PHONY: top-synth top-views top-floorplan top-place top-early top-cts top-route top-final top-timing top-hold-report top-tree-report top-signoff
 
 # SLAB VIEWS
 # One session for each corner, so that no view takes another corner's delays.
@@ -112,11 +112,20 @@ top-cts: $(TOP_BUILD)/4_cts.odb
 $(TOP_BUILD)/cts.stamp: STAMP_FILES = $(TOP_FUNC_SDC) constraints/$(TOP).shift.sdc flow/top/corners.tcl flow/top/cts.tcl \
   flow/top/port_reference.tcl flow/scan_enable_delay.tcl $(wildcard tools/top_place.tcl)
 $(TOP_BUILD)/cts.stamp: STAMP_VARIABLES = TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_CELLS TOP_SCAN_ENABLE_CELL \
-  TOP_SCAN_ENABLE_MARGIN TOP_PORT_DELAY_PORTS TOP_PORT_DELAY_CELL SLAB_VIEW_DIR $(KIT_SETTINGS)
+  TOP_SCAN_ENABLE_MARGIN TOP_PORT_DELAY_PORTS TOP_PORT_DELAY_CELL TOP_GATE_ROOT_MIN_GATES TOP_FAR_UNIT_DISTANCE TOP_BRANCH_SPAN_TAPS SLAB_VIEW_DIR \
+  $(KIT_SETTINGS)
 
 # Each west data input takes one hold-delay cell at its pin.
 TOP_PORT_DELAY_PORTS = s_axis_tdata[*] s_axis_tlast
 TOP_PORT_DELAY_CELL = HB4xp67_ASAP7_75t_R
+
+# A unit with this many clock gates or more gives them a gate root of their own; the other gates of a tap share one.
+TOP_GATE_ROOT_MIN_GATES = 8
+# A unit whose sinks' middle stands farther north of the trunk than this, in um, has a top root of its own.
+TOP_FAR_UNIT_DISTANCE = 20
+# A unit whose clock sinks span more than this many tap pitches hangs from a level-2 branch point. None does at 9,
+# since the path scale (two pitches) hung from one took 188 more hold cells at its crossings (run tree-2).
+TOP_BRANCH_SPAN_TAPS = 9
 
 # The scan-enable tree's root is delayed until every path from scan_en meets hold by the margin in shift.
 TOP_SCAN_ENABLE_CELL = BUFx4f_ASAP7_75t_L
@@ -124,7 +133,9 @@ TOP_SCAN_ENABLE_MARGIN = 25
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(SLAB_VIEWS) $(TOP_BUILD)/cts.stamp
 	SCAN_ENABLE_CELL=$(TOP_SCAN_ENABLE_CELL) SCAN_ENABLE_MARGIN=$(TOP_SCAN_ENABLE_MARGIN) \
-	PORT_DELAY_PORTS="$(TOP_PORT_DELAY_PORTS)" \
+	PORT_DELAY_PORTS="$(TOP_PORT_DELAY_PORTS)" GATE_ROOT_MIN_GATES=$(TOP_GATE_ROOT_MIN_GATES) \
+	FAR_UNIT_DISTANCE=$(TOP_FAR_UNIT_DISTANCE) \
+	BRANCH_SPAN_TAPS=$(TOP_BRANCH_SPAN_TAPS) \
 	PORT_DELAY_CELL=$(TOP_PORT_DELAY_CELL) \
 	$(TOP_STAGE_LAYOUT) flow/top/cts.tcl > $(TOP_BUILD)/cts.log 2>&1 || (tail -30 $(TOP_BUILD)/cts.log; exit 1)
 	cat $(TOP_BUILD)/reports/cts.tree.rpt
@@ -139,12 +150,14 @@ TOP_ROUTED_HOLD_MARGIN = 8
 # Sign-off read setup 10 ps below the layout tool on top-route-9, and the west port's paths are the closest, so the
 # routed repair aims 20 ps high.
 TOP_ROUTED_SETUP_MARGIN = 20
+# Once the trunk is routed, each slab pin's chain of pads may lose one pad or gain up to two (flow/top/clock_trim.tcl).
+TOP_TRIM_PAD_CELL = BUFx2_ASAP7_75t_L
 
 top-route: $(TOP_BUILD)/5_route.odb
 
 $(TOP_BUILD)/route.stamp: STAMP_FILES = $(TOP_FUNC_SDC) constraints/$(TOP).shift.sdc flow/top/corners.tcl flow/top/port_reference.tcl \
-  flow/top/route.tcl flow/top/route_repair.tcl $(wildcard tools/top_place.tcl tools/top_route.tcl)
-$(TOP_BUILD)/route.stamp: STAMP_VARIABLES = TOP_HOLD_CELLS TOP_ROUTE_ADJUSTMENT TOP_ROUTE_SLACK_FLOOR TOP_ROUTED_HOLD_MARGIN TOP_ROUTED_SETUP_MARGIN \
+  flow/top/route.tcl flow/top/route_repair.tcl flow/top/clock_trim.tcl $(wildcard tools/top_place.tcl tools/top_route.tcl)
+$(TOP_BUILD)/route.stamp: STAMP_VARIABLES = TOP_TRIM_PAD_CELL TOP_HOLD_CELLS TOP_ROUTE_ADJUSTMENT TOP_ROUTE_SLACK_FLOOR TOP_ROUTED_HOLD_MARGIN TOP_ROUTED_SETUP_MARGIN \
   TOP_SETUP_MARGIN TOP_HOLD_MARGIN SLAB_VIEW_DIR $(KIT_SETTINGS)
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/route.stamp
@@ -153,8 +166,12 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/route.stamp
 	$(TOP_STAGE_LAYOUT) flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1 || (tail -30 $(TOP_BUILD)/route.log; exit 1)
 	grep -E '^global route|DRT-0199|Total wire length' $(TOP_BUILD)/route.log
 	ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTED_HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN) \
-	ROUTED_SETUP_MARGIN=$(TOP_ROUTED_SETUP_MARGIN) $(TOP_STAGE_LAYOUT) flow/top/route_repair.tcl > $(TOP_BUILD)/route_repair.log 2>&1 \
+	ROUTED_SETUP_MARGIN=$(TOP_ROUTED_SETUP_MARGIN) ROUTED_DB=$(TOP_BUILD)/5_2_detailed.odb TRIM_PAD_CELL=$(TOP_TRIM_PAD_CELL) \
+	TRIM_SPEF=$(TOP_BUILD)/5_2_detailed.spef TRIM_REPORT=$(TOP_BUILD)/reports/clock_trim.rpt \
+	REPAIR_SPEF=$(TOP_BUILD)/5_3_trimmed.spef REPAIRED_DB=$(TOP_BUILD)/5_route \
+	$(TOP_STAGE_LAYOUT) flow/top/route_repair.tcl > $(TOP_BUILD)/route_repair.log 2>&1 \
 	  || (tail -30 $(TOP_BUILD)/route_repair.log; exit 1)
+	cat $(TOP_BUILD)/reports/clock_trim.rpt
 
 # FILL, FINAL DATABASE AND GDS
 # The GDS takes in the slab's layout that its sign-off reads, so its cell is no longer empty.
@@ -199,6 +216,26 @@ top-hold-report: $(TOP_BUILD)/reports/hold_buffers.rpt
 $(TOP_BUILD)/reports/hold_buffers.rpt: $(TOP_BUILD)/final.gds $(TOP_ROUTED_SPEFS) flow/top/hold_report.tcl
 	HOLD_DB=$(TOP_BUILD)/final.odb HOLD_SPEF=$(TOP_BUILD)/final.func.spef SLAB_VIEW_DIR=$(SLAB_VIEW_DIR) HOLD_REPORT=$@ \
 	  $(LAYOUT) flow/top/hold_report.tcl > $(TOP_BUILD)/hold_report.log 2>&1 || (tail -20 $(TOP_BUILD)/hold_report.log; exit 1)
+
+# CLOCK TREE REPORT
+# The trunk, the roots and the pads of the routed top with extracted wires, one corner a session, joined with the
+# routed wires of the DEF.
+TREE_CORNERS = SS TT FF
+TREE_DIR = $(TOP_BUILD)/reports/tree
+
+top-tree-report: $(TOP_BUILD)/reports/tree.rpt
+	cat $<
+
+$(TOP_BUILD)/reports/tree.rpt: $(TOP_BUILD)/final.gds $(TOP_ROUTED_SPEFS) flow/top/tree_report.tcl flow/top/tree_table.py
+	rm -rf $(TREE_DIR)
+	mkdir -p $(TREE_DIR)
+	for corner in $(TREE_CORNERS); do \
+	  CORNER=$$corner TREE_DB=$(TOP_BUILD)/final.odb TREE_SPEF=$(TOP_BUILD)/final.func.spef SLAB_VIEW_DIR=$(SLAB_VIEW_DIR) \
+	    TREE_DIR=$(TREE_DIR) $(LAYOUT) flow/top/tree_report.tcl > $(TREE_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(TREE_DIR)/$$corner.log; exit 1; }; \
+	done
+	python3 flow/top/tree_table.py --tables $(TREE_DIR) --def $(TOP_BUILD)/final.def --views $(SLAB_VIEW_DIR) \
+	  --corners $(TREE_CORNERS) --out $@
 
 # SIGN-OFF
 # Drc is most of the run, and it takes twelve jobs in about 75 minutes (top-signoff-5).

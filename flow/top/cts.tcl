@@ -93,24 +93,16 @@ for {set level 1} {$level <= 3} {incr level} {
     }
 }
 
-# TAPS
-# Each tap drives two roots, one for its slab's clock pin and one for the tree of the top registers beside that slab,
-# so that either can be delayed alone. Below the top root, the registers that no clock gate drives get a root of their
-# own.
+# ROOTS
+# A root is where a tree of top registers starts. Each tap is a root, and drives two roots of its own, one for its
+# slab's clock pin and one for the top registers that hang from it, so that either can be delayed alone. A unit whose
+# clock sinks span more than the distance between taps hangs from the level-2 branch point nearest its mean place,
+# which lies one trunk stage earlier and nearer its middle (the path scale spans 333 um, and hung from tap 6 its tree
+# was the latest of the top by 50 ps, run tree-before). Below the top root of each root, the registers that no clock
+# gate drives get a direct root, and the clock gates a gate root, so that a pad before either serves the whole group.
 set tap_nets [dict get $node_nets 3]
-set spine_nets {}
-set direct_nets {}
-dict for {k tap_net} $tap_nets {
-    set x [dict get $nodes 3 $k]
-    [dict get $slab_pins $k] connect [add_clock_buffer clk_slab_root_$k $trunk_cell $x $trunk_y $tap_net]
-    set spine_net [add_clock_buffer clk_spine_root_$k $trunk_cell $x $trunk_y $tap_net]
-    lappend spine_nets $spine_net
-    lappend direct_nets [add_clock_buffer clk_direct_root_$k $trunk_cell $x $trunk_y $spine_net]
-}
+set pitch [expr {[dict get $nodes 3 1] - [dict get $nodes 3 0]}]
 
-# A unit's registers talk mostly among themselves, so every unit hangs from one tap, the one nearest the mean place of
-# its clock sinks. Each spine stage hangs from the tap of its slab. Split by place alone, the path scale spanned three
-# taps and its pipeline paths crossed two tap boundaries (run hold-before).
 proc unit_of {inst} {
     set name [$inst getName]
     if {[regexp {^g_slab\\?\[(\d+)\\?\]\.u_spine\.} $name -> k]} {
@@ -122,62 +114,147 @@ proc unit_of {inst} {
     return $name
 }
 
-proc nearest_tap {x} {
-    set k 0
-    while {$k < $::taps - 1 && $x >= [lindex $::bounds $k]} {
-        incr k
+proc nearest {level x} {
+    set best 0
+    set distance inf
+    dict for {i node_x} [dict get $::nodes $level] {
+        if {abs($x - $node_x) < $distance} {
+            set distance [expr {abs($x - $node_x)}]
+            set best $i
+        }
     }
-    return $k
+    return $best
 }
 
-set bounds {}
-for {set k 1} {$k < $taps} {incr k} {
-    lappend bounds [expr {([dict get $nodes 3 [expr {$k - 1}]] + [dict get $nodes 3 $k]) / 2}]
-}
 set places {}
+set heights {}
 foreach iterm $sinks {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq "drr_slab"} continue
-    dict lappend places [unit_of $inst] [microns [lindex [$inst getLocation] 0]]
+    lassign [$inst getLocation] x y
+    dict lappend places [unit_of $inst] [microns $x]
+    dict lappend heights [unit_of $inst] [microns $y]
 }
-set unit_taps {}
+
+# Each spine stage hangs from the tap of its slab; another unit from the nearest tap, or the nearest level-2 branch
+# point if it spans more than a tap's pitch.
+# A unit whose sinks' middle stands farther north of the trunk than FAR_UNIT_DISTANCE, in an end corridor, hangs from
+# a top root of its own at its tap. Its trees are the latest of the top, and under the tap's shared root they pulled every other group of the
+# tap after them, the west port's capture registers too, which then needed more hold cells (runs tree-7 and tree-8).
+set unit_roots {}
 dict for {unit xs} $places {
+    set mean [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set ys [dict get $heights $unit]
+    set height [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     if {[regexp {^stage (\d+)$} $unit -> k]} {
-        dict set unit_taps $unit $k
+        dict set unit_roots $unit $k
+    } elseif {$span > $::env(BRANCH_SPAN_TAPS) * $pitch} {
+        dict set unit_roots $unit n[nearest 2 $mean]
     } else {
-        dict set unit_taps $unit [nearest_tap [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+        set k [nearest 3 $mean]
+        set distance [expr {abs($height - $trunk_y)}]
+        dict set unit_roots $unit [expr {$distance > $::env(FAR_UNIT_DISTANCE) ? "${k}f" : $k}]
     }
 }
+
+# Roots in use: every tap, and the branch points that a unit hangs from.
+# The slab root hangs from the tap's own cell. A top root hangs from the wire into that cell, one cell earlier, since
+# the top's trees are deeper than the slab pin's path by more than a cell at every root (cts.groups.rpt of run
+# tree-1).
+proc cell_input {net} {
+    [[[$net getFirstOutput] getInst] findITerm A] getNet
+}
+set roots {}
+dict for {k tap_net} $tap_nets {
+    dict set roots $k [list [dict get $nodes 3 $k] $tap_net [cell_input $tap_net]]
+}
+foreach root [lsort -unique [dict values $unit_roots]] {
+    if {[regexp {^(\d+)f$} $root -> k]} {
+        dict set roots $root [dict get $roots $k]
+    }
+    if {[regexp {^n(\d+)$} $root -> i]} {
+        set net [dict get $node_nets 2 $i]
+        dict set roots $root [list [dict get $nodes 2 $i] $net [cell_input $net]]
+    }
+}
+
+set spine_nets {}
+set direct_nets {}
+set gate_nets {}
+dict for {root place} $roots {
+    lassign $place x slab_input top_input
+    if {[dict exists $slab_pins $root]} {
+        [dict get $slab_pins $root] connect [add_clock_buffer clk_slab_root_$root $trunk_cell $x $trunk_y $slab_input]
+    }
+    set spine_net [add_clock_buffer clk_spine_root_$root $trunk_cell $x $trunk_y $top_input]
+    dict set spine_nets $root $spine_net
+    dict set direct_nets $root [add_clock_buffer clk_direct_root_$root $trunk_cell $x $trunk_y $spine_net]
+}
+
 set report [open $reports/cts.taps.rpt w]
-dict for {unit k} [lsort -stride 2 -index 0 $unit_taps] {
+dict for {unit root} [lsort -stride 2 -index 0 $unit_roots] {
     set xs [dict get $places $unit]
-    puts $report [format "%-24s tap %d  sinks %5d  x %7.1f to %7.1f um" $unit $k [llength $xs] \
-        [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+    set kind [expr {[string match n* $root] ? "branch point [string range $root 1 end]" : "tap $root"}]
+    if {[regexp {^(\d+)f$} $root -> k]} {
+        set kind "tap $k, own root"
+    }
+    set ys [dict get $heights $unit]
+    puts $report [format "%-24s %-16s sinks %5d  x %7.1f to %7.1f um, mean y %6.1f um" $unit $kind [llength $xs] \
+        [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 close $report
 
-set gates [lrepeat $taps {}]
+# A unit with many clock gates gives them a gate root of their own under the top root, so that a pad before it serves
+# them all. The other gates of a root share one gate root, so that units that pass data to each other keep a common
+# point low in the tree (with a gate root for each unit, the receive unit's head to the loader took 194 hold cells
+# behind a common point at the top root, run tree-5).
+set gate_counts {}
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        dict incr gate_counts [unit_of $inst]
+    }
+}
+proc gate_group {unit} {
+    if {[dict get $::gate_counts $unit] >= $::env(GATE_ROOT_MIN_GATES)} {
+        return $unit
+    }
+    return "shared [dict get $::unit_roots $unit]"
+}
+set gates {}
+set gate_roots {}
+dict for {root place} $roots {
+    dict set gates $root {}
+}
 foreach iterm $sinks {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq "drr_slab"} continue
-    set k [dict get $unit_taps [unit_of $inst]]
+    set root [dict get $unit_roots [unit_of $inst]]
     if {[string match ICG* [[$inst getMaster] getName]]} {
-        $iterm connect [lindex $spine_nets $k]
-        lset gates $k [concat [lindex $gates $k] [list [$inst getName]]]
+        set unit [gate_group [unit_of $inst]]
+        if {![dict exists $gate_roots $unit]} {
+            set name clk_gate_root_${root}_[dict size $gate_roots]
+            dict set gate_nets $name [add_clock_buffer $name $trunk_cell [lindex [dict get $roots $root] 0] $trunk_y \
+                [dict get $spine_nets $root]]
+            dict set gate_roots $unit $name
+        }
+        $iterm connect [dict get $gate_nets [dict get $gate_roots $unit]]
+        dict lappend gates $root [list [$inst getName] [dict get $gate_roots $unit]]
     } else {
-        $iterm connect [lindex $direct_nets $k]
+        $iterm connect [dict get $direct_nets $root]
     }
 }
 detailed_placement
 
-# TREES UNDER THE TAPS
-# Only the nets behind the top roots and the clock gates are built, so the trunk stays as placed. Their cells are those
-# of the slab's own tree, so that top and slab registers move alike from corner to corner.
+# TREES UNDER THE ROOTS
+# Only the nets behind the direct and gate roots and the clock gates are built, so the trunk stays as placed. Their
+# cells are those of the slab's own tree, so that top and slab registers move alike from corner to corner.
 set tree_cell BUFx12_ASAP7_75t_L
-set tree_nets [lmap net [concat $spine_nets $direct_nets] {$net getName}]
-foreach names $gates {
-    foreach name $names {
-        lappend tree_nets [[[[$block findInst $name] findITerm GCLK] getNet] getName]
+set tree_nets [lmap net [concat [dict values $direct_nets] [dict values $gate_nets]] {$net getName}]
+dict for {root members} $gates {
+    foreach member $members {
+        lappend tree_nets [[[[$block findInst [lindex $member 0]] findITerm GCLK] getNet] getName]
     }
 }
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $tree_cell -buf_list $tree_cell
@@ -186,10 +263,11 @@ estimate_parasitics -placement
 
 # BALANCE TO THE SLAB'S REGISTERS
 # The slab's registers are clocked at its pin plus the insertion delay of its timing model. The tree builder does not
-# count the delay of a clock gate and its own tree, so each gate and each direct root is first delayed by a chain of
-# pads until its registers meet the latest group of the tap. Then either the slab's pin or the top root is delayed at
-# each tap, so that the top's registers, the slab's registers and every other tap meet. This is done at FF, where hold
-# between top and slab is closest.
+# count the delay of a clock gate and its own tree, so each group of a root (its direct registers, or a clock gate's)
+# is delayed by pads until it meets the latest group of the root: first the gate root, by the least that its gates
+# need, then each gate by the rest. Then either the slab pins or each root's top root are delayed, so that the top's
+# registers, the slab's registers and every other root meet. This is done at FF, where hold between top and slab is
+# closest.
 
 # The model gives the earliest and latest insertion as tables over the slew at the clock pin. Both are read at the
 # pin's own slew and averaged.
@@ -230,6 +308,11 @@ proc arrival {pin corner} {
     expr {($early + $late) / 2}
 }
 
+proc mean_arrival {pins corner} {
+    set times [lmap pin $pins {arrival $pin $corner}]
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
 proc tap_registers {net} {
     set pins {}
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
@@ -244,24 +327,26 @@ proc tap_registers {net} {
     return $pins
 }
 
-set slab_clock_pins [dict values [dict map {k iterm} $slab_pins {get_pins [[$iterm getInst] getName]/clk}]]
-set spine_registers {}
-foreach net $spine_nets {
-    lappend spine_registers [tap_registers [get_nets [$net getName]]]
+set slab_clock_pins [dict map {k iterm} $slab_pins {get_pins [[$iterm getInst] getName]/clk}]
+set root_registers [dict map {root net} $spine_nets {tap_registers [get_nets [$net getName]]}]
+
+# Slab registers of each tap: its pin's arrival plus the model's insertion at the pin's slew.
+proc slab_arrivals {corner} {
+    dict map {k pin} $::slab_clock_pins {
+        set slew [get_property $pin slew_max_rise]
+        expr {[arrival $pin $corner] + [model_insertion $::env(SLAB_VIEW_DIR)/drr_slab_$corner.lib $slew]}
+    }
 }
 
-proc tap_arrivals {corner} {
-    global slab_clock_pins spine_registers
-    set arrivals {}
-    foreach pin $slab_clock_pins registers $spine_registers {
-        set slew [get_property $pin slew_max_rise]
-        set insertion [model_insertion $::env(SLAB_VIEW_DIR)/drr_slab_$corner.lib $slew]
-        set times [lmap register $registers {arrival $register $corner}]
-        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        lappend arrivals [list [expr {[arrival $pin $corner] + $insertion}] $mean $insertion \
-            [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+# A root's aim: its own slab's registers, or for a branch point the mean of its two taps' slab registers.
+proc root_aim {root slabs} {
+    if {[regexp {^(\d+)f$} $root -> k]} {
+        return [dict get $slabs $k]
     }
-    return $arrivals
+    if {[regexp {^n(\d+)$} $root -> i]} {
+        return [expr {([dict get $slabs [expr {2 * $i}]] + [dict get $slabs [expr {2 * $i + 1}]]) / 2}]
+    }
+    dict get $slabs $root
 }
 
 # A pad adds about 12 ps at FF, and each round adds as many pads as a gap holds.
@@ -285,30 +370,59 @@ proc pads_for {gap} {
     expr {max(0, int(round($gap / $::pad_delay)))}
 }
 
-# Each group of a tap is its pad pin and its registers.
+# The groups of a root: its direct registers, and each clock gate's with the gate root that it shares.
 set groups {}
-foreach k [dict keys $tap_nets] direct_net $direct_nets names $gates {
-    set tap_groups [list [list clk_direct_root_$k/A [tap_registers [get_nets [$direct_net getName]]]]]
-    foreach name $names {
+dict for {root direct_net} $direct_nets {
+    set root_groups [list [list clk_direct_root_$root/A [tap_registers [get_nets [$direct_net getName]]] {}]]
+    foreach member [dict get $gates $root] {
+        lassign $member name gate_root
         set registers [tap_registers [get_nets -of_objects [get_pins $name/GCLK]]]
         if {[llength $registers]} {
-            lappend tap_groups [list $name/CLK $registers]
+            lappend root_groups [list $name/CLK $registers $gate_root]
         }
     }
-    lappend groups $tap_groups
+    dict set groups $root $root_groups
 }
+
+# The groups before any pad, for the record.
+set report [open $reports/cts.groups.rpt w]
+puts $report [format "%-5s %-48s %9s %9s %9s" root group registers mean_ps latest_ps]
+dict for {root root_groups} $groups {
+    foreach group $root_groups {
+        set times [lmap register [lindex $group 1] {arrival $register $balance_corner}]
+        puts $report [format "%-5s %-48s %9d %9.1f %9.1f" $root [lindex $group 0] [llength $times] \
+            [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
+    }
+}
+set slabs [slab_arrivals $balance_corner]
+dict for {k slab} $slabs {
+    puts $report [format "%-5s %-48s %9s %9.1f" $k "slab registers" - $slab]
+}
+close $report
 
 for {set round 0} {$round < 3} {incr round} {
     set padded 0
-    foreach k [dict keys $tap_nets] tap_groups $groups {
-        set means [lmap group $tap_groups {
-            set times [lmap register [lindex $group 1] {arrival $register $balance_corner}]
-            expr {[tcl::mathop::+ {*}$times] / [llength $times]}
-        }]
+    dict for {root root_groups} $groups {
+        set means [lmap group $root_groups {mean_arrival [lindex $group 1] $balance_corner}]
         set latest [tcl::mathfunc::max {*}$means]
-        foreach group $tap_groups mean $means {
-            set pads [pads_for [expr {$latest - $mean}]]
-            add_pads [lindex $group 0] clk_pad_group_$k $pads
+        set needs [lmap mean $means {pads_for [expr {$latest - $mean}]}]
+        # A unit's gates share the least that any of them needs, before their gate root.
+        set shared {}
+        foreach group $root_groups need $needs {
+            set gate_root [lindex $group 2]
+            if {$gate_root eq ""} continue
+            if {![dict exists $shared $gate_root] || $need < [dict get $shared $gate_root]} {
+                dict set shared $gate_root $need
+            }
+        }
+        dict for {gate_root pads} $shared {
+            add_pads $gate_root/A clk_pad_gate_${root}_ $pads
+            incr padded $pads
+        }
+        foreach group $root_groups need $needs {
+            set gate_root [lindex $group 2]
+            set pads [expr {$gate_root eq "" ? $need : $need - [dict get $shared $gate_root]}]
+            add_pads [lindex $group 0] clk_pad_group_${root}_ $pads
             incr padded $pads
         }
     }
@@ -317,21 +431,27 @@ for {set round 0} {$round < 3} {incr round} {
     if {!$padded} break
 }
 
-set arrivals [tap_arrivals $balance_corner]
-set slab_mean [expr {[tcl::mathop::+ {*}[lmap pair $arrivals {lindex $pair 0}]] / [llength $arrivals]}]
-set spine_latest [tcl::mathfunc::max {*}[lmap pair $arrivals {lindex $pair 1}]]
+# Then the slab pins all together, by the gap from the slab registers' mean to the latest root, and each root's top
+# root by what remains to its aim.
+set slabs [slab_arrivals $balance_corner]
+set slab_mean [expr {[tcl::mathop::+ {*}[dict values $slabs]] / [dict size $slabs]}]
+# The roots of far units do not set the slab pins' pads: they stay late where they are late.
+set spine_latest [tcl::mathfunc::max {*}[lmap {root registers} $root_registers {
+    if {[string match *f $root]} continue
+    mean_arrival $registers $balance_corner
+}]]
 set slab_pads [pads_for [expr {$spine_latest - $slab_mean}]]
-foreach k [dict keys $tap_nets] {
-    add_pads clk_slab_root_$k/A clk_pad_slab_$k $slab_pads
+foreach k [dict keys $slab_pins] {
+    add_pads clk_slab_root_$k/A clk_pad_slab_${k}_ $slab_pads
 }
 for {set round 0} {$round < 3} {incr round} {
     detailed_placement
     estimate_parasitics -placement
+    set slabs [slab_arrivals $balance_corner]
     set padded 0
-    foreach k [dict keys $tap_nets] pair [tap_arrivals $balance_corner] {
-        lassign $pair slab spine
-        set pads [pads_for [expr {$slab - $spine}]]
-        add_pads clk_spine_root_$k/A clk_pad_spine_$k $pads
+    dict for {root registers} $root_registers {
+        set pads [pads_for [expr {[root_aim $root $slabs] - [mean_arrival $registers $balance_corner]}]]
+        add_pads clk_spine_root_$root/A clk_pad_spine_${root}_ $pads
         incr padded $pads
     }
     if {!$padded} break
@@ -339,26 +459,28 @@ for {set round 0} {$round < 3} {incr round} {
 detailed_placement
 estimate_parasitics -placement
 
-# Repair must neither size nor remove the trunk, the tap roots or the pads.
-set_dont_touch [get_cells {clk_trunk_* clk_slab_root_* clk_spine_root_* clk_direct_root_* clk_pad_*}]
+# Repair must neither size nor remove the trunk, the roots or the pads.
+set_dont_touch [get_cells {clk_trunk_* clk_slab_root_* clk_spine_root_* clk_direct_root_* clk_gate_root_* clk_pad_*}]
 
 # TREE REPORT
 proc write_tree_report {path} {
-    global slab_clock_pins pad_count
+    global slab_clock_pins root_registers pad_count
     set report [open $path w]
     puts $report "pad buffers $pad_count"
     foreach corner {SS TT FF} {
-        set pins [lmap pin $slab_clock_pins {arrival $pin $corner}]
-        set skew [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]
+        set pins [dict map {k pin} $slab_clock_pins {arrival $pin $corner}]
+        set skew [expr {[tcl::mathfunc::max {*}[dict values $pins]] - [tcl::mathfunc::min {*}[dict values $pins]]}]
         puts $report [format "\n%s slab pin skew %.1f ps" $corner $skew]
-        puts $report [format "%-6s %4s %9s %10s %15s %14s %9s %9s %9s" corner tap slab_pin insertion slab_registers \
+        puts $report [format "%-6s %4s %9s %15s %14s %9s %9s %9s" corner root slab_pin slab_registers \
             top_registers top-slab earliest latest]
-        set k 0
-        foreach pair [tap_arrivals $corner] pin $pins {
-            lassign $pair slab spine insertion earliest latest
-            puts $report [format "%-6s %4d %9.1f %10.1f %15.1f %14.1f %9.1f %9.1f %9.1f" $corner $k $pin $insertion $slab \
-                $spine [expr {$spine - $slab}] $earliest $latest]
-            incr k
+        set slabs [slab_arrivals $corner]
+        dict for {root registers} $root_registers {
+            set times [lmap register $registers {arrival $register $corner}]
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            set aim [root_aim $root $slabs]
+            set pin [expr {[dict exists $pins $root] ? [format %.1f [dict get $pins $root]] : "-"}]
+            puts $report [format "%-6s %4s %9s %15.1f %14.1f %9.1f %9.1f %9.1f" $corner $root $pin $aim $mean \
+                [expr {$mean - $aim}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
         }
     }
     close $report
@@ -388,6 +510,10 @@ foreach port [get_ports $::env(PORT_DELAY_PORTS)] {
         -location [list [microns [expr {[$box xMin] + 200}]] [microns [$box yMin]]] -buffer_name hold_port -net_name hold_port
 }
 detailed_placement
+
+# The ports' own buffers and the hold-delay cells stay: setup repair at this stage took out both on four west inputs,
+# which then met logic with no buffer between, against sign-off's rule (run tree-10).
+set_dont_touch [get_cells {input* output* hold_port*}]
 
 # TIMING REPAIR BEHIND THE TREE
 # Port budgets count from the registers nearest the mean arrival, so the constraints are read again now that it is known.

@@ -145,7 +145,7 @@ proc clock_path {iterm} {
 proc group_of {cells} {
     set tap ?
     foreach cell $cells {
-        if {[regexp {^clk_(slab|spine)_root_(\d+)$} $cell -> kind k]} {
+        if {[regexp {^clk_(slab|spine)_root_(n?\d+f?)$} $cell -> kind k]} {
             set tap $k
         }
     }
@@ -154,7 +154,7 @@ proc group_of {cells} {
         if {[string match ICG* $master]} {
             return [list $tap "gate $cell"]
         }
-        if {[regexp {^clk_direct_root_(\d+)$} $cell -> k]} {
+        if {[regexp {^clk_direct_root_(n?\d+f?)$} $cell -> k]} {
             return [list $tap "direct $k"]
         }
         if {[regexp {^clk_slab_root_(\d+)$} $cell -> k]} {
