@@ -19,7 +19,7 @@ ci-top-layout: top-place check-top-floorplan top-early
 
 # A clean checkout's CI run has only the placed layouts, and every own check is also seen to fail on a bad input.
 ci-checks:
-	$(MAKE) --no-print-directory check-slvt check-scan check-reset check-selftest CHECK_STAGE=place
+	$(MAKE) --no-print-directory check-slvt check-scan check-reset check-selftest mbist-drop-selftest CHECK_STAGE=place
 
 CI_STEPS = ci-model ci-slab-function ci-top-function ci-slab-layout ci-top-layout ci-checks
 
@@ -49,6 +49,45 @@ check-top-floorplan: $(TOP_BUILD)/3_place.odb flow/check_top_floorplan.py flow/c
 SIGNOFF_SUMMARY = build/signoff_summary.txt
 OWN_CHECKS = check-floorplan check-top-floorplan check-scan check-reset check-slvt slab-equiv-final top-equiv
 
+# DROP IN MBIST
+# Sign-off's whole run judges power and drop in func. Its power and drop checks run once more in mbist at each level,
+# through the configuration's power mode and workload variables, each into a folder of its own. The slab's workload is
+# its bench's March test and the top's its MBIST test. A failed or missing check fails the step.
+MBIST_DROP_SUMMARY = build/mbist_drop.txt
+
+.PHONY: mbist-drop
+mbist-drop:
+	@mkdir -p build; status=0; \
+	$(SIGNOFF) run signoff/$(SLAB).toml --only power,ir -D power_mode=mbist -D power_run=test=march -j $(THREADS) \
+	  --out $(SLAB_BUILD)/signoff_mbist > build/slab_mbist_drop.log 2>&1 || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml --only power,ir -D power_mode=mbist -D power_run=test=mbist -j $(THREADS) \
+	  --out $(TOP_BUILD)/signoff_mbist > build/top_mbist_drop.log 2>&1 || status=1; \
+	tail -n 12 build/slab_mbist_drop.log build/top_mbist_drop.log; \
+	python3 flow/mbist_drop.py --report $(SLAB)=$(SLAB_BUILD)/signoff_mbist/report.json \
+	  $(TOP)=$(TOP_BUILD)/signoff_mbist/report.json --out $(MBIST_DROP_SUMMARY) || status=1; \
+	exit $$status
+
+# The summary passes a report whose checks passed and fails each bad one.
+MBIST_DROP_SELFTEST = build/selftest/mbist_drop
+
+.PHONY: mbist-drop-selftest
+mbist-drop-selftest: flow/mbist_drop.py flow/mbist_drop_cases.py flow/expect_failure.py
+	rm -rf $(MBIST_DROP_SELFTEST)
+	python3 flow/mbist_drop_cases.py --out $(MBIST_DROP_SELFTEST)
+	python3 flow/mbist_drop.py --report good=$(MBIST_DROP_SELFTEST)/good.json --out $(MBIST_DROP_SELFTEST)/good.txt
+	python3 flow/expect_failure.py --name mbist_drop_ir_failed --reason '^FAIL bad ir fail' \
+	  --log $(MBIST_DROP_SELFTEST)/ir_failed.log -- python3 flow/mbist_drop.py \
+	  --report bad=$(MBIST_DROP_SELFTEST)/ir_failed.json --out $(MBIST_DROP_SELFTEST)/ir_failed.txt
+	python3 flow/expect_failure.py --name mbist_drop_no_power --reason 'check power is missing' \
+	  --log $(MBIST_DROP_SELFTEST)/no_power.log -- python3 flow/mbist_drop.py \
+	  --report bad=$(MBIST_DROP_SELFTEST)/no_power.json --out $(MBIST_DROP_SELFTEST)/no_power.txt
+	python3 flow/expect_failure.py --name mbist_drop_no_figure --reason 'figures ir_drop_pct are missing' \
+	  --log $(MBIST_DROP_SELFTEST)/no_figure.log -- python3 flow/mbist_drop.py \
+	  --report bad=$(MBIST_DROP_SELFTEST)/no_figure.json --out $(MBIST_DROP_SELFTEST)/no_figure.txt
+	python3 flow/expect_failure.py --name mbist_drop_missing --reason 'missing report' \
+	  --log $(MBIST_DROP_SELFTEST)/missing.log -- python3 flow/mbist_drop.py \
+	  --report bad=$(MBIST_DROP_SELFTEST)/absent.json --out $(MBIST_DROP_SELFTEST)/missing.txt
+
 .PHONY: signoff
 signoff:
 	@mkdir -p build; start=$$(date +%s); failed=""; \
@@ -56,12 +95,14 @@ signoff:
 	step() { echo "== $$1 ($$(date +%H:%M:%S))"; shift; "$$@"; }; \
 	step "slab layout" $(MAKE) --no-print-directory slab-eco slab-views || failed="$$failed slab-layout"; \
 	( $(MAKE) --no-print-directory slab-signoff > build/slab_signoff.log 2>&1 ) & slab_run=$$!; \
-	step "top layout" $(MAKE) --no-print-directory top-final top-timing top-hold-report || failed="$$failed top-layout"; \
+	step "top layout" $(MAKE) --no-print-directory top-final top-timing top-hold-report top-tree-report || failed="$$failed top-layout"; \
 	wait $$slab_run || failed="$$failed slab-signoff"; \
 	tail -n 40 build/slab_signoff.log; \
 	step "top sign-off" $(MAKE) --no-print-directory top-signoff > build/top_signoff.log 2>&1 || failed="$$failed top-signoff"; \
 	tail -n 40 build/top_signoff.log; \
+	step "mbist drop" $(MAKE) --no-print-directory mbist-drop || failed="$$failed mbist-drop"; \
 	step "flat timing" $(MAKE) --no-print-directory flat-timing || failed="$$failed flat-timing"; \
+	step "slab pin hold" $(MAKE) --no-print-directory maps-slab-hold || failed="$$failed slab-pin-hold"; \
 	step "scan enable timing" $(MAKE) --no-print-directory scan-enable-timing || failed="$$failed scan-enable-timing"; \
 	for check in $(OWN_CHECKS); do \
 	  step "$$check" $(MAKE) --no-print-directory CHECK_STAGE=final $$check || failed="$$failed $$check"; \
@@ -69,6 +110,7 @@ signoff:
 	{ echo "commit $$commit"; \
 	  echo "wall time $$(( ($$(date +%s) - start) / 60 )) min"; \
 	  grep -h '^SIGNOFF' build/slab_signoff.log build/top_signoff.log; \
+	  cat $(MBIST_DROP_SUMMARY) 2>/dev/null; \
 	  cat $(FLAT_BUILD)/summary.txt 2>/dev/null; \
 	  grep -h ' scan_en endpoints' $(SCAN_EN_BUILD)/summary.txt 2>/dev/null; \
 	  echo "failed steps:$${failed:- none}"; } | tee $(SIGNOFF_SUMMARY); \

@@ -1,4 +1,4 @@
-.PHONY: maps maps-budgets maps-pins maps-scan maps-bist maps-clock
+.PHONY: maps maps-budgets maps-pins maps-scan maps-bist maps-clock maps-slab-hold
 
 # MAPS FOR INTEGRATION
 # Written from the routed top, the slab after its ECO round and its views. Nothing here rebuilds a layout stage.
@@ -11,7 +11,7 @@ MAPS_TOP_NETLIST = $(TOP_BUILD)/final.v
 MAPS_SLAB_NETLIST = $(SLAB_BUILD)/eco/$(SLAB).v
 MAPS_VIEWS = $(SLAB_BUILD)/views
 
-maps: maps-budgets maps-pins maps-scan maps-bist maps-clock
+maps: maps-budgets maps-pins maps-scan maps-bist maps-clock maps-slab-hold
 
 # maps_session(name, script, folder, log, settings): one session of the layout tool, timed, that stops the target
 # only at the end
@@ -52,6 +52,25 @@ maps-budgets:
 	python3 flow/maps/budget_table.py --budgets $(MAPS_BUDGETS) --boundary $(MAPS_BOUNDARY) \
 	  --netlist $(MAPS_SLAB_NETLIST) $(MAPS_TOP_NETLIST) --modes $(MAPS_MODES) --corners $(MAPS_CORNERS) \
 	  --setup-corner $(MAPS_SETUP_CORNER) --hold-corner $(MAPS_HOLD_CORNER) --out $(MAPS_BUILD) || status=1; \
+	exit $$status
+
+# HOLD AT THE SLAB PINS
+# Flat hold through every slab pin group, at each corner, in func: the worst group of each corner and kind of pin.
+MAPS_SLAB_HOLD = $(MAPS_BUILD)/slab_hold
+MAPS_SLAB_HOLD_CORNERS = SS FF
+
+maps-slab-hold:
+	rm -rf $(MAPS_SLAB_HOLD)
+	mkdir -p $(MAPS_SLAB_HOLD)
+	@status=0; \
+	for corner in $(MAPS_SLAB_HOLD_CORNERS); do \
+	  $(call maps_session,slab pin hold $$corner,flow/maps/boundary.tcl,$(MAPS_SLAB_HOLD),func.$$corner,\
+	    MODE=func CORNER=$$corner BOUNDARY_CHECK=hold BOUNDARY_SDC=constraints/$(TOP).func.sdc \
+	    BOUNDARY_DIR=$(MAPS_SLAB_HOLD) TOP_NETLIST=$(MAPS_TOP_NETLIST) SLAB_NETLIST=$(MAPS_SLAB_NETLIST) \
+	    TOP_SPEF=$(TOP_BUILD)/final.func.spef SLAB_SPEF=$(MAPS_VIEWS)/$(SLAB)_$$corner.spef); \
+	done; \
+	python3 flow/maps/slab_hold.py --boundary $(MAPS_SLAB_HOLD) --corners $(MAPS_SLAB_HOLD_CORNERS) \
+	  --out $(MAPS_BUILD)/slab_hold.txt || status=1; \
 	exit $$status
 
 # PIN ORDER

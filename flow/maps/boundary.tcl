@@ -69,11 +69,17 @@ foreach slab $slabs {
 }
 
 # WORST PATH OF EACH GROUP
-# Setup is read at the slow corner and hold at the fast one. A group whose every path is cut or held constant has
-# no path, and is written as untimed.
-set kind [expr {$corner eq "FF" ? "min" : "max"}]
-set check [expr {$kind eq "max" ? "setup" : "hold"}]
-set out [open $::env(BOUNDARY_DIR)/$mode.$corner.boundary w]
+# Setup is read at the slow corner and hold at the fast one, unless BOUNDARY_CHECK names the check, which then also
+# names the file. A group whose every path is cut or held constant has no path, and is written as untimed.
+if {[info exists ::env(BOUNDARY_CHECK)]} {
+    set check $::env(BOUNDARY_CHECK)
+    set kind [dict get {setup max hold min} $check]
+    set out [open $::env(BOUNDARY_DIR)/$mode.$corner.$check.boundary w]
+} else {
+    set kind [expr {$corner eq "FF" ? "min" : "max"}]
+    set check [expr {$kind eq "max" ? "setup" : "hold"}]
+    set out [open $::env(BOUNDARY_DIR)/$mode.$corner.boundary w]
+}
 puts $out "# mode corner check level group direction bits slack_ps startpoint endpoint"
 dict for {key pins} $groups {
     lassign $key level bus direction
