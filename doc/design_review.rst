@@ -8,15 +8,17 @@ the fix is in the Lorne-DRR design specification, the Lorne-DRR interface specif
 notes or the flow. Rows R1 to R10 come from the first review of the plan and rows S1 to S5 from the second. Rows C1 to
 C3 come from the closure pass and rows H1 to H3 from the hand-off review. Rows P1 to P3 come from reading release
 1.0's constraints and views as a chip integrator will, for release 1.0.1, and rows Q1 to Q5 from the hold recovery of
-release 1.1 (run record ``runs/top_hold_recovery.rst``).
+release 1.1 (run record ``runs/top_hold_recovery.rst``), and rows T1 to T6 from the clock tree of release 1.2 (run
+record ``runs/top_clock_tree.rst``).
 
 The column 'test or run' names the testbench run (``+test=NAME``), the make target or the later stage that checks the
 fix, and the last column says what has been run so far. The testbench runs and the rows that need the layout are those
 of the release 1.0 build (run clean-2, commit ab51c57, tag v1.0) unless the row names another run. Rows P1 to P3 are
-those of the release 1.0.1 build (run clean-3), rows Q1 to Q5 those of the release 1.1 build (run clean-5). Each
-build's ``make signoff`` ran both testbenches in sign-off's bench check, laid out and signed off both levels on the
-RTL frozen at commit e821b60, and ran flat timing and every own check on the final netlists. The hand-off views and
-maps were then written from it (runs handoff-2 and maps-2 for 1.0, handoff-4 and maps-3 for 1.0.1).
+those of the release 1.0.1 build (run clean-3), rows Q1 to Q5 those of the release 1.1 build (run clean-5), and rows
+T1 to T6 those of the runs that they name. Each build's ``make signoff`` ran both testbenches in sign-off's bench
+check, laid out and signed off both levels on the RTL frozen at commit e821b60, and ran flat timing and every own
+check on the final netlists. The hand-off views and maps were then written from it (runs handoff-2 and maps-2 for 1.0,
+handoff-4 and maps-3 for 1.0.1).
 
 .. list-table::
    :header-rows: 1
@@ -298,7 +300,8 @@ maps were then written from it (runs handoff-2 and maps-2 for 1.0, handoff-4 and
        registers. The budget is unchanged. ``make top-hold-report`` charges every buffer to the worst path through it.
      - ``make top-hold-report``; sign-off's slack and clocks checks.
      - West port 273 and port paths behind the multiplexer 674 buffers (hold-route-12). Still the largest share, and
-       the 1.0.1 count of the spine's own paths stays above its target of 400 (``signoff/pending``).
+       the 1.0.1 count of the spine's own paths stayed above its target of 400. In release 1.2 the west port nets
+       take 276 and the spine's own drivers 77, within the target (T4, T5, run tree-12).
    * - Q2
      - The top hung each register from the tap whose slab lay over it. The path scale spans taps 5 to 7, and its
        pipeline crossed two tap boundaries with 26 to 33 ps of pessimism and up to 24 ps of skew: about 230 hold
@@ -308,7 +311,9 @@ maps were then written from it (runs handoff-2 and maps-2 for 1.0, handoff-4 and
        (``cts.taps.rpt``).
      - ``make top-hold-report``, pairs of clock groups.
      - No path-scale pair padded across a tap boundary (hold-route-12). The balance pads rose from 286 to 510,
-       because tap 6 now holds the latest tree.
+       because tap 6 now held the latest tree. In release 1.2 the pads fell to 229 (run tree-12): the top roots hang
+       one trunk cell ahead of the slab roots, a unit's gates share a pad before their gate root, and the corridor
+       units have a root of their own (T2 to T4). The path scale still hangs from tap 6 alone.
    * - Q3
      - The routed repair timed the port budgets from a reference register chosen on global-route estimates, which put
        the clock 20 to 54 ps late and in another order. That register lay about 20 ps below the routed mean, and the
@@ -334,6 +339,60 @@ maps were then written from it (runs handoff-2 and maps-2 for 1.0, handoff-4 and
      - No lead. The delay cell at each pin covers the port.
      - Sign-off's clocks check.
      - Passed in hold-route-12's sign-off run of slack, clocks and electrical.
+   * - T1
+     - The trunk's detailed routes set the slab pin skew. Its nets share the spine's M6 with the buses and step
+       between tracks over M7 by chance (12 to 127 vias a segment), so the placement estimate's 3.9 ps of skew at SS
+       became 21.7 ps routed, and the slab hold budget came to 42.9 ps against 40 (tree-before, release 1.1). A
+       rule of double width and spacing made every segment jog (tree-1).
+     - high
+     - After detailed routing each slab pin's chain of pads loses one pad or gains up to two on extracted wires, the
+       least skew at the worst corner, and the changed nets are routed again (``flow/top/clock_trim.tcl``).
+     - ``make top-tree-report``; ``make maps-slab-hold``; flat timing.
+     - 11.3, 9.3 and 8.6 ps at SS, TT and FF, budget 32.5 ps at SS (tree-12).
+   * - T2
+     - Each tap drove its slab root and its top registers' root from the same cell, so the top's trees, deeper than
+       the slab pin's path at every tap, were padded up to by four pads on every slab pin, about 75 ps at SS
+       (tree-before).
+     - medium
+     - The top roots hang from the wire into the tap cell, one trunk cell earlier; the tap cell drives only its slab
+       root.
+     - Tree report, mean arrival at the top registers.
+     - One pad a slab pin before the trim; mean arrival 546.5 ps at SS against 598.2 (tree-12).
+   * - T3
+     - Every clock gate was padded alone to meet the latest group of its tap: tap 6's 355 pads sat one chain a gate,
+       most of them on the FIFO's 50 gates (tree-before). A gate root for every unit took 194 hold cells between the
+       receive unit's head and the loader, behind a common point at the spine root (tree-5).
+     - medium
+     - Units with eight gates or more have a gate root of their own and the others of a tap share one; the gates of a
+       gate root share the least pad that any of them needs.
+     - Tree report, pads by kind; hold report by pair.
+     - 229 pads (tree-12).
+   * - T4
+     - The setup and configuration units sit in the west corridor, up to 100 um north of the trunk, and their gates
+       were the latest groups of tap 0 by 30 ps at FF. Every group of tap 0 was padded after them, the west port's
+       capture registers too, which then came 17 ps after the mean arrival that the port budgets count from and took
+       hundreds of hold cells (tree-8).
+     - high
+     - A unit whose sinks' mean lies more than 20 um north of the trunk hangs from a spine root of its own at its tap,
+       balanced to its slab apart from the other groups.
+     - Hold report; sign-off's clocks check at port registers.
+     - Spine hold cells by driver 252, then 77 with T5 (tree-10, tree-12).
+   * - T5
+     - Setup repair at the clock stage resized or removed the west inputs' hold-delay cells (113 of 257 stood in
+       release 1.1's routed top) and, on four inputs, the input buffer too, which sign-off's port_buffers rule failed
+       (tree-10). Hold repair then padded the same paths again.
+     - high
+     - The ports' buffers and the hold-delay cells are dont-touch from the clock stage on.
+     - Sign-off's electrical check; hold report.
+     - Electrical passed; 475 hold cells of 40.4 um2 at the top, 276 on the west port nets (tree-12).
+   * - T6
+     - Hanging the path scale from the level-2 branch point nearer its middle cut the pads, but its crossings to the
+       FIFO and the output unit then had their common point at the branch, 31 ps of pessimism (tree-2).
+     - low
+     - Not done: the path scale hangs from tap 6 with the FIFO. The knob stays (``TOP_BRANCH_SPAN_TAPS``) at a span no
+       unit has.
+     - Hold report by pair.
+     - 1,444 hold cells in tree-2 against 1,256 in tree-3.
 
 Mutation checks
 ---------------

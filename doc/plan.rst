@@ -587,35 +587,51 @@ the pin. The branch points below are derived from the slab origins, which have n
      - 88.1, 253.2, 418.4, 583.5, 748.7, 913.8, 1,079.0, 1,244.1
      - 82.6 um
 
-Every tap is 578 um of trunk from the root. Each tap feeds that slab's ``clk`` pin and the top registers of the units
-that hang from it. A unit's registers talk mostly among themselves, so each unit hangs from one tap as a whole, the
-tap nearest the mean place of its clock sinks, and each spine stage from its slab's tap. The input, loader, setup,
-configuration and MBIST units hang from tap 0, the path scale, the FIFO and the east reset stages from tap 6, and the
-output unit from tap 7 (``build/drr_top/reports/cts.taps.rpt``). Pipeline paths then cross a tap boundary only
-between neighbouring spine stages. Split by place, as in release 1.0.1, the path scale spanned taps 5 to 7, and its
-paths across two tap boundaries took about 230 hold buffers. The top's tree takes the slab's pin-to-register insertion
-delay from the slab's timing model, so spine and end registers are clocked with the slab registers and not a whole
-slab tree earlier. Crossings between top and slab then carry only OCV and the residual skew, as crossings between
-slabs do. The hold budget below allowed 15 ps of skew between taps.
+Every tap is 578 um of trunk from the root, through the same eight BUFx16f cells. Each tap cell drives only the root
+of its slab's ``clk`` pin, behind a chain of balance pads. The top registers hang from the wire into the tap cell,
+one trunk cell earlier, since the top's trees are deeper than the slab pin's path by more than a cell at every tap
+(``cts.groups.rpt``, run tree-1). A tap's top registers therefore load neither its tap cell nor its slab pin.
 
-We planned the slab's own tree at about 250 ps. The views of the release build's slab give 212.0 ps at SS, 155.7 ps at
-TT and 123.9 ps at FF (run maps-3). On the routed top of release 1.1 the mean arrival at the slab registers lies
-within 1.3 ps of the mean at the top registers (598.1 against 598.2 ps at SS over the top's 7,788 registers). The slab
-pins are 21.7 ps apart at SS, 19.4 ps at TT and 17.3 ps at FF, and the top registers 68.9, 48.6 and 39.4 ps (make
-maps on the layout of clean-5). The trunk's east level-2 branch, to taps 6 and 7, routed 11 to 16 ps slower than the
-others, so the slab pins exceed the 15 ps that the slab's hold budget allowed (below). Every register's figure is
-listed in the Lorne-DRR integration notes (section Clock and reset).
+Below each tap the top registers hang from a spine root, and under it from a direct root (the registers that no
+clock gate drives) and from gate roots (the clock gates). A unit with eight clock gates or more, the FIFO and the
+configuration unit, gives its gates a gate root of their own, so that a pad before it serves all its gates; the
+other gates of a tap share one gate root, which keeps the common point of units that pass data to each other low in
+the tree. The units of the west corridor, the setup and configuration units, whose sinks lie more than 20 um north
+of the trunk (``cts.taps.rpt``), hang from a second spine root at tap 0, so that their deeper trees no longer delay
+every other group of tap 0. Each unit hangs from one tap as a whole, the tap nearest the mean place of its clock
+sinks, and each spine stage from its slab's tap: the input, loader, setup, configuration and MBIST units from tap 0,
+the path scale, the FIFO and the east reset stages from tap 6, and the output unit from tap 7. Pipeline paths then
+cross a tap boundary only between neighbouring spine stages. The top's tree takes the slab's pin-to-register
+insertion delay from the slab's timing model, so spine and end registers are clocked with the slab registers and not
+a whole slab tree earlier.
 
-Each top register group (a clock gate's registers, or the ungated registers of a tap) is padded with BUFx2 cells at
-its root until its mean arrival at FF meets the latest group of its tap, and then the slab pins or the tap's top root
-until slab and top registers meet. In release 1.1 the tree has 510 such pads (286 in release 1.0.1), because tap 6,
-which now holds the path scale and the FIFO, has the latest tree and every other group is padded to it.
+Each group of a root (its direct registers, or one clock gate's) is padded with BUFx2 cells at FF until it meets the
+latest group of its root, first before a gate root by the least that its gates need and then at each gate for the
+rest. Then the slab pins are padded together until the slab registers meet the latest root, and each spine root
+until its registers meet its slab's registers. In release 1.2 the tree has 229 such pads (510 in release 1.1, 286 in
+1.0.1): 197 on groups, most of them on the FIFO's 50 gates, 1 before a gate root, 6 on slab pins and 25 on spine
+roots (run tree-12).
+
+The trunk's detailed routes set the skew between the slab pins. The trunk shares the spine's M6 with its buses and
+steps between tracks over M7 by chance, so like segments differ by up to 6 ps of wire delay (run tree-before), and
+the placement estimate of 3.9 ps of skew at SS became 21.7 ps on the routed layout of release 1.1. Once the top is
+routed, each slab pin's chain of pads is therefore given one pad less or up to two more on extracted wires, the
+choice that gives the least skew at the worst of SS, TT and FF, and the changed nets are routed again
+(``flow/top/clock_trim.tcl``, report ``clock_trim.rpt``). In release 1.2 the trim took one pad from the chains of
+slabs 6 and 7, and the slab pins are 11.3 ps apart at SS, 9.3 ps at TT and 8.6 ps at FF, within the 15 ps that the
+slab's hold budget allows (below). The mean arrival at the 7,788 top registers is 546.5 ps at SS, 414.8 ps at TT and
+340.4 ps at FF (598.2 ps at SS in release 1.1, 565.1 ps in 1.0.1). ``make top-tree-report`` gives every trunk
+segment, tap and pad, and the Lorne-DRR integration notes (section Clock and reset) list every register's figure.
+
+The slab's own tree gives 212.0 ps at SS, 155.7 ps at TT and 123.9 ps at FF in its views (we planned about 250 ps).
 
 The west data inputs' hold at the locked minimum delay of 0 counts from the register nearest the mean arrival, which
 shares only the clock port with the capture registers, so it carries the derates on two whole trees. Each west data
 input therefore takes one HB4xp67 hold-delay cell between its pin and its input buffer, shared by its skid and head
-registers. Clocking those registers ahead of their tap instead took them past sign-off's skew limit at port registers
-(run clean-4).
+registers. The ports' buffers and these cells are dont-touch from the clock stage on: setup repair had taken out or
+resized most of the delay cells in release 1.1 (113 of 257 stood in its routed top), and hold repair then padded the
+same paths again. Clocking the capture registers ahead of their tap instead took them past sign-off's skew limit at
+port registers (run clean-4).
 
 Inside the slab the tree is built from its south pin. The 16 macros are clocked about 30 ps ahead of their bank
 registers. That eases hold at the macro pins and gives the read cycle the same 30 ps.
@@ -749,12 +765,13 @@ specification (section Slab port timing) and derived here.
   own input paths (minimum input delay -40 ps). Outputs come from registers and have a minimum output delay of 0.
 - Every data port is registered next to its pin inside the slab, so these budgets hold whatever the neighbour does.
 
-The routed top of release 1.1 does not stay within the 15 ps of skew. Its slab clock pins are 21.7 ps apart at SS
-and 17.3 ps at FF (make maps on clean-5's layout), and the item stands open in the pending list. The slab's own tree
-is shorter than estimated (212.0 ps at SS and 123.9 ps at FF), which brings the OCV term down to 21.2 ps at SS and
-12.4 ps at FF. The two terms add up to 42.9 ps at SS, 2.9 ps beyond the 40 ps, and to 29.7 ps at FF. Flat timing,
-which does not rest on the budget, meets hold at every slab pin by 45.1 ps or more at FF (out of slab 7 into the path
-scale, make flat-timing on the same layout). Flat hold at the slab pins was not read at SS.
+On the routed top of release 1.2 the slab clock pins are 11.3 ps apart at SS and 8.6 ps at FF, within the 15 ps
+(``make top-tree-report``, run tree-12). The slab's own tree is shorter than estimated (212.0 ps at SS and 123.9 ps at
+FF), which brings the OCV term down to 21.2 ps at SS and 12.4 ps at FF, so the two terms add up to 32.5 ps at SS and
+21.0 ps at FF against the 40 ps that the slab covers. Release 1.1 did not hold this: its pins were 21.7 ps apart at
+SS, 42.9 ps with the OCV term. Flat timing, which does not rest on the budget, meets hold through every slab pin group
+by 118.3 ps or more at SS and 38.6 ps or more at FF (``make maps-slab-hold``, the worst out of slab 6's MBIST fail
+flags into its spine stage).
 
 ``bist_active`` is an ordinary registered input of the slab and stays free in ``func`` and ``mbist``, so its paths and
 both settings of the bank-register select are timed at 888.8 ps. At the top, ``mbist_active`` is free in ``func`` and
