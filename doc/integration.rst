@@ -460,10 +460,12 @@ Clock and reset
 
 ``clk`` is the only clock, with a period of 888.8 ps in functional operation and MBIST and 10 ns in scan shift. It
 drives a balanced trunk along the spine to one tap under each slab (Lorne-DRR design specification, section
-Clocking). Every unit of the top hangs from one tap, each spine stage from its slab's tap. The insertion delay from
-``clk`` to the registers of the routed top is given below (``make maps`` on the layout of the release build clean-5,
-extracted wires, each slab by its timing model, one corner a session). Insertion is midway between early and late
-arrival.
+Clocking). Each tap cell drives only its slab's ``clk`` pin, through a chain of balance pads that was trimmed on the
+routed layout; the top registers hang from the wire into the tap cell. Every unit of the top hangs from one tap, each
+spine stage from its slab's tap, and the west corridor's setup and configuration units from a root of their own at
+tap 0. The insertion delay from ``clk`` to the registers of the routed top is given below (``make maps`` on the layout
+of the release build clean-6, extracted wires, each slab by its timing model, one corner a session). Insertion is
+midway between early and late arrival.
 
 .. list-table::
    :header-rows: 1
@@ -478,59 +480,61 @@ arrival.
      - slab's own tree
    * - SS
      - 7,788 top registers
-     - 559.2 ps
-     - 628.1 ps
-     - 598.2 ps
-     - 68.9 ps
+     - 511.6 ps
+     - 578.5 ps
+     - 546.5 ps
+     - 66.9 ps
      -
    * - SS
      - 8 slab ``clk`` pins
-     - 374.8 ps
-     - 396.5 ps
-     - 386.1 ps
-     - 21.7 ps
+     - 317.5 ps
+     - 328.8 ps
+     - 323.6 ps
+     - 11.3 ps
      - 212.0 ps
    * - TT
      - 7,788 top registers
-     - 424.7 ps
-     - 473.3 ps
-     - 453.5 ps
-     - 48.6 ps
+     - 390.9 ps
+     - 440.1 ps
+     - 414.8 ps
+     - 49.2 ps
      -
    * - TT
      - 8 slab ``clk`` pins
-     - 286.2 ps
-     - 305.6 ps
-     - 296.8 ps
-     - 19.4 ps
+     - 245.3 ps
+     - 254.5 ps
+     - 250.6 ps
+     - 9.3 ps
      - 155.7 ps
    * - FF
      - 7,788 top registers
-     - 346.2 ps
-     - 385.6 ps
-     - 371.4 ps
-     - 39.4 ps
+     - 319.3 ps
+     - 362.0 ps
+     - 340.4 ps
+     - 42.7 ps
      -
    * - FF
      - 8 slab ``clk`` pins
-     - 236.5 ps
-     - 253.8 ps
-     - 246.2 ps
-     - 17.3 ps
+     - 204.7 ps
+     - 213.3 ps
+     - 210.1 ps
+     - 8.6 ps
      - 123.9 ps
 
 A slab register's arrival is its slab's pin arrival plus the slab's own tree from its views. The mean over the slab
-registers then lies within 1.3 ps of the top registers' mean (598.1 against 598.2 ps at SS). Slab 6 has the latest
-pin (396.5 ps at SS) and slab 5 the earliest (374.8 ps). With the derates of the constraints, the top registers'
-earliest and latest arrivals at SS are 520.9 and 673.2 ps. The budget counts edge-triggered registers only, and
+registers then lies 10.9 ps before the top registers' mean at SS and 6.4 ps at FF (535.6 against 546.5 ps at SS; the
+tree is balanced at FF, one pad at a time, and the trim then took a pad from slabs 6 and 7). Slab 4 has the latest
+pin (328.8 ps at SS) and slab 7 the earliest (317.5 ps). With the derates of the constraints, the top registers'
+earliest and latest arrivals at SS are 475.9 and 621.5 ps. The budget counts edge-triggered registers only, and
 leaves out the lockup latches and the clock gates. ``build/maps/clock_budget.csv`` gives every register and slab pin
-at each corner. Release 1.0.1's tree was about 33 ps earlier at SS (mean 565.1 ps, run maps-3).
+at each corner. Release 1.1's tree was about 52 ps later at SS (mean 598.2 ps, make maps on clean-5) and release
+1.0.1's about 19 ps (565.1 ps, maps-3).
 
-The skew between slab pins is 21.7 ps at SS, 19.4 ps at TT and 17.3 ps at FF, above the 15 ps between taps that the
-slab's hold budget assumes (Lorne-DRR design specification, section Slab port budgets). The trunk's east level-2
-branch, to taps 6 and 7, routed 11 to 16 ps slower than the others. This stands open in ``signoff/pending``. Flat hold
-at the slab pins, which does not rest on the budget, is met by 45.1 ps or more at FF (out of slab 7 into the path
-scale) and by 83.2 ps into a slab and 96.6 ps from slab to slab (``make flat-timing`` on the same layout).
+The skew between slab pins is 11.3 ps at SS, 9.3 ps at TT and 8.6 ps at FF, within the 15 ps between taps that the
+slab's hold budget assumes (Lorne-DRR design specification, section Slab port budgets); with the derates on two slab
+trees the budget comes to 32.5 ps at SS and 21.0 ps at FF against the slab's 40 ps. Flat hold through every slab pin
+group is met by 118.3 ps or more at SS and 38.6 ps or more at FF, out of slab 6's MBIST fail flags into its spine
+stage (``make maps-slab-hold`` on the same layout). ``make top-tree-report`` gives each trunk segment, tap and pad.
 
 ``rst_n`` is synchronous and active low, and must be driven from the ``clk`` domain within the input budget below.
 It reaches every register through D = 9 stages (``RESET_STAGES`` = N + 1 in the RTL), counted by the four-state
@@ -874,53 +878,65 @@ for the pessimism of their unshared clock paths, and the stitching removes most 
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 36 16 16 16 16
 
    * - hold buffers, by the path they delay
      - top-route-9
      - clean-3
      - clean-5
+     - clean-6
    * - west port inputs
      - 586
      - 717
      - 273
+     - 276
    * - scan hops
      - 2,658
      - 58
      - 79
+     - 83
    * - lockup latches
      - 7
      - 6
      - 12
+     - 11
    * - east port
      - 2
      - 18
      - 16
+     - 24
    * - inside the spine, by their driver
      - 1,441
      - 1,556
      - 837
+     - 77
    * - of these, on paths from or to a port
      -
      - 1,077
      - 674
+     - 48
    * - spine to slab, slab to spine and slab to slab
      - 0
      - 0
      - 1
+     - 4
    * - all
      - 4,694
      - 2,355
      - 1,218
+     - 475
    * - hold cell area
      -
      - 195.3 um2
      - 83.2 um2
+     - 40.4 um2
 
 Release 1.1 (clean-5) hangs every unit from one clock tap, puts a hold-delay cell (HB4xp67) at each west data input,
 lets hold repair take the kit's hold-delay cells and times the routed repair from a reference register chosen on the
-extracted clock tree. Hold at FF is met by 8.3 ps in the layout tool and by 9.2 ps in sign-off (run
-hold-route-12-signoff on the same layout), against 4.0 ps and 3.4 ps in release 1.0.1 (run clean-3).
+extracted clock tree. Hold at FF was met by 9.2 ps in sign-off, against 3.4 ps in release 1.0.1 (run clean-3).
+Release 1.2 (clean-6) keeps the ports' buffers and the hold-delay cells from the clock stage on, which setup repair
+had taken out or resized on most west inputs, and hangs the west corridor's units from a root of their own, whose
+late trees had delayed every other group of tap 0. Hold at FF is met by @HOLD@ ps in sign-off.
 ``make top-hold-report`` writes the table from the routed top and charges each buffer of the spine to the worst path
 through it, by pair of clock groups.
 

@@ -68,3 +68,21 @@ clean-4,2026-12-22,make signoff at 7f0a703 (stopped: top clocks failed port skew
 hold-before-power,2026-12-22,signoff --only power on hold-before (top own cells 14.45 mW),,,,,,
 clean-5,2026-12-22,sign-off (make signoff at acd3be2),29.2,0.0,9.2,0,0,
 handoff-5,2026-12-22,make handoff and hand-off checks on clean-5,,,,,,
+tree-before,2026-12-22,release 1.1's top rebuilt from e32bb3d and read with make top-tree-report (pin skew 21.7 ps at SS),,,,,,
+tree-1,2026-12-22,top from its clock stage: trunk NDR; path scale on the level-2 branch; shared gate root a tap,,,,,,
+tree-2,2026-12-22,top roots from the wire into the tap cell (pin skew 30.4 ps at SS; 1444 hold cells),,,,,,
+tree-3,2026-12-22,path scale back on tap 6 (351 pads; 1256 hold cells),,,,,,
+tree-4,2026-12-22,no spine root (1411 hold cells),,,,,,
+tree-5,2026-12-22,a gate root a unit (276 pads; 1424 hold cells),,,,,,
+tree-6,2026-12-22,own gate root for units with 8 gates or more (233 pads; 1166 hold cells),,,,,,
+tree-7,2026-12-22,slab pin trim on extracted wires (pin skew 12.2 ps at SS),,,,,,
+tree-8,2026-12-22,west inputs' hold left to the routed repair (dropped: 1256 hold cells),,,,,,
+tree-9,2026-12-22,far gate roots at their gates (dropped: 1396 hold cells),,,,,,
+tree-10,2026-12-22,corridor units on a root of their own (773 hold cells; port_buffers failed on 4 inputs),,,,,,
+tree-10-signoff,2026-12-22,top sign-off (slack electrical) on tree-10: electrical failed port_buffers,,,,,,
+tree-11,2026-12-22,tree-10 with west hold left to the routed repair (dropped: 1114 hold cells),,,,,,
+tree-12,2026-12-22,tree-10 with port buffers and hold-delay cells dont-touch (475 hold cells; pin skew 11.3 ps at SS),35.9,0.0,10.6,,,
+tree-12-signoff,2026-12-22,top sign-off (slack clocks electrical sdc power) on tree-12: 664.39 mW,32.1,0.0,10.4,,,
+tree-12-flat,2026-12-22,make flat-timing and make maps-slab-hold on tree-12,33.6,0.0,10.6,,,
+mbist-drop-12,2026-12-22,make mbist-drop on tree-12: slab 0.180% at 80.8 mW; top 1.253% at 661.1 mW,,,,,,
+ci-try-6,2026-12-22,.ci/run on a fresh clone of 1d7a9b5 with an empty HOME: 6 passed in 11 min 52 s,,,,,,
