@@ -9,13 +9,14 @@ port on the west edge, and results, status words and MBIST reports leave on a 64
 edge. The function, the packet formats and the wait rules are given in the Lorne-DRR design specification and the
 Lorne-DRR interface specification. These notes cover what the chip integrator needs beyond them.
 
-Both levels are routed, filled, streamed to GDS and signed off. The build of release 1.0.1, run clean-3, is one
-``make signoff`` with ``scan_en`` timed in ``shift``. It laid out the slab again from its clock tree on and the top
-from its floorplan on, over the slab's new views, and passed sign-off at both levels, 28 checks for the slab and 29
-for the top, together with flat timing, the scan-enable timing and every own check. The top meets setup by 38.9 ps
-at SS and hold by 3.4 ps at FF in sign-off. ``make maps`` (run maps-3) and ``make handoff`` (run handoff-4) were
-then run in the same build folder, and the views, maps and figures below are theirs unless another run is named.
-Run model-check-2 is the model check and the self-test on the views of handoff-4 (34 s and about 25 s).
+Both levels are routed, filled, streamed to GDS and signed off. The build of release 1.2, run clean-6, is one
+``make signoff`` from a fresh clone with an empty build folder. It laid out both levels from their RTL and passed
+sign-off at both levels, 28 checks for the slab and 29 for the top, together with the drop in ``mbist`` at both
+levels, flat timing, the scan-enable timing and every own check. The top meets setup by 32.1 ps at SS and hold by
+10.4 ps at FF in sign-off. ``make handoff`` (run handoff-6, which runs ``make maps``) then ran in the same build
+folder, and the views, maps and figures below are theirs unless another run is named. The figures of earlier
+builds that stand below name their run: clean-3 for release 1.0.1, with runs maps-3, handoff-4 and model-check-2
+(the model check and the self-test on the views of handoff-4), and clean-5 for release 1.1.
 
 
 Deliverables
@@ -775,31 +776,32 @@ add. Each of the 128 macros is charged 1.5 mW in the drop analysis, which bounds
      - 81.3 mW
      - 0.16%
      - 0.18%
-     - clean-3
+     - clean-6 (as clean-3)
    * - ``drr_slab``
      - ``mbist``
      - 80.8 mW
+     - 0.16%
      - 0.18%
-     - 0.17%
-     - slab-mbist-ir-2 on slab-eco-2 (release 1.0)
+     - clean-6, ``make mbist-drop``
    * - ``drr_top``
      - ``func``
-     - 664.7 mW
+     - 664.4 mW
      - 1.25%
      - 0.96%
-     - clean-3
+     - clean-6
    * - ``drr_top``
      - ``mbist``
-     - 661.3 mW
-     - 1.26%
+     - 661.1 mW
+     - 1.25%
      - 0.96%
-     - top-mbist-ir-clean2 on clean-2 (release 1.0)
+     - clean-6, ``make mbist-drop``
 
 The top's worst points lie in slab instances, slab 7 on VDD and slab 1 on VSS. With the slab's own drop added the
-worst rail reaches 1.41% (run clean-3). The ``mbist`` rows were measured on release 1.0's layouts and not again on
-those of clean-3. The top's comes from ``signoff run signoff/drr_top.toml --only power,ir -D power_mode=mbist -D
-power_run=test=mbist`` on the clean-2 build folder, and the slab's from slab-eco-2, whose sign-off figures clean-2
-repeated. In release 1.0 each level's drop in ``mbist`` matched its drop in ``func``.
+worst rail reaches 1.43% in ``func`` (1.253% and 0.180%, run clean-6). The ``mbist`` rows come from ``make
+mbist-drop``, which runs in every ``make signoff`` from release 1.2 on: sign-off's power and drop checks once more at
+each level with ``-D power_mode=mbist`` and the level's MBIST workload (``test=march`` in the slab, ``test=mbist`` at
+the top), each into a folder of its own. At the top each slab counts with the power of its own whole run, as in
+``func``. Each level's drop in ``mbist`` matches its drop in ``func``.
 
 
 Test
@@ -936,7 +938,7 @@ lets hold repair take the kit's hold-delay cells and times the routed repair fro
 extracted clock tree. Hold at FF was met by 9.2 ps in sign-off, against 3.4 ps in release 1.0.1 (run clean-3).
 Release 1.2 (clean-6) keeps the ports' buffers and the hold-delay cells from the clock stage on, which setup repair
 had taken out or resized on most west inputs, and hangs the west corridor's units from a root of their own, whose
-late trees had delayed every other group of tap 0. Hold at FF is met by @HOLD@ ps in sign-off.
+late trees had delayed every other group of tap 0. Hold at FF is met by 10.4 ps in sign-off.
 ``make top-hold-report`` writes the table from the routed top and charges each buffer of the spine to the worst path
 through it, by pair of clock groups.
 

@@ -670,11 +670,12 @@ active macros.
 The slab's M5 strap pitch was set by its drop. The layout tool's static analysis at SS and the default activity, without
 the 1.5 mW charge, gave 0.39% on VDD and VSS with straps every 1.8 um (run slab-place-4), against 1.21% with straps
 every 5.4 um (run slab-place-1). Sign-off's analysis with the workload's activity and the charge gives the slab 0.16% on
-VDD and 0.18% on VSS in func in the release build (run clean-3). The release build's top drops 1.25% on VDD and 0.96%
-on VSS in func (run clean-3), with its worst points in slab 7 on VDD and slab 1 on VSS. With the slab's own drop
-added, the worst rail reaches 1.41% of the 2.5%. The drop in mbist was measured on release 1.0's layouts only and
-not on those of clean-3. There it matched the drop in func at both levels, 0.18% and 0.17% in the slab
-(slab-mbist-ir-2 on slab-eco-2) and 1.26% and 0.96% in the top at 661.3 mW (top-mbist-ir-clean2 on clean-2).
+VDD and 0.18% on VSS in func in the release build (runs clean-3 and clean-6). The release build's top drops 1.25% on
+VDD and 0.96% on VSS in func (runs clean-3 and clean-6), with its worst points in slab 7 on VDD and slab 1 on VSS. With the slab's own drop
+added, the worst rail reaches 1.41% of the 2.5%. The drop in mbist is judged in every ``make signoff`` from release 1.2
+on (``make mbist-drop``). In the release build it matches the drop in func at both levels: 0.162% on VDD and 0.180%
+on VSS in the slab at 80.8 mW, and 1.253% and 0.955% in the top at 661.1 mW (run clean-6; release 1.0 gave 0.18%
+and 0.17%, and 1.26% and 0.96%).
 
 
 Timing
@@ -686,7 +687,7 @@ Timing
 - Setup is closed at SS (0.63 V, 100 C) with maximum RC. Hold is closed at SS, TT and FF, with minimum RC at the fast
   corner.
 - SLVT cells are at most 32% of the cells at each level and overall. In the release build the slab has 2.83%, the
-  top 10.77% and the whole block 4.74% (``make check-slvt``, run clean-3).
+  top 12.96% and the whole block 5.15% (``make check-slvt``, run clean-6).
 - Slew and capacitance are limited by Liberty (320 ps of slew at SS). Neither Liberty nor the constraints limit fanout.
 
 At placement, with ideal clocks and wires estimated from placement, the slab meets setup at SS by 4.5 ps (run
@@ -695,10 +696,11 @@ input paths from ``rst_n`` and ``scan_in`` miss hold at FF by up to 11.9 ps (run
 itself once its clock tree is built. These figures judge neither the clock trees nor routed wires.
 
 On the routed layouts of the release build, with extracted wires, the slab meets setup by 47.7 ps at SS and hold by
-11.1 ps at FF in its sign-off (run clean-3). The top, with each slab timed by its Liberty view, meets setup by 38.9 ps
-at SS and hold by 3.4 ps at FF in every mode in sign-off, and by 34.8 ps and 4.0 ps in the layout tool's routed report
-(run clean-3). Timed flat with its eight slab netlists, it meets setup by 28.8 ps at SS and hold by 7.4 ps at FF,
-both on the west port (``s_axis_tdata[176]`` and ``s_axis_tdata[197]``, ``make flat-timing``, run clean-3).
+11.1 ps at FF in its sign-off (run clean-6, as in clean-3). The top, with each slab timed by its Liberty view, meets
+setup by 32.1 ps at SS and hold by 10.4 ps at FF in every mode in sign-off, and by 35.9 ps and 10.6 ps in the layout
+tool's routed report (run clean-6). Timed flat with its eight slab netlists, it meets setup by 33.6 ps at SS and hold
+by 10.6 ps at FF (``make flat-timing``, run clean-6). Release 1.0.1 met 38.9 and 3.4 ps in sign-off (clean-3), and
+release 1.1 29.2 and 9.2 ps (clean-5).
 
 The release layout has the scan-enable tree, the chains stitched within clock groups and the port budgets read as
 sign-off reads them (section Top port budgets), and no longer pads the west port. The first full pass, top-route-9, had

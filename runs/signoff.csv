@@ -17,15 +17,15 @@ drr_top,bench_brick_load_cycles,8192
 drr_top,bench_cycles_per_segment,4
 drr_top,bench_mbist_cycles,10292
 drr_top,bench_result_latency_cycles,155
-drr_top,cell_area_um2,4993.69
+drr_top,cell_area_um2,4987.4
 drr_top,core_area_um2,250859
 drr_top,die_area_um2,251092
 drr_top,excepted_endpoints,128
 drr_top,exceptions,5
-drr_top,hold_slack_ns,0.009181
+drr_top,hold_slack_ns,0.010418
 drr_top,period_ns,0.8888
-drr_top,power_mw,664.432
-drr_top,setup_slack_ns,0.029241
+drr_top,power_mw,664.394
+drr_top,setup_slack_ns,0.03211
 drr_top,synth_cells,21706
 drr_top,timed_endpoints,60544
-drr_top,wire_length_um,549710
+drr_top,wire_length_um,548278

@@ -124,3 +124,81 @@ were found and mended. Setup repair at the clock stage resized or removed the ho
 buffers; on four inputs it also took out the input buffer. And the west corridor's units were the latest groups of
 tap 0 by 30 ps at FF, so every group of tap 0, the west port's capture registers among them, was padded after them,
 and those registers came 17 ps at FF after the mean arrival that the port budgets count from (run tree-8).
+
+Fix
+---
+
+- The top registers of a tap hang from the wire into its tap cell, one trunk cell ahead of the slab pin's root, and
+  the tap cell drives only the slab root. The top's trees were deeper than the slab pin's path at every tap, so the
+  slab pins needed four pads where they now need one (``cts.groups.rpt``).
+- Below each spine root the ungated registers hang from a direct root and the clock gates from gate roots. A unit
+  with eight clock gates or more (the FIFO, the configuration unit) has a gate root of its own; the other gates of a
+  tap share one, which keeps the common point of units that pass data to each other low in the tree. The gates of a
+  gate root share the least pad that any of them needs before it.
+- The west corridor's setup and configuration units, whose sinks' mean lies more than 20 um north of the trunk, hang
+  from a second spine root at tap 0, balanced to slab 0 apart from the other groups; they no longer set the slab pads
+  either.
+- The ports' buffers and the west inputs' hold-delay cells are dont-touch from the clock stage on.
+- After detailed routing and extraction, each slab pin's chain of pads loses one pad or gains up to two, the choice
+  that gives the least skew at the worst of SS, TT and FF, and the changed nets are routed again
+  (``flow/top/clock_trim.tcl``, ``clock_trim.rpt``). A pad's delay at each corner is read off the routed chains.
+- Kept from 1.1: every unit on one tap (the path scale with the FIFO on tap 6), the hold-delay cell at each west data
+  input, hold-delay cells in hold repair only, and the routed repair on extracted wires.
+- ``flow/top/route_repair.tcl`` takes its databases and parasitics from make, like the other stages.
+
+The trim on run tree-12 and on the release build clean-6, which gave the same figures (``clock_trim.rpt``):
+
+::
+
+    clock trim of the slab pins on extracted wires
+    pad BUFx2_ASAP7_75t_L: 22.0 ps at SS, 16.0 ps at TT, 12.6 ps at FF
+    slab  pads change     SS ps     TT ps     FF ps
+    0        1      0     325.5     251.3     210.1
+    1        1      0     326.6     252.6     211.6
+    2        1      0     325.7     252.3     211.4
+    3        1      0     318.8     245.3     204.7
+    4        1      0     328.8     254.5     213.3
+    5        1      0     323.5     249.1     208.0
+    6        1     -1     345.2     268.7     226.0
+    7        1     -1     340.7     264.3     221.7
+    skew at the worst corner: 26.4 ps before, 10.2 ps foreseen
+    pads changed: 2
+
+The arrivals are those of the slab pins before the trim, at SS, TT and FF.
+
+Before the trim the trunk put taps 6 and 7 late again, by 15 to 20 ps: the same segments of the east level-2 branch
+routed with 28 and 91 vias and 11.1 and 14.9 ps of wire delay at SS, against 6.7 to 7.0 ps on the straight segments.
+
+Does the shorter tree move the west port's hold cells? Hardly by itself. Their hold carries the derates on two whole
+trees, 5% early on the reference register's and 5% late on the capture register's, about 34 ps at FF on a mean
+arrival of 340.4 ps against 37 ps on 371.4 ps in release 1.1, and 55 against 60 ps at SS. That saves less than a
+hold-delay cell's delay, and the west port nets take 276 cells against 273. What removed most of the top's hold
+cells was keeping those delay cells (setup repair no longer undoes them) and the corridor root, which leaves the
+capture registers at the mean arrival.
+
+Results
+-------
+
+Release 1.1 (clean-5, read on its rebuilt layout tree-before) against release 1.2 (clean-6, whose layout equals run
+tree-12 line for line in the tree, trim and hold reports):
+
+===========================================================  =======================  =======================
+figure                                                       1.1 (clean-5)            1.2 (clean-6)
+===========================================================  =======================  =======================
+slab pin skew at SS, TT, FF (target 15 ps)                   21.7, 19.4, 17.3 ps      11.3, 9.3, 8.6 ps
+slab hold budget at SS, FF (target 40 ps)                    42.9, 29.7 ps            32.5, 21.0 ps
+balance pads (target at most 286)                            510                      229
+mean clock arrival at the top registers, SS (target 565.1)   598.2 ps                 546.5 ps
+top registers' skew at SS, FF                                68.9, 39.4 ps            66.9, 42.7 ps
+hold cells at the top and their area                         1,218, 83.2 um2          475, 40.4 um2
+of these: west port nets, spine by driver, scan hops         273, 837, 79             276, 77, 83
+hold at FF in sign-off, top, every mode (aim +9.2 ps)        +9.2 ps                  +10.4 ps
+setup at SS in sign-off, top (target +25 ps)                 +29.2 ps                 +32.1 ps
+flat timing, setup at SS and hold at FF                      +17.5, +8.3 ps           +33.6, +10.6 ps
+flat hold through the slab pins at SS, FF                    not read at SS, 45.1 ps  118.3, 38.6 ps
+top power in func (top's own cells; clock cells)             664.4 mW (14.18; 1.56)   664.4 mW (14.14; 1.28 mW)
+static drop in mbist, slab and top worst rail                on 1.0's layouts only    0.180% at 80.8 mW, 1.253% at 661.1 mW
+===========================================================  =======================  =======================
+
+The clock cells are the trunk, the roots and the pads, read from sign-off's ``power/instances.tsv``; the tree
+builder's own buffers below the roots drew 2.99 mW in clean-6.
