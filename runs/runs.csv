@@ -86,3 +86,5 @@ tree-12-signoff,2026-12-22,top sign-off (slack clocks electrical sdc power) on t
 tree-12-flat,2026-12-22,make flat-timing and make maps-slab-hold on tree-12,33.6,0.0,10.6,,,
 mbist-drop-12,2026-12-22,make mbist-drop on tree-12: slab 0.180% at 80.8 mW; top 1.253% at 661.1 mW,,,,,,
 ci-try-6,2026-12-22,.ci/run on a fresh clone of 1d7a9b5 with an empty HOME: 6 passed in 11 min 52 s,,,,,,
+clean-6,2026-12-22,sign-off (make signoff at 1d7a9b5) with mbist drop; 60 min,32.1,0.0,10.4,0,0,
+handoff-6,2026-12-22,make handoff and hand-off checks on clean-6,,,,,,
