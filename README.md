@@ -172,6 +172,8 @@ Open or not run:
   is the latest group of tap 6 and the others differ by up to 18 ps.
 - The slab registers' mean arrival lies 10.9 ps before the top registers' at SS (6.4 ps at FF); the tree is balanced
   at FF one pad at a time.
+- The top's SLVT share rose from 7.59% to 12.96% of its cells (limit 32%; 5.15% overall), and its placed cells fell
+  from 30,108 to 29,153 (run clean-6). Why repair on the new tree chose more SLVT cells was not examined.
 - The weak logic cells of the dont-use list (`*xp*`, `*x1p*` but for the hold-delay cells) were not tried.
 - ATPG and fault coverage, crosstalk, and SRAM timing beyond the macro's typical view (every SRAM figure is an
   estimate on that view) were not run.
