@@ -308,7 +308,8 @@ Commands
 RENDER issues ``nu * nv`` rays, v = 0 to nv - 1 outer and u = 0 to nu - 1 inner, with tag ``{v[7:0], u[7:0]}``, and
 each gives one result word. Every ray of a render uses the registers, table and brick in force when its RENDER header
 was accepted. With credits available the rays issue exactly four cycles apart. The host keeps ``|dx|`` and ``|dy|``
-at most 4096 on every ray.
+at most 4096 on every ray. A ray whose ``|dx|`` or ``|dy|`` is above 4096 (-8192 included) gets a result word with
+the steep flag set (ECO 1, see Output words), and its scaled sum is not specified.
 
 MBIST tests every word and bit of every macro and sends one report. Afterwards every macro holds zeros.
 
@@ -330,7 +331,7 @@ Every word carries its type in bits [63:60]. Bits not listed are 0.
      - tlast
    * - ``OUT_RESULT``
      - 1
-     - [59:44] tag, [31:0] scaled sum
+     - [59:44] tag, [32] steep flag (ECO 1), [31:0] scaled sum
      - 1
    * - ``OUT_STATUS``
      - 2
@@ -345,6 +346,35 @@ Every word carries its type in bits [63:60]. Bits not listed are 0.
      - 4
      - [59:56] slab index k, [15:0] fail flags, bit 4b + m for macro m of bank b
      - 1 for k = N - 1
+
+The steep flag of a result word (ECO 1) is 1 exactly when the ray's slope ``dx`` or ``dy`` is above 4096 or below
+-4096. The slopes are those that the ray setup gives the ray of pixel (u, v), in signed Q2.12 (14 bits)::
+
+    dx = (DX0 + u * DXU + v * DXV mod 2^22)[21:8]
+    dy = (DY0 + u * DYU + v * DYV mod 2^22)[21:8]
+
+The low eight bits of the Q2.20 sum are dropped (floor) and the sum wraps, so the flag follows the 14-bit slope and
+not the register value. For example DX0 = 0x100001 gives dx = 4096 and no flag, DX0 = 0x2FFFFF gives dx = -4097 and
+the flag, and DX0 = 0x200000 gives dx = -8192 and the flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12
+
+   * - dx or dy (the other within range)
+     - flag
+   * - -8192 to -4097
+     - 1
+   * - -4096 to 4096
+     - 0
+   * - 4097 to 8191
+     - 1
+
+The flag belongs to the ray of the word's tag, whatever waits or stalls come between issue and output. Bits [43:33]
+of a result word are 0, and the scaled sum of a flagged ray is not specified. No other word changes: status words,
+MBIST reports, wait rules, latency and throughput are those of release 1.2. The netlist of release 1.2, which is
+before ECO 1, sends bit 32 as 0 on every result word, so a host that must know whether the flag exists takes the
+revision from the part's documentation, not from the block.
 
 Status word
 -----------

@@ -96,8 +96,26 @@ spacings ``sx``, ``sy`` and ``dz`` from the SPACING register (unsigned Q4.12 mm)
     L = isqrt(S << 10)                       (exact floor square root, 16 bits, Q5.11 mm per slice)
     scaled = (sum * L) >> 11                 (32 bits)
 
-The host keeps ``|dx|`` and ``|dy|`` at most 4096 (one column per slice) on every ray. The result for a steeper ray
-is not specified. Any exact pipelined square root may be used. The reference model uses an exact integer square root.
+The host keeps ``|dx|`` and ``|dy|`` at most 4096 (one column per slice) on every ray. The scaled sum of a steeper
+ray is not specified. Any exact pipelined square root may be used. The reference model uses an exact integer square
+root.
+
+Steep ray flag (ECO 1)
+----------------------
+
+The host cannot tell an unspecified scaled sum from a good one, so ECO 1 marks it. The path scale works out a flag
+from the slopes in its capture register::
+
+    steep = (dx > 4096) or (dx < -4096) or (dy > 4096) or (dy < -4096)      (dx, dy signed Q2.12, 14 bits)
+
+The slopes are those of the ray packet as slab N-1 sends it, which are the issued slopes of section Ray setup, since
+no slab changes them.
+The flag covers -8192, which has no positive twin. It travels with its sum through the path scale's stages and the
+result FIFO and leaves as bit 32 of the ray's result word. The scaled sum of a flagged ray stays unspecified. No other
+word, latency, throughput or wait rule changes, and the slabs, the top's ports and its pins are those of release 1.2.
+
+ECO 1 is built as a functional ECO on the routed top of release 1.2 (Lorne-DRR ECO 1 plan). The 1.2 netlist has no
+flag and sends bit 32 of every result word as 0.
 
 
 Data flow
