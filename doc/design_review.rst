@@ -9,7 +9,8 @@ notes or the flow. Rows R1 to R10 come from the first review of the plan and row
 C3 come from the closure pass and rows H1 to H3 from the hand-off review. Rows P1 to P3 come from reading release
 1.0's constraints and views as a chip integrator will, for release 1.0.1, and rows Q1 to Q5 from the hold recovery of
 release 1.1 (run record ``runs/top_hold_recovery.rst``), and rows T1 to T6 from the clock tree of release 1.2 (run
-record ``runs/top_clock_tree.rst``).
+record ``runs/top_clock_tree.rst``). Rows E1 to E14 come from the review of ECO 1's plan before its first run (the
+specification change, the patch, the steps on the routed database, the frozen table and the targets, in Lorne-DRR ECO 1).
 
 The column 'test or run' names the testbench run (``+test=NAME``), the make target or the later stage that checks the
 fix, and the last column says what has been run so far. The testbench runs and the rows that need the layout are those
@@ -393,6 +394,112 @@ handoff-4 and maps-3 for 1.0.1).
        unit has.
      - Hold report by pair.
      - 1,444 hold cells in tree-2 against 1,256 in tree-3.
+
+   * - E1
+     - ECO 1 plan: a new FIFO flop that took the clock leaf of the nearest frozen flop could land on another entry's
+       gate, so bit 45 of entry 5 would load on entry 17's writes.
+     - high
+     - The patch names each new register's clock siblings by function (the registers whose clock pin has the same
+       gate in the patched and frozen netlists), and the new flop takes the leaf of the nearest sibling. Entry i's
+       flag bit joins entry i's gate, each path scale stage the ungated clock.
+     - Scan stitch log of ``make eco-layout`` (each flop and its leaf), sign-off's equiv and rtl checks, run
+       ``steep`` (flags alternate over neighbouring entries in a full FIFO).
+     - Done in the patch step; the equivalence and bench figures are those of the release build.
+   * - E2
+     - A net that must gain a pin (capture slopes, read selects, clock and scan-enable leaves) could be always held
+       if it is long, so the router could not reach the new pin.
+     - high
+     - A net whose pins change loses its wires in the incremental session and is routed whole; only untouched nets
+       are held. The held classes are clock nets, nets of spine stages, reset distribution and slab pins, and nets
+       over 60 um. The longest touched net spans 42 um (a FIFO read select), none is in a held class.
+     - ``make eco-layout`` (its last route must end with no violation), sign-off's routing, lvs and frozen checks.
+     - Trial eco-trial-3 and the release build.
+   * - E3
+     - Repair allowed to resize frozen cells conflicts with locking them and with keeping ``placement``.
+     - medium
+     - Every start cell is dont-touch during the ECO's repairs, so none is resized, moved or removed by repair. The
+       only removed cell is the dead gate of the old bit 32 logic, listed in ``[frozen] except``.
+     - Goal ``cells_moved - cells_resized`` at most 0, sign-off's frozen check.
+     - Frozen check passes with 1 placement and 60 clock tree exceptions.
+   * - E4
+     - Matching by random patterns can take a frozen gate that differs only at dx = -4096 or -8192 for the new term.
+     - medium
+     - Every frozen gate output that stands in for a patched net is proved equal by enumerating its inputs (at most
+       22); a larger one stops the patch. Register outputs and ports match by name.
+     - ``make eco-cones`` (6 gates proved), ``make eco-cones-selftest`` (a planted rare difference that the patterns
+       miss stops the cones), ``make eco-equiv``.
+     - Self-test fails as it should.
+   * - E5
+     - Short clock nets crossing a new cell could be released to the router and change the arrival at FIFO flops.
+     - medium
+     - Every clock net is held unless its pins change (the leaves that gain a flop), and held clock wires on M1 and M2
+       are placement blockages while new cells are legalized.
+     - ``make eco-tree-report`` against the base's, sign-off's clocks check.
+     - See the release build.
+   * - E6
+     - The goal of 500 rerouted nets had no estimate behind it.
+     - medium
+     - Set from the trial ECO: 385 nets touched by the patch and about 60 released neighbours.
+     - Sign-off's ``nets_rerouted`` figure and goal.
+     - See the release build.
+   * - E7
+     - The round trip of held wires through special wires was unchecked.
+     - medium
+     - The held net's own wire object is detached and attached again, so its shapes are not rebuilt, and a held net
+       that the router wired stops the ECO.
+     - Sign-off's frozen figure ``nets_rerouted``, routing and drc checks.
+     - See the release build.
+   * - E8
+     - A new scan flop could take a hop across clock groups or drive a scan output, and its scan enable could
+       overload a leaf of the scan-enable tree.
+     - medium
+     - A new flop is put right behind a frozen flop of its own clock leaf whose output feeds exactly one scan input,
+       so the hop it takes over was already within the leaf and no port moves. It takes the nearest scan-enable leaf
+       with room (at most 20 pins).
+     - ``make check-scan CHECK_STAGE=eco``, the scan map, ``make eco-scan-enable-timing``.
+     - See the release build.
+   * - E9
+     - The cell budget of 159 ignores buffers, hold cells and removals.
+     - medium
+     - The trial ECO took 109 added and 1 removed (3 repair buffers); the budget stands.
+     - Goal on ``cells_added + cells_removed + cells_resized``.
+     - See the release build.
+   * - E10
+     - The flag's rule named the packet's slopes, which the host never sees; a host could read DX0 in Q2.20.
+     - medium
+     - The interface specification gives dx and dy from the setup registers (bits [21:8] of the wrapped Q2.20 sum),
+       with examples and a table of the flag by slope.
+     - Model unit tests, run ``steep`` (slopes from odd setup bits).
+     - Done.
+   * - E11
+     - The plan named no runs that kill the mutants of the new logic (``>`` as ``>=``, dy term dropped, neighbour
+       entry read).
+     - medium
+     - Run ``steep``: every pair of the nine listed slope values, a full FIFO with interleaved flags, and resets
+       with flagged results in flight followed by an access in the first cycle after reset.
+     - Sign-off's bench, coverage and mutants on ``drr_top_eco1``.
+     - See the release build.
+   * - E12
+     - The routed repair was not followed by a final extraction, and antennas were not named.
+     - low
+     - The ECO extracts and times again after its last route, and stops if that route leaves violations. The kit has
+       no antenna rules, so antennas are checked only, as in the frozen flow.
+     - ``build/eco1/reports/slack.rpt``, sign-off's antenna check (not applicable).
+     - Done.
+   * - E13
+     - The targets left out the SLVT share, the hand-off checks and the base power figure.
+     - low
+     - Added: ``make check-slvt CHECK_STAGE=eco``, the hand-off checks on the ECO'd views, and the base of 664.39 mW
+       in func (run clean-6).
+     - ``make eco-checks``, ``make handoff-*``.
+     - See the release build.
+   * - E14
+     - A host cannot tell a 1.2 part from an ECO 1 part.
+     - low
+     - No status bit is added, since ECO 1 changes no other word. The interface specification and the integration
+       notes say that the revision comes from the part's documentation.
+     - Documents.
+     - Done.
 
 Mutation checks
 ---------------
