@@ -9,8 +9,10 @@ notes or the flow. Rows R1 to R10 come from the first review of the plan and row
 C3 come from the closure pass and rows H1 to H3 from the hand-off review. Rows P1 to P3 come from reading release
 1.0's constraints and views as a chip integrator will, for release 1.0.1, and rows Q1 to Q5 from the hold recovery of
 release 1.1 (run record ``runs/top_hold_recovery.rst``), and rows T1 to T6 from the clock tree of release 1.2 (run
-record ``runs/top_clock_tree.rst``). Rows E1 to E14 come from the review of ECO 1's plan before its first run (the
-specification change, the patch, the steps on the routed database, the frozen table and the targets, in Lorne-DRR ECO 1).
+record ``runs/top_clock_tree.rst``). Rows E1 to E14 come from the review of ECO 1's plan (the specification change, the
+patch, the steps on the routed database, the frozen table and the targets, in Lorne-DRR ECO 1). The review ran while
+the ECO's script was first tried on a scratch copy (trials eco-trial-1 to eco-trial-3), and its fixes went into the
+script before the release build.
 
 The column 'test or run' names the testbench run (``+test=NAME``), the make target or the later stage that checks the
 fix, and the last column says what has been run so far. The testbench runs and the rows that need the layout are those
