@@ -35,6 +35,13 @@ export DONT_USE_CELLS
 KIT_SETTINGS = PLATFORM_DIR SS_LIBS TT_LIBS FF_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS
 SDC_HELPER = $(SIGNOFF_SDC_DIR)/sdc.tcl
 
+# ECO
+# ECO 1 is applied to the routed top of release 1.2 (flow/eco.mk). Its build folder is named here, ahead of the
+# checks and the hand-off that read from it.
+ECO = eco1
+ECO_BUILD = build/$(ECO)
+ECO_SRC = $(ECO_BUILD)/src
+
 .PHONY: all
 all: slab-place
 
@@ -50,3 +57,4 @@ include flow/maps.mk
 include flow/ci.mk
 include flow/handoff.mk
 include flow/scan_enable.mk
+include flow/eco.mk
