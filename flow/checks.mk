@@ -29,8 +29,17 @@ CHECK_SLAB_LAYOUT = $(SLAB_BUILD)/place/$(SLAB).odb
 CHECK_TOP_NETLIST = $(CHECKS_BUILD)/place/$(TOP).v
 CHECK_TOP_DEF = $(TOP_BUILD)/3_place.def
 CHECK_TOP_LAYOUT = $(TOP_BUILD)/3_place.odb
+else ifeq ($(CHECK_STAGE),eco)
+CHECK_STAGE_NAME = final
+CHECK_SLAB_DIR = $(SLAB_BUILD)/eco
+CHECK_SLAB_LAYOUT = $(SLAB_BUILD)/eco/$(SLAB).gds
+CHECK_TOP_NETLIST = $(ECO_BUILD)/final.v
+CHECK_TOP_DEF = $(ECO_BUILD)/final.def
+CHECK_TOP_LAYOUT = $(ECO_BUILD)/final.gds
+DESIGN_RTL = $(if $(wildcard $(ECO_SRC)/design.json),$(shell python3 -c "import json; \
+  print(' '.join(json.load(open('$(ECO_SRC)/design.json'))['files']))"),$(ECO_SRC)/design.json)
 else
-$(error CHECK_STAGE must be final or place, not $(CHECK_STAGE))
+$(error CHECK_STAGE must be final, place or eco, not $(CHECK_STAGE))
 endif
 
 CHECK_SLAB_NETLIST = $(CHECK_SLAB_DIR)/$(SLAB).v
@@ -40,7 +49,13 @@ CHECK_WORK = $(CHECKS_BUILD)/$(CHECK_STAGE)
 # The slab's map, written at the stitch after placement, is held against every slab's part of each chain. The top's
 # map, written from the netlist of the same stage, is held against each whole chain.
 CHAIN_MAP = $(SLAB_BUILD)/place/scan_chains.map
-CHECK_TOP_MAP = build/maps/$(if $(filter place,$(CHECK_STAGE)),place/)scan_chains.txt
+CHECK_TOP_MAP = $(if $(filter place,$(CHECK_STAGE)),build/maps/place/scan_chains.txt,$(CHECK_WORK)/scan_chains.txt)
+
+# The scan map of the top that is checked, from its netlist
+$(CHECKS_BUILD)/final/scan_chains.txt $(CHECKS_BUILD)/eco/scan_chains.txt: $(CHECK_TOP_NETLIST) $(CHECK_SLAB_NETLIST) \
+  flow/maps/scan_map.py flow/check_scan.py
+	mkdir -p $(@D)
+	$(SCAN_MAP) --netlist $(CHECK_TOP_NETLIST) $(CHECK_SLAB_NETLIST) --out $@
 
 # PLACED TOP NETLIST
 $(CHECKS_BUILD)/place/$(TOP).v: $(TOP_BUILD)/3_place.odb

@@ -1,6 +1,6 @@
 # CONTINUOUS INTEGRATION
 # Every step runs even after an earlier one fails, and the last line counts them.
-.PHONY: ci ci-model ci-slab-function ci-top-function ci-slab-layout ci-top-layout ci-checks check-top-floorplan
+.PHONY: ci ci-model ci-slab-function ci-top-function ci-eco-function ci-slab-layout ci-top-layout ci-checks check-top-floorplan
 
 ci-model:
 	python3 -m pytest -q model
@@ -11,6 +11,10 @@ ci-slab-function:
 ci-top-function:
 	signoff run signoff/drr_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
+# The ECO'd top's testbench and mutants on the patched copies of the sources
+ci-eco-function: eco-sources
+	signoff run signoff/$(ECO_TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+
 # The slab's flow through placement stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or
 # an open supply. The equivalence check then proves the placed netlist against the RTL.
 ci-slab-layout: slab-place check-floorplan slab-equiv slab-early
@@ -19,9 +23,10 @@ ci-top-layout: top-place check-top-floorplan top-early
 
 # A clean checkout's CI run has only the placed layouts, and every own check is also seen to fail on a bad input.
 ci-checks:
-	$(MAKE) --no-print-directory check-slvt check-scan check-reset check-selftest mbist-drop-selftest CHECK_STAGE=place
+	$(MAKE) --no-print-directory check-slvt check-scan check-reset check-selftest mbist-drop-selftest eco-cones-selftest \
+	  base-figures-selftest CHECK_STAGE=place
 
-CI_STEPS = ci-model ci-slab-function ci-top-function ci-slab-layout ci-top-layout ci-checks
+CI_STEPS = ci-model ci-slab-function ci-top-function ci-eco-function ci-slab-layout ci-top-layout ci-checks
 
 ci:
 	@passed=0; failed=0; \
@@ -50,7 +55,8 @@ SIGNOFF_SUMMARY = build/signoff_summary.txt
 OWN_CHECKS = check-floorplan check-top-floorplan check-scan check-reset check-slvt slab-equiv-final top-equiv
 
 # DROP IN MBIST
-# Sign-off's whole run judges power and drop in func. Its power and drop checks run once more in mbist at each level,
+# Sign-off's whole run judges power and drop in func. Its power and drop checks run once more in mbist at each level
+# and on the ECO'd top,
 # through the configuration's power mode and workload variables, each into a folder of its own. The slab's workload is
 # its bench's March test and the top's its MBIST test. A failed or missing check fails the step.
 MBIST_DROP_SUMMARY = build/mbist_drop.txt
@@ -62,9 +68,12 @@ mbist-drop:
 	  --out $(SLAB_BUILD)/signoff_mbist > build/slab_mbist_drop.log 2>&1 || status=1; \
 	$(SIGNOFF) run signoff/$(TOP).toml --only power,ir -D power_mode=mbist -D power_run=test=mbist -j $(THREADS) \
 	  --out $(TOP_BUILD)/signoff_mbist > build/top_mbist_drop.log 2>&1 || status=1; \
-	tail -n 12 build/slab_mbist_drop.log build/top_mbist_drop.log; \
+	$(SIGNOFF) run signoff/$(ECO_TOP).toml --only power,ir -D power_mode=mbist -D power_run=test=mbist -j $(THREADS) \
+	  --out $(ECO_BUILD)/signoff_mbist > build/eco_mbist_drop.log 2>&1 || status=1; \
+	tail -n 12 build/slab_mbist_drop.log build/top_mbist_drop.log build/eco_mbist_drop.log; \
 	python3 flow/mbist_drop.py --report $(SLAB)=$(SLAB_BUILD)/signoff_mbist/report.json \
-	  $(TOP)=$(TOP_BUILD)/signoff_mbist/report.json --out $(MBIST_DROP_SUMMARY) || status=1; \
+	  $(TOP)=$(TOP_BUILD)/signoff_mbist/report.json $(ECO_TOP)=$(ECO_BUILD)/signoff_mbist/report.json \
+	  --out $(MBIST_DROP_SUMMARY) || status=1; \
 	exit $$status
 
 # The summary passes a report whose checks passed and fails each bad one.
@@ -100,18 +109,31 @@ signoff:
 	tail -n 40 build/slab_signoff.log; \
 	step "top sign-off" $(MAKE) --no-print-directory top-signoff > build/top_signoff.log 2>&1 || failed="$$failed top-signoff"; \
 	tail -n 40 build/top_signoff.log; \
+	step "base figures" $(MAKE) --no-print-directory base-figures || failed="$$failed base-figures"; \
+	step "eco layout" $(MAKE) --no-print-directory eco-final eco-timing eco-hold-report eco-tree-report || failed="$$failed eco-layout"; \
+	step "eco sign-off" $(MAKE) --no-print-directory eco-signoff > build/eco_signoff.log 2>&1 || failed="$$failed eco-signoff"; \
+	tail -n 45 build/eco_signoff.log; \
 	step "mbist drop" $(MAKE) --no-print-directory mbist-drop || failed="$$failed mbist-drop"; \
 	step "flat timing" $(MAKE) --no-print-directory flat-timing || failed="$$failed flat-timing"; \
-	step "slab pin hold" $(MAKE) --no-print-directory maps-slab-hold || failed="$$failed slab-pin-hold"; \
+	step "slab pin hold" $(MAKE) --no-print-directory maps-slab-hold MAPS_TOP_BUILD=$(TOP_BUILD) MAPS_BUILD=build/maps_base \
+	  MAPS_TOP_NETLIST=$(TOP_BUILD)/final.v || failed="$$failed slab-pin-hold"; \
 	step "scan enable timing" $(MAKE) --no-print-directory scan-enable-timing || failed="$$failed scan-enable-timing"; \
 	for check in $(OWN_CHECKS); do \
 	  step "$$check" $(MAKE) --no-print-directory CHECK_STAGE=final $$check || failed="$$failed $$check"; \
 	done; \
+	step "eco flat timing" $(MAKE) --no-print-directory eco-flat-timing || failed="$$failed eco-flat-timing"; \
+	step "eco slab pin hold" $(MAKE) --no-print-directory eco-slab-hold || failed="$$failed eco-slab-pin-hold"; \
+	step "eco scan enable timing" $(MAKE) --no-print-directory eco-scan-enable-timing || failed="$$failed eco-scan-enable-timing"; \
+	step "eco checks" $(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
+	step "eco equivalence" $(MAKE) --no-print-directory eco-equiv || failed="$$failed eco-equiv"; \
 	{ echo "commit $$commit"; \
 	  echo "wall time $$(( ($$(date +%s) - start) / 60 )) min"; \
-	  grep -h '^SIGNOFF' build/slab_signoff.log build/top_signoff.log; \
+	  grep -h '^SIGNOFF' build/slab_signoff.log build/top_signoff.log build/eco_signoff.log; \
+	  cat build/base_figures.txt 2>/dev/null; \
 	  cat $(MBIST_DROP_SUMMARY) 2>/dev/null; \
-	  cat $(FLAT_BUILD)/summary.txt 2>/dev/null; \
-	  grep -h ' scan_en endpoints' $(SCAN_EN_BUILD)/summary.txt 2>/dev/null; \
+	  echo "flat timing, base top:"; cat $(FLAT_BUILD)/summary.txt 2>/dev/null; \
+	  echo "flat timing, ECO'd top:"; cat $(ECO_BUILD)/flat/summary.txt 2>/dev/null; \
+	  grep -h ' scan_en endpoints' $(SCAN_EN_BUILD)/summary.txt $(ECO_BUILD)/scan_enable/summary.txt 2>/dev/null; \
+	  grep -h 'cells added' $(ECO_BUILD)/eco.log 2>/dev/null; \
 	  echo "failed steps:$${failed:- none}"; } | tee $(SIGNOFF_SUMMARY); \
 	test -z "$$failed"
