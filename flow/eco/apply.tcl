@@ -6,10 +6,11 @@ set block [ord::get_db_block]
 source $::env(ECO_PATCH_TCL)
 set prefix eco1_
 
+# A register keeps its RTL name, with the brackets escaped as the netlist reader left those of the frozen registers.
 proc cell_name {name kind} {
     global prefix
     if {$kind eq "register"} {
-        return $name
+        return [string map {\[ \\[ \] \\]} $name]
     }
     return $prefix[string trim $name _]
 }
