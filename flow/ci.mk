@@ -115,8 +115,7 @@ signoff:
 	tail -n 45 build/eco_signoff.log; \
 	step "mbist drop" $(MAKE) --no-print-directory mbist-drop || failed="$$failed mbist-drop"; \
 	step "flat timing" $(MAKE) --no-print-directory flat-timing || failed="$$failed flat-timing"; \
-	step "slab pin hold" $(MAKE) --no-print-directory maps-slab-hold MAPS_TOP_BUILD=$(TOP_BUILD) MAPS_BUILD=build/maps_base \
-	  MAPS_TOP_NETLIST=$(TOP_BUILD)/final.v || failed="$$failed slab-pin-hold"; \
+	step "slab pin hold" $(MAKE) --no-print-directory maps-slab-hold MAPS_TOP_BUILD=$(TOP_BUILD) MAPS_BUILD=build/maps_base || failed="$$failed slab-pin-hold"; \
 	step "scan enable timing" $(MAKE) --no-print-directory scan-enable-timing || failed="$$failed scan-enable-timing"; \
 	for check in $(OWN_CHECKS); do \
 	  step "$$check" $(MAKE) --no-print-directory CHECK_STAGE=final $$check || failed="$$failed $$check"; \

@@ -47,24 +47,28 @@ ECO_CONES = $(ECO_BUILD)/cones
 
 .PHONY: eco-cones eco-cones-selftest eco-layout eco-final eco-timing eco-tree-report eco-hold-report eco-signoff
 
-eco-cones: $(ECO_CONES)/patch.tcl
+eco-cones: $(ECO_CONES)/cones.done
 	cat $(ECO_CONES)/cones.rpt
 
 $(ECO_CONES)/cones.stamp: STAMP_FILES = flow/eco/cone_diff.py
 $(ECO_CONES)/cones.stamp: STAMP_VARIABLES = SLAB_LEF $(KIT_SETTINGS)
 
-$(ECO_CONES)/patch.tcl: $(TOP_BUILD)/synth/$(TOP).v $(ECO_BUILD)/synth/$(TOP).v $(SLAB_LEF) $(ECO_CONES)/cones.stamp
+# The patch is replaced only when its content changes, and the ECO stage stamps its content, so an unchanged patch
+# reruns nothing after it.
+$(ECO_CONES)/cones.done: $(TOP_BUILD)/synth/$(TOP).v $(ECO_BUILD)/synth/$(TOP).v $(SLAB_LEF) $(ECO_CONES)/cones.stamp
 	python3 flow/eco/cone_diff.py --base $(TOP_BUILD)/synth/$(TOP).v --patched $(ECO_BUILD)/synth/$(TOP).v \
-	  --lef $(CELL_LEFS) $(SLAB_LEF) --liberty $(SS_LIBS) --json $(ECO_CONES)/patch.json --tcl $@.next \
+	  --lef $(CELL_LEFS) $(SLAB_LEF) --liberty $(SS_LIBS) --json $(ECO_CONES)/patch.json --tcl $(ECO_CONES)/patch.tcl.next \
 	  --report $(ECO_CONES)/cones.rpt > $(ECO_CONES)/cones.log 2>&1 || (tail -20 $(ECO_CONES)/cones.log; exit 1)
-	cmp -s $@.next $@ && rm $@.next || mv $@.next $@
+	cmp -s $(ECO_CONES)/patch.tcl.next $(ECO_CONES)/patch.tcl && rm $(ECO_CONES)/patch.tcl.next \
+	  || mv $(ECO_CONES)/patch.tcl.next $(ECO_CONES)/patch.tcl
+	touch $@
 
 # SEEN TO FAIL
 # A copy of the patched netlist in which a matched gate differs from its frozen twin at one value of sixteen register
 # outputs, which the random patterns miss. The cones must stop on the proof of that match.
 ECO_CONES_SELFTEST = $(ECO_CONES)/selftest
 
-eco-cones-selftest: $(ECO_CONES)/patch.tcl flow/eco/cone_diff_cases.py
+eco-cones-selftest: $(ECO_CONES)/cones.done flow/eco/cone_diff_cases.py
 	mkdir -p $(ECO_CONES_SELFTEST)
 	python3 flow/eco/cone_diff_cases.py --netlist $(ECO_BUILD)/synth/$(TOP).v --report $(ECO_CONES)/cones.rpt \
 	  --out $(ECO_CONES_SELFTEST)/planted.v
@@ -93,13 +97,14 @@ ECO_HELD_LENGTH = 60
 
 eco-layout: $(ECO_BUILD)/5_route.odb
 
-$(ECO_BUILD)/layout.stamp: STAMP_FILES = $(TOP_FUNC_SDC) flow/top/corners.tcl flow/top/port_reference.tcl flow/eco/eco.tcl \
+$(ECO_BUILD)/layout.stamp: STAMP_FILES = $(ECO_CONES)/patch.tcl $(TOP_FUNC_SDC) flow/top/corners.tcl flow/top/port_reference.tcl flow/eco/eco.tcl \
   flow/eco/apply.tcl flow/eco/place.tcl flow/eco/scan.tcl flow/eco/hold_wires.tcl $(wildcard tools/top_place.tcl)
 $(ECO_BUILD)/layout.stamp: STAMP_VARIABLES = ECO_HELD_LENGTH TOP_ROUTE_ADJUSTMENT TOP_SETUP_MARGIN TOP_ROUTED_HOLD_MARGIN \
   TOP_HOLD_CELLS SLAB_VIEW_DIR $(KIT_SETTINGS)
 
-$(ECO_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.odb $(ECO_CONES)/patch.tcl $(ECO_START_SIGNOFF)/parasitics/SS.spef \
-  $(ECO_BUILD)/layout.stamp
+$(ECO_BUILD)/layout.stamp: | $(ECO_CONES)/cones.done
+
+$(ECO_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.odb $(ECO_START_SIGNOFF)/parasitics/SS.spef $(ECO_BUILD)/layout.stamp
 	ECO_START_DB=$(TOP_BUILD)/5_route.odb ECO_BUILD=$(ECO_BUILD) ECO_PATCH_TCL=$(ECO_CONES)/patch.tcl \
 	START_SPEF_DIR=$(ECO_START_SIGNOFF)/parasitics HELD_LENGTH=$(ECO_HELD_LENGTH) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) \
 	HOLD_CELLS="$(TOP_HOLD_CELLS)" SLAB_VIEW_DIR=$(SLAB_VIEW_DIR) SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
@@ -158,7 +163,7 @@ $(ECO_BUILD)/reports/hold_buffers.rpt: $(ECO_BUILD)/final.gds $(ECO_ROUTED_SPEFS
 eco-signoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth/$(TOP).v
 	$(SIGNOFF) run signoff/$(ECO_TOP).toml -j $(TOP_SIGNOFF_JOBS) --record
 
-STAGE_OUTPUTS += $(ECO_CONES)/patch.tcl $(ECO_BUILD)/5_route.odb $(ECO_BUILD)/final.gds $(ECO_ROUTED_REPORTS) $(ECO_ROUTED_SPEFS)
+STAGE_OUTPUTS += $(ECO_CONES)/cones.done $(ECO_BUILD)/5_route.odb $(ECO_BUILD)/final.gds $(ECO_ROUTED_REPORTS) $(ECO_ROUTED_SPEFS)
 
 # OWN CHECKS OF THE ECO'D TOP
 # The frozen top's checks, run on the ECO'd top with the 1.2 slab, each into a folder of its own.
@@ -169,8 +174,7 @@ eco-flat-timing: $(ECO_ROUTED_SPEFS)
 	  FLAT_NETLISTS="TOP_NETLIST=$(ECO_BUILD)/final.v SLAB_NETLIST=$(SLAB_BUILD)/eco/$(SLAB).v"
 
 eco-slab-hold: $(ECO_ROUTED_SPEFS)
-	$(MAKE) --no-print-directory maps-slab-hold TOP_BUILD=$(ECO_BUILD) MAPS_TOP_BUILD=$(ECO_BUILD) \
-	  MAPS_BUILD=$(ECO_BUILD)/maps MAPS_TOP_NETLIST=$(ECO_BUILD)/final.v
+	$(MAKE) --no-print-directory maps-slab-hold MAPS_TOP_BUILD=$(ECO_BUILD) MAPS_BUILD=$(ECO_BUILD)/maps
 
 eco-scan-enable-timing: $(ECO_ROUTED_SPEFS)
 	$(MAKE) --no-print-directory scan-enable-timing TOP_BUILD=$(ECO_BUILD) SCAN_EN_BUILD=$(ECO_BUILD)/scan_enable
