@@ -14,12 +14,14 @@ HANDOFF_LOG = $(HANDOFF)/log
 HANDOFF_MAPS ?= $(if $(filter flow/maps.mk,$(MAKEFILE_LIST)),maps)
 
 # SOURCES
+# The top is ECO 1's, around the slab of release 1.2; HANDOFF_TOP_BUILD=$(TOP_BUILD) hands off release 1.2's top.
 # Extraction has one rule file on ASAP7, so the top's parasitics of any mode serve every corner.
-HANDOFF_DB_$(TOP) = $(TOP_BUILD)/final.odb
+HANDOFF_TOP_BUILD = $(ECO_BUILD)
+HANDOFF_DB_$(TOP) = $(HANDOFF_TOP_BUILD)/final.odb
 HANDOFF_DB_$(SLAB) = $(SLAB_BUILD)/eco/$(SLAB).odb
-HANDOFF_DONE_$(TOP) = $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.func.spef
+HANDOFF_DONE_$(TOP) = $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP_BUILD)/final.func.spef
 HANDOFF_DONE_$(SLAB) = $(SLAB_BUILD)/eco/$(SLAB).gds $(SLAB_BUILD)/views/clock_latency.txt
-source_spef = $(if $(filter $(TOP),$(1)),$(TOP_BUILD)/final.func.spef,$(SLAB_BUILD)/views/$(SLAB)_$(2).spef)
+source_spef = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_BUILD)/final.func.spef,$(SLAB_BUILD)/views/$(SLAB)_$(2).spef)
 source_blocks = $(if $(filter $(TOP),$(1)),$(SLAB_BUILD)/views/$(SLAB)_$(2).lib,$(MACRO_LIBS))
 handoff_blocks = $(if $(filter $(TOP),$(1)),$(HANDOFF_SLAB)/$(SLAB)_$(2).lib,$(MACRO_LIBS))
 
@@ -34,11 +36,12 @@ HANDOFF_SLAB_ROUTED = $(addprefix $(HANDOFF_SLAB)/,$(SLAB).gds $(SLAB).v $(SLAB)
 HANDOFF_SLAB_VIEWS = $(addprefix $(HANDOFF_SLAB)/,$(SLAB).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(SLAB)_$(corner).lib $(SLAB)_$(corner).spef))
 
-$(HANDOFF_TOP)/$(TOP).gds $(HANDOFF_TOP)/$(TOP).v: $(HANDOFF_TOP)/$(TOP)%: $(TOP_BUILD)/final% $(TOP_BUILD)/final.gds
+$(HANDOFF_TOP)/$(TOP).gds $(HANDOFF_TOP)/$(TOP).v: $(HANDOFF_TOP)/$(TOP)%: $(HANDOFF_TOP_BUILD)/final% \
+  $(HANDOFF_TOP_BUILD)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_TOP)/$(TOP)_%.spef: $(TOP_BUILD)/final.func.spef
+$(HANDOFF_TOP)/$(TOP)_%.spef: $(HANDOFF_TOP_BUILD)/final.func.spef
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -61,8 +64,9 @@ HANDOFF_TOP_VIEWS = $(HANDOFF_TOP)/$(TOP).lef $(HANDOFF_TOP)/$(TOP).pg.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/$(TOP)_$(corner).lib)
 
 $(HANDOFF)/views.stamp: STAMP_FILES = $(TOP_FUNC_SDC) flow/slab/strict_sdc.tcl flow/handoff/load.tcl \
-  flow/handoff/views.tcl
-$(HANDOFF)/views.stamp: STAMP_VARIABLES = HANDOFF_CORNERS HANDOFF_PIN_ONLY_LAYERS HANDOFF_MODEL_FREE $(KIT_SETTINGS)
+  flow/handoff/views.tcl flow/handoff/abstract.tcl
+$(HANDOFF)/views.stamp: STAMP_VARIABLES = HANDOFF_TOP_BUILD HANDOFF_CORNERS HANDOFF_PIN_ONLY_LAYERS HANDOFF_MODEL_FREE \
+  $(KIT_SETTINGS)
 
 $(HANDOFF_TOP_VIEWS) &: $(HANDOFF_DONE_$(TOP)) $(HANDOFF_DONE_$(SLAB)) $(HANDOFF)/views.stamp
 	mkdir -p $(HANDOFF_MODEL) $(HANDOFF_TOP) $(HANDOFF_LOG)
@@ -74,7 +78,7 @@ $(HANDOFF_TOP_VIEWS) &: $(HANDOFF_DONE_$(TOP)) $(HANDOFF_DONE_$(SLAB)) $(HANDOFF
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_session,$(TOP),$$corner,flow/handoff/views.tcl,$(HANDOFF_LOG)/$(TOP).views.$$corner.log,\
 	    DESIGN=$(HANDOFF_DB_$(TOP)) BLOCK_LIBS="$(call source_blocks,$(TOP),$$corner)" \
-	    MODEL_SDC=$(HANDOFF_MODEL)/$(TOP).func.sdc SPEF=$(TOP_BUILD)/final.func.spef HANDOFF_DIR=$(HANDOFF_TOP) \
+	    MODEL_SDC=$(HANDOFF_MODEL)/$(TOP).func.sdc SPEF=$(HANDOFF_TOP_BUILD)/final.func.spef HANDOFF_DIR=$(HANDOFF_TOP) \
 	    PIN_ONLY_LAYERS="$(HANDOFF_PIN_ONLY_LAYERS)") || exit 1; \
 	done
 
@@ -87,7 +91,7 @@ HANDOFF_SDC_$(SLAB) = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF
 
 $(HANDOFF)/sdc.stamp: STAMP_FILES = $(TOP_SDC) $(SLAB_SDC) $(SDC_HELPER) flow/slab/strict_sdc.tcl \
   flow/handoff/load.tcl flow/handoff/sdc.tcl
-$(HANDOFF)/sdc.stamp: STAMP_VARIABLES = HANDOFF_MODES HANDOFF_CORNERS $(KIT_SETTINGS)
+$(HANDOFF)/sdc.stamp: STAMP_VARIABLES = HANDOFF_TOP_BUILD HANDOFF_MODES HANDOFF_CORNERS $(KIT_SETTINGS)
 
 define handoff_sdc_rule
 $$(HANDOFF_SDC_$(1)) &: $$(HANDOFF_DONE_$(1)) $$(HANDOFF_DONE_$(SLAB)) $$(HANDOFF)/sdc.stamp
@@ -102,14 +106,24 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_sdc_rule,$(level))))
 
 # README
-# Each folder lists its files and says which cells its GDS leaves empty, read from the GDS itself.
+# Each folder names its level's revision, lists its files and says which cells its GDS leaves empty, read from the
+# GDS itself.
+HANDOFF_RELEASE = 1.2
+HANDOFF_ECO_NAME = $(subst eco,ECO ,$(ECO))
+HANDOFF_WITH_ECO = $(filter $(ECO_BUILD),$(HANDOFF_TOP_BUILD))
+HANDOFF_REVISION_$(TOP) = $(if $(HANDOFF_WITH_ECO),$(HANDOFF_ECO_NAME) on the top of )release $(HANDOFF_RELEASE), \
+  with the slab of release $(HANDOFF_RELEASE)
+HANDOFF_REVISION_$(SLAB) = release $(HANDOFF_RELEASE)$(if $(HANDOFF_WITH_ECO), (unchanged by $(HANDOFF_ECO_NAME)))
 HANDOFF_FILES_$(TOP) = $(HANDOFF_TOP_COPIES) $(HANDOFF_TOP_VIEWS) $(HANDOFF_SDC_$(TOP))
 HANDOFF_FILES_$(SLAB) = $(HANDOFF_SLAB_ROUTED) $(HANDOFF_SLAB_VIEWS) $(HANDOFF_SDC_$(SLAB))
 HANDOFF_VIEWS = $(HANDOFF_FILES_$(TOP)) $(HANDOFF_FILES_$(SLAB))
 
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(HANDOFF)/$(level)/README: $(HANDOFF_FILES_$(level)) flow/handoff/readme.py))
+$(HANDOFF)/readme.stamp: STAMP_FILES = flow/handoff/readme.py
+$(HANDOFF)/readme.stamp: STAMP_VARIABLES = $(foreach level,$(HANDOFF_LEVELS),HANDOFF_REVISION_$(level))
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(HANDOFF)/$(level)/README: $(HANDOFF_FILES_$(level)) $(HANDOFF)/readme.stamp))
 $(HANDOFF)/%/README:
-	python3 flow/handoff/readme.py --level $* --folder $(@D)
+	python3 flow/handoff/readme.py --level $* --folder $(@D) --revision "$(HANDOFF_REVISION_$*)"
 
 handoff: $(HANDOFF_MAPS) $(HANDOFF_VIEWS) $(HANDOFF_TOP)/README $(HANDOFF_SLAB)/README
 	@ls -l $(HANDOFF_TOP) $(HANDOFF_SLAB)
@@ -187,26 +201,49 @@ HANDOFF_OBSTRUCTION_LAYERS = M1 M2 M3 M4 M5 M6 M7
 # lef_check(abstract, folder)
 define lef_check
 { $(call handoff_session,$(TOP),SS,flow/handoff/lef.tcl,$(2)/lef.log,ABSTRACT=$(1) DUMP=$(2)/lef.txt) \
-  && python3 flow/handoff/check_lef.py --level $(TOP) --dump $(2)/lef.txt --def $(TOP_BUILD)/final.def \
+  && python3 flow/handoff/check_lef.py --level $(TOP) --dump $(2)/lef.txt --def $(HANDOFF_TOP_BUILD)/final.def \
     --supply-layer $(HANDOFF_PIN_ONLY_LAYERS) --obstruction-layers $(HANDOFF_OBSTRUCTION_LAYERS); }
 endef
 
-handoff-lef-check: $(HANDOFF_TOP)/$(TOP).lef $(TOP_BUILD)/final.gds flow/handoff/lef.tcl flow/handoff/check_lef.py
+# SAME ABSTRACT AS RELEASE 1.2
+# The ECO changes no port, pin or pin order, so the abstract must equal the one written the same way from the base
+# top's routed database, line for line. Comment lines, where the writer names its version, are set aside.
+HANDOFF_BASE_LEF = $(HANDOFF_CHECK)/lef/base/$(TOP).lef
+
+$(HANDOFF_CHECK)/lef/base/abstract.stamp: STAMP_FILES = flow/handoff/load.tcl flow/handoff/abstract.tcl \
+  flow/handoff/base_abstract.tcl
+$(HANDOFF_CHECK)/lef/base/abstract.stamp: STAMP_VARIABLES = HANDOFF_PIN_ONLY_LAYERS $(KIT_SETTINGS)
+
+$(HANDOFF_BASE_LEF): $(TOP_BUILD)/final.gds $(HANDOFF_DONE_$(SLAB)) $(HANDOFF_CHECK)/lef/base/abstract.stamp
+	mkdir -p $(@D)
+	$(call handoff_session,$(TOP),SS,flow/handoff/base_abstract.tcl,$(@D)/abstract.log,\
+	  DESIGN=$(TOP_BUILD)/final.odb BLOCK_LIBS="$(call source_blocks,$(TOP),SS)" \
+	  PIN_ONLY_LAYERS="$(HANDOFF_PIN_ONLY_LAYERS)" ABSTRACT=$@.next)
+	mv $@.next $@
+
+# lef_compare(abstract)
+lef_compare = python3 flow/handoff/compare_lef.py --name "lef compare $(TOP)" --base $(HANDOFF_BASE_LEF) --abstract $(1)
+
+handoff-lef-check: $(HANDOFF_TOP)/$(TOP).lef $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_BASE_LEF) flow/handoff/lef.tcl \
+  flow/handoff/check_lef.py flow/handoff/compare_lef.py
 	@mkdir -p $(HANDOFF_CHECK)/lef
-	@$(call lef_check,$<,$(HANDOFF_CHECK)/lef)
+	@status=0; \
+	$(call lef_check,$<,$(HANDOFF_CHECK)/lef) || status=1; \
+	$(call lef_compare,$<) || status=1; \
+	exit $$status
 
 # SEEN TO FAIL
 # Each check runs once on a bad copy of a view and must fail with the line given: a model with one setup arc 20 ps
 # late, a model without its scan_en arcs (checked in shift), stand-alone constraints with one input budget 1 ps late,
-# with a line that sources sign-off's SDC library again and with the SRAM's derates lost, and abstracts with one pin
-# on another layer and one pin missing.
+# with a line that sources sign-off's SDC library again and with the SRAM's derates lost, abstracts with one pin
+# on another layer and one pin missing, and an abstract with one pin moved 0.108 um against the base's.
 HANDOFF_SELFTEST = $(HANDOFF)/selftest
 BAD_VIEW = python3 flow/handoff/bad_views.py
 EXPECT = python3 flow/expect_failure.py
 
 handoff-selftest: $(HANDOFF_VIEWS) flow/handoff/bad_views.py flow/expect_failure.py flow/handoff/timing.tcl \
   flow/handoff/check_sdc.py flow/handoff/ports.tcl $(HANDOFF_PORTS_SDC) flow/handoff/check_liberty.py \
-  flow/handoff/lef.tcl flow/handoff/check_lef.py
+  flow/handoff/lef.tcl flow/handoff/check_lef.py $(HANDOFF_BASE_LEF) flow/handoff/compare_lef.py
 	rm -rf $(HANDOFF_SELFTEST)
 	mkdir -p $(HANDOFF_SELFTEST)
 	$(BAD_VIEW) liberty-shift --pin 's_axis_tdata[7]' --timing-type setup_rising --delta 20 \
@@ -225,6 +262,8 @@ handoff-selftest: $(HANDOFF_VIEWS) flow/handoff/bad_views.py flow/expect_failure
 	  --source $(HANDOFF_TOP)/$(TOP).lef --out $(HANDOFF_SELFTEST)/layer/$(TOP).lef
 	$(BAD_VIEW) lef-remove --pin 'scan_in[2]' \
 	  --source $(HANDOFF_TOP)/$(TOP).lef --out $(HANDOFF_SELFTEST)/missing/$(TOP).lef
+	$(BAD_VIEW) lef-shift --pin 's_axis_tdata[7]' --dx 0.108 \
+	  --source $(HANDOFF_TOP)/$(TOP).lef --out $(HANDOFF_SELFTEST)/moved/$(TOP).lef
 	status=0; \
 	$(EXPECT) --name late_arc --reason 's_axis_tdata\[7\] setup .* \+20\.00 ps, beyond' \
 	  --log $(HANDOFF_SELFTEST)/late_arc.log -- \
@@ -250,9 +289,12 @@ handoff-selftest: $(HANDOFF_VIEWS) flow/handoff/bad_views.py flow/expect_failure
 	$(EXPECT) --name missing --reason 'pin scan_in\[2\] of the routed DEF is missing from the abstract' \
 	  --log $(HANDOFF_SELFTEST)/missing.log -- \
 	  sh -c '$(call lef_check,$(HANDOFF_SELFTEST)/missing/$(TOP).lef,$(HANDOFF_SELFTEST)/missing)' || status=1; \
+	$(EXPECT) --name moved --reason 'pin s_axis_tdata\[7\] differs from the base, line [0-9]* of the part is .RECT' \
+	  --log $(HANDOFF_SELFTEST)/moved.log -- \
+	  sh -c '$(call lef_compare,$(HANDOFF_SELFTEST)/moved/$(TOP).lef)' || status=1; \
 	if [ $$status -eq 0 ]; then echo "HANDOFF SELFTEST PASS: every bad view failed its check"; \
 	else echo "HANDOFF SELFTEST FAIL"; fi; \
 	exit $$status
 
 # STAMPED OUTPUTS
-STAGE_OUTPUTS += $(HANDOFF_TOP_VIEWS) $(HANDOFF_SDC_$(TOP)) $(HANDOFF_SDC_$(SLAB))
+STAGE_OUTPUTS += $(HANDOFF_TOP_VIEWS) $(HANDOFF_SDC_$(TOP)) $(HANDOFF_SDC_$(SLAB)) $(HANDOFF_BASE_LEF)

@@ -2,12 +2,15 @@
 
 # MAPS FOR INTEGRATION
 # Written from the routed top, the slab after its ECO round and its views. Nothing here rebuilds a layout stage.
+# The top is ECO 1's; MAPS_TOP_BUILD=$(TOP_BUILD) gives the maps of release 1.2's top.
 MAPS_BUILD = build/maps
 MAPS_MODES = func mbist shift
 MAPS_CORNERS = SS TT FF
 MAPS_SETUP_CORNER = SS
 MAPS_HOLD_CORNER = FF
-MAPS_TOP_NETLIST = $(TOP_BUILD)/final.v
+MAPS_TOP_BUILD = $(ECO_BUILD)
+MAPS_TOP_NETLIST = $(MAPS_TOP_BUILD)/final.v
+MAPS_RTL = $(if $(filter $(ECO_BUILD),$(MAPS_TOP_BUILD)),$(ECO_SRC)/rtl,rtl)
 MAPS_SLAB_NETLIST = $(SLAB_BUILD)/eco/$(SLAB).v
 MAPS_VIEWS = $(SLAB_BUILD)/views
 
@@ -40,13 +43,13 @@ maps-budgets:
 	      SPEF=$(MAPS_VIEWS)/$(SLAB)_$$corner.spef SLAB_VIEW_DIR=$(MAPS_VIEWS) BUDGET_DIR=$(MAPS_BUDGETS)); \
 	    $(call maps_session,top budgets $$mode $$corner,flow/maps/budgets.tcl,$(MAPS_BUDGETS),$(TOP).$$mode.$$corner,\
 	      LEVEL=$(TOP) MODE=$$mode CORNER=$$corner NETLIST=$(MAPS_TOP_NETLIST) \
-	      SPEF=$(TOP_BUILD)/final.$$mode.spef SLAB_VIEW_DIR=$(MAPS_VIEWS) BUDGET_DIR=$(MAPS_BUDGETS)); \
+	      SPEF=$(MAPS_TOP_BUILD)/final.$$mode.spef SLAB_VIEW_DIR=$(MAPS_VIEWS) BUDGET_DIR=$(MAPS_BUDGETS)); \
 	  done; \
 	  for corner in $(MAPS_SETUP_CORNER) $(MAPS_HOLD_CORNER); do \
 	    $(call maps_session,boundary $$mode $$corner,flow/maps/boundary.tcl,$(MAPS_BOUNDARY),$$mode.$$corner,\
 	      MODE=$$mode CORNER=$$corner BOUNDARY_SDC=constraints/$(TOP).$$mode.sdc BOUNDARY_DIR=$(MAPS_BOUNDARY) \
-	      TOP_NETLIST=$(MAPS_TOP_NETLIST) SLAB_NETLIST=$(MAPS_SLAB_NETLIST) TOP_SPEF=$(TOP_BUILD)/final.$$mode.spef \
-	      SLAB_SPEF=$(MAPS_VIEWS)/$(SLAB)_$$corner.spef); \
+	      TOP_NETLIST=$(MAPS_TOP_NETLIST) SLAB_NETLIST=$(MAPS_SLAB_NETLIST) \
+	      TOP_SPEF=$(MAPS_TOP_BUILD)/final.$$mode.spef SLAB_SPEF=$(MAPS_VIEWS)/$(SLAB)_$$corner.spef); \
 	  done; \
 	done; \
 	python3 flow/maps/budget_table.py --budgets $(MAPS_BUDGETS) --boundary $(MAPS_BOUNDARY) \
@@ -67,7 +70,7 @@ maps-slab-hold:
 	  $(call maps_session,slab pin hold $$corner,flow/maps/boundary.tcl,$(MAPS_SLAB_HOLD),func.$$corner,\
 	    MODE=func CORNER=$$corner BOUNDARY_CHECK=hold BOUNDARY_SDC=constraints/$(TOP).func.sdc \
 	    BOUNDARY_DIR=$(MAPS_SLAB_HOLD) TOP_NETLIST=$(MAPS_TOP_NETLIST) SLAB_NETLIST=$(MAPS_SLAB_NETLIST) \
-	    TOP_SPEF=$(TOP_BUILD)/final.func.spef SLAB_SPEF=$(MAPS_VIEWS)/$(SLAB)_$$corner.spef); \
+	    TOP_SPEF=$(MAPS_TOP_BUILD)/final.func.spef SLAB_SPEF=$(MAPS_VIEWS)/$(SLAB)_$$corner.spef); \
 	done; \
 	python3 flow/maps/slab_hold.py --boundary $(MAPS_SLAB_HOLD) --corners $(MAPS_SLAB_HOLD_CORNERS) \
 	  --out $(MAPS_BUILD)/slab_hold.txt || status=1; \
@@ -76,7 +79,7 @@ maps-slab-hold:
 # PIN ORDER
 maps-pins:
 	mkdir -p $(MAPS_BUILD)
-	python3 flow/maps/pins.py --def $(TOP_BUILD)/final.def --out $(MAPS_BUILD)/pins_$(TOP).csv
+	python3 flow/maps/pins.py --def $(MAPS_TOP_BUILD)/final.def --out $(MAPS_BUILD)/pins_$(TOP).csv
 	python3 flow/maps/pins.py --def $(SLAB_BUILD)/eco/$(SLAB).def --out $(MAPS_BUILD)/pins_$(SLAB).csv
 
 # SCAN CHAINS
@@ -95,8 +98,8 @@ $(MAPS_BUILD)/place/scan_chains.txt: $(CHECKS_BUILD)/place/$(TOP).v $(SLAB_BUILD
 # MBIST
 maps-bist:
 	mkdir -p $(MAPS_BUILD)
-	python3 flow/maps/bist_map.py --top-netlist $(MAPS_TOP_NETLIST) --slab-netlist $(MAPS_SLAB_NETLIST) --rtl rtl \
-	  --figures runs/signoff.csv --out $(MAPS_BUILD)
+	python3 flow/maps/bist_map.py --top-netlist $(MAPS_TOP_NETLIST) --slab-netlist $(MAPS_SLAB_NETLIST) \
+	  --rtl $(MAPS_RTL) --figures runs/signoff.csv --out $(MAPS_BUILD)
 
 # CLOCK BUDGET
 # Insertion from the clk port to every top register and slab clock pin of the routed top, one corner a session.
@@ -108,7 +111,7 @@ maps-clock:
 	@status=0; \
 	for corner in $(MAPS_CORNERS); do \
 	  $(call maps_session,clock $$corner,flow/maps/clock_budget.tcl,$(MAPS_CLOCK),$$corner,\
-	    CORNER=$$corner TOP_NETLIST=$(MAPS_TOP_NETLIST) TOP_SPEF=$(TOP_BUILD)/final.func.spef \
+	    CORNER=$$corner TOP_NETLIST=$(MAPS_TOP_NETLIST) TOP_SPEF=$(MAPS_TOP_BUILD)/final.func.spef \
 	    SLAB_VIEW_DIR=$(MAPS_VIEWS) CLOCK_DIR=$(MAPS_CLOCK)); \
 	done; \
 	python3 flow/maps/clock_table.py --pins $(MAPS_CLOCK) --views $(MAPS_VIEWS) --corners $(MAPS_CORNERS) \

@@ -83,6 +83,25 @@ def lef_layer(arguments):
     write(arguments.out, "\n".join(lines) + "\n")
 
 
+# One pin's shapes move along x by dx um.
+def lef_shift(arguments):
+    lines = Path(arguments.source).read_text().splitlines()
+    inside, changed = False, 0
+    for index, line in enumerate(lines):
+        words = line.split()
+        if words == ["PIN", arguments.pin]:
+            inside = True
+        elif words == ["END", arguments.pin]:
+            inside = False
+        elif inside and words[:1] == ["RECT"]:
+            left, right = (f"{float(value) + arguments.dx:.4f}".rstrip("0").rstrip(".") for value in words[1:4:2])
+            lines[index] = line.replace(f"{words[1]} {words[2]} {words[3]}", f"{left} {words[2]} {right}", 1)
+            changed += 1
+    if not changed:
+        sys.exit(f"no shape of pin {arguments.pin} in {arguments.source}")
+    write(arguments.out, "\n".join(lines) + "\n")
+
+
 # One PIN block is taken out.
 def lef_remove(arguments):
     text = Path(arguments.source).read_text()
@@ -134,6 +153,9 @@ def main():
     command = commands.add_parser("lef-layer")
     command.add_argument("--pin", required=True)
     command.add_argument("--layer", required=True)
+    command = commands.add_parser("lef-shift")
+    command.add_argument("--pin", required=True)
+    command.add_argument("--dx", type=float, required=True)
     command = commands.add_parser("lef-remove")
     command.add_argument("--pin", required=True)
     command = commands.add_parser("sdc-budget")
@@ -146,8 +168,8 @@ def main():
         command.add_argument("--source", required=True)
         command.add_argument("--out", required=True)
     arguments = parser.parse_args()
-    {"liberty-shift": liberty_shift, "liberty-drop": liberty_drop, "lef-layer": lef_layer, "lef-remove": lef_remove, "sdc-budget": sdc_budget,
-     "sdc-source": sdc_source}[arguments.command](arguments)
+    {"liberty-shift": liberty_shift, "liberty-drop": liberty_drop, "lef-layer": lef_layer, "lef-shift": lef_shift,
+     "lef-remove": lef_remove, "sdc-budget": sdc_budget, "sdc-source": sdc_source}[arguments.command](arguments)
 
 
 if __name__ == "__main__":

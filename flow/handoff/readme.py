@@ -32,6 +32,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--folder", required=True)
+    parser.add_argument("--revision", required=True)
     arguments = parser.parse_args()
     folder = Path(arguments.folder)
 
@@ -46,7 +47,7 @@ def main():
                 rows.append((path.name, contents))
                 break
     width = max(len(name) for name, contents in rows)
-    lines = [f"{arguments.level} hand-off views", ""]
+    lines = [f"{arguments.level} hand-off views", "", f"Revision: {arguments.revision}.", ""]
     lines += [f"{name:<{width}}  {contents}" for name, contents in rows]
     lines.append("")
     if empty:
