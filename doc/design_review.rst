@@ -11,7 +11,7 @@ C3 come from the closure pass and rows H1 to H3 from the hand-off review. Rows P
 release 1.1 (run record ``runs/top_hold_recovery.rst``), and rows T1 to T6 from the clock tree of release 1.2 (run
 record ``runs/top_clock_tree.rst``). Rows E1 to E14 come from the review of ECO 1's plan (the specification change, the
 patch, the steps on the routed database, the frozen table and the targets, in Lorne-DRR ECO 1). The review ran while
-the ECO's script was first tried on a scratch copy (trials eco-trial-1 to eco-trial-3), and its fixes went into the
+the ECO's script was first tried on a scratch copy (trials eco-trial-1 to eco-trial-5), and its fixes went into the
 script before the release build.
 
 The column 'test or run' names the testbench run (``+test=NAME``), the make target or the later stage that checks the
@@ -415,7 +415,7 @@ handoff-4 and maps-3 for 1.0.1).
        are held. The held classes are clock nets, nets of spine stages, reset distribution and slab pins, and nets
        over 60 um. The longest touched net spans 42 um (a FIFO read select), none is in a held class.
      - ``make eco-layout`` (its last route must end with no violation), sign-off's routing, lvs and frozen checks.
-     - Trial eco-trial-3 and the release build.
+     - Trial eco-trial-5 and the release build.
    * - E3
      - Repair allowed to resize frozen cells conflicts with locking them and with keeping ``placement``.
      - medium

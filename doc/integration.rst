@@ -19,6 +19,24 @@ builds that stand below name their run: clean-3 for release 1.0.1, with runs map
 (the model check and the self-test on the views of handoff-4), and clean-5 for release 1.1.
 
 
+ECO 1
+=====
+
+Release 1.3 hands over the top after ECO 1, a functional ECO on release 1.2's routed top, with the slab of release
+1.2. For the integrator it changes one result bit and the top's timing model, and nothing else:
+
+- Bit 32 of every result word is the steep ray flag (Lorne-DRR interface specification, section Output words). The
+  1.2 netlist sends it as 0, and no status bit tells the two apart, so the revision comes from these notes and the
+  hand-off READMEs.
+- The top's ports, pins, pin order, LEF, die, power grid and bumps are those of release 1.2; the hand-off check
+  compares the ECO'd top's LEF with the one written from release 1.2's top and finds them equal.
+- The top's Liberty views, netlists, parasitics and stand-alone SDC are written from the ECO'd database. The port
+  budgets and constraints are unchanged.
+- The slab's views, GDS and netlists are release 1.2's.
+- The scan chains are 60 flops longer in all (every new register joins an east part of a chain, right behind a flop
+  of its own clock leaf), so the tester takes the new scan map.
+
+
 Deliverables
 ============
 
