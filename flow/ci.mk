@@ -125,6 +125,7 @@ signoff:
 	step "eco scan enable timing" $(MAKE) --no-print-directory eco-scan-enable-timing || failed="$$failed eco-scan-enable-timing"; \
 	step "eco checks" $(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
 	step "eco equivalence" $(MAKE) --no-print-directory eco-equiv || failed="$$failed eco-equiv"; \
+	step "eco flag mutants" $(MAKE) --no-print-directory eco-flag-mutants || failed="$$failed eco-flag-mutants"; \
 	{ echo "commit $$commit"; \
 	  echo "wall time $$(( ($$(date +%s) - start) / 60 )) min"; \
 	  grep -h '^SIGNOFF' build/slab_signoff.log build/top_signoff.log build/eco_signoff.log; \
@@ -134,5 +135,6 @@ signoff:
 	  echo "flat timing, ECO'd top:"; cat $(ECO_BUILD)/flat/summary.txt 2>/dev/null; \
 	  grep -h ' scan_en endpoints' $(SCAN_EN_BUILD)/summary.txt $(ECO_BUILD)/scan_enable/summary.txt 2>/dev/null; \
 	  grep -h 'cells added' $(ECO_BUILD)/eco.log 2>/dev/null; \
+	  grep -h '^FLAG MUTANTS' $(ECO_BUILD)/flag_mutants/mutants.rpt 2>/dev/null; \
 	  echo "failed steps:$${failed:- none}"; } | tee $(SIGNOFF_SUMMARY); \
 	test -z "$$failed"

@@ -216,3 +216,23 @@ base-figures-selftest: flow/eco/base_figures.py flow/expect_failure.py
 	  --log build/selftest/base_figures/changed.log -- python3 flow/eco/base_figures.py \
 	  --expected build/selftest/base_figures/changed.csv --report $(TOP)=build/selftest/base_figures/report.json \
 	  --out build/selftest/base_figures/changed.txt
+
+# FLAG MUTANTS
+# Each mutant of the lines that the RTL patch adds, against the patched bench: run steep first, the other runs only
+# for a survivor there.
+ECO_FLAG_MUTANTS = $(ECO_BUILD)/flag_mutants
+FLAG_MUTANTS = python3 flow/eco/flag_mutants.py --source $(ECO_SRC) --patch $(ECO_DIR)/rtl.patch \
+  --simulate "$(BENCH_SIMULATE)" --program simulation/bench --jobs $(THREADS)
+
+.PHONY: eco-flag-mutants eco-flag-mutants-selftest
+
+eco-flag-mutants: $(ECO_SRC)/design.json
+	$(FLAG_MUTANTS) --first +test=steep --work $(ECO_FLAG_MUTANTS)
+
+# SEEN TO FAIL
+# The frozen run workload alone has no steep ray, so the mutants that clear the flag must survive it.
+eco-flag-mutants-selftest: $(ECO_SRC)/design.json flow/expect_failure.py
+	mkdir -p $(ECO_FLAG_MUTANTS)/selftest
+	python3 flow/expect_failure.py --name flag_mutants_workload_only --reason '^FAIL [0-9]+ of [0-9]+ mutants survived: ' \
+	  --log $(ECO_FLAG_MUTANTS)/selftest/check.log -- $(FLAG_MUTANTS) --runs +test=workload \
+	  --work $(ECO_FLAG_MUTANTS)/selftest
