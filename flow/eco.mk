@@ -177,7 +177,7 @@ eco-slab-hold: $(ECO_ROUTED_SPEFS)
 	$(MAKE) --no-print-directory maps-slab-hold MAPS_TOP_BUILD=$(ECO_BUILD) MAPS_BUILD=$(ECO_BUILD)/maps
 
 eco-scan-enable-timing: $(ECO_ROUTED_SPEFS)
-	$(MAKE) --no-print-directory scan-enable-timing TOP_BUILD=$(ECO_BUILD) SCAN_EN_BUILD=$(ECO_BUILD)/scan_enable
+	$(MAKE) --no-print-directory scan-enable-timing SCAN_EN_TOP_BUILD=$(ECO_BUILD) SCAN_EN_BUILD=$(ECO_BUILD)/scan_enable
 
 # The ECO'd netlist against the patched RTL, with scan_en at 0
 eco-equiv: slab-equiv-final $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth/$(TOP).v

@@ -6,6 +6,7 @@
 SCAN_EN_BUILD = build/scan_enable
 SCAN_EN_MODE = shift
 SCAN_EN_CORNERS = SS FF
+SCAN_EN_TOP_BUILD = $(TOP_BUILD)
 
 # scan_en_session(scope, corner, settings): one session, which stops the target only at the end
 define scan_en_session
@@ -22,10 +23,10 @@ scan-enable-timing:
 	  $(call scan_en_session,slab,$$corner,BLOCK_LIBS="$(MACRO_LIBS)" DESIGN=$(SLAB_BUILD)/eco/$(SLAB).odb \
 	    SPEF=$(SLAB_BUILD)/views/$(SLAB)_$$corner.spef SDC=constraints/$(SLAB).$(SCAN_EN_MODE).sdc); \
 	  $(call scan_en_session,top,$$corner,BLOCK_LIBS=$(SLAB_BUILD)/views/$(SLAB)_$$corner.lib \
-	    DESIGN=$(TOP_BUILD)/final.odb SPEF=$(TOP_BUILD)/final.$(SCAN_EN_MODE).spef \
+	    DESIGN=$(SCAN_EN_TOP_BUILD)/final.odb SPEF=$(SCAN_EN_TOP_BUILD)/final.$(SCAN_EN_MODE).spef \
 	    SDC=constraints/$(TOP).$(SCAN_EN_MODE).sdc); \
-	  $(call scan_en_session,flat,$$corner,BLOCK_LIBS="$(MACRO_LIBS)" TOP_NETLIST=$(TOP_BUILD)/final.v \
-	    SLAB_NETLIST=$(SLAB_BUILD)/eco/$(SLAB).v SPEF=$(TOP_BUILD)/final.$(SCAN_EN_MODE).spef \
+	  $(call scan_en_session,flat,$$corner,BLOCK_LIBS="$(MACRO_LIBS)" TOP_NETLIST=$(SCAN_EN_TOP_BUILD)/final.v \
+	    SLAB_NETLIST=$(SLAB_BUILD)/eco/$(SLAB).v SPEF=$(SCAN_EN_TOP_BUILD)/final.$(SCAN_EN_MODE).spef \
 	    SLAB_SPEF=$(SLAB_BUILD)/views/$(SLAB)_$$corner.spef SDC=constraints/$(TOP).$(SCAN_EN_MODE).sdc); \
 	done; \
 	cat $(SCAN_EN_BUILD)/*.txt > $(SCAN_EN_BUILD)/summary.txt || status=1; \
