@@ -224,7 +224,7 @@ ECO_FLAG_MUTANTS = $(ECO_BUILD)/flag_mutants
 FLAG_MUTANTS = python3 flow/eco/flag_mutants.py --source $(ECO_SRC) --patch $(ECO_DIR)/rtl.patch \
   --simulate "$(BENCH_SIMULATE)" --program simulation/bench --jobs $(THREADS)
 
-.PHONY: eco-flag-mutants eco-flag-mutants-selftest
+.PHONY: eco-flag-mutants eco-flag-mutants-selftest eco-image
 
 eco-flag-mutants: $(ECO_SRC)/design.json
 	$(FLAG_MUTANTS) --first +test=steep --work $(ECO_FLAG_MUTANTS)
@@ -236,3 +236,11 @@ eco-flag-mutants-selftest: $(ECO_SRC)/design.json flow/expect_failure.py
 	python3 flow/expect_failure.py --name flag_mutants_workload_only --reason '^FAIL [0-9]+ of [0-9]+ mutants survived: ' \
 	  --log $(ECO_FLAG_MUTANTS)/selftest/check.log -- $(FLAG_MUTANTS) --runs +test=workload \
 	  --work $(ECO_FLAG_MUTANTS)/selftest
+
+# PICTURE OF THE EAST END
+# The ECO's cells in red among the frozen cells of the path scale, the FIFO and the output unit.
+eco-image: doc/images/drr_top_eco1_east.png
+
+doc/images/drr_top_eco1_east.png: $(ECO_BUILD)/final.gds flow/eco/east_map.py
+	python3 flow/eco/east_map.py --def $(ECO_BUILD)/final.def --lef $(CELL_LEFS) $(SLAB_LEF) \
+	  --cells $(ECO_BUILD)/reports/eco_cells.rpt --area 1030 0 1200 28 --scale 8 --out $@
