@@ -86,6 +86,7 @@ eco-cones-selftest: $(ECO_CONES)/cones.done flow/eco/cone_diff_cases.py
 ECO_START_SIGNOFF = $(ECO_BUILD)/start_signoff
 
 $(ECO_START_SIGNOFF)/parasitics/SS.spef: $(TOP_BUILD)/final.gds
+	mkdir -p $(ECO_BUILD)
 	$(SIGNOFF) run signoff/$(TOP).toml --only parasitics -j $(THREADS) --out $(ECO_START_SIGNOFF) > $(ECO_BUILD)/start_signoff.log 2>&1 \
 	  || (tail -20 $(ECO_BUILD)/start_signoff.log; exit 1)
 	test -s $(ECO_START_SIGNOFF)/parasitics/TT.spef -a -s $(ECO_START_SIGNOFF)/parasitics/FF.spef -a -s $@
