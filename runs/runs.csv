@@ -88,3 +88,12 @@ mbist-drop-12,2026-12-22,make mbist-drop on tree-12: slab 0.180% at 80.8 mW; top
 ci-try-6,2026-12-22,.ci/run on a fresh clone of 1d7a9b5 with an empty HOME: 6 passed in 11 min 52 s,,,,,,
 clean-6,2026-12-22,sign-off (make signoff at 1d7a9b5) with mbist drop; 60 min,32.1,0.0,10.4,0,0,
 handoff-6,2026-12-22,make handoff and hand-off checks on clean-6,,,,,,
+eco-trial-1,2026-12-23,ECO 1 trial: detailed route with nothing held (208 untouched nets rerouted),,,,,,
+eco-trial-2,2026-12-23,ECO 1 trial: every untouched net held as a special wire (stopped at pin access DRT-0073),,,,,,
+eco-trial-3,2026-12-23,ECO 1 trial: short nets over new cells released (64 violations; 55 touched nets unrouted),,,,,,
+eco-trial-4,2026-12-23,ECO 1 trial: held wires as placement blockages; repair and routed repair (110 cells; 62 neighbours rerouted),35.4,0.0,10.6,,0,
+eco-trial-5,2026-12-23,ECO 1 trial with the review's fixes (109 added; 1 removed; 92 s),35.2,0.0,10.6,,0,
+eco-1,2026-12-23,ECO 1 layout and sign-off without simulation (parasitics failed on 165 unescaped register names),,,,,,
+eco-2,2026-12-23,ECO 1 layout and whole sign-off of drr_top_eco1 (goals syntax and record failed; 29 passed),31.5,0.0,10.4,,,
+eco-record,2026-12-23,make eco-signoff --record on eco-2's layout: SIGNOFF PASS drr_top_eco1 (30 passed),31.5,0.0,10.4,,,
+eco-flag-mutants-1,2026-12-23,make eco-flag-mutants: 53 of 53 killed (15 min); workload alone leaves 22,,,,,,
