@@ -406,7 +406,8 @@ handoff-4 and maps-3 for 1.0.1).
        flag bit joins entry i's gate, each path scale stage the ungated clock.
      - Scan stitch log of ``make eco-layout`` (each flop and its leaf), sign-off's equiv and rtl checks, run
        ``steep`` (flags alternate over neighbouring entries in a full FIFO).
-     - Done in the patch step; the equivalence and bench figures are those of the release build.
+     - Done in the patch step; release build clean-8: equiv 6 of 6, rtl 7 of 7, own proof equivalent, run
+       ``steep`` passed on the RTL and both netlists.
    * - E2
      - A net that must gain a pin (capture slopes, read selects, clock and scan-enable leaves) could be always held
        if it is long, so the router could not reach the new pin.
@@ -415,7 +416,7 @@ handoff-4 and maps-3 for 1.0.1).
        are held. The held classes are clock nets, nets of spine stages, reset distribution and slab pins, and nets
        over 60 um. The longest touched net spans 42 um (a FIFO read select), none is in a held class.
      - ``make eco-layout`` (its last route must end with no violation), sign-off's routing, lvs and frozen checks.
-     - Trial eco-trial-5 and the release build.
+     - Trial eco-trial-5 and release build clean-8: the last route left no violation.
    * - E3
      - Repair allowed to resize frozen cells conflicts with locking them and with keeping ``placement``.
      - medium
@@ -437,20 +438,21 @@ handoff-4 and maps-3 for 1.0.1).
      - Every clock net is held unless its pins change (the leaves that gain a flop), and held clock wires on M1 and M2
        are placement blockages while new cells are legalized.
      - ``make eco-tree-report`` against the base's, sign-off's clocks check.
-     - See the release build.
+     - Release build clean-8: every trunk segment has release 1.2's wire length, vias and layers; slab pin skew
+       10.2, 9.8 and 11.0 ps at SS, TT and FF; sign-off's clocks check passed.
    * - E6
      - The goal of 500 rerouted nets had no estimate behind it.
      - medium
      - Set from the trial ECO: 385 nets touched by the patch and about 60 released neighbours.
      - Sign-off's ``nets_rerouted`` figure and goal.
-     - See the release build.
+     - Release build clean-8: 397 nets rerouted against the goal of 500; goal passed.
    * - E7
      - The round trip of held wires through special wires was unchecked.
      - medium
      - The held net's own wire object is detached and attached again, so its shapes are not rebuilt, and a held net
        that the router wired stops the ECO.
      - Sign-off's frozen figure ``nets_rerouted``, routing and drc checks.
-     - See the release build.
+     - Release build clean-8: frozen (7 of 7), routing (6 of 6) and drc (3 of 3) passed; no held net was wired.
    * - E8
      - A new scan flop could take a hop across clock groups or drive a scan output, and its scan enable could
        overload a leaf of the scan-enable tree.
@@ -459,13 +461,14 @@ handoff-4 and maps-3 for 1.0.1).
        so the hop it takes over was already within the leaf and no port moves. It takes the nearest scan-enable leaf
        with room (at most 20 pins).
      - ``make check-scan CHECK_STAGE=eco``, the scan map, ``make eco-scan-enable-timing``.
-     - See the release build.
+     - Release build clean-8: check-scan passed on the ECO'd netlist (8 chains, 3,623 to 3,672 flops, 1.33%), the
+       scan map agrees flop by flop, scan-enable timing passed with no endpoint miss.
    * - E9
      - The cell budget of 159 ignores buffers, hold cells and removals.
      - medium
      - The trial ECO took 109 added and 1 removed (3 repair buffers); the budget stands.
      - Goal on ``cells_added + cells_removed + cells_resized``.
-     - See the release build.
+     - Release build clean-8: 109 added, 1 removed, 0 resized (110 of 159); goal passed.
    * - E10
      - The flag's rule named the packet's slopes, which the host never sees; a host could read DX0 in Q2.20.
      - medium
@@ -480,7 +483,8 @@ handoff-4 and maps-3 for 1.0.1).
      - Run ``steep``: every pair of the nine listed slope values, a full FIFO with interleaved flags, and resets
        with flagged results in flight followed by an access in the first cycle after reset.
      - Sign-off's bench, coverage and mutants on ``drr_top_eco1``.
-     - See the release build.
+     - Release build clean-8: bench 15 of 15 and gatesim 24 of 24 items with run ``steep``; lines 99.80%,
+       branches 99.69%; mutants 28 of 30 and 20 of 20; the 53 mutants of the patch's lines all killed.
    * - E12
      - The routed repair was not followed by a final extraction, and antennas were not named.
      - low
@@ -494,7 +498,8 @@ handoff-4 and maps-3 for 1.0.1).
      - Added: ``make check-slvt CHECK_STAGE=eco``, the hand-off checks on the ECO'd views, and the base of 664.39 mW
        in func (run clean-6).
      - ``make eco-checks``, ``make handoff-*``.
-     - See the release build.
+     - Release build clean-8: SLVT 12.93% at the top, 5.15% overall; every hand-off check passed on the ECO'd
+       views (run handoff-8), the top's LEF equal to release 1.2's.
    * - E14
      - A host cannot tell a 1.2 part from an ECO 1 part.
      - low

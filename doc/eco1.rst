@@ -174,3 +174,12 @@ The goals below are set from the patch before the first ECO run. Sign-off's froz
      - under 30 minutes at ``THREADS=8`` from the base routed database to the GDS
    * - base
      - the base build's sign-off figures of both levels equal release 1.2's (run clean-6)
+
+Result
+======
+
+In the release build clean-8 (commit edc0ad9) every target above was met: SIGNOFF PASS on ``drr_top_eco1`` with
+setup +31.5 ps at SS and hold +10.4 ps at FF, 110 cells changed (109 added, 1 removed, 0 resized), none moved, 397
+nets rerouted, power 664.43 mW, and 9 min 54 s from the base top's routed database to the ECO'd GDS. The README's
+release 1.3 page gives each figure against its target, ``runs/eco1.rst`` the ECO's run and ``runs/release_1_3.rst``
+the release build.

@@ -9,15 +9,18 @@ port on the west edge, and results, status words and MBIST reports leave on a 64
 edge. The function, the packet formats and the wait rules are given in the Lorne-DRR design specification and the
 Lorne-DRR interface specification. These notes cover what the chip integrator needs beyond them.
 
-Both levels are routed, filled, streamed to GDS and signed off. The build of release 1.2, run clean-6, is one
-``make signoff`` from a fresh clone with an empty build folder. It laid out both levels from their RTL and passed
-sign-off at both levels, 28 checks for the slab and 29 for the top, together with the drop in ``mbist`` at both
-levels, flat timing, the scan-enable timing and every own check. The top meets setup by 32.1 ps at SS and hold by
-10.4 ps at FF in sign-off. ``make handoff`` (run handoff-6, which runs ``make maps``) then ran in the same build
-folder, and the views, maps and figures below are theirs unless another run is named. The figures of earlier
-builds that stand below name their run: clean-3 for release 1.0.1, with runs maps-3, handoff-4 and model-check-2
-(the model check and the self-test on the views of handoff-4), and clean-5 for release 1.1.
+Both levels are routed, filled, streamed to GDS and signed off. The build of release 1.3, run clean-8 (commit
+edc0ad9), is one ``make signoff`` from a fresh clone with an empty build folder. It laid out the slab and the base top
+from their RTL, made ECO 1 on the base top's routed database, and passed sign-off on all three: 28 checks for the
+slab, 29 for the base top and 30 for the ECO'd top (``drr_top_eco1``), together with the drop in ``mbist``, flat
+timing, the scan-enable timing and every own check on the base and on the ECO'd top. The ECO'd top meets setup by
+31.5 ps at SS and hold by 10.4 ps at FF in sign-off. ``make handoff`` (run handoff-8, which runs ``make maps``) then
+ran in the same build folder and handed over the ECO'd top with the slab; every hand-off check passed.
 
+The figures below that name no run are those of release 1.2's build clean-6 and its hand-off handoff-6, on the base
+top, whose layout the ECO keeps but for the east end (section ECO 1 gives what changes). The figures of earlier
+builds name their run: clean-3 for release 1.0.1, with runs maps-3, handoff-4 and model-check-2 (the model check and
+the self-test on the views of handoff-4), and clean-5 for release 1.1.
 
 ECO 1
 =====
@@ -35,6 +38,13 @@ Release 1.3 hands over the top after ECO 1, a functional ECO on release 1.2's ro
 - The slab's views, GDS and netlists are release 1.2's.
 - The scan chains are 60 flops longer in all (every new register joins an east part of a chain, right behind a flop
   of its own clock leaf), so the tester takes the new scan map.
+
+Figures of the ECO'd top in run clean-8 and its hand-off handoff-8, against the base top of the same build: sign-off
+setup at SS +31.5 ps (+32.1), hold at FF +10.4 ps (+10.4), port registers' skew 37.7 ps (30.8; limit 44.4 ps), power
+in ``func`` 664.43 mW (664.39); flat timing with the eight slab netlists setup +33.6 ps at SS and hold +10.6 ps at FF
+in every mode; slab pin skew 10.2, 9.8 and 11.0 ps at SS, TT and FF (11.3, 9.3 and 8.6 ps in clean-6); scan chains of
+3,623 to 3,672 flops (3,617 to 3,666). The models of the ECO'd top agree with its routed netlist within 1.16 ps on
+every port path (``make handoff-liberty-check``), and its LEF equals the base top's line for line.
 
 
 Deliverables
