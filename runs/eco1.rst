@@ -5,9 +5,9 @@ ECO 1: steep ray flag on the routed top
 ECO 1 puts a steep ray flag into bit 32 of every result word (Lorne-DRR ECO 1 gives the plan, the design
 specification the rule). It was made on the routed database of release 1.2's top, with the frozen RTL, testbench and
 scripts left as they are and the change carried by patches in ``eco/eco1``. This record covers the patch, the cones,
-what the ECO changed in the database, its timing and run time, and what failed on the way. The figures of the release
-build stand in ``runs/release_1_3.rst``; the figures here come from the development build in ``/var/cache`` (runs
-eco-1 and eco-2, on the layouts of release 1.2's clean-6 rebuilt unchanged), as each line says.
+what the ECO changed in the database, its timing and run time, and what failed on the way. The figures come from the
+release build clean-8 (commit edc0ad9, ``runs/release_1_3.rst``) where a line names it; the development runs eco-1 and
+eco-2 (on the layouts of release 1.2's clean-6 rebuilt unchanged) gave the same cells, nets and slacks.
 
 Patch and cones
 ===============
@@ -68,9 +68,22 @@ Runs
    * - eco-2
      - new registers named as the frozen ones; whole sign-off run of ``drr_top_eco1``
      - 29 checks passed; goals failed on the syntax of the formula goals and record had no row yet
+   * - eco-record
+     - the goals written as sign-off takes formula goals; ``make eco-signoff`` with ``--record``
+     - SIGNOFF PASS ``drr_top_eco1``, 30 checks
+   * - clean-7
+     - the first clean ``make signoff`` with the ECO, commit 6e86d5e
+     - base steps passed; the ECO stopped at its first rule, whose log went into ``build/eco1`` before anything had
+       made the folder (the development build always had it). Fixed in commit 3c777c1
+   * - eco-test-7
+     - the ECO's stages and own checks at commit edc0ad9 on clean-7's build folder
+     - every step passed; its ECO'd DEF is byte for byte that of clean-8
+   * - clean-8
+     - the release build, commit edc0ad9
+     - SIGNOFF PASS on ``drr_slab``, ``drr_top`` and ``drr_top_eco1``, every own check passed
 
-Changes in the database (eco-2)
-===============================
+Changes in the database (eco-2 and clean-8)
+===========================================
 
 Sign-off's frozen check passed with ports, pins, pin order, outline, placement and clock tree kept; its exceptions are
 the 60 new clock sinks and the one removed gate.
@@ -80,7 +93,7 @@ the 60 new clock sinks and the one removed gate.
    :widths: 40 15 15
 
    * - figure
-     - eco-2
+     - eco-2, clean-8
      - goal
    * - cells added (106 of the patch, 3 repair buffers)
      - 109
@@ -108,8 +121,8 @@ more wire capacitance from new neighbours (14.45 to 15.22 fF on ``trunk_2_3_1``,
 ``trunk_2_3_2``), and taps 6 and 7 arrive 2.6 and 1.5 ps later at SS. The slab pin skew is 10.2, 9.8 and 11.0 ps at
 SS, TT and FF (11.3, 9.3 and 8.6 in release 1.2), and the slab hold budget 31.4 ps at SS and 23.4 ps at FF.
 
-Timing and power (eco-2, sign-off)
-==================================
+Timing and power (clean-8, sign-off)
+====================================
 
 .. list-table::
    :header-rows: 1
@@ -117,15 +130,15 @@ Timing and power (eco-2, sign-off)
 
    * - figure
      - 1.2 (clean-6)
-     - ECO'd top (eco-2)
+     - ECO'd top (clean-8)
    * - setup at SS, every mode
      - +32.1 ps
      - +31.5 ps
    * - hold at FF, every mode
      - +10.4 ps
      - +10.4 ps
-   * - port skew
-     - 
+   * - port registers' skew (limit 44.4 ps)
+     - 30.8 ps
      - 37.7 ps
    * - power in func
      - 664.39 mW
@@ -138,15 +151,22 @@ Timing and power (eco-2, sign-off)
      - 29,261
 
 The ECO's own timing read setup +6.9 ps at SS after its first route (``build/eco1/reports/slack.rpt``), on the path
-from the FIFO's read selects through the new read of the flag bit to ``m_axis_tdata[32]``; the routed repair resized
-two cells and added two buffers, and the last extraction read +35.2 ps.
+from the FIFO's read selects through the new read of the flag bit to ``m_axis_tdata[32]``; the routed repair of slew and
+capacitance resized two new cells and added two buffers, and the last extraction read +35.2 ps. Before routing, on
+placement estimates for the new nets, the repair had sized one new cell and added one buffer; the -22.0 ps that it
+read at SS there lay on the path from ``m_axis_tready`` to the output unit's clock gate, which runs through start
+cells that repair may not touch (every start cell is dont-touch) and which the estimates read slower; once routed
+and extracted the path met. Why the estimates read it slower was not traced.
 
 Run time
 ========
 
-On 8 threads the ECO stage (patch to routed, repaired database) took 92 s, the fill and GDS about a minute, and
-sign-off's extraction of the base top, which gives the ECO its start parasitics, about six minutes. Release 1.2's top
-layout from its floorplan to its GDS took about 2.5 minutes in clean-6; the ECO replaces none of it.
+In clean-8 at ``THREADS=8``, from the file times of the build folder and the ECO's log: sign-off's extraction of the
+base top, which gives the ECO its start parasitics, 7 min 12 s; the patched copies, their synthesis and the cones 13 s;
+the ECO stage (patch to routed, repaired database) 1 min 57 s; fill and GDS 24 s. From the base top's routed database
+to the ECO'd GDS that is 9 min 54 s, against the target of 30 minutes. The base top's own layout, from its synthesis
+to its GDS, took 2 min 3 s in the same run; the ECO replaces none of it. A CI trial and another build's ECO run shared
+the machine for part of that time.
 
 Not done or open
 ================
@@ -154,3 +174,9 @@ Not done or open
 - The held-wire scheme keeps every other net's wire exactly, but new wires beside the east end of the trunk add
   coupling to it (above); the pin skew stays within its target.
 - The base has no spare cells, so the ECO is a full-layer change, not a metal-only one.
+- The port registers' skew in sign-off rose from 30.8 to 37.7 ps (limit 44.4 ps); the cause was not traced.
+- The worst slew at the top is now an ECO gate's input (``eco1_30632/A3``, 259.8 ps at SS against 196.5 ps on the
+  base top; limit 320 ps). The ECO's repair fixes slew only above the limit.
+- The check of the flag mutants' own bad input (``make eco-flag-mutants-selftest``) runs outside ``make signoff``; it
+  failed as it should in the development build and on clean-8's build folder (run flag-selftest-8: 22 of 53 mutants
+  survive the frozen workload run alone).

@@ -97,3 +97,10 @@ eco-1,2026-12-23,ECO 1 layout and sign-off without simulation (parasitics failed
 eco-2,2026-12-23,ECO 1 layout and whole sign-off of drr_top_eco1 (goals syntax and record failed; 29 passed),31.5,0.0,10.4,,,
 eco-record,2026-12-23,make eco-signoff --record on eco-2's layout: SIGNOFF PASS drr_top_eco1 (30 passed),31.5,0.0,10.4,,,
 eco-flag-mutants-1,2026-12-23,make eco-flag-mutants: 53 of 53 killed (15 min); workload alone leaves 22,,,,,,
+ci-try-8,2026-12-23,.ci/run on a fresh clone of 6e86d5e with an empty HOME: 7 passed in 20 min 51 s (beside clean-7),,,,,,
+clean-7,2026-12-23,make signoff at 6e86d5e: base steps passed; ECO stopped at its first rule (build/eco1 not made),32.1,0.0,10.4,,,
+eco-test-7,2026-12-23,ECO stages and own checks at edc0ad9 on clean-7's build folder: all passed; SIGNOFF PASS drr_top_eco1,31.5,0.0,10.4,,0,
+clean-8,2026-12-23,sign-off (make signoff at edc0ad9): SIGNOFF PASS drr_slab drr_top drr_top_eco1; 164 min,31.5,0.0,10.4,0,0,
+ci-try-9,2026-12-23,.ci/run on a fresh clone of 9916e88 with an empty HOME: 7 passed in 20 min 11 s (beside clean-8),,,,,,
+handoff-8,2026-12-23,make handoff and hand-off checks on clean-8 (ECO'd top): all passed; LEF equal to the base's,,,,,,
+flag-selftest-8,2026-12-23,make eco-flag-mutants-selftest on clean-8's build folder: failed as expected (22 of 53 survive workload alone; 17 min),,,,,,
