@@ -39,8 +39,9 @@ The east end of the ECO'd top (x 1,030 to 1,200 um, y 0 to 28 um), with the ECO'
 cells of the path scale, the result FIFO and the output unit (`make eco-image`, run clean-8).
 
 One clean `make signoff` from a fresh clone with an empty build folder (run clean-8, commit edc0ad9, 164 minutes at
-`THREADS=8`, with a CI trial and a run of the ECO's stages on another build folder beside it for part of the time) built the slab, the base top and the ECO'd top from RTL to GDS, ran the three whole sign-off runs and every
-own check, and ended with (the flat timing tables and the scan_en lines of the summary are in `runs/release_1_3.rst`):
+`THREADS=8`, with a CI trial and a run of the ECO's stages on another build folder beside it for part of the time) built
+the slab, the base top and the ECO'd top from RTL to GDS, ran the three whole sign-off runs and every own check, and
+ended with (the flat timing tables and the scan_en lines of the summary are in `runs/release_1_3.rst`):
 
 ```
 commit edc0ad9
@@ -59,12 +60,15 @@ FLAG MUTANTS PASS: 53 of 53 killed, the clean copy passes 12 runs
 failed steps: none
 ```
 
+The two PASS lines after the verdicts are `make base-figures`: the base build's sign-off figures of both levels
+against release 1.2's clean-6 (`runs/reports/signoff_clean6.csv`).
+
 `make handoff` then ran in the same build folder and handed over the ECO'd top with the 1.2 slab, and every hand-off
-check passed (run handoff-8, 3 minutes); the ECO'd top's LEF equals the one written from the base top line for line. The tag `v1.3` is on the commit that brings this page to 1.3. The commits after
-edc0ad9 change only `.ci/run` (GNU patch installed where missing), documents, run records, pictures and this page,
-none of which a stage reads; a CI trial on the last of them that touches `.ci/run` passed (run ci-try-9, 7 of 7, 20
-minutes). The record
-`runs/release_1_3.rst` gives the summary and the reports of the release build, and `runs/eco1.rst` the ECO's run.
+check passed (run handoff-8, 3 minutes); the ECO'd top's LEF equals the one written from the base top line for line. The
+tag `v1.3` is on the commit that brings this page to 1.3. The commits after edc0ad9 change only `.ci/run` (GNU patch
+installed where missing), documents, run records, pictures and this page, none of which a stage reads; a CI trial on the
+last of them that touches `.ci/run` passed (run ci-try-9, 7 of 7, 20 minutes). The record `runs/release_1_3.rst` gives
+the summary and the reports of the release build, and `runs/eco1.rst` the ECO's run.
 
 ### ECO 1 against its targets
 
