@@ -104,3 +104,4 @@ clean-8,2026-12-23,sign-off (make signoff at edc0ad9): SIGNOFF PASS drr_slab drr
 ci-try-9,2026-12-23,.ci/run on a fresh clone of 9916e88 with an empty HOME: 7 passed in 20 min 11 s (beside clean-8),,,,,,
 handoff-8,2026-12-23,make handoff and hand-off checks on clean-8 (ECO'd top): all passed; LEF equal to the base's,,,,,,
 flag-selftest-8,2026-12-23,make eco-flag-mutants-selftest on clean-8's build folder: failed as expected (22 of 53 survive workload alone; 17 min),,,,,,
+ci-try-10,2026-12-23,.ci/run on a fresh clone of 23fb322 (the tagged release page) with an empty HOME: 7 passed in 18 min 1 s,,,,,,
