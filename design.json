@@ -61,7 +61,8 @@
       "+test=reset",
       "+test=edges",
       "+test=errors",
-      "+test=random"
+      "+test=random",
+      "+test=steep"
     ]
   },
   "spec": "doc/plan.rst",

@@ -7,7 +7,7 @@ from .constants import (BRICK_BEATS, COLUMNS, ERR_ABORT, ERR_ADDR, ERR_DATA, ERR
                         REG_WZ, REG_X0, REG_YV, TABLE_SEGMENTS)
 from .output import (RESULT_SUM, STATUS_MBIST_BUSY, STATUS_RAYS, STATUS_RAYS_IN_FLIGHT, STATUS_RENDER_ACTIVE,
                      WORD_MASK, mbist_report, result_word, status_word)
-from .path_scale import path_length, scale
+from .path_scale import path_length, scale, steep
 from .ray_setup import render_rays
 from .slab import Table, slab_step
 
@@ -188,24 +188,34 @@ class Engine:
         self.statuses.append(Expected(self.epoch, len(self.statuses), word & mask, mask))
         self.errors = 0
 
-    def trace(self, ray):
-        """A ray through every slab and the path scale: (scaled sum or None, path length)."""
+    def east_packet(self, ray):
+        """The packet as slab N-1 sends it to the capture register."""
         for k in range(self.num_slabs):
             memory = self.memory[k]
             ray = slab_step(ray, lambda x, y: memory[column_index(x, y)], self.table)
+        return ray
+
+    def trace(self, ray):
+        """A ray through every slab and the path scale: (scaled sum or None, path length or None, steep flag).
+
+        The sum is None where it depends on unknown memory or is not specified."""
+        ray = self.east_packet(ray)
+        flag = steep(ray.dx, ray.dy)
         length = path_length(self.registers[REG_SPACING], ray.dx, ray.dy)
+        if length is None:
+            return None, None, flag
         if length == 0:
-            return 0, length
+            return 0, length, flag
         if ray.sum is None:
-            return None, length
-        return scale(ray.sum, length), length
+            return None, length, flag
+        return scale(ray.sum, length), length, flag
 
     def _render(self):
         index = self.renders
         self.renders += 1
         self.drained_known = False
         for ray in render_rays(self.registers):
-            scaled, _ = self.trace(ray)
+            scaled, _, flag = self.trace(ray)
             mask = WORD_MASK if scaled is not None else WORD_MASK & ~RESULT_SUM
-            self.results.append(Expected(self.epoch, index, result_word(ray.tag, scaled or 0), mask))
+            self.results.append(Expected(self.epoch, index, result_word(ray.tag, scaled or 0, flag), mask))
             self.rays += 1

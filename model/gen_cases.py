@@ -22,10 +22,13 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model.brick import EXTREME_SEED, brick_beat, brick_last
 from model.constants import (BRICK_BEATS, COLUMN_BITS, COLUMNS, KIND_LSB, KIND_VOX, NUM_SLABS, OP_MBIST, OP_RENDER,
-                             OP_STATUS, OP_WRITE, REG_DX0, REG_GRID, REG_SPACING, REG_TABLE, REG_WZ, REG_X0,
+                             OP_STATUS, OP_WRITE, REG_DX0, REG_DXU, REG_DXV, REG_DY0, REG_GRID, REG_SPACING,
+                             REG_TABLE, REG_WZ, REG_X0, RESULT_FIFO_DEPTH, SETUP_SLOPE_BITS, SLOPE_BITS,
                              TABLE_SEGMENTS)
 from model.engine import Engine, data_beat, header_beat
-from model.output import STATUS_MBIST_BUSY, STATUS_RENDER_ACTIVE
+from model.output import RESULT_STEEP, STATUS_MBIST_BUSY, STATUS_RENDER_ACTIVE, WORD_MASK, status_word
+from model.ray_setup import render_rays
+from model.slab import to_signed
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 ONE = 1 << 12
@@ -42,6 +45,9 @@ MBIST_SECOND_PASS = 4700
 # One word leaves the east port in this many cycles, more than the credit loop of about 165, so the FIFO is full
 # again before every transfer.
 FIFO_PERIOD = 220
+
+# Slopes at and around the steep flag's limits, signed Q2.12
+LIMIT_SLOPES = (-8192, -4097, -4096, -1, 0, 4095, 4096, 4097, 8191)
 
 
 def position(columns):
@@ -142,6 +148,12 @@ class Case:
     def input_gaps(self, percent, seed=1):
         self.items.append(6 << 260 | seed << 16 | percent)
 
+    # SLOPES AT THE PATH SCALE
+    def packet_slopes(self):
+        """Signed (dx, dy) of every ray of a render issued now, as slab N-1 sends them to the path scale."""
+        packets = map(self.engine.east_packet, render_rays(self.engine.registers))
+        return {(to_signed(packet.dx, SLOPE_BITS), to_signed(packet.dy, SLOPE_BITS)) for packet in packets}
+
     # FILES
     def save(self, slowdown=1):
         folder = CASES / self.name
@@ -184,6 +196,23 @@ def across(nu, nv, wz, tilt=0.5, rng=None):
     jitter = rng.uniform(-0.3, 0.3) if rng else 0.0
     return geometry(nu, nv, 1.5 + jitter, 58.0 / nu, 0.02, 2.0, 0.015, 58.0 / nv,
                     -tilt, 2 * tilt / nu, 0.001, tilt, -0.002, -2 * tilt / nv, wz)
+
+
+def limit_grid(dy, fraction, wz):
+    """Twelve rays, dx = 4096 u + v - 1 with a wrap past 8191, so that they take every limit slope and 1, -8191 and
+    -4095 besides. `fraction` fills the setup bits below the packet's Q2.12 slopes."""
+    mask = (1 << SETUP_SLOPE_BITS) - 1
+    registers = geometry(4, 3, 12.25, 9.5, 1.5, 31.0, 0.75, 0.5, 0.0, 0, 0, 0.0, 0, 0, wz)
+    registers[REG_DX0] = ((-1 << 8) + fraction) & mask
+    registers[REG_DXU] = ONE << 8
+    registers[REG_DXV] = 1 << 8
+    registers[REG_DY0] = ((dy << 8) + fraction) & mask
+    return registers
+
+
+def mixed_slopes(wz):
+    """144 rays, 84 of them steep by dx, dy or both, whose flags repeat with no period up to the FIFO depth."""
+    return geometry(16, 9, 4.0, 3.5, 0.3, 6.0, 0.2, 6.0, 1.43, -0.02, -0.21, -0.92, 0.6, -1.98, wz)
 
 
 def fill_noise(registers, rng):
@@ -527,9 +556,97 @@ def random_mix():
     case.save(slowdown=3)
 
 
+def steep():
+    rng = random.Random(1111)
+    case = Case("steep")
+    table = random_table(rng)
+    case.registers(table)
+    case.registers({REG_SPACING: spacing(0.9765625, 1.25, 2.5)})
+    case.brick(0x0E0E)
+
+    # LIMIT SLOPES
+    slopes = set()
+    for index, dy in enumerate(LIMIT_SLOPES):
+        case.registers(limit_grid(dy, 0xFF * (index % 2), rng.randrange(256)))
+        slopes |= case.packet_slopes()
+        case.render()
+    missing = {(dx, dy) for dx in LIMIT_SLOPES for dy in LIMIT_SLOPES} - slopes
+    assert not missing, sorted(missing)
+    case.fence()
+    case.status(0x0C01)
+    case.wait()
+
+    # FULL RESULT FIFO
+    case.registers({REG_SPACING: spacing(1.0, 0.8, 2.0)})
+    case.registers(mixed_slopes(0x5A))
+    case.east(1)
+    first = len(case.engine.results)
+    issued = case.engine.rays
+    case.render()
+    flags = [int(result.word & RESULT_STEEP != 0) for result in case.engine.results[first:]]
+    assert all(len(set(flags[i::RESULT_FIFO_DEPTH])) == 2 for i in range(RESULT_FIFO_DEPTH))
+
+    # With the east port stalled the output register holds one result and the FIFO the next 48, so exactly 49 rays
+    # of this render have issued and every one has passed the path scale.
+    case.idle(1000)
+    case.status(0x0C02)
+    held = case.engine.statuses[-1]
+    held.word = status_word(0x0C02, errors=0, mbist_busy=0, render_active=1, brick_open=0, rays_in_flight=0,
+                            bricks=case.engine.bricks, rays=issued + RESULT_FIFO_DEPTH + 1)
+    held.mask = WORD_MASK
+
+    case.east_pulse(FIFO_PERIOD)
+    case.east(0, after=(len(flags) + 2) * FIFO_PERIOD)
+    case.fence()
+    case.status(0x0C03)
+    case.wait()
+
+    # RESETS IN A RENDER
+    # The bench takes an east item only once the one before has applied, so this one waits for the ready port above
+    # and the stall below counts from the render alone.
+    case.east(0)
+    setup = dict(table)
+    setup.update({REG_SPACING: spacing(1.0, 1.0, 2.5)})
+    state = dict(setup)
+    state.update(mixed_slopes(0x3C))
+    case.registers(state)
+
+    # Reset with steep results in the FIFO and at the stalled east port. The stall starts while tag 0x0204, 0x0205
+    # or 0x0206 is offered, all three steep. The first beat after reset is a render of the reset registers, one flat
+    # ray with a zero sum.
+    case.render()
+    case.east(1, after=300)
+    case.reset(delay=400, low=6, keep_memory=True)
+    case.east(0)
+    case.render()
+    case.wait()
+
+    # One-cycle reset while steep and flat results stream out
+    case.registers(state)
+    case.render()
+    case.reset(delay=350, low=1, keep_memory=True)
+    case.render()
+    case.wait()
+
+    # Reset in a render of flat rays, then a steep ray first
+    case.registers(setup)
+    case.registers(across(16, 8, 0x81))
+    case.render()
+    case.reset(delay=300, low=2, keep_memory=True)
+    case.write(REG_DY0, [slope(-2.0)])
+    case.render()
+    case.write(REG_DY0, [0])
+    case.render()
+    case.registers(state)
+    case.render()
+    case.fence()
+    case.status(0x0C04)
+    case.save()
+
+
 def main():
     for build in (workload, backpressure, inflight, mbist, faults, status_stall, fifo_full, reset, edges, errors,
-                  random_mix):
+                  random_mix, steep):
         build()
 
 

@@ -3,8 +3,8 @@ from .constants import OUT_MBIST_SLAB, OUT_MBIST_SUMMARY, OUT_RESULT, OUT_STATUS
 WORD_MASK = (1 << 64) - 1
 
 
-def result_word(tag, scaled):
-    return OUT_RESULT << 60 | tag << 44 | scaled
+def result_word(tag, scaled, steep=0):
+    return OUT_RESULT << 60 | tag << 44 | steep << 32 | scaled
 
 
 def status_word(code, errors, mbist_busy, render_active, brick_open, rays_in_flight, bricks, rays):
@@ -18,6 +18,7 @@ STATUS_BRICK_OPEN = 1 << 25
 STATUS_RAYS_IN_FLIGHT = 1 << 24
 STATUS_RAYS = 0xFFFF
 RESULT_SUM = 0xFFFFFFFF
+RESULT_STEEP = 1 << 32
 
 
 def mbist_report(fail_flags):

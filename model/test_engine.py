@@ -1,11 +1,11 @@
 from model.brick import brick_beat, brick_last, pack_beat
 from model.constants import (ERR_ABORT, ERR_ADDR, ERR_DATA, ERR_FRAME, ERR_KIND, ERR_LAST, ERR_OPCODE, ERR_VOX,
                              KIND_VOX, KIND_VOX_FIRST, OP_MBIST, OP_RENDER, OP_STATUS, OP_WRITE, REG_DX0, REG_DXU,
-                             REG_GRID, REG_SPACING, REG_TABLE, REG_WZ, REG_X0, REG_XU, REG_XV, REG_Y0)
+                             REG_DY0, REG_GRID, REG_SPACING, REG_TABLE, REG_WZ, REG_X0, REG_XU, REG_XV, REG_Y0)
 from model.engine import Engine, data_beat, header_beat
-from model.output import word_last
+from model.output import RESULT_STEEP, RESULT_SUM, WORD_MASK, result_word, word_last
 from model.ray_setup import render_rays
-from model.slab import Table
+from model.slab import Ray, Table
 
 ONE = 1 << 12
 
@@ -192,3 +192,60 @@ def test_depth_ramp_samples_every_slice_once():
     engine.beat(header_beat(OP_RENDER), 1)
     expected = sum(100 * s + 50 + 50 for s in range(32))
     assert engine.results[-1].word & 0xFFFFFFFF == expected
+
+
+def test_result_word_steep_bit():
+    word = result_word(0xABCD, 0xFFFFFFFF, 1)
+    assert word >> 60 == 1
+    assert (word >> 44) & 0xFFFF == 0xABCD
+    assert word & RESULT_STEEP
+    assert (word >> 33) & 0x7FF == 0
+    assert result_word(0xABCD, 0xFFFFFFFF) & RESULT_STEEP == 0
+
+
+def test_steep_rays_are_flagged_and_their_sums_masked():
+    engine = Engine()
+    load_uniform(engine, 0x20)
+    write(engine, REG_TABLE, [0x40, 0x10])
+    write(engine, REG_SPACING, [ONE | ONE << 16 | ONE << 32])
+    write(engine, REG_GRID, [0x0102])
+    write(engine, REG_X0, [20 << 20])
+    write(engine, REG_Y0, [20 << 20])
+    write(engine, REG_DX0, [((-ONE - 1) << 8) & 0x3FFFFF, 1 << 8, (2 * ONE + 1) << 8])
+    engine.beat(header_beat(OP_RENDER), 1)
+    results = engine.results[-6:]
+    flags = [(result.word >> 32) & 1 for result in results]
+    assert flags == [1, 0, 0, 0, 1, 1]
+    for result in results:
+        assert (result.word >> 33) & 0x7FF == 0
+        assert result.mask >> 32 == WORD_MASK >> 32
+        if result.word & RESULT_STEEP:
+            assert result.mask & RESULT_SUM == 0 and result.word & RESULT_SUM == 0
+        else:
+            assert result.mask == WORD_MASK and result.word & RESULT_SUM != 0
+
+
+def test_steep_flag_follows_the_packet_slopes():
+    engine = Engine()
+    write(engine, REG_SPACING, [ONE << 32])
+    write(engine, REG_GRID, [0x0003])
+    accumulators = [(ONE << 8) | 0xFF, (ONE + 1) << 8, (-ONE << 8) + 0xFF, (-ONE << 8) - 1]
+    write(engine, REG_DY0, [accumulators[0]])
+    engine.beat(header_beat(OP_RENDER), 1)
+    write(engine, REG_DY0, [accumulators[1] & 0x3FFFFF])
+    engine.beat(header_beat(OP_RENDER), 1)
+    write(engine, REG_DY0, [accumulators[2] & 0x3FFFFF])
+    engine.beat(header_beat(OP_RENDER), 1)
+    write(engine, REG_DY0, [accumulators[3] & 0x3FFFFF])
+    engine.beat(header_beat(OP_RENDER), 1)
+    flags = [(result.word >> 32) & 1 for result in engine.results[::4]]
+    assert flags == [0, 1, 0, 1]
+
+
+def test_slabs_pass_steep_slopes_unchanged():
+    engine = Engine()
+    for dx in (0x2000, 0x1FFF, (-ONE - 1) & 0x3FFF, ONE + 1):
+        for dy in (0x2000, 0, ONE):
+            ray = Ray(tag=0x0102, x=(10 << 12), y=(50 << 12), dx=dx, dy=dy, wz=0x40)
+            packet = engine.east_packet(ray)
+            assert (packet.dx, packet.dy, packet.tag) == (dx, dy, 0x0102)

@@ -1,10 +1,10 @@
 import math
 
-import pytest
-
-from model.path_scale import path_length, scale
+from model.path_scale import path_length, scale, steep
 
 ONE = 1 << 12
+LIMIT_SLOPES = (-8192, -4097, -4096, -1, 0, 4095, 4096, 4097, 8191)
+LIMIT_FLAGS = (1, 1, 0, 0, 0, 0, 0, 1, 1)
 
 
 def spacing(sx_mm, sy_mm, dz_mm):
@@ -42,9 +42,31 @@ def test_square_root_is_exact_floor():
         assert length * length <= square << 10 < (length + 1) ** 2
 
 
-def test_slope_above_one_is_rejected():
-    with pytest.raises(ValueError):
-        path_length(spacing(1, 1, 1), ONE + 1, 0)
+def test_steep_flag_one_slope_at_a_time():
+    for value, flag in zip(LIMIT_SLOPES, LIMIT_FLAGS):
+        assert steep(value & 0x3FFF, 0) == flag, value
+        assert steep(0, value & 0x3FFF) == flag, value
+
+
+def test_steep_flag_both_slopes():
+    for dx, flag_x in zip(LIMIT_SLOPES, LIMIT_FLAGS):
+        for dy, flag_y in zip(LIMIT_SLOPES, LIMIT_FLAGS):
+            assert steep(dx & 0x3FFF, dy & 0x3FFF) == (flag_x | flag_y), (dx, dy)
+
+
+def test_steep_flag_reads_fourteen_bits():
+    assert steep(0x2000, 0) == 1
+    assert steep(0x1FFF, 0x3000) == 1
+    assert steep(0x3000, 0x1000) == 0
+    assert steep(0x3FFF | 1 << 14, 0) == 0
+
+
+def test_steep_ray_has_no_length():
+    config = spacing(1, 1, 1)
+    assert path_length(config, ONE + 1, 0) is None
+    assert path_length(config, 0, (-ONE - 1) & 0x3FFF) is None
+    assert path_length(config, 0x2000, 0) is None
+    assert path_length(config, ONE, (-ONE) & 0x3FFF) == math.isqrt((3 * ONE) << 10)
 
 
 def test_scale():

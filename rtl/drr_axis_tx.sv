@@ -20,7 +20,7 @@ module drr_axis_tx
   // Results
   input  logic                            result_push,
   input  logic                            fifo_empty,
-  input  logic [TAG_BITS+RESULT_BITS-1:0] fifo_head,
+  input  logic [TAG_BITS+RESULT_BITS:0]   fifo_head,         // steep flag, tag, scaled sum
   output logic                            fifo_pop,
 
   output logic [63:0]                     m_axis_tdata,
@@ -196,8 +196,8 @@ module drr_axis_tx
       m_axis_tlast <= 1'b0;
     end
     else begin
-      m_axis_tdata <= {OUT_RESULT, fifo_head[TAG_BITS+RESULT_BITS-1 -: TAG_BITS], 12'd0,
-                       SCALED_BITS'(fifo_head[RESULT_BITS-1:0])};
+      m_axis_tdata <= {OUT_RESULT, fifo_head[TAG_BITS+RESULT_BITS-1 -: TAG_BITS], 11'd0,
+                       fifo_head[TAG_BITS+RESULT_BITS], SCALED_BITS'(fifo_head[RESULT_BITS-1:0])};
       m_axis_tlast <= 1'b1;
     end
   end

@@ -101,9 +101,10 @@ module drr_top
   logic                             result_valid;
   logic [TAG_BITS-1:0]              result_tag;
   logic [RESULT_BITS-1:0]           result_scaled;
+  logic                             result_steep;
   logic                             fifo_pop;
   logic                             fifo_empty;
-  logic [TAG_BITS+RESULT_BITS-1:0]  fifo_head;
+  logic [TAG_BITS+RESULT_BITS:0]    fifo_head;          // steep flag above tag and scaled sum
 
   // WEST END
   drr_reset_dist #(
@@ -358,17 +359,18 @@ module drr_top
     .ray_tag       (ray_data[NUM_SLABS][RAY_TAG_LSB +: TAG_BITS]),
     .result_valid  (result_valid),
     .result_tag    (result_tag),
-    .result_scaled (result_scaled)
+    .result_scaled (result_scaled),
+    .result_steep  (result_steep)
   );
 
   drr_result_fifo #(
-    .WIDTH (TAG_BITS + RESULT_BITS)
+    .WIDTH (TAG_BITS + RESULT_BITS + 1)
   ) u_fifo (
     .clk       (clk),
     .reset_n   (east_reset_n[1]),
     .scan_en   (scan_en),
     .push      (result_valid),
-    .push_data ({result_tag, result_scaled}),
+    .push_data ({result_steep, result_tag, result_scaled}),
     .pop       (fifo_pop),
     .empty     (fifo_empty),
     .head_data (fifo_head)
