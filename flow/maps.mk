@@ -2,15 +2,14 @@
 
 # MAPS FOR INTEGRATION
 # Written from the routed top, the slab after its ECO round and its views. Nothing here rebuilds a layout stage.
-# The top is ECO 1's; MAPS_TOP_BUILD=$(TOP_BUILD) gives the maps of release 1.2's top.
 MAPS_BUILD = build/maps
 MAPS_MODES = func mbist shift
 MAPS_CORNERS = SS TT FF
 MAPS_SETUP_CORNER = SS
 MAPS_HOLD_CORNER = FF
-MAPS_TOP_BUILD = $(ECO_BUILD)
+MAPS_TOP_BUILD = $(TOP_BUILD)
 MAPS_TOP_NETLIST = $(MAPS_TOP_BUILD)/final.v
-MAPS_RTL = $(if $(filter $(ECO_BUILD),$(MAPS_TOP_BUILD)),$(ECO_SRC)/rtl,rtl)
+MAPS_RTL = rtl
 MAPS_SLAB_NETLIST = $(SLAB_BUILD)/eco/$(SLAB).v
 MAPS_VIEWS = $(SLAB_BUILD)/views
 
