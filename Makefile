@@ -35,12 +35,12 @@ export DONT_USE_CELLS
 KIT_SETTINGS = PLATFORM_DIR SS_LIBS TT_LIBS FF_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS
 SDC_HELPER = $(SIGNOFF_SDC_DIR)/sdc.tcl
 
-# ECO
-# ECO 1 is applied to the routed top of release 1.2 (flow/eco.mk). Its build folder is named here, ahead of the
-# checks and the hand-off that read from it.
-ECO = eco1
-ECO_BUILD = build/$(ECO)
-ECO_SRC = $(ECO_BUILD)/src
+# SPARE CELLS
+# Every spare group at both levels holds this mix, given as kind=cell:count (Lorne-DRR spare cells, section Group).
+SPARE_MIX = nand2=NAND2x1_ASAP7_75t_R:2 nor2=NOR2x1_ASAP7_75t_R:2 inv=INVx1_ASAP7_75t_R:2 buf=BUFx2_ASAP7_75t_R:2 \
+  aoi21=AOI21x1_ASAP7_75t_R:1 oai21=OAI21x1_ASAP7_75t_R:1 xor2=XOR2x2_ASAP7_75t_R:1 flop=SDFHx1_ASAP7_75t_R:3 \
+  tielo=TIELOx1_ASAP7_75t_R:2 tiehi=TIEHIx1_ASAP7_75t_R:1
+export SPARE_MIX
 
 .PHONY: all
 all: slab-place
@@ -51,6 +51,7 @@ include flow/slab.mk
 include flow/slab_back.mk
 include flow/top.mk
 include flow/checks.mk
+include flow/spares.mk
 include flow/flat.mk
 include flow/equiv.mk
 include flow/maps.mk

@@ -73,6 +73,7 @@ proc free_output {term} {
 set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     if {[[$inst findITerm SI] getNet] ne "NULL"} continue
     set location [$inst getLocation]
     if {[info exists ::env(SCAN_REGION)] && $::env(SCAN_REGION) ne ""} {

@@ -61,14 +61,14 @@ slab-place: $(SLAB_BUILD)/place/timing.txt
 SLAB_DENSITY = 0.6
 
 $(SLAB_BUILD)/place/place.stamp: STAMP_FILES = $(SLAB_FUNC_SDC) flow/slab/open.tcl flow/slab/strict_sdc.tcl \
-  flow/slab/place.tcl flow/slab/checks.tcl flow/scan_stitch.tcl
-$(SLAB_BUILD)/place/place.stamp: STAMP_VARIABLES = SLAB_DENSITY $(KIT_SETTINGS)
+  flow/slab/place.tcl flow/slab/checks.tcl flow/scan_stitch.tcl flow/spares.tcl
+$(SLAB_BUILD)/place/place.stamp: STAMP_VARIABLES = SLAB_DENSITY SPARE_MIX $(KIT_SETTINGS)
 
 $(SLAB_BUILD)/place/$(SLAB).odb: $(SLAB_BUILD)/scan/$(SLAB).odb $(SLAB_BUILD)/place/place.stamp
 	mkdir -p $(@D)
 	DESIGN_TOP=$(SLAB) STAGE_IN=$< STAGE_DIR=$(@D) STAGE_SDC=constraints/$(SLAB).func.sdc PLACE_DENSITY=$(SLAB_DENSITY) \
 	SCAN_CHAINS=8 SCAN_INPUTS="$(call SCAN_PORTS,scan_in)" SCAN_OUTPUTS="$(call SCAN_PORTS,scan_out)" SCAN_CLOCK=clk \
-	SCAN_LOCKUP=DLLx1_ASAP7_75t_R SCAN_LOCKUP_ON=1 SCAN_MAP=$(@D)/scan_chains.map \
+	SCAN_LOCKUP=DLLx1_ASAP7_75t_R SCAN_LOCKUP_ON=1 SCAN_MAP=$(@D)/scan_chains.map SPARE_CLOCK_NET=clk \
 	$(LAYOUT) -log $(@D)/place.log flow/slab/place.tcl > /dev/null || (tail -20 $(@D)/place.log; exit 1)
 
 $(SLAB_BUILD)/place/timing.stamp: STAMP_FILES = $(SLAB_SDC) $(SDC_HELPER) flow/slab/open.tcl flow/slab/strict_sdc.tcl \

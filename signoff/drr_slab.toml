@@ -61,6 +61,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a negative-level latch ends each scan chain, so the next slab's first flop keeps a half cycle of hold in shift"
 
+# SPARE CELLS
+# The spare cells' outputs are constant, since every input but a flop's clock is tied low, and open until a metal-only
+# ECO connects them. The structure check finds no constant output among them, as no net leaves a spare, and an
+# [[allow]] entry that matches no finding fails that check (drr_slab, run revb-slab-signoff-1), so none is listed.
+
 # POWER
 # Every macro is charged 1.5 mW on top of its view, which bounds any choice of active macros in both modes.
 [power]

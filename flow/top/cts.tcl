@@ -67,7 +67,26 @@ set sinks [lmap iterm [$clk getITerms] {
     if {[$iterm isOutputSignal]} continue
     set iterm
 }]
-foreach iterm $sinks {
+
+# The spare flops are dont-touch, which also bars moving their clock pins, so the mark is lifted for that and set
+# again once every sink hangs from its root. They join no unit and no root: once the trees are built, each group's
+# flops take the nearest leaf of a direct root, so that they shift no tree and no balance (with a unit of their own
+# under each tap, the spine's hold cells rose from 152 to 657, run revb-top-1).
+set spare_clocks [lmap iterm $sinks {
+    if {![string match spare_* [[$iterm getInst] getName]]} continue
+    set iterm
+}]
+set sinks [lmap iterm $sinks {
+    if {[string match spare_* [[$iterm getInst] getName]]} continue
+    set iterm
+}]
+set held [lmap iterm [concat $sinks $spare_clocks] {
+    set inst [$iterm getInst]
+    if {![$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 0
+    set inst
+}]
+foreach iterm [concat $sinks $spare_clocks] {
     $iterm disconnect
 }
 
@@ -245,6 +264,9 @@ foreach iterm $sinks {
         $iterm connect [dict get $direct_nets $root]
     }
 }
+foreach inst $held {
+    $inst setDoNotTouch 1
+}
 detailed_placement
 
 # TREES UNDER THE ROOTS
@@ -258,6 +280,30 @@ dict for {root members} $gates {
     }
 }
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $tree_cell -buf_list $tree_cell
+
+# SPARE FLOPS ON THE NEAREST DIRECT LEAF
+set leaves {}
+foreach net [$block getNets] {
+    if {![string match clknet_leaf_*_clk_direct_root_* [$net getName]]} continue
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    lappend leaves $net $x $y
+}
+if {![llength $leaves]} { error "no leaf of a direct root for the spare flops" }
+foreach iterm $spare_clocks {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach {net leaf_x leaf_y} $leaves {
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $inst setDoNotTouch 0
+    $iterm connect $best
+    $inst setDoNotTouch 1
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -4,6 +4,40 @@ read_sdc constraints/drr_top.func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# SPARE CELLS
+# Groups along the spine at equal steps from the middle of one corridor to the middle of the other, which puts one
+# under the middle of every channel, and three up each corridor. The spine's groups stand below the clock trunk's row,
+# out of the stage fences. The two end groups stand 20 um in from the corridors' middles, clear of the ports' buffers
+# and hold-delay cells that pack against the die edge. In the west corridor the receive and configuration logic fills
+# the rows from 45 to 105 um, so its groups stand below and above that stretch, and the east corridor takes the same
+# heights.
+source flow/spares.tcl
+set block [ord::get_db_block]
+set die_width [spare_microns [[$block getDieArea] dx]]
+set corridor_rows {}
+foreach row [$block getRows] {
+    if {[regexp {^(west|east)_corridor} [$row getName] -> side]} {
+        dict set corridor_rows $side [expr {[spare_microns [[$row getBBox] xMin]] + [spare_microns [[$row getBBox] dx]] / 2}]
+    }
+}
+set west_x [dict get $corridor_rows west]
+set east_x [dict get $corridor_rows east]
+set spine_groups 25
+set spare_end_inset 20.0
+set places {}
+for {set i 0} {$i < $spine_groups} {incr i} {
+    set x [expr {$west_x + $i * ($east_x - $west_x) / ($spine_groups - 1)}]
+    if {$i == 0} { set x [expr {$x + $spare_end_inset}] }
+    if {$i == $spine_groups - 1} { set x [expr {$x - $spare_end_inset}] }
+    lappend places [list [format g%02d [llength $places]] $x 9.18]
+}
+foreach x [list $west_x $east_x] {
+    foreach y {38.0 118.0 160.0} {
+        lappend places [list [format g%02d [llength $places]] $x $y]
+    }
+}
+insert_spares $places build/drr_top/spares.csv
+
 # SPINE STAGES UNDER THEIR SLABS
 # The cells of generate block g_slab[k], but for the slab itself, are fenced into the top 30 rows of the spine under
 # slab k, next to the south pins that they drive. The lower rows stay open for the end units and the repair buffers.

@@ -46,6 +46,7 @@ set west_groups {}
 set east_groups {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     lassign [$inst getLocation] x y
     dict lappend [expr {$x < $middle ? "west_groups" : "east_groups"}] [clock_group $inst $x] [list $x $y $inst]
 }
