@@ -67,6 +67,18 @@ def scan_bypass(arguments):
           f"{after} shifts from {feed}")
 
 
+# A chained flop renamed as a spare, which must be on no chain
+def scan_spare(arguments):
+    text = Path(arguments.netlist).read_text()
+    flop = chain_flop(arguments.map, arguments.chain, arguments.position)
+    start, end = instance_span(text, flop)
+    head = text[:start]
+    name_at = head.rindex(verilog_name(flop))
+    text = head[:name_at] + arguments.name + " " + head[name_at + len(verilog_name(flop)):] + text[start:]
+    Path(arguments.out).write_text(text)
+    print(f"{flop} (chain {arguments.chain}, position {arguments.position}) renamed {arguments.name}")
+
+
 # A sticky flag without its reset term keeps its state while nothing sets or clears it, so its D input is taken
 # from the true output, the inverter on QN.
 def reset_removed(arguments):
@@ -191,11 +203,136 @@ def die_widen(arguments):
     print(f"die outline widened by {arguments.east} um to the east, x from {match.group(3)} to {east}")
 
 
+# SPARE CELL EDITS
+# Each fault is made on the text of the DEF, so every other line of the copy stays as the flow wrote it.
+def nets_section(text):
+    match = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, flags=re.S | re.M)
+    if not match:
+        raise CheckError("no NETS section")
+    return match.start(1), match.end(1)
+
+
+def recount(text, section, change):
+    return re.sub(rf"^({section}\s+)(\d+)", lambda match: f"{match.group(1)}{int(match.group(2)) + change}", text,
+                  count=1, flags=re.M)
+
+
+def component_line(text, instance):
+    start, end = components_section(text)
+    line = re.compile(r"^[ \t]*-[ \t]+" + re.escape(instance) + r"[ \t][^;]*;[ \t]*\n", flags=re.M)
+    match = line.search(text, start, end)
+    if not match:
+        raise CheckError(f"no component {instance}")
+    return match
+
+
+# The first signal net with a cell on it that is no spare's tie net
+def design_net(text):
+    start, end = nets_section(text)
+    net = re.compile(r"^[ \t]*-[ \t]+(?!spare_)(\S+)[ \t]+\([ \t]*(?!PIN[ \t]|\*[ \t])\S+[ \t]", flags=re.M)
+    match = net.search(text, start, end)
+    if not match:
+        raise CheckError("no design net with a cell on it")
+    return match
+
+
+def connect(text, net_match, instance, pin):
+    return text[:net_match.end(1)] + f" ( {instance} {pin} )" + text[net_match.end(1):]
+
+
+def pin_net(text, instance, pin):
+    start, end = nets_section(text)
+    found = [match for match in re.finditer(r"^[ \t]*-[ \t]+(\S+)[ \t][^;]*?\(\s*" + re.escape(instance) + r"\s+" +
+                                            re.escape(pin) + r"\s*\)", text[start:end], flags=re.M)]
+    if len(found) != 1:
+        raise CheckError(f"pin {instance}/{pin} is on {len(found)} nets, not one")
+    return found[0].group(1)
+
+
+def disconnect(text, instance, pin):
+    start, end = nets_section(text)
+    body, count = re.subn(r"\([ \t]*" + re.escape(instance) + r"[ \t]+" + (re.escape(pin) if pin else r"\S+") +
+                          r"[ \t]*\)[ \t]?", "", text[start:end])
+    return text[:start] + body + text[end:], count
+
+
+def spare_output(arguments):
+    text = Path(arguments.def_file).read_text()
+    component_line(text, arguments.instance)
+    net = design_net(text)
+    Path(arguments.out).write_text(connect(text, net, arguments.instance, arguments.pin))
+    print(f"output {arguments.pin} of {arguments.instance} put on the design net {net.group(1)}")
+
+
+def spare_input(arguments):
+    text = Path(arguments.def_file).read_text()
+    old = pin_net(text, arguments.instance, arguments.pin)
+    text, _ = disconnect(text, arguments.instance, arguments.pin)
+    net = design_net(text)
+    Path(arguments.out).write_text(connect(text, net, arguments.instance, arguments.pin))
+    print(f"input {arguments.pin} of {arguments.instance} moved from {old} to the design net {net.group(1)}")
+
+
+def spare_remove(arguments):
+    text = Path(arguments.def_file).read_text()
+    match = component_line(text, arguments.instance)
+    text = recount(text[:match.start()] + text[match.end():], "COMPONENTS", -1)
+    text, pins = disconnect(text, arguments.instance, None)
+    Path(arguments.out).write_text(text)
+    print(f"{arguments.instance} removed with its {pins} pins on nets")
+
+
+def spare_unfix(arguments):
+    text = Path(arguments.def_file).read_text()
+    match = component_line(text, arguments.instance)
+    line = match.group(0)
+    if "+ FIXED" not in line:
+        raise CheckError(f"{arguments.instance} is not FIXED")
+    Path(arguments.out).write_text(text[:match.start()] + line.replace("+ FIXED", "+ PLACED") + text[match.end():])
+    print(f"{arguments.instance} changed from FIXED to PLACED")
+
+
+def spare_resize(arguments):
+    text = Path(arguments.def_file).read_text()
+    match = component_line(text, arguments.instance)
+    fields = re.match(r"^([ \t]*-[ \t]+\S+[ \t]+)(\S+)", match.group(0))
+    line = fields.group(1) + arguments.cell + match.group(0)[fields.end(2):]
+    Path(arguments.out).write_text(text[:match.start()] + line + text[match.end():])
+    print(f"{arguments.instance} resized from {fields.group(2)} to {arguments.cell}")
+
+
+# The group's cells and tie nets leave the DEF and its rows the inserted list, so only the distance to the other
+# groups can find it.
+def spare_far(arguments):
+    if not Path(arguments.inserted).is_file():
+        raise CheckError(f"missing input {arguments.inserted}")
+    text = Path(arguments.def_file).read_text()
+    prefix = f"spare_{arguments.group}_"
+    start, end = components_section(text)
+    body, cells = re.subn(r"^[ \t]*-[ \t]+" + re.escape(prefix) + r"\S+[ \t][^;]*;[ \t]*\n", "", text[start:end],
+                          flags=re.M)
+    if cells == 0:
+        raise CheckError(f"no spare of group {arguments.group}")
+    text = recount(text[:start] + body + text[end:], "COMPONENTS", -cells)
+    start, end = nets_section(text)
+    body, nets = re.subn(r"^[ \t]*-[ \t]+" + re.escape(prefix) + r"tie_\w+[ \t].*?\s;[ \t]*\n", "", text[start:end],
+                         flags=re.S | re.M)
+    text = recount(text[:start] + body + text[end:], "NETS", -nets)
+    Path(arguments.out).write_text(text)
+    lines = Path(arguments.inserted).read_text().splitlines()
+    kept = [line for line in lines if not line.startswith(prefix)]
+    Path(arguments.out_inserted).parent.mkdir(parents=True, exist_ok=True)
+    Path(arguments.out_inserted).write_text("\n".join(kept) + "\n")
+    print(f"group {arguments.group} removed: {cells} cells, {nets} tie nets and {len(lines) - len(kept)} rows of the "
+          f"inserted list")
+
+
 def main():
     parser = argparse.ArgumentParser()
     kinds = parser.add_subparsers(dest="kind", required=True)
 
-    for kind, action in (("scan-cut", scan_cut), ("scan-enable", scan_enable), ("scan-bypass", scan_bypass)):
+    for kind, action in (("scan-cut", scan_cut), ("scan-enable", scan_enable), ("scan-bypass", scan_bypass),
+                         ("scan-spare", scan_spare)):
         command = kinds.add_parser(kind)
         command.set_defaults(action=action)
         command.add_argument("--netlist", required=True)
@@ -207,6 +344,8 @@ def main():
             command.add_argument("--value", type=int, choices=(0, 1), required=True)
         if kind == "scan-bypass":
             command.add_argument("--count", type=int, required=True)
+        if kind == "scan-spare":
+            command.add_argument("--name", required=True)
 
     command = kinds.add_parser("scan-map")
     command.set_defaults(action=scan_map)
@@ -241,6 +380,27 @@ def main():
     command.add_argument("--def", dest="def_file", required=True)
     command.add_argument("--east", type=float, required=True)
     command.add_argument("--out", required=True)
+
+
+    for kind, action in (("spare-output", spare_output), ("spare-input", spare_input), ("spare-remove", spare_remove),
+                         ("spare-unfix", spare_unfix), ("spare-resize", spare_resize)):
+        command = kinds.add_parser(kind)
+        command.set_defaults(action=action)
+        command.add_argument("--def", dest="def_file", required=True)
+        command.add_argument("--instance", required=True)
+        command.add_argument("--out", required=True)
+        if kind in ("spare-output", "spare-input"):
+            command.add_argument("--pin", required=True)
+        if kind == "spare-resize":
+            command.add_argument("--cell", required=True)
+
+    command = kinds.add_parser("spare-far")
+    command.set_defaults(action=spare_far)
+    command.add_argument("--def", dest="def_file", required=True)
+    command.add_argument("--inserted", required=True)
+    command.add_argument("--group", required=True)
+    command.add_argument("--out", required=True)
+    command.add_argument("--out-inserted", required=True)
 
     arguments = parser.parse_args()
     for path in (getattr(arguments, "netlist", None), getattr(arguments, "def_file", None), getattr(arguments, "map", None)):

@@ -345,20 +345,24 @@ def flatten(modules, graph_of, level, blocks):
     return chains, problems
 
 
-# Flops of the level and its blocks that no chain passes through
+# Flops of the level and its blocks that no chain passes through, apart from the spare flops, which must be on none
 def unchained(modules, level, blocks, chains):
     chained = {tuple(path) for record in chains for path, _ in record["flops"]}
-    missing = []
+    missing, spares, spares_chained = [], [], []
 
     def walk(module_name, prefix):
         for cell, name, _ in modules[module_name].instances:
             if cell in blocks:
                 walk(cell, prefix + [name])
-            elif re.match(r"(SDF|DFF)\w*x", cell) and tuple(prefix + [name]) not in chained:
-                missing.append(prefix + [name])
+            elif re.match(r"(SDF|DFF)\w*x", cell):
+                path = tuple(prefix + [name])
+                if name.startswith("spare_"):
+                    (spares_chained if path in chained else spares).append(list(path))
+                elif path not in chained:
+                    missing.append(list(path))
 
     walk(level, [])
-    return missing
+    return missing, spares, spares_chained
 
 
 def read_map(path):
@@ -742,9 +746,15 @@ def main():
     chains, problems = flatten(modules, graph_of, arguments.level, blocks)
 
     failures = list(problems)
-    missing = unchained(modules, arguments.level, blocks, chains)
+    missing, spares, spares_chained = unchained(modules, arguments.level, blocks, chains)
     if missing:
         failures.append(f"{len(missing)} flops in no chain, first {'/'.join(missing[0]).replace(chr(92), '')}")
+    for path in spares_chained:
+        failures.append(f"spare flop {'/'.join(path).replace(chr(92), '')} is on a chain")
+    spare_list = Path(arguments.work) / "spare_flops.txt"
+    spare_list.parent.mkdir(parents=True, exist_ok=True)
+    spare_list.write_text("".join("/".join(path).replace(chr(92), "") + "\n" for path in spares))
+    print(f"spare flops on no chain: {len(spares)}, listed in {spare_list}")
 
     # Chain map against the netlist
     if arguments.map:

@@ -29,17 +29,8 @@ CHECK_SLAB_LAYOUT = $(SLAB_BUILD)/place/$(SLAB).odb
 CHECK_TOP_NETLIST = $(CHECKS_BUILD)/place/$(TOP).v
 CHECK_TOP_DEF = $(TOP_BUILD)/3_place.def
 CHECK_TOP_LAYOUT = $(TOP_BUILD)/3_place.odb
-else ifeq ($(CHECK_STAGE),eco)
-CHECK_STAGE_NAME = final
-CHECK_SLAB_DIR = $(SLAB_BUILD)/eco
-CHECK_SLAB_LAYOUT = $(SLAB_BUILD)/eco/$(SLAB).gds
-CHECK_TOP_NETLIST = $(ECO_BUILD)/final.v
-CHECK_TOP_DEF = $(ECO_BUILD)/final.def
-CHECK_TOP_LAYOUT = $(ECO_BUILD)/final.gds
-DESIGN_RTL = $(if $(wildcard $(ECO_SRC)/design.json),$(shell python3 -c "import json; \
-  print(' '.join(json.load(open('$(ECO_SRC)/design.json'))['files']))"),$(ECO_SRC)/design.json)
 else
-$(error CHECK_STAGE must be final, place or eco, not $(CHECK_STAGE))
+$(error CHECK_STAGE must be final or place, not $(CHECK_STAGE))
 endif
 
 CHECK_SLAB_NETLIST = $(CHECK_SLAB_DIR)/$(SLAB).v
@@ -52,7 +43,7 @@ CHAIN_MAP = $(SLAB_BUILD)/place/scan_chains.map
 CHECK_TOP_MAP = $(if $(filter place,$(CHECK_STAGE)),build/maps/place/scan_chains.txt,$(CHECK_WORK)/scan_chains.txt)
 
 # The scan map of the top that is checked, from its netlist
-$(CHECKS_BUILD)/final/scan_chains.txt $(CHECKS_BUILD)/eco/scan_chains.txt: $(CHECK_TOP_NETLIST) $(CHECK_SLAB_NETLIST) \
+$(CHECKS_BUILD)/final/scan_chains.txt: $(CHECK_TOP_NETLIST) $(CHECK_SLAB_NETLIST) \
   flow/maps/scan_map.py flow/check_scan.py
 	mkdir -p $(@D)
 	$(SCAN_MAP) --netlist $(CHECK_TOP_NETLIST) $(CHECK_SLAB_NETLIST) --out $@
@@ -127,6 +118,8 @@ check-selftest: $(SLAB_BUILD)/place/$(SLAB).odb $(TOP_BUILD)/3_place.odb flow/ba
 	  --out $(SELFTEST)/scan_enable_on/$(SLAB).v
 	$(BAD_INPUT) scan-bypass --netlist $(SELFTEST_NETLIST) --map $(CHAIN_MAP) --chain 0 --position 100 --count 40 \
 	  --out $(SELFTEST)/scan_bypass/$(SLAB).v
+	$(BAD_INPUT) scan-spare --netlist $(SELFTEST_NETLIST) --map $(CHAIN_MAP) --chain 1 --position 50 --name spare_g99_flop_0 \
+	  --out $(SELFTEST)/scan_spare/$(SLAB).v
 	$(BAD_INPUT) scan-map --map $(SELFTEST_TOP_MAP) --fault swap --chain 2 --position 10 \
 	  --out $(SELFTEST)/top_map_swap/scan_chains.txt
 	$(BAD_INPUT) scan-map --map $(SELFTEST_TOP_MAP) --fault latch --chain 4 --position 3 \
@@ -152,6 +145,8 @@ check-selftest: $(SLAB_BUILD)/place/$(SLAB).odb $(TOP_BUILD)/3_place.odb flow/ba
 	  $(SCAN_SLAB) --netlist $(SELFTEST)/scan_enable_on/$(SLAB).v --work $(SELFTEST)/scan_enable_on || status=1; \
 	$(EXPECT) --name scan_bypass --reason 'chain length spread .* above 10%' --log $(SELFTEST)/scan_bypass.log -- \
 	  $(SCAN_SLAB) --netlist $(SELFTEST)/scan_bypass/$(SLAB).v --work $(SELFTEST)/scan_bypass || status=1; \
+	$(EXPECT) --name scan_spare --reason 'spare flop spare_g99_flop_0 is on a chain' --log $(SELFTEST)/scan_spare.log -- \
+	  $(SCAN_SLAB) --netlist $(SELFTEST)/scan_spare/$(SLAB).v --work $(SELFTEST)/scan_spare || status=1; \
 	$(EXPECT) --name top_map_swap --reason 'chain 2: the top map differs from the netlist at position [0-9]+: map flop' \
 	  --log $(SELFTEST)/top_map_swap.log -- $(SCAN_TOP) --netlist $(SELFTEST_TOP_NETLIST) $(SELFTEST_NETLIST) \
 	  --top-map $(SELFTEST)/top_map_swap/scan_chains.txt --work $(SELFTEST)/top_map_swap || status=1; \
