@@ -73,11 +73,11 @@ top-place: $(TOP_PLACE_REPORTS) doc/images/drr_top_placed.png
 	head -n 3 $(TOP_PLACE_REPORTS)
 
 $(TOP_BUILD)/place.stamp: STAMP_FILES = $(TOP_FUNC_SDC) flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/scan_enable.tcl \
-  flow/top/timing_views.tcl $(wildcard tools/top_place.tcl)
-$(TOP_BUILD)/place.stamp: STAMP_VARIABLES = SLAB_LEF SLAB_LIB $(KIT_SETTINGS)
+  flow/top/timing_views.tcl flow/spares.tcl $(wildcard tools/top_place.tcl)
+$(TOP_BUILD)/place.stamp: STAMP_VARIABLES = SLAB_LEF SLAB_LIB SPARE_MIX $(KIT_SETTINGS)
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb $(TOP_BUILD)/place.stamp
-	$(TOP_LAYOUT) flow/top/place.tcl > $(TOP_BUILD)/place.log 2>&1 || (tail -30 $(TOP_BUILD)/place.log; exit 1)
+	SPARE_CLOCK_NET=clk $(TOP_LAYOUT) flow/top/place.tcl > $(TOP_BUILD)/place.log 2>&1 || (tail -30 $(TOP_BUILD)/place.log; exit 1)
 
 $(TOP_BUILD)/timing.stamp: STAMP_FILES = $(TOP_SDC) $(SDC_HELPER) flow/top/timing.tcl flow/top/timing_views.tcl
 $(TOP_BUILD)/timing.stamp: STAMP_VARIABLES = TOP_MODES SLAB_LEF SLAB_LIB $(KIT_SETTINGS)
@@ -148,9 +148,11 @@ TOP_ROUTE_ADJUSTMENT = 0.25
 TOP_ROUTE_SLACK_FLOOR = 30
 TOP_ROUTED_HOLD_MARGIN = 8
 # Sign-off read setup 10 ps below the layout tool on top-route-9, and the west port's paths are the closest, so the
-# routed repair aims 20 ps high.
-TOP_ROUTED_SETUP_MARGIN = 20
-# Once the trunk is routed, each slab pin's chain of pads may lose one pad or gain up to two (flow/top/clock_trim.tcl).
+# routed repair aimed 20 ps high. Sign-off now reads the routed report's figure exactly (22.3 ps on both, run
+# revb-top-3), and the target is 25 ps at SS, so the routed repair aims 30 ps high.
+TOP_ROUTED_SETUP_MARGIN = 30
+# Once the trunk is routed, each slab pin's chain of pads may lose one pad or gain up to two, and one pad of a chain
+# may take another flavour (flow/top/clock_trim.tcl).
 TOP_TRIM_PAD_CELL = BUFx2_ASAP7_75t_L
 
 top-route: $(TOP_BUILD)/5_route.odb

@@ -98,15 +98,88 @@ proc search {index deltas} {
 }
 search 0 {}
 
+# FLAVOUR OF ONE PAD
+# A whole pad is about 20 ps at SS, so the counts alone can leave nearly a pad's step between the slab pins (15.4 ps
+# with the best counts on run revb-top-3). One pad of each chain may also take the RVT or SLVT flavour of the same
+# buffer, whose delay differs from the LVT pad's by a few ps. The difference is measured at every corner on the first
+# pad of a chain, which is swapped and put back.
+set trim_flavours {}
+set probe ""
+foreach k $taps {
+    if {[llength [slab_chain $k]]} {
+        set probe $k
+        break
+    }
+}
+if {$probe ne ""} {
+    set probe_pad [[lindex [slab_chain $probe] 0] getName]
+    set probe_pin "g_slab\\\[$probe\\\].u_slab/clk"
+    regexp {^(.*)_L$} [get_property [get_cells $probe_pad] ref_name] -> trim_base
+    unset_dont_touch [get_cells $probe_pad]
+    foreach flavour {R SL} {
+        replace_cell [get_cells $probe_pad] [get_lib_cells ${trim_base}_$flavour]
+        foreach corner $trim_corners {
+            dict set trim_flavours $flavour $corner \
+                [expr {[trim_arrival $probe_pin $corner] - [dict get $pins $corner $probe]}]
+        }
+    }
+    replace_cell [get_cells $probe_pad] [get_lib_cells ${trim_base}_L]
+    set_dont_touch [get_cells $probe_pad]
+}
+
+proc flavour_skew {counts flavours} {
+    global trim_corners taps pins pad_delay trim_flavours
+    set worst 0.0
+    foreach corner $trim_corners {
+        set times [lmap k $taps count $counts flavour $flavours {
+            set time [expr {[dict get $pins $corner $k] + $count * [dict get $pad_delay $corner]}]
+            if {$flavour ne "-"} {
+                set time [expr {$time + [dict get $trim_flavours $flavour $corner]}]
+            }
+            set time
+        }]
+        set worst [expr {max($worst, [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times])}]
+    }
+    return $worst
+}
+
+set flavour_choices [lmap k $taps count $best {
+    expr {$probe ne "" && [llength [slab_chain $k]] + $count > 0 ? {- R SL} : {-}}
+}]
+set best_flavours [lrepeat [llength $taps] -]
+set best_flavour_skew $best_skew
+proc flavour_search {index flavours} {
+    global flavour_choices best best_flavours best_flavour_skew
+    if {$index == [llength $flavour_choices]} {
+        set skew [flavour_skew $best $flavours]
+        set swaps [llength [lsearch -all -not -exact $flavours -]]
+        set best_swaps [llength [lsearch -all -not -exact $best_flavours -]]
+        if {$skew < $best_flavour_skew - 0.05 || (abs($skew - $best_flavour_skew) <= 0.05 && $swaps < $best_swaps)} {
+            set best_flavours $flavours
+            set best_flavour_skew $skew
+        }
+        return
+    }
+    foreach flavour [lindex $flavour_choices $index] {
+        flavour_search [expr {$index + 1}] [concat $flavours $flavour]
+    }
+}
+flavour_search 0 {}
+
 puts $trim_report "clock trim of the slab pins on extracted wires"
 puts $trim_report [format "pad %s: %s" $trim_cell [join [lmap corner $trim_corners {
     format "%.1f ps at %s" [dict get $pad_delay $corner] $corner}] ", "]]
-puts $trim_report [format "%-4s %5s %6s %s" slab pads change [join [lmap corner $trim_corners {format "%9s" "$corner ps"}]]]
-foreach k $taps delta $best {
-    puts $trim_report [format "%-4d %5d %6d %s" $k [llength [slab_chain $k]] $delta [join [lmap corner $trim_corners {
+if {[dict size $trim_flavours]} {
+    puts $trim_report [format "one pad as RVT: %s; as SLVT: %s" {*}[lmap flavour {R SL} {
+        join [lmap corner $trim_corners {format "%+.1f ps at %s" [dict get $trim_flavours $flavour $corner] $corner}] ", "}]]
+}
+puts $trim_report [format "%-4s %5s %6s %7s %s" slab pads change flavour [join [lmap corner $trim_corners {format "%9s" "$corner ps"}]]]
+foreach k $taps delta $best flavour $best_flavours {
+    puts $trim_report [format "%-4d %5d %6d %7s %s" $k [llength [slab_chain $k]] $delta $flavour [join [lmap corner $trim_corners {
         format "%9.1f" [dict get $pins $corner $k]}]]]
 }
-puts $trim_report [format "skew at the worst corner: %.1f ps before, %.1f ps foreseen" $start_skew $best_skew]
+puts $trim_report [format "skew at the worst corner: %.1f ps before, %.1f ps foreseen with the pad counts, %.1f ps with the flavours" \
+    $start_skew $best_skew $best_flavour_skew]
 
 # ECO
 # Only the pads change. Every other cell is locked while the new pads are legalised, and the nets whose pins changed
@@ -171,6 +244,17 @@ if {$best_changes} {
     global_route -end_incremental
     detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
 }
-puts $trim_report [format "pads changed: %d" $best_changes]
+# The flavour swaps keep each pad's place and pins, so no wire changes.
+set swaps 0
+foreach k $taps flavour $best_flavours {
+    if {$flavour eq "-"} continue
+    set pad [[lindex [slab_chain $k] 0] getName]
+    unset_dont_touch [get_cells $pad]
+    replace_cell [get_cells $pad] [get_lib_cells ${trim_base}_$flavour]
+    set_dont_touch [get_cells $pad]
+    incr swaps
+}
+puts $trim_report [format "pads changed: %d, pads given another flavour: %d" $best_changes $swaps]
 close $trim_report
-puts [format "clock trim: %d pads changed, skew %.1f ps foreseen from %.1f ps" $best_changes $best_skew $start_skew]
+puts [format "clock trim: %d pads changed and %d given another flavour, skew %.1f ps foreseen from %.1f ps" $best_changes \
+    $swaps $best_flavour_skew $start_skew]
