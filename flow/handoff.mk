@@ -14,9 +14,8 @@ HANDOFF_LOG = $(HANDOFF)/log
 HANDOFF_MAPS ?= $(if $(filter flow/maps.mk,$(MAKEFILE_LIST)),maps)
 
 # SOURCES
-# The top is ECO 1's, around the slab of release 1.2; HANDOFF_TOP_BUILD=$(TOP_BUILD) hands off release 1.2's top.
 # Extraction has one rule file on ASAP7, so the top's parasitics of any mode serve every corner.
-HANDOFF_TOP_BUILD = $(ECO_BUILD)
+HANDOFF_TOP_BUILD = $(TOP_BUILD)
 HANDOFF_DB_$(TOP) = $(HANDOFF_TOP_BUILD)/final.odb
 HANDOFF_DB_$(SLAB) = $(SLAB_BUILD)/eco/$(SLAB).odb
 HANDOFF_DONE_$(TOP) = $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP_BUILD)/final.func.spef
@@ -108,12 +107,9 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_sdc_rule,$(level))))
 # README
 # Each folder names its level's revision, lists its files and says which cells its GDS leaves empty, read from the
 # GDS itself.
-HANDOFF_RELEASE = 1.2
-HANDOFF_ECO_NAME = $(subst eco,ECO ,$(ECO))
-HANDOFF_WITH_ECO = $(filter $(ECO_BUILD),$(HANDOFF_TOP_BUILD))
-HANDOFF_REVISION_$(TOP) = $(if $(HANDOFF_WITH_ECO),$(HANDOFF_ECO_NAME) on the top of )release $(HANDOFF_RELEASE), \
-  with the slab of release $(HANDOFF_RELEASE)
-HANDOFF_REVISION_$(SLAB) = release $(HANDOFF_RELEASE)$(if $(HANDOFF_WITH_ECO), (unchanged by $(HANDOFF_ECO_NAME)))
+HANDOFF_RELEASE = 1.4
+HANDOFF_REVISION_$(TOP) = release $(HANDOFF_RELEASE), layout revision B, with the slab of the same release
+HANDOFF_REVISION_$(SLAB) = release $(HANDOFF_RELEASE), layout revision B
 HANDOFF_FILES_$(TOP) = $(HANDOFF_TOP_COPIES) $(HANDOFF_TOP_VIEWS) $(HANDOFF_SDC_$(TOP))
 HANDOFF_FILES_$(SLAB) = $(HANDOFF_SLAB_ROUTED) $(HANDOFF_SLAB_VIEWS) $(HANDOFF_SDC_$(SLAB))
 HANDOFF_VIEWS = $(HANDOFF_FILES_$(TOP)) $(HANDOFF_FILES_$(SLAB))
@@ -205,45 +201,33 @@ define lef_check
     --supply-layer $(HANDOFF_PIN_ONLY_LAYERS) --obstruction-layers $(HANDOFF_OBSTRUCTION_LAYERS); }
 endef
 
-# SAME ABSTRACT AS RELEASE 1.2
-# The ECO changes no port, pin or pin order, so the abstract must equal the one written the same way from the base
-# top's routed database, line for line. Comment lines, where the writer names its version, are set aside.
-HANDOFF_BASE_LEF = $(HANDOFF_CHECK)/lef/base/$(TOP).lef
+# SAME PINS AS RELEASE 1.3
+# Size, pin names, layers and shapes of each level's abstract against the pin list written from release 1.3's
+# abstracts, which the spare cells must not change.
+HANDOFF_PIN_LISTS = flow/handoff/pins
+pin_compare = python3 flow/handoff/pin_list.py compare --macro $(1) --abstract $(2) --list $(HANDOFF_PIN_LISTS)/$(1)_1_3.csv
 
-$(HANDOFF_CHECK)/lef/base/abstract.stamp: STAMP_FILES = flow/handoff/load.tcl flow/handoff/abstract.tcl \
-  flow/handoff/base_abstract.tcl
-$(HANDOFF_CHECK)/lef/base/abstract.stamp: STAMP_VARIABLES = HANDOFF_PIN_ONLY_LAYERS $(KIT_SETTINGS)
-
-$(HANDOFF_BASE_LEF): $(TOP_BUILD)/final.gds $(HANDOFF_DONE_$(SLAB)) $(HANDOFF_CHECK)/lef/base/abstract.stamp
-	mkdir -p $(@D)
-	$(call handoff_session,$(TOP),SS,flow/handoff/base_abstract.tcl,$(@D)/abstract.log,\
-	  DESIGN=$(TOP_BUILD)/final.odb BLOCK_LIBS="$(call source_blocks,$(TOP),SS)" \
-	  PIN_ONLY_LAYERS="$(HANDOFF_PIN_ONLY_LAYERS)" ABSTRACT=$@.next)
-	mv $@.next $@
-
-# lef_compare(abstract)
-lef_compare = python3 flow/handoff/compare_lef.py --name "lef compare $(TOP)" --base $(HANDOFF_BASE_LEF) --abstract $(1)
-
-handoff-lef-check: $(HANDOFF_TOP)/$(TOP).lef $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_BASE_LEF) flow/handoff/lef.tcl \
-  flow/handoff/check_lef.py flow/handoff/compare_lef.py
+handoff-lef-check: $(HANDOFF_TOP)/$(TOP).lef $(HANDOFF_SLAB)/$(SLAB).lef $(HANDOFF_TOP_BUILD)/final.gds flow/handoff/lef.tcl \
+  flow/handoff/check_lef.py flow/handoff/pin_list.py
 	@mkdir -p $(HANDOFF_CHECK)/lef
 	@status=0; \
 	$(call lef_check,$<,$(HANDOFF_CHECK)/lef) || status=1; \
-	$(call lef_compare,$<) || status=1; \
+	$(call pin_compare,$(TOP),$<) || status=1; \
+	$(call pin_compare,$(SLAB),$(HANDOFF_SLAB)/$(SLAB).lef) || status=1; \
 	exit $$status
 
 # SEEN TO FAIL
 # Each check runs once on a bad copy of a view and must fail with the line given: a model with one setup arc 20 ps
 # late, a model without its scan_en arcs (checked in shift), stand-alone constraints with one input budget 1 ps late,
 # with a line that sources sign-off's SDC library again and with the SRAM's derates lost, abstracts with one pin
-# on another layer and one pin missing, and an abstract with one pin moved 0.108 um against the base's.
+# on another layer and one pin missing, and an abstract with one pin moved 0.108 um against release 1.3's pin list.
 HANDOFF_SELFTEST = $(HANDOFF)/selftest
 BAD_VIEW = python3 flow/handoff/bad_views.py
 EXPECT = python3 flow/expect_failure.py
 
 handoff-selftest: $(HANDOFF_VIEWS) flow/handoff/bad_views.py flow/expect_failure.py flow/handoff/timing.tcl \
   flow/handoff/check_sdc.py flow/handoff/ports.tcl $(HANDOFF_PORTS_SDC) flow/handoff/check_liberty.py \
-  flow/handoff/lef.tcl flow/handoff/check_lef.py $(HANDOFF_BASE_LEF) flow/handoff/compare_lef.py
+  flow/handoff/lef.tcl flow/handoff/check_lef.py flow/handoff/pin_list.py
 	rm -rf $(HANDOFF_SELFTEST)
 	mkdir -p $(HANDOFF_SELFTEST)
 	$(BAD_VIEW) liberty-shift --pin 's_axis_tdata[7]' --timing-type setup_rising --delta 20 \
@@ -289,12 +273,39 @@ handoff-selftest: $(HANDOFF_VIEWS) flow/handoff/bad_views.py flow/expect_failure
 	$(EXPECT) --name missing --reason 'pin scan_in\[2\] of the routed DEF is missing from the abstract' \
 	  --log $(HANDOFF_SELFTEST)/missing.log -- \
 	  sh -c '$(call lef_check,$(HANDOFF_SELFTEST)/missing/$(TOP).lef,$(HANDOFF_SELFTEST)/missing)' || status=1; \
-	$(EXPECT) --name moved --reason 'pin s_axis_tdata\[7\] differs from the base, line [0-9]* of the part is .RECT' \
+	$(EXPECT) --name moved --reason '^FAIL $(TOP): pin s_axis_tdata\[7\] shape 1 is ' \
 	  --log $(HANDOFF_SELFTEST)/moved.log -- \
-	  sh -c '$(call lef_compare,$(HANDOFF_SELFTEST)/moved/$(TOP).lef)' || status=1; \
+	  $(call pin_compare,$(TOP),$(HANDOFF_SELFTEST)/moved/$(TOP).lef) || status=1; \
 	if [ $$status -eq 0 ]; then echo "HANDOFF SELFTEST PASS: every bad view failed its check"; \
 	else echo "HANDOFF SELFTEST FAIL"; fi; \
 	exit $$status
 
 # STAMPED OUTPUTS
-STAGE_OUTPUTS += $(HANDOFF_TOP_VIEWS) $(HANDOFF_SDC_$(TOP)) $(HANDOFF_SDC_$(SLAB)) $(HANDOFF_BASE_LEF)
+STAGE_OUTPUTS += $(HANDOFF_TOP_VIEWS) $(HANDOFF_SDC_$(TOP)) $(HANDOFF_SDC_$(SLAB))
+
+# PINS OF BOTH LEVELS
+# The slab's own abstract and the top's hand-off abstract against release 1.3's pin lists.
+.PHONY: check-pins pins-selftest
+check-pins: $(SLAB_BUILD)/views/$(SLAB).lef $(HANDOFF_TOP)/$(TOP).lef flow/handoff/pin_list.py
+	@status=0; \
+	$(call pin_compare,$(SLAB),$(SLAB_BUILD)/views/$(SLAB).lef) || status=1; \
+	$(call pin_compare,$(TOP),$(HANDOFF_TOP)/$(TOP).lef) || status=1; \
+	exit $$status
+
+# SEEN TO FAIL
+# An abstract written from each pin list passes, and a copy with one pin moved by 0.108 um fails. It needs no layout,
+# so CI runs it.
+PINS_SELFTEST = build/selftest/pins
+
+pins-selftest: flow/handoff/pin_list.py flow/handoff/bad_views.py flow/expect_failure.py
+	rm -rf $(PINS_SELFTEST)
+	mkdir -p $(PINS_SELFTEST)
+	for level in $(SLAB) $(TOP); do \
+	  python3 flow/handoff/pin_list.py lef --macro $$level --list $(HANDOFF_PIN_LISTS)/$${level}_1_3.csv \
+	    --out $(PINS_SELFTEST)/$$level.lef || exit 1; \
+	  $(call pin_compare,$${level},$(PINS_SELFTEST)/$${level}.lef) || exit 1; \
+	done
+	$(BAD_VIEW) lef-shift --pin 'scan_in[2]' --dx 0.108 --source $(PINS_SELFTEST)/$(SLAB).lef \
+	  --out $(PINS_SELFTEST)/moved/$(SLAB).lef
+	$(EXPECT) --name pin_moved --reason '^FAIL $(SLAB): pin scan_in\[2\] shape 1 is ' --log $(PINS_SELFTEST)/moved.log -- \
+	  $(call pin_compare,$(SLAB),$(PINS_SELFTEST)/moved/$(SLAB).lef)
