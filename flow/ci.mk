@@ -1,6 +1,6 @@
 # CONTINUOUS INTEGRATION
 # Every step runs even after an earlier one fails, and the last line counts them.
-.PHONY: ci ci-model ci-slab-function ci-top-function ci-eco-function ci-slab-layout ci-top-layout ci-checks check-top-floorplan
+.PHONY: ci ci-model ci-slab-function ci-top-function ci-slab-layout ci-top-layout ci-checks check-top-floorplan
 
 ci-model:
 	python3 -m pytest -q model
@@ -11,10 +11,6 @@ ci-slab-function:
 ci-top-function:
 	signoff run signoff/drr_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
-# The ECO'd top's testbench and mutants on the patched copies of the sources
-ci-eco-function: eco-sources
-	signoff run signoff/$(ECO_TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
-
 # The slab's flow through placement stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or
 # an open supply. The equivalence check then proves the placed netlist against the RTL.
 ci-slab-layout: slab-place check-floorplan slab-equiv slab-early
@@ -23,10 +19,10 @@ ci-top-layout: top-place check-top-floorplan top-early
 
 # A clean checkout's CI run has only the placed layouts, and every own check is also seen to fail on a bad input.
 ci-checks:
-	$(MAKE) --no-print-directory check-slvt check-scan check-reset check-selftest mbist-drop-selftest eco-cones-selftest \
-	  base-figures-selftest CHECK_STAGE=place
+	$(MAKE) --no-print-directory check-slvt check-scan check-reset check-spares check-pins check-selftest \
+	  spares-selftest pins-selftest mbist-drop-selftest base-figures-selftest CHECK_STAGE=place
 
-CI_STEPS = ci-model ci-slab-function ci-top-function ci-eco-function ci-slab-layout ci-top-layout ci-checks
+CI_STEPS = ci-model ci-slab-function ci-top-function ci-slab-layout ci-top-layout ci-checks
 
 ci:
 	@passed=0; failed=0; \
@@ -48,15 +44,15 @@ check-top-floorplan: $(TOP_BUILD)/3_place.odb flow/check_top_floorplan.py flow/c
 
 # FULL SIGN-OFF
 # Every level from its RTL to GDS, the slab's ECO round included, each level's whole sign-off run, flat timing, the
-# paths from scan_en and the project's own checks. The slab's sign-off runs while the top is laid out, since the top
+# paths from scan_en and the project's own checks, the spare cells' among them. The slab's sign-off runs while the top is laid out, since the top
 # needs only the slab's views. Every step runs after a failure too, and the summary lists the verdicts and the steps
 # that failed. It runs outside CI, and its failures are the next work.
 SIGNOFF_SUMMARY = build/signoff_summary.txt
-OWN_CHECKS = check-floorplan check-top-floorplan check-scan check-reset check-slvt slab-equiv-final top-equiv
+OWN_CHECKS = check-floorplan check-top-floorplan check-scan check-reset check-slvt check-spares check-pins slab-equiv-final \
+  top-equiv
 
 # DROP IN MBIST
-# Sign-off's whole run judges power and drop in func. Its power and drop checks run once more in mbist at each level
-# and on the ECO'd top,
+# Sign-off's whole run judges power and drop in func. Its power and drop checks run once more in mbist at each level,
 # through the configuration's power mode and workload variables, each into a folder of its own. The slab's workload is
 # its bench's March test and the top's its MBIST test. A failed or missing check fails the step.
 MBIST_DROP_SUMMARY = build/mbist_drop.txt
@@ -68,13 +64,19 @@ mbist-drop:
 	  --out $(SLAB_BUILD)/signoff_mbist > build/slab_mbist_drop.log 2>&1 || status=1; \
 	$(SIGNOFF) run signoff/$(TOP).toml --only power,ir -D power_mode=mbist -D power_run=test=mbist -j $(THREADS) \
 	  --out $(TOP_BUILD)/signoff_mbist > build/top_mbist_drop.log 2>&1 || status=1; \
-	$(SIGNOFF) run signoff/$(ECO_TOP).toml --only power,ir -D power_mode=mbist -D power_run=test=mbist -j $(THREADS) \
-	  --out $(ECO_BUILD)/signoff_mbist > build/eco_mbist_drop.log 2>&1 || status=1; \
-	tail -n 12 build/slab_mbist_drop.log build/top_mbist_drop.log build/eco_mbist_drop.log; \
+	tail -n 12 build/slab_mbist_drop.log build/top_mbist_drop.log; \
 	python3 flow/mbist_drop.py --report $(SLAB)=$(SLAB_BUILD)/signoff_mbist/report.json \
-	  $(TOP)=$(TOP_BUILD)/signoff_mbist/report.json $(ECO_TOP)=$(ECO_BUILD)/signoff_mbist/report.json \
-	  --out $(MBIST_DROP_SUMMARY) || status=1; \
+	  $(TOP)=$(TOP_BUILD)/signoff_mbist/report.json --out $(MBIST_DROP_SUMMARY) || status=1; \
 	exit $$status
+
+# POWER SPLIT
+# Sign-off's power in func at each level, split from its instance table into the macros' own views, the power added
+# for each macro, the clock network, the spare cells and the logic. The top counts each slab as one macro.
+POWER_SPLIT = build/power_split.txt
+
+power-split:
+	python3 flow/power_split.py --level $(SLAB) $(SLAB_BUILD)/signoff fakeram_256x64 1.5 \
+	  --level $(TOP) build/signoff/$(TOP) drr_slab 0 --out $(POWER_SPLIT)
 
 # The summary passes a report whose checks passed and fails each bad one.
 MBIST_DROP_SELFTEST = build/selftest/mbist_drop
@@ -97,7 +99,7 @@ mbist-drop-selftest: flow/mbist_drop.py flow/mbist_drop_cases.py flow/expect_fai
 	  --log $(MBIST_DROP_SELFTEST)/missing.log -- python3 flow/mbist_drop.py \
 	  --report bad=$(MBIST_DROP_SELFTEST)/absent.json --out $(MBIST_DROP_SELFTEST)/missing.txt
 
-.PHONY: signoff
+.PHONY: signoff power-split
 signoff:
 	@mkdir -p build; start=$$(date +%s); failed=""; \
 	commit="$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes')"; \
@@ -109,32 +111,20 @@ signoff:
 	tail -n 40 build/slab_signoff.log; \
 	step "top sign-off" $(MAKE) --no-print-directory top-signoff > build/top_signoff.log 2>&1 || failed="$$failed top-signoff"; \
 	tail -n 40 build/top_signoff.log; \
-	step "base figures" $(MAKE) --no-print-directory base-figures || failed="$$failed base-figures"; \
-	step "eco layout" $(MAKE) --no-print-directory eco-final eco-timing eco-hold-report eco-tree-report || failed="$$failed eco-layout"; \
-	step "eco sign-off" $(MAKE) --no-print-directory eco-signoff > build/eco_signoff.log 2>&1 || failed="$$failed eco-signoff"; \
-	tail -n 45 build/eco_signoff.log; \
 	step "mbist drop" $(MAKE) --no-print-directory mbist-drop || failed="$$failed mbist-drop"; \
 	step "flat timing" $(MAKE) --no-print-directory flat-timing || failed="$$failed flat-timing"; \
-	step "slab pin hold" $(MAKE) --no-print-directory maps-slab-hold MAPS_TOP_BUILD=$(TOP_BUILD) MAPS_BUILD=build/maps_base || failed="$$failed slab-pin-hold"; \
+	step "slab pin hold" $(MAKE) --no-print-directory maps-slab-hold || failed="$$failed slab-pin-hold"; \
+	step "power split" $(MAKE) --no-print-directory power-split || failed="$$failed power-split"; \
 	step "scan enable timing" $(MAKE) --no-print-directory scan-enable-timing || failed="$$failed scan-enable-timing"; \
 	for check in $(OWN_CHECKS); do \
 	  step "$$check" $(MAKE) --no-print-directory CHECK_STAGE=final $$check || failed="$$failed $$check"; \
 	done; \
-	step "eco flat timing" $(MAKE) --no-print-directory eco-flat-timing || failed="$$failed eco-flat-timing"; \
-	step "eco slab pin hold" $(MAKE) --no-print-directory eco-slab-hold || failed="$$failed eco-slab-pin-hold"; \
-	step "eco scan enable timing" $(MAKE) --no-print-directory eco-scan-enable-timing || failed="$$failed eco-scan-enable-timing"; \
-	step "eco checks" $(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
-	step "eco equivalence" $(MAKE) --no-print-directory eco-equiv || failed="$$failed eco-equiv"; \
-	step "eco flag mutants" $(MAKE) --no-print-directory eco-flag-mutants || failed="$$failed eco-flag-mutants"; \
 	{ echo "commit $$commit"; \
 	  echo "wall time $$(( ($$(date +%s) - start) / 60 )) min"; \
-	  grep -h '^SIGNOFF' build/slab_signoff.log build/top_signoff.log build/eco_signoff.log; \
-	  cat build/base_figures.txt 2>/dev/null; \
+	  grep -h '^SIGNOFF' build/slab_signoff.log build/top_signoff.log; \
 	  cat $(MBIST_DROP_SUMMARY) 2>/dev/null; \
-	  echo "flat timing, base top:"; cat $(FLAT_BUILD)/summary.txt 2>/dev/null; \
-	  echo "flat timing, ECO'd top:"; cat $(ECO_BUILD)/flat/summary.txt 2>/dev/null; \
-	  grep -h ' scan_en endpoints' $(SCAN_EN_BUILD)/summary.txt $(ECO_BUILD)/scan_enable/summary.txt 2>/dev/null; \
-	  grep -h 'cells added' $(ECO_BUILD)/eco.log 2>/dev/null; \
-	  grep -h '^FLAG MUTANTS' $(ECO_BUILD)/flag_mutants/mutants.rpt 2>/dev/null; \
+	  cat $(FLAT_BUILD)/summary.txt 2>/dev/null; \
+	  grep -h ' scan_en endpoints' $(SCAN_EN_BUILD)/summary.txt 2>/dev/null; \
+	  cat $(POWER_SPLIT) 2>/dev/null; \
 	  echo "failed steps:$${failed:- none}"; } | tee $(SIGNOFF_SUMMARY); \
 	test -z "$$failed"
