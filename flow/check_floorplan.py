@@ -226,7 +226,9 @@ def check_chains(check, design, path):
         chains.setdefault(int(chain), []).append(name)
     check.expect(sorted(chains) == list(range(8)), f"chains {sorted(chains)}, not 0 to 7")
     components = design["components"]
-    scan_flops = {name for name, (master, *_) in components.items() if master.startswith("SDFH")}
+    # The spare flops are on no chain (Lorne-DRR spare cells, section How a spare is held).
+    scan_flops = {name for name, (master, *_) in components.items()
+                  if master.startswith("SDFH") and not name.startswith("spare_")}
     stitched = []
     for chain, names in sorted(chains.items()):
         last = names[-1]
@@ -236,6 +238,7 @@ def check_chains(check, design, path):
     print(f"chains: {lengths} flops")
     check.expect(max(lengths) - min(lengths) <= 1, f"chain lengths {lengths} differ by more than one flop")
     check.expect(len(stitched) == len(set(stitched)), "a flop stands in two chains")
+    check.expect(not any(name.startswith("spare_") for name in stitched), "a spare flop is in a chain")
     missing = scan_flops - set(stitched)
     check.expect(not missing, f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[:1]}")
     foreign = set(stitched) - scan_flops

@@ -151,7 +151,7 @@ def main():
             lines.append(f"{chain} {position} {kind} {inversions} {'/'.join(path)}")
             chained.add("/".join(path))
 
-    # Every flop of the level and its blocks must be in exactly one chain.
+    # Every flop of the level and its blocks must be in exactly one chain, but for the spare flops, which are in none.
     missing = []
 
     def walk(module, prefix):
@@ -159,7 +159,7 @@ def main():
             if cell in blocks:
                 walk(cell, prefix + [name_of(name)])
             elif cell_kind(cell) == "flop" or re.match(r"DFF\w*x", cell):
-                if "/".join(prefix + [name_of(name)]) not in chained:
+                if "/".join(prefix + [name_of(name)]) not in chained and not name_of(name).startswith("spare_"):
                     missing.append("/".join(prefix + [name_of(name)]))
 
     walk(arguments.level, [])
