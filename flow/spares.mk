@@ -86,3 +86,14 @@ spares-selftest: $(SPARES_SELFTEST_LAYOUT) flow/check_spares.py flow/bad_inputs.
 	if [ $$status -eq 0 ]; then echo "SPARES SELFTEST PASS: every bad input failed its check"; \
 	else echo "SPARES SELFTEST FAIL"; fi; \
 	exit $$status
+
+# PICTURES
+# Each level's routed cells in grey and its spare cells in red, each drawn with a margin so that it shows at this scale.
+.PHONY: spares-image
+SPARE_IMAGE = python3 flow/eco/east_map.py --prefix spare_
+
+spares-image: $(CHECK_SLAB_LAYOUT) $(CHECK_TOP_LAYOUT) flow/eco/east_map.py
+	$(SPARE_IMAGE) --def $(CHECK_SLAB_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) --grow 0.6 --area 0 0 155.142 155.52 --scale 5 \
+	  --out doc/images/$(SLAB)_spares.png
+	$(SPARE_IMAGE) --def $(CHECK_TOP_DEF) --lef $(CELL_LEFS) $(SLAB_LEF) --grow 2 --area 0 0 1331.136 188.63 --scale 1.2 \
+	  --out doc/images/$(TOP)_spares.png

@@ -6,7 +6,10 @@ import zlib
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
-parser.add_argument("--cells", required=True, help="the ECO's cell report, lines 'added NAME CELL'")
+marked = parser.add_mutually_exclusive_group(required=True)
+marked.add_argument("--cells", help="the ECO's cell report, lines 'added NAME CELL'")
+marked.add_argument("--prefix", help="mark the cells whose names start so, such as spare_")
+parser.add_argument("--grow", type=float, default=0.0, help="um added round each marked cell, so that it shows")
 parser.add_argument("--area", nargs=4, type=float, required=True, metavar=("X1", "Y1", "X2", "Y2"), help="um")
 parser.add_argument("--scale", type=float, default=16.0, help="pixels per um")
 parser.add_argument("--out", required=True)
@@ -23,7 +26,7 @@ for path in args.lef:
         elif words[:1] == ["SIZE"] and macro:
             sizes[macro] = (float(words[1]), float(words[3]))
 
-added = {line.split()[1] for line in open(args.cells) if line.startswith("added ")}
+added = {line.split()[1] for line in open(args.cells) if line.startswith("added ")} if args.cells else set()
 
 # PLACED CELLS
 text = open(args.def_file).read()
@@ -53,8 +56,8 @@ for match in re.finditer(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d
     box = (int(x) / units, int(y) / units, int(x) / units + w, int(y) / units + h)
     if box[2] < x1 or box[0] > x2 or box[3] < y1 or box[1] > y2:
         continue
-    if name in added:
-        new_boxes.append(box)
+    if name in added or (args.prefix and name.startswith(args.prefix)):
+        new_boxes.append((box[0] - args.grow, box[1] - args.grow, box[2] + args.grow, box[3] + args.grow))
     elif cell == "drr_slab":
         fill(box, (225, 225, 240))
     else:
@@ -73,4 +76,4 @@ def chunk(kind, data):
 with open(args.out, "wb") as out:
     out.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
               + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
-print(f"{len(new_boxes)} new cells drawn in red, {width} x {height} pixels")
+print(f"{len(new_boxes)} marked cells drawn in red, {width} x {height} pixels")
