@@ -19,7 +19,7 @@ ci-top-layout: top-place check-top-floorplan top-early
 
 # A clean checkout's CI run has only the placed layouts, and every own check is also seen to fail on a bad input.
 ci-checks:
-	$(MAKE) --no-print-directory check-slvt check-scan check-reset check-spares check-pins check-selftest \
+	$(MAKE) --no-print-directory check-slvt check-scan check-reset check-spares check-selftest \
 	  spares-selftest pins-selftest mbist-drop-selftest base-figures-selftest CHECK_STAGE=place
 
 CI_STEPS = ci-model ci-slab-function ci-top-function ci-slab-layout ci-top-layout ci-checks

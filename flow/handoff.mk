@@ -104,14 +104,24 @@ $$(HANDOFF_SDC_$(1)) &: $$(HANDOFF_DONE_$(1)) $$(HANDOFF_DONE_$(SLAB)) $$(HANDOF
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_sdc_rule,$(level))))
 
+# SPARE MAPS
+# Every spare's instance, cell, group and place, as the spare check writes them from each level's routed DEF.
+HANDOFF_SPARE_MAPS = $(HANDOFF_TOP)/$(TOP)_spares.csv $(HANDOFF_SLAB)/$(SLAB)_spares.csv
+
+$(HANDOFF_SPARE_MAPS) &: $(HANDOFF_DONE_$(TOP)) $(HANDOFF_DONE_$(SLAB)) flow/check_spares.py
+	$(MAKE) --no-print-directory check-spares CHECK_STAGE=final
+	mkdir -p $(HANDOFF_TOP) $(HANDOFF_SLAB)
+	cp $(CHECKS_BUILD)/final/spares_$(TOP).csv $(HANDOFF_TOP)/$(TOP)_spares.csv
+	cp $(CHECKS_BUILD)/final/spares_$(SLAB).csv $(HANDOFF_SLAB)/$(SLAB)_spares.csv
+
 # README
 # Each folder names its level's revision, lists its files and says which cells its GDS leaves empty, read from the
 # GDS itself.
 HANDOFF_RELEASE = 1.4
 HANDOFF_REVISION_$(TOP) = release $(HANDOFF_RELEASE), layout revision B, with the slab of the same release
 HANDOFF_REVISION_$(SLAB) = release $(HANDOFF_RELEASE), layout revision B
-HANDOFF_FILES_$(TOP) = $(HANDOFF_TOP_COPIES) $(HANDOFF_TOP_VIEWS) $(HANDOFF_SDC_$(TOP))
-HANDOFF_FILES_$(SLAB) = $(HANDOFF_SLAB_ROUTED) $(HANDOFF_SLAB_VIEWS) $(HANDOFF_SDC_$(SLAB))
+HANDOFF_FILES_$(TOP) = $(HANDOFF_TOP_COPIES) $(HANDOFF_TOP_VIEWS) $(HANDOFF_SDC_$(TOP)) $(HANDOFF_TOP)/$(TOP)_spares.csv
+HANDOFF_FILES_$(SLAB) = $(HANDOFF_SLAB_ROUTED) $(HANDOFF_SLAB_VIEWS) $(HANDOFF_SDC_$(SLAB)) $(HANDOFF_SLAB)/$(SLAB)_spares.csv
 HANDOFF_VIEWS = $(HANDOFF_FILES_$(TOP)) $(HANDOFF_FILES_$(SLAB))
 
 $(HANDOFF)/readme.stamp: STAMP_FILES = flow/handoff/readme.py

@@ -13,6 +13,7 @@ CONTENTS = [
     ("*.v", "routed netlist"),
     ("*_??.spef", "parasitics of the routed wires"),
     ("*.sdc", "constraints of one mode at one corner, stand-alone"),
+    ("*_spares.csv", "spare map: every spare cell's instance, cell, group and place, for a metal-only ECO"),
 ]
 
 
