@@ -12,7 +12,8 @@ release 1.1 (run record ``runs/top_hold_recovery.rst``), and rows T1 to T6 from 
 record ``runs/top_clock_tree.rst``). Rows E1 to E14 come from the review of ECO 1's plan (the specification change, the
 patch, the steps on the routed database, the frozen table and the targets, in Lorne-DRR ECO 1). The review ran while
 the ECO's script was first tried on a scratch copy (trials eco-trial-1 to eco-trial-5), and its fixes went into the
-script before the release build.
+script before the release build. Rows B1 to B7 come from the review of the spare-cell plan of layout revision B
+(Lorne-DRR spare cells), by a reviewer who had only the requirements, the specification and that plan.
 
 The column 'test or run' names the testbench run (``+test=NAME``), the make target or the later stage that checks the
 fix, and the last column says what has been run so far. The testbench runs and the rows that need the layout are those
@@ -507,6 +508,71 @@ handoff-4 and maps-3 for 1.0.1).
        notes say that the revision comes from the part's documentation.
      - Documents.
      - Done.
+   * - B1
+     - A spare that a later ECO uses has no state of its own, so the spare, scan and equivalence checks, which tell
+       spares by their prefix, would judge the used flop as idle: its ties cut and its output on a net fail the spare
+       check, and an equivalence script that set spares aside would drop the ECO's register.
+     - high
+     - Lorne-DRR spare cells, section How a spare is held: an ECO marks each spare it uses as used in the spare list
+       of its release, only idle spares are held to the tie and open-output rules, and scan and equivalence treat used
+       ones as design cells. The equivalence scripts do not set spares aside at all: the proofs run with every spare
+       in the netlist.
+     - The next release's metal-only ECO; ``make check-spares``, ``slab-equiv-final``, ``top-equiv``.
+     - Rule written; no spare is used in revision B. The own proofs of both final netlists ran with the spares in
+       them and passed (runs revb-slab-2 and revb-top-4).
+   * - B2
+     - Spare flops with the clock pin tied low are unclocked registers, which the flow's constraint check and
+       sign-off's ``constrained`` check judge.
+     - medium
+     - The spare flops' clock pins are on the clock net from insertion on: in the slab the tree builder takes them as
+       sinks, and at the top each takes the nearest leaf of a direct (ungated) root once the trees are built. The
+       cost, about 0.36 mW for the block, is measured by the power split.
+     - First slab placement with tied clocks (run revb-slab-1); sign-off's ``constrained`` check at both levels.
+     - Run revb-slab-1 stopped on 36 unclocked register pins. With the clock on a leaf the slab's sign-off passed
+       ``constrained`` (run revb-slab-signoff-1), and so did the top's timing sign-off of run revb-top-3.
+   * - B3
+     - "Connect CLK to the nearest clock leaf" is not a safe ECO rule: the nearest leaf may be a FIFO entry's gated
+       leaf or another tap's, and a spare that joins a chain needs a scan-enable leaf with a free pin and a hold check
+       on its hop.
+     - medium
+     - The plan names the leaf kind: the spare flops already sit on ungated direct leaves; an ECO moves ``CLK`` to the
+       leaf of the register group that the flop joins, takes ``SE`` from a scan-enable leaf with a free pin, and
+       rechecks skew and hold on the changed leaves.
+     - The next release's metal-only ECO.
+     - Rule written.
+   * - B4
+     - The check's rule "no spare output is on a net" fails every correct layout, since the two tie-low cells of each
+       group drive the tie nets, and a self-test that only runs bad copies cannot see a check that rejects
+       everything.
+     - medium
+     - A tie-low's output must drive its own tie net and nothing else; the tie-high's and every logic spare's output
+       must be open. The self-test first requires the placed slab to pass, then eight bad copies to fail, one for each
+       rule (moved, output on a net, input on a design net, clock off the clock, removed, unfixed, resized, a group
+       gone).
+     - ``make spares-selftest``.
+     - Passed on the placed slab of run revb-slab-2: the slab passes and all eight copies fail with their lines.
+   * - B5
+     - Several figures disagreed with the specification: the slab's rows run from y = 42.66 to 112.86 um, the spine is
+       93 rows (25.11 um), the corridors end at 188.46 um, the east corridor's middle is at x = 1,326.15 um.
+     - low
+     - Figures corrected from the floorplan; every distance stays within 50 um.
+     - ``make check-spares``.
+     - Farthest cell 43.3 um in the slab and 44.7 um at the top (run revb-top-4).
+   * - B6
+     - The claim that the rule holds "for every point of every row" relied on rows that the reviewer took to fill
+       the top's core, channels included.
+     - low
+     - The top's floorplan keeps rows only in the spine and the two corridors (1,303 rows); the plan says so.
+     - ``make check-top-floorplan``, ``make check-spares``.
+     - Done.
+   * - B7
+     - The slab's groups at 1/8, 3/8, 5/8 and 7/8 of the width stood within 0.5 um of the middle of each pin channel,
+       where the bank registers and 4:1 muxes take the macro pins' wires.
+     - low
+     - The columns face the middle of the first macro of each pair (x = 9.05, 47.49, 85.93 and 124.37 um); the
+       farthest point is 42.5 um from a group.
+     - ``make check-spares``.
+     - Done (run revb-slab-2).
 
 Mutation checks
 ---------------

@@ -114,8 +114,9 @@ The flag covers -8192, which has no positive twin. It travels with its sum throu
 result FIFO and leaves as bit 32 of the ray's result word. The scaled sum of a flagged ray stays unspecified. No other
 word, latency, throughput or wait rule changes, and the slabs, the top's ports and its pins are those of release 1.2.
 
-ECO 1 is built as a functional ECO on the routed top of release 1.2 (Lorne-DRR ECO 1 plan). The 1.2 netlist has no
-flag and sends bit 32 of every result word as 0.
+Release 1.3 built ECO 1 as a functional ECO on the routed top of release 1.2 (Lorne-DRR ECO 1 plan). From layout
+revision B (release 1.4) the flag is in the RTL, and both levels are built from it. The 1.2 netlist has no flag and
+sends bit 32 of every result word as 0.
 
 
 Data flow
@@ -575,6 +576,15 @@ the MBIST command, the fail flag slots, the reset and the returns, about 450 wir
 lanes narrow eastward by 48 bits a stage while the other buses keep their width. The placed top's 4,606.1 um² of cells
 fill about an eighth of the rows in the spine and corridors (run top-place-8). Top signals use M2 to M7, and M8 and M9
 carry only power.
+
+
+Spare cells
+-----------
+
+From layout revision B both levels carry spare cells for metal-only ECOs: 12 groups of 17 cells in the slab and 31
+at the top, 1.6% and 1.7% of the placed standard cells, with every placed cell within 50 um of a group. The group
+mix, the places, how a spare is tied and clocked and how the spares are checked are given in Lorne-DRR spare cells.
+The outlines, pins and rows above are unchanged by them.
 
 
 Clocking
