@@ -105,3 +105,12 @@ ci-try-9,2026-12-23,.ci/run on a fresh clone of 9916e88 with an empty HOME: 7 pa
 handoff-8,2026-12-23,make handoff and hand-off checks on clean-8 (ECO'd top): all passed; LEF equal to the base's,,,,,,
 flag-selftest-8,2026-12-23,make eco-flag-mutants-selftest on clean-8's build folder: failed as expected (22 of 53 survive workload alone; 17 min),,,,,,
 ci-try-10,2026-12-23,.ci/run on a fresh clone of 23fb322 (the tagged release page) with an empty HOME: 7 passed in 18 min 1 s,,,,,,
+revb-base,2026-12-23,"routed top and slab of revision B's RTL without spares (make slab-views top-final, THREADS=8): top setup +28.8 ps SS, hold +10.9 ps FF, slab pin skew 16.8/14.1/12.6 ps, 601 hold buffers, 246 balance pads",28.8,0.0,10.9,,,5027.3
+revb-v13,2026-12-23,"v1.3 rebuilt in a worktree (slab views, base top, the hand-off's base abstract) for the pin lists; an earlier try that built the top before the slab's views stopped at the top's scan-enable hold check",,,,,,
+revb-slab-1,2026-12-23,placement with spares whose flop clocks were tied low: stopped on 36 unclocked register pins,,,,,,
+revb-slab-2,2026-12-23,"slab with spares, flop clocks on the clock net, routed and its views written: SS setup +46.1 ps, FF hold +11.3 ps in the ECO round",46.1,0.0,11.3,,,
+revb-slab-signoff-1,2026-12-23,"sign-off of revb-slab-2: 27 passed, structure failed on an [[allow]] constant_output entry for spare_* that matched no finding; setup +51.7 ps, hold +10.9 ps, 81.45 mW",51.7,0.0,10.9,0,0,2043.6
+revb-top-1,2026-12-23,top with spares and each spare group a clock unit under its tap: setup -43.5 ps at SS at global route (floor 30 ps) on the west port's inputs,-43.5,,5.6,,,
+revb-top-2,2026-12-23,"end groups of the spine 20 um in from the corridors: routed, setup +19.0 ps SS, hold +10.4 ps FF, pin skew 12.5/11.5/12.2 ps, 1,089 hold buffers (657 on the spine's own paths)",19.0,0.0,10.4,,,
+revb-top-3,2026-12-23,"spare flops on the nearest direct leaf after the tree: setup +22.3 ps SS (sign-off timing the same), hold +10.4 ps, pin skew 15.4 ps at SS (the trim's whole pads stop there), 935 hold buffers",22.3,0.0,10.3,,,
+revb-top-4,2026-12-23,"trim may give one pad another flavour, routed repair aims 30 ps high: setup +32.3 ps SS, hold +10.4 ps FF, pin skew 5.6/7.0/8.8 ps, 935 hold buffers, 240 balance pads",32.3,0.0,10.4,,,

@@ -1,0 +1,73 @@
+=====================================
+Layout revision B: spare cells (1.4)
+=====================================
+
+Revision B rebuilds both levels from RTL that holds ECO 1 and adds spare cells to both. Its plan is Lorne-DRR spare
+cells, and its review is rows B1 to B7 of the design review. This record gives the development runs that shaped the
+flow, in order, and the release build.
+
+Sources and base
+================
+
+The RTL, model, tests and testbench are the locked copies with ECO 1 in them, and ``design.json`` gains the run
+``steep``. Before any spare went in, the slab and the top were built from that RTL (run revb-base, ``make slab-views
+top-final`` at ``THREADS=8``). The slab's RTL did not change, so its layout is release 1.3's. The top's did, and its
+new placement gave:
+
+==========================  ================  ==========================
+figure                      revb-base         release 1.3 (clean-8)
+==========================  ================  ==========================
+setup at SS (own report)    +28.8 ps          +31.5 ps (sign-off)
+hold at FF                  +10.9 ps          +10.4 ps (sign-off)
+slab pin skew SS/TT/FF      16.8/14.1/12.6    10.2/9.8/11.0
+hold buffers                601               475 and the ECO's 3
+balance pads                246               229
+==========================  ================  ==========================
+
+So the top's pin skew was already above the 15 ps target before the spares: the trunk's detailed routes differ by
+chance with every new placement, as in release 1.2 (``runs/top_clock_tree.rst``), and the ECO'd top of release 1.3
+kept 1.2's trunk wires.
+
+Release 1.3 was also rebuilt from ``v1.3`` in a worktree (run revb-v13), so that the pin lists of both levels could be
+written from its abstracts. A first try built the top before the slab's views existed, on the top's own early views,
+and stopped at the top's scan-enable hold check (``8 cells leave hold from scan_en at 0.9 ps, under 25.0``). Built in
+the order that ``make signoff`` uses, slab first, it went through.
+
+Insertion
+=========
+
+The groups are inserted at the start of each level's placement stage, after the scan swap and before global
+placement, fixed and dont-touch (``flow/spares.tcl``).
+
+- Run revb-slab-1 tied the spare flops' clock pins low, as the first plan had it. The flow's constraint check stopped
+  on ``There are 36 unclocked register pins`` (``spare_g00_flop_0/CLK`` and 35 more), and sign-off judges unclocked
+  registers as well, so the plan changed: the flops' clock pins are on the clock net (row B2).
+- Run revb-slab-2 placed, routed and wrote the slab's views with the spares. The ECO round ended at +46.1 ps of setup
+  at SS and +11.3 ps of hold at FF (release 1.3: +41.7 and +11.7 ps on the same RTL in revb-base). Its sign-off (run
+  revb-slab-signoff-1) passed 27 checks and failed ``structure`` on one line: ``[[allow]] names that match no finding:
+  constant_output spare_*``. No net leaves a spare, so sign-off reports no constant output for them, and the entry
+  was taken out.
+- Run revb-top-1 hung each spare group's flops from its nearest tap as a clock unit of their own, with the spine's
+  end groups at the corridors' middles. Global routing ended at ``setup slack -43.5 ps at SS`` against the floor of
+  30 ps, on the west port's input paths (``s_axis_tdata[103]`` to ``u_rx.head_data[103]``, -29.2 ps in a session of
+  our own), where the revb-base top read -8.5 ps. The end group stood among the ports' buffers and hold-delay cells
+  at the die edge, so the spine's two end groups moved 20 um inward.
+- Run revb-top-2 then routed with +19.0 ps of setup, but with 1,089 hold buffers, 657 of them on the spine's own
+  paths against 152 in revb-base. Hold pairs such as ``u_config`` gates to ``u_setup`` gates had gained 10 to 18 ps of
+  skew: every tap's direct tree now reached out to spare flops up to 80 um away, and both corridors had gained a root.
+- Run revb-top-3 took the spare flops out of the trees: they join no unit, and once the trees are built each takes
+  the nearest leaf of a direct root. The spine's hold buffers fell to 522 (935 in all), and setup read +22.3 ps, which
+  sign-off's timing checks read too (``setup_slack_ns=0.022314``). The slab pin skew was 15.4 ps at SS: the trim's
+  report showed the pins 25.1 ps apart before it and ``15.4 ps foreseen``, the least that whole pads of 19.9 ps could
+  reach.
+- Run revb-top-4 let the trim give one pad of each chain the RVT or SLVT flavour, measured at +7.1 and -4.1 ps at SS,
+  and aimed the routed repair at 30 ps instead of 20 ps, since the target is 25 ps and sign-off now reads the routed
+  report's own figure. It ended at +32.3 ps of setup at SS and +10.4 ps of hold at FF, with the slab pins 5.6, 7.0 and
+  8.8 ps apart at SS, TT and FF::
+
+      skew at the worst corner: 25.1 ps before, 15.4 ps foreseen with the pad counts, 8.1 ps with the flavours
+      pads changed: 3, pads given another flavour: 4
+
+The own checks on revb-top-4 with revb-slab-2 found two scripts that took the spare flops for flops left out of the
+scan chains (the top's scan map and the slab's floorplan check). Both now leave spares out of the chains' count and
+fail on a spare in a chain.
