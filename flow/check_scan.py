@@ -507,6 +507,14 @@ def write_bench(folder, level, modules, chains, stream_cycles, unload_cycles, st
     lines.append(f"  logic [LONGEST-1:0] state [{CHAINS}];")
     lines.append(f"  logic [LONGEST-1:0] enabled [{CHAINS}];")
     lines.append(f"  logic [LONGEST-1:0] captured [{CHAINS}];")
+    lines.append(f"  logic [LONGEST-1:0] data_first [{CHAINS}];")
+    lines.append(f"  logic [LONGEST-1:0] state_first [{CHAINS}];")
+    lines.append(f"  logic [LONGEST-1:0] enabled_first [{CHAINS}];")
+    lines.append(f"  logic [LONGEST-1:0] captured_first [{CHAINS}];")
+    lines.append(f"  logic [LONGEST-1:0] data_zero [{CHAINS}];")
+    lines.append(f"  logic [LONGEST-1:0] state_zero [{CHAINS}];")
+    lines.append(f"  logic [LONGEST-1:0] enabled_zero [{CHAINS}];")
+    lines.append(f"  logic [LONGEST-1:0] captured_zero [{CHAINS}];")
     lines.append("  initial begin")
     for chain, bits in enumerate(streams):
         value = int("".join(str(bit) for bit in reversed(bits)), 2)
@@ -564,14 +572,51 @@ def write_bench(folder, level, modules, chains, stream_cycles, unload_cycles, st
     lines.append(f"      #{apply_at};")
     lines.append("    end")
     lines.append("")
+    # A flop whose scan enable is stuck high shifts its neighbour's bit in at the capture edge, which one capture misses
+    # where that bit equals the flop's D. Two more captures follow chains filled with zeros and then with ones, so
+    # that every scan input takes both values at a capture edge.
+    lines.append("    // CAPTURES FROM FILLED CHAINS")
+    lines.append("    data_first = data_in;")
+    lines.append("    state_first = state;")
+    lines.append("    enabled_first = enabled;")
+    lines.append("    captured_first = captured;")
+    lines.append("    for (int fill = 0; fill < 2; fill++) begin")
+    lines.append("      for (int cycle = 0; cycle < LONGEST + 4; cycle++) begin")
+    lines.append(f"        for (int chain = 0; chain < {CHAINS}; chain++) scan_in[chain] = fill[0];")
+    lines.append("        @(posedge clk);")
+    lines.append(f"        #{apply_at};")
+    lines.append("      end")
+    lines.append("      scan_en = 1'b0;")
+    lines.append(f"      #{sample_at};")
+    lines.append("      sample_before();")
+    lines.append("      @(posedge clk);")
+    lines.append(f"      #{apply_at};")
+    lines.append("      scan_en = 1'b1;")
+    lines.append("      sample_after();")
+    lines.append("      if (fill == 0) begin")
+    lines.append("        data_zero = data_in;")
+    lines.append("        state_zero = state;")
+    lines.append("        enabled_zero = enabled;")
+    lines.append("        captured_zero = captured;")
+    lines.append("      end")
+    lines.append("    end")
+    lines.append("")
     lines.append("    // REPORT")
     lines.append(f"    for (int chain = 0; chain < {CHAINS}; chain++) begin")
     lines.append("      $display(\"SHIFTED %0d %b\", chain, shifted[chain]);")
     lines.append("      $display(\"UNLOADED %0d %b\", chain, unloaded[chain]);")
-    lines.append("      $display(\"DATA %0d %b\", chain, data_in[chain]);")
-    lines.append("      $display(\"STATE %0d %b\", chain, state[chain]);")
-    lines.append("      $display(\"ENABLED %0d %b\", chain, enabled[chain]);")
-    lines.append("      $display(\"CAPTURED %0d %b\", chain, captured[chain]);")
+    lines.append("      $display(\"DATA %0d %b\", chain, data_first[chain]);")
+    lines.append("      $display(\"STATE %0d %b\", chain, state_first[chain]);")
+    lines.append("      $display(\"ENABLED %0d %b\", chain, enabled_first[chain]);")
+    lines.append("      $display(\"CAPTURED %0d %b\", chain, captured_first[chain]);")
+    lines.append("      $display(\"DATA2 %0d %b\", chain, data_zero[chain]);")
+    lines.append("      $display(\"STATE2 %0d %b\", chain, state_zero[chain]);")
+    lines.append("      $display(\"ENABLED2 %0d %b\", chain, enabled_zero[chain]);")
+    lines.append("      $display(\"CAPTURED2 %0d %b\", chain, captured_zero[chain]);")
+    lines.append("      $display(\"DATA3 %0d %b\", chain, data_in[chain]);")
+    lines.append("      $display(\"STATE3 %0d %b\", chain, state[chain]);")
+    lines.append("      $display(\"ENABLED3 %0d %b\", chain, enabled[chain]);")
+    lines.append("      $display(\"CAPTURED3 %0d %b\", chain, captured[chain]);")
     lines.append("    end")
     lines.append("    $display(\"SCAN BENCH DONE\");")
     lines.append("    $finish;")
@@ -615,7 +660,7 @@ def read_report(log, count_of):
     report = {}
     done = False
     for line in log.splitlines():
-        match = re.match(r"^(SHIFTED|UNLOADED|DATA|STATE|ENABLED|CAPTURED) (\d+) ([01xz]+)$", line.strip())
+        match = re.match(r"^(SHIFTED|UNLOADED|DATA[23]?|STATE[23]?|ENABLED[23]?|CAPTURED[23]?) (\d+) ([01xz]+)$", line.strip())
         if match:
             kind, chain = match.group(1), int(match.group(2))
             report[(kind, chain)] = bits_of(match.group(3), count_of(kind, chain))
@@ -624,7 +669,8 @@ def read_report(log, count_of):
     if not done:
         raise CheckError("the simulation did not reach the end of the testbench")
     for chain in range(CHAINS):
-        for kind in ("SHIFTED", "UNLOADED", "DATA", "STATE", "ENABLED", "CAPTURED"):
+        for kind in ("SHIFTED", "UNLOADED") + tuple(f"{kind}{capture}" for kind in ("DATA", "STATE", "ENABLED", "CAPTURED")
+                                                    for capture in ("", "2", "3")):
             if (kind, chain) not in report:
                 raise CheckError(f"no {kind} line for chain {chain} in the simulation report")
     return report
@@ -691,6 +737,19 @@ def evaluate(chain, record, report, streams, flush_cycles):
         shift = length - 1 - position
         if unloaded[shift] != invert(expected, shift + after[position]):
             unload_wrong.append(position)
+    for capture in ("2", "3"):
+        data2, state2 = report[("DATA" + capture, chain)], report[("STATE" + capture, chain)]
+        enabled2, captured2 = report[("ENABLED" + capture, chain)], report[("CAPTURED" + capture, chain)]
+        for position in range(length):
+            if enabled2[position] == "1":
+                expected = invert(data2[position], 1)
+            elif enabled2[position] == "0":
+                expected = state2[position]
+            else:
+                continue
+            if expected in "01" and captured2[position] != expected and position not in capture_wrong:
+                capture_wrong.append(position)
+    capture_wrong.sort()
     names = ["/".join(path).replace(chr(92), "") for path, _ in record["flops"]]
     if capture_wrong:
         failures.append(f"chain {chain}: {len(capture_wrong)} flops did not capture their D input, first "

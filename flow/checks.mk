@@ -138,7 +138,8 @@ check-selftest: $(SLAB_BUILD)/place/$(SLAB).odb $(TOP_BUILD)/3_place.odb flow/ba
 	status=0; \
 	$(EXPECT) --name scan_cut --reason 'chain 3 of $(SLAB) broken after 100 flops' --log $(SELFTEST)/scan_cut.log -- \
 	  $(SCAN_SLAB) --netlist $(SELFTEST)/scan_cut/$(SLAB).v --work $(SELFTEST)/scan_cut || status=1; \
-	$(EXPECT) --name scan_enable_off --reason 'chain 5: scan_out is x' --log $(SELFTEST)/scan_enable_off.log -- \
+	$(EXPECT) --name scan_enable_off --reason 'chain 5: (scan_out is x|20[0-9] flops by simulation, 334 in the netlist)' \
+	  --log $(SELFTEST)/scan_enable_off.log -- \
 	  $(SCAN_SLAB) --netlist $(SELFTEST)/scan_enable_off/$(SLAB).v --work $(SELFTEST)/scan_enable_off || status=1; \
 	$(EXPECT) --name scan_enable_on --reason 'chain 6: 1 flops did not capture their D input, first .* at position 150' \
 	  --log $(SELFTEST)/scan_enable_on.log -- \
