@@ -9,43 +9,52 @@ port on the west edge, and results, status words and MBIST reports leave on a 64
 edge. The function, the packet formats and the wait rules are given in the Lorne-DRR design specification and the
 Lorne-DRR interface specification. These notes cover what the chip integrator needs beyond them.
 
-Both levels are routed, filled, streamed to GDS and signed off. The build of release 1.3, run clean-8 (commit
-edc0ad9), is one ``make signoff`` from a fresh clone with an empty build folder. It laid out the slab and the base top
-from their RTL, made ECO 1 on the base top's routed database, and passed sign-off on all three: 28 checks for the
-slab, 29 for the base top and 30 for the ECO'd top (``drr_top_eco1``), together with the drop in ``mbist``, flat
-timing, the scan-enable timing and every own check on the base and on the ECO'd top. The ECO'd top meets setup by
-31.5 ps at SS and hold by 10.4 ps at FF in sign-off. ``make handoff`` (run handoff-8, which runs ``make maps``) then
-ran in the same build folder and handed over the ECO'd top with the slab; every hand-off check passed.
+Both levels are routed, filled, streamed to GDS and signed off. Release 1.4 is layout revision B: both levels rebuilt
+from RTL that holds ECO 1, with spare cells at both levels. Its build, run clean-9, is one ``make signoff`` from a
+fresh clone with an empty build folder, and ``make handoff`` (run handoff-9) then handed over both levels from the
+same build folder. The section Revision B and the deliverables table give figures of clean-9 and handoff-9. The
+figures of the later sections that name no run are those of release 1.2's build clean-6 and its hand-off handoff-6,
+which revision B was not read against again. The figures of earlier builds name their run: clean-3 for release
+1.0.1, with runs maps-3, handoff-4 and model-check-2 (the model check and the self-test on the views of handoff-4),
+clean-5 for release 1.1 and clean-8 for release 1.3.
 
-The figures below that name no run are those of release 1.2's build clean-6 and its hand-off handoff-6, on the base
-top, whose layout the ECO keeps but for the east end (section ECO 1 gives what changes). The figures of earlier
-builds name their run: clean-3 for release 1.0.1, with runs maps-3, handoff-4 and model-check-2 (the model check and
-the self-test on the views of handoff-4), and clean-5 for release 1.1.
+Revision B
+==========
 
-ECO 1
-=====
+Release 1.4 has the function of release 1.3 and differs from it in layout only:
 
-Release 1.3 hands over the top after ECO 1, a functional ECO on release 1.2's routed top, with the slab of release
-1.2. For the integrator it changes one result bit and the top's timing model, and nothing else:
+- Bit 32 of every result word is the steep ray flag (Lorne-DRR interface specification, section Output words), as in
+  release 1.3, where ECO 1 added it on the routed top. The 1.2 netlist sends it as 0, and no status bit tells the
+  parts apart, so the revision comes from these notes and the hand-off READMEs.
+- The ports, pins, pin order, outlines, power grids and bumps of both levels are those of release 1.3. The hand-off
+  holds each level's abstract to a pin list written from release 1.3's abstract (size, pin names, layers and shapes)
+  and finds them equal.
+- Both levels are new layouts, so every view is new: GDS, netlists, parasitics, Liberty models and stand-alone SDC.
+  The port budgets and constraints are unchanged.
+- The scan chains are rebuilt, so the tester takes the new scan map.
+- Both levels carry spare cells, listed in each hand-off folder's spare map (next section).
 
-- Bit 32 of every result word is the steep ray flag (Lorne-DRR interface specification, section Output words). The
-  1.2 netlist sends it as 0, and no status bit tells the two apart, so the revision comes from these notes and the
-  hand-off READMEs.
-- The top's ports, pins, pin order, LEF, die, power grid and bumps are those of release 1.2; the hand-off check
-  compares the ECO'd top's LEF with the one written from release 1.2's top and finds them equal.
-- The top's Liberty views, netlists, parasitics and stand-alone SDC are written from the ECO'd database. The port
-  budgets and constraints are unchanged.
-- The slab's views, GDS and netlists are release 1.2's.
-- The scan chains are 60 flops longer in all (every new register joins an east part of a chain, right behind a flop
-  of its own clock leaf), so the tester takes the new scan map.
+Spare cells and metal-only ECOs
+-------------------------------
 
-Figures of the ECO'd top in run clean-8 and its hand-off handoff-8, against the base top of the same build: sign-off
-setup at SS +31.5 ps (+32.1), hold at FF +10.4 ps (+10.4), port registers' skew 37.7 ps (30.8; limit 44.4 ps), power
-in ``func`` 664.43 mW (664.39); flat timing with the eight slab netlists setup +33.6 ps at SS and hold +10.6 ps at FF
-in every mode; slab pin skew 10.2, 9.8 and 11.0 ps at SS, TT and FF (11.3, 9.3 and 8.6 ps in clean-6); scan chains of
-3,623 to 3,672 flops (3,617 to 3,666). The models of the ECO'd top agree with its routed netlist within 1.16 ps on
-every port path (``make handoff-liberty-check``), and its LEF equals the base top's line for line.
+Each slab holds 12 groups of spare cells and the top 31, 17 cells a group: two NAND2, two NOR2, two inverters, two
+buffers, an AOI21, an OAI21, an XOR2 and three scan flops, all RVT, with two tie-low cells that hold the group's inputs
+and a tie-high cell for the ECO's own use (Lorne-DRR spare cells). Every placed standard cell lies within 50 um of a
+group. The spares are 1.6% of the slab's placed standard cells and 1.7% of the top's.
 
+The spare map of each level (``drr_slab_spares.csv``, ``drr_top_spares.csv``) gives every spare's instance, cell,
+group and place and its group's place. A metal-only ECO uses it so:
+
+- Pick spares from the groups nearest the logic to change. Each input of a spare is on its group's tie net
+  (``spare_gNN_tie_gates`` or ``spare_gNN_tie_flops``); cut that net's wire at the pin that the change needs and
+  connect the pin. Outputs are open.
+- A spare flop's clock pin is already on an ungated clock leaf: in the slab a leaf of the slab's tree, at the top the
+  nearest leaf of a direct root. A register that needs a gated clock, or another tap's, moves its clock pin to that
+  leaf. Recheck skew and hold on every leaf that changed.
+- A spare flop is on no scan chain. One that joins a chain takes its scan enable from a scan-enable leaf with a free
+  pin and its scan input from its neighbour, and hold is checked on that hop; the scan map then changes.
+- Keep every cell, fill included, where it is, so that only the metal and via layers change. Mark each spare used in
+  the spare map of the new release, since the spare check holds idle spares to their ties and open outputs.
 
 Deliverables
 ============
@@ -67,35 +76,39 @@ neither is part of ``make ci``, and ``make signoff`` does not run them either. R
    * - views of ``drr_top``
      - ``make handoff``
      - ``build/handoff/drr_top/``, with a README
-     - handoff-4 on clean-3
+     - handoff-9 on clean-9
    * - views of ``drr_slab``
      - ``make handoff``
      - ``build/handoff/drr_slab/``, with a README
-     - handoff-4 on clean-3
+     - handoff-9 on clean-9
+   * - spare maps
+     - ``make handoff``
+     - ``build/handoff/drr_top/drr_top_spares.csv``, ``build/handoff/drr_slab/drr_slab_spares.csv``
+     - handoff-9 on clean-9
    * - partition budgets and boundary slack
      - ``make maps``
      - ``build/maps/budgets.csv``, ``budgets.txt``, ``budget_clocks.csv``, ``boundary.csv``
-     - maps-3
+     - handoff-9 on clean-9
    * - pin order
      - ``make maps``
      - ``build/maps/pins_drr_top.csv``, ``pins_drr_slab.csv``
-     - maps-3
+     - handoff-9 on clean-9
    * - scan map
      - ``make maps``
      - ``build/maps/scan_chains.txt``
-     - clean-3
+     - clean-9
    * - BIST map
      - ``make maps``
      - ``build/maps/bist_map.csv``, ``bist.txt``
-     - maps-3
+     - handoff-9 on clean-9
    * - clock budget
      - ``make maps``
      - ``build/maps/clock_budget.csv``, ``clock_budget.txt``
-     - maps-3
+     - handoff-9 on clean-9
 
-Run maps-3 is ``make maps`` on the routed top and slab of the release build, and run handoff-4 is ``make handoff``
-after it. The two took 3 min 53 s at ``THREADS=8``, and the checks of the views 3 min 2 s. The scan map in the build
-folder was written by the release build's ``make check-scan``, and maps-3 did not write it again. The project's own
+Run handoff-9 is ``make handoff`` on the routed top and slab of the release build clean-9, maps included. The scan
+map in the build folder was written by the release build's ``make check-scan``. (Release 1.0.1's maps-3 and
+handoff-4 took 3 min 53 s at ``THREADS=8``, and the checks of the views 3 min 2 s.) The project's own
 constraints (``constraints/``) stay with the team's flow. They source sign-off's SDC library, so the integrator takes
 the stand-alone files from the hand-off folders instead.
 
