@@ -76,7 +76,7 @@ POWER_SPLIT = build/power_split.txt
 
 power-split:
 	python3 flow/power_split.py --level $(SLAB) $(SLAB_BUILD)/signoff fakeram_256x64 1.5 \
-	  --level $(TOP) build/signoff/$(TOP) drr_slab 0 --out $(POWER_SPLIT)
+	  --level $(TOP) build/signoff/$(TOP) $(SLAB) 0 --block $(TOP) $(SLAB) 8 $(SLAB_BUILD)/signoff --out $(POWER_SPLIT)
 
 # The summary passes a report whose checks passed and fails each bad one.
 MBIST_DROP_SELFTEST = build/selftest/mbist_drop

@@ -12,7 +12,7 @@ class SplitError(Exception):
 
 # One level: sign-off's power figures and its instance table, split into the macros' own Liberty power, the power that
 # the configuration adds for each macro, the clock network, the spare cells and the rest of the logic.
-def split(level, folder, macro_cells, added_mw):
+def split(level, folder, macro_cells, added_mw, blocks):
     report = Path(folder) / "report.json"
     table = Path(folder) / "power" / "instances.tsv"
     for path in (report, table):
@@ -46,6 +46,19 @@ def split(level, folder, macro_cells, added_mw):
             elif row["instance"].startswith("spare_"):
                 sums["spares"] += watts * 1e3
                 counts["spares"] += 1
+    # A hardened block has no row of its own: sign-off counts each instance with the power of the block's own run.
+    block_note = ""
+    if level in blocks and not sums["macros"]:
+        name, count, block_folder = blocks[level]
+        block_report = Path(block_folder) / "report.json"
+        if not block_report.is_file():
+            raise SplitError(f"{level}: missing {block_report}")
+        block_power = json.loads(block_report.read_text())["figures"]["power_mw"]
+        if counts["macros"] != count:
+            raise SplitError(f"{level}: {counts['macros']} rows of {name} in {table}, not {count}")
+        sums["macros"] = count * block_power
+        sums["all"] += sums["macros"]
+        block_note = f" at {block_power:.3f} mW each, from the block's own run"
     if not counts["macros"]:
         raise SplitError(f"{level}: no instance of {', '.join(macro_cells)} in {table}")
     if not counts["spares"]:
@@ -60,7 +73,8 @@ def split(level, folder, macro_cells, added_mw):
     logic = sums["all"] - sums["macros"] - sums["spares"] - clock
     return [
         (level, "total", total, "sign-off's power figure"),
-        (level, "macros, own views", sums["macros"], f"{counts['macros']} instances of {', '.join(macro_cells)}"),
+        (level, "macros, own views", sums["macros"],
+         f"{counts['macros']} instances of {', '.join(macro_cells)}{block_note}"),
         (level, "macros, added", added, f"{added_mw:g} mW for each of {counts['macros']}" if added_mw else "none"),
         (level, "clock network", clock, "sign-off's clock power"),
         (level, "spare cells", sums["spares"], f"{counts['spares']} spare cells"),
@@ -73,13 +87,16 @@ def main():
     parser.add_argument("--level", nargs=4, action="append", required=True,
                         metavar=("NAME", "SIGNOFF_FOLDER", "MACRO_CELLS", "ADDED_MW"),
                         help="MACRO_CELLS is a comma-separated list; ADDED_MW is the power added for each macro")
+    parser.add_argument("--block", nargs=4, action="append", default=[], metavar=("LEVEL", "NAME", "COUNT", "FOLDER"),
+                        help="a hardened block that the level's instance table leaves out, and its own sign-off")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     rows, failures = [], []
+    blocks = {level: (name, int(count), folder) for level, name, count, folder in arguments.block}
     for name, folder, cells, added in arguments.level:
         try:
-            rows += split(name, folder, cells.split(","), float(added))
+            rows += split(name, folder, cells.split(","), float(added), blocks)
         except (SplitError, OSError, KeyError, json.JSONDecodeError, ValueError) as error:
             failures.append(f"FAIL power split {error}")
     lines = [f"{'level':10} {'part':20} {'mW':>10}  source"]
