@@ -529,7 +529,10 @@ handoff-4 and maps-3 for 1.0.1).
        cost, about 0.36 mW for the block, is measured by the power split.
      - First slab placement with tied clocks (run revb-slab-1); sign-off's ``constrained`` check at both levels.
      - Run revb-slab-1 stopped on 36 unclocked register pins. With the clock on a leaf the slab's sign-off passed
-       ``constrained`` (run revb-slab-signoff-1), and so did the top's timing sign-off of run revb-top-3.
+       ``constrained`` (run revb-slab-signoff-1), and so did the top's timing sign-off of run revb-top-3. The spares'
+       own cells take 0.52 mW in ``func`` (0.049 mW a slab, 0.127 mW at the top, ``make power-split`` on the
+       sign-off of revb-top-4), and the slab's tree grew with its 36 extra sinks; the top's power misses the
+       revision's 665.9 mW by 0.09 mW (``signoff/pending``).
    * - B3
      - "Connect CLK to the nearest clock leaf" is not a safe ECO rule: the nearest leaf may be a FIFO entry's gated
        leaf or another tap's, and a spare that joins a chain needs a scan-enable leaf with a free pin and a hold check

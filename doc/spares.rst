@@ -76,7 +76,10 @@ slab row and the strip along the north edge have no rows.
   next (the channels themselves hold no rows), one under each slab's west and east thirds, one at the foot of each corridor, and four on the east end where
   ECO 1's cells and the path scale, the result FIFO and the output unit stand. The groups stand at y = 9.2 um, below the
   clock trunk's row (y = 12.15 um) and below the 30 rows of each slab's stage band (y = 16.7 to 24.8 um), so they crowd
-  neither the trunk buffers nor the stage fences. The farthest spine point is 27.5 + 15.9 = 43.5 um away.
+  neither the trunk buffers nor the stage fences. The two end groups stand 20 um in from the corridors' middles
+  (x = 25.02 and 1,306.15 um): at the middles they stood among the ports' buffers and hold-delay cells that pack
+  against the die edge, and the top's first global route then missed setup on the west port's inputs by 43.5 ps (run
+  revb-top-1). The farthest spine point is 27.5 + 15.9 = 43.5 um away.
 - Corridors: three groups in each, at its middle and at y = 38, 118 and 160 um. The west corridor's rows between
   y = 45 and 105 um hold the input receiver and configuration logic at 61% to 67% cell utilization (the placed top
   of this revision's RTL before spares, run revb-base), so no group stands there. The farthest corridor point, at
@@ -110,23 +113,22 @@ How a spare is held
   the next release.
 - Every spare and its two tie nets are dont-touch from insertion on, and every spare is ``FIXED``. No repair buffers,
   resizes, moves or removes them, and the placer, the tree builder and the legalizer work around them. The top's own
-  tree script moves every clock sink's pin to its root, a spare flop's too, and lifts the dont-touch mark for that
-  step only.
+  tree script lifts the spare flops' dont-touch mark while it moves their clock pins, and sets it again.
 - Spares are named ``spare_gNN_KIND_I`` (group, cell kind, index), and their tie nets ``spare_gNN_tie_flops`` and
   ``spare_gNN_tie_gates``. The scan, equivalence and hand-off scripts tell them from the design's cells by the prefix.
   A spare's output is constant, so sign-off's configuration lists ``spare_*`` under ``[[allow]]`` as
   ``constant_output`` with that reason.
 - Spare flops are on no scan chain. ``make check-scan`` lists them and fails if one is on a chain.
 - The spare flop's clock pin is on the clock net from insertion on, so the tree builder makes it an ordinary sink. In
-  the slab it joins the nearest leaf of the stock tree. At the top each group's three flops form a unit of their own
-  that hangs from the direct (ungated) root of the nearest tap, or from the tap's own root in a corridor, as the
-  top's other units do. We chose this over a clock pin tied low because a flop with a tied clock is an unclocked
+  the slab it joins the nearest leaf of the stock tree. At the top the spare flops join no unit and no root: once the
+  trees are built, each takes the nearest leaf of a direct (ungated) root, so that it shifts no tree and no balance
+  (as units of their own under each tap they raised the spine's hold cells from 152 to 657, run revb-top-2). We chose this over a clock pin tied low because a flop with a tied clock is an unclocked
   register: the first placement of the slab with tied clocks stopped on 36 unclocked register pins in the flow's
   constraint check, and sign-off judges unclocked registers too. The cost is the clock energy of 36 sinks a slab and
   93 at the top. Each adds 0.48 fF of pin load and about 0.94 uW at 1.125 GHz in the typical corner, from the kit's
   Liberty tables (0.6 fJ a cycle inside the flop, and 0.48 fF at 0.7 V), so about 34 uW a slab and 87 uW at the top,
-  0.36 mW for the whole block before the tree's own buffers. Sign-off's instance power measures it (the README's
-  power split).
+  0.36 mW for the whole block before the tree's own buffers. Sign-off's instance power gives the spares' own cells
+  0.52 mW in ``func`` (``make power-split``, run revb-top-4).
 - A metal-only ECO that uses a spare flop finds it clocked by an ungated leaf. A register that needs a gated clock
   moves the flop's ``CLK`` to a leaf of that gate, and one that serves another unit's tap moves it to that tap's
   direct root, and the ECO then rechecks the leaf's skew and hold. A spare flop that joins a chain takes ``SE`` from a

@@ -71,3 +71,35 @@ placement, fixed and dont-touch (``flow/spares.tcl``).
 The own checks on revb-top-4 with revb-slab-2 found two scripts that took the spare flops for flops left out of the
 scan chains (the top's scan map and the slab's floorplan check). Both now leave spares out of the chains' count and
 fail on a spare in a chain.
+
+Sign-off of the development layouts
+===================================
+
+The whole sign-off of revb-top-4 (with the slab of revb-slab-2, ``--out`` a folder of its own and no ``--record``)
+passed every check of the layout: setup +37.4 ps at SS, hold +10.3 ps at FF, drop 1.259% on VDD, DRC, LVS and
+routing clean. It listed ``levels`` as failed, since the slab's own report of revb-slab-signoff-1 still said FAIL, and
+``record``, which without ``--record`` held the top's cell area of 5,099.1 um2 to release 1.3's recorded 4,987.4 um2
+within 2%. The release build runs both with ``--record`` and with the slab's report passing.
+
+Its power in ``func`` is 665.99 mW, over the revision's 665.9 mW. The split from sign-off's instance table
+(``make power-split``, which first failed on the top because the table gives each slab as zero, and now counts each
+slab with its own run):
+
+.. code-block:: text
+
+    drr_slab   total                    81.452  sign-off's power figure
+    drr_slab   macros, own views        50.624  16 instances of fakeram_256x64
+    drr_slab   macros, added            24.000  1.5 mW for each of 16
+    drr_slab   clock network             1.436  sign-off's clock power
+    drr_slab   spare cells               0.049  204 spare cells
+    drr_slab   logic                     5.343  every other cell
+    drr_top    total                   665.987  sign-off's power figure
+    drr_top    macros, own views       651.618  8 instances of drr_slab at 81.452 mW each, from the block's own run
+    drr_top    clock network             4.429  sign-off's clock power
+    drr_top    spare cells               0.127  527 spare cells
+    drr_top    logic                     9.812  every other cell
+
+Against release 1.3 (slab 81.28 mW, top 664.43 mW), each slab gained 0.17 mW, of which 0.049 mW is its spares' own
+cells and the rest its new clock tree and logic, and the top's own cells 0.20 mW, of which 0.13 mW is its spares. The
+spares' own share in all is 0.52 mW. No attempt to cut the figure was made in this revision; the miss stands in
+``signoff/pending``.
