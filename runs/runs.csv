@@ -114,3 +114,6 @@ revb-top-1,2026-12-23,top with spares and each spare group a clock unit under it
 revb-top-2,2026-12-23,"end groups of the spine 20 um in from the corridors: routed, setup +19.0 ps SS, hold +10.4 ps FF, pin skew 12.5/11.5/12.2 ps, 1,089 hold buffers (657 on the spine's own paths)",19.0,0.0,10.4,,,
 revb-top-3,2026-12-23,"spare flops on the nearest direct leaf after the tree: setup +22.3 ps SS (sign-off timing the same), hold +10.4 ps, pin skew 15.4 ps at SS (the trim's whole pads stop there), 935 hold buffers",22.3,0.0,10.3,,,
 revb-top-4,2026-12-23,"trim may give one pad another flavour, routed repair aims 30 ps high: setup +32.3 ps SS, hold +10.4 ps FF, pin skew 5.6/7.0/8.8 ps, 935 hold buffers, 240 balance pads",32.3,0.0,10.4,,,
+revb-top-signoff-4,2026-12-23,"whole sign-off of revb-top-4 (own folder, no --record): 28 passed, levels failed on the development slab's report and record on the cell area held to 1.3's within 2%; setup +37.4 ps, hold +10.3 ps, 665.99 mW, drop 1.259%",37.4,0.0,10.3,0,0,5099.1
+ci-try-11,2026-12-23,".ci/run on a fresh clone of 5471713 with an empty HOME: 5 passed, ci-checks failed in check-selftest (the scan-enable self-tests on the revised slab: one capture missed a stuck enable at chain 6 position 150); 13 min",,,,,,
+ci-try-12,2026-12-23,.ci/run on a fresh clone of a5d7ad9 with an empty HOME: 6 passed in 14 min 3 s (beside clean-9),,,,,,
