@@ -53,12 +53,15 @@ $(TOP_BUILD)/synth/$(TOP).v: $(SLAB_LIB) $(TOP_BUILD)/synth/synth.stamp
 # FLOORPLAN AND POWER GRID
 top-floorplan: $(TOP_BUILD)/2_pdn.odb
 
+# The top's pins are release 1.3's, placed from the pin list that the hand-off holds the abstract to.
+TOP_PIN_LIST = flow/handoff/pins/$(TOP)_1_3.csv
+
 $(TOP_BUILD)/floorplan.stamp: STAMP_FILES = $(TOP_FUNC_SDC) flow/top/floorplan.tcl flow/scan_swap.tcl \
-  flow/top/timing_views.tcl
+  flow/top/timing_views.tcl $(TOP_PIN_LIST)
 $(TOP_BUILD)/floorplan.stamp: STAMP_VARIABLES = SLAB_LEF SLAB_LIB $(KIT_SETTINGS)
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth/$(TOP).v $(SLAB_LEF) $(SLAB_LIB) $(TOP_BUILD)/floorplan.stamp
-	SCAN_ENABLE=scan_en $(TOP_LAYOUT) flow/top/floorplan.tcl > $(TOP_BUILD)/floorplan.log 2>&1 || (tail -30 $(TOP_BUILD)/floorplan.log; exit 1)
+	SCAN_ENABLE=scan_en TOP_PIN_LIST=$(TOP_PIN_LIST) $(TOP_LAYOUT) flow/top/floorplan.tcl > $(TOP_BUILD)/floorplan.log 2>&1 || (tail -30 $(TOP_BUILD)/floorplan.log; exit 1)
 
 $(TOP_BUILD)/pdn.stamp: STAMP_FILES = flow/top/pdn.tcl
 $(TOP_BUILD)/pdn.stamp: STAMP_VARIABLES = SLAB_LEF SLAB_LIB $(KIT_SETTINGS)

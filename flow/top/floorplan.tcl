@@ -74,16 +74,29 @@ create_blockage -region "$corridor $spine [expr {$die_width - $corridor}] $die_h
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
 # PORTS
-# Both streams meet the die edge at the spine's height. Clock and scan enable enter at the middle of the south edge,
-# where the clock trunk starts. rst_n enters there too, because both ends sample it in the same cycle and the middle
-# halves the longer of the two nets. Their window of 8 um stays clear of the M7 straps at 660.8 and 671.6 um, whose via
-# stacks reach down to the edge on M5.
-set spine_edge "0.5-[expr {$spine - 0.5}]"
-set middle [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [get_ports {s_axis_* scan_in*}] -region left:$spine_edge
-set_io_pin_constraint -pin_names [get_ports {m_axis_* scan_out*}] -region right:$spine_edge
-set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_en}] -region bottom:[expr {$middle - 4}]-[expr {$middle + 4}]
-place_pins -hor_layers {M4 M6} -ver_layers M5
+# The pins stand where release 1.3 placed them, from the pin list written from its abstract, so that the block keeps
+# its pins, pin order and layers whatever the netlist. Both streams meet the die edge at the spine's height, and
+# clock, reset and scan enable enter at the middle of the south edge, where the clock trunk starts, in a window of
+# 8 um clear of the M7 straps at 660.8 and 671.6 um. Supply pins come from the power grid, not from here.
+# The shapes are made as the list gives them, since a pin of odd width has its centre off the grid.
+set pin_list [open $::env(TOP_PIN_LIST)]
+set tech [ord::get_db_tech]
+set placed 0
+foreach line [split [read $pin_list] \n] {
+    if {[string match #* $line] || $line eq ""} continue
+    lassign [split $line ,] name direction use layer x1 y1 x2 y2
+    if {$name eq "size" || $use in {POWER GROUND}} continue
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "pin $name of the list is not a port of the top" }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [$tech findLayer $layer] {*}[lmap value [list $x1 $y1 $x2 $y2] { ord::microns_to_dbu $value }]
+    $pin setPlacementStatus FIRM
+    incr placed
+}
+close $pin_list
+if {$placed != [llength [get_ports *]]} {
+    error "the pin list places $placed pins, and the top has [llength [get_ports *]] ports"
+}
 
 # ROUTING LAYERS
 set_routing_layers -signal M2-M7 -clock M4-M7
