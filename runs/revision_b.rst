@@ -103,3 +103,43 @@ Against release 1.3 (slab 81.28 mW, top 664.43 mW), each slab gained 0.17 mW, of
 cells and the rest its new clock tree and logic, and the top's own cells 0.20 mW, of which 0.13 mW is its spares. The
 spares' own share in all is 0.52 mW. No attempt to cut the figure was made in this revision; the miss stands in
 ``signoff/pending``.
+
+Release builds
+==============
+
+Run clean-9 was one ``make signoff`` from a fresh clone of commit 936ed00 with an empty build folder and an empty
+HOME, 74 minutes at ``THREADS=8``. Its layouts equal revb-slab-2 and revb-top-4 figure for figure. It ended:
+
+.. code-block:: text
+
+    SIGNOFF PASS drr_slab: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS drr_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    mbist drr_slab: power 81.0 mW, static drop 0.182% (1.27 mV); power pass, ir pass
+    mbist drr_top: power 662.7 mW, static drop 1.259% (8.81 mV); power pass, ir pass
+    failed steps: power-split check-pins
+
+Flat timing met every mode at every corner (setup +32.7 ps at SS, hold +10.4 ps at FF, no violator), and every other
+own check passed. ``lock`` is not applicable in a clone that has no lock folder beside it; ``signoff lock`` passes in
+the working checkout. Two steps failed:
+
+- ``power-split`` on the top, the fault named above, fixed after the build (commit 0896b9a) and run again on
+  clean-9's reports with the totals of the section before.
+- ``check-pins`` on the top, against release 1.3's pin list::
+
+      FAIL drr_top: pin m_axis_tdata[0] shape 1 is OUTPUT SIGNAL M4 1331.052 17.472 1331.136 17.496, the list gives
+      OUTPUT SIGNAL M4 1331.052 22.656 1331.136 22.68
+
+  The check listed 335 pins whose shapes differ. The pin placer orders the pins by the netlist, and the top's netlist
+  with ECO 1 in its RTL gave them other places on the same edges. Release 1.3's ECO had kept release 1.2's floorplan,
+  so its pins never moved. The slab's netlist did not change, and its pins are equal. The top's floorplan now makes
+  every signal pin from release 1.3's pin list, shape for shape (commit 524b628). A first try with ``place_pin``,
+  which takes a centre and a size, put 143 pins of odd width half a nanometre off, since their centres are off the
+  grid; the figure 143 in that commit's message is of this try.
+
+The improved ``check-scan`` (two more captures, commit e043842) passed on clean-9's final netlists: chains of 3,634
+to 3,682 flops, 36 spare flops a slab and 381 in all on no chain.
+
+Run revb-top-5 built the top of commit 524b628 in the development folder: all 345 signal pins equal the list, setup
++34.6 ps at SS and hold +10.9 ps at FF in its own report, slab pins 8.4, 5.5 and 5.9 ps apart at SS, TT and FF, and
+1,462 hold cells, 248 of them on the receive unit's skid-to-head paths at the west port, where the placement of the
+west pins differs from revb-top-4's.

@@ -117,3 +117,5 @@ revb-top-4,2026-12-23,"trim may give one pad another flavour, routed repair aims
 revb-top-signoff-4,2026-12-23,"whole sign-off of revb-top-4 (own folder, no --record): 28 passed, levels failed on the development slab's report and record on the cell area held to 1.3's within 2%; setup +37.4 ps, hold +10.3 ps, 665.99 mW, drop 1.259%",37.4,0.0,10.3,0,0,5099.1
 ci-try-11,2026-12-23,".ci/run on a fresh clone of 5471713 with an empty HOME: 5 passed, ci-checks failed in check-selftest (the scan-enable self-tests on the revised slab: one capture missed a stuck enable at chain 6 position 150); 13 min",,,,,,
 ci-try-12,2026-12-23,.ci/run on a fresh clone of a5d7ad9 with an empty HOME: 6 passed in 14 min 3 s (beside clean-9),,,,,,
+clean-9,2026-12-23,"make signoff from a fresh clone of 936ed00: SIGNOFF PASS drr_slab and drr_top; failed steps power-split (the top's slabs counted as zero) and check-pins (335 top pins moved by the pin placer); 74 min",37.4,0.0,10.3,0,0,5099.1
+revb-top-5,2026-12-23,"top of 524b628 with every signal pin from release 1.3's list: 345 of 345 equal; setup +34.6 ps SS, hold +10.9 ps FF (own report), pin skew 8.4/5.5/5.9 ps, 1,462 hold cells",34.6,0.0,10.9,,,
