@@ -143,3 +143,11 @@ Run revb-top-5 built the top of commit 524b628 in the development folder: all 34
 +34.6 ps at SS and hold +10.9 ps at FF in its own report, slab pins 8.4, 5.5 and 5.9 ps apart at SS, TT and FF, and
 1,462 hold cells, 248 of them on the receive unit's skid-to-head paths at the west port, where the placement of the
 west pins differs from revb-top-4's.
+
+Run clean-10 is the build of record: one ``make signoff`` from a fresh clone of commit 524b628 with an empty build
+folder and an empty HOME, 67 minutes at ``THREADS=8`` with a CI trial beside it part of the time. It ended with
+SIGNOFF PASS on both levels (27 and 28 checks) and no failed step. The top met setup by +35.2 ps at SS and hold by
++10.8 ps at FF in sign-off, flat timing +35.3 and +10.9 ps, the slab pins 8.4, 5.5 and 5.9 ps apart, and its power in
+``func`` is 665.96 mW, still 0.06 mW over the revision's 665.9 mW. ``make handoff`` and every hand-off check passed in
+the same folder (run handoff-10). The figures stand in the README and the report excerpts
+(``runs/reports/*_clean10*``).

@@ -119,3 +119,6 @@ ci-try-11,2026-12-23,".ci/run on a fresh clone of 5471713 with an empty HOME: 5 
 ci-try-12,2026-12-23,.ci/run on a fresh clone of a5d7ad9 with an empty HOME: 6 passed in 14 min 3 s (beside clean-9),,,,,,
 clean-9,2026-12-23,"make signoff from a fresh clone of 936ed00: SIGNOFF PASS drr_slab and drr_top; failed steps power-split (the top's slabs counted as zero) and check-pins (335 top pins moved by the pin placer); 74 min",37.4,0.0,10.3,0,0,5099.1
 revb-top-5,2026-12-23,"top of 524b628 with every signal pin from release 1.3's list: 345 of 345 equal; setup +34.6 ps SS, hold +10.9 ps FF (own report), pin skew 8.4/5.5/5.9 ps, 1,462 hold cells",34.6,0.0,10.9,,,
+ci-try-13,2026-12-23,.ci/run on a fresh clone of 524b628 with an empty HOME: 6 passed in 13 min 48 s (beside clean-10),,,,,,
+handoff-10,2026-12-23,"make handoff and every hand-off check on clean-10 (while its top sign-off ran): all passed; models within 1.05 ps in 18 of 18 sessions, SDC within 0.001 ps, LEF 347 of 347 pins, both levels' pins equal release 1.3's lists, spare maps written; 4 min 46 s",,,,,,
+clean-10,2026-12-23,"make signoff from a fresh clone of 524b628 with an empty build folder and HOME: SIGNOFF PASS drr_slab (27) and drr_top (28), failed steps none; top setup +35.2 ps, hold +10.8 ps, 665.96 mW (target 665.9 missed); 67 min",35.2,0.0,10.8,0,0,5124.9

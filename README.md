@@ -4,133 +4,188 @@ Lorne-DRR computes digitally reconstructed radiographs for the 2D/3D registratio
 processor. A ray-segment packet marches one slice per step along the CT volume's major axis, takes four trilinear
 samples in each of eight identical partitions (`drr_slab`, one four-slice slab of a 64 x 64 x 32 brick in 16 SRAM
 macros each) and leaves the east end of the row with its summed attenuation, which the thin top (`drr_top`) scales by
-the ray's path length. It is built in ASAP7 for one clock of 1.125 GHz.
+the ray's path length. It is built in ASAP7 for one clock of 1.125 GHz, and both levels carry spare cells for
+metal-only ECOs.
 
 <img src="doc/images/drr_top_routed.png" alt="Routed top: eight slabs in one row over the spine" width="60%">
 
-## Release 1.3
+## Layout revision B
 
-Release 1.3 is the block with ECO 1, a flag on the results of rays steeper than the specified range. The host keeps
-`|dx|` and `|dy|` at most 4096 on every ray, and the result of a steeper ray is not specified (Lorne-DRR interface
-specification, section Commands), so the host could not tell it from a good one. Bit 32 of `OUT_RESULT` now marks
-it: the bit is 1 when the magnitude of the ray's `dx` or `dy`, as its packet carries them (signed Q2.12), is above
-4096, -8192 included. Bits [43:33] stay 0, the scaled sum of a flagged ray stays unspecified, and no other word,
-latency, throughput, wait rule, port, pin or pin order changes (Lorne-DRR design specification, section Steep ray
-flag (ECO 1); interface specification, section Output words; integration notes, section ECO 1). A 1.2 part sends the
-bit as 0.
+Revision B is the block of release 1.3 with ECO 1 taken into the RTL and spare cells at both levels, rebuilt and
+signed off from RTL. Its function is release 1.3's: bit 32 of every result word is the steep ray flag (Lorne-DRR
+interface specification, section Output words), and no port, pin, pin order, outline, latency, throughput,
+constraint or locked limit changes. The RTL, model, tests and testbench are the locked sources with ECO 1's changes,
+and the bench gains the run `steep`. The ECO's patches, its configuration `drr_top_eco1` and its make rules left the
+build; the ECO scripts stay in `flow/eco/` for the next ECO. Release 1.3 is still built by `git checkout v1.3` and
+`make signoff THREADS=8`, which lays out the slab before the top (built the other way round, on the top's early
+views, its top stopped at the scan-enable hold check, run revb-v13).
 
-The change is built as a functional ECO on release 1.2's routed top, as it would be after sign-off. The frozen RTL,
-testbenches, scripts and make settings are those of v1.2, so make still rebuilds release 1.2's databases, and the
-slab does not change. The patches in `eco/eco1/` (RTL, model, testbench, cases) are applied to copies in the build
-folder. The patched top is synthesized with the base top's settings, and its netlist is the reference of every
-equivalence check. A scripted stage (`make eco-layout`, `flow/eco/`) takes the base top's routed database and the
-parasitics that sign-off extracts from it, copies the changed registers' fan-in cones from the patched netlist,
-sweeps the dead gate, places only the new cells with every start cell held, makes the new flops scan flops on the
-chains at the east end, routes the touched nets while every other net keeps its wire, repairs the new logic on
-extracted wires, fills and writes the GDS. Its sign-off configuration, `drr_top_eco1`, includes drr_top's locked
-limits unchanged, and its `[frozen]` table keeps ports, pins, pin order, outline, placement and clock tree against the
-base top's routed database, with the 60 new clock sinks and the one removed gate as its exceptions. The plan, its
-steps, its frozen table and its targets are in Lorne-DRR ECO 1 (`doc/eco1.rst`), the findings of the plan's review in
-the design review (rows E1 to E14), and the run in `runs/eco1.rst`.
+Each slab holds 12 groups of spare cells and the top 31, each group 17 cells: two NAND2, two NOR2, two inverters, two
+buffers, an AOI21, an OAI21, an XOR2 and three scan flops of the design's type, all RVT at the design's usual drives,
+with two tie-low cells that hold the group's inputs and a tie-high cell for the ECO's own use. They are fixed and
+dont-touch from insertion, before global placement, on no scan chain, and every placed standard cell lies within
+50 um of a group. A spare flop's clock pin is on an ungated clock leaf, since a flop with a tied clock is an
+unclocked register that the constraint checks reject. The plan is Lorne-DRR spare cells (`doc/spares.rst`), its
+review is rows B1 to B7 of the design review, and the record of the revision is `runs/revision_b.rst`.
 
-<img src="doc/images/drr_top_eco1_east.png" alt="East end of the ECO'd top, x 1030 to 1200 um, y 0 to 28 um: the ECO's 109 cells in red among the frozen cells" width="90%">
+<img src="doc/images/drr_top_spares.png" alt="Routed top with its 527 spare cells in red: 25 groups along the spine and three in each corridor" width="90%">
 
-The east end of the ECO'd top (x 1,030 to 1,200 um, y 0 to 28 um), with the ECO's 109 cells in red among the frozen
-cells of the path scale, the result FIFO and the output unit (`make eco-image`, run clean-8).
+<img src="doc/images/drr_slab_spares.png" alt="Routed slab with its 204 spare cells in red: 12 groups in three rows over the logic band" width="30%">
 
-One clean `make signoff` from a fresh clone with an empty build folder (run clean-8, commit edc0ad9, 164 minutes at
-`THREADS=8`, with a CI trial and a run of the ECO's stages on another build folder beside it for part of the time) built
-the slab, the base top and the ECO'd top from RTL to GDS, ran the three whole sign-off runs and every own check, and
-ended with (the flat timing tables and the scan_en lines of the summary are in `runs/release_1_3.rst`):
+The routed top and slab of clean-10 with the spare cells in red (`make spares-image`).
+
+One clean `make signoff` from a fresh clone with an empty build folder and an empty HOME (run clean-10, commit
+524b628, 67 minutes at `THREADS=8`, with a CI trial beside it part of the time) built both levels from RTL to
+GDS, ran both whole sign-off runs and every own check, and ended with:
 
 ```
-commit edc0ad9
-wall time 164 min
-SIGNOFF PASS drr_slab: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-SIGNOFF PASS drr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-SIGNOFF PASS drr_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
-PASS drr_slab: 14 figures equal the release build's
-PASS drr_top: 16 figures equal the release build's
-mbist drr_slab: power 80.8 mW, static drop 0.180% (1.26 mV); power pass, ir pass
-mbist drr_top: power 661.1 mW, static drop 1.253% (8.77 mV); power pass, ir pass
-mbist drr_top_eco1: power 661.1 mW, static drop 1.253% (8.77 mV); power pass, ir pass
-eco: 106 cells added, 1 removed
-eco: 109 cells added, 1 removed, 117 s
-FLAG MUTANTS PASS: 53 of 53 killed, the clean copy passes 12 runs
+commit 524b628
+wall time 67 min
+SIGNOFF PASS drr_slab: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS drr_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+mbist drr_slab: power 81.0 mW, static drop 0.182% (1.27 mV); power pass, ir pass
+mbist drr_top: power 662.6 mW, static drop 1.352% (9.46 mV); power pass, ir pass
+mode   corner  setup WNS ps  setup TNS ps   hold WNS ps   hold TNS ps  violators
+func   SS              35.3           0.0          28.9           0.0          0
+func   TT             171.2           0.0          17.4           0.0          0
+func   FF             235.1           0.0          10.9           0.0          0
+mbist  SS              35.3           0.0          28.9           0.0          0
+mbist  TT             171.2           0.0          17.4           0.0          0
+mbist  FF             235.1           0.0          10.9           0.0          0
+shift  SS            4326.8           0.0          28.9           0.0          0
+shift  TT            4537.7           0.0          17.4           0.0          0
+shift  FF            4656.6           0.0          10.9           0.0          0
+flat shift FF setup scan_en endpoints 29659 worst 6777.0
+flat shift FF hold scan_en endpoints 29659 worst 30.9
+flat shift SS setup scan_en endpoints 29659 worst 6258.3
+flat shift SS hold scan_en endpoints 29659 worst 70.5
+slab shift FF setup scan_en endpoints 2716 worst 5615.5
+slab shift FF hold scan_en endpoints 2716 worst 33.4
+slab shift SS setup scan_en endpoints 2716 worst 5286.9
+slab shift SS hold scan_en endpoints 2716 worst 85.4
+top shift FF setup scan_en endpoints 7939 worst 6769.7
+top shift FF hold scan_en endpoints 7939 worst 36.3
+top shift SS setup scan_en endpoints 7939 worst 6247.1
+top shift SS hold scan_en endpoints 7939 worst 79.1
+level      part                         mW  source
+drr_slab   total                    81.452  sign-off's power figure
+drr_slab   macros, own views        50.624  16 instances of fakeram_256x64
+drr_slab   macros, added            24.000  1.5 mW for each of 16
+drr_slab   clock network             1.436  sign-off's clock power
+drr_slab   spare cells               0.049  204 spare cells
+drr_slab   logic                     5.343  every other cell
+drr_top    total                   665.958  sign-off's power figure
+drr_top    macros, own views       651.618  8 instances of drr_slab at 81.452 mW each, from the block's own run
+drr_top    macros, added             0.000  none
+drr_top    clock network             4.296  sign-off's clock power
+drr_top    spare cells               0.127  527 spare cells
+drr_top    logic                     9.917  every other cell
 failed steps: none
 ```
 
-The two PASS lines after the verdicts are `make base-figures`: the base build's sign-off figures of both levels
-against release 1.2's clean-6 (`runs/reports/signoff_clean6.csv`).
+Every own check passed: scan, reset, SLVT, spares, pins, both floorplans and both equivalence proofs. `lock` is not applicable in a clone that has no lock folder beside it; `signoff lock` passes in the working checkout.
 
-`make handoff` then ran in the same build folder and handed over the ECO'd top with the 1.2 slab, and every hand-off
-check passed (run handoff-8, 3 minutes); the ECO'd top's LEF equals the one written from the base top line for line. The
-tag `v1.3` is on the commit that brings this page to 1.3. The commits after edc0ad9 change only `.ci/run` (GNU patch
-installed where missing), documents, run records, pictures and this page, none of which a stage reads; a CI trial on the
-last of them that touches `.ci/run` passed (run ci-try-9, 7 of 7, 20 minutes). The record `runs/release_1_3.rst` gives
-the summary and the reports of the release build, and `runs/eco1.rst` the ECO's run.
+`make handoff` and every hand-off check ran in the same build folder while its top sign-off ran (run handoff-10, 4
+minutes 46 seconds at `THREADS=4`), and all passed, the spare maps among the views.
 
-### ECO 1 against its targets
+Revision B is not released, and no tag `v1.4` is set: one target is missed. The top's power in `func` is 665.99 mW
+against the 665.9 mW that the revision allows (release 1.3's 664.43 mW plus 1.5 mW). It stands in `signoff/pending`
+with its cause, and no attempt to cut it has been made yet (see Open).
 
-Every figure is from run clean-8 unless its row says otherwise.
+### Revision B against its targets
+
+Every figure is from run clean-10 unless its row says otherwise.
 
 | figure | target | measured | run |
 |---|---|---|---|
-| frozen | sign-off's frozen check passes with ports, pins, pin order, outline, placement and clock tree kept, every except with its reason | pass (7 of 7 items); excepted: the 60 new registers (new clock sinks) and `_30684_`, the gate that the patch leaves without a load | drr_top_eco1 sign-off |
-| cells added, removed, resized | at most 1.5 x 106 = 159, the changed logic of the patched synthesis (60 registers, 46 gates) | 110: 109 added (the 106 of the cones, 3 repair buffers), 1 removed, 0 resized; each listed in `build/eco1/reports/eco_cells.rpt` and `runs/eco1.rst` | sign-off's frozen figures, goal `cells_changed` |
-| start cells moved | none but those the ECO resized | 0 moved, 0 resized | goal `cells_moved_not_resized` |
-| nets rerouted | at most 500, set before the first ECO run from the 385 nets that the patch touches; no trunk, slab pin chain or spine bus net | 397; no clock trunk, root or pad net and no slab pin chain or spine bus net among them, and every trunk segment has the wire length, vias and layers of release 1.2's | goal `nets_rerouted`; `make eco-tree-report` |
-| top sign-off of `drr_top_eco1`, every mode | SIGNOFF PASS; setup at SS at least +25 ps, hold at FF at least +5 ps | SIGNOFF PASS, 30 checks; setup +31.5 ps at SS, hold +10.4 ps at FF (+28.7 ps at SS, +16.7 ps at TT) | drr_top_eco1 sign-off |
-| flat timing, ECO'd top with the eight slab netlists | met in every mode at SS, TT and FF; hold at the slab pins read at SS and FF | setup +33.6 ps at SS, hold +10.6 ps at FF, no violating endpoint; hold through the slab pins +111.7 ps at SS, +34.0 ps at FF | `make eco-flat-timing eco-slab-hold` |
-| slab pin skew, slab hold budget | within 15 ps at every corner; within 40 ps at SS and FF | 10.2, 9.8 and 11.0 ps at SS, TT and FF; 31.4 ps at SS, 23.4 ps at FF | `make eco-tree-report` |
-| top power in `func`, drop | at most 664.9 mW; the drop in `func` and `mbist` within the limits | 664.43 mW (1.2: 664.39 mW); drop in `func` 1.254% (limit 2.0%); in `mbist` 1.253% at 661.1 mW | drr_top_eco1 sign-off; `make mbist-drop` |
-| scan | every new flop on a chain, the chains within 10% of each other; check and scan map on the ECO'd netlist | the 60 new flops on all eight chains (17, 7 and six on each of the others); 29,240 flops, chains 3,623 to 3,672 (1.33%); scan map agrees flop by flop and latch by latch; every chain shifted | `make eco-checks` (`check-scan`) |
-| reset | no control output unknown after reset | none unknown in the patched RTL and the ECO'd netlist; 9 stages, ports ready after 9 edges | `make eco-checks` (`check-reset`) |
-| equivalence | sign-off's equiv and rtl against the patched RTL; own proof of the ECO'd netlist with `scan_en` at 0 | equiv 6 of 6, rtl 7 of 7; own proof: equivalent | drr_top_eco1 sign-off; `make eco-equiv` |
-| bench | patched testbench passes on the patched RTL and the ECO'd netlist; coverage at least 90%; mutants within the bars, every mutant in the new logic killed | sign-off's bench on the patched RTL (15 of 15 items) and gatesim on the ECO'd netlist (24 of 24); lines 99.80%, branches 99.69%; mutants 28/30 and 20/20 of control (none of the 50 drawn names a flag signal, FIFO bit 45 or result bit 32); the patch's own 53 mutants all killed | drr_top_eco1 sign-off; `make eco-flag-mutants` |
-| ECO time | under 30 minutes at `THREADS=8`, from the base top's routed database to its GDS | 9 min 54 s: sign-off's extraction of the base top 7 min 12 s, the patched copies, their synthesis and the cones 13 s, the ECO stage 1 min 57 s, fill and GDS 24 s. The base top's own layout, synthesis to GDS, took 2 min 3 s in the same run | clean-8, file times and the ECO's log |
-| base | the base build's sign-off figures of both levels equal clean-6's | equal: 14 slab and 16 top figures | `make base-figures` |
+| sources | `rtl/`, `model/`, `tests/`, `tb/` equal the lock; `design.json` differs from v1.3's by the run `steep` only | `signoff lock`: LOCK PASS, 114 files; `design.json` adds `+test=steep` and nothing else | `signoff lock` in the working checkout (the clone has no lock beside it, so its sign-off lists lock as not applicable) |
+| sign-off, both levels, every mode | SIGNOFF PASS; setup at SS at least +25 ps and hold at FF at least +5 ps at each level | SIGNOFF PASS on both; slab setup +51.7 ps, hold +10.9 ps; top setup +35.2 ps, hold +10.8 ps | slab and top sign-off |
+| flat timing, the top with its eight slab netlists | met in every mode at SS, TT and FF; hold at the slab pins read at SS and FF | setup +35.3 ps at SS, hold +10.9 ps at FF, no violating endpoint in any mode; hold through the slab pins +98.8 ps at SS, +43.1 ps at FF | `make flat-timing maps-slab-hold` |
+| slab pin skew, slab hold budget | within 15 ps at every corner; within 40 ps at SS and FF | 8.4, 5.5 and 5.9 ps at SS, TT and FF; budget 29.1 ps at SS, 18.0 ps at FF | `make top-tree-report` |
+| outline, pins, pin order | both levels as in 1.3: size, pin names, layers and places equal the pin lists written from 1.3's LEFs | equal at both levels: slab 155.142 x 155.52 um, 381 pins with 553 shapes; top 1,331.136 x 188.63 um, 347 pins with 556 shapes. The top's floorplan makes its signal pins from that list, since the pin placer had moved 335 of them for the netlist with ECO 1 (clean-9) | `make check-pins` against `flow/handoff/pins/` |
+| spare cells | the group mix in every group; 1% to 3% of each level's placed standard cells; every placed standard cell within 50 um of a group; inputs tied, outputs open; each spare where inserted | slab 204 in 12 groups, 1.60% of 12,754, farthest cell 43.3 um; top 527 in 31 groups, 1.71% of 30,868, farthest 44.7 um; every input tied, every output open, every spare fixed where inserted | `make check-spares` |
+| placed cells, with and without spares | the cell ceilings hold (slab 24,000, top 44,000) | slab 12,754 (12,550 without spares), top 30,868 (30,341 without); 132,900 in all | sign-off size, `make check-slvt` |
+| power in `func`, drop | top at most 665.9 mW, with the spares' own share; drop in `func` and `mbist` within the limits at both levels | **missed: 665.96 mW**; the spares' own cells 0.52 mW (0.049 mW a slab, 0.127 mW at the top); drop in `func` 1.362% VDD, 0.958% VSS at the top and 0.180%, 0.156% in the slab; in `mbist` 1.352% at 662.6 mW (top) and 0.182% at 81.0 mW (slab) | sign-off power and ir; `make power-split mbist-drop` |
+| scan | chains within 10% at every level; spare flops on no chain and listed by `make check-scan`; the scan map on the final netlists | slab 334 to 335 flops; full chains 3,634 to 3,682 (1.30%), 29,240 flops; 36 spare flops a slab and 381 in all on no chain, listed; the top's map agrees with the netlist flop by flop | `make check-scan` |
+| reset, SLVT, floorplans | `check-reset`, `check-slvt`, `check-floorplan` and `check-top-floorplan` pass | all pass; SLVT 1.85% slab, 10.15% top, 3.78% overall | the own checks |
+| equivalence | sign-off's equiv and rtl at both levels; own proofs of both final netlists against the RTL with `scan_en` at 0, spares present | equiv and rtl pass at both levels; own proofs of the slab and of the top (slabs as boxes) equivalent | sign-off; `make slab-equiv-final top-equiv` |
+| bench | every run of both testbenches on the RTL and the final netlists, `steep` included; coverage at least 90%; mutants within the bars | bench 15 of 15 and gatesim 24 of 24 items at the top, the slab's all passed; lines and branches 100% and 100% (slab), 99.80% and 99.69% (top); mutants 30/30 and 19/20 (slab), 28/30 and 20/20 (top) | sign-off bench, gatesim, coverage, mutants |
+| hand-off | `make handoff` passes, with the spare maps among its views | pass: models within 1.05 ps of the routed netlists in 18 of 18 sessions, stand-alone SDC within 0.001 ps, LEF 347 of 347 pins, both levels' pins equal to release 1.3's lists, both spare maps written | handoff-10 |
 
-## Targets and measured results (the ECO'd top)
+### Revision B beside release 1.3
 
-Every figure below is of release 1.3: the ECO'd top (`drr_top_eco1`) with the 1.2 slab, from the release build
-clean-8 at commit edc0ad9, where its row names clean-8. A row that names clean-3 (release 1.0.1, commit b34e510) is a
-figure that neither release 1.2 nor ECO 1 can change: the outline and pins are frozen, and the slab's sign-off
-figures in clean-8 equal clean-6's, which equalled clean-3's.
+| figure | 1.3 (clean-8, the ECO'd top) | revision B (clean-10) | why it moved |
+|---|---|---|---|
+| slab setup at SS, hold at FF | +47.7, +11.1 ps | +51.7, +10.9 ps | the slab's RTL is 1.3's; its new placement has the spares fixed before the placer, and the paths came out 4 ps shorter |
+| top setup at SS, hold at FF | +31.5, +10.4 ps | +35.2, +10.8 ps | a new placement of the RTL with ECO 1 on release 1.3's pins; the routed repair now aims 30 ps high (20 ps before) |
+| slab pin skew SS, TT, FF | 10.2, 9.8, 11.0 ps | 8.4, 5.5, 5.9 ps | the trim may give one pad the RVT or SLVT flavour, a step of +7.1 or -4.1 ps at SS, where whole pads of 19.9 ps left 15.4 ps |
+| port registers' skew | 37.7 ps | 26.4 ps (slab 9.2 ps) | the new tree; limit 44.4 ps |
+| hold cells at the top | 475 (1.2's, kept by the ECO) | 1,462 | the spine's own paths took 850 against 152 on the same RTL without spares and with the placer's pins (run revb-base): 248 on the receive unit's skid-to-head paths at the west port with release 1.3's pins, and pairs such as `u_config` to `u_setup` gates that differ by 5 to 10 ps more than before; not traced further |
+| balance pads | 229 | 191 | the new tree |
+| worst slew at SS | 259.8 ps at the top (an ECO gate), 258.8 ps in the slab | 173.8 ps at the top, 247.1 ps in the slab | no ECO gate; the ECO's logic is synthesized with the rest |
+| SLVT share | 2.83% slab, 12.93% top | 1.85% slab, 10.15% top | repair chose fewer SLVT cells on the new placements; not examined further |
+| placed cells | 12,241 a slab, 29,261 top | 12,754 and 30,868 (12,550 and 30,341 without spares) | the spares, and 309 more cells in the slab and 1,080 in the top, most of them hold cells |
+| power in `func` | slab 81.28 mW, top 664.43 mW | slab 81.45 mW, top 665.96 mW | the spares' own 0.52 mW, the slab's tree with 36 more sinks, and the top's own cells |
+| scan chains | 3,623 to 3,672 (1.33%) | 3,634 to 3,682 (1.30%) | the same 29,240 flops, stitched anew |
+
+Power in `func`, split from sign-off's instance table (`make power-split`): the slab's 81.45 mW is 50.62 mW of the
+16 macros' own Liberty power, 24.00 mW added for them (1.5 mW a macro, for the IR analysis), 1.44 mW in the clock
+network, 0.05 mW in the spares and 5.34 mW in the rest of the logic. The top's 665.96 mW is 8 x 81.45 = 651.62 mW of
+slabs, 4.30 mW in its clock network, 0.13 mW in its spares and 9.92 mW in its other cells. The power figure counts
+the whole run of the bench's workload at TT, each slab at the power of its own run, and the macros with their adder.
+
+## Targets and measured results
+
+Every figure below is of revision B from run clean-10, where its row names clean-10. A row that names clean-3 (release
+1.0.1, commit b34e510) is a figure that no later release could change: the outline and pins are frozen.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| clock, slab | 1.125 GHz (888.8 ps), setup at SS, hold at FF | setup +47.7 ps at SS, hold +11.1 ps at FF | clean-8, slab sign-off |
-| clock, top | as above, in `func`, `mbist` and `shift` | setup +31.5 ps at SS, hold +10.4 ps at FF (+28.7 ps at SS, +16.7 ps at TT), the slabs timed by their views | clean-8, drr_top_eco1 sign-off |
-| clock, flat (top with its eight slab netlists) | as above, every mode at SS, TT and FF | setup +33.6 ps at SS, hold +10.6 ps at FF, no violating endpoint | clean-8, `make eco-flat-timing` |
-| slab clock pins (the slab's hold budget) | within 15 ps; pin skew and the derates on two slab trees within the slab's 40 ps | 10.2, 9.8 and 11.0 ps at SS, TT and FF; budget 31.4 ps at SS and 23.4 ps at FF; flat hold through the slab pins +111.7 ps at SS, +34.0 ps at FF | clean-8, `make eco-tree-report eco-slab-hold` |
-| `scan_en` in `shift` (10 ns) | setup and hold met, top pin 2.5 ns | setup at SS: slab +4,975.5 ps, top +5,930.7 ps, flat +5,937.5 ps; hold at FF: slab +26.9 ps, top +33.3 ps, flat +28.0 ps; no endpoint misses | clean-8, `make eco-scan-enable-timing`; sign-off slack in `shift` |
-| steep ray flag (ECO 1) | bit 32 of every result word as the interface specification gives it | every result of run `steep` checked: slopes at -8192, -4097, -4096, -1, 0, 4095, 4096, 4097 and 8191, one at a time and both; flags interleaved through a full FIFO with the east port stalled; reset in mid-render. Run `steep` passes on the patched RTL, its synthesis and the ECO'd netlist, the last two from four start states | clean-8, drr_top_eco1 sign-off bench and gatesim |
-| throughput | one segment every 4 cycles | 4 cycles per segment | clean-8, drr_top_eco1 bench `workload` |
-| slab latency | at most 18 cycles | 17 | clean-8, slab bench `workload` |
-| result latency | at most 160 cycles | 155 | clean-8, drr_top_eco1 bench `workload` |
-| brick load | 8,192 cycles | 8,192 | clean-8, drr_top_eco1 bench `workload` |
-| MBIST | at most 12,000 cycles, on RTL and netlist | 10,292 on the patched RTL; the gate-level run `final/test=mbist` on the ECO'd netlist passed from four start states | clean-8, drr_top_eco1 bench `mbist` and gatesim |
+| clock, slab | 1.125 GHz (888.8 ps), setup at SS, hold at FF | setup +51.7 ps at SS, hold +10.9 ps at FF | clean-10, slab sign-off |
+| clock, top | as above, in `func`, `mbist` and `shift` | setup +35.2 ps at SS, hold +10.8 ps at FF (+28.6 ps at SS, +17.2 ps at TT), the slabs timed by their views | clean-10, top sign-off |
+| clock, flat (top with its eight slab netlists) | as above, every mode at SS, TT and FF | setup +35.3 ps at SS, hold +10.9 ps at FF, no violating endpoint in any mode; hold through the slab pins +98.8 ps at SS, +43.1 ps at FF | clean-10, `make flat-timing` |
+| slab clock pins (the slab's hold budget) | within 15 ps; pin skew and the derates on two slab trees within the slab's 40 ps | 8.4, 5.5 and 5.9 ps at SS, TT and FF; budget 29.1 ps at SS and 18.0 ps at FF | clean-10, `make top-tree-report` |
+| `scan_en` in `shift` (10 ns) | setup and hold met, top pin 2.5 ns | setup at SS: slab +5,286.9 ps, top +6,247.1 ps, flat +6,258.3 ps; hold at FF: slab +33.4 ps, top +36.3 ps, flat +30.9 ps; no endpoint misses | clean-10, `make scan-enable-timing` |
+| steep ray flag | bit 32 of every result word as the interface specification gives it | run `steep` passes on the RTL, and on both final netlists from four start states | clean-10, sign-off bench and gatesim |
+| throughput | one segment every 4 cycles | 4 cycles per segment | clean-10, bench `workload` |
+| slab latency | at most 18 cycles | 17 | clean-10, slab bench `workload` |
+| result latency | at most 160 cycles | 155 | clean-10, top bench `workload` |
+| brick load | 8,192 cycles | 8,192 | clean-10, top bench `workload` |
+| MBIST | at most 12,000 cycles, on RTL and netlist | 10,292 on the RTL; the gate-level run `final/test=mbist` passed from four start states | clean-10, bench `mbist` and gatesim |
 | SRAM macros | 128 | 128 (16 per slab, 8 slabs) | design |
-| placed cells | about 206,000 (estimate) | 127,189 (12,241 per slab, 29,261 top), 62% of the estimate | clean-8, `make eco-checks` (`check-slvt`) |
-| cell ceilings | slab 24,000, top 44,000 | 12,241 and 29,261 placed | clean-8, sign-off size |
-| die area | slab at most 24,128 um2, top at most 251,093 um2 | 24,127.7 and 251,092.2 um2 | clean-8, sign-off figures |
-| SLVT share | at most 32% | 2.83% slab, 12.93% top, 5.15% overall | clean-8, `make eco-checks` (`check-slvt`) |
+| placed cells | about 206,000 (estimate) | 132,900 (12,754 per slab, 30,868 top), 65% of the estimate | clean-10, `make check-slvt` |
+| cell ceilings | slab 24,000, top 44,000 | 12,754 and 30,868 placed | clean-10, sign-off size |
+| die area | slab at most 24,128 um2, top at most 251,093 um2 | 24,127.7 and 251,092.2 um2 | clean-10, sign-off figures |
+| SLVT share | at most 32% | 1.85% slab, 10.15% top, 3.78% overall | clean-10, `make check-slvt` |
 | channels and corridors | at most 12 um | channels 9.98 to 10.03 um, corridors 10.03 and 9.98 um, die 1,331 x 189 um (7.06:1) | clean-3, `make check-top-floorplan`; outline frozen since |
-| static IR drop, slab | 0.5% per rail, in `func` and `mbist` | func 0.161% VDD, 0.178% VSS at 81.3 mW; mbist 0.162% and 0.180% at 80.8 mW | clean-8, slab sign-off and `make mbist-drop` |
-| static IR drop, top | 2.0% per rail, in `func` and `mbist` | func 1.254% VDD, 0.956% VSS at 664.4 mW; mbist 1.253% and 0.955% at 661.1 mW | clean-8, drr_top_eco1 sign-off and `make mbist-drop` |
-| slew, capacitance, fanout | Liberty's limits (320 ps at SS) | worst slew 259.8 ps at the top (an ECO gate's input) and 258.8 ps in the slab; capacitance 10.1 of 23.0 fF | clean-8, sign-off electrical |
-| scan chains | 8, within 10% | slab 334 to 335 flops, full chains 3,623 to 3,672 (1.33%), chain map held against the ECO'd netlist | clean-8, `make eco-checks` (`check-scan`) |
-| reset | no control output unknown after reset | none unknown in the patched RTL and in both final netlists; 9 stages, ports ready after 9 edges | clean-8, `make eco-checks` (`check-reset`) |
-| coverage | 90% lines and branches | slab 100% and 100%, top 99.80% and 99.69% | clean-8 |
-| mutants | 85% of all, 70% of control | slab 30/30 and 19/20 (29/30 in clean-3), top 28/30 and 20/20; the ECO's own 53 mutants of its new lines all killed | clean-8, sign-off mutants and `make eco-flag-mutants`; survivors in the design review |
-| equivalence | final netlists equal to the RTL | slab, and the ECO'd top (slabs as boxes) against the patched RTL, equal with `scan_en` at 0 | clean-8, `make eco-equiv` |
+| static IR drop, slab | 0.5% per rail, in `func` and `mbist` | func 0.180% VDD, 0.156% VSS at 81.5 mW; mbist 0.182% at 81.0 mW | clean-10, slab sign-off and `make mbist-drop` |
+| static IR drop, top | 2.0% per rail, in `func` and `mbist` | func 1.362% VDD, 0.958% VSS at 666.0 mW; mbist 1.352% at 662.6 mW | clean-10, top sign-off and `make mbist-drop` |
+| slew, capacitance, fanout | Liberty's limits (320 ps at SS) | worst slew 173.8 ps at the top and 247.1 ps in the slab; capacitance 7.0 of 23.0 fF at the top | clean-10, sign-off electrical |
+| scan chains | 8, within 10% | slab 334 to 335 flops, full chains 3,634 to 3,682 (1.30%), chain map held against the final netlists | clean-10, `make check-scan` |
+| reset | no control output unknown after reset | none unknown in the RTL and in both final netlists | clean-10, `make check-reset` |
+| coverage | 90% lines and branches | slab 100% and 100%, top 99.80% and 99.69% | clean-10 |
+| mutants | 85% of all, 70% of control | slab 30/30 and 19/20, top 28/30 and 20/20 | clean-10, sign-off mutants; survivors in the design review |
+| equivalence | final netlists equal to the RTL | slab, and the top with its slabs as boxes, equal with `scan_en` at 0 | clean-10, `make slab-equiv-final top-equiv` |
 
 The drop in `mbist` is judged in every `make signoff` by sign-off's power and drop checks run once more on each
-configuration with its `mbist` power mode and workload (`make mbist-drop`). In `mbist` the top counts each slab with
-the power of the slab's own whole run, as in `func`.
+configuration with its `mbist` power mode and workload (`make mbist-drop`).
 
 ## History
+
+### Release 1.3
+
+Release 1.3 is commit 23fb322, tagged `v1.3`, built as commit edc0ad9 (run clean-8, 164 minutes at `THREADS=8`). It
+added ECO 1, the steep ray flag, as a scripted functional ECO on release 1.2's routed top: 109 cells added, 1 removed,
+397 nets rerouted, the base layout kept under sign-off's frozen check, and the ECO's time 9 min 54 s. The slab was
+release 1.2's. Its record is `runs/eco1.rst` and `runs/release_1_3.rst` of that commit.
+
+```
+commit edc0ad9
+SIGNOFF PASS drr_slab: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS drr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+SIGNOFF PASS drr_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+failed steps: none
+```
 
 ### Release 1.2
 
@@ -239,115 +294,105 @@ figures stand in `runs/signoff.csv` of that commit and in the run records.
 
 ## Closed and open
 
-Closed in 1.3: ECO 1 is in the ECO'd top, built as a scripted functional ECO on release 1.2's routed top from the
-patches in `eco/eco1/`, with every target of the table above met in one clean build (clean-8); the base build gives
-release 1.2's sign-off figures at both levels; `make signoff` builds and judges all three configurations, and `make
-handoff` hands over the ECO'd top. Closed in 1.2: the slab pin skew within its 15 ps at every corner and the slab hold
-budget within its 40 ps, the balance pads and the tree's latency below release 1.0.1's, the top's hold cells and their
-area more than halved again, and the drop in `mbist` measured at both levels in every `make signoff`. Closed in 1.1:
-the top's hold cells halved, their area more than halved, hold at FF widened. Closed in 1.0.1: `scan_en` timed in
-`shift` at both levels and flat, its hold met by the tree's root delay, and both levels' models with an arc on every
-port path of every mode. Closed in 1.0: the top's scan-enable slew (`runs/drr_top_scan_enable.rst`), the hold spent on
-scan hops (`runs/drr_top_hold_structure.rst`), the west port's setup that only sign-off saw
-(`runs/drr_top_closure.rst`), and the hand-off views and maps. `signoff/pending` holds no row.
+Closed in revision B: ECO 1 is in the RTL and both levels are rebuilt from it; both levels carry spare cells, checked
+from the routed DEF by `make check-spares` and handed over as spare maps; the slab pin skew is 5.6 to 8.8 ps; the
+worst slew at the top is no longer on an ECO gate; the pins of both levels are held to lists written from release
+1.3's abstracts. Closed in 1.3: ECO 1 as a scripted functional ECO on the routed top. Closed in 1.2: the slab pin skew
+and the slab hold budget, the balance pads and the tree's latency, the top's hold cells halved again, and the drop in
+`mbist` in every `make signoff`. Closed in 1.1: the top's hold cells halved, hold at FF widened. Closed in 1.0.1:
+`scan_en` timed in `shift` at both levels and flat, and models with an arc on every port path of every mode. Closed in
+1.0: the top's scan-enable slew, the hold spent on scan hops, the west port's setup that only sign-off saw, and the
+hand-off views and maps.
 
 Open or not run:
 
-- The base has no spare cells, so ECO 1 changes every layer from the cells up; a metal-only ECO is not possible on
-  this layout. Spare cells were not added.
-- The ECO's new wires beside the east end of the clock trunk add 0.8 and 1.7 fF to two trunk segments, and taps 6 and
-  7 arrive 2.6 and 1.5 ps later at SS; the slab pin skew stays within its target (10.2 ps at SS against 11.3 ps in
-  1.2). The router gave no way to keep neighbours' new wires off a held net's tracks.
-- The port registers' skew in sign-off rose from 30.8 ps (1.2) to 37.7 ps (limit 44.4 ps) on the ECO'd top. The 60
-  new sinks at the east end join the arrivals that the figure is read against; the cause was not traced further.
-- The worst slew at the top is now at an ECO gate's input (`eco1_30632/A3`, 259.8 ps at SS, limit 320 ps; 196.5 ps
-  on the base top in clean-8). The ECO's repair fixes slew only above the limit.
-- The mutants of the ECO's new lines (`make eco-flag-mutants`, 53 of 53 killed) run in `make signoff`; the check's own
-  bad-input run (`make eco-flag-mutants-selftest`, 17 minutes) is in neither `make signoff` nor CI. It ran on the
-  release build's folder after `make signoff` (run flag-selftest-8) and failed as it should: 22 of the 53 mutants
-  survive the frozen workload run alone.
-- The top's SLVT share rose from 7.59% to 12.96% of its cells in 1.2 (12.93% after the ECO; limit 32%; 5.15%
-  overall). Why repair on the new tree chose more SLVT cells was not examined.
-- Hold pads are not shared between clock groups that lie together (in release 1.0 the spine's own paths carried
-  1,365 of 2,233 hold buffers; in 1.2, 77 of the top's 475 hold cells sit behind the spine's own drivers).
-- The slab pin skew rests on a trim after detailed routing: the trunk's routes share the spine's M6 with its buses
-  and came out 21.7 to 33.2 ps apart at SS before any trim (runs tree-before to tree-12). A trunk route held to its own
-  tracks was not built.
-- The FIFO's 50 clock gates still take most of the balance pads (127 of 229), one chain a gate, because its read gate
-  is the latest group of tap 6 and the others differ by up to 18 ps.
-- The slab registers' mean arrival lies 10.9 ps before the top registers' at SS (6.4 ps at FF); the tree is balanced
-  at FF one pad at a time.
-- The weak logic cells of the dont-use list (`*xp*`, `*x1p*` but for the hold-delay cells) were not tried.
+- **The top's power in `func` is 665.99 mW against the revision's 665.9 mW** (release 1.3's 664.43 mW plus 1.5 mW;
+  row `revision-b-power-top` in `signoff/pending`). Each slab is 0.17 mW above 1.3's (its spares' own 0.049 mW and a
+  clock tree with 36 more sinks), and the top's own cells 0.20 mW (its spares' 0.13 mW, and more hold cells). No
+  attempt to cut it has been made: the next ones are the spare flops on the leaf of a clock gate that is idle in
+  `func`, and the top's hold cells below. The sign-off limits on power and drop hold with wide margins.
+- The top has 935 hold cells against release 1.2's 475, 522 of them on the spine's own paths (152 on the same RTL
+  without spares, run revb-base). The clock pairs that take them differ by 10 to 18 ps more than before; the cause
+  was traced to the spare flops in the taps' trees (run revb-top-2) and only partly removed by hanging them from leaves
+  after the tree (revb-top-3).
+- The first release build of revision B (run clean-9, commit 936ed00) signed off both levels but failed two own
+  steps: the power split, which counted the top's slabs as zero, and the pin check, since the pin placer had moved
+  335 of the top's pins for the netlist with ECO 1. Both are fixed, and clean-10 is the build of record
+  (`runs/revision_b.rst`).
+- Sign-off lists no `[[allow]]` for the spares' constant outputs: it finds none, as no net leaves a spare, and an entry
+  that matches no finding fails its structure check (run revb-slab-signoff-1).
+- A metal-only ECO on the spares, the used-spare state in the spare map, and sign-off's frozen check with
+  `base_layers` kept belong to the next release.
+- The top's SLVT share (8.28%) was only reported.
+- Hold pads are not shared between clock groups that lie together.
+- The slab pin skew rests on a trim after detailed routing; the trunk's routes share the spine's M6 with its buses. A
+  trunk on its own tracks was not built.
+- The cone comparison's and the flag mutants' self-tests need an ECO's patch, so they left CI with ECO 1; the
+  base-figures self-test stays.
 - ATPG and fault coverage, crosstalk, and SRAM timing beyond the macro's typical view (every SRAM figure is an
-  estimate on that view) were not run.
-- MBIST against a real failing macro: only the testbench's SRAM model can inject a fault.
-- Each model's clock-to-output arcs need the block's 5% cell derates on its instance. The handed-off constraints and
-  views have been read only by the layout tool's timer.
+  estimate on that view) were not run. MBIST ran only against the testbench's SRAM model.
+- The handed-off constraints and views have been read only by the layout tool's timer.
 - DRC runs on 510 of the top's 2,546 windows of 10 um and 52 of the slab's 256, as sign-off draws them.
 
 ## Hand-off
 
 `make handoff` writes every view of both levels into `build/handoff/`, after `make signoff` in the same build folder,
-and calls `make maps` for the integration maps in `build/maps/`. From release 1.3 on it hands over the ECO'd top
-(`build/eco1`) with the 1.2 slab; `HANDOFF_TOP_BUILD=build/drr_top` hands over the base top. The integration notes
-(`doc/integration.rst`) give the contents, the checks and what ECO 1 changes for the integrator: one result bit and
-the top's timing views, no pin.
+and calls `make maps` for the integration maps in `build/maps/`. The integration notes (`doc/integration.rst`) give
+the contents, the checks, what revision B changes for the integrator and how a metal-only ECO uses the spare maps.
 
 | view | top | slab |
 |---|---|---|
 | GDS | slabs merged, SRAM cell left empty | SRAM cell left empty |
-| LEF abstract | pins, obstructions up to M8, supply pins on M9; equal to release 1.2's | as written for the top's flow |
+| LEF abstract | pins, obstructions up to M8, supply pins on M9; pins equal to release 1.3's list | pins equal to release 1.3's list |
 | Liberty at SS, TT and FF | port timing against `clk` with the clock tree inside, one model for every mode | the same |
 | netlist | routed, with and without supply pins | the same |
 | SPEF | per corner | per corner |
 | SDC | stand-alone, per mode and corner | the same |
+| spare map | every spare's instance, cell, group and place (`drr_top_spares.csv`) | the same (`drr_slab_spares.csv`) |
 
-| check | what it holds | result (handoff-8 on clean-8) |
+| check | what it holds | result (handoff-10 on clean-10) |
 |---|---|---|
-| `make handoff-liberty-check` | each level's model against its routed netlist, every port path in every mode, within 5 ps | pass; 18 of 18 level, mode and corner sessions, largest difference 1.16 ps (the ECO'd top's `m_axis_tdata[39]` at SS) |
-| `make handoff-sdc-check` | stand-alone constraints against the project's, every endpoint and port, within 0.1 ps | pass; 18 sessions, largest difference 0.0010 ps |
-| `make handoff-lef-check` | the abstract read back into an empty floorplan, pins and layers against the routed DEF, and compared with the abstract written from release 1.2's top | pass; 347 of 347 pins, signal pins on M4 to M6, VDD and VSS on M9; the ECO'd top's abstract equals the base's line for line |
-| `make handoff-selftest` | each check fails on a bad view | pass; every bad view failed its check, a moved pin in the LEF comparison too |
-| `make check-scan` | the scan map against the routed netlist, every chain shifted in simulation | pass on the ECO'd netlist (clean-8, `make eco-checks`); 8 chains agree flop by flop and latch by latch |
+| `make handoff-liberty-check` | each level's model against its routed netlist, every port path in every mode, within 5 ps | pass; 18 of 18 level, mode and corner sessions, largest difference 1.05 ps (the top's `scan_out[2]` in `shift` at SS) |
+| `make handoff-sdc-check` | stand-alone constraints against the project's, every endpoint and port, within 0.1 ps | pass; 18 sessions, largest difference 0.001 ps |
+| `make handoff-lef-check` | the abstract read back into an empty floorplan, pins and layers against the routed DEF, and both levels' abstracts against release 1.3's pin lists | pass; 347 of 347 pins, signal pins on M4 to M6, VDD and VSS on M9; both levels equal to their lists |
+| `make handoff-selftest` | each check fails on a bad view | pass; every bad view failed its check, a pin moved 0.108 um against the list too |
+| `make check-spares` | the spare maps from the routed DEFs | pass at both levels, as in the targets table |
 
 ## Running it
 
 ```
-make ci          # the test command: model tests, benches, coverage and mutants at both levels and of the ECO'd top,
-                 # both levels' flow through placement with the floorplan checks, the slab's equivalence proof,
-                 # early sign-off of both levels, the scan, reset and SLVT checks on the placed layouts, and every
-                 # own check's bad-input run
-make signoff     # every level to GDS, the ECO on the routed top, the three whole sign-off runs, the drop in mbist,
-                 # flat timing, hold at the slab pins, the paths from scan_en and the own checks, on the base and on
-                 # the ECO'd top (outside CI)
-make handoff     # views and maps of the ECO'd top and the slab for the integrator, after make signoff
+make ci          # the test command: model tests, benches, coverage and mutants at both levels, both levels' flow
+                 # through placement with the floorplan checks, the slab's equivalence proof, early sign-off of
+                 # both levels, the scan, reset, SLVT and spare checks on the placed layouts, and every own check's
+                 # bad-input run
+make signoff     # both levels to GDS, both whole sign-off runs, the drop in mbist, flat timing, hold at the slab
+                 # pins, the paths from scan_en, the power split and the own checks, the spare and pin checks among
+                 # them (outside CI)
+make handoff     # views, spare maps and maps of both levels for the integrator, after make signoff
 make slab-eco slab-views top-final top-timing top-hold-report top-tree-report flat-timing scan-enable-timing
-make mbist-drop maps-slab-hold
-make check-scan check-reset check-slvt slab-equiv-final top-equiv
-make eco-sources eco-synth eco-cones eco-layout eco-final eco-timing eco-hold-report eco-tree-report eco-signoff
-make eco-flat-timing eco-slab-hold eco-scan-enable-timing eco-checks eco-equiv eco-flag-mutants base-figures
-make eco-cones-selftest eco-flag-mutants-selftest base-figures-selftest eco-image
+make mbist-drop maps-slab-hold power-split
+make check-scan check-reset check-slvt check-spares check-pins slab-equiv-final top-equiv spares-image
+make check-selftest spares-selftest pins-selftest mbist-drop-selftest base-figures-selftest
 ```
 
-`.ci/run` installs what CI needs and calls `make ci`. The build folder is `build/`; the ECO's copies, databases and
-reports are in `build/eco1/`. A stage reruns when the content of its sources or its make settings change, not their
-dates. A build folder made before the stamps existed is taken in once with `make stamps-adopt`. Layout runs repeat
-exactly at a fixed thread count, so give `THREADS=8` as the release build did.
+`.ci/run` installs what CI needs and calls `make ci`. The build folder is `build/`. A stage reruns when the content of
+its sources or its make settings change, not their dates. A build folder made before the stamps existed is taken in
+once with `make stamps-adopt`. Layout runs repeat exactly at a fixed thread count, so give `THREADS=8` as the release
+build did.
 
 Required tools: the `signoff` command (the project's sign-off, configured in `signoff/`), and the synthesis, layout,
-simulation and equivalence tools named in `tools/README.rst`, with Verilator, OpenROAD (pictures), KLayout and GNU
-patch. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
+simulation and equivalence tools named in `tools/README.rst`, with Verilator, OpenROAD (pictures) and KLayout. The
+ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 ## Where things are
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file (release 1.2's, frozen) |
-| `tb/`, `model/`, `tests/cases/` | testbenches, the bit-exact Python model and the vectors it writes (frozen) |
-| `eco/eco1/` | ECO 1's patches to the RTL, model, testbench and cases, and its new bench runs |
+| `rtl/` | SystemVerilog, one module per file, with ECO 1 (locked) |
+| `tb/`, `model/`, `tests/cases/` | testbenches, the bit-exact Python model and the vectors it writes (locked) |
 | `constraints/` | SDC per level and mode (`func`, `mbist`, `shift`) |
-| `flow/` | stage scripts per level and for the ECO (`flow/eco/`), make rules, the project's own checks and the hand-off |
+| `flow/` | stage scripts per level, the spare insertion (`flow/spares.tcl`) and check, the ECO scripts (`flow/eco/`), make rules, the project's own checks and the hand-off with its pin lists |
 | `tools/` | everything that names a tool: make include, synthesis script, hooks, versions |
-| `signoff/` | sign-off configurations (`drr_slab`, `drr_top`, `drr_top_eco1`), the locked limits and the pending list |
-| `doc/` | specification, interface specification, ECO 1, design review, integration notes, layout pictures |
+| `signoff/` | sign-off configurations (`drr_slab`, `drr_top`), the locked limits and the pending list |
+| `doc/` | specification, interface specification, spare cells, ECO 1, design review, integration notes, layout pictures |
 | `runs/` | table of runs and a record of each deciding run |
