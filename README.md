@@ -88,7 +88,7 @@ Every own check passed: scan, reset, SLVT, spares, pins, both floorplans and bot
 `make handoff` and every hand-off check ran in the same build folder while its top sign-off ran (run handoff-10, 4
 minutes 46 seconds at `THREADS=4`), and all passed, the spare maps among the views.
 
-Revision B is not released, and no tag `v1.4` is set: one target is missed. The top's power in `func` is 665.99 mW
+Revision B is not released, and no tag `v1.4` is set: one target is missed. The top's power in `func` is 665.96 mW
 against the 665.9 mW that the revision allows (release 1.3's 664.43 mW plus 1.5 mW). It stands in `signoff/pending`
 with its cause, and no attempt to cut it has been made yet (see Open).
 
@@ -306,12 +306,12 @@ hand-off views and maps.
 
 Open or not run:
 
-- **The top's power in `func` is 665.99 mW against the revision's 665.9 mW** (release 1.3's 664.43 mW plus 1.5 mW;
+- **The top's power in `func` is 665.96 mW against the revision's 665.9 mW** (release 1.3's 664.43 mW plus 1.5 mW;
   row `revision-b-power-top` in `signoff/pending`). Each slab is 0.17 mW above 1.3's (its spares' own 0.049 mW and a
   clock tree with 36 more sinks), and the top's own cells 0.20 mW (its spares' 0.13 mW, and more hold cells). No
   attempt to cut it has been made: the next ones are the spare flops on the leaf of a clock gate that is idle in
   `func`, and the top's hold cells below. The sign-off limits on power and drop hold with wide margins.
-- The top has 935 hold cells against release 1.2's 475, 522 of them on the spine's own paths (152 on the same RTL
+- The top has 1,462 hold cells against release 1.2's 475, 850 of them on the spine's own paths (152 on the same RTL
   without spares, run revb-base). The clock pairs that take them differ by 10 to 18 ps more than before; the cause
   was traced to the spare flops in the taps' trees (run revb-top-2) and only partly removed by hanging them from leaves
   after the tree (revb-top-3).
