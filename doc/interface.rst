@@ -56,7 +56,7 @@ Top ports
      - out
      - 1
      - west
-     - low while the beat at the head waits, and under reset
+     - low while the skid register holds a beat, and under reset
    * - ``m_axis_tdata``
      - out
      - 64
@@ -149,9 +149,9 @@ Packets
    * - [7:0]
      - opcode
    * - [15:8]
-     - count, the number of DATA beats that follow (WRITE only)
+     - count, the number of DATA beats that follow (WRITE only, ignored in other headers)
    * - [31:16]
-     - register address (WRITE) or status code (STATUS)
+     - register address (WRITE) or status code (STATUS), ignored in RENDER and MBIST headers
    * - [251:32]
      - ignored
 
@@ -175,10 +175,10 @@ Packets
      - 0x04
      - sends one status word carrying the request's code
 
-RENDER, MBIST and STATUS packets are a header only. A WRITE with count 0 is a header only and does nothing. A header
-with any other opcode is dropped and sets ``ERR_OPCODE``. Bits of a DATA beat above the register's width, and bits
-[251:64], are ignored. Voxel beats do not end a WRITE, so DATA beats after a brick continue a WRITE that was still
-expecting data.
+RENDER, MBIST and STATUS packets are a header only. A WRITE with count 0 is a header only. It waits like any WRITE
+header and then does nothing. A header with any other opcode is dropped and sets ``ERR_OPCODE``. Bits of a DATA beat
+above the register's width, and bits [251:64], are ignored. Voxel beats do not end a WRITE, so DATA beats after a brick
+continue a WRITE that was still expecting data.
 
 Expected tlast
 --------------
@@ -313,7 +313,7 @@ the steep flag set (ECO 1, see Output words), and its scaled sum is not specifie
 
 MBIST tests every word and bit of every macro and sends one report. Afterwards every macro holds zeros.
 
-STATUS sends one status word. Its payload is taken in the cycle the header is accepted.
+STATUS sends one status word (see Status word).
 
 
 Output words
@@ -379,10 +379,11 @@ revision from the part's documentation, not from the block.
 Status word
 -----------
 
-Error flag ``ERR_x`` is bit 32 + x. The flags are sticky since the previous status word and are cleared by the word
-that reports them. A status word reports the errors of every beat from the previous STATUS header (inclusive) up to
-its own header (exclusive), or since reset for the first one. Errors raised by the STATUS header itself
-(``ERR_ABORT``, ``ERR_FRAME``, ``ERR_LAST``) therefore go into the next word.
+Its payload is the state in the cycle that ends at the header's acceptance edge, so a ray issued at that edge is not yet
+counted. Error flag ``ERR_x`` is bit 32 + x. The flags are sticky since the previous status word and are cleared by the
+word that reports them. A status word reports the errors of every beat from the previous STATUS header (inclusive) up to
+its own header (exclusive), or since reset for the first one. Errors raised by the STATUS header itself (``ERR_ABORT``,
+``ERR_FRAME``, ``ERR_LAST``) therefore go into the next word.
 
 .. list-table::
    :header-rows: 1
@@ -390,10 +391,10 @@ its own header (exclusive), or since reset for the first one. Errors raised by t
 
    * - bit
      - state
-     - set when, in the cycle the header is accepted
+     - set when, in the payload's cycle
    * - 27
      - ``mbist_busy``
-     - an MBIST start has been accepted and its last macro operation has not finished in every slab
+     - MBIST is busy (see Wait rules)
    * - 26
      - ``render_active``
      - an accepted render has rays left to issue
@@ -402,10 +403,10 @@ its own header (exclusive), or since reset for the first one. Errors raised by t
      - a brick is open. A STATUS header closes an open brick before its payload is taken, so this bit reads 0
    * - 24
      - ``rays_in_flight``
-     - an issued ray has not yet passed the path scale
+     - an issued ray has not yet been counted as passed (see Drained)
 
 Bricks completed counts bricks whose 8,192nd beat was accepted before the header. Rays issued counts rays that had
-issued before that cycle. Both count from reset.
+issued before the acceptance edge. Both count from reset.
 
 MBIST report
 ------------
@@ -417,7 +418,9 @@ to N - 1, ``tlast`` on the last. The number of failing macros is the count of se
 Output order
 ------------
 
-Results leave in issue order. The next word is chosen only when no word is being offered. A waiting status word goes
+Results leave in issue order. The next word is chosen only when no word is being offered. A status word waits at the
+east end from N edges after its header's acceptance, and a report from 3N + 10,257 edges after its start's
+acceptance. A word can be offered in the cycle after the previous word's transfer. A waiting status word goes
 first, then a waiting MBIST report, whose words then follow each other with no other word between them, then the next
 result. A status word or report can therefore overtake results still in the FIFO, and the order between the three
 kinds is free for the host. At most one status word and one report are outstanding at a time.
@@ -429,11 +432,17 @@ Wait rules
 The wait rules apply to the beat at the head of the input buffer, and every beat behind it waits too. The rules use
 these states:
 
-- Drained. No accepted render has rays left to issue, and every issued ray has passed the path scale.
-- MBIST busy. From the acceptance of an MBIST start until its last macro operation has finished in every slab.
+- Drained. No accepted render has rays left to issue, and every issued ray has passed the path scale and been counted
+  at the west end, N + 1 edges after its result entered the FIFO.
+- MBIST busy. From the acceptance of an MBIST start for N + 10,257 edges, which covers its last macro operation in
+  every slab.
 - Load writes finished. Every column word of every accepted voxel beat has been written in every slab.
 - Sent. The status word, or the report's last word, has been transferred at the east port and the indication has
   come back to the west end.
+
+Each state changes at an edge, and a beat that waits for it can be accepted at the next edge. Drained: see above.
+Load writes finished: N + 4 edges after the acceptance of the last column's second beat. MBIST busy: see above. Sent:
+N + 1 edges after the transfer of the status word or of the report's last word.
 
 .. list-table::
    :header-rows: 1
@@ -458,11 +467,11 @@ these states:
    * - HEADER with an unknown opcode, beat of an unknown kind
      - at once
 
-A HEADER or ``VOX_FIRST`` that finds a brick open closes it, and sets ``ERR_ABORT``, as soon as it reaches the head
-of the buffer, and a HEADER that finds a WRITE expecting data ends it there (``ERR_FRAME``). Only then does the beat's
-own rule apply, so no header waits for a brick that it closes. Apart from the ``VOX`` rule, a beat that is dropped as
-an error is taken at once. A ``VOX`` beat that arrives during MBIST waits until MBIST busy ends and is then dropped
-(``ERR_VOX``), because no brick can be open while MBIST is busy.
+A HEADER or ``VOX_FIRST`` that finds a brick open closes it, and sets ``ERR_ABORT``, as soon as it reaches the head of
+the buffer, and a HEADER that finds a WRITE expecting data ends it there (``ERR_FRAME``). The closing takes one cycle at
+the head, and the beat's own rule applies from the next cycle, so no header waits for a brick that it closes. Apart from
+the ``VOX`` rule, a beat that is dropped as an error is taken at once. A ``VOX`` beat that arrives during MBIST waits
+until MBIST busy ends and is then dropped (``ERR_VOX``), because no brick can be open while MBIST is busy.
 
 
 Ordering outcomes
@@ -487,23 +496,21 @@ Ordering outcomes
      - The header waits until the previous render has issued all its rays. Both renders are then in flight together
        and their results leave in issue order.
    * - render or brick, MBIST
-     - RENDER, ``VOX_FIRST`` and ``VOX`` wait from the start's acceptance until the last macro operation. A render then
-       reads the zeros that MBIST leaves. A brick loaded afterwards is kept whole.
+     - RENDER, ``VOX_FIRST`` and ``VOX`` wait while MBIST is busy. A render then reads the zeros that MBIST leaves. A
+       brick loaded afterwards is kept whole.
    * - MBIST start, rays in flight, open brick, previous MBIST
      - The header waits until drained, the brick closed (``ERR_ABORT``) and its writes finished, the previous MBIST
        over and its report sent.
    * - register or table write, MBIST
      - No wait. The write takes effect at once, because MBIST uses no register.
    * - status request, anything else
-     - The header waits only for the previous status word to be sent. Its payload is the state in the cycle it is
-       accepted.
+     - The header waits only for the previous status word to be sent. Its payload is as Status word says.
    * - results, status word, MBIST report
      - The order between kinds is free, with a status word first, then a report, then results at every choice.
        Results keep issue order and a report is never split.
    * - back-pressure at the east port
      - Rays stop issuing while all 48 credits are taken and resume as results leave the FIFO. Slabs never stall and
-       no result is lost. Beats that wait for drained wait until the render has issued every ray and every ray has passed the
-       path scale.
+       no result is lost. Beats that wait for drained wait until the block is drained.
    * - render before any load
      - The render issues normally and its sums use whatever the macros hold. That is unknown after power-up and zero
        after MBIST. Reset does not change the macros.
@@ -520,7 +527,8 @@ A reset returns everything but the macro contents to its reset value: registers 
 and ray counters, the FIFO, the credits (48), the drain and MBIST state, ``mbist_active``, the fail flags, the held
 status word and report, an open brick and an open WRITE (closed without an error). Rays, results and words in flight
 are discarded. The macros keep their contents, except that words being written by a load or by MBIST when the reset
-arrives are unspecified.
+arrives are unspecified. A scan test leaves the block's state and the macro contents unspecified, and a reset must
+follow it.
 
 The reset reaches every register of the block through the same number of register stages, D = N + 1, which is 9
 with eight slabs. Let
